@@ -1,0 +1,90 @@
+.. ============================================================================
+.. design_review.rst
+.. Design review findings and their fixes
+.. ============================================================================
+
+=========================
+Leros-IME Design Review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each finding was shown with a failing case, and
+every fix is part of the Leros-IME Specification. Rows S1 and S2 are two later
+cases of the same kind. The findings are given in the table below, with the
+testbench run or run record that covers each.
+
+=======  ====================================================  ==========  ============================================  ==============================
+Finding  Failing case                                          Severity    Fix or reason                                 Covered by
+=======  ====================================================  ==========  ============================================  ==============================
+R1       At LANES = 6 a 64-bit rotator with lane j on bytes j  serious     The window rotates in 32-bit steps and        Bench run workload with cases
+         to j + 15 computes the group at dx = -10 as dx = -16              shifts by 0 to 3 bytes, lanes with dx above   written for each LANES from 6
+         (or -8), and the last group (dx 14 to 19) reads past              +15 are masked, and the added cells are       to 10, and the trial-synthesis
+         the right strip and puts vectors outside the window               counted before LANES is picked.               run record.
+         into the tracker. LANES = 7, 9 and 10 fail alike.
+R2       Block 2 takes C from block 1. With left BR (0,0),     serious     Five correction phases (16x16, upper 16x8,    Bench run predictors, and
+         block 0 at (8,0) and lambda 4, block 2 picks (8,0)                left 8x16, block 0; lower 16x8, right 8x16,   correction_latency at most 17
+         if block 1 chose (16,0) and (0,0) if it chose                     block 1; block 2; block 3; mode decision),    in every run.
+         (-8,0), so blocks 1 and 2 cannot be recosted                      about 15 cycles.
+         together. The lower 16x8 half depends on the upper
+         one when the left neighbour is intra, and the right
+         8x16 half on the left one in the first row.
+R3       Clamping A between the minimum and maximum of B and   serious     Bounds per partition, component and intra-    Bench run predictors.
+         C gives (0,0) in the first macroblock row, where B                flag value (full range, (X, X) or the median
+         and C are unavailable and the predictor is A, so A =              bounds), with the arriving component forced
+         (12,0) is costed 10 bits instead of 2. The                        to 0 when intra and then clamped.
+         directional 16x8 and 8x16 rules and an intra left
+         neighbour with one inter neighbour fail alike.
+R4       The dx = +8 group reads 32 pixels into the strip      serious     The refill never writes a strip that the      Wrapper assertion in every
+         after the right one, which the refill could write                 running search reads, port B is enabled only  bench run, and bench run
+         during the search, so port A could write the word                 for macros whose bytes a lane uses, and the   strips_late.
+         that port B reads in the same cycle. The macro has                SRAM wrapper flags a same-address write and
+         no conflict handling.                                             read.
+R5       With both resets asserted ``lite_clk`` stops. If      serious     The divider is cleared through two            Bench runs core_reset and
+         ``axil_aresetn`` is released first, its synchronizer              synchronizers on ``clk``, one per reset, and  lite_reset, and the four-state
+         on the stopped clock never releases, so the register              restarts within two ``clk`` cycles after      simulation.
+         file stays unreachable.                                           either is released.
+R6       With ``trst_n`` released through a two-flop           serious     ``trst_n`` clears the TAP directly and its    Bench run tap_mbist.
+         synchronizer the first two TCK edges after the                    release is timed against ``tck``.
+         release are lost, so a host that drives TMS from the
+         first edge ends in the wrong TAP state.
+R7       At two macroblocks per row the first search of the    serious     A row-end transfer is accepted whenever the   Bench runs widths and wide.
+         next row waits for the row-end ``fv`` transfer,                   neighbour-vector write port is free, and
+         which was accepted only when a finished search was                each search waits for the highest entry it
+         waiting, so the block deadlocked. At one macroblock               reads.
+         per row the search read the above entry before it
+         was written.
+R8       A reset of the register file alone changed lambda     serious     The core copies its configuration at each     Bench run lite_reset.
+         and the frame width under a running search, so one                frame start.
+         frame was costed with two lambdas and the band lost
+         its strip count.
+R9       Sign-off allows the synthesized netlist 1.5 times     serious as  Not changed. The figure is a ceiling at       Trial-synthesis run record.
+         the ``cells`` figure, so 64,000 allows 96,000 cells.  reported    twice the 32,000 estimate, because synthesis
+                                                                           settings alone move the count by half, and
+                                                                           the size is steered to 32,000 by LANES at
+                                                                           trial synthesis.
+R10      The macros' timing model gives ``*_BIST_EN`` no       minor       The mbist mode holds the MBIST controller's   Early sign-off check, mbist
+         arcs, so case analysis on it changes no path.                     run flop by case analysis.                    exceptions matching paths.
+R11      The macro forbids an access one cycle before and      minor       An MBIST start is accepted only with the      Wrapper assertion, and bench
+         after a ``BIST_EN`` change, and a TAP start during                engine idle, and the SRAM wrapper holds the   run tap_mbist with the streams
+         traffic could break that.                                         functional enables low around the change.     active at the start.
+R12      The peak power counted only macro reads (42 mW). The  minor       The peak workload runs the refill and queue   EM check currents per tap and
+         refill and queue writes add about 18 mW, and the                  writes, and the tap trunks and via arrays     per macro from the activity of
+         east taps carry about 1.2 times the mean, about 25                are sized for at least 25 mA.                 bench run workload.
+         mA each.
+R13      Read as frame x, the band mapping and the strip-to-   minor       The band has its own coordinate, 16 times     Bench run wide (two rows of a
+         column rule disagree by one column in row 0 and by                the strip index plus the offset.              1,280-pixel frame, random
+         (2r + 1) mod 16 columns in row r.                                                                               pixels).
+S1       Reference strips could be overwritten while later     serious     Strip numbering runs on across frames, and    Bench runs frames and
+         searches still needed them, and the strip numbering               strip k is written only while k <= s_next +   strips_late.
+         restarted at a frame change, so the band slots of                 15, with s_next the left strip of the oldest
+         the next frame no longer matched the searches.                    unfinished search.
+S2       The neighbour-vector row stored no intra flag, so     serious     Each entry carries the intra flag, and every  Bench run predictors.
+         with the above and above-right macroblocks intra and              bound uses it.
+         the left one inter at (8,0) the 16x16 predictor came
+         out (0,0) instead of (8,0). The right 8x16 half
+         needs the left half as A whenever its C is
+         unavailable or intra, not only in the first row.
+=======  ====================================================  ==========  ============================================  ==============================

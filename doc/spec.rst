@@ -1,0 +1,703 @@
+.. ============================================================================
+.. spec.rst
+.. Leros-IME specification
+.. ============================================================================
+
+=========================
+Leros-IME Specification
+=========================
+
+1 Design and operation
+======================
+
+Leros-IME is the integer motion-estimation engine of an H.264 camera encoder.
+It is one flat hardened block, ``leros_ime``, in IHP SG13G2 at 133.33 MHz
+(7.5 ns). For every 16x16 macroblock of the current frame it searches a window
+of integer vectors in a band of the reference frame, keeps the best four
+candidates of each of nine partitions, and, once the final vectors of its left
+neighbour arrive, recosts those candidates against the true H.264 predictors
+and picks the partition mode. The result holds the mode, one vector per 8x8
+block, the cost and the macroblock position.
+
+The encoder is macroblock-pipelined, so the left neighbour of a macroblock is
+still being decided downstream while this macroblock is searched. The search
+therefore costs candidates with a stand-in predictor built from the row above
+(section 6), and the correction unit replaces it with the true predictor when
+the left neighbour's final vectors are accepted (section 9).
+
+In normal operation software writes FRAME and LAMBDA and sets CTRL.enable. The
+source sends current macroblocks in raster order and reference strips in
+macroblock-row order. The engine runs one search at a time, hands the tracker
+contents to the correction unit and starts the next search. The downstream
+stage returns one final-vector transfer (``fv``) per macroblock, and each
+correction ends with a result transfer (``res``).
+
+The block holds 14 SRAM macros and about 32,000 standard cells (estimate).
+The lane count LANES is a package parameter (``leros_ime_pkg``, default 8).
+Every value from 6 to 10 is supported, and trial synthesis picks the value
+whose cell count comes nearest that estimate.
+
+2 Interfaces
+============
+
+The block has the interfaces listed in the table below. Ports, bit fields,
+registers, TAP instructions and the outcome of colliding requests are
+specified in the Leros-IME Interface Specification.
+
+===================  ==========================================  =====  =============  =====
+Interface            Ports                                       Width  Clock          Edge
+===================  ==========================================  =====  =============  =====
+Current macroblocks  ``cur_t*``, AXI4-Stream                     64     ``clk``        west
+Reference strips     ``ref_t*``, AXI4-Stream                     64     ``clk``        west
+Final left vectors   ``fv_*``, valid/ready                       64     ``clk``        east
+Results              ``res_*``, valid/ready                      128    ``clk``        east
+Registers            ``axil_*``, AXI4-Lite                       32     ``axil_aclk``  north
+Test access port     ``tck`` ``tms`` ``tdi`` ``tdo`` ``trst_n``  1      ``tck``        north
+Clock, reset, scan   ``clk`` ``rst_n`` ``test_mode`` ``scan_*``  16     ``clk``        south
+===================  ==========================================  =====  =============  =====
+
+3 Clocks
+========
+
+The block has the clocks listed in the table below. Their constraint names are
+fixed.
+
+=============  ================================================  ======================  ========================
+Clock          Source                                            Period                  Use
+=============  ================================================  ======================  ========================
+``clk``        port ``clk``                                      7.5 ns, 40 ns in shift  core, SRAMs, MBIST, scan
+``lite_clk``   divide-by-2 of ``clk``, output of ``u_lite_buf``  15 ns                   register file, AXI4-Lite
+``axil_aclk``  ``lite_clk`` forwarded to port ``axil_aclk``      15 ns                   AXI4-Lite master
+``tck``        port ``tck``                                      50 ns                   TAP
+=============  ================================================  ======================  ========================
+
+``clk`` and ``lite_clk`` have a fixed phase and are timed together. The
+AXI4-Lite budgets count from the ``axil_aclk`` pin. ``tck`` is asynchronous to
+both, and every crossing to or from it passes a two-flop synchronizer
+(``sync_2ff``) or is qualified by a synchronized flag. Setup uncertainty is
+250 ps and hold uncertainty 50 ps on every clock. No ``set_max_delay`` exceeds
+7.5 ns, and every timing exception has a written reason in the constraints.
+
+4 Resets and modes
+==================
+
+4.1 Resets
+----------
+
+Each clock domain has its own reset. ``rst_n`` and ``axil_aresetn`` are
+asserted asynchronously and released through a two-flop reset synchronizer
+(``reset_sync``) in their own domain. ``trst_n`` clears the TAP directly, and
+its release is timed against ``tck`` (recovery and removal within the 10 ns
+input budget), so the first TCK edge after the release counts. The effect of a
+reset of one domain alone is given in the table below.
+
+================  ==============================================================
+Reset alone       Effect
+================  ==============================================================
+``rst_n``         Resets the core. The queue, band and neighbour-vector contents
+                  become invalid, all counters restart (macroblock number, strip
+                  number, MB_COUNT) and STATUS bits 1 to 3 and the MBIST
+                  results clear. The register file keeps its values and
+                  ``lite_clk`` keeps running. After the release both streams
+                  must restart at a frame start.
+``axil_aresetn``  Resets the register file to its reset values (CTRL.enable =
+                  0). The core finishes the running frame with its own copy of
+                  FRAME and LAMBDA and starts no new frame until enable is set.
+``trst_n``        Puts the TAP in Test-Logic-Reset with IDCODE selected. A
+                  running MBIST continues.
+================  ==============================================================
+
+While a domain is in reset its ports accept nothing, and every ready and valid
+output of that domain is low. The clock divider is cleared by the OR of two
+active-low synchronizer outputs on ``clk``, one for each of ``rst_n`` and
+``axil_aresetn``. It therefore stops only while both resets are asserted and
+restarts within two ``clk`` cycles after either is released, so a reset of
+either domain alone keeps ``lite_clk`` running.
+
+4.2 Modes
+---------
+
+The block has three modes, given in the table below.
+
+=====  =============  ===========  ===============================================
+Mode   ``test_mode``  ``scan_en``  Operation
+=====  =============  ===========  ===============================================
+func   0              0            normal operation, ``clk`` at 7.5 ns
+mbist  0              0            macros run from their BIST ports, run flop at 1
+shift  1              free         scan shift and slow capture, ``clk`` at 40 ns
+=====  =============  ===========  ===============================================
+
+The macros' timing model gives ``*_BIST_EN`` no arcs, so the mbist mode holds
+the run flop of ``mbist_ctrl`` at 1 by case analysis. That flop enables the
+collars and stops the clock gates of the functional engine. An MBIST start is
+accepted only while no search and no correction are running, and the SRAM
+wrapper holds the functional enables low for one cycle on either side of a
+``BIST_EN`` change. In shift mode ``lite_clk`` is replaced by ``clk`` in the
+test clock multiplexer (``u_lite_mux``) and the reset synchronizers are
+bypassed. The block has full scan with 16 chains, balanced within 5%, and
+clock gating through ``clock_gate`` (``sg13g2_slgcp_1``, ``scan_en`` on its
+test enable). The TAP flops are not on the chains, and no chain ends on the
+first stage of a synchronizer.
+
+5 Units and pipeline
+====================
+
+The RTL units are listed in the table below with their first cell estimates.
+SRAMs, clock gates, the divider, the test clock multiplexer and synchronizers
+sit behind wrappers.
+
+==============================  =========================================================  ==========
+Unit                            Function                                                   Cells
+==============================  =========================================================  ==========
+``sad_lane`` x LANES            16 absolute differences, half-row trees, four 8x8 sums,    2,800 each
+                                partition combine with vector cost
+``tracker``                     best four costed candidates of each partition              4,000
+``correction``                  true predictors, recost, 8x8 chain, mode decision          3,000
+``mv_cost``                     search-time predictor, Exp-Golomb cost units               1,500
+``window_read``                 capture registers, rotator, byte shift, broadcast          2,100
+``cur_ingest``, ``ref_ingest``  stream slaves, queue and band write addressing, occupancy  800
+``search_ctrl``                 group and row sequencing, start and end interlocks         400
+``nv_row``                      above-row reads, final-vector write                        300
+``axil_regs``                   AXI4-Lite slave and register file                          600
+``tap``                         IEEE 1149.1 TAP                                            250
+``mbist_ctrl``, collars         March C- sequencer, per-macro compare and first fail       2,000
+==============================  =========================================================  ==========
+
+A candidate group is LANES horizontally adjacent candidates that share each
+reference row. One group takes 16 cycles, one current row per cycle. In the
+first cycle the window macros and queue macros are read. The data is captured
+in registers at the macro pins with no logic in between, because the macro
+needs 5.3 ns from clock to output at the slow corner. In the next cycle the
+32-byte window is rotated in 32-bit steps and shifted by 0 to 3 bytes to the
+group's first pixel, and the 256-bit window and 128-bit current-row broadcast
+registers are loaded. Lane j takes window bytes j to j + 15, so a group uses
+LANES + 15 bytes. Each lane registers 16 absolute differences, sums each half
+row in a tree and accumulates the halves into four 8x8 sums. After the
+sixteenth row the last level combines the 8x8 sums into the nine partition
+sums and adds the vector cost, so the lane delivers a raw and a costed SAD per
+partition. The tracker takes one candidate per partition per cycle in scan
+order.
+
+The search of macroblock n + 1 starts when the correction unit has loaded the
+tracker contents of macroblock n, and when its reference strips and current
+macroblock are present and its neighbour-vector entries are written (section
+11). A macroblock therefore takes the search cycles plus about 35 cycles of
+pipeline fill and hand-over.
+
+6 Search order and costs
+========================
+
+6.1 Geometry
+------------
+
+A candidate row needs G = ceil(32 / LANES) groups, and the window has
+R = min(16, floor(64 / G)) candidate rows, so a search takes G x R x 16 cycles
+and never more than 1,024. The geometry at each supported lane count is given
+in the table below.
+
+=====  ======  ====  ========  ======  ====================
+LANES  Groups  Rows  dy        Cycles  Masked lanes per row
+=====  ======  ====  ========  ======  ====================
+6      6       10    -5 to +4  960     4
+7      5       12    -6 to +5  960     3
+8      4       16    -8 to +7  1,024   0
+9      4       16    -8 to +7  1,024   4
+10     4       16    -8 to +7  1,024   8
+=====  ======  ====  ========  ======  ====================
+
+The candidates are dx from -16 to +15 and dy from -R/2 to R/2 - 1. Group gi
+(0 to G - 1) starts at dx0 = -16 + gi x LANES, and lane j takes
+dx = dx0 + j. Lanes with dx above +15 are masked and never reach the tracker.
+The scan order is dy outer ascending, group ascending, lane ascending, which
+is dx ascending within a row at every lane count. A candidate (dx, dy) is the
+quarter-pel vector (4dx, 4dy) everywhere outside the lanes.
+
+6.2 Vector cost
+---------------
+
+The length of a signed Exp-Golomb code is len(v) = 2 floor(log2(k + 1)) + 1,
+with k = 2v - 1 for v > 0 and k = -2v otherwise. The cost of a vector mv
+against a predictor p is
+
+    cost(mv, p) = lambda x (len(mv.x - p.x) + len(mv.y - p.y))
+
+in quarter pels, with lambda the 8-bit LAMBDA value copied at the frame start.
+The differences are formed at 11 bits and never wrap.
+
+6.3 Search-time predictor
+-------------------------
+
+The search uses one predictor P_s per macroblock for all nine partitions. It
+is the 16x16 rule of section 7 with A replaced by a stand-in A'. A' is the
+bottom-right entry of the above-left macroblock if that macroblock is
+available, else the bottom-left entry of the above macroblock if that one is
+available, else unavailable. The stand-in brings its intra flag along, so an
+intra stand-in is available with vector 0 and no matching reference. The
+costed SAD of partition p is SAD_p + cost((4dx, 4dy), P_s).
+
+7 Predictors
+============
+
+7.1 Neighbours
+--------------
+
+The true predictors follow H.264 subclause 8.4.1.3 with one reference picture.
+The neighbours of each partition are given in the table below. TR, BR and BL
+are the top-right, bottom-right and bottom-left 8x8 vectors of the named
+macroblock, "own" is the choice already made for that partition inside this
+macroblock, and a dash is unavailable.
+
+===========  =============  ==============  ==============  =============
+Partition    A              B               C               D
+===========  =============  ==============  ==============  =============
+16x16        left TR        above BL        above-right BL  above-left BR
+16x8 upper   left TR        above BL        above-right BL  above-left BR
+16x8 lower   left BR        own 16x8 upper  \-              left TR
+8x16 left    left TR        above BL        above BR        above-left BR
+8x16 right   own 8x16 left  above BR        above-right BL  above BL
+8x8 block 0  left TR        above BL        above BR        above-left BR
+8x8 block 1  own block 0    above BR        above-right BL  above BL
+8x8 block 2  left BR        own block 0     own block 1     left TR
+8x8 block 3  own block 2    own block 1     \-              own block 0
+===========  =============  ==============  ==============  =============
+
+The left macroblock is unavailable in column 0, the above row in row 0, the
+above-left macroblock in column 0 or row 0, and the above-right macroblock in
+the last column or row 0. An unavailable neighbour has vector 0 and no
+matching reference. An intra neighbour is available with vector 0 and no
+matching reference. The left macroblock's vectors and intra flag come from the
+``fv`` transfer, and the above row's from the neighbour-vector entries, each of
+which carries its own intra flag. Own choices are available, inter and in the
+reference.
+
+7.2 Rules
+---------
+
+The predictor is formed by the following rules, in order.
+
+1. If C is unavailable, C takes the place of D, with D's vector, availability
+   and intra flag.
+2. Directional rules. The 16x8 upper partition takes B if B is inter. The
+   16x8 lower partition takes A if A is inter. The 8x16 left partition takes A
+   if A is inter. The 8x16 right partition takes C if C is inter.
+3. Median rule. If B and C are both unavailable and A is available, B and C
+   take A. Then, if exactly one of A, B and C is inter, the predictor is its
+   vector. Otherwise it is the component-wise median of the three vectors.
+
+Note that with one reference picture the substitution at the start of rule 3
+gives the same predictor as the single-inter case, so no test can observe it.
+
+7.3 Arrival-cycle form
+----------------------
+
+The phase 1 predictors (section 9) depend on the left TR vector and intra flag,
+which arrive with the ``fv`` transfer. Everything else is precomputed as bounds
+(lo, hi) per partition, component and intra-flag value. The bounds are the
+full range where the rule selects A itself, (X, X) where it selects a fixed
+neighbour X, and the minimum and maximum of B and C for a true median. In the
+arrival cycle the predictor is clamp(intra ? 0 : TR component, lo, hi), a
+select, two compares and a select, about 1.8 ns of the 4.25 ns that the
+3.0 ns input delay and the 250 ps uncertainty leave.
+
+8 Tracker
+=========
+
+The tracker holds four entries per partition, sorted by costed SAD. An entry
+holds the costed SAD (17 bits), the raw SAD (16 bits) and the integer vector
+(dx and dy, 5 bits each). A candidate is inserted before the first entry whose
+costed SAD is strictly greater, so an equal cost keeps the earlier candidate in
+scan order. Masked lanes are never inserted. At the end of the search the
+entries go to the correction unit with rank 0 as the best.
+
+9 Correction and mode decision
+==============================
+
+9.1 Recost
+----------
+
+The correction unit recosts the four entries of each partition with that
+partition's true predictor, as cost' = raw SAD + cost((4dx, 4dy), pred), and
+chooses the entry with the lowest cost'. Equal costs go to the lower tracker
+rank.
+
+9.2 Phases
+----------
+
+A partition's predictor can depend on choices made earlier in the same
+correction, so the work is done in five phases:
+
+1. 16x16, 16x8 upper, 8x16 left and block 0.
+2. 16x8 lower, 8x16 right and block 1.
+3. Block 2.
+4. Block 3.
+5. Mode sums and compare.
+
+The phase 1 predictors are formed in the cycle of the ``fv`` transfer (section
+7.3). A macroblock in column 0 needs no ``fv`` transfer, and its correction
+starts once its tracker contents are loaded and the result register is free.
+The correction must reach ``res_valid`` within 17 cycles of the ``fv``
+transfer, with the transfer cycle counted as cycle 0, because fractional search
+downstream starts on a fixed schedule.
+
+9.3 Mode decision
+-----------------
+
+The four mode costs are M0 = 16x16, M1 = 16x8 upper + lower, M2 = 8x16 left +
+right and M3 = blocks 0 + 1 + 2 + 3. The lowest wins, and equal costs go to the
+lower mode number. The result carries the winning mode's cost and one vector
+per 8x8 block, as given in the table below.
+
+====  =====  ==============================================
+Mode  Name   Vectors v0, v1, v2, v3
+====  =====  ==============================================
+0     16x16  all four the 16x16 choice
+1     16x8   v0 = v1 = upper choice, v2 = v3 = lower choice
+2     8x16   v0 = v2 = left choice, v1 = v3 = right choice
+3     8x8    block choices 0, 1, 2, 3
+====  =====  ==============================================
+
+9.4 Correction schedule
+-----------------------
+
+Cycle 0 is the cycle of the correcting ``fv`` transfer. The load from the
+tracker comes first, the bounds are registered one cycle after it, and
+``fv_wanted`` is high from the second cycle after the load. In cycle 0 the
+phase 1 predictors are formed from ``fv_data`` and the bounds and registered.
+One shared recost pipeline then takes one partition per cycle, its four
+candidates in parallel, in three stages: predictor and difference, code length
+times lambda, and corrected cost with compare. The cycle of each phase is given
+in the table below, as the cycle at whose end the choice is registered.
+
++----------------------------+-------+-------------------------+
+| Partition                  | Phase | Choice registered       |
++============================+=======+=========================+
+| 8x8 block 0                | 1     | 3                       |
++----------------------------+-------+-------------------------+
+| 16x8 upper                 | 1     | 4                       |
++----------------------------+-------+-------------------------+
+| 8x16 left                  | 1     | 5                       |
++----------------------------+-------+-------------------------+
+| 8x8 block 1                | 2     | 6                       |
++----------------------------+-------+-------------------------+
+| 16x8 lower                 | 2     | 7                       |
++----------------------------+-------+-------------------------+
+| 8x16 right                 | 2     | 8                       |
++----------------------------+-------+-------------------------+
+| 8x8 block 2                | 3     | 9                       |
++----------------------------+-------+-------------------------+
+| 16x16                      | 1     | 10                      |
++----------------------------+-------+-------------------------+
+| 8x8 block 3                | 4     | 12                      |
++----------------------------+-------+-------------------------+
+| mode sums and compare      | 5     | 13 (result register)    |
++----------------------------+-------+-------------------------+
+
+The 16x16 partition is issued last of phase 1 because nothing depends on it.
+``res_valid`` is high from cycle 14, three cycles inside the bound of 17. A
+macroblock at the left frame edge runs the same schedule without a transfer,
+and its ``res_valid`` rises 16 cycles after the load.
+
+10 Memories
+===========
+
+10.1 Macros
+-----------
+
+All 14 macros are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.8 by 137.0 um, 256
+words of 32 bits, port A write, port B read). Each sits behind the wrapper
+``sram_2p_256x32``, which ties ``A_DLY`` and ``B_DLY`` to 1 and the bit masks
+to all ones, clocks all four macro clocks from ``clk`` and exposes both ports'
+BIST pins to the collar. Read data is valid after the clock edge that follows the
+read. It is captured in a register at the macro pins and used in the next
+cycle. The wrapper flags a port A write and a port B read of one address in
+one cycle as an error. The roles and MBIST numbers of the macros are given in
+the table below.
+
+==========================  =====  ==================================  ==============================
+Instances                   MBIST  Port A (write)                      Port B (read)
+==========================  =====  ==================================  ==============================
+``u_win_0`` .. ``u_win_7``  0-7    reference beat, two macros a cycle  32 pixels from a 4-aligned x
+``u_cur_0`` .. ``u_cur_3``  8-11   current beat, two macros a cycle    one 16-pixel row
+``u_nv_0``, ``u_nv_1``      12-13  one entry per ``fv`` transfer       above-left, above, above-right
+==========================  =====  ==================================  ==============================
+
+10.2 Address maps
+-----------------
+
+Within a 32-bit word, pixel i (0 to 3) sits in bits [8i + 7 : 8i], as in the
+stream beats. The maps are given in the table below.
+
+=================  ============================  ========================================  =======
+Memory             Location                      Macro and address                         Byte
+=================  ============================  ========================================  =======
+Reference band     band pixel (x, y), g = x / 4  ``u_win_(g mod 8)``, y x 8 + g / 8        x mod 4
+Current queue      slot, row, pixel i            ``u_cur_(i / 4)``, slot x 16 + row        i mod 4
+Neighbour vectors  column c, entry bits [63:0]   ``u_nv_0`` [31:0], ``u_nv_1`` [63:32], c  \-
+=================  ============================  ========================================  =======
+
+The band is addressed in its own coordinate, 256 pixels wide and 32 rows high.
+Thirty-two consecutive pixels from any 4-aligned x hit every window macro
+once, so the search reads its window in one cycle. A beat of 8 pixels at an x
+that is a multiple of 8 goes into macros g mod 8 and g mod 8 + 1 at one
+address. A current beat 2r goes into ``u_cur_0`` and ``u_cur_1``, and beat
+2r + 1 into ``u_cur_2`` and ``u_cur_3``. A neighbour-vector entry holds
+[9:0] BL.x, [19:10] BL.y, [29:20] BR.x, [39:30] BR.y and [40] intra, and its
+other bits are 0.
+
+11 Flow control
+===============
+
+11.1 Reference strips
+---------------------
+
+A strip is 16 pixels by 32 rows. The source sends W + 2 strips for each
+macroblock row (W is the frame width in macroblocks), the first and last being
+edge padding, and the strips of macroblock row r cover frame rows 16r - 8 to
+16r + 23. Strip k counts every strip since the core reset, continuously across
+frames, and covers band x from 16 (k mod 16) to 16 (k mod 16) + 15.
+
+The left strip s of a search is 0 for the first macroblock after the core
+reset. It grows by 1 from one macroblock to the next in a row and by 3 from
+the last macroblock of a row to the first of the next, also across a frame
+change. The macroblock's top-left pixel is band (16 (s + 1) mod 256, 8), and
+pixel i of row r of candidate (dx, dy) is band
+(16 (s + 1) + dx + i mod 256, 8 + dy + r). A search reads only strips s, s + 1
+and s + 2, because port B of a window macro is enabled only when an unmasked
+lane uses its bytes.
+
+Strip k may be written only while k <= s_next + 15, where s_next is the left
+strip of the oldest search not yet finished. That is the running search or,
+with none running, the next one to run, even while it waits for anything else.
+A search starts only when strips s to s + 2 are fully written. A write
+therefore never reaches a slot that a search still has to read, and port A
+never writes a word that port B reads in the same cycle.
+
+11.2 Current queue
+------------------
+
+Macroblock n (counted since the core reset) goes into slot n mod 16. It may be
+written only while n <= n_next + 15, where n_next is the macroblock of the
+oldest search not yet finished, and a search starts only when its macroblock
+is fully written.
+
+11.3 Neighbour-vector columns
+-----------------------------
+
+Every ``fv`` transfer k writes the BL and BR vectors and the intra flag of
+macroblock k into column c(k). The search of macroblock (r, c) with r > 0 waits
+until the ``fv`` transfer of macroblock (r - 1, c + 1) has been accepted, or
+that of (r - 1, c) when c is the last column. Columns c - 1, c and c + 1 serve
+its search-time predictor and the correction bounds. Every read of them comes
+before the transfer of (r, c - 1), which replaces column c - 1, because that
+transfer is accepted only after the search of (r, c) has finished and been
+loaded into the correction unit. The first row of a frame never reads the row,
+so stale entries from an earlier frame are harmless.
+
+11.4 Final-vector acceptance
+----------------------------
+
+The ``fv`` transfers arrive in raster order over all frames. Transfer k is
+accepted only after result k has been transferred. Transfer k of a macroblock
+that is not the last in its row corrects macroblock k + 1, and is accepted
+only when that macroblock's search has finished, its tracker contents and
+bounds are loaded and the result register is free. A row-end transfer corrects
+nothing and is accepted as soon as its result has been sent and the
+neighbour-vector write port is free. At most four results may be waiting for
+their ``fv`` transfer, and a fifth correction does not start.
+
+11.5 Frames and stream errors
+-----------------------------
+
+The core copies FRAME and LAMBDA when it starts the search of the first
+macroblock of a frame, and only while CTRL.enable is 1. A frame ends after
+W x H macroblocks. The block counts the beats of both streams itself. A
+``tlast`` or ``tuser`` that disagrees with the count sets the sticky bit
+STATUS.cur_err or STATUS.ref_err, and the data is taken as counted.
+
+12 Floorplan
+============
+
+The outline is a rectangle of about 1.6:1, width over height. Utilization is
+standard-cell area of the scan netlist, before the clock tree and repair, plus
+macro area over core area. It starts at 53%.
+
+The 14 macros stand unrotated in two columns of seven at the west side. Down
+each column the orientations alternate FS, N, FS, N, FS, N, FS from the top, so
+that the pin edges of neighbouring macros face one shared channel. Four
+channels run the whole width of both columns, from the west edge to the logic
+region. The macros facing each channel are given in the table below.
+
+=======  ==================================================  =======================================
+Channel  Macros                                              Stream pins at its west mouth
+=======  ==================================================  =======================================
+top      ``u_nv_0``, ``u_nv_1``                              none
+second   ``u_win_0``, ``u_win_2``, ``u_win_4``, ``u_win_6``  ``ref_tdata[31:0]`` and ``ref`` control
+third    ``u_win_1``, ``u_win_3``, ``u_win_5``, ``u_win_7``  ``ref_tdata[63:32]``
+bottom   ``u_cur_0`` .. ``u_cur_3``                          ``cur_*``
+=======  ==================================================  =======================================
+
+The capture registers, MBIST collars and ingest logic sit in the channels. The
+lanes, tracker, correction unit, register file, TAP and MBIST controller sit
+in the east region, with the broadcast registers on its west side and the
+correction unit next to the east pins. No signal crosses a macro, so Metal5
+over the macros belongs to the power grid. The pin sides are the streams on
+the west edge, ``fv`` and ``res`` on the east, AXI4-Lite and the TAP on the
+north, and clock, reset and scan on the south.
+
+13 Power grid
+=============
+
+Signals use Metal1 to Metal5, and supplies go up to TopMetal1. The grid has
+Metal1 rails, TopMetal1 vertical straps across the core and Metal5 straps over
+every macro. The Metal5 straps cross the macro's Metal4 supply pins with
+enough Via4 cuts to carry its current within the derated limit. Outside the
+macros the rails are stacked up to TopMetal1, and the Metal5 tracks of the
+logic region are left to the window and broadcast buses.
+
+TopMetal2 belongs to the chip. It feeds each rail at six taps, three on the
+north edge and three on the south, at W/6, W/2 and 5W/6 of the core width W.
+Each tap lands on a wide TopMetal1 trunk that runs the full height. The IR
+analysis is fed at exactly these six points per rail.
+
+Static IR drop is at most 2% of the supply at 1.25 times peak power, which is
+1.6% at the peak workload's power because the drop scales with current. Every
+supply wire and via stays under 60% of its DC current-density limit at 1.25
+times the peak workload's current, the derate for 125 C junction over fifteen
+years. Peak is full search on high-texture video with the window refill and
+queue writes running (the workload bench run), and the EM check reports the
+current of each tap and each macro hookup. The block is flat, so the whole
+1.6% belongs to this level.
+
+14 Clock structure
+==================
+
+``clk`` enters on the south edge. ``lite_clk`` is taken from the divider flop
+through one clock buffer (``u_lite_buf``, ``sg13g2_buf_4``) and the test clock
+multiplexer (``u_lite_mux``, ``sg13g2_mux2_2``), and ``axil_aclk`` is its copy
+at the north port. Every clock net from the root to the last buffer level is
+routed with a rule of double width and double spacing, and leaf nets use the
+default rule. The functional engine is clock-gated per unit through
+``clock_gate``.
+
+15 Sizes and margins
+====================
+
+15.1 Throughput
+---------------
+
+A 720p30 stream has 80 x 45 = 3,600 macroblocks per frame and 108,000 per
+second. At 133.33 MHz that allows 1,234 cycles per macroblock. The search
+takes 1,024 cycles at LANES = 8 (4 groups x 16 rows x 16 cycles) and about 35
+more for fill and hand-over, so a macroblock takes about 1,059 cycles, 14%
+inside the budget. The goal of 1,100 cycles keeps 11% in hand.
+
+15.2 Memories
+-------------
+
+The band is 32 rows high because a search reaches band rows 8 + dy + r for dy
+from -8 to +7 and r from 0 to 15, rows 0 to 30. It is 256 pixels (16 strips)
+wide, so with three strips in use the source can run up to 13 strips ahead of
+the search. Its 8 KiB fill the eight window macros (8 x 256 x 4 bytes). The
+queue holds 16 macroblocks of 256 bytes in four macros, so the current stream
+can run 15 macroblocks ahead. The neighbour-vector row has 256 columns,
+matching the 8-bit width field (frames up to 4,096 pixels wide), and its
+41-bit entries take two macros side by side.
+
+15.3 Field widths
+-----------------
+
+The widths of the cost and SAD fields follow from the ranges given in the
+table below. Predictors are 10-bit vectors from -512 to +511 and search
+vectors lie from -64 to +60, so a difference lies within -575 to +572.
+
+=================  ===============================  ====
+Quantity           Largest value                    Bits
+=================  ===============================  ====
+Vector difference  575                              11
+Exp-Golomb length  21 (k = 1,150)                   5
+Vector cost        255 x 42 = 10,710                14
+Raw SAD, 8x8       64 x 255 = 16,320                14
+Raw SAD, 16x16     256 x 255 = 65,280               16
+Costed SAD         65,280 + 10,710 = 75,990         17
+Mode cost          4 x (16,320 + 10,710) = 108,120  17
+=================  ===============================  ====
+
+The result's cost field has 18 bits, one more than the largest mode cost
+needs.
+
+15.4 Core size
+--------------
+
+The 14 macros cover 14 x 702.8 x 137.0 um = 1.35 mm2, and about 32,000 cells
+are estimated at 0.70 mm2. At 53% utilization the core needs about 3.87 mm2.
+A macro column is 2 x 702.8 = 1,406 um wide, and seven macros with four
+channels of about 150 um make 7 x 137.0 + 4 x 150 = 1,559 um. A core of about
+2,500 by 1,560 um (1.6:1, 3.90 mm2) therefore holds the columns at its full
+height and leaves an east region of about 1,070 by 1,560 um for the logic.
+
+15.5 Power and taps
+-------------------
+
+The estimated peak power is about 110 mW at the typical corner. The 12 macro
+reads per cycle at 26 pJ give 42 mW, the four macro writes per cycle of the
+refill and queue at 33 pJ give 18 mW, and the logic and clock take the rest.
+At 1.2 V the peak current is 92 mA, and 115 mA at 1.25 times peak. The six
+taps of a rail then carry 19 mA each on average. The logic sits east, so the
+taps at 5W/6 carry about 1.2 times the mean, 23 mA. Each tap trunk and its
+TopVia1 array are sized for at least 25 mA within 60% of the limit.
+
+16 Verification
+===============
+
+The reference model is bit-exact to this specification. It runs the streams
+through the band and queue address maps, the search, the tracker, the
+neighbour-vector row and the correction in stream order, so it also checks
+that the write rules of section 11 keep every strip and macroblock in place
+until it is read. Its self-test works standard predictor cases by hand
+(section 7), including the block 2 chain with left BR (0,0), block 0 at (8,0)
+and lambda 4. The commands are:
+
+::
+
+    python3 model/leros_ime_model.py --selftest
+    python3 model/gen_cases.py [--lanes N] [--out DIR] [CASE ...]
+    python3 model/leros_ime_model.py --lanes N --check DIR ...
+
+The generator writes each case into tests/cases/NAME/ by default as five
+``$readmemh`` files of one word a line, each with one comment line at the top.
+``cfg.hex`` holds the frame count F and then, per frame, the FRAME value, the
+LAMBDA value and the macroblock count. ``cur.hex`` holds every current beat,
+``ref.hex`` every reference beat, ``fv.hex`` the ``fv_data`` word of each
+macroblock in raster order over all frames, and ``res.hex`` the expected
+``res_data`` of each macroblock. The testbench derives ``tlast`` and ``tuser``
+from the counts. The check mode recomputes ``res.hex`` from the other four
+files. Results depend on LANES only through R, so they are the same at 8, 9
+and 10 lanes and differ at 6 and 7. The cases are given in the table below.
+
+==========  =======================  ===========  =========  =========
+Case        Frames (W x H, lambda)   Macroblocks  cur beats  ref beats
+==========  =======================  ===========  =========  =========
+workload    8 x 2, 4                 16           512        1,280
+widths      1 to 4 x 3, 2 to 8       30           960        3,456
+wide        80 x 2, 4                160          5,120      10,496
+predictors  five directed frames, 4  27           864        2,880
+frames      five frames, 0 to 255    22           704        2,560
+small       3 x 2, 4                 6            192        640
+==========  =======================  ===========  =========  =========
+
+The random cases copy each 8x8 block from the reference at one of one, two or
+four vectors per macroblock (dx -16 to +15, dy -8 to +7) and add noise of up to
+2, so every mode wins in some macroblocks. Their ``fv`` vectors are random
+within 128 quarter pels, about 15% are intra with nonzero vector fields, and
+the reserved bits are random. The frames case also uses the extreme vector
+values -512 and +511. The predictors case builds reference rows that repeat
+every 2 or 8 pixels, so each block ties along dx and the true predictor
+decides. It holds every case of findings R2 and R3 of the Leros-IME Design
+Review, intra above and above-right over an inter left (8,0), the right 8x16
+half taking the left half as A with C intra or unavailable, and C taken from D.
+
+The testbench runs are workload, widths, wide, backpressure, predictors,
+frames, core_reset, lite_reset, tap_mbist and strips_late. Each has a watchdog
+and ends with ``BENCH PASS``. The workload run prints ``FIGURE cycles_per_mb``,
+and every run that corrects prints ``FIGURE correction_latency`` with its worst
+count.
