@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------------------
+# sim.mk  Testbench runs in Verilator and in Poppy
+# ------------------------------------------------------------------------------
+
+SIM_DIR     := build/bench
+SIM_TOP     := leros_ime_tb
+SIM_PERIOD  ?= 7.5
+SIM_SEED    ?= 1
+SIM_JOBS    ?= 4
+
+SIM_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_BENCH   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+SIM_TESTS   := $(shell python3 -c "import json; print(' '.join(p.split('=')[1].split()[0] for p in json.load(open('design.json'))['bench']['plusargs']))")
+SIM_CELLS   := $(wildcard tb/cells/*.sv)
+SIM_SOURCES := $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
+
+# A run passes when it exits 0, its last line is BENCH PASS and it printed no
+# failure, error or failed assertion. Lines starting "- " are the simulator's
+# own report and are skipped.
+# $(call bench_verdict,LOG,STATUS)
+define bench_verdict
+	if [ $(2) -eq 0 ] && grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' \
+	    && ! grep -qi 'BENCH FAIL\|error:\|assertion failed' $(1); then \
+	    echo "$(notdir $(basename $(1))) pass $$(grep '^FIGURE' $(1) | tr '\n' ' ')"; \
+	else \
+	    echo "$(notdir $(basename $(1))) FAIL, see $(1)"; exit 1; \
+	fi
+endef
+
+.PHONY: bench bench-build bench-poppy
+
+# ------------------------------------------------------------------------------
+# Verilator: one build, one run per test
+# ------------------------------------------------------------------------------
+VERILATOR_FLAGS := --binary --timing -j $(SIM_JOBS) --timescale 1ns/1ps \
+	-Wno-fatal -Wno-lint -Wno-style --top-module $(SIM_TOP)
+
+$(SIM_DIR)/verilator/simv: $(SIM_SOURCES) design.json
+	mkdir -p $(SIM_DIR)/verilator
+	verilator $(VERILATOR_FLAGS) -Mdir $(SIM_DIR)/verilator -o simv $(SIM_SOURCES) \
+	    > $(SIM_DIR)/verilator/build.log 2>&1
+
+bench-build: $(SIM_DIR)/verilator/simv
+
+bench-%: $(SIM_DIR)/verilator/simv
+	@start=$$(date +%s%N); \
+	$(SIM_DIR)/verilator/simv +test=$* +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/verilator/$*.log 2>&1; \
+	status=$$?; \
+	echo "- wall $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(SIM_DIR)/verilator/$*.log; \
+	$(call bench_verdict,$(SIM_DIR)/verilator/$*.log,$$status)
+
+bench: $(addprefix bench-,$(SIM_TESTS))
+
+# ------------------------------------------------------------------------------
+# Poppy: four-state, compiled and run per test
+# ------------------------------------------------------------------------------
+$(SIM_DIR)/poppy/files.f: $(SIM_SOURCES) design.json
+	mkdir -p $(SIM_DIR)/poppy
+	printf '%s\n' --timescale 1ns/1ps $(SIM_SOURCES) > $@
+
+bench-poppy-%: $(SIM_DIR)/poppy/files.f
+	@poppy sim -f $(SIM_DIR)/poppy/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_JOBS) \
+	    +test=$* +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy/$*.log 2>&1; \
+	status=$$?; \
+	$(call bench_verdict,$(SIM_DIR)/poppy/$*.log,$$status)
+
+bench-poppy: $(addprefix bench-poppy-,$(SIM_TESTS))
