@@ -19,11 +19,11 @@ testbench run or run record that covers each.
 =======  ====================================================  ==========  ============================================  ==============================
 Finding  Failing case                                          Severity    Fix or reason                                 Covered by
 =======  ====================================================  ==========  ============================================  ==============================
-R1       At LANES = 6 a 64-bit rotator with lane j on bytes j  serious     The window rotates in 32-bit steps and        Bench run workload with cases
-         to j + 15 computes the group at dx = -10 as dx = -16              shifts by 0 to 3 bytes, lanes with dx above   written for each LANES from 6
-         (or -8), and the last group (dx 14 to 19) reads past              +15 are masked, and the added cells are       to 10, and the trial-synthesis
-         the right strip and puts vectors outside the window               counted before LANES is picked.               run record.
-         into the tracker. LANES = 7, 9 and 10 fail alike.
+R1       At LANES = 6 a 64-bit rotator with lane j on bytes j  serious     The window rotates in 32-bit steps and        Tracker assertion (dx in -16
+         to j + 15 computes the group at dx = -10 as dx = -16              shifts by 0 to 3 bytes, lanes with dx above   to 15) in every bench run, all
+         (or -8), and the last group (dx 14 to 19) reads past              +15 are masked, and the added cells are       runs at LANES 6, 7 and 10 on
+         the right strip and puts vectors outside the window               counted before LANES is picked.               cases generated for each, and
+         into the tracker. LANES = 7, 9 and 10 fail alike.                                                               the trial-synthesis record.
 R2       Block 2 takes C from block 1. With left BR (0,0),     serious     Five correction phases (16x16, upper 16x8,    Bench run predictors, and
          block 0 at (8,0) and lambda 4, block 2 picks (8,0)                left 8x16, block 0; lower 16x8, right 8x16,   correction_latency at most 17
          if block 1 chose (16,0) and (0,0) if it chose                     block 1; block 2; block 3; mode decision),    in every run.
@@ -42,9 +42,9 @@ R4       The dx = +8 group reads 32 pixels into the strip      serious     The r
          during the search, so port A could write the word                 for macros whose bytes a lane uses, and the   strips_late.
          that port B reads in the same cycle. The macro has                SRAM wrapper flags a same-address write and
          no conflict handling.                                             read.
-R5       With both resets asserted ``lite_clk`` stops. If      serious     The divider is cleared through two            Bench runs core_reset and
-         ``axil_aresetn`` is released first, its synchronizer              synchronizers on ``clk``, one per reset, and  lite_reset, and the four-state
-         on the stopped clock never releases, so the register              restarts within two ``clk`` cycles after      simulation.
+R5       With both resets asserted ``lite_clk`` stops. If      serious     The divider is cleared through two            Bench run lite_reset (both
+         ``axil_aresetn`` is released first, its synchronizer              synchronizers on ``clk``, one per reset, and  release orders), and the unit
+         on the stopped clock never releases, so the register              restarts within two ``clk`` cycles after      bench of the clock unit.
          file stays unreachable.                                           either is released.
 R6       With ``trst_n`` released through a two-flop           serious     ``trst_n`` clears the TAP directly and its    Bench run tap_mbist.
          synchronizer the first two TCK edges after the                    release is timed against ``tck``.

@@ -167,7 +167,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       a_data    = a_select ? A_BIST_DIN  : A_DIN;
       a_mask    = a_select ? A_BIST_BM   : A_BM;
 
-      if (a_select !== a_last_bist && (a_enable === 1'b1 || a_last_enable === 1'b1)) begin
+      // No history before the first edge, whose start state may be random
+      if (a_started && a_select !== a_last_bist &&
+          (a_enable === 1'b1 || a_last_enable === 1'b1)) begin
         violation($sformatf("%m: port A accessed in a cycle next to a BIST_EN change"));
       end
       if (a_enable === 1'b1 && A_DLY !== 1'b1) begin
@@ -212,7 +214,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       b_data    = b_select ? B_BIST_DIN  : B_DIN;
       b_mask    = b_select ? B_BIST_BM   : B_BM;
 
-      if (b_select !== b_last_bist && (b_enable === 1'b1 || b_last_enable === 1'b1)) begin
+      // No history before the first edge, whose start state may be random
+      if (b_started && b_select !== b_last_bist &&
+          (b_enable === 1'b1 || b_last_enable === 1'b1)) begin
         violation($sformatf("%m: port B accessed in a cycle next to a BIST_EN change"));
       end
       if (b_enable === 1'b1 && B_DLY !== 1'b1) begin

@@ -1,0 +1,138 @@
+// =============================================================================
+// ref_ingest.sv
+// Reference strip stream into the window band
+// =============================================================================
+
+module ref_ingest
+  import leros_ime_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic [63:0]        ref_tdata,
+  input  logic               ref_tvalid,
+  output logic               ref_tready,
+  input  logic               ref_tlast,
+  input  logic               ref_tuser,
+
+  input  logic               hold_core,
+  input  logic [STRIP_W-1:0] search_strip,
+  input  logic               check_valid,
+  input  logic               check_frame_start,
+
+  output logic [7:0]         window_a_en,
+  output logic [7:0]         window_a_addr,
+  output logic [63:0]        window_a_din,
+
+  output logic [STRIP_W-1:0] strips_written,
+  output logic               ref_err
+);
+
+  logic [5:0]         beat_q;
+  logic [STRIP_W-1:0] strip_q;
+  logic               ready_q;
+  logic               accept;
+  logic               last_beat;
+
+  assign ref_tready = ready_q & ~hold_core;
+  assign accept     = ref_tvalid & ref_tready;
+  assign last_beat  = beat_q == 6'd63;
+
+  // ---------------------------------------------------------------------------
+  // Beat and strip count
+  // ---------------------------------------------------------------------------
+
+  // Strip k is taken only while k <= search_strip + 15. The band holds 16
+  // strips, so this keeps the refill off the three strips that the oldest
+  // unfinished search reads. ref_tvalid only selects between the two
+  // outcomes of the current beat.
+  logic [STRIP_W-1:0] ahead;
+  logic               room_now;
+  logic               room_after;
+
+  assign ahead      = strip_q - search_strip;
+  assign room_now   = ahead < 16;
+  assign room_after = ahead < 15;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_q  <= '0;
+      strip_q <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      if (accept) begin
+        beat_q <= beat_q + 6'd1;
+      end
+      if (accept && last_beat) begin
+        strip_q <= strip_q + 1'b1;
+        ready_q <= room_after;
+      end else begin
+        ready_q <= room_now;
+      end
+    end
+  end
+
+  assign strips_written = strip_q;
+
+  // ---------------------------------------------------------------------------
+  // Band write
+  // ---------------------------------------------------------------------------
+
+  // Band x = 16 * (k mod 16) + 8 * half, so a beat lands in macros
+  // 4 * k[0] + 2 * half and the next one, at address row * 8 + k[3:1]. Even
+  // macros always take pixels 0 to 3 and odd macros pixels 4 to 7.
+  logic [2:0] first_macro;
+
+  assign first_macro = {strip_q[0], beat_q[0], 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_a_en <= '0;
+    end else begin
+      window_a_en <= accept ? (8'b0000_0011 << first_macro) : 8'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_a_addr <= {beat_q[5:1], strip_q[3:1]};
+    window_a_din  <= ref_tdata;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Framing check
+  // ---------------------------------------------------------------------------
+
+  // tuser is kept per band slot and compared when a search starts: its left
+  // strip must carry the frame start exactly when the search starts a frame,
+  // and the two strips to the right never.
+  logic [15:0] frame_mark_q;
+  logic [3:0]  slot_left;
+  logic [3:0]  slot_middle;
+  logic [3:0]  slot_right;
+  logic        framing_error;
+  logic        mark_error;
+
+  assign slot_left   = search_strip[3:0];
+  assign slot_middle = search_strip[3:0] + 4'd1;
+  assign slot_right  = search_strip[3:0] + 4'd2;
+
+  assign framing_error = accept & ((ref_tlast != last_beat) | (ref_tuser & (beat_q != 6'd0)));
+  assign mark_error    = (frame_mark_q[slot_left] != check_frame_start)
+                       | frame_mark_q[slot_middle]
+                       | frame_mark_q[slot_right];
+
+  always_ff @(posedge clk) begin
+    if (accept && beat_q == 6'd0) begin
+      frame_mark_q[strip_q[3:0]] <= ref_tuser;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_err <= 1'b0;
+    end else if (framing_error || (check_valid && mark_error)) begin
+      ref_err <= 1'b1;
+    end
+  end
+
+endmodule
