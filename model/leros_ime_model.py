@@ -34,7 +34,7 @@ VECTOR_BITS     = 10
 SAD_BITS        = 16
 COSTED_BITS     = 17
 COST_BITS       = 18
-LANES_DEFAULT   = 8
+LANES_DEFAULT   = 6
 LANES_RANGE     = range(6, 11)
 
 PART_16X16       = 0

@@ -4,7 +4,7 @@
 // =============================================================================
 
 `ifndef LEROS_IME_LANES
-`define LEROS_IME_LANES 8
+`define LEROS_IME_LANES 6
 `endif
 
 package leros_ime_pkg;
