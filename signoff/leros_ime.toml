@@ -9,7 +9,7 @@ design  = "design.json"
 related_clocks = [["clk", "lite_clk", "axil_aclk"]]
 
 [files]
-synth = "build/synth/leros_ime.v"
+synth = "build/flow/synth/leros_ime.v"
 
 # ----------------------------------------------------------------------------
 # Modes

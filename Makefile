@@ -1,0 +1,165 @@
+# ------------------------------------------------------------------------------
+# Makefile  Build, layout and check targets of leros_ime
+# ------------------------------------------------------------------------------
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN      := leros_ime
+PYTHON      ?= python3
+LANES       ?= $(shell awk '/define LEROS_IME_LANES/ { print $$3 }' rtl/leros_ime_pkg.sv)
+TRIAL_LANES ?= 6 7 8 9 10
+
+BUILD       := build
+FLOW        := $(BUILD)/flow
+SYNTH       := $(FLOW)/synth
+LOGS        := $(FLOW)/logs
+REPORTS     := $(FLOW)/reports
+EQUIVALENCE := $(FLOW)/equivalence
+TRIAL       := $(FLOW)/trial
+
+setting        = $(shell $(PYTHON) flow/design.py flow/settings.tcl $(1))
+CELL_LIB_SLOW  := $(call setting,cell_lib_slow)
+MACRO_LIB_SLOW := $(call setting,macro_lib_slow)
+RTL            := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+FLOW_SCRIPTS := flow/open.tcl flow/settings.tcl flow/design.py
+CONSTRAINTS  := $(wildcard constraints/*.tcl constraints/*.sdc)
+NETLIST      := $(SYNTH)/$(DESIGN).v
+
+export FLOW_DIR := $(FLOW)
+export NETLIST
+export SDC      := constraints/flow.sdc
+
+include $(wildcard tools/*.mk)
+
+.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan trial clean
+
+all: place
+
+$(FLOW) $(LOGS) $(REPORTS):
+	mkdir -p $@
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(FLOW)/rtl.f: design.json | $(FLOW)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+
+$(NETLIST): $(RTL) $(FLOW)/rtl.f $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl | $(LOGS) $(REPORTS)
+	$(call synthesize,$(FLOW)/rtl.f,$(SYNTH),constraints/flow.sdc,LEROS_IME_LANES=$(LANES)) 2>&1 | tee $(LOGS)/1_synth.log
+	$(PYTHON) flow/cell_count.py --settings flow/settings.tcl --netlist $@ | tee $(REPORTS)/synth_cells.txt
+
+synth: $(NETLIST)
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan flops, pins and power grid
+# ------------------------------------------------------------------------------
+$(FLOW)/floorplan_place.tcl: $(NETLIST) flow/floorplan.py $(FLOW_SCRIPTS)
+	$(PYTHON) flow/floorplan.py --settings flow/settings.tcl --netlist $(NETLIST) \
+	    --tcl $@ --json $(FLOW)/floorplan.json | tee $(REPORTS)/floorplan.txt
+
+$(FLOW)/pins_place.tcl: $(FLOW)/floorplan_place.tcl flow/pins.py
+	$(PYTHON) flow/pins.py --settings flow/settings.tcl --netlist $(NETLIST) \
+	    --geometry $(FLOW)/floorplan.json --tcl $@
+
+$(FLOW)/2_1_floorplan.odb: $(FLOW)/floorplan_place.tcl flow/floorplan.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
+	$(call layout,flow/floorplan.tcl) 2>&1 | tee $(LOGS)/2_1_floorplan.log
+
+$(FLOW)/2_2_scan_swap.odb: $(FLOW)/2_1_floorplan.odb flow/scan_swap.tcl
+	$(call layout,flow/scan_swap.tcl) 2>&1 | tee $(LOGS)/2_2_scan_swap.log
+
+$(FLOW)/2_3_pins.odb: $(FLOW)/2_2_scan_swap.odb $(FLOW)/pins_place.tcl flow/pins.tcl
+	$(call layout,flow/pins.tcl) 2>&1 | tee $(LOGS)/2_3_pins.log
+
+$(FLOW)/2_4_power.odb: $(FLOW)/2_3_pins.odb flow/power.tcl
+	$(call layout,flow/power.tcl) 2>&1 | tee $(LOGS)/2_4_power.log
+
+floorplan: $(FLOW)/2_4_power.odb
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+$(FLOW)/3_1_place.odb: $(FLOW)/2_4_power.odb flow/place.tcl
+	$(call layout,flow/place.tcl) 2>&1 | tee $(LOGS)/3_1_place.log
+
+$(FLOW)/3_2_scan_stitch.odb: $(FLOW)/3_1_place.odb flow/scan_stitch.tcl
+	$(call layout,flow/scan_stitch.tcl) 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
+
+$(FLOW)/3_3_place_detail.odb: $(FLOW)/3_2_scan_stitch.odb flow/place_detail.tcl
+	$(call layout,flow/place_detail.tcl) 2>&1 | tee $(LOGS)/3_3_place_detail.log
+
+$(REPORTS)/place_func.rpt: $(FLOW)/3_3_place_detail.odb flow/report.tcl | $(REPORTS)
+	STAGE=3_3_place_detail MODE=func SDC=constraints/func.sdc \
+	    $(call layout,flow/report.tcl) 2>&1 | tee $(LOGS)/3_4_report.log
+
+$(FLOW)/$(DESIGN)_placed.png: $(FLOW)/3_3_place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW)/3_3_place_detail.def IMAGE=$@ WIDTH=1200 \
+	    openroad -exit flow/picture.tcl 2>&1 | tee $(LOGS)/3_5_picture.log
+
+place: $(REPORTS)/place_func.rpt $(FLOW)/$(DESIGN)_placed.png
+
+# ------------------------------------------------------------------------------
+# Continuous integration: synthesis through global placement
+# ------------------------------------------------------------------------------
+CI_MODES      := flow func mbist shift
+SIGNOFF_MODES := func mbist shift
+
+$(REPORTS)/checks_%.txt: $(FLOW)/3_1_place.odb flow/checks.tcl $(CONSTRAINTS) | $(REPORTS)
+	STAGE=3_1_place MODE=$* SDC=constraints/$*.sdc \
+	    $(call layout,flow/checks.tcl) 2>&1 | tee $(LOGS)/checks_$*.log
+
+ci-flow: $(foreach mode,$(CI_MODES),$(REPORTS)/checks_$(mode).txt) $(EQUIVALENCE)/place/result.txt
+	cat $(foreach mode,$(SIGNOFF_MODES),$(REPORTS)/checks_$(mode)_unconstrained.txt) | sort | uniq -c \
+	    | awk '$$1 == $(words $(SIGNOFF_MODES)) { print "untimed in every mode: " $$2; failed = 1 } END { exit failed }'
+
+# ------------------------------------------------------------------------------
+# Equivalence with the RTL
+# ------------------------------------------------------------------------------
+$(EQUIVALENCE)/reference.v: $(RTL) $(FLOW)/rtl.f | $(LOGS)
+	mkdir -p $(EQUIVALENCE)
+	$(call reference,$(FLOW)/rtl.f,$@,LEROS_IME_LANES=$(LANES)) 2>&1 | tee $(LOGS)/equivalence_reference.log
+
+# $(call prove_netlist,NAME,NETLIST): the checker's folder holds its inputs in in/
+define prove_netlist
+	rm -rf $(EQUIVALENCE)/$(1)
+	mkdir -p $(EQUIVALENCE)/$(1)/in
+	cp $(EQUIVALENCE)/reference.v $(EQUIVALENCE)/reference.v.boxes $(2) $(EQUIVALENCE)/$(1)/in/
+	cp -r $(SYNTH)/stages $(EQUIVALENCE)/$(1)/in/stages
+	$(call equivalence_job,$(EQUIVALENCE)/$(1),reference.v,$(notdir $(2)),stages)
+	($(call prove,$(EQUIVALENCE)/$(1))) 2>&1 | tee $(LOGS)/equivalence_$(1).log
+	echo pass > $(EQUIVALENCE)/$(1)/result.txt
+endef
+
+$(EQUIVALENCE)/synth/result.txt: $(EQUIVALENCE)/reference.v $(NETLIST)
+	$(call prove_netlist,synth,$(NETLIST))
+
+$(EQUIVALENCE)/place/result.txt: $(EQUIVALENCE)/reference.v $(FLOW)/3_1_place.odb
+	$(call prove_netlist,place,$(FLOW)/3_1_place.v)
+
+eqcheck: $(EQUIVALENCE)/synth/result.txt
+
+# ------------------------------------------------------------------------------
+# Early sign-off and floorplan checks
+# ------------------------------------------------------------------------------
+early: $(FLOW)/3_1_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW)/3_1_place.def
+
+check-floorplan: $(FLOW)/3_3_place_detail.odb
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	    --def $(FLOW)/3_3_place_detail.def
+
+# ------------------------------------------------------------------------------
+# Trial synthesis over the lane count
+# ------------------------------------------------------------------------------
+$(TRIAL)/lanes_%/$(DESIGN).v: $(RTL) $(FLOW)/rtl.f $(CONSTRAINTS) tools/synth.tcl | $(LOGS)
+	$(call synthesize,$(FLOW)/rtl.f,$(TRIAL)/lanes_$*,constraints/flow.sdc,LEROS_IME_LANES=$*) \
+	    > $(LOGS)/trial_lanes_$*.log 2>&1
+
+trial: $(foreach lanes,$(TRIAL_LANES),$(TRIAL)/lanes_$(lanes)/$(DESIGN).v)
+	$(PYTHON) flow/cell_count.py --settings flow/settings.tcl \
+	    $(foreach lanes,$(TRIAL_LANES),--netlist $(TRIAL)/lanes_$(lanes)/$(DESIGN).v --label $(lanes)) \
+	    | tee $(REPORTS)/trial.txt
+
+clean:
+	rm -rf $(FLOW)

@@ -1,0 +1,156 @@
+# ------------------------------------------------------------------------------
+# scan_stitch.tcl  Scan chains by place
+# ------------------------------------------------------------------------------
+set previous 3_1_place
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set twins [dict values $scan_swap]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc plain {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    if {[$iterm getNet] eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "scan_q_[incr ::scan_nets]"]
+        $iterm connect $net
+    }
+    $iterm getNet
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $twins} {
+        lappend flops $inst
+    }
+}
+
+# A synchronizer's first stage may feed only its second stage, so the two go
+# into a chain as one unit, first stage ahead.
+set follower {}
+foreach inst $flops {
+    set first 0
+    foreach pattern $scan_sync_first {
+        if {[string match $pattern [plain $inst]]} {
+            set first 1
+        }
+    }
+    if {!$first} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ni $flops} {
+        error "synchronizer stage [plain $inst] does not feed exactly one scan flop"
+    }
+    dict set follower $inst [[lindex $loads 0] getInst]
+}
+set followers [dict values $follower]
+
+set units {}
+foreach inst $flops {
+    if {$inst in $followers} {
+        continue
+    }
+    set members [list $inst]
+    if {[dict exists $follower $inst]} {
+        lappend members [dict get $follower $inst]
+    }
+    lappend units [list {*}[centre $inst] $members]
+}
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+# Strips of equal flop count from west to east, each chain running north up
+# the west half of its strip and back south down the east half, so that it
+# starts and ends near the scan pins on the south edge.
+set units [lsort -integer -index 0 $units]
+set total [llength $flops]
+set chains {}
+set chain {}
+set count 0
+set index 0
+foreach unit $units {
+    lappend chain $unit
+    incr count [llength [lindex $unit 2]]
+    if {$count >= ($index + 1) * $total / double($scan_chains) && $index < $scan_chains - 1} {
+        lappend chains $chain
+        set chain {}
+        incr index
+    }
+}
+lappend chains $chain
+if {[llength $chains] != $scan_chains} {
+    error "made [llength $chains] chains, not $scan_chains"
+}
+
+set report [open $build/scan_chains.txt w]
+puts $report "# chain length first last"
+set index 0
+foreach chain $chains {
+    set middle [lindex [lsort -integer -index 0 $chain] [expr {[llength $chain] / 2}] 0]
+    set up   [lsort -integer -index 1 [lmap unit $chain { if {[lindex $unit 0] <  $middle} { set unit } else continue }]]
+    set down [lsort -integer -decreasing -index 1 [lmap unit $chain { if {[lindex $unit 0] >= $middle} { set unit } else continue }]]
+    set order {}
+    foreach unit [concat $up $down] {
+        lappend order {*}[lindex $unit 2]
+    }
+
+    # Head from scan_in, each flop from the one before, tail to scan_out
+    set head [$block findBTerm "scan_in\[$index\]"]
+    set tail [$block findBTerm "scan_out\[$index\]"]
+    if {$head eq "NULL" || $tail eq "NULL"} {
+        error "no scan ports for chain $index"
+    }
+    if {[$head getNet] eq "NULL"} {
+        $head connect [odb::dbNet_create $block "scan_in_$index"]
+    }
+    set previous_net [$head getNet]
+    foreach inst $order {
+        set scan_in [$inst findITerm SCD]
+        $scan_in disconnect
+        $scan_in connect $previous_net
+        set previous_net [output_net $inst]
+    }
+    set constant [$tail getNet]
+    $tail disconnect
+    $tail connect $previous_net
+
+    # The tie cell that held scan_out low goes once nothing reads it
+    if {$constant ne "NULL" && [llength [$constant getBTerms]] == 0} {
+        set readers 0
+        foreach iterm [$constant getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr readers
+            }
+        }
+        if {!$readers} {
+            foreach iterm [$constant getITerms] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+            odb::dbNet_destroy $constant
+        }
+    }
+    puts $report [format "%2d %5d %s %s" $index [llength $order] [plain [lindex $order 0]] [plain [lindex $order end]]]
+    incr index
+}
+close $report
+
+set lengths [lmap chain $chains { tcl::mathop::+ {*}[lmap unit $chain { llength [lindex $unit 2] }] }]
+puts "scan chains: [llength $chains], flops $total, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+write_db $build/3_2_scan_stitch.odb

@@ -1,0 +1,113 @@
+# ------------------------------------------------------------------------------
+# settings.tcl  Layout settings by stage
+# ------------------------------------------------------------------------------
+# Plain 'set NAME VALUE' lines only: the Python scripts of the flow read
+# this file too.
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+set design              leros_ime
+set kit                 $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform            $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef            $platform/lef/sg13g2_tech.lef
+set cell_lef            $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_lef           $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+set cell_lib_slow       $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_lib_slow      $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+set rc_settings         $platform/setRC.tcl
+set site                CoreSite
+set site_width          0.48
+set row_height          3.78
+set dont_use            {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll*}
+set threads             4
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set utilization         0.53
+set aspect_ratio        1.6
+set die_margin_x        9.6
+set die_margin_y        7.56
+set macro_master        RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_rows          7
+set column_gap          4.8
+set back_gap            3.78
+set macro_halo          4.8
+
+# Macros facing each channel, top channel first. Each channel takes its
+# macros in name order: upper row west, upper row east, lower row west,
+# lower row east. The top channel has only the row below it.
+set channel_macros {
+    {u_nv_*/*}
+    {u_win_[0246]/*}
+    {u_win_[1357]/*}
+    {u_cur_*/*}
+}
+
+# Down each column the rows alternate, so that pin edges face a channel
+set row_orientations    {MX R0 MX R0 MX R0 MX}
+
+# ------------------------------------------------------------------------------
+# Tracks and routing layers
+# ------------------------------------------------------------------------------
+set track_pitch_x       0.48
+set track_pitch_y       0.42
+set signal_layers       {Metal1 Metal5}
+set supply_top_layer    TopMetal1
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+set pin_layer_h         Metal3
+set pin_layer_v         Metal4
+set pin_pitch_min       0.96
+
+# Edge, span and ports of each group. A span is 'channel N' (west edge, the
+# mouth of channel N counted from the top, 0 being the top channel), or
+# 'logic FROM TO' (share of the logic region's extent along that edge).
+set pin_groups {
+    west   {channel 1}        {ref_tdata[31:0] ref_tvalid ref_tlast ref_tuser ref_tready}
+    west   {channel 2}        {ref_tdata[63:32]}
+    west   {channel 3}        {cur_*}
+    east   {logic 0.55 0.95}  {fv_*}
+    east   {logic 0.05 0.50}  {res_*}
+    north  {logic 0.04 0.76}  {axil_*}
+    north  {logic 0.82 0.96}  {tck tms tdi tdo trst_n}
+    south  {logic 0.02 0.42}  {scan_in[7:0] scan_out[7:0]}
+    south  {logic 0.44 0.56}  {rst_n test_mode clk scan_en}
+    south  {logic 0.58 0.98}  {scan_in[15:8] scan_out[15:8]}
+}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# TopMetal1 trunk width. The tech LEF gives TopMetal1 a DCCURRENTDENSITY of
+# 15 mA/um, 9 mA/um at the 60% derate. One tap carries 25 mA, so a trunk fed
+# from one end needs 2.8 um. The trunk is made 6 um, which still holds 50 mA
+# where one tap feeds the whole trunk, and keeps its own IR drop small.
+set trunk_width         6.0
+set trunk_spacing       4.0
+set strap_width         2.2
+set strap_spacing       2.2
+set strap_count         24
+set rail_width          0.44
+set macro_m5_width      3.0
+set macro_m5_pitch      15.12
+set tap_length          10.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_chains         16
+set scan_swap           {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_exclude        {u_tap/*}
+set scan_sync_first     {*/meta_q*}
+set scan_enable_port    scan_en
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density       0.60
+set place_seed          1
+
