@@ -1,0 +1,56 @@
+# ------------------------------------------------------------------------------
+# flow.mk  Synthesis, layout and equivalence tool commands
+# ------------------------------------------------------------------------------
+
+SYNTHESIS_TOOL   := gatesyn
+LAYOUT_TOOL      := laypnr
+EQUIVALENCE_TOOL := eqcheck
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# $(call synthesize,FILE_LIST,OUT_DIR,SDC,DEFINES)
+synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4)
+
+# $(call reference,FILE_LIST,OUT_FILE,DEFINES): the RTL as the golden design
+reference = $(SYNTHESIS_TOOL) ref --top $(DESIGN) --lib $(CELL_LIB_SLOW) --lib $(MACRO_LIB_SLOW) \
+	$(foreach define,$(3),-D $(define)) --findings $(2).found -o $(2) -f $(1)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+# $(call layout,SCRIPT)
+layout = $(LAYOUT_TOOL) -exit $(1)
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+# The checker refuses inputs in its working folder and paths through links,
+# so it runs in the resolved folder with its inputs one level below.
+EQUIVALENCE_WALL    := 1800
+EQUIVALENCE_THREADS := 4
+
+# $(call equivalence_job,FOLDER,GOLDEN,CANDIDATE,STAGES)
+define equivalence_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/$(notdir $(2))', 'in/$(notdir $(2)).boxes']" \
+	  "  - ['in/$(notdir $(3))', 'in/$(notdir $(2)).boxes']" \
+	  "verilog_design1_top: $(DESIGN)" \
+	  "verilog_design2_top: $(DESIGN)" \
+	  "liberty_files: ['$(CELL_LIB_SLOW)', '$(MACRO_LIB_SLOW)']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk, tck]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/$(notdir $(4))']" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" \
+	  "budget_wall_s: $(EQUIVALENCE_WALL)" \
+	  "threads: $(EQUIVALENCE_THREADS)" > $(1)/job.yaml
+endef
+
+# $(call prove,FOLDER)
+prove = cd "$$(realpath $(1))" && $(EQUIVALENCE_TOOL) --config job.yaml
