@@ -163,3 +163,48 @@ trial: $(foreach lanes,$(TRIAL_LANES),$(TRIAL)/lanes_$(lanes)/$(DESIGN).v)
 
 clean:
 	rm -rf $(FLOW)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+CI          := $(BUILD)/ci
+CI_STEPS    := model cases rtl-signoff ci-flow eqcheck early check-floorplan floorplan-faults
+CI_SIGNOFF  := lock,design,bench,coverage,mutants
+
+.PHONY: ci model cases rtl-signoff floorplan-faults
+
+model:
+	$(PYTHON) model/leros_ime_model.py --selftest
+
+# Committed cases must equal what their generators write now
+cases:
+	rm -rf $(CI)/cases
+	$(PYTHON) model/gen_cases.py --out $(CI)/cases > /dev/null
+	$(PYTHON) model/gen_correction_cases.py --out $(CI)/cases/unit_correction > /dev/null
+	for case in $$(ls $(CI)/cases); do diff -r -q tests/cases/$$case $(CI)/cases/$$case || exit 1; done
+
+rtl-signoff:
+	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_rtl
+
+floorplan-faults:
+	for bad in tests/cases/floorplan/*.def; do \
+	    if $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --def $$bad > $(CI)/$$(basename $$bad).log 2>&1; then \
+	        echo "floorplan check passed the bad input $$bad"; exit 1; \
+	    else echo "floorplan check fails on $$bad as it must"; fi; \
+	done
+
+# One line per step, then the count of passed and failed steps
+ci:
+	mkdir -p $(CI)
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=pass; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; tail -n 30 $(CI)/$$step.log; \
+	    fi; \
+	    echo "$$verdict  $$step  $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
