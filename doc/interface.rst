@@ -229,7 +229,7 @@ Address  Name      Access  Reset        Fields
 0x18     PARAMS    RO      LANES, R     [7:0] LANES, [15:8] R (candidate rows)
 =======  ========  ======  ===========  ====================================================
 
-PARAMS reads the synthesized values, for example 0x0000_1008 at LANES = 8.
+PARAMS reads the synthesized values, 0x0000_0A06 at LANES = 6.
 The STATUS bits are given in the table below.
 
 ===  ============  ============================================================  ===============

@@ -33,9 +33,10 @@ stage returns one final-vector transfer (``fv``) per macroblock, and each
 correction ends with a result transfer (``res``).
 
 The block holds 14 SRAM macros and about 32,000 standard cells (estimate).
-The lane count LANES is a package parameter (``leros_ime_pkg``, default 8).
-Every value from 6 to 10 is supported, and trial synthesis picks the value
-whose cell count comes nearest that estimate.
+The lane count LANES is a package parameter (``leros_ime_pkg``). Every value
+from 6 to 10 is supported, and trial synthesis picks the value whose cell
+count comes nearest that estimate. That value is 6, so the search covers dx
+from -16 to +15 and dy from -5 to +4.
 
 2 Interfaces
 ============
@@ -587,9 +588,10 @@ default rule. The functional engine is clock-gated per unit through
 
 A 720p30 stream has 80 x 45 = 3,600 macroblocks per frame and 108,000 per
 second. At 133.33 MHz that allows 1,234 cycles per macroblock. The search
-takes 1,024 cycles at LANES = 8 (4 groups x 16 rows x 16 cycles) and about 35
-more for fill and hand-over, so a macroblock takes about 1,059 cycles, 14%
-inside the budget. The goal of 1,100 cycles keeps 11% in hand.
+takes 1,024 cycles at LANES = 8 (4 groups x 16 rows x 16 cycles) and 960 at
+LANES = 6 (6 groups x 10 rows x 16 cycles), with about 20 more for fill and
+hand-over. At LANES = 6 a macroblock therefore takes about 980 cycles, 21%
+inside the budget, and the goal of 1,100 cycles holds at every lane count.
 
 15.2 Memories
 -------------
