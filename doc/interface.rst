@@ -302,8 +302,9 @@ Bits      Field    Meaning
 ========  =======  ======================================================================================
 
 The first failing address of a macro is the address of its first mismatching
-read, with the port A pass before the port B pass. The macro numbers m are
-given in the table below.
+read, with the port A pass before the port B pass. A macro whose reads all
+matched has a first failing address of 0. The macro numbers m are given in
+the table below.
 
 =======  =============================================
 m        Macro

@@ -676,16 +676,16 @@ from the counts. The check mode recomputes ``res.hex`` from the other four
 files. Results depend on LANES only through R, so they are the same at 8, 9
 and 10 lanes and differ at 6 and 7. The cases are given in the table below.
 
-==========  =======================  ===========  =========  =========
-Case        Frames (W x H, lambda)   Macroblocks  cur beats  ref beats
-==========  =======================  ===========  =========  =========
-workload    8 x 2, 4                 16           512        1,280
-widths      1 to 4 x 3, 2 to 8       30           960        3,456
-wide        80 x 2, 4                160          5,120      10,496
-predictors  five directed frames, 4  27           864        2,880
-frames      five frames, 0 to 255    22           704        2,560
-small       3 x 2, 4                 6            192        640
-==========  =======================  ===========  =========  =========
+==========  ==============================  ===========  =========  =========
+Case        Frames (W x H, lambda)          Macroblocks  cur beats  ref beats
+==========  ==============================  ===========  =========  =========
+workload    8 x 2, 4                        16           512        1,280
+widths      1 x 17 and 2 to 4 x 3, 2 to 8   44           1,408      6,144
+wide        80 x 2, 4                       160          5,120      10,496
+predictors  six directed frames, 4          45           1,440      4,288
+frames      five frames, 0 to 255           22           704        2,560
+small       3 x 2, 4                        6            192        640
+==========  ==============================  ===========  =========  =========
 
 The random cases copy each 8x8 block from the reference at one of one, two or
 four vectors per macroblock (dx -16 to +15, dy -8 to +7) and add noise of up to
@@ -697,6 +697,15 @@ every 2 or 8 pixels, so each block ties along dx and the true predictor
 decides. It holds every case of findings R2 and R3 of the Leros-IME Design
 Review, intra above and above-right over an inter left (8,0), the right 8x16
 half taking the left half as A with C intra or unavailable, and C taken from D.
+Its sixth frame has flat pixels, so every candidate has the same SAD and the
+search-time cost alone decides which four candidates the tracker keeps. Its
+neighbour vectors are chosen so that the correction picks entries of every
+rank and vector differences of every code length. The widths case holds one
+frame 17 macroblock rows tall, so the row counter passes 16.
+
+Every run holds the ``fv`` transfer of a frame's last macroblock until the
+first result of the next frame has arrived, which the flow-control rules
+allow because a first-row search waits for no final vectors.
 
 The testbench runs are workload, widths, wide, backpressure, predictors,
 frames, core_reset, lite_reset, tap_mbist and strips_late. Each has a watchdog

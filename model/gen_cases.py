@@ -222,6 +222,51 @@ def predictor_frames(rng):
 
 
 # -----------------------------------------------------------------------------
+# Directed cost frames
+# -----------------------------------------------------------------------------
+
+def flat_frame(width, height, lam, level=128):
+    """Every candidate has the same SAD, so the vector costs alone fill the tracker."""
+    return SourceFrame(FrameConfig(width, height, lam),
+                       np.full((MB * height, MB * width), level, dtype=np.uint8),
+                       np.full(padded_shape(width, height), level, dtype=np.uint8), [])
+
+
+def cost_frame():
+    """Flat frame whose neighbour vectors steer the tracker and the correction."""
+    # In the first row the search predictor is (0,0), so every partition keeps
+    # (0,0), (0,-4), (-4,0) and (4,0) in that order. Each check in the second
+    # row sits at an odd column and reads columns c-1 to c+1 of the first row.
+    zero = (0, 0)
+    far = (-400, 0)
+    frame = flat_frame(9, 2, 4)
+    first_row = [
+        inter_fv((4, 40), zero, zero),          # rank 3 wins at a y difference of -40
+        inter_fv(zero, (-4, 0), zero),
+        inter_fv(zero, zero, far),
+        inter_fv(zero, far, zero),
+        inter_fv(zero, (2, 0), far),
+        inter_fv(zero, zero, zero),
+        inter_fv(zero, (186, 0), (100, 0)),
+        inter_fv(zero, zero, zero),
+        inter_fv(zero, zero, (400, 0)),
+    ]
+    second_row = [
+        inter_fv(far, far, zero),               # 8x8 mode, block 0 takes rank 2
+        inter_fv(zero, zero, zero),
+        inter_fv(far, (60, 16), zero),          # lower 16x8 predictor far from its entries
+        inter_fv(zero, zero, zero),
+        inter_fv((8, 0), (8, 0), zero),         # search predictor (2,0), true one (8,0)
+        inter_fv(zero, zero, zero),
+        inter_fv((60, 0), (60, 0), zero),       # search predictor (186,0), x difference -126 at dx 15
+        inter_fv(zero, zero, zero),
+        inter_fv(zero, zero, zero),
+    ]
+    frame.fv = [model.pack_fv(fv) for fv in first_row + second_row]
+    return frame
+
+
+# -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
 
@@ -229,11 +274,13 @@ def case_frames(name, rng):
     if name == "workload":
         return [moving_frame(rng, 8, 2, 4)]
     if name == "widths":
-        return [moving_frame(rng, width, 3, lam) for width, lam in ((1, 4), (2, 8), (3, 2), (4, 6))]
+        # The 1-wide frame has 17 rows, so the row count reaches its fifth bit
+        return [moving_frame(rng, width, height, lam)
+                for width, height, lam in ((1, 17, 4), (2, 3, 8), (3, 3, 2), (4, 3, 6))]
     if name == "wide":
         return [moving_frame(rng, 80, 2, 4)]
     if name == "predictors":
-        return predictor_frames(rng)
+        return predictor_frames(rng) + [cost_frame()]
     if name == "frames":
         return [moving_frame(rng, width, height, lam, extremes=True)
                 for width, height, lam in ((2, 2, 4), (5, 1, 255), (1, 3, 0), (3, 2, 17), (4, 1, 9))]

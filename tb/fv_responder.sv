@@ -28,6 +28,7 @@ module fv_responder #(
   // ---------------------------------------------------------------------------
 
   logic [63:0] vectors [0:CAPACITY-1];
+  bit          frame_end [0:CAPACITY-1];
   int          case_count;
   int          repeats;
   int          delay_min;
@@ -69,7 +70,24 @@ module fv_responder #(
   task automatic load(input string path, input int count);
     case_count = count;
     $readmemh(path, vectors);
+    clear_frame_ends();
   endtask
+
+  // The transfer of a frame's last macroblock waits for the next frame's
+  // first result, which needs no final vectors of the frame before
+  task automatic mark_frame_end(input int index);
+    frame_end[index % CAPACITY] = 1'b1;
+  endtask
+
+  task automatic clear_frame_ends();
+    for (int i = 0; i < CAPACITY; i++) begin
+      frame_end[i] = 1'b0;
+    end
+  endtask
+
+  function automatic bit waits_for_next_frame(input int index);
+    return frame_end[index % CAPACITY] && results < index + 2;
+  endfunction
 
   task automatic set_delay(input int minimum, input int maximum);
     delay_min = minimum;
@@ -135,7 +153,8 @@ module fv_responder #(
       end
 
       if (!fv_valid && int'(sent) < case_count * repeats) begin
-        if ((int'(sent) < results && cycle >= due[sent % CAPACITY]) || (early && sent == 0)) begin
+        if ((int'(sent) < results && cycle >= due[sent % CAPACITY] && !waits_for_next_frame(int'(sent))) ||
+            (early && sent == 0)) begin
           fv_valid = 1'b1;
         end
       end

@@ -485,10 +485,14 @@ module leros_ime_tb;
     u_ref.repeats     = count;
     u_fv.repeats      = count;
     u_checker.repeats = count;
+    u_fv.clear_frame_ends();
     for (int p = 0; p < count; p++) begin
       for (int f = 0; f < frame_count; f++) begin
         u_cur.mark_frame(frame_first_mb[f]);
         u_ref.mark_frame(frame_first_strip[f]);
+        if (p > 0 || f > 0) begin
+          u_fv.mark_frame_end(p * case_mbs + frame_first_mb[f] - 1);
+        end
       end
     end
     cur_limit = case_mbs * count;
@@ -969,6 +973,7 @@ module leros_ime_tb;
 
   task automatic run_tap_mbist();
     logic [127:0] status;
+    logic [127:0] expected;
     logic [13:0]  fail_bits;
     logic [7:0]   first_address;
     int           polls;
@@ -1009,8 +1014,13 @@ module leros_ime_tb;
     expect_idle("before the MBIST run");
 
     // MBIST with one stuck-at bit in u_cur_1 (macro 9). A second request and
-    // a TAP reset during the run must leave it running.
+    // a TAP reset during the run must leave it running. Every other macro
+    // passes and reads a first failing address of 0.
     sram_fault_pkg::inject_fault(9, 8'h5A, 13, 1'b1);
+    expected                  = '0;
+    expected[1:0]             = 2'b11;
+    expected[2 + 9]           = 1'b1;
+    expected[16 + 8 * 9 +: 8] = 8'h5A;
     request_mbist();
     repeat (10) @(posedge clk);
     mbist_hold = 1'b1;
@@ -1037,6 +1047,8 @@ module leros_ime_tb;
       fail($sformatf("MBIST fail bits %b, expected only macro 9", fail_bits));
     end else if (first_address !== 8'h5A) begin
       fail($sformatf("MBIST first failing address of macro 9 is 0x%02h, expected 0x5a", first_address));
+    end else if (status !== expected) begin
+      fail($sformatf("MBIST status %032h, expected %032h", status, expected));
     end
     $display("MBIST status %032h after %0d polls", status, polls);
     expect_status(4'b1000, 4'b1001, "after the MBIST run");

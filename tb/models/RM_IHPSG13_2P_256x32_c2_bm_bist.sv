@@ -75,7 +75,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  logic [31:0] B_BIST_DIN;
   input  logic [31:0] B_BIST_BM;
 
-  // Each port works through its access in order within one process
+  // Each port works through its access in order, with blocking updates
   /* verilator lint_off BLKSEQ */
 
   // ---------------------------------------------------------------------------
@@ -155,9 +155,21 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   // Port A
   // ---------------------------------------------------------------------------
 
-  // The functional and BIST clocks are the same net in every use here, so
-  // one process serves both and a second trigger in one time step is ignored
-  always @(posedge A_CLK or posedge A_BIST_CLK) begin
+  // BIST_EN selects the clock as well as the pins. Where both clocks are one
+  // net, both processes wake and only the selected one serves the edge.
+  always @(posedge A_CLK) begin
+    if (A_BIST_EN !== 1'b1) begin
+      serve_a();
+    end
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN === 1'b1) begin
+      serve_a();
+    end
+  end
+
+  task automatic serve_a();
     if (!a_started || $time != a_time) begin
       a_select  = A_BIST_EN;
       a_enable  = a_select ? A_BIST_MEN  : A_MEN;
@@ -196,7 +208,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       a_time        = $time;
       a_started     = 1'b1;
     end
-  end
+  endtask
 
   assign A_DOUT = a_dout_q;
 
@@ -204,7 +216,19 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   // Port B
   // ---------------------------------------------------------------------------
 
-  always @(posedge B_CLK or posedge B_BIST_CLK) begin
+  always @(posedge B_CLK) begin
+    if (B_BIST_EN !== 1'b1) begin
+      serve_b();
+    end
+  end
+
+  always @(posedge B_BIST_CLK) begin
+    if (B_BIST_EN === 1'b1) begin
+      serve_b();
+    end
+  end
+
+  task automatic serve_b();
     if (!b_started || $time != b_time) begin
       b_select  = B_BIST_EN;
       b_enable  = b_select ? B_BIST_MEN  : B_MEN;
@@ -243,7 +267,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       b_time        = $time;
       b_started     = 1'b1;
     end
-  end
+  endtask
 
   assign B_DOUT = b_dout_q;
 
