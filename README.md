@@ -19,7 +19,8 @@ the three TopMetal1 supply trunks per rail.
 
 The block is not signed off. It has been taken through placement, and the
 clock tree, routing and the full sign-off run are the next work. The figures
-below come from runs on commit bbb1b40.
+below come from runs on commit 6580f40 (mutants and coverage) and bbb1b40
+(the rest), whose RTL is the same.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,7 +31,7 @@ below come from runs on commit bbb1b40.
 | Utilization at the start | 53% | 52.9% at floorplan, 54.6% after placement | `make place` |
 | Outline | about 1.6:1 | 2,616 x 1,637 um core (1.60:1) | `make floorplan` |
 | Line and branch coverage | 90% each | 98.8% and 94.7% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 73.3% and 95% | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off mutants |
 | Static IR drop | at most 1.6% at peak power | not run | |
 | Supply EM | under 60% of the DC limits at 1.25 times peak current | not run | |
 | Setup and hold, all modes and corners | no negative slack | not run | |
@@ -44,8 +45,10 @@ Closed:
 - The flow through detailed placement, with the equivalence proof of the
   placed netlist against the RTL and the floorplan check.
 
+- Mutants: every drawn mutant is caught (30 of 30, 20 of 20 in control).
+- CI (`make ci`) passes on a clean clone in 7.5 minutes.
+
 Open:
-- Mutants: 22 of 30 caught over all modules, against 26 needed.
 - Size: 41% above the planned 32,000 cells at the smallest accepted lane
   count. The tracker and the correction hold most of the excess.
 - Clock tree, routing, GDS, the full sign-off run, supply EM, IR drop and the
