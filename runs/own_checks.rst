@@ -1,0 +1,169 @@
+.. ============================================================================
+.. own_checks.rst
+.. Own checks on the final layout
+.. ============================================================================
+
+==============================
+Own checks on the final layout
+==============================
+
+1. Run
+======
+
+The own checks (``make own-checks``) were run on the final layout (die 2,697.12
+by 1,651.86 um) and on the power and IR results of its sign-off run, which
+used the peak workload at the typical corner and the six feed points of the
+configuration. Start utilization was read from the placed layout of the same
+floorplan. Skew and insertion were read at the slow corner with the parasitics
+that sign-off extracted. The simulations took the netlist written from the
+final layout, the kit's cell models with their timing off and the four-state
+simulator from an unknown start.
+
+2. Results
+==========
+
+The results of the checks are given in the table below.
+
+==========================  ==========================================================  =======
+Check                       Figure                                                      Verdict
+==========================  ==========================================================  =======
+Supply EM                   Metal1 rails 121.8% (VDD) and 141.5% (VSS), Metal5 67.9%    fail
+Six-tap feed                six TopMetal1 taps per rail, at 0.164 to 0.834 W            pass
+Clock trunks                3 of 409 trunk nets on the default rule                     fail
+Utilization                 54.5% placed, 56.2% final (fill excluded)                   pass
+Clock insertion and skew    ``clk`` 1.98 ns mean, 2.06 ns latest                        measured
+Scan shift                  16 chains of 543 to 544 flops (8,694), no bit lost          pass
+MBIST                       macro 3 fails at 0xA7, all others pass                      pass
+Four-state reset, RTL       every control output known, both release orders             pass
+Four-state reset, netlist   ``scan_out[15:0]`` unknown after reset                      fail
+==========================  ==========================================================  =======
+
+3. Supply EM
+============
+
+The run drew 129.2 mW. Each wire and via array is held to 60% of its
+DCCURRENTDENSITY at 1.25 times the run's current. The tap currents are given in
+the table below.
+
+===========  =========  ==========  ==========  ==============
+Tap          VDD x um   VDD mA      VSS mA      VDD at 1.25
+===========  =========  ==========  ==========  ==============
+south W/6    478.40     17.97       18.04       22.46
+south W/2    1350.56    25.92       25.87       32.40
+south 5W/6   2222.72    20.19       20.97       25.24
+north W/6    478.40     11.21       11.11       14.01
+north W/2    1350.56    15.72       15.26       19.65
+north 5W/6   2222.72    16.63       16.37       20.78
+all                     107.63      107.62      134.54
+===========  =========  ==========  ==========  ==============
+
+The taps at W/2 carry the most, not those at 5W/6. Their trunk runs over the
+east macro column, and its TopVia1 arrays feed the Metal5 straps over the macros
+as well as the logic. The trunk and its TopVia1 arrays stay at 36% and 29% of
+the limit.
+
+The macros take 0.21 mA (``u_nv_*``), 2.14 to 2.38 mA (``u_win_*``) and 3.04 to
+3.05 mA (``u_cur_*``) each, from their power in the same run. Their Via4 arrays
+reach at most 9.5% of the limit. The worst share on each layer is given in the
+table below.
+
+=========  ========  ========  ========  ===========================
+Layer      VDD       VSS       Over 60%  Worst place (VDD), um
+=========  ========  ========  ========  ===========================
+Metal1     121.8%    141.5%    3,686     (1403.51, 1508.22)
+Via1       20.1%     21.4%     0         (2222.72, 56.70)
+Metal2     3.0%      2.8%      0         (1350.36, 207.90)
+Via4       20.1%     21.4%     0         (2222.72, 56.70)
+Metal5     67.9%     54.4%     1         (1350.98, 18.90)
+TopVia1    28.9%     24.8%     0         (1350.56, 18.90)
+TopMetal1  36.0%     35.9%     0         (1350.56, 5.00)
+=========  ========  ========  ========  ===========================
+
+The Metal5 strap over ``u_cur_3`` next to the south tap at W/2 is a real
+overload, because its 3.3 mA is carried on by the rows at both of its ends.
+
+The Metal1 figures are in doubt. At the worst place, 0.37 mA enters the rail at
+x = 1403.25 um, where the only other row carries 0.5 uA, and the cells around
+are fill cells. No cell of the block draws more than 0.05 mA (55 uW). Over the
+rails the current file shows such steps again and again, often between 0.40 mA
+and under 1 uA on alternate short segments, which no real current does. Two in
+three of the VDD rail segments over the limit lie where decap cells meet the
+rail, and most of the others at fill cells. Only 515 of the 3,686 Metal1
+segments over the limit have their current carried on at both ends, and 88 rail
+segments that end at a Via1 array of a strap exceed it. The check keeps its
+verdict on the file as written. Rows in cell and macro pins (76,295 for VDD)
+are not judged, because those shapes belong to the cells.
+
+4. Clock structure
+==================
+
+Clock nets are traced from ``clk``, ``tck`` and the lite clock buffer
+(``u_lite_buf/X``). A net that drives a buffer, inverter, delay cell, clock gate
+or the test clock multiplexer is a trunk, and a net that drives only registers
+and macros is a leaf. The trunk counts on the doubled rule are 381 of 384 for
+``clk``, 7 of 7 for the lite clock and 18 of 18 for ``tck``, and all 1,188 leaf
+nets are on the default rule. The three trunks on the default rule are
+``clknet_leaf_0_clk``, which drives the first buffer level and a chain of three
+delay cells to the divider flop, and the two nets inside that chain
+(``net19582``, ``net19583``). ``axil_aclk`` drives only its port and may keep
+either rule.
+
+The arrivals at the register clock pins at the slow corner are given in the
+table below. The registers of the lite clock are counted under it, not under
+``clk``.
+
+============  =====  ===========  =======  =========  =========
+Clock         Sinks  Earliest ns  Mean ns  Latest ns  Spread ns
+============  =====  ===========  =======  =========  =========
+``clk``       8,632  1.011        1.978    2.064      0.928
+``lite_clk``  90     3.082        3.469    3.472      0.006
+``tck``       145    1.301        1.483    1.513      0.049
+============  =====  ===========  =======  =========  =========
+
+The earliest ``clk`` sink is the divider flop, which the tree builder clocks
+early on purpose.
+
+5. Simulations
+==============
+
+The scan shift ran at 40 ns with ``test_mode`` and ``scan_en`` at 1, and every
+chain returned its pattern unchanged after its own length.
+
+The MBIST run took a stuck-at-0 bit 21 at address 0xA7 of ``u_win_3``. The
+status read through the TAP after five polls was
+``00000000000000000000a70000000021``, which is done, no refusal, macro 3 failing
+and its first failing address 0xA7.
+
+In the four-state run every chain's last flop drives its ``scan_out`` directly.
+Those flops have no reset (the tail of chain 0 is
+``u_window_read/queue_capture_q[2][10]``), so ``scan_out`` stays unknown after
+both resets in either order. Every other control output is known.
+
+6. Checks on bad inputs
+=======================
+
+Each check was run on a hand-made bad input (``make own-checks-fail``) and
+failed as it must. The inputs and the lines they gave are listed in the table
+below.
+
+=========================  ===============================================  ====================================================
+Check                      Bad input                                        Failure
+=========================  ===============================================  ====================================================
+Supply EM                  a Via4 array at 86.8% of its limit               ``VDD Via4 at 86.8% of its limit``
+Supply EM                  a current written as ``2.0 mA``                  ``Current '2.0 mA' is not a number``
+Six-tap feed               five VDD points, one off its trunk               ``VDD has 5 feed points, not 6``
+Clock trunks               a leaf net on the doubled rule                   ``leaf net clk_leaf of clk has rule CLOCK_2W2S``
+Utilization                a DEF without rows                               ``no ROW statements``
+Clock timing               an arrival report without its end line           ``the timing session did not finish``
+Scan chains                ``scan_out[3]`` behind a gate                    ``driven by neither a scan flop nor a buffer``
+Scan shift                 chain 5 with its scan enable cut                 ``1 chains did not shift their pattern``
+MBIST                      report expected from macro 8, fault in macro 9   ``macro 8 reports no failure``
+Four-state reset           ``res_valid`` from a register without reset      ``1 control outputs unknown after reset``
+=========================  ===============================================  ====================================================
+
+7. Not checked
+==============
+
+The MBIST bad input was run on the RTL. The scan shift ran the chains alone and
+captured nothing. Whether the Metal1 rails carry the currents that the file
+gives could not be settled from the file, which holds magnitudes only.

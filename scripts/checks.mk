@@ -1,0 +1,210 @@
+# ------------------------------------------------------------------------------
+# checks.mk  Own checks on the layout, the netlist and the IR run
+# ------------------------------------------------------------------------------
+# Tool commands come from tools/checks.mk. Every path below can be given on
+# the make command line, so the checks run on the final files or on others.
+
+CHECKS          := build/checks
+CHECK_PYTHON    := PYTHONPATH=scripts python3
+CHECK_CONFIG    ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT     ?= build/signoff/$(DESIGN)
+
+toml_file = $(shell python3 -c 'import os, re, sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+	path = config.get("files", {}).get(sys.argv[2], ""); names = {**os.environ, **config.get("vars", {})}; \
+	print(re.sub(r"\$$(\w+)", lambda match: names.get(match[1], match[0]), path))' $(CHECK_CONFIG) $(1) 2>/dev/null)
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+PLACED_DEF      ?= build/flow/3_3_place_detail.def
+ifndef FINAL_DEF
+FINAL_DEF       := $(or $(call toml_file,def),build/flow/6_final.def)
+endif
+FINAL_SPEF      ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*slow*.spef))
+IR_CURRENTS     ?= VDD=$(SIGNOFF_OUT)/ir/VDD.current.csv VSS=$(SIGNOFF_OUT)/ir/VSS.current.csv
+INSTANCE_POWER  ?= $(SIGNOFF_OUT)/power/instances.tsv
+CLOCK_ROOTS     ?= u_clock_reset/u_lite_buf/X clk tck
+TIMING_SDC      ?= constraints/func.sdc
+
+# The simulations take their netlist from this layout (DEF or database)
+CHECK_LAYOUT    ?= $(FINAL_DEF)
+CHECK_NETLIST   := $(CHECKS)/netlist/$(basename $(notdir $(CHECK_LAYOUT))).v
+
+CHECK_LEFS      := $(call setting,tech_lef) $(call setting,cell_lef) $(call setting,macro_lef)
+CHECK_LEF_ARGS  := $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+CHECK_LIBERTY   := $(call setting,cell_lib_slow) $(call setting,macro_lib_slow)
+CELL_MODELS     := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/*.v)
+MACRO_MODELS    := tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+CHECK_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: own-checks own-checks-layout own-checks-sim own-checks-fail \
+        check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing \
+        check-netlist check-scan-shift check-mbist-netlist check-xcheck check-xcheck-rtl check-xcheck-netlist
+
+LAYOUT_CHECKS := check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing
+SIM_CHECKS    := check-scan-shift check-mbist-netlist check-xcheck-rtl check-xcheck-netlist
+
+# Every check runs, whatever the one before gave, and the summary names the failures
+# $(call run_checks,TARGETS,TITLE)
+define run_checks
+	@failed=""; for check in $(1); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "$(2) FAIL:$$failed"; exit 1; else echo "$(2) PASS"; fi
+endef
+
+own-checks:
+	$(call run_checks,$(LAYOUT_CHECKS) $(SIM_CHECKS),OWN CHECKS)
+
+own-checks-layout:
+	$(call run_checks,$(LAYOUT_CHECKS),LAYOUT CHECKS)
+
+own-checks-sim:
+	$(call run_checks,$(SIM_CHECKS),SIMULATION CHECKS)
+
+$(CHECKS) $(CHECKS)/netlist $(CHECKS)/fail:
+	mkdir -p $@
+
+# A run passes on its pass line: an $$error prints the fail line instead.
+# $(call sim_verdict,LOG,PASS_LINE)
+sim_verdict = if grep -q '^$(2)' $(1); then echo "$(notdir $(basename $(1))): pass"; \
+	else echo "$(notdir $(basename $(1))): FAIL, see $(1)"; false; fi
+
+# ------------------------------------------------------------------------------
+# Layout checks
+# ------------------------------------------------------------------------------
+check-supply-em: | $(CHECKS)
+	$(CHECK_PYTHON) scripts/supply_em.py $(foreach item,$(IR_CURRENTS),--current $(item)) \
+	    $(CHECK_LEF_ARGS) --def $(FINAL_DEF) --config $(CHECK_CONFIG) --power $(INSTANCE_POWER) \
+	    | tee $(CHECKS)/supply_em.log
+
+check-tap-feed: | $(CHECKS)
+	$(CHECK_PYTHON) scripts/tap_feed.py --def $(FINAL_DEF) $(CHECK_LEF_ARGS) \
+	    --config $(CHECK_CONFIG) | tee $(CHECKS)/tap_feed.log
+
+check-clock-ndr: | $(CHECKS)
+	$(CHECK_PYTHON) scripts/clock_ndr.py --def $(FINAL_DEF) $(CHECK_LEF_ARGS) \
+	    $(foreach root,$(CLOCK_ROOTS),--root $(root)) | tee $(CHECKS)/clock_ndr.log
+
+check-utilization: | $(CHECKS)
+	$(CHECK_PYTHON) scripts/utilization.py $(CHECK_LEF_ARGS) --start $(PLACED_DEF) \
+	    $(if $(wildcard $(FINAL_DEF)),--end $(FINAL_DEF)) | tee $(CHECKS)/utilization.log
+	@test -f $(FINAL_DEF) || { echo "utilization: FAIL no final DEF $(FINAL_DEF)"; exit 1; }
+
+check-clock-timing: | $(CHECKS)
+	rm -f $(CHECKS)/clock_arrivals.txt
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF="$(FINAL_SPEF)" CHECK_SDC=$(TIMING_SDC) CHECK_LIBERTY="$(CHECK_LIBERTY)" \
+	    CHECK_REPORT=$(CHECKS)/clock_arrivals.txt \
+	    $(call check_layout,scripts/clock_timing.tcl) > $(CHECKS)/clock_timing_session.log 2>&1 \
+	    || { echo "clock_timing: FAIL the timing session stopped, see $(CHECKS)/clock_timing_session.log"; exit 1; }
+	$(CHECK_PYTHON) scripts/clock_timing.py --arrivals $(CHECKS)/clock_arrivals.txt \
+	    --layout $(FINAL_DEF) | tee $(CHECKS)/clock_timing.log
+
+# ------------------------------------------------------------------------------
+# Netlist of the layout
+# ------------------------------------------------------------------------------
+# The layout is never a prerequisite here: a make rule on it would rebuild the
+# flow. The netlist is written afresh for every run instead, which takes seconds.
+check-netlist: | $(CHECKS)/netlist
+	@test -f $(CHECK_LAYOUT) || { echo "netlist: FAIL no layout $(CHECK_LAYOUT)"; exit 1; }
+	rm -f $(CHECK_NETLIST)
+	CHECK_LAYOUT_IN=$(CHECK_LAYOUT) CHECK_NETLIST_OUT=$(CHECK_NETLIST) \
+	    $(call check_layout,scripts/write_netlist.tcl) > $(CHECKS)/netlist/write_netlist.log 2>&1 \
+	    || { echo "netlist: FAIL no netlist from $(CHECK_LAYOUT), see $(CHECKS)/netlist/write_netlist.log"; exit 1; }
+	@echo "netlist $(CHECK_NETLIST), written from $(CHECK_LAYOUT)"
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+check-scan-shift: check-netlist
+	mkdir -p $(CHECKS)/scan
+	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CHECK_NETLIST) --out $(CHECKS)/scan/chains.hex \
+	    | tee $(CHECKS)/scan/chains.log
+	printf '%s\n' $(CHECK_SIM_NETLIST_OPTIONS) $(CELL_MODELS) tb/shift/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+	    $(CHECK_NETLIST) tb/scan_shift_tb.sv > $(CHECKS)/scan/files.f
+	$(call check_sim,$(CHECKS)/scan/files.f,scan_shift_tb,+chains=$(CHECKS)/scan/chains.hex) \
+	    > $(CHECKS)/scan/scan_shift.log 2>&1 || true
+	grep '^chain\|SCAN SHIFT' $(CHECKS)/scan/scan_shift.log || true
+	@$(call sim_verdict,$(CHECKS)/scan/scan_shift.log,SCAN SHIFT PASS)
+
+# ------------------------------------------------------------------------------
+# MBIST with one stuck-at bit
+# ------------------------------------------------------------------------------
+MBIST_FAULT ?= +fault_macro=3 +fault_address=167 +fault_bit=21 +fault_value=0
+
+check-mbist-netlist: check-netlist
+	mkdir -p $(CHECKS)/mbist
+	printf '%s\n' $(CHECK_SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODELS) tb/leros_ime_tb_pkg.sv \
+	    tb/tap_driver.sv $(CHECK_NETLIST) tb/mbist_netlist_tb.sv > $(CHECKS)/mbist/files.f
+	$(call check_sim,$(CHECKS)/mbist/files.f,mbist_netlist_tb,$(MBIST_FAULT)) > $(CHECKS)/mbist/mbist.log 2>&1 || true
+	grep '^fault\|^MBIST\|^macro' $(CHECKS)/mbist/mbist.log || true
+	@$(call sim_verdict,$(CHECKS)/mbist/mbist.log,MBIST CHECK PASS)
+
+# ------------------------------------------------------------------------------
+# Control outputs known after reset, RTL and netlist
+# ------------------------------------------------------------------------------
+RESET_ORDERS := core_first lite_first
+
+check-xcheck: check-xcheck-rtl check-xcheck-netlist
+
+check-xcheck-rtl: | $(CHECKS)
+	mkdir -p $(CHECKS)/xcheck
+	printf '%s\n' $(CHECK_SIM_OPTIONS) $(CHECK_RTL) $(wildcard tb/cells/*.sv) $(MACRO_MODELS) \
+	    tb/xcheck_tb.sv > $(CHECKS)/xcheck/rtl.f
+	$(foreach order,$(RESET_ORDERS),$(call check_sim,$(CHECKS)/xcheck/rtl.f,xcheck_tb,+order=$(order)) \
+	    > $(CHECKS)/xcheck/rtl_$(order).log 2>&1 || true;)
+	grep -h 'unknown\|XCHECK' $(foreach order,$(RESET_ORDERS),$(CHECKS)/xcheck/rtl_$(order).log) || true
+	@failed=0; $(foreach order,$(RESET_ORDERS),$(call sim_verdict,$(CHECKS)/xcheck/rtl_$(order).log,XCHECK PASS) \
+	    || failed=1;) exit $$failed
+
+check-xcheck-netlist: check-netlist
+	mkdir -p $(CHECKS)/xcheck
+	printf '%s\n' $(CHECK_SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) \
+	    tb/xcheck_tb.sv > $(CHECKS)/xcheck/netlist.f
+	$(foreach order,$(RESET_ORDERS),$(call check_sim,$(CHECKS)/xcheck/netlist.f,xcheck_tb,+order=$(order)) \
+	    > $(CHECKS)/xcheck/netlist_$(order).log 2>&1 || true;)
+	grep -h 'unknown\|XCHECK' $(foreach order,$(RESET_ORDERS),$(CHECKS)/xcheck/netlist_$(order).log) || true
+	@failed=0; $(foreach order,$(RESET_ORDERS),$(call sim_verdict,$(CHECKS)/xcheck/netlist_$(order).log,XCHECK PASS) \
+	    || failed=1;) exit $$failed
+
+# ------------------------------------------------------------------------------
+# Every check on its bad input, each of which must fail
+# ------------------------------------------------------------------------------
+CASES := tests/cases
+
+# $(call expect_failure,NAME,COMMAND)
+define expect_failure
+	@if ( $(2) ) > $(CHECKS)/fail/$(1).log 2>&1; then \
+	    echo "$(1): PASSED on its bad input, see $(CHECKS)/fail/$(1).log"; exit 1; \
+	else \
+	    echo "$(1): fails as it must: $$(grep -m 1 'FAIL\|ERROR' $(CHECKS)/fail/$(1).log)"; \
+	fi
+endef
+
+own-checks-fail: | $(CHECKS)/fail
+	$(call expect_failure,supply_em_over_limit,$(CHECK_PYTHON) scripts/supply_em.py \
+	    --current VDD=$(CASES)/supply_em/over_limit/VDD.current.csv $(CHECK_LEF_ARGS) --def $(CASES)/supply_em/block.def)
+	$(call expect_failure,supply_em_unparsed,$(CHECK_PYTHON) scripts/supply_em.py \
+	    --current VDD=$(CASES)/supply_em/unparsed/VDD.current.csv $(CHECK_LEF_ARGS) --def $(CASES)/supply_em/block.def)
+	$(call expect_failure,tap_feed,$(CHECK_PYTHON) scripts/tap_feed.py --def $(CASES)/tap_feed/block.def \
+	    $(CHECK_LEF_ARGS) --config $(CASES)/tap_feed/five_taps.toml --net VDD)
+	$(call expect_failure,clock_ndr,$(CHECK_PYTHON) scripts/clock_ndr.py --def $(CASES)/clock_ndr/leaf_rule.def \
+	    $(CHECK_LEF_ARGS) --root clk)
+	$(call expect_failure,utilization,$(CHECK_PYTHON) scripts/utilization.py $(CHECK_LEF_ARGS) \
+	    --start $(CASES)/utilization/no_rows.def)
+	$(call expect_failure,clock_timing,$(CHECK_PYTHON) scripts/clock_timing.py \
+	    --arrivals $(CASES)/clock_timing/unfinished.txt)
+	$(call expect_failure,scan_chains,$(CHECK_PYTHON) scripts/scan_chains.py \
+	    --netlist $(CASES)/scan_chains/broken_chain.v)
+	mkdir -p $(CHECKS)/fail/scan
+	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CASES)/scan_shift_tb/scan_enable_cut.v \
+	    --out $(CHECKS)/fail/scan/chains.hex > $(CHECKS)/fail/scan/chains.log
+	printf '%s\n' $(CHECK_SIM_NETLIST_OPTIONS) $(CELL_MODELS) tb/shift/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+	    $(CASES)/scan_shift_tb/scan_enable_cut.v tb/scan_shift_tb.sv > $(CHECKS)/fail/scan/files.f
+	$(call expect_failure,scan_shift_tb,$(call check_sim,$(CHECKS)/fail/scan/files.f,scan_shift_tb,\
+	    +chains=$(CHECKS)/fail/scan/chains.hex))
+	@# The MBIST bench takes the RTL here, which is quicker and reads the same status
+	printf '%s\n' $(CHECK_SIM_OPTIONS) $(CHECK_RTL) $(wildcard tb/cells/*.sv) $(MACRO_MODELS) tb/leros_ime_tb_pkg.sv \
+	    tb/tap_driver.sv tb/mbist_netlist_tb.sv > $(CHECKS)/fail/mbist_rtl.f
+	$(call expect_failure,mbist_netlist_tb,$(call check_sim,$(CHECKS)/fail/mbist_rtl.f,mbist_netlist_tb,\
+	    $$(cat $(CASES)/mbist_netlist_tb/wrong_macro.args)))
+	printf '%s\n' $(CHECK_SIM_OPTIONS) $(CASES)/xcheck_tb/unreset_valid.sv tb/xcheck_tb.sv > $(CHECKS)/fail/xcheck.f
+	$(call expect_failure,xcheck_tb,$(call check_sim,$(CHECKS)/fail/xcheck.f,xcheck_tb,+order=core_first))
