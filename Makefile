@@ -7,6 +7,7 @@ SHELL       := bash
 
 DESIGN      := leros_ime
 PYTHON      ?= python3
+STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LANES       ?= $(shell awk '/define LEROS_IME_LANES/ { print $$3 }' rtl/leros_ime_pkg.sv)
 TRIAL_LANES ?= 6 7 8 9 10
 
@@ -32,8 +33,9 @@ export NETLIST
 export SDC      := constraints/flow.sdc
 
 include $(wildcard tools/*.mk)
+include $(wildcard scripts/checks.mk)
 
-.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan trial clean
+.PHONY: all synth floorplan place cts route eco final gds signoff signoff-run ci-flow eqcheck early check-floorplan trial clean
 
 all: place
 
@@ -98,6 +100,77 @@ $(FLOW)/$(DESIGN)_placed.png: $(FLOW)/3_3_place_detail.odb flow/picture.tcl
 	    openroad -exit flow/picture.tcl 2>&1 | tee $(LOGS)/3_5_picture.log
 
 place: $(REPORTS)/place_func.rpt $(FLOW)/$(DESIGN)_placed.png
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+BACK_END_SCRIPTS := flow/open_corners.tcl flow/settings.tcl $(wildcard tools/layout_hooks.tcl)
+
+$(FLOW)/4_1_cts.odb: $(FLOW)/3_3_place_detail.odb flow/cts.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+	$(call layout,flow/cts.tcl) 2>&1 | tee $(LOGS)/4_1_cts.log
+
+cts: $(FLOW)/4_1_cts.odb
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+$(FLOW)/5_1_route_global.odb: $(FLOW)/4_1_cts.odb flow/route_global.tcl $(BACK_END_SCRIPTS)
+	$(call layout,flow/route_global.tcl) 2>&1 | tee $(LOGS)/5_1_route_global.log
+
+$(FLOW)/5_2_route_detail.odb: $(FLOW)/5_1_route_global.odb flow/route_detail.tcl $(BACK_END_SCRIPTS)
+	$(call layout,flow/route_detail.tcl) 2>&1 | tee $(LOGS)/5_2_route_detail.log
+
+route: $(FLOW)/5_2_route_detail.odb
+
+# ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+# One round for each mode in turn, each on the last one's database
+ECO_MODES := shift func mbist
+
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route_detail.odb flow/eco.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+	previous=5_2_route_detail; round=0; \
+	for mode in $(ECO_MODES); do \
+	    round=$$((round + 1)); \
+	    ECO_FROM=$$previous ECO_TO=5_3_eco_$${round}_$$mode SDC=constraints/$$mode.sdc \
+	        $(call layout,flow/eco.tcl) 2>&1 | tee $(LOGS)/5_3_eco_$${round}_$$mode.log || exit 1; \
+	    previous=5_3_eco_$${round}_$$mode; \
+	done; \
+	cp $(FLOW)/$$previous.odb $@
+
+eco: $(FLOW)/5_3_eco.odb
+
+# ------------------------------------------------------------------------------
+# Fill, final views, GDS and picture
+# ------------------------------------------------------------------------------
+GDS     := $(FLOW)/$(DESIGN).gds
+PICTURE := $(FLOW)/$(DESIGN)_routed.png
+
+$(FLOW)/6_final.odb: $(FLOW)/5_3_eco.odb flow/finish.tcl $(BACK_END_SCRIPTS)
+	ROUTED=5_3_eco $(call layout,flow/finish.tcl) 2>&1 | tee $(LOGS)/6_final.log
+
+$(GDS): $(FLOW)/6_final.odb flow/stream.py
+	$(STREAM_PYTHON) flow/stream.py --settings flow/settings.tcl --def $(FLOW)/6_final.def --gds $@ \
+	    2>&1 | tee $(LOGS)/6_stream.log
+
+$(PICTURE): $(FLOW)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW)/6_final.def IMAGE=$@ WIDTH=800 \
+	    openroad -exit flow/picture.tcl 2>&1 | tee $(LOGS)/6_picture.log
+
+final: $(FLOW)/6_final.odb $(PICTURE)
+
+gds: $(GDS) $(PICTURE)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# The layout is rebuilt as far as it is stale, so from a clean checkout this
+# is the whole flow to GDS. The own checks read the IR currents of the run,
+# so they come second.
+signoff-run: $(GDS)
+	signoff run signoff/$(DESIGN).toml
+
+signoff: signoff-run own-checks
 
 # ------------------------------------------------------------------------------
 # Continuous integration: synthesis through global placement

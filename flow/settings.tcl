@@ -15,7 +15,26 @@ set cell_lef            $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macro_lef           $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 set cell_lib_slow       $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set macro_lib_slow      $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+set cell_lib_fast       $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_lib_fast      $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+set cell_gds            $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set macro_gds           $kit/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+set stream_tech         $platform/sg13g2.lyt
+set stream_map          $platform/sg13g2.map
 set rc_settings         $platform/setRC.tcl
+set rcx_rules           $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Cut resistances of the technology LEF in ohms. The platform's RC settings
+# lower them for estimates, and extraction must see the kit's values.
+set via_resistance {
+    Cont     22.0
+    Via1     20.0
+    Via2     20.0
+    Via3     20.0
+    Via4     20.0
+    TopVia1   4.0
+    TopVia2   2.2
+}
 set site                CoreSite
 set site_width          0.48
 set row_height          3.78
@@ -27,11 +46,14 @@ set threads             4
 # ------------------------------------------------------------------------------
 set utilization         0.53
 set aspect_ratio        1.6
-set die_margin_x        9.6
+# The macros block Metal1 to Metal4, so vertical wires between channels run
+# only in the die margin west of the columns and in the gap between them.
+# Both are sized for the reference stream, which feeds two channels.
+set die_margin_x        40.32
 set die_margin_y        7.56
 set macro_master        RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_rows          7
-set column_gap          4.8
+set column_gap          24.0
 set back_gap            3.78
 set macro_halo          4.8
 
@@ -90,7 +112,9 @@ set trunk_width         6.0
 set trunk_spacing       4.0
 set strap_width         2.2
 set strap_spacing       2.2
-set strap_count         24
+# At 24 straps the Metal1 rails between them made the static drop 1.67% of
+# VDD at the peak workload, over the limit of 1.6%. 36 straps gave 1.43%.
+set strap_count         36
 set rail_width          0.44
 set macro_m5_width      3.0
 set macro_m5_pitch      15.12
@@ -111,3 +135,56 @@ set scan_enable_port    scan_en
 set place_density       0.60
 set place_seed          1
 
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the clock nets too
+set clock_cluster_size  8
+set clock_max_skew      0.15
+set clock_rule          clock_trunk
+set clock_rule_scale    *2
+set clock_gate_cells    {sg13g2_slgcp_* sg13g2_lgcp_* sg13g2_mux2_*}
+
+# Shift times axil_aclk as data from the divider, and the port skew bound is
+# 1.2 ns there (3% of 40 ns)
+set divider_register    u_clock_reset/divide_q*
+set divider_delay_cell  sg13g2_dlygate4sd1_1
+set divider_lead        0.9
+
+# Timing repair after the tree. Hold into the SRAMs needs the wide margin.
+set setup_margin        0.0
+set hold_margin         0.1
+set hold_delay_cell     sg13g2_dlygate4sd3_1
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# Capacity held back by layer. Vertical tracks beside and between the macro
+# columns are few, so the upper layers keep nearly all of theirs.
+set route_adjustments {
+    Metal1  0.30
+    Metal2  0.10
+    Metal3  0.10
+    Metal4  0.10
+    Metal5  0.00
+}
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      30
+
+# Decap goes in before detailed routing, because cells placed after it break
+# the Metal1 spacing rule (M1.b) against the wires. Each cell's capacitance
+# in pF follows from its gate area, and the target is in pF too.
+set decap_cells         {sg13g2_decap_8 0.040 sg13g2_decap_4 0.020}
+set decap_target        500
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# Percent of the slew and capacitance limits kept in hand. Sign-off takes the
+# slow corner's capacitance 12% over the nominal extraction that the ECO reads.
+set eco_limit_margin    15
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
