@@ -19,6 +19,10 @@ reference = $(SYNTHESIS_TOOL) ref --top $(DESIGN) --lib $(CELL_LIB_SLOW) --lib $
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
+# Steps of the router that OpenROAD lacks stand in the hook file, which the
+# flow's scripts source when this names it.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # $(call layout,SCRIPT)
 layout = $(LAYOUT_TOOL) -exit $(1)
 
