@@ -281,3 +281,36 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+VIEWS            := $(FLOW)/views
+VIEW_CORNERS     := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_CONSTRAINTS := func.sdc mbist.sdc shift.sdc clocks.tcl ports.tcl
+
+VIEW_SPEF        := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/$(DESIGN)_$(corner).spef)
+VIEW_LIB         := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN)_$(corner).lib)
+VIEW_SDC         := $(foreach file,$(VIEW_CONSTRAINTS),$(VIEWS)/constraints/$(file))
+MODEL_SDC        := $(VIEWS)/lib/$(DESIGN)_func.sdc
+
+.PHONY: views
+
+$(VIEWS)/gds/$(DESIGN).gds: $(GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/lef/$(DESIGN).lef $(VIEWS)/verilog/$(DESIGN).v $(VIEW_SPEF) $(MODEL_SDC) &: \
+        $(FLOW)/6_final.odb flow/views.tcl flow/settings.tcl $(CONSTRAINTS) | $(LOGS)
+	VIEWS_DIR=$(VIEWS) $(call layout,flow/views.tcl) 2>&1 | tee $(LOGS)/7_views.log
+
+# One session for each corner
+$(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEWS)/spef/$(DESIGN)_%.spef $(MODEL_SDC) $(FLOW)/6_final.odb flow/views_corner.tcl
+	VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* $(call layout,flow/views_corner.tcl) 2>&1 | tee $(LOGS)/7_views_$*.log
+
+$(VIEWS)/constraints/%: constraints/%
+	mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS)/gds/$(DESIGN).gds $(VIEWS)/lef/$(DESIGN).lef $(VIEWS)/verilog/$(DESIGN).v \
+        $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_SDC)

@@ -78,3 +78,55 @@ The MBIST is started through the TAP instruction MBIST_CTRL and read through
 MBIST_STATUS. A start is accepted only while the engine is idle. An accepted
 run destroys the memory contents, so the engine must be reset with ``rst_n``
 afterwards. The status must be read before that reset.
+
+6 Hand-off views
+================
+
+The views of the routed block are built by ``make views`` from the final
+layout and are written under ``build/flow/views/``. Each is listed in the
+table below, with the way it was made.
+
+============  =================================  ===============================================
+View          File                               Made by
+============  =================================  ===============================================
+Layout        ``gds/leros_ime.gds``              Stream of the final DEF, with the standard cells
+                                                 and SRAMs of the PDK merged
+Abstract      ``lef/leros_ime.lef``              Abstract of the final layout
+Netlist       ``verilog/leros_ime.v``            Final netlist, filler and decap cells included
+Timing        ``lib/leros_ime_CORNER.lib``       Timing model of the functional mode, written
+                                                 for one corner at a time
+Parasitics    ``spef/leros_ime_CORNER.spef``     Extraction of the final layout with the PDK's
+                                                 rules, capacitance scaled for each corner
+Constraints   ``constraints/MODE.sdc``           Copies of the block's SDC files, with
+                                                 ``clocks.tcl`` and ``ports.tcl``
+============  =================================  ===============================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, and the modes are ``func``, ``mbist`` and ``shift``.
+The SRAMs are modelled with the kit's own views at all three corners.
+
+The abstract has 479 pins, as the final DEF does. The 473 signal pins lie on
+Metal3 and Metal4. The six supply pins ``VDD_1`` to ``VDD_3`` and ``VSS_1``
+to ``VSS_3`` belong to the nets ``VDD`` and ``VSS`` and lie on TopMetal1,
+each with one port on the north edge and one on the south edge, so the
+chip's supply connections must match them by pattern. Every layer from
+Metal1 to TopMetal1 is blocked over the whole block.
+
+Each timing model is written in a session with only that corner's libraries
+loaded, because with several corners loaded the fast model takes the slow
+clock-to-output delays. The constraints that the models were written under
+stand in ``lib/leros_ime_func.sdc``. They are ``func.sdc`` without the input
+driving cell, which would otherwise add its delay to every input arc before
+the chip adds its own driver. The setup and hold checks of the models include
+the 5% OCV derate, while the clock-to-output arcs and the clock tree delays
+do not. Exceptions with a ``-to`` point, such as the bounds on the ``tck``
+crossings, are left out, so the models can be tighter than the block's own
+timing on those paths.
+
+The PDK's extraction rules hold one nominal model. The typical SPEF file is
+that extraction, and the slow and fast files scale its capacitance by 1.12
+and 0.88 (the ``C_UNIT`` line), as sign-off does. Both are estimates, and so
+are the slow and fast timing models that rest on them.
+
+The SDC files need the sign-off helper that ``ports.tcl`` sources, because
+the port budgets count from the mean clock arrival at the block's registers.

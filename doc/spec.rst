@@ -712,3 +712,12 @@ frames, core_reset, lite_reset, tap_mbist and strips_late. Each has a watchdog
 and ends with ``BENCH PASS``. The workload run prints ``FIGURE cycles_per_mb``,
 and every run that corrects prints ``FIGURE correction_latency`` with its worst
 count.
+
+17 RTL freeze
+=============
+
+The RTL is frozen at commit 9fc1364, the commit that set six lanes. The full
+sign-off run on the layout built from it passed the bench, coverage, mutant,
+gate-level, equivalence and RTL checks, so no run called for a further RTL
+change. After the freeze an RTL change needs a reason from a report, a review
+or a failing test, and its commit names that reason.
