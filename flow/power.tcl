@@ -37,15 +37,44 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -spacing $trunk_s
     -pitch [expr {$core_width / 3}] -offset [expr {$core_width / 6 - $trunk_pair / 2}] \
     -number_of_straps 3 -extend_to_boundary
 
+# Metal5 straps join the trunks to the straps. Without them the lateral
+# current from each trunk runs along the Metal1 rails.
+set m5_spacing [expr {$row_height - $core_m5_width}]
+add_pdn_stripe -grid core -layer Metal5 -width $core_m5_width -spacing $m5_spacing \
+    -pitch $core_m5_pitch -offset [expr {$row_height / 2}]
+
+# No regular strap falls on the rows in the gap between the macro columns.
+# With Metal5 in the grid pdngen no longer repairs them and drops the rows
+# instead, so the gap gets a strap pair of its own.
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        lappend boxes [$inst getBBox]
+    }
+}
+set west_x   [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+set gap_low  [$core xMin]
+set gap_high [$core xMax]
+foreach box $boxes {
+    if {[$box xMin] == $west_x} {
+        set gap_low [expr {max($gap_low, [$box xMax])}]
+    } else {
+        set gap_high [expr {min($gap_high, [$box xMin])}]
+    }
+}
+set gap_centre [expr {(($gap_low + $gap_high) / 2.0 - [$core xMin]) / $dbu}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
+    -pitch $core_width -offset [expr {$gap_centre - ($strap_width + $strap_spacing) / 2}] \
+    -number_of_straps 1
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------------------
 # Macro grid
 # ------------------------------------------------------------------------------
 # Metal5 straps cross the Metal4 supply pins (VDD!, VDDARRAY!, VSS!) of every
-# macro, so each pin takes vias at every crossing. Metal5 carries no straps
-# outside the macros: the rails are stacked straight up to TopMetal1, and the
-# window and broadcast buses keep the Metal5 tracks of the logic region.
+# macro, so each pin takes vias at every crossing
 define_pdn_grid -name macros -macro -cells $macro_master -halo 0
 add_pdn_stripe -grid macros -layer Metal5 -width $macro_m5_width -pitch $macro_m5_pitch \
     -offset [expr {$macro_m5_pitch / 4}]
@@ -55,20 +84,69 @@ add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 pdngen -dont_add_pins
 
 # ------------------------------------------------------------------------------
+# Trunk stacks
+# ------------------------------------------------------------------------------
+# pdngen also stacks every rail up to the trunks. Those stacks drove the trunk
+# current along the Metal1 rails beside the taps, past their EM limit, so they
+# are removed. The trunks then feed the Metal5 straps only, and the rails take
+# their current from the thin straps.
+set tech       [ord::get_db_tech]
+set rail_layer [$tech findLayer Metal1]
+set top_layer  [$tech findLayer TopMetal1]
+set rail_dbu   [expr {round($rail_width * $dbu)}]
+set trunk_dbu  [expr {round($trunk_width * $dbu)}]
+set strap_dbu  [expr {round($core_m5_width * $dbu)}]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set trunks {}
+    set rails  {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            if {[$box getTechLayer] eq $top_layer && [$box getDX] == $trunk_dbu} {
+                lappend trunks [list [$box xMin] [$box xMax]]
+            } elseif {[$box getTechLayer] eq $rail_layer && [$box getDY] == $rail_dbu} {
+                dict set rails [expr {([$box yMin] + [$box yMax]) / 2}] 1
+            }
+        }
+    }
+
+    set removed 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] in [list $rail_layer $top_layer]} {
+                continue
+            }
+            if {[$box getDY] >= $strap_dbu || ![dict exists $rails [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+                continue
+            }
+            foreach trunk $trunks {
+                if {[$box xMin] >= [lindex $trunk 0] && [$box xMax] <= [lindex $trunk 1]} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+    puts "$name: $removed shapes of rail stacks removed under [llength $trunks] trunks"
+}
+
+# ------------------------------------------------------------------------------
 # Tap pins
 # ------------------------------------------------------------------------------
 # The chip feeds each rail at both ends of its three trunks, so the block's
 # supply pins are those six landings per rail and nothing else.
 set die [$block getDieArea]
-set trunk_dbu [expr {round($trunk_width * $dbu)}]
 set tap_dbu   [expr {round($tap_length * $dbu)}]
-set layer [[ord::get_db_tech] findLayer TopMetal1]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     set count 0
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box getTechLayer] ne $layer || [$box getDX] != $trunk_dbu} {
+            if {[$box getTechLayer] ne $top_layer || [$box getDX] != $trunk_dbu} {
                 continue
             }
             set bterm [odb::dbBTerm_create $net ${name}_[incr count]]
@@ -76,7 +154,7 @@ foreach name {VDD VSS} {
             $bterm setIoType INOUT
             foreach {low high} [list [$die yMin] [expr {[$die yMin] + $tap_dbu}] [expr {[$die yMax] - $tap_dbu}] [$die yMax]] {
                 set pin [odb::dbBPin_create $bterm]
-                odb::dbBox_create $pin $layer [$box xMin] $low [$box xMax] $high
+                odb::dbBox_create $pin $top_layer [$box xMin] $low [$box xMax] $high
                 $pin setPlacementStatus FIRM
             }
         }

@@ -116,7 +116,15 @@ set strap_spacing       2.2
 # VDD at the peak workload, over the limit of 1.6%. 36 straps gave 1.43%.
 set strap_count         36
 set rail_width          0.44
-set macro_m5_width      3.0
+# Metal5 straps of the core grid lie between two rails. Over a rail they made
+# pdngen drop the stacks from the rails to TopMetal1 (PDN-0179), and the width
+# leaves the Metal5 pads of those stacks their spacing. The rails share the
+# lateral current with these straps, and at a pitch of 37.8 or 26.46 um they
+# still took 64 to 71% of DCCURRENTDENSITY beside the south taps and at the
+# mouth of channel 3.
+set core_m5_width       2.6
+set core_m5_pitch       18.9
+set macro_m5_width      4.0
 set macro_m5_pitch      15.12
 set tap_length          10.0
 
