@@ -25,6 +25,32 @@ proc output_net {inst} {
     $iterm getNet
 }
 
+# A flop has a reset unless its RESET_B is held high by a tie cell, which
+# repair may have put behind buffers and inverter pairs
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 1
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # ------------------------------------------------------------------------------
 # Scan flops
 # ------------------------------------------------------------------------------
@@ -99,6 +125,44 @@ if {[llength $chains] != $scan_chains} {
     error "made [llength $chains] chains, not $scan_chains"
 }
 
+# Every chain must be able to end on a flop with a reset. A strip of plain
+# datapath flops takes the nearest such flop from a chain that has several.
+proc reset_units {chain} {
+    lmap unit $chain {
+        set members [lindex $unit 2]
+        if {[llength $members] == 1 && [has_reset [lindex $members 0]]} { set unit } else continue
+    }
+}
+
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set chain [lindex $chains $index]
+    if {[llength [reset_units $chain]] > 0} {
+        continue
+    }
+    set last [lindex [lsort -integer -index 1 $chain] 0]
+    set best ""
+    for {set other 0} {$other < $scan_chains} {incr other} {
+        set candidates [reset_units [lindex $chains $other]]
+        if {[llength $candidates] < 2} {
+            continue
+        }
+        foreach unit $candidates {
+            set distance [expr {abs([lindex $unit 0] - [lindex $last 0]) + abs([lindex $unit 1] - [lindex $last 1])}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $other $unit]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no flop with a reset can end chain $index"
+    }
+    lassign $best distance other unit
+    set donor [lindex $chains $other]
+    set donor [lreplace $donor [lsearch -exact $donor $unit] [lsearch -exact $donor $unit]]
+    lset chains $other $donor
+    lset chains $index [concat $chain [list $unit]]
+}
+
 set report [open $build/scan_chains.txt w]
 puts $report "# chain length first last"
 set index 0
@@ -106,8 +170,24 @@ foreach chain $chains {
     set middle [lindex [lsort -integer -index 0 $chain] [expr {[llength $chain] / 2}] 0]
     set up   [lsort -integer -index 1 [lmap unit $chain { if {[lindex $unit 0] <  $middle} { set unit } else continue }]]
     set down [lsort -integer -decreasing -index 1 [lmap unit $chain { if {[lindex $unit 0] >= $middle} { set unit } else continue }]]
+    set units_in_order [concat $up $down]
+
+    # A flop without reset at the tail would leave scan_out unknown after
+    # reset, so the last single flop that has one is moved to the end.
+    for {set position [expr {[llength $units_in_order] - 1}]} {$position >= 0} {incr position -1} {
+        set members [lindex $units_in_order $position 2]
+        if {[llength $members] == 1 && [has_reset [lindex $members 0]]} {
+            set unit [lindex $units_in_order $position]
+            set units_in_order [concat [lreplace $units_in_order $position $position] [list $unit]]
+            break
+        }
+    }
+    if {$position < 0} {
+        error "chain $index holds no flop with a reset to end on"
+    }
+
     set order {}
-    foreach unit [concat $up $down] {
+    foreach unit $units_in_order {
         lappend order {*}[lindex $unit 2]
     }
 
