@@ -24,9 +24,13 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
 8     sign-off, 24 straps         met        0          met        1         0      1,031,107     First Sign-off
 9     sign-off, 36 straps         +0.338     0          +0.115     0         0      1,033,500     First Sign-off
 10    sign-off, final             +0.416     0          +0.113     0         0      1,033,184     First Sign-off
+11    sign-off, Metal5 straps     +0.273     0          +0.112     1         0      1,053,825     Power Grid
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
-Run 1 used ideal clocks, so its hold figure is not a result. Runs 2 and 3 are
+Run 11 is the layout of the final commit, built twice (in build/pdn and
+build/flow) with identical DEFs. Its area is the own utilization check's cell
+area of the final DEF, fill excluded. Run 1 used ideal clocks, so its hold
+figure is not a result. Runs 2 and 3 are
 read in the flow's constraints, where test_mode is free. Run 8 was stopped in
 its DRC, and its slack figures were not kept. Sign-off's own count for run 10,
 without fill and decap, is 1,062,346 um2 of cells.
