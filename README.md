@@ -9,79 +9,97 @@ H.264 predictors once the left neighbour's final vectors arrive. It holds 14
 two-port SRAM macros: eight for a 32-row reference band, four for a queue of
 16 current macroblocks and two for the neighbour-vector row.
 
-![Placed layout](doc/leros_ime_layout.png)
+![Routed layout](doc/leros_ime_layout.png)
 
-The picture shows the placed design of commit bbb1b40: the 14 macros in two
-columns at the west with their four channels, the logic region in the east and
-the three TopMetal1 supply trunks per rail.
+The picture shows the routed layout of run 11 (`runs/README.rst`): the 14
+macros in two columns at the west with their four channels, the logic region
+in the east, and the TopMetal1 trunks and straps of the power grid.
 
 ## Status
 
-The block is not signed off. It has been taken through placement, and the
-clock tree, routing and the full sign-off run are the next work. The figures
-below come from runs on commit 6580f40 (mutants and coverage) and bbb1b40
-(the rest), whose RTL is the same.
+The block is not signed off yet. The sign-off command gives SIGNOFF PASS on
+the routed, streamed layout of run 11 (`runs/README.rst`), with every check
+passing and the kit's extra DRC rules left out, as a release of this size
+leaves them out. One of the project's own checks still fails: two clock nets
+of the forwarded lite clock are on the default routing rule
+(`signoff/pending`). The figures below come from runs on commit 19106f2,
+whose layout the final commit builds unchanged.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, slow corner | 7.5 ns, 5% OCV, 250 ps uncertainty | setup WNS +0.358 ns after placement, ideal clocks | `make place` |
+| Core clock, all modes, slow and fast corners | 7.5 ns, 5% OCV, 250 ps setup and 50 ps hold uncertainty | setup +0.273 ns (func, slow), hold +0.112 ns (fast), TNS 0 | sign-off run 11 |
 | Throughput | at most 1,100 cycles per macroblock | 979 | bench run workload |
 | Correction latency | at most 17 cycles | 14 | every bench run |
-| Size | about 32,000 cells, ceiling 64,000 | 47,423 cells, 45,069 without buffers and ties | `make synth` |
-| Utilization at the start | 53% | 52.9% at floorplan, 54.6% after placement | `make place` |
-| Outline | about 1.6:1 | 2,616 x 1,637 um core (1.60:1) | `make floorplan` |
+| Size | about 32,000 cells, ceiling 64,000 | 47,409 cells synthesized | sign-off size |
+| Utilization at the start | 53% | 52.9% at floorplan, 54.4% placed, 56.1% final | own utilization check |
+| Outline | about 1.6:1 | die 2,697 x 1,652 um | `make gds` |
+| Static IR drop | at most 1.6% at peak power | VDD 1.02%, VSS 0.99% at 130.1 mW | sign-off ir, run 11 |
+| Supply EM | under 60% of the DC limits at 1.25 times peak current | worst 51.1% (Metal1), 53.8% (Metal5) | own supply EM check, run 11 |
+| Supply taps | six per rail on TopMetal1, W/6, W/2, 5W/6, north and south | six per rail, 13 to 25 mA each at peak | own tap feed check |
+| Clock trunks | double width and spacing from root to last buffer | 318 of 320 trunk nets | own clock rule check (open) |
+| Clock insertion and skew, clk | measured | mean 2.08 ns, skew 1.01 ns (divider flop early on purpose) | own clock timing check |
+| DRC, LVS, antennas, routing | clean | no marker (main rules), LVS clean, no antenna violation | sign-off, run 11 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run --record`, run 11 |
 | Line and branch coverage | 90% each | 98.8% and 94.7% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off mutants |
-| Static IR drop | at most 1.6% at peak power | not run | |
-| Supply EM | under 60% of the DC limits at 1.25 times peak current | not run | |
-| Setup and hold, all modes and corners | no negative slack | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Scan | 16 chains within 5% | 16 chains of 541 to 545 flops, shift simulation passes | own scan shift check |
+| MBIST | per-macro pass/fail and first failing address | injected stuck-at bit found in its macro at its address | bench run tap_mbist, own MBIST netlist check |
 
 Closed:
 - RTL of every unit, the reference model and the ten-run self-checking
-  testbench, which passes on the RTL (`signoff run --only design,bench`).
-- Constraints for the func, mbist and shift modes, which pass the early
-  sign-off on the placed design (lock, sdc, constrained, exceptions).
-- The flow through detailed placement, with the equivalence proof of the
-  placed netlist against the RTL and the floorplan check.
-
-- Mutants: every drawn mutant is caught (30 of 30, 20 of 20 in control).
-- CI (`make ci`) passes on a clean clone in 7.5 minutes.
+  testbench, with every drawn mutant caught. The RTL is frozen at 9fc1364.
+- Constraints for the func, mbist and shift modes, passing the sdc,
+  constrained and exceptions checks.
+- The flow from synthesis to the merged GDS (about 7 minutes), with the
+  hand-off views (`make views`).
+- SIGNOFF PASS of the sign-off command on the routed layout, the supply EM
+  and IR targets, the six-tap feed, scan shift, MBIST and four-state checks
+  on the final netlist.
+- CI (`make ci`), passing on a clean clone in about 8 minutes.
 
 Open:
-- Size: 41% above the planned 32,000 cells at the smallest accepted lane
-  count. The tracker and the correction hold most of the excess.
-- Clock tree, routing, GDS, the full sign-off run, supply EM, IR drop and the
-  project's own checks on the final netlist.
+- The clock rule check: two nets between the forwarded lite clock's port
+  buffer and the hold cells that the ECO added are on the default rule.
+- Size: 47,409 cells against the planned 32,000 at the smallest accepted
+  lane count. The tracker and the correction hold most of the excess.
+- The kit's extra DRC rules, the density rules and the stricter antenna deck
+  were not run.
+- The locked limits give the scan ports no budget outside shift. The
+  sign-off configuration adds one of half the core period in func and mbist.
+- The hand-off SDC sources the sign-off command's helper for the mean clock
+  arrival, so a chip team without it needs the flattened model SDC.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | top-level testbench, unit benches and the SRAM simulation model |
+| `tb/` | top-level testbench, unit benches, check benches and the SRAM simulation model |
 | `model/` | bit-exact reference model and the case generators |
 | `tests/cases/` | generated bench cases and hand-made bad inputs for the checks |
 | `constraints/` | SDC by clock and interface for the func, mbist and shift modes |
-| `flow/` | layout stages in Tcl and the floorplan and pin scripts in Python |
+| `flow/` | layout stages in Tcl, floorplan, pin and GDS scripts in Python |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface and design review |
-| `runs/` | run table and run records |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | run table, run records and the recorded sign-off figures |
 | `tools/` | tool-specific scripts and make includes, with their versions |
 
 ## Use
 
 The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, the sign-off command
-`signoff`, Verilator, Python 3 with NumPy, and the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`.
+`signoff` (it judges every check), Verilator, KLayout, Python 3 with NumPy,
+and the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`.
 
 | Command | Result |
 |---|---|
 | `make ci` | the test command: model self-test, case check, RTL sign-off groups, flow through global placement with its checks, equivalence, early sign-off and floorplan checks |
 | `make bench` | every bench run on the RTL |
-| `make synth` | synthesized netlist |
-| `make place` | placed design, timing report and picture |
+| `make gds` | the whole flow from synthesis to the merged GDS in `build/flow/` |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | the flow to GDS, the sign-off command and the project's own checks |
 | `make trial` | synthesis at six to ten lanes |
 
-The lane count is the `LEROS_IME_LANES` define in `rtl/leros_ime_pkg.sv`.
+The lane count is the `LEROS_IME_LANES` define in `rtl/leros_ime_pkg.sv`. The
+RTL is frozen at commit 9fc1364.
