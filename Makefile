@@ -128,7 +128,7 @@ route: $(FLOW)/5_2_route_detail.odb
 # One round for each mode in turn, each on the last one's database
 ECO_MODES := shift func mbist
 
-$(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route_detail.odb flow/eco.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route_detail.odb flow/eco.tcl flow/clock_rule.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
 	previous=5_2_route_detail; round=0; \
 	for mode in $(ECO_MODES); do \
 	    round=$$((round + 1)); \

@@ -38,6 +38,11 @@ if {[llength $held]} {
 mend_hold
 
 detailed_placement
+
+# Trunk nets that the repair split get the trunk rule again and are rerouted
+source flow/clock_rule.tcl
+assign_trunk_rule
+
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------
