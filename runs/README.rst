@@ -25,11 +25,15 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
 9     sign-off, 36 straps         +0.338     0          +0.115     0         0      1,033,500     First Sign-off
 10    sign-off, final             +0.416     0          +0.113     0         0      1,033,184     First Sign-off
 11    sign-off, Metal5 straps     +0.273     0          +0.112     1         0      1,053,825     Power Grid
+12    sign-off, trunk rule after  +0.273     0          +0.112     1         0      1,053,825     Trunk Rule after the ECO
+      the ECO
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
-Run 11 is the layout of the final commit, built twice (in build/pdn and
-build/flow) with identical DEFs. Its area is the own utilization check's cell
-area of the final DEF, fill excluded. Run 1 used ideal clocks, so its hold
+Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
+Run 12 is the layout of commit 90c1a94, which the final commit builds
+unchanged; it differs from run 11 only in the routing of two clock trunk
+nets. The areas of runs 11 and 12 are the own utilization check's cell area
+of the final DEF, fill excluded. Run 1 used ideal clocks, so its hold
 figure is not a result. Runs 2 and 3 are
 read in the flow's constraints, where test_mode is free. Run 8 was stopped in
 its DRC, and its slack figures were not kept. Sign-off's own count for run 10,

@@ -13,4 +13,4 @@ leros_ime,power_mw,130.095
 leros_ime,setup_slack_ns,0.272622
 leros_ime,synth_cells,47409
 leros_ime,timed_endpoints,60517
-leros_ime,wire_length_um,4.17657e+06
+leros_ime,wire_length_um,4.17658e+06

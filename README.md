@@ -11,35 +11,34 @@ two-port SRAM macros: eight for a 32-row reference band, four for a queue of
 
 ![Routed layout](doc/leros_ime_layout.png)
 
-The picture shows the routed layout of run 11 (`runs/README.rst`): the 14
+The picture shows the routed layout of run 12 (`runs/README.rst`): the 14
 macros in two columns at the west with their four channels, the logic region
 in the east, and the TopMetal1 trunks and straps of the power grid.
 
 ## Status
 
-The block is not signed off yet. The sign-off command gives SIGNOFF PASS on
-the routed, streamed layout of run 11 (`runs/README.rst`), with every check
-passing and the kit's extra DRC rules left out, as a release of this size
-leaves them out. One of the project's own checks still fails: two clock nets
-of the forwarded lite clock are on the default routing rule
-(`signoff/pending`). The figures below come from runs on commit 19106f2,
-whose layout the final commit builds unchanged.
+The sign-off command gives SIGNOFF PASS on the routed, streamed layout of
+run 12 (`runs/README.rst`), with every check passing and the kit's extra DRC
+rules left out, as a release of this size leaves them out. Every one of the
+project's own checks passes on the same layout, and `signoff/pending` is
+empty. The figures below come from runs on commit 90c1a94, whose layout the
+final commit builds unchanged.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, all modes, slow and fast corners | 7.5 ns, 5% OCV, 250 ps setup and 50 ps hold uncertainty | setup +0.273 ns (func, slow), hold +0.112 ns (fast), TNS 0 | sign-off run 11 |
+| Core clock, all modes, slow and fast corners | 7.5 ns, 5% OCV, 250 ps setup and 50 ps hold uncertainty | setup +0.273 ns (func, slow), hold +0.112 ns (fast), TNS 0 | sign-off run 12 |
 | Throughput | at most 1,100 cycles per macroblock | 979 | bench run workload |
 | Correction latency | at most 17 cycles | 14 | every bench run |
 | Size | about 32,000 cells, ceiling 64,000 | 47,409 cells synthesized | sign-off size |
 | Utilization at the start | 53% | 52.9% at floorplan, 54.4% placed, 56.1% final | own utilization check |
 | Outline | about 1.6:1 | die 2,697 x 1,652 um | `make gds` |
-| Static IR drop | at most 1.6% at peak power | VDD 1.02%, VSS 0.99% at 130.1 mW | sign-off ir, run 11 |
-| Supply EM | under 60% of the DC limits at 1.25 times peak current | worst 51.1% (Metal1), 53.8% (Metal5) | own supply EM check, run 11 |
+| Static IR drop | at most 1.6% at peak power | VDD 1.02%, VSS 0.99% at 130.1 mW | sign-off ir, run 12 |
+| Supply EM | under 60% of the DC limits at 1.25 times peak current | worst 51.1% (Metal1), 53.8% (Metal5) | own supply EM check, run 12 |
 | Supply taps | six per rail on TopMetal1, W/6, W/2, 5W/6, north and south | six per rail, 13 to 25 mA each at peak | own tap feed check |
-| Clock trunks | double width and spacing from root to last buffer | 318 of 320 trunk nets | own clock rule check (open) |
+| Clock trunks | double width and spacing from root to last buffer | 320 of 320 trunk nets, 1,160 leaf nets on the default rule | own clock rule check, run 12 |
 | Clock insertion and skew, clk | measured | mean 2.08 ns, skew 1.01 ns (divider flop early on purpose) | own clock timing check |
-| DRC, LVS, antennas, routing | clean | no marker (main rules), LVS clean, no antenna violation | sign-off, run 11 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run --record`, run 11 |
+| DRC, LVS, antennas, routing | clean | no marker (main rules), LVS clean, no antenna violation | sign-off, run 12 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run --record`, run 12 |
 | Line and branch coverage | 90% each | 98.8% and 94.7% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off mutants |
 | Scan | 16 chains within 5% | 16 chains of 541 to 545 flops, shift simulation passes | own scan shift check |
@@ -53,17 +52,16 @@ Closed:
 - The flow from synthesis to the merged GDS (about 7 minutes), with the
   hand-off views (`make views`).
 - SIGNOFF PASS of the sign-off command on the routed layout, the supply EM
-  and IR targets, the six-tap feed, scan shift, MBIST and four-state checks
-  on the final netlist.
+  and IR targets, the six-tap feed, the clock trunk rule, scan shift, MBIST
+  and four-state checks on the final netlist.
 - CI (`make ci`), passing on a clean clone in about 8 minutes.
 
 Open:
-- The clock rule check: two nets between the forwarded lite clock's port
-  buffer and the hold cells that the ECO added are on the default rule.
 - Size: 47,409 cells against the planned 32,000 at the smallest accepted
   lane count. The tracker and the correction hold most of the excess.
-- The kit's extra DRC rules, the density rules and the stricter antenna deck
-  were not run.
+- The kit's extra DRC rules and the density rules were not run. The
+  stricter antenna deck was run once on the layout of run 12, outside
+  `make signoff`, with no marker (`runs/clock_rule.rst`).
 - The locked limits give the scan ports no budget outside shift. The
   sign-off configuration adds one of half the core period in func and mbist.
 - The hand-off SDC sources the sign-off command's helper for the mean clock
