@@ -6,6 +6,9 @@ SYNTHESIS_TOOL   := gatesyn
 LAYOUT_TOOL      := laypnr
 EQUIVALENCE_TOOL := eqcheck
 
+# Commands that the build needs on the path, checked before a CI run
+TOOL_COMMANDS += $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL)
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
