@@ -35,7 +35,7 @@ export SDC      := constraints/flow.sdc
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/checks.mk)
 
-.PHONY: all synth floorplan place cts route eco final gds signoff signoff-run ci-flow eqcheck early check-floorplan trial clean
+.PHONY: all synth floorplan place cts route eco final gds signoff signoff-run ci-flow equivalence early check-floorplan trial clean tools-present
 
 all: place
 
@@ -210,7 +210,7 @@ $(EQUIVALENCE)/synth/result.txt: $(EQUIVALENCE)/reference.v $(NETLIST)
 $(EQUIVALENCE)/place/result.txt: $(EQUIVALENCE)/reference.v $(FLOW)/3_1_place.odb
 	$(call prove_netlist,place,$(FLOW)/3_1_place.v)
 
-eqcheck: $(EQUIVALENCE)/synth/result.txt
+equivalence: $(EQUIVALENCE)/synth/result.txt
 
 # ------------------------------------------------------------------------------
 # Early sign-off and floorplan checks
@@ -238,10 +238,23 @@ clean:
 	rm -rf $(FLOW)
 
 # ------------------------------------------------------------------------------
+# Commands on the path
+# ------------------------------------------------------------------------------
+# The tool includes add their own commands to TOOL_COMMANDS.
+REQUIRED_COMMANDS := signoff verilator python3 $(sort $(TOOL_COMMANDS))
+
+tools-present:
+	@missing=0; \
+	for command in $(REQUIRED_COMMANDS); do \
+	    command -v $$command > /dev/null || { echo "missing command: $$command"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] && echo "commands present: $(REQUIRED_COMMANDS)"
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI          := $(BUILD)/ci
-CI_STEPS    := model cases rtl-signoff ci-flow eqcheck early check-floorplan floorplan-faults
+CI_STEPS    := model cases rtl-signoff ci-flow equivalence early check-floorplan floorplan-faults
 CI_SIGNOFF  := lock,design,bench,coverage,mutants
 
 .PHONY: ci model cases rtl-signoff floorplan-faults
