@@ -14,11 +14,10 @@ both corners.
 ========
 
 Global routing ended with overflow on every attempt, and the router dropped
-the trunk rule from clock nets to relieve it::
-
-    [INFO GRT-9011] Tightest area (0.0, 763.2) (28.8, 792.0) um: 138% of what
-        detailed routing can fill; 0.6% of the die is above 100%.
-    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_6_12__f__000919_
+the trunk rule from clock nets, such as ``clknet_6_12__f__000919_``, to
+relieve it. In run 4 the tightest area, at (0.0, 763.2) to (28.8, 792.0) um,
+needed 138% of what detailed routing can fill, and 0.6% of the die was above
+100%. The router's own lines are kept with the tool notes in ``tools/``.
 
 The congestion report put the overflow in two vertical strips, x = 0 to 14 um
 and x = 713 to 720 um, from channel 1 down to channel 3. The macros block
