@@ -11,14 +11,14 @@ two-port SRAM macros: eight for a 32-row reference band, four for a queue of
 
 ![Routed layout](doc/leros_ime_layout.png)
 
-The picture shows the routed layout of run 12 (`runs/README.rst`): the 14
+The picture shows the routed layout of run 12 (Run Table, in `runs/`): the 14
 macros in two columns at the west with their four channels, the logic region
 in the east, and the TopMetal1 trunks and straps of the power grid.
 
 ## Status
 
 The sign-off command gives SIGNOFF PASS on the routed, streamed layout of
-run 12 (`runs/README.rst`), with every check passing and the kit's extra DRC
+run 12 (Run Table, in `runs/`), with every check passing and the kit's extra DRC
 rules left out, as a release of this size leaves them out. Every one of the
 project's own checks passes on the same layout, and `signoff/pending` is
 empty. The figures below come from runs on commit 90c1a94, whose layout the
@@ -61,7 +61,8 @@ Open:
   lane count. The tracker and the correction hold most of the excess.
 - The kit's extra DRC rules and the density rules were not run. The
   stricter antenna deck was run once on the layout of run 12, outside
-  `make signoff`, with no marker (`runs/clock_rule.rst`).
+  `make signoff`, with no marker (Trunk Rule after the ECO, section 4, in
+  `runs/`).
 - The locked limits give the scan ports no budget outside shift. The
   sign-off configuration adds one of half the core period in func and mbist.
 - The hand-off SDC sources the sign-off command's helper for the mean clock
@@ -87,8 +88,8 @@ Open:
 
 The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, the sign-off command
 `signoff` (it judges every check), Verilator, KLayout, Python 3 with NumPy,
-and the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`.
+and the synthesis, layout, simulation and equivalence tools named in the
+Leros-IME Tool Notes, section 1, in `tools/`.
 
 | Command | Result |
 |---|---|
