@@ -27,22 +27,22 @@ final commit builds unchanged.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, all modes, slow and fast corners | 7.5 ns, 5% OCV, 250 ps setup and 50 ps hold uncertainty | setup +0.273 ns (func, slow), hold +0.112 ns (fast), TNS 0 | sign-off run 12 |
-| Throughput | at most 1,100 cycles per macroblock | 979 | bench run workload |
-| Correction latency | at most 17 cycles | 14 | every bench run |
-| Size | about 32,000 cells, ceiling 64,000 | 47,409 cells synthesized | sign-off size |
-| Utilization at the start | 53% | 52.9% at floorplan, 54.4% placed, 56.1% final | own utilization check |
-| Outline | about 1.6:1 | die 2,697 x 1,652 um | `make gds` |
+| Throughput | at most 1,100 cycles per macroblock | 979 | bench run workload, sign-off run 12 |
+| Correction latency | at most 17 cycles | 14 | every bench run, sign-off run 12 |
+| Size | about 32,000 cells, ceiling 64,000 | 47,409 cells synthesized | sign-off size, run 12 |
+| Utilization at the start | 53% | 52.9% at floorplan (First Placement record), 54.4% placed, 56.1% final (own utilization check, run 12) | runs 1 and 12 |
+| Outline | about 1.6:1 | die 2,697 x 1,652 um | `make gds`, run 12 |
 | Static IR drop | at most 1.6% at peak power | VDD 1.02%, VSS 0.99% at 130.1 mW | sign-off ir, run 12 |
 | Supply EM | under 60% of the DC limits at 1.25 times peak current | worst 51.1% (Metal1), 53.8% (Metal5) | own supply EM check, run 12 |
-| Supply taps | six per rail on TopMetal1, W/6, W/2, 5W/6, north and south | six per rail, 13 to 25 mA each at peak | own tap feed check |
+| Supply taps | six per rail on TopMetal1, W/6, W/2, 5W/6, north and south | six per rail, 13 to 25 mA each at peak | own tap feed check, run 12 |
 | Clock trunks | double width and spacing from root to last buffer | 320 of 320 trunk nets, 1,160 leaf nets on the default rule | own clock rule check, run 12 |
-| Clock insertion and skew, clk | measured | mean 2.08 ns, skew 1.01 ns (divider flop early on purpose) | own clock timing check |
+| Clock insertion and skew, clk | measured | mean 2.08 ns, skew 1.01 ns (divider flop early on purpose) | own clock timing check, run 12 |
 | DRC, LVS, antennas, routing | clean | no marker (main rules), LVS clean, no antenna violation | sign-off, run 12 |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run --record`, run 12 |
-| Line and branch coverage | 90% each | 98.8% and 94.7% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off mutants |
-| Scan | 16 chains within 5% | 16 chains of 541 to 545 flops, shift simulation passes | own scan shift check |
-| MBIST | per-macro pass/fail and first failing address | injected stuck-at bit found in its macro at its address | bench run tap_mbist, own MBIST netlist check |
+| Line and branch coverage | 90% each | 98.8% and 94.7% | sign-off coverage, run 12 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off mutants, run 12 |
+| Scan | 16 chains within 5% | 16 chains of 541 to 545 flops, shift simulation passes | own scan shift check, run 12 |
+| MBIST | per-macro pass/fail and first failing address | injected stuck-at bit found in its macro at its address | bench run tap_mbist, own MBIST netlist check, run 12 |
 
 Closed:
 - RTL of every unit, the reference model and the ten-run self-checking
@@ -54,7 +54,7 @@ Closed:
 - SIGNOFF PASS of the sign-off command on the routed layout, the supply EM
   and IR targets, the six-tap feed, the clock trunk rule, scan shift, MBIST
   and four-state checks on the final netlist.
-- CI (`make ci`), passing on a clean clone in about 8 minutes.
+- CI (`make ci`), passing on a clean clone in 189 s at commit d8389f5.
 
 Open:
 - Size: 47,409 cells against the planned 32,000 at the smallest accepted
