@@ -74,6 +74,13 @@ for the layout checks were::
     PASS  lvs          10 of 10 items passed, 1027 s
     SIGNOFF PASS leros_ime: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+A second run on the same layout with the release bars (``--release``, in
+its own output folder) gave ``SIGNOFF PASS leros_ime: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``. Its record check compared the
+figures with those written by the first run and passed 17 of 17; its drc
+note was that the kit's extra rules are not run in a release of over 10,000
+cells.
+
 The own clock-rule check printed::
 
     root                         trunk nets  on rule  leaf nets  default

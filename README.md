@@ -21,7 +21,7 @@ The sign-off command gives SIGNOFF PASS on the routed, streamed layout of
 run 12 (Run Table, in `runs/`), with every check passing and the kit's extra DRC
 rules left out, as a release of this size leaves them out. Every one of the
 project's own checks passes on the same layout, and `signoff/pending` is
-empty. The figures below come from runs on commit 90c1a94, whose layout the
+empty. A run with the release bars (`--release`) passes too, with 30 checks. The figures below come from runs on commit 90c1a94, whose layout the
 final commit builds unchanged.
 
 | Target | Specification | Measured | Run |
