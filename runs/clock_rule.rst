@@ -106,7 +106,29 @@ The same deck was first seen to fail on a bad input: a single inverter of the
 kit with a 600 um Metal1 wire on its input gave markers on Ant.b for Metal1
 and every layer above it, and the inverter alone gave none.
 
-5. Not checked
+5. Density rules
+================
+
+The kit's density rules were run once on the GDS of run 12 by the sign-off
+command's drc check alone, from a configuration outside the project that
+includes the project's and adds ``density = true`` (``--only drc``, in its
+own output folder, 20 minutes). The block carries no fill of Activ or metal,
+and the check failed on eleven rules, as an unfilled block must:
+
+=============================  =====================================================
+Rule                           Markers
+=============================  =====================================================
+AFil.g, M1.j to M4.j           global density of Activ and Metal1 to Metal4 under
+                               35%, one marker each
+TM1.c, TM2.c                   global density of TopMetal1 and TopMetal2 under 25%
+M1Fil.h to M4Fil.h             coverage under 25% in 2, 19, 12 and 13 windows of
+                               800 by 800 um
+=============================  =====================================================
+
+The main rules passed in the same run. Fill is left to the chip, which fills
+the block's area with the rest of the die.
+
+6. Not checked
 ==============
 
 The routing check holds the trunk nets to the LEF's spacing, not to the

@@ -59,10 +59,13 @@ Closed:
 Open:
 - Size: 47,409 cells against the planned 32,000 at the smallest accepted
   lane count. The tracker and the correction hold most of the excess.
-- The kit's extra DRC rules and the density rules were not run. The
-  stricter antenna deck was run once on the layout of run 12, outside
-  `make signoff`, with no marker (Trunk Rule after the ECO, section 4, in
-  `runs/`).
+- The kit's extra DRC rules were not run (the sign-off command leaves them
+  out of a release of over 10,000 cells). The stricter antenna deck was run
+  once on the layout of run 12, outside `make signoff`, with no marker
+  (Trunk Rule after the ECO, section 4, in `runs/`).
+- The block has no Activ or metal fill, so the kit's density rules fail on
+  it (eleven rules, run once on run 12, same record, section 5). Fill is
+  left to the chip.
 - The locked limits give the scan ports no budget outside shift. The
   sign-off configuration adds one of half the core period in func and mbist.
 - The hand-off SDC sources the sign-off command's helper for the mean clock
