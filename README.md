@@ -63,6 +63,9 @@ Open:
   out of a release of over 10,000 cells). The stricter antenna deck was run
   once on the layout of run 12, outside `make signoff`, with no marker
   (Trunk Rule after the ECO, section 4, in `runs/`).
+- The clock trunks' doubled spacing rests on the router: the sign-off
+  routing check holds those nets to the LEF's spacing, and the own check
+  reads the rule that each net carries, not its drawn wires.
 - The block has no Activ or metal fill, so the kit's density rules fail on
   it (eleven rules, run once on run 12, same record, section 5). Fill is
   left to the chip.
