@@ -67,8 +67,8 @@ Open:
   routing check holds those nets to the LEF's spacing, and the own check
   reads the rule that each net carries, not its drawn wires.
 - The block has no Activ or metal fill, so the kit's density rules fail on
-  it (eleven rules, run once on run 12, same record, section 5). Fill is
-  left to the chip.
+  it (eleven rules, run once on run 12; Trunk Rule after the ECO, section
+  5, in `runs/`). Fill is left to the chip.
 - The locked limits give the scan ports no budget outside shift. The
   sign-off configuration adds one of half the core period in func and mbist.
 - The hand-off SDC sources the sign-off command's helper for the mean clock
