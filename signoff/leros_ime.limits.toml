@@ -92,3 +92,9 @@ max    = 1100
 [[goal]]
 figure = "bench_max_correction_latency"
 max    = 17
+
+# Outline at the specification's 53% starting utilization, fixed at RTL freeze
+# (die 2,697 x 1,652 um, 4.455 mm2); the ceiling leaves about 1% for repair
+[[goal]]
+figure = "die_area_um2"
+max    = 4500000
