@@ -272,11 +272,16 @@ cases:
 rtl-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_rtl
 
+# Each bad input with the one check that must fail on it
+FLOORPLAN_FAULTS := macro_turned:macros pin_wrong_side:pins die_too_large:outline
+
 floorplan-faults:
-	for bad in tests/cases/floorplan/*.def; do \
-	    if $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --def $$bad > $(CI)/$$(basename $$bad).log 2>&1; then \
-	        echo "floorplan check passed the bad input $$bad"; exit 1; \
-	    else echo "floorplan check fails on $$bad as it must"; fi; \
+	for fault in $(FLOORPLAN_FAULTS); do \
+	    bad=tests/cases/floorplan/$${fault%%:*}.def; check=$${fault##*:}; \
+	    if $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --def $$bad --only $$check \
+	        > $(CI)/$$(basename $$bad).log 2>&1; then \
+	        echo "floorplan check $$check passed the bad input $$bad"; exit 1; \
+	    else echo "floorplan check $$check fails on $$bad as it must"; fi; \
 	done
 
 # One line per step, then the count of passed and failed steps

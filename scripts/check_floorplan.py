@@ -7,6 +7,7 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from design import FlowError, number, read_lef_sizes, read_settings, tcl_list  # noqa: E402
@@ -14,7 +15,7 @@ from design import FlowError, number, read_lef_sizes, read_settings, tcl_list  #
 ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
 UTILIZATION_TOLERANCE = 0.03
 CHAIN_BALANCE = 0.05
-CHECKS = ("utilization", "macros", "pins", "scan", "layers")
+CHECKS = ("outline", "utilization", "macros", "pins", "scan", "layers")
 
 
 # ------------------------------------------------------------------------------
@@ -94,6 +95,29 @@ def macro_rows(layout, settings):
         raise FlowError(f"no {master} in the DEF")
     bottoms = sorted({item["y"] for item in macros.values()}, reverse=True)
     return macros, bottoms
+
+
+def check_outline(layout, settings, sizes):
+    width = layout["die"][2] - layout["die"][0]
+    height = layout["die"][3] - layout["die"][1]
+    area = width * height
+    bound = settings["die_area_max"]
+    faults = []
+    if area > bound:
+        faults.append(f"die area {area:,.0f} um2 over the bound of {bound:,.0f} um2")
+    return faults, f"die {width:,.2f} x {height:,.2f} um, {area:,.0f} um2, bound {bound:,.0f} um2"
+
+
+def read_die_bound(path):
+    try:
+        with open(path, "rb") as file:
+            limits = tomllib.load(file)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise FlowError(f"cannot read limits {path}: {error}")
+    bounds = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if len(bounds) != 1:
+        raise FlowError(f"{path}: {len(bounds)} die_area_um2 goals with a max, wanted one")
+    return float(bounds[0])
 
 
 def check_utilization(layout, settings, sizes):
@@ -311,10 +335,12 @@ def main():
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan targets")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--limits", default="signoff/leros_ime.limits.toml", help="limits with the die area bound")
     parser.add_argument("--only", action="append", choices=CHECKS, help="run only these checks")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    settings["die_area_max"] = read_die_bound(args.limits)
     sizes = read_lef_sizes([settings["cell_lef"], settings["macro_lef"]])
     layout = read_def(args.def_file)
     failed = 0
