@@ -32,11 +32,13 @@ contents to the correction unit and starts the next search. The downstream
 stage returns one final-vector transfer (``fv``) per macroblock, and each
 correction ends with a result transfer (``res``).
 
-The block holds 14 SRAM macros and about 32,000 standard cells (estimate).
-The lane count LANES is a package parameter (``leros_ime_pkg``). Every value
-from 6 to 10 is supported, and trial synthesis picks the value whose cell
-count comes nearest that estimate. That value is 6, so the search covers dx
-from -16 to +15 and dy from -5 to +4.
+The block holds 14 SRAM macros and about 47,400 standard cells. The lane
+count LANES is a package parameter (``leros_ime_pkg``). Every value from 6 to
+10 is supported, and trial synthesis picks the value whose cell count comes
+nearest the first estimate of about 32,000 cells. That value is 6, so the
+search covers dx from -16 to +15 and dy from -5 to +4. At six lanes synthesis
+gives 47,409 cells, so the planned size is corrected to about 47,400 cells.
+Nothing was added or cut to move the count.
 
 2 Interfaces
 ============
@@ -538,10 +540,26 @@ bottom   ``u_cur_0`` .. ``u_cur_3``                          ``cur_*``
 =======  ==================================================  =======================================
 
 The capture registers, MBIST collars and ingest logic sit in the channels. The
-lanes, tracker, correction unit, register file, TAP and MBIST controller sit
-in the east region, with the broadcast registers on its west side and the
-correction unit next to the east pins. No signal crosses a macro, so Metal5
-over the macros belongs to the power grid. The pin sides are the streams on
+lanes, tracker, correction unit and register file sit in the east region, with
+the correction unit next to the east pins. The logic is not fenced, and three
+groups are placed in the channels because their loads are there:
+
+* The TAP's status register collects the fail bits and first failing
+  addresses of all 14 collars, so its flops are spread along the channels
+  next to the collars.
+* The MBIST controller drives all 14 collars and is placed in the second
+  channel, near the middle of the columns.
+* The broadcast registers of the window read (the window row and the
+  current row) sit mostly in the east halves of the channels, between the
+  capture registers that feed them and the lanes that they drive.
+
+The TAP runs on the 50 ns ``tck``, and the MBIST controller is busy only in
+an MBIST run, so neither has a critical path into the east region. A region
+that held the east units' registers was tried at placement and cost over
+3 ns of setup, because only registers keep their module's name in the flat
+netlist and their gates were still placed in the channels (run record First
+Placement, section 4). No signal crosses a macro, so Metal5 over the macros
+belongs to the power grid. The pin sides are the streams on
 the west edge, ``fv`` and ``res`` on the east, AXI4-Lite and the TAP on the
 north, and clock, reset and scan on the south.
 
@@ -630,12 +648,17 @@ needs.
 15.4 Core size
 --------------
 
-The 14 macros cover 14 x 702.8 x 137.0 um = 1.35 mm2, and about 32,000 cells
-are estimated at 0.70 mm2. At 53% utilization the core needs about 3.87 mm2.
-A macro column is 2 x 702.8 = 1,406 um wide, and seven macros with four
-channels of about 150 um make 7 x 137.0 + 4 x 150 = 1,559 um. A core of about
-2,500 by 1,560 um (1.6:1, 3.90 mm2) therefore holds the columns at its full
-height and leaves an east region of about 1,070 by 1,560 um for the logic.
+The 14 macros cover 14 x 702.8 x 137.0 um = 1.35 mm2. The first estimate of
+about 32,000 cells gave 0.70 mm2 and a core of about 3.9 mm2. The floorplan
+script sizes the core from the scan netlist instead, whose 47,409 cells at six
+lanes cover 0.92 mm2, so at 53% utilization the core needs 4.28 mm2. A macro
+column is 2 x 702.8 = 1,406 um wide, and seven macros with four channels of
+about 165 um make 7 x 137.0 + 4 x 165 = 1,619 um. The core of 2,616 by
+1,637 um (1.6:1) holds the columns at its full height and leaves an east
+region of about 1,140 by 1,637 um for the logic. With the margins for the
+pins and rails the die is 2,697 by 1,652 um (4.455 mm2), under the outline
+bound of 4.5 mm2, which leaves about 1% for repair. Any later netlist must
+still fit under that bound.
 
 15.5 Power and taps
 -------------------
