@@ -184,6 +184,9 @@ own-checks-fail: | $(CHECKS)/fail
 	    --current VDD=$(CASES)/supply_em/over_limit/VDD.current.csv $(CHECK_LEF_ARGS) --def $(CASES)/supply_em/block.def)
 	$(call expect_failure,supply_em_unparsed,$(CHECK_PYTHON) scripts/supply_em.py \
 	    --current VDD=$(CASES)/supply_em/unparsed/VDD.current.csv $(CHECK_LEF_ARGS) --def $(CASES)/supply_em/block.def)
+	$(call expect_failure,supply_em_rail_bound,$(CHECK_PYTHON) scripts/supply_em.py \
+	    --current VDD=$(CASES)/supply_em/rail_lateral/VDD.current.csv $(CHECK_LEF_ARGS) \
+	    --def $(CASES)/supply_em/rail_lateral/rail.def --power $(CASES)/supply_em/rail_lateral/instances.tsv)
 	$(call expect_failure,tap_feed,$(CHECK_PYTHON) scripts/tap_feed.py --def $(CASES)/tap_feed/block.def \
 	    $(CHECK_LEF_ARGS) --config $(CASES)/tap_feed/five_taps.toml --net VDD)
 	$(call expect_failure,clock_ndr,$(CHECK_PYTHON) scripts/clock_ndr.py --def $(CASES)/clock_ndr/leaf_rule.def \
