@@ -137,21 +137,22 @@ foreach name {VDD VSS} {
 # ------------------------------------------------------------------------------
 # Tap pins
 # ------------------------------------------------------------------------------
-# The chip feeds each rail at both ends of its three trunks, so the block's
-# supply pins are those six landings per rail and nothing else.
+# The chip feeds each rail at both ends of its three trunks, so each supply
+# net has one pin whose ports are those six landings.
 set die [$block getDieArea]
 set tap_dbu   [expr {round($tap_length * $dbu)}]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
     set count 0
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box getTechLayer] ne $top_layer || [$box getDX] != $trunk_dbu} {
                 continue
             }
-            set bterm [odb::dbBTerm_create $net ${name}_[incr count]]
-            $bterm setSigType [$net getSigType]
-            $bterm setIoType INOUT
+            incr count
             foreach {low high} [list [$die yMin] [expr {[$die yMin] + $tap_dbu}] [expr {[$die yMax] - $tap_dbu}] [$die yMax]] {
                 set pin [odb::dbBPin_create $bterm]
                 odb::dbBox_create $pin $top_layer [$box xMin] $low [$box xMax] $high
