@@ -22,3 +22,9 @@ proc hook_clock_tree_options {} {
 proc hook_repair_options {} {
     set_opt_config -close_reachable 1
 }
+
+# Trunk nets are routed first and give way last, so that they keep the
+# rule's spacing where the vertical layers are crowded
+proc hook_route_options {nets} {
+    list -first_nets $nets
+}
