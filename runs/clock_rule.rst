@@ -135,3 +135,110 @@ The routing check holds the trunk nets to the LEF's spacing, not to the
 doubled spacing of their rule, so the doubled spacing rests on the router
 alone. The own check reads the rule that each net carries in the DEF, not the
 width and spacing of its drawn wires.
+
+7. Drawn wires
+==============
+
+The own clock-rule check now also measures the drawn wires of every trunk
+net in the routed DEF. A wire segment is drawn at the rule's width, or at the
+layer's default width where the router marks it as tapered, and extends half
+its width past its end points. Patches come from the DEF and via pads from
+the technology LEF. Every trunk wire must be at least twice the layer's
+minimum width, and every trunk shape must clear each shape of another net on
+its layer by twice the layer's minimum spacing (0.36 um on Metal1, 0.42 um on
+Metal2 to Metal5), measured corner to corner. The other nets' wires, patches
+and vias, the supply wires and vias, the ports, routing blockages, fill and
+the pins and obstructions of the placed cells and macros all count as
+neighbours. The trunk shapes are held in a grid of 10 um buckets, and the
+check takes about 35 s on the final DEF of run 12 (1.6 million lines, 214,626
+components with the fill).
+
+Three kinds of shape are treated apart. Pin access is the tapered wire and
+the patches and via pads that reach a cell or port of their net without a
+rule-width wire between. The router draws it at the default width and
+spacing, because the cells' pins lie closer together than the rule allows, so
+its clearance is reported but not judged. Via pads and patches inside a
+rule-width wire of their net add no metal. The width of the other via pads
+and patches is not judged, because the rule names no via and each via keeps
+its default pad, but their spacing is. Via cuts are not measured, because the
+rule sets no cut spacing.
+
+On run 12 the check fails. Its report gave::
+
+    drawn  23882 trunk shapes: 4283 wires at the rule's width, 5751 via pads and patches inside them, 13757 pin access, 91 others
+    drawn  narrow wire away from pins: 66.0 um on 5 nets
+    clock_ndr: FAIL Metal4 wire of clknet_5_2_0_tck at (744.720, 840.630) is 0.200 um wide, under 0.400 um
+    clock_ndr: FAIL Metal5 wire of clknet_3_0_0__000918_ is 0.215 um from VSS (wire) at (1525.888, 733.530), under 0.420 um
+    clock_ndr: FAIL Metal4 wire of clknet_2_0_0__000919_ is 0.275 um from u_window_read/queue_capture_q[0][28] (via) at (744.003, 589.470), under 0.420 um
+    clock_ndr: FAIL and 28 more
+
+It found 48 faults, 15 of width and 33 of clearance, and printed the first
+20. The per-layer figures of run 12 are given in the table below.
+
+=========  =====  =========  =========  ================================================
+Layer      Wires  Narrowest  Clearance  Closest neighbour
+=========  =====  =========  =========  ================================================
+Metal1         6  0.320 um   0.355 um   pin of ``u_window_read/window_row[143]``
+Metal2       502  0.400 um   0.420 um   ``net689``
+Metal3     1,718  0.400 um   0.295 um   ``u_correction/candidate[99]``
+Metal4     1,627  0.200 um   0.275 um   ``u_window_read/queue_capture_q[0][28]``
+Metal5       445  0.200 um   0.215 um   ``VSS``
+=========  =====  =========  =========  ================================================
+
+Of the 66.0 um of narrow wire, 62.8 um lies in the strip between the two
+macro columns (x 743.15 to 767.52 um) or at its edge. Metal1 to Metal4 are
+blocked over the macros, so a trunk that crosses a macro row away from the
+logic area must use this strip. ``clknet_5_2_0_tck`` (x 744.72 um),
+``clknet_2_0_0_clk`` (x 766.32 um) and ``clknet_2_0_0__000919_``
+(x 744.24 um) climb it on Metal4 for 200 to 400 um. Nets of the window read path
+(``u_window_read/window_capture_q[4][1]``, ``window_capture_q[4][14]``,
+``queue_capture_q[0][28]``, ``net2206`` and ``net496``) change between Metal5
+over the macros and the lower layers in the strip. Each change puts a via
+stack with a Metal4 pad and patch on the track beside the trunk, 0.48 um
+away. A rule-width trunk would pass such a pad at 0.175 um, under even the
+LEF spacing, so the router narrows the trunk to 0.2 um for about 10 um around
+each stack and keeps 0.275 um. The router's log of run 12 reports a similar
+amount (66.5 um on 9 nets) of rule wire that could not keep its rule away
+from pins. The check does not count tapered pieces that lie inside a
+rule-width wire of the same net.
+
+The rest has two causes. ``clknet_leaf_2_clk`` and ``clknet_3_0_0__000918_``
+narrow where they jog past the supply's via stacks from the Metal1 rails to
+TopMetal1. They pass the pads of these stacks at 0.385 um on Metal4 (near
+2254.7, 861.5 um and 2258.6, 819.9 um) and at 0.215 um on Metal5 (near
+1525.9, 733.5 um). Via stacks of six nets between rule-width wires on Metal2
+and Metal4 get a default-width patch on Metal3, 0.295 to 0.368 um from a
+neighbour, and one Via1 pad of ``clknet_5_6__f__000919_`` lies 0.355 um from
+a cell pin.
+
+The fix that is proposed, and not yet tried, has three parts:
+
+- Route the trunk nets first in the detailed route, so that the window read
+  nets give way in the strip. The router offers this only through an option
+  of its own, so it belongs in the layout hooks, fed with the trunk nets of
+  the clock rule's walk.
+- Cut the global-routing capacity of Metal2 and Metal4 in the strip
+  (``set_global_routing_region_adjustment``), so that fewer signal nets
+  change layers there. This is the portable part of the fix.
+- Give the rule its own vias (``create_ndr -via``), so that stacked vias on
+  trunks are drawn under the rule. Its effect on the Metal3 patches is not
+  known.
+
+The table below compares the check on rule names alone with the check on the
+drawn wires, both on run 12.
+
+===============================  ================  ==========================
+Figure (run 12)                  Rule names only   With drawn wires
+===============================  ================  ==========================
+Trunk nets on ``clock_trunk``    320 of 320        320 of 320
+Narrowest trunk wire             not measured      0.200 um (Metal4, Metal5)
+Smallest trunk clearance         not measured      0.215 um (Metal5)
+Narrow wire away from pins       not measured      66.0 um on 5 nets
+Verdict                          pass              fail, 48 faults
+===============================  ================  ==========================
+
+On its bad input (a trunk wire on Metal3 with a signal wire 0.21 um beside it)
+the check fails as it must, with ``clock_ndr: FAIL Metal3 wire of clk_trunk
+is 0.210 um from data (wire) at (45.500, 20.305), under 0.420 um``. With the
+signal wire moved to 0.42 um the same layout passed. No layout was routed
+with the fix, and sign-off was not run again.

@@ -191,6 +191,8 @@ own-checks-fail: | $(CHECKS)/fail
 	    $(CHECK_LEF_ARGS) --config $(CASES)/tap_feed/five_taps.toml --net VDD)
 	$(call expect_failure,clock_ndr,$(CHECK_PYTHON) scripts/clock_ndr.py --def $(CASES)/clock_ndr/leaf_rule.def \
 	    $(CHECK_LEF_ARGS) --root clk)
+	$(call expect_failure,clock_ndr_spacing,$(CHECK_PYTHON) scripts/clock_ndr.py \
+	    --def $(CASES)/clock_ndr/single_spacing.def $(CHECK_LEF_ARGS) --root clk)
 	$(call expect_failure,utilization,$(CHECK_PYTHON) scripts/utilization.py $(CHECK_LEF_ARGS) \
 	    --start $(CASES)/utilization/no_rows.def)
 	$(call expect_failure,clock_timing,$(CHECK_PYTHON) scripts/clock_timing.py \
