@@ -117,7 +117,7 @@ cts: $(FLOW)/4_1_cts.odb
 $(FLOW)/5_1_route_global.odb: $(FLOW)/4_1_cts.odb flow/route_global.tcl $(BACK_END_SCRIPTS)
 	$(call layout,flow/route_global.tcl) 2>&1 | tee $(LOGS)/5_1_route_global.log
 
-$(FLOW)/5_2_route_detail.odb: $(FLOW)/5_1_route_global.odb flow/route_detail.tcl $(BACK_END_SCRIPTS)
+$(FLOW)/5_2_route_detail.odb: $(FLOW)/5_1_route_global.odb flow/route_detail.tcl flow/clock_rule.tcl $(BACK_END_SCRIPTS)
 	$(call layout,flow/route_detail.tcl) 2>&1 | tee $(LOGS)/5_2_route_detail.log
 
 route: $(FLOW)/5_2_route_detail.odb
@@ -138,7 +138,27 @@ $(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route_detail.odb flow/eco.tcl flow/clock_rule.t
 	done; \
 	cp $(FLOW)/$$previous.odb $@
 
-eco: $(FLOW)/5_3_eco.odb
+# Trunk nets whose drawn wire misses their rule are routed again, in rounds,
+# until the clock rule check lists none
+TRUNK_ROUNDS := 4
+
+$(FLOW)/5_4_trunk.odb: $(FLOW)/5_3_eco.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
+	previous=5_3_eco_$(words $(ECO_MODES))_$(lastword $(ECO_MODES)); \
+	for round in $$(seq 1 $(TRUNK_ROUNDS)); do \
+	    list=$(FLOW)/5_4_trunk_$$round.txt; rm -f $$list; \
+	    $(CHECK_PYTHON) scripts/clock_ndr.py --def $(FLOW)/$$previous.def $(CHECK_LEF_ARGS) \
+	        $(foreach root,$(CLOCK_ROOTS),--root $(root)) --reroute $$list > $(LOGS)/5_4_trunk_check_$$round.log 2>&1; \
+	    grep '^wrote\|PASS\|FAIL' $(LOGS)/5_4_trunk_check_$$round.log | head -n 5; \
+	    test -f $$list || { echo "trunk ECO: the clock rule check wrote no list, see $(LOGS)/5_4_trunk_check_$$round.log"; exit 1; }; \
+	    test -s $$list || break; \
+	    ECO_FROM=$$previous ECO_TO=5_4_trunk_$$round TRUNK_REROUTE=$$list SDC=constraints/func.sdc \
+	        $(call layout,flow/trunk_eco.tcl) > $(LOGS)/5_4_trunk_$$round.log 2>&1 || exit 1; \
+	    grep '^trunk_eco' $(LOGS)/5_4_trunk_$$round.log; \
+	    previous=5_4_trunk_$$round; \
+	done; \
+	cp $(FLOW)/$$previous.odb $@
+
+eco: $(FLOW)/5_4_trunk.odb
 
 # ------------------------------------------------------------------------------
 # Fill, final views, GDS and picture
@@ -146,8 +166,8 @@ eco: $(FLOW)/5_3_eco.odb
 GDS     := $(FLOW)/$(DESIGN).gds
 PICTURE := $(FLOW)/$(DESIGN)_routed.png
 
-$(FLOW)/6_final.odb: $(FLOW)/5_3_eco.odb flow/finish.tcl $(BACK_END_SCRIPTS)
-	ROUTED=5_3_eco $(call layout,flow/finish.tcl) 2>&1 | tee $(LOGS)/6_final.log
+$(FLOW)/6_final.odb: $(FLOW)/5_4_trunk.odb flow/finish.tcl $(BACK_END_SCRIPTS)
+	ROUTED=5_4_trunk $(call layout,flow/finish.tcl) 2>&1 | tee $(LOGS)/6_final.log
 
 $(GDS): $(FLOW)/6_final.odb flow/stream.py
 	$(STREAM_PYTHON) flow/stream.py --settings flow/settings.tcl --def $(FLOW)/6_final.def --gds $@ \

@@ -98,3 +98,15 @@ proc assign_trunk_rule {} {
     puts "clock rule: $trunks trunk nets, [llength $changed] given $::clock_rule again: [join $changed { }]"
     return $changed
 }
+
+# Nets on the trunk rule
+proc trunk_net_names {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $::clock_rule} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}

@@ -49,11 +49,13 @@ global_route -end_incremental
 # Route the changed nets
 # ------------------------------------------------------------------------------
 lassign $signal_layers bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 \
+    {*}[hook route_options [trunk_net_names]]
 check_antennas
 
 # The database goes out first, because extraction drops the router's patches
 write_db $build/$::env(ECO_TO).odb
+write_def $build/$::env(ECO_TO).def
 
 extract_wires
 report_worst_slack -max

@@ -46,5 +46,5 @@ foreach {layer ohms} $via_resistance {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 set_dont_use $dont_use
-set_routing_layers -signal [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 hook repair_options

@@ -6,9 +6,11 @@ source flow/open_corners.tcl
 set reports $build/reports
 file mkdir $reports
 
+source flow/clock_rule.tcl
+
 lassign $signal_layers bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $reports/route_drc.rpt -verbose 1
+    -output_drc $reports/route_drc.rpt -verbose 1 {*}[hook route_options [trunk_net_names]]
 
 check_antennas
 

@@ -76,6 +76,9 @@ set row_orientations    {MX R0 MX R0 MX R0 MX}
 set track_pitch_x       0.48
 set track_pitch_y       0.42
 set signal_layers       {Metal1 Metal5}
+# Trunks stay on the two upper layers, so that a trunk changes layer with one
+# via and needs no patch of default width between
+set trunk_layers        {Metal4 Metal5}
 set supply_top_layer    TopMetal1
 
 # ------------------------------------------------------------------------------
@@ -175,6 +178,11 @@ set route_adjustments {
     Metal3  0.10
     Metal4  0.10
     Metal5  0.00
+}
+# Share held back on the strip between the macro columns
+set strip_adjustments {
+    Metal2  0.50
+    Metal4  0.50
 }
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30
