@@ -324,31 +324,128 @@ ci:
 # Hand-off views
 # ------------------------------------------------------------------------------
 VIEWS            := $(FLOW)/views
+VIEW_CHECK       := $(FLOW)/views_check
 VIEW_CORNERS     := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_CONSTRAINTS := func.sdc mbist.sdc shift.sdc clocks.tcl ports.tcl
+VIEW_MODES       := func mbist shift
+VIEW_RAILS       := VDD VSS
+VIEW_SCRIPTS     := flow/views_open.tcl flow/settings.tcl
 
 VIEW_SPEF        := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/$(DESIGN)_$(corner).spef)
 VIEW_LIB         := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN)_$(corner).lib)
-VIEW_SDC         := $(foreach file,$(VIEW_CONSTRAINTS),$(VIEWS)/constraints/$(file))
+VIEW_SDC         := $(foreach mode,$(VIEW_MODES),$(VIEWS)/constraints/$(DESIGN)_$(mode).sdc)
 MODEL_SDC        := $(VIEWS)/lib/$(DESIGN)_func.sdc
+VIEW_REPORTS     := $(addprefix $(VIEWS)/reports/,supply_em.txt ir_drop.txt scan_shift.txt mbist.txt sdc_slack.txt \
+                    $(foreach order,$(RESET_ORDERS),reset_netlist_$(order).txt reset_rtl_$(order).txt))
 
-.PHONY: views
+.PHONY: views views-check views-check-fail
 
 $(VIEWS)/gds/$(DESIGN).gds: $(GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/lef/$(DESIGN).lef $(VIEWS)/verilog/$(DESIGN).v $(VIEW_SPEF) $(MODEL_SDC) &: \
-        $(FLOW)/6_final.odb flow/views.tcl flow/settings.tcl $(CONSTRAINTS) | $(LOGS)
+$(VIEWS)/lef/$(DESIGN).lef $(VIEWS)/verilog/$(DESIGN).v $(VIEW_SPEF) &: \
+        $(FLOW)/6_final.odb flow/views.tcl flow/settings.tcl | $(LOGS)
 	VIEWS_DIR=$(VIEWS) $(call layout,flow/views.tcl) 2>&1 | tee $(LOGS)/7_views.log
 
+# The models are made under the written functional constraints without their
+# driving cells. A model would count the driver's delay into every input arc,
+# and the chip adds its real driver on top.
+$(MODEL_SDC): $(VIEWS)/constraints/$(DESIGN)_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
 # One session for each corner
-$(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEWS)/spef/$(DESIGN)_%.spef $(MODEL_SDC) $(FLOW)/6_final.odb flow/views_corner.tcl
+$(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEWS)/spef/$(DESIGN)_%.spef $(MODEL_SDC) $(FLOW)/6_final.odb \
+        flow/views_corner.tcl $(VIEW_SCRIPTS)
 	VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* $(call layout,flow/views_corner.tcl) 2>&1 | tee $(LOGS)/7_views_$*.log
 
-$(VIEWS)/constraints/%: constraints/%
+# ------------------------------------------------------------------------------
+# Constraints with the port delays as numbers
+# ------------------------------------------------------------------------------
+# Each mode is read with all corners loaded, so that the one reference pin of
+# its port delays suits them all, and written back out. Both readings leave a
+# slack table, and the tables must agree.
+$(VIEWS)/constraints/$(DESIGN)_%.sdc $(VIEW_CHECK)/%_own.txt: $(VIEW_SPEF) flow/views_sdc.tcl $(VIEW_SCRIPTS) \
+        $(CONSTRAINTS) | $(LOGS)
+	mkdir -p $(VIEW_CHECK)
+	VIEWS_DIR=$(VIEWS) VIEW_MODE=$* VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SLACK=$(VIEW_CHECK)/$*_own.txt \
+	    $(call layout,flow/views_sdc.tcl) 2>&1 | tee $(LOGS)/7_views_sdc_$*.log
+
+$(VIEW_CHECK)/%_written.txt: $(VIEWS)/constraints/$(DESIGN)_%.sdc flow/views_slack.tcl $(VIEW_SCRIPTS)
+	VIEWS_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SDC=$< VIEW_SLACK=$@ \
+	    $(call layout,flow/views_slack.tcl) 2>&1 | tee $(LOGS)/7_views_slack_$*.log
+
+$(VIEWS)/reports/sdc_slack.txt: flow/compare_slack.py \
+        $(foreach mode,$(VIEW_MODES),$(VIEW_CHECK)/$(mode)_own.txt $(VIEW_CHECK)/$(mode)_written.txt)
 	mkdir -p $(@D)
-	cp $< $@
+	$(PYTHON) flow/compare_slack.py --limit-ps 1 \
+	    $(foreach mode,$(VIEW_MODES),--mode $(mode) $(VIEW_CHECK)/$(mode)_own.txt $(VIEW_CHECK)/$(mode)_written.txt) \
+	    > $@ || { grep FAIL $@; exit 1; }
+	@tail -n 1 $@
+
+views-check: $(VIEWS)/reports/sdc_slack.txt
+
+# The functional constraints without their derates must fail the comparison
+views-check-fail: $(VIEWS)/constraints/$(DESIGN)_func.sdc $(VIEW_CHECK)/func_own.txt
+	grep -v '^set_timing_derate' $< > $(VIEW_CHECK)/func_no_derate.sdc
+	VIEWS_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SDC=$(VIEW_CHECK)/func_no_derate.sdc \
+	    VIEW_SLACK=$(VIEW_CHECK)/func_no_derate.txt $(call layout,flow/views_slack.tcl) \
+	    > $(VIEW_CHECK)/func_no_derate.log 2>&1
+	@if $(PYTHON) flow/compare_slack.py --limit-ps 1 --mode func $(VIEW_CHECK)/func_own.txt \
+	        $(VIEW_CHECK)/func_no_derate.txt > $(VIEW_CHECK)/func_no_derate_compare.txt; then \
+	    echo "sdc_slack: PASSED on its bad input, see $(VIEW_CHECK)/func_no_derate_compare.txt"; exit 1; \
+	else \
+	    echo "sdc_slack: fails as it must: $$(grep -m 1 FAIL $(VIEW_CHECK)/func_no_derate_compare.txt | cut -d " " -f 2-)"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Reports of the sign-off run and the own checks
+# ------------------------------------------------------------------------------
+# make signoff leaves these, and views never runs it. A report that is
+# missing, or older than the final layout, stops here with what to run.
+$(SIGNOFF_OUT)/report.json $(foreach rail,$(VIEW_RAILS),$(SIGNOFF_OUT)/ir/$(rail).log) $(CHECKS)/supply_em.log:
+	@echo "views: no $@, run make signoff (sign-off, then the own checks)"; exit 1
+
+$(CHECKS)/scan/scan_shift.log:
+	@echo "views: no $@, run make check-scan-shift"; exit 1
+
+$(CHECKS)/mbist/mbist.log:
+	@echo "views: no $@, run make check-mbist-netlist"; exit 1
+
+$(CHECKS)/xcheck/%.log:
+	@echo "views: no $@, run make check-xcheck"; exit 1
+
+# $(call take_report,SOURCE,VERDICT): a copy of a report that holds its verdict line
+define take_report
+	@test $(1) -nt $(FLOW)/6_final.def || { echo "views: $(1) is older than the final layout, run make signoff"; exit 1; }
+	@grep -Eq '$(2)' $(1) || { echo "views: $(1) has no verdict line ($(2)), so its run did not finish"; exit 1; }
+	mkdir -p $(@D)
+	cp $(1) $@
+	@echo "$(notdir $@): $$(grep -E -m 1 '$(2)' $@)"
+endef
+
+$(VIEWS)/reports/supply_em.txt: $(CHECKS)/supply_em.log $(FLOW)/6_final.odb
+	$(call take_report,$<,^supply_em: (PASS|FAIL))
+
+$(VIEWS)/reports/scan_shift.txt: $(CHECKS)/scan/scan_shift.log $(FLOW)/6_final.odb
+	$(call take_report,$<,^SCAN SHIFT (PASS|FAIL))
+
+$(VIEWS)/reports/mbist.txt: $(CHECKS)/mbist/mbist.log $(FLOW)/6_final.odb
+	$(call take_report,$<,^MBIST CHECK (PASS|FAIL))
+
+$(VIEWS)/reports/reset_%.txt: $(CHECKS)/xcheck/%.log $(FLOW)/6_final.odb
+	$(call take_report,$<,^XCHECK (PASS|FAIL))
+
+# Worst drop of each rail from sign-off, with the tap currents of the EM check
+$(VIEWS)/reports/ir_drop.txt: $(SIGNOFF_OUT)/report.json $(foreach rail,$(VIEW_RAILS),$(SIGNOFF_OUT)/ir/$(rail).log) \
+        $(CHECKS)/supply_em.log $(FLOW)/6_final.odb flow/views_ir.py
+	@test $(CHECKS)/supply_em.log -nt $(FLOW)/6_final.def || \
+	    { echo "views: $(CHECKS)/supply_em.log is older than the final layout, run make signoff"; exit 1; }
+	mkdir -p $(@D)
+	$(PYTHON) flow/views_ir.py --signoff $(SIGNOFF_OUT)/report.json --supply-em $(CHECKS)/supply_em.log \
+	    $(foreach rail,$(VIEW_RAILS),--ir-log $(rail)=$(SIGNOFF_OUT)/ir/$(rail).log) --def $(FLOW)/6_final.def \
+	    > $@ || { tail -n 1 $@; exit 1; }
+	@echo "$(notdir $@): $$(tail -n 1 $@)"
 
 views: $(VIEWS)/gds/$(DESIGN).gds $(VIEWS)/lef/$(DESIGN).lef $(VIEWS)/verilog/$(DESIGN).v \
-        $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_SDC)
+        $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_SDC) $(VIEW_REPORTS)

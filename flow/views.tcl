@@ -1,12 +1,12 @@
 # ------------------------------------------------------------------------------
-# views.tcl  Abstract, netlist, parasitics and model constraints
+# views.tcl  Abstract, netlist and parasitics
 # ------------------------------------------------------------------------------
 source flow/settings.tcl
 set build $::env(FLOW_DIR)
 set views $::env(VIEWS_DIR)
 set_thread_count $threads
 
-file mkdir $views/lef $views/verilog $views/spef $views/lib
+file mkdir $views/lef $views/verilog $views/spef
 read_db $build/6_final.odb
 
 # ------------------------------------------------------------------------------
@@ -51,29 +51,3 @@ foreach {corner scale} $capacitance_scale {
     close $target
 }
 file delete $nominal
-
-# ------------------------------------------------------------------------------
-# Model constraints
-# ------------------------------------------------------------------------------
-# The functional SDC with its own parts inlined and without set_driving_cell.
-# The model would otherwise count the driver's delay into every input arc,
-# and the chip adds its real driver on top.
-proc file_lines {path} {
-    set channel [open $path r]
-    set lines [split [read -nonewline $channel] \n]
-    close $channel
-    return $lines
-}
-
-set model_sdc {}
-foreach line [file_lines constraints/func.sdc] {
-    if {[regexp {^source (constraints/\S+)} $line -> part]} {
-        lappend model_sdc {*}[file_lines $part]
-    } else {
-        lappend model_sdc $line
-    }
-}
-set model_sdc [lsearch -all -inline -not -regexp $model_sdc {^\s*set_driving_cell}]
-set channel [open $views/lib/${design}_func.sdc w]
-puts $channel [join $model_sdc \n]
-close $channel
