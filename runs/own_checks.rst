@@ -94,6 +94,10 @@ segments that end at a Via1 array of a strap exceed it. The check keeps its
 verdict on the file as written. Rows in cell and macro pins (76,295 for VDD)
 are not judged, because those shapes belong to the cells.
 
+The doubt was settled later. The check now tests every node of the file for
+balance and judges the rails and stacks on a second basis that uses no
+unbalanced row (run record Supply EM on the Rails and the Stacks).
+
 4. Clock structure
 ==================
 
@@ -151,8 +155,10 @@ Check                      Bad input                                        Fail
 =========================  ===============================================  ====================================================
 Supply EM                  a Via4 array at 86.8% of its limit               ``VDD Via4 at 86.8% of its limit``
 Supply EM                  a current written as ``2.0 mA``                  ``Current '2.0 mA' is not a number``
+Supply EM, bound           a rail with 5 mV between its two stacks          ``Metal1 rail ... at 80.1% of its limit on the bound``
 Six-tap feed               five VDD points, one off its trunk               ``VDD has 5 feed points, not 6``
 Clock trunks               a leaf net on the doubled rule                   ``leaf net clk_leaf of clk has rule CLOCK_2W2S``
+Clock trunks, drawn        a trunk wire with a neighbour at 0.21 um         ``Metal3 wire of clk_trunk is 0.210 um from data``
 Utilization                a DEF without rows                               ``no ROW statements``
 Clock timing               an arrival report without its end line           ``the timing session did not finish``
 Scan chains                ``scan_out[3]`` behind a gate                    ``driven by neither a scan flop nor a buffer``
@@ -166,4 +172,5 @@ Four-state reset           ``res_valid`` from a register without reset      ``1 
 
 The MBIST bad input was run on the RTL. The scan shift ran the chains alone and
 captured nothing. Whether the Metal1 rails carry the currents that the file
-gives could not be settled from the file, which holds magnitudes only.
+gives could not be settled from the file, which holds magnitudes only. The
+later record Supply EM on the Rails and the Stacks settles it.
