@@ -12,7 +12,7 @@ Leros-IME Design Review
 
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Each finding was shown with a failing case, and
-every fix is part of the Leros-IME Specification. Rows S1 and S2 are two later
+every fix is part of the Leros-IME Specification. Rows S1 to S5 are later
 cases of the same kind. The findings are given in the table below, with the
 testbench run or run record that covers each.
 
@@ -87,4 +87,27 @@ S2       The neighbour-vector row stored no intra flag, so     serious     Each 
          out (0,0) instead of (8,0). The right 8x16 half
          needs the left half as A whenever its C is
          unavailable or intra, not only in the first row.
+S3       Lambda and the width change from frame k to frame     serious     No RTL change. Lambda, the position and the   Bench run frames (frame 1's
+         k + 1, and the transfer that corrects the last                    row-end flag go to the correction unit with   values written during frame 0,
+         macroblock of frame k arrives after the first search              the tracker contents, so each macroblock is   the transfer that corrects its
+         of frame k + 1 has copied the new values. A                       recosted and its own transfer taken under     last macroblock held 200
+         correction that reads lambda from the register file               the copy of its own frame. The Leros-IME      cycles), and the record Checks
+         or from the core's copy recosts that macroblock with              Interface Specification states this.          of Review Cases S3 to S5.
+         the new lambda, and a row end judged by the new
+         width leaves its row-end transfer waiting and the
+         frame stalls.
+S4       After a core reset the block numbers ``fv``           serious     No RTL change and no marker bit. The source   Bench run core_reset (another
+         transfers from 0 again. A source of the final                     must be reset with the core, and the          case before the reset, first
+         vectors that does not restart goes on with its own                Leros-IME Interface Specification says so     row checked after it), and the
+         numbering, and the block takes its next transfers,                and what a source that does not restart       record Checks of Review Cases
+         which carry the vectors of other macroblocks, as                  causes.                                       S3 to S5.
+         transfers 0, 1 and so on. Every later correction and
+         neighbour entry is then wrong, and no error is
+         flagged.
+S5       An MBIST start between frames, with the first         minor       No RTL change. The hold keeps the readies,    Bench run tap_mbist (MBIST
+         macroblock and strips of the next frame taken and                 the search start and the result port down     between two frames, enable set
+         both sources still offering beats. A hold that ended              until the core reset. The Leros-IME           during the hold), and the
+         with the run would start that frame's search on the               Interface Specification gives the start as    record Checks of Review Cases
+         test patterns once enable is set, and offer its                   the third or fourth ``clk`` edge after        S3 to S5.
+         result.                                                           Update-DR.
 =======  ====================================================  ==========  ============================================  ==============================

@@ -179,6 +179,18 @@ into the neighbour-vector row. The correction of a macroblock in column 0
 waits for no transfer. At most four results wait for their ``fv`` transfer at
 one time.
 
+A core reset restarts the numbering of results and ``fv`` transfers at 0, so
+the source of the final vectors must be reset with the core. It withdraws any
+transfer that it is offering when ``rst_n`` is asserted, and its first
+transfer after the release carries the vectors of the first macroblock sent
+after the release. The block counts transfers and cannot tell which macroblock they
+belong to. A source that does not restart goes on with its own numbering, and
+the block takes its next transfers, which carry the vectors of other
+macroblocks, as transfers 0, 1 and so on. Every correction after the reset
+then uses the left vectors of another macroblock, and the neighbour-vector row
+is filled with them, so the results are wrong while every handshake follows
+the rules and no status bit is set.
+
 4.2 Results
 -----------
 
@@ -249,8 +261,11 @@ served at a time. WSTRB is honoured per byte, and writes to read-only
 registers are ignored. The core copies FRAME and LAMBDA when it starts the
 search of the first macroblock of a frame, and only while CTRL.enable is 1, so
 a write to them or to CTRL during a frame takes effect at the next frame
-start. MB_COUNT and STATUS are sampled on the edge that accepts the read
-address.
+start. Each macroblock keeps the copy of its own frame until its ``fv``
+transfer is taken. Its recost uses that lambda, and its transfer is taken as a
+row end or not by that width, also when the next frame's first search has
+taken a new copy before the correction ends. MB_COUNT and STATUS are sampled on the
+edge that accepts the read address.
 
 6 Test access port
 ==================
@@ -283,6 +298,14 @@ are running. Otherwise it is refused (refused = 1) and nothing else changes.
 An accepted run clears done and refused, sets STATUS.mbist_active, and holds
 ``cur_tready``, ``ref_tready``, ``fv_ready`` and ``res_valid`` low until the
 next core reset, because the memory contents are lost.
+
+The request passes a two-flop synchronizer, so an accepted run starts on the
+third or fourth rising ``clk`` edge after the rising ``tck`` edge that leaves
+Update-DR. After that edge no beat or ``fv`` transfer is taken and no result is
+offered until the core reset, even when CTRL.enable is set again. Beats taken
+up to that edge, such as the first macroblocks and strips of a frame that has
+not started, are lost with the memory contents. After the core reset both
+streams restart at a frame start.
 
 The run applies March C- {up or down w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up or down r0} with words of all zeros and all ones, first through
@@ -374,6 +397,7 @@ MBIST_STATUS         Capture-DR and the end of a run         order free, the cap
 macros               MBIST request and a search or           refused, refused = 1, nothing else changes
                      correction
 macros               MBIST request and stream beats,         accepted, the readies fall, beats already taken are
-                     engine idle                             lost with the memory contents
+                     engine idle                             lost with the memory contents, the frame is sent again
+                                                             after the core reset
 macros               MBIST request during a run              refused, the run continues
 ===================  ======================================  ============================================================

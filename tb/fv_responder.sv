@@ -35,6 +35,8 @@ module fv_responder #(
   int          delay_max;
   int          hold_every;
   int          hold_cycles;
+  int          hold_index;
+  int          hold_length;
   bit          offer_early;
 
   // ---------------------------------------------------------------------------
@@ -55,6 +57,8 @@ module fv_responder #(
     delay_max   = 4;
     hold_every  = 0;
     hold_cycles = 0;
+    hold_index  = -1;
+    hold_length = 0;
     offer_early = 1'b0;
     cycle       = 0;
     results     = 0;
@@ -100,7 +104,16 @@ module fv_responder #(
     hold_cycles = cycles;
   endtask
 
+  // One chosen transfer waits the given number of cycles
+  task automatic hold_transfer(input int index, input int cycles);
+    hold_index  = index;
+    hold_length = cycles;
+  endtask
+
   function automatic int draw_delay(input int index);
+    if (index == hold_index) begin
+      return hold_length;
+    end
     if (hold_every > 0 && index % hold_every == hold_every - 1) begin
       return hold_cycles;
     end

@@ -305,6 +305,7 @@ module leros_ime_tb;
   int          lanes;
   int          rows;
   int          idle_check;
+  int          strip_cap;
 
   function automatic void fail(input string message);
     errors = errors + 1;
@@ -346,6 +347,7 @@ module leros_ime_tb;
     lanes         = 0;
     rows          = 0;
     idle_check    = 0;
+    strip_cap     = 0;
     for (int i = 0; i < 4; i++) begin
       pass_late[i]  = 1'b0;
       pass_delay[i] = 0;
@@ -394,9 +396,83 @@ module leros_ime_tb;
         result_cycle[results_seen % MAX_RESULTS] = cycle;
         results_seen = int'(received);
       end
-      while (case_strips > 0 && int'(ref_limit) < case_strips * passes && strip_released(int'(ref_limit))) begin
+      while (case_strips > 0 && int'(ref_limit) < strip_cap && strip_released(int'(ref_limit))) begin
         ref_limit = ref_limit + 1;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame change with the next configuration written early
+  // ---------------------------------------------------------------------------
+
+  // The registers take the next frame's FRAME and LAMBDA while early_frame
+  // runs. The transfer that corrects its last macroblock is held until the
+  // next frame's first search can run, which copies the new values, so the
+  // recost must still use the old lambda. The row-end transfer of the last
+  // macroblock must then be taken as a row end, under the old width.
+  int     early_frame;
+  int     early_last;
+  bit     early_written;
+  bit     early_recost_seen;
+  bit     early_row_end_seen;
+  longint early_offer_cycle;
+  int     early_units_sent [2];
+  int     early_row_end_wait;
+
+  initial begin
+    early_frame        = -1;
+    early_last         = -1;
+    early_written      = 1'b0;
+    early_recost_seen  = 1'b0;
+    early_row_end_seen = 1'b0;
+    early_offer_cycle  = 0;
+    early_units_sent   = '{0, 0};
+    early_row_end_wait = 0;
+  end
+
+  always @(negedge clk) begin
+    if (early_frame >= 0 && !restart) begin
+      if (fv_valid && int'(fv_sent) == early_last && early_offer_cycle == 0) begin
+        early_offer_cycle = cycle;
+      end
+      if (fv_valid && fv_ready && int'(fv_sent) == early_last - 1) begin
+        early_recost_seen   = 1'b1;
+        early_units_sent[0] = int'(cur_sent);
+        early_units_sent[1] = int'(ref_sent);
+        if (!early_written || int'(cur_sent) < early_last + 2 ||
+            int'(ref_sent) < frame_first_strip[early_frame + 1] + 3) begin
+          fail($sformatf("transfer %0d was taken before the search of frame %0d could start",
+                         early_last - 1, early_frame + 1));
+        end
+      end
+      if (fv_valid && fv_ready && int'(fv_sent) == early_last) begin
+        early_row_end_seen = 1'b1;
+        early_row_end_wait = int'(cycle - early_offer_cycle);
+        if (cycle - early_offer_cycle > 4) begin
+          fail($sformatf("row-end transfer %0d waited %0d cycles after the frame change",
+                         early_last, cycle - early_offer_cycle));
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stream beats offered during an MBIST hold
+  // ---------------------------------------------------------------------------
+
+  int cur_offered_in_hold;
+  int ref_offered_in_hold;
+
+  initial begin
+    cur_offered_in_hold = 0;
+    ref_offered_in_hold = 0;
+  end
+
+  always @(negedge clk) begin
+    if (mbist_hold && rst_n) begin
+      cur_offered_in_hold = cur_offered_in_hold + int'(cur_tvalid);
+      ref_offered_in_hold = ref_offered_in_hold + int'(ref_tvalid);
     end
   end
 
@@ -496,6 +572,7 @@ module leros_ime_tb;
       end
     end
     cur_limit = case_mbs * count;
+    strip_cap = case_strips * count;
   endtask
 
   function automatic int total_results();
@@ -625,20 +702,27 @@ module leros_ime_tb;
 
   // A new configuration is written after the last result of a frame, with
   // CTRL.enable cleared once the frame's first search has copied the old one.
-  // With idle_check set, no result may follow while enable stays low.
+  // With idle_check set, no result may follow while enable stays low. After
+  // early_frame the next configuration is written as soon as that frame's
+  // first search has copied its own, and enable stays high.
   task automatic frame_sequence();
     for (int f = 0; f < frame_count * passes - 1; f++) begin
       if (!same_config(f, f + 1)) begin
         wait (int'(received) >= global_first_mb(f) + 1);
-        write_register(REG_CTRL, 32'd0);
-        wait (int'(received) >= global_first_mb(f + 1));
-        if (idle_check > 0) begin
-          repeat (idle_check) @(posedge clk);
-          if (int'(received) != global_first_mb(f + 1)) begin
-            fail($sformatf("frame %0d started with CTRL.enable low", f + 1));
+        if (f == early_frame) begin
+          program_frame(f + 1);
+          early_written = 1'b1;
+        end else begin
+          write_register(REG_CTRL, 32'd0);
+          wait (int'(received) >= global_first_mb(f + 1));
+          if (idle_check > 0) begin
+            repeat (idle_check) @(posedge clk);
+            if (int'(received) != global_first_mb(f + 1)) begin
+              fail($sformatf("frame %0d started with CTRL.enable low", f + 1));
+            end
           end
+          program_frame(f + 1);
         end
-        program_frame(f + 1);
       end
     end
   endtask
@@ -824,10 +908,31 @@ module leros_ime_tb;
     u_fv.set_delay(2, 4);
     u_fv.set_hold(3, 200);
     idle_check = 1500;
+
+    // The first frame change that moves both lambda and the width, after a
+    // frame whose last macroblock is corrected
+    for (int f = 0; f + 1 < frame_count && early_frame < 0; f++) begin
+      if (frame_lambda[f] != frame_lambda[f + 1] && frame_width[f] != frame_width[f + 1] && frame_width[f] >= 2) begin
+        early_frame = f;
+        early_last  = frame_first_mb[f + 1] - 1;
+      end
+    end
+    if (early_frame < 0) begin
+      fail("no frame change of the case moves lambda and the width");
+    end
+    u_fv.hold_transfer(early_last - 1, 200);
+
     start_up();
     program_frame(0);
     run_traffic();
     expect_idle("at the end");
+    if (early_frame >= 0 && !(early_recost_seen && early_row_end_seen)) begin
+      fail($sformatf("the last transfers of frame %0d were not seen", early_frame));
+    end else if (early_frame >= 0) begin
+      $display("frame %0d to %0d: transfer %0d taken after %0d macroblocks and %0d strips, row-end transfer %0d after %0d cycles",
+               early_frame, early_frame + 1, early_last - 1, early_units_sent[0], early_units_sent[1],
+               early_last, early_row_end_wait);
+    end
   endtask
 
   // Pass 0 sends each strip close to the end of the previous search, pass 1
@@ -847,8 +952,16 @@ module leros_ime_tb;
     expect_idle("at the end");
   endtask
 
+  // The traffic before the reset comes from another case, so that a search
+  // that reads a neighbour entry or queue slot left from before the reset
+  // gives a wrong result. The reset follows the fourth result, so a core that
+  // kept its final-vector count would run ahead of the transfers after the
+  // release.
   task automatic run_core_reset();
-    load_case("small");
+    int first_row;
+    int wrong_before;
+
+    load_case("workload");
     if (frame_count != 1) begin
       fail("core_reset needs a case of one frame");
     end
@@ -860,7 +973,7 @@ module leros_ime_tb;
     program_frame(0);
 
     // Mid-traffic: searches running, strips and fv still flowing
-    wait (int'(received) >= 2);
+    wait (int'(received) >= 4);
     repeat (300) @(posedge clk);
     expect_status(4'b0111, 4'b0111, "with bad framing before the core reset");
     wait (!u_axil.busy);
@@ -870,14 +983,32 @@ module leros_ime_tb;
     repeat (4) @(posedge clk);
     expect_configuration("during the core reset");
     expect_register(REG_MB_COUNT, 32'd0, "MB_COUNT during the core reset");
+    load_case("small");
+    if (frame_count != 1) begin
+      fail("core_reset needs a case of one frame");
+    end
+    program_frame(0);
     repeat (4) @(posedge clk);
     set_core_reset(1'b1);
 
-    // The case again from its first frame
+    // The new case from its first macroblock, numbered from 0
     expect_status(4'b0000, 4'b1110, "after the core reset");
     expect_register(REG_MB_COUNT, 32'd0, "MB_COUNT after the core reset");
     expect_configuration("after the core reset");
-    run_traffic();
+    first_row    = frame_width[0];
+    wrong_before = u_checker.mismatches;
+    fork
+      run_traffic();
+      begin
+        wait (int'(received) >= first_row);
+        if (u_checker.mismatches != wrong_before) begin
+          fail($sformatf("%0d of the %0d results of the first row after the core reset are wrong",
+                         u_checker.mismatches - wrong_before, first_row));
+        end else begin
+          $display("first row after the core reset: %0d results right", first_row);
+        end
+      end
+    join
     expect_idle("at the end");
     expect_configuration("at the end");
   endtask
@@ -977,15 +1108,31 @@ module leros_ime_tb;
     logic [13:0]  fail_bits;
     logic [7:0]   first_address;
     int           polls;
+    int           first_frame_mbs;
+    int           first_frame_strips;
+    longint       cur_beats_at_start;
+    longint       ref_beats_at_start;
 
+    // The case twice, the second pass being the frame after the MBIST start
     load_case("small");
+    set_passes(2);
     u_fv.set_delay(2, 4);
+
+    // First frame alone: the second is kept back, and enable is cleared once
+    // the first search has copied the configuration
+    first_frame_mbs    = case_mbs;
+    first_frame_strips = case_strips;
+    cur_limit          = first_frame_mbs;
+    strip_cap          = first_frame_strips;
     u_tap.start_clock();
     start_up();
     program_frame(0);
-
     fork
-      run_traffic();
+      begin
+        wait (int'(received) >= 1);
+        write_register(REG_CTRL, 32'd0);
+        wait (int'(received) >= first_frame_mbs);
+      end
       begin
         // TAP reset in mid-operation, TMS used from the first edge after it
         wait (int'(received) >= 1);
@@ -1000,7 +1147,7 @@ module leros_ime_tb;
         expect_bypass("under an unused code");
 
         // MBIST start while the engine works
-        if (int'(received) + 2 >= total_results()) begin
+        if (int'(received) + 2 >= first_frame_mbs) begin
           fail("traffic ended before the MBIST start could be tried");
         end
         request_mbist();
@@ -1011,19 +1158,41 @@ module leros_ime_tb;
         end
       end
     join
-    expect_idle("before the MBIST run");
+    repeat (20) @(posedge clk);
+    expect_status(4'b0000, 4'b0001, "between the frames");
+    expect_register(REG_MB_COUNT, first_frame_mbs, "MB_COUNT between the frames");
 
-    // MBIST with one stuck-at bit in u_cur_1 (macro 9). A second request and
-    // a TAP reset during the run must leave it running. Every other macro
-    // passes and reads a first failing address of 0.
+    // The second frame's first macroblock and first three strips are taken,
+    // then both sources offer the rest slowly
+    cur_limit = first_frame_mbs + 1;
+    strip_cap = first_frame_strips + 3;
+    wait (int'(cur_sent) >= first_frame_mbs + 1 && int'(ref_sent) >= first_frame_strips + 3);
+    u_cur.set_gaps(1, 20);
+    u_ref.set_gaps(1, 20);
+    cur_limit = 2 * first_frame_mbs;
+    strip_cap = 2 * first_frame_strips;
+
+    // MBIST with one stuck-at bit in u_cur_1 (macro 9). The run starts by the
+    // fourth clk edge after the request leaves Update-DR. From then until the
+    // core reset no beat may be taken and no result offered, even with enable
+    // set again. A second request and a TAP reset during the run must leave
+    // it running. Every other macro passes and reads a first failing address
+    // of 0.
     sram_fault_pkg::inject_fault(9, 8'h5A, 13, 1'b1);
     expected                  = '0;
     expected[1:0]             = 2'b11;
     expected[2 + 9]           = 1'b1;
     expected[16 + 8 * 9 +: 8] = 8'h5A;
     request_mbist();
-    repeat (10) @(posedge clk);
-    mbist_hold = 1'b1;
+    repeat (4) @(posedge clk);
+    #(SKEW);
+    mbist_hold         = 1'b1;
+    cur_beats_at_start = u_cur.beat;
+    ref_beats_at_start = u_ref.beat;
+    if (int'(cur_sent) >= 2 * first_frame_mbs || int'(ref_sent) >= 2 * first_frame_strips) begin
+      fail("a source had sent all of the second frame before the MBIST start");
+    end
+    write_register(REG_CTRL, 32'd1);
     read_mbist_status(status);
     if (status !== '0) begin
       fail($sformatf("MBIST status %032h at the start of a run", status));
@@ -1053,13 +1222,28 @@ module leros_ime_tb;
     $display("MBIST status %032h after %0d polls", status, polls);
     expect_status(4'b1000, 4'b1001, "after the MBIST run");
     sram_fault_pkg::clear_fault();
+    repeat (100) @(posedge clk);
+    if (cur_offered_in_hold == 0 || ref_offered_in_hold == 0) begin
+      fail("a source offered no beat during the MBIST hold");
+    end
+    if (u_cur.beat != cur_beats_at_start || u_ref.beat != ref_beats_at_start) begin
+      fail($sformatf("%0d current and %0d reference beats taken during the MBIST hold",
+                     u_cur.beat - cur_beats_at_start, u_ref.beat - ref_beats_at_start));
+    end
+    $display("MBIST hold: beats offered in %0d cycles (current) and %0d (reference), %0d and %0d taken",
+             cur_offered_in_hold, ref_offered_in_hold,
+             u_cur.beat - cur_beats_at_start, u_ref.beat - ref_beats_at_start);
 
-    // Core reset, then the case again
+    // Core reset, then the frame once more from its start
     set_core_reset(1'b0);
     mbist_hold = 1'b0;
+    u_cur.set_gaps(0, 0);
+    u_ref.set_gaps(0, 0);
+    set_passes(1);
     repeat (4) @(posedge clk);
     set_core_reset(1'b1);
     expect_status(4'b0000, 4'b1110, "after the core reset that ends MBIST");
+    expect_configuration("after the core reset that ends MBIST");
     read_mbist_status(status);
     if (status !== '0) begin
       fail($sformatf("MBIST status %032h after the core reset", status));
