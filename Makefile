@@ -139,19 +139,23 @@ $(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route_detail.odb flow/eco.tcl flow/clock_rule.t
 	cp $(FLOW)/$$previous.odb $@
 
 # Trunk nets whose drawn wire misses their rule are routed again, in rounds,
-# until the clock rule check lists none
+# until the clock rule check lists none. The keep-outs of earlier rounds stay,
+# so that a trunk does not go back to a place that it left.
 TRUNK_ROUNDS := 4
 
 $(FLOW)/5_4_trunk.odb: $(FLOW)/5_3_eco.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
 	previous=5_3_eco_$(words $(ECO_MODES))_$(lastword $(ECO_MODES)); \
+	rm -f $(FLOW)/5_4_trunk_*.txt; touch $(FLOW)/5_4_trunk_keepouts.txt; \
 	for round in $$(seq 1 $(TRUNK_ROUNDS)); do \
-	    list=$(FLOW)/5_4_trunk_$$round.txt; rm -f $$list; \
+	    list=$(FLOW)/5_4_trunk_$$round.txt; \
 	    $(CHECK_PYTHON) scripts/clock_ndr.py --def $(FLOW)/$$previous.def $(CHECK_LEF_ARGS) \
 	        $(foreach root,$(CLOCK_ROOTS),--root $(root)) --reroute $$list > $(LOGS)/5_4_trunk_check_$$round.log 2>&1; \
 	    grep '^wrote\|PASS\|FAIL' $(LOGS)/5_4_trunk_check_$$round.log | head -n 5; \
 	    test -f $$list || { echo "trunk ECO: the clock rule check wrote no list, see $(LOGS)/5_4_trunk_check_$$round.log"; exit 1; }; \
 	    test -s $$list || break; \
-	    ECO_FROM=$$previous ECO_TO=5_4_trunk_$$round TRUNK_REROUTE=$$list SDC=constraints/func.sdc \
+	    grep '^keepout' $$list >> $(FLOW)/5_4_trunk_keepouts.txt || true; \
+	    { grep '^net' $$list; sort -u $(FLOW)/5_4_trunk_keepouts.txt; } > $$list.eco; \
+	    ECO_FROM=$$previous ECO_TO=5_4_trunk_$$round TRUNK_REROUTE=$$list.eco SDC=constraints/func.sdc \
 	        $(call layout,flow/trunk_eco.tcl) > $(LOGS)/5_4_trunk_$$round.log 2>&1 || exit 1; \
 	    grep '^trunk_eco' $(LOGS)/5_4_trunk_$$round.log; \
 	    previous=5_4_trunk_$$round; \

@@ -46,5 +46,11 @@ foreach {layer ohms} $via_resistance {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 set_dont_use $dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+# Trunks keep to their layers once the tree stands. The tree builder is left
+# the full range, because its estimates on two layers gave other latencies.
+if {$::clock_tree_built} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+} else {
+    set_routing_layers -signal [join $signal_layers -]
+}
 hook repair_options

@@ -577,12 +577,20 @@ def report_drawn(shapes, close, minimum, scale):
 
 def write_reroute(path, shapes, close, minimum, nets, scale):
     # Trunks with a drawn fault and the signal nets beside them are routed
-    # again. Supply shapes cannot move, so each gets a keep-out for the trunk.
-    names = {shape["net"] for shape in shapes
-             if shape["kind"] == "wire" and shape["role"] not in ("pin", "covered")
-             and shape["width"] < 2 * minimum[shape["layer"]][0]}
+    # again. Supply shapes cannot move, so each gets a keep-out for the trunk,
+    # as wide as the rule's spacing and width, because the router narrows a
+    # trunk that passes a keep-out closer than the rule's spacing.
+    narrow = [number for number, shape in enumerate(shapes)
+              if shape["kind"] == "wire" and shape["role"] not in ("pin", "covered")
+              and shape["width"] < 2 * minimum[shape["layer"]][0]]
+    names = {shapes[number]["net"] for number in narrow}
     keepouts = set()
-    for _, number, neighbour, rect in close:
+
+    # A narrow wire keeps its clearance, so the nearest shape stands for
+    # whatever made the router narrow it
+    crowding = [(None, number, shapes[number]["neighbour"], shapes[number]["near"])
+                for number in narrow if shapes[number]["near"]]
+    for _, number, neighbour, rect in close + crowding:
         shape = shapes[number]
         names.add(shape["net"])
         name, kind = neighbour.rsplit(" (", 1)
@@ -590,7 +598,7 @@ def write_reroute(path, shapes, close, minimum, nets, scale):
             if kind.rstrip(")") in ("wire", "via", "patch"):
                 names.add(name)
         elif name in ("VDD", "VSS"):
-            bloat = 2 * minimum[shape["layer"]][1]
+            bloat = 2 * (minimum[shape["layer"]][0] + minimum[shape["layer"]][1])
             keepouts.add((shape["layer"],) + tuple(value / scale for value in
                          (rect[0] - bloat, rect[1] - bloat, rect[2] + bloat, rect[3] + bloat)))
     with open(path, "w") as handle:
