@@ -37,6 +37,10 @@ if {[llength $held]} {
 # Ends that hold repair leaves, output ports among them
 mend_hold
 
+# Hold repair can size down a driver that the first pass sized up, so the
+# limits are repaired once more
+repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
+
 detailed_placement
 
 # Trunk nets that the repair split get the trunk rule again and are rerouted
