@@ -125,42 +125,53 @@ route: $(FLOW)/5_2_route_detail.odb
 # ------------------------------------------------------------------------------
 # ECO on the routed database
 # ------------------------------------------------------------------------------
+# Trunk nets whose drawn wire misses their rule are routed again, in rounds,
+# until the clock rule check lists none. The keep-outs of earlier rounds stay,
+# so that a trunk does not go back to a place that it left.
+TRUNK_ROUNDS := 6
+
+# $(call trunk_eco,FROM,TO): rounds from stage FROM, the result saved as TO
+define trunk_eco
+	previous=$(1); \
+	rm -f $(FLOW)/$(2)_*.txt $(FLOW)/$(2)_*.eco; touch $(FLOW)/$(2)_keepouts.txt; \
+	for round in $$(seq 1 $(TRUNK_ROUNDS)); do \
+	    list=$(FLOW)/$(2)_$$round.txt; \
+	    $(CHECK_PYTHON) scripts/clock_ndr.py --def $(FLOW)/$$previous.def $(CHECK_LEF_ARGS) \
+	        $(foreach root,$(CLOCK_ROOTS),--root $(root)) --reroute $$list > $(LOGS)/$(2)_check_$$round.log 2>&1; \
+	    grep '^wrote\|PASS\|FAIL' $(LOGS)/$(2)_check_$$round.log | head -n 5; \
+	    test -f $$list || { echo "trunk ECO: the clock rule check wrote no list, see $(LOGS)/$(2)_check_$$round.log"; exit 1; }; \
+	    test -s $$list || break; \
+	    grep '^keepout' $$list >> $(FLOW)/$(2)_keepouts.txt || true; \
+	    { grep '^net' $$list; sort -u $(FLOW)/$(2)_keepouts.txt; } > $$list.eco; \
+	    ECO_FROM=$$previous ECO_TO=$(2)_$$round TRUNK_REROUTE=$$list.eco SDC=constraints/func.sdc \
+	        $(call layout,flow/trunk_eco.tcl) > $(LOGS)/$(2)_$$round.log 2>&1 || exit 1; \
+	    grep '^trunk_eco' $(LOGS)/$(2)_$$round.log; \
+	    previous=$(2)_$$round; \
+	done; \
+	cp $(FLOW)/$$previous.odb $(FLOW)/$(2).odb; cp $(FLOW)/$$previous.def $(FLOW)/$(2).def
+endef
+
+# The trunks are put on their rule first, and the timing rounds then repair
+# the signal nets that gave way. A last pass mends what the timing rounds
+# moved.
+$(FLOW)/5_2_trunk.odb: $(FLOW)/5_2_route_detail.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
+	$(call trunk_eco,5_2_route_detail,5_2_trunk)
+
 # One round for each mode in turn, each on the last one's database
 ECO_MODES := shift func mbist
 
-$(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route_detail.odb flow/eco.tcl flow/clock_rule.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
-	previous=5_2_route_detail; round=0; \
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_2_trunk.odb flow/eco.tcl flow/clock_rule.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+	previous=5_2_trunk; round=0; \
 	for mode in $(ECO_MODES); do \
 	    round=$$((round + 1)); \
 	    ECO_FROM=$$previous ECO_TO=5_3_eco_$${round}_$$mode SDC=constraints/$$mode.sdc \
 	        $(call layout,flow/eco.tcl) 2>&1 | tee $(LOGS)/5_3_eco_$${round}_$$mode.log || exit 1; \
 	    previous=5_3_eco_$${round}_$$mode; \
 	done; \
-	cp $(FLOW)/$$previous.odb $@
-
-# Trunk nets whose drawn wire misses their rule are routed again, in rounds,
-# until the clock rule check lists none. The keep-outs of earlier rounds stay,
-# so that a trunk does not go back to a place that it left.
-TRUNK_ROUNDS := 4
+	cp $(FLOW)/$$previous.odb $@; cp $(FLOW)/$$previous.def $(FLOW)/5_3_eco.def
 
 $(FLOW)/5_4_trunk.odb: $(FLOW)/5_3_eco.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
-	previous=5_3_eco_$(words $(ECO_MODES))_$(lastword $(ECO_MODES)); \
-	rm -f $(FLOW)/5_4_trunk_*.txt; touch $(FLOW)/5_4_trunk_keepouts.txt; \
-	for round in $$(seq 1 $(TRUNK_ROUNDS)); do \
-	    list=$(FLOW)/5_4_trunk_$$round.txt; \
-	    $(CHECK_PYTHON) scripts/clock_ndr.py --def $(FLOW)/$$previous.def $(CHECK_LEF_ARGS) \
-	        $(foreach root,$(CLOCK_ROOTS),--root $(root)) --reroute $$list > $(LOGS)/5_4_trunk_check_$$round.log 2>&1; \
-	    grep '^wrote\|PASS\|FAIL' $(LOGS)/5_4_trunk_check_$$round.log | head -n 5; \
-	    test -f $$list || { echo "trunk ECO: the clock rule check wrote no list, see $(LOGS)/5_4_trunk_check_$$round.log"; exit 1; }; \
-	    test -s $$list || break; \
-	    grep '^keepout' $$list >> $(FLOW)/5_4_trunk_keepouts.txt || true; \
-	    { grep '^net' $$list; sort -u $(FLOW)/5_4_trunk_keepouts.txt; } > $$list.eco; \
-	    ECO_FROM=$$previous ECO_TO=5_4_trunk_$$round TRUNK_REROUTE=$$list.eco SDC=constraints/func.sdc \
-	        $(call layout,flow/trunk_eco.tcl) > $(LOGS)/5_4_trunk_$$round.log 2>&1 || exit 1; \
-	    grep '^trunk_eco' $(LOGS)/5_4_trunk_$$round.log; \
-	    previous=5_4_trunk_$$round; \
-	done; \
-	cp $(FLOW)/$$previous.odb $@
+	$(call trunk_eco,5_3_eco,5_4_trunk)
 
 eco: $(FLOW)/5_4_trunk.odb
 

@@ -16,3 +16,4 @@ check_antennas
 
 report_design_area
 write_db $build/5_2_route_detail.odb
+write_def $build/5_2_route_detail.def

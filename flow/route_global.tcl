@@ -12,31 +12,6 @@ file mkdir $reports
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# The clock trunks that join the channels climb the strip between the macro
-# columns, where window-read nets also change layer. Signal capacity on the
-# strip's vertical layers is held back, so that the trunks keep their spacing.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set macro_edges {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        dict set macro_edges [$box xMin] [$box xMax]
-    }
-}
-set column_starts [lsort -integer [dict keys $macro_edges]]
-if {[llength $column_starts] != 2} {
-    error "expected two macro columns, found [llength $column_starts]"
-}
-set core [$block getCoreArea]
-set strip [list [expr {[dict get $macro_edges [lindex $column_starts 0]] / double($dbu)}] \
-    [expr {[$core yMin] / double($dbu)}] [expr {[lindex $column_starts 1] / double($dbu)}] \
-    [expr {[$core yMax] / double($dbu)}]]
-foreach {layer adjustment} $strip_adjustments {
-    set_global_routing_region_adjustment $strip -layer $layer -adjustment $adjustment
-}
-puts "strip between the macro columns: $strip"
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------

@@ -179,11 +179,6 @@ set route_adjustments {
     Metal4  0.10
     Metal5  0.00
 }
-# Share held back on the strip between the macro columns
-set strip_adjustments {
-    Metal2  0.50
-    Metal4  0.50
-}
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30
 

@@ -577,9 +577,9 @@ def report_drawn(shapes, close, minimum, scale):
 
 def write_reroute(path, shapes, close, minimum, nets, scale):
     # Trunks with a drawn fault and the signal nets beside them are routed
-    # again. Supply shapes cannot move, so each gets a keep-out for the trunk,
-    # as wide as the rule's spacing and width, because the router narrows a
-    # trunk that passes a keep-out closer than the rule's spacing.
+    # again. Supply shapes and cells cannot move, so each gets a keep-out for
+    # the trunk, as wide as the rule's spacing and width, because the router
+    # narrows a trunk that passes a keep-out closer than the rule's spacing.
     narrow = [number for number, shape in enumerate(shapes)
               if shape["kind"] == "wire" and shape["role"] not in ("pin", "covered")
               and shape["width"] < 2 * minimum[shape["layer"]][0]]
@@ -594,10 +594,10 @@ def write_reroute(path, shapes, close, minimum, nets, scale):
         shape = shapes[number]
         names.add(shape["net"])
         name, kind = neighbour.rsplit(" (", 1)
-        if name in nets:
-            if kind.rstrip(")") in ("wire", "via", "patch"):
-                names.add(name)
-        elif name in ("VDD", "VSS"):
+        kind = kind.rstrip(")")
+        if name in nets and kind in ("wire", "via", "patch"):
+            names.add(name)
+        elif name in ("VDD", "VSS") or kind in ("pin", "obstruction"):
             bloat = 2 * (minimum[shape["layer"]][0] + minimum[shape["layer"]][1])
             keepouts.add((shape["layer"],) + tuple(value / scale for value in
                          (rect[0] - bloat, rect[1] - bloat, rect[2] + bloat, rect[3] + bloat)))
@@ -605,7 +605,7 @@ def write_reroute(path, shapes, close, minimum, nets, scale):
         handle.writelines(f"net {name}\n" for name in sorted(names))
         handle.writelines(f"keepout {layer} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}\n"
                           for layer, x1, y1, x2, y2 in sorted(keepouts))
-    print(f"wrote  {path}: {len(names)} nets to route again, {len(keepouts)} keep-outs beside supply shapes")
+    print(f"wrote  {path}: {len(names)} nets to route again, {len(keepouts)} keep-outs beside supply shapes and cells")
 
 
 def main():
