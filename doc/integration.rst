@@ -54,19 +54,71 @@ synchronizers inside the block. ``trst_n`` is timed against ``tck``. While a
 domain is in reset, its ports accept nothing. The behaviour of each reset
 alone is given in the Leros-IME Interface Specification, section 7.
 
+The first access after each reset is taken as follows. After ``rst_n`` both
+streams restart at a frame start, and results and ``fv`` transfers are
+numbered from 0 again. After ``axil_aresetn`` the first register access is
+taken when its ready rises, and after ``trst_n`` the first ``tck`` edge counts.
+
+The source of the final vectors must be reset together with the core. When
+``rst_n`` is asserted it withdraws any ``fv`` transfer that it offers, and its
+first transfer after the release carries the vectors of the first macroblock
+sent after the release. The block counts transfers and cannot tell which
+macroblock they belong to, so a source that keeps its own numbering across the
+reset makes every later correction use the vectors of another macroblock, and
+no error is flagged.
+
 4 Power
 =======
 
 The chip feeds each rail from TopMetal2 at six taps on the block's TopMetal1
 trunks: three on the north edge and three on the south edge, at one sixth,
 one half and five sixths of the core width. Each trunk runs the full height
-of the core and is wide enough for 25 mA at 60% of the DC current-density
-limit of TopMetal1. The static IR drop within the block is specified up to
-2% of the supply at 1.25 times peak power, measured from these taps. The
-drop in the chip's own distribution to the taps comes on top of it and must
-be budgeted by the chip.
+of the core. The abstract gives each rail one pin, ``VDD`` and ``VSS``, with
+its six tap ports.
 
-5 Test
+The current of each tap at 1.25 times the peak power is given in the table
+below, so that the chip can size its TopMetal2 feed and the TopVia2 arrays
+onto the trunks. The figures are from the own supply EM check on the IR run
+of the peak workload (run 21), scaled by 1.25.
+
+=====  =====  ==========  ==============  ==============
+Rail   Edge   x (um)      Current (mA)    Current (mA)
+                          peak            at 1.25 times
+=====  =====  ==========  ==============  ==============
+VDD    south  478.40      19.51           24.39
+VDD    south  1,350.56    24.57           30.71
+VDD    south  2,222.72    18.48           23.10
+VDD    north  478.40      13.49           16.86
+VDD    north  1,350.56    15.94           19.93
+VDD    north  2,222.72    16.62           20.78
+VSS    south  468.40      19.46           24.33
+VSS    south  1,340.56    24.76           30.95
+VSS    south  2,212.72    19.14           23.93
+VSS    north  468.40      13.32           16.65
+VSS    north  1,340.56    15.60           19.50
+VSS    north  2,212.72    16.33           20.41
+=====  =====  ==========  ==============  ==============
+
+The largest tap current is 31.0 mA, at the south end of the middle trunks. All
+six taps of a rail together carry 135.8 mA at 1.25 times the peak power.
+
+The static IR drop within the block, measured from these taps, is
+1.02% on VDD and 0.99% on VSS at the peak workload's 130.3 mW (run 21).
+Scaled to 1.25 times the peak power this is 1.28% and 1.24%, against
+the specification's 2%. The drop in the chip's own distribution to the taps
+adds to it and must be budgeted by the chip.
+
+5 Fill
+======
+
+The block carries no Activ or metal fill, and its timing was signed off
+without fill. The kit's density rules therefore fail on the block alone (run
+record Trunk Rule after the ECO, section 5), and the chip must fill it. At
+sign-off the worst setup slack is +0.254 ns in the functional mode at the
+slow corner and the worst hold slack +0.112 ns at the fast corner (run 21).
+The setup slack is what the chip's fill may take from the block's paths.
+
+6 Test
 ======
 
 Full scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, balanced
@@ -79,38 +131,53 @@ MBIST_STATUS. A start is accepted only while the engine is idle. An accepted
 run destroys the memory contents, so the engine must be reset with ``rst_n``
 afterwards. The status must be read before that reset.
 
-6 Hand-off views
+7 Hand-off views
 ================
 
 The views of the routed block are built by ``make views`` from the final
-layout and are written under ``build/flow/views/``. Each is listed in the
-table below, with the way it was made.
+layout, after ``make signoff``, and are written under ``build/flow/views/``.
+The target takes the reports from the sign-off run and the own checks, and it
+stops with the target to run when one of them is missing, older than the final
+layout or without its verdict line. Each view is listed in the table below,
+with the way it was made.
 
-============  =================================  ===============================================
-View          File                               Made by
-============  =================================  ===============================================
-Layout        ``gds/leros_ime.gds``              Stream of the final DEF, with the standard cells
-                                                 and SRAMs of the PDK merged
-Abstract      ``lef/leros_ime.lef``              Abstract of the final layout
-Netlist       ``verilog/leros_ime.v``            Final netlist, filler and decap cells included
-Timing        ``lib/leros_ime_CORNER.lib``       Timing model of the functional mode, written
-                                                 for one corner at a time
-Parasitics    ``spef/leros_ime_CORNER.spef``     Extraction of the final layout with the PDK's
-                                                 rules, capacitance scaled for each corner
-Constraints   ``constraints/MODE.sdc``           Copies of the block's SDC files, with
-                                                 ``clocks.tcl`` and ``ports.tcl``
-============  =================================  ===============================================
+==============  ========================================  ====================================================
+View            File                                      Made by
+==============  ========================================  ====================================================
+Layout          ``gds/leros_ime.gds``                     Stream of the final DEF, with the standard cells and
+                                                          SRAMs of the PDK merged
+Abstract        ``lef/leros_ime.lef``                     Abstract of the final layout, every layer from
+                                                          Metal1 to TopMetal1 blocked
+Netlist         ``verilog/leros_ime.v``                   Final netlist, filler and decap cells included
+Parasitics      ``spef/leros_ime_CORNER.spef``            Extraction with the PDK's rules, capacitance scaled
+                                                          for the slow and fast corners (estimates)
+Timing model    ``lib/leros_ime_CORNER.lib``              Timing model of the functional mode, one corner a
+                                                          session (slow and fast are estimates)
+Model SDC       ``lib/leros_ime_func.sdc``                The written functional constraints without their
+                                                          driving cells
+Constraints     ``constraints/leros_ime_MODE.sdc``        Each mode's constraints read on the final layout
+                                                          with all corners and written back out, port delays
+                                                          as numbers
+Supply EM       ``reports/supply_em.txt``                 Own supply EM check, on the file's rows and on the
+                                                          bound, with the tap currents
+IR drop         ``reports/ir_drop.txt``                   Sign-off's worst drop and place per rail, scaled to
+                                                          1.25 times peak, with the tap currents
+Scan shift      ``reports/scan_shift.txt``                Shift simulation of every chain on the final netlist
+MBIST           ``reports/mbist.txt``                     MBIST simulation on the final netlist, one injected
+                                                          stuck-at bit
+Reset           ``reports/reset_*.txt``                   Four-state reset simulation, RTL and final netlist,
+                                                          both reset orders
+SDC check       ``reports/sdc_slack.txt``                 Slack of the written constraints against the block's
+                                                          own, per mode and path group (estimates)
+==============  ========================================  ====================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, and the modes are ``func``, ``mbist`` and ``shift``.
 The SRAMs are modelled with the kit's own views at all three corners.
 
-The abstract has 479 pins, as the final DEF does. The 473 signal pins lie on
-Metal3 and Metal4. The six supply pins ``VDD_1`` to ``VDD_3`` and ``VSS_1``
-to ``VSS_3`` belong to the nets ``VDD`` and ``VSS`` and lie on TopMetal1,
-each with one port on the north edge and one on the south edge, so the
-chip's supply connections must match them by pattern. Every layer from
-Metal1 to TopMetal1 is blocked over the whole block.
+The abstract has 475 pins, as the final DEF does. The 473 signal pins lie on
+Metal3 and Metal4. The supply pins ``VDD`` and ``VSS`` lie on TopMetal1, each
+with six ports, one at each end of the rail's three trunks.
 
 Each timing model is written in a session with only that corner's libraries
 loaded, because with several corners loaded the fast model takes the slow
@@ -128,5 +195,11 @@ that extraction, and the slow and fast files scale its capacitance by 1.12
 and 0.88 (the ``C_UNIT`` line), as sign-off does. Both are estimates, and so
 are the slow and fast timing models that rest on them.
 
-The SDC files need the sign-off helper that ``ports.tcl`` sources, because
-the port budgets count from the mean clock arrival at the block's registers.
+The block's own SDC files source the sign-off command's helper, because the
+port budgets count from the mean clock arrival at the block's registers. The
+written files in ``constraints/`` need no helper. They give each port delay as
+a number against one reference pin, chosen with all three corners loaded, and
+give the same slack as the block's own constraints in that session (run record
+Hand-off Views). Read one corner at a time, the port paths differ by up to
+38 ps. The comments with the reasons of the exceptions are not carried over,
+and the names are flat, for the hand-off netlist only.

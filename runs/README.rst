@@ -27,6 +27,22 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
 11    sign-off, Metal5 straps     +0.273     0          +0.112     1         0      1,053,825     Power Grid
 12    sign-off, trunk rule after  +0.273     0          +0.112     1         0      1,053,825     Trunk Rule after the ECO
       the ECO
+13    sign-off, one supply pin a  +0.273     0          +0.112     1         0      1,053,825     Closure Run
+      rail
+14    GDS, strip held back,       --         --         --         17        0      --            Trunk Rule after the ECO
+      trunks first
+15    GDS, trunks on Metal4 and   --         --         --         54        0      --            Trunk Rule after the ECO
+      Metal5
+16    GDS, route without timing   --         --         --         54        0      --            Trunk Rule after the ECO
+17    sign-off, trunk ECO         +0.258     0          +0.112     54        0      1,069,000     Trunk Rule after the ECO
+18    sign-off up to electrical,  --         --         --         49        0      --            Trunk Rule after the ECO
+      tree on all layers
+19    sign-off, limits repaired   +0.253     0          +0.097     49        0      1,066,550     Trunk Rule after the ECO
+      after hold
+20    sign-off groups, no strip   -0.321     -0.321     --         1         0      --            Trunk Rule after the ECO
+      hold-back
+21    sign-off, trunk ECO before  +0.254     0          +0.112     1         0      1,064,608     Closure Run
+      and after the timing ECO
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -38,3 +54,14 @@ figure is not a result. Runs 2 and 3 are
 read in the flow's constraints, where test_mode is free. Run 8 was stopped in
 its DRC, and its slack figures were not kept. Sign-off's own count for run 10,
 without fill and decap, is 1,062,346 um2 of cells.
+
+Runs 13 to 21 were built from an empty build folder. Run 13 is run 12 with
+the supply pins changed, and its routing is that of run 12. Runs 14 to 16
+and 20 were judged by the clock rule check and stopped there or at the
+sign-off groups named (run 20: slack, clocks and electrical only), so they
+have no sign-off slack. The overflow of runs 14 to 19 counts the gcell edges
+of the strip between the macro columns that exceed its held-back capacity,
+all with free tracks. The areas of runs 17 and 19 are sign-off's cell area
+(run 17 to four digits), that of run 21 the own utilization check's. Run 18's
+sign-off was stopped once its electrical group had failed. Run 21 is the layout of the
+closure and of release 1.0.

@@ -173,7 +173,7 @@ On run 12 the check fails. Its report gave::
     clock_ndr: FAIL and 28 more
 
 It found 48 faults, 15 of width and 33 of clearance, and printed the first
-20. The per-layer figures of run 12 are given in the table below.
+twenty. The per-layer figures of run 12 are given in the table below.
 
 =========  =====  =========  =========  ================================================
 Layer      Wires  Narrowest  Clearance  Closest neighbour
@@ -211,34 +211,85 @@ and Metal4 get a default-width patch on Metal3, 0.295 to 0.368 um from a
 neighbour, and one Via1 pad of ``clknet_5_6__f__000919_`` lies 0.355 um from
 a cell pin.
 
-The fix that is proposed, and not yet tried, has three parts:
-
-- Route the trunk nets first in the detailed route, so that the window read
-  nets give way in the strip. The router offers this only through an option
-  of its own, so it belongs in the layout hooks, fed with the trunk nets of
-  the clock rule's walk.
-- Cut the global-routing capacity of Metal2 and Metal4 in the strip
-  (``set_global_routing_region_adjustment``), so that fewer signal nets
-  change layers there. This is the portable part of the fix.
-- Give the rule its own vias (``create_ndr -via``), so that stacked vias on
-  trunks are drawn under the rule. Its effect on the Metal3 patches is not
-  known.
-
-The table below compares the check on rule names alone with the check on the
-drawn wires, both on run 12.
-
-===============================  ================  ==========================
-Figure (run 12)                  Rule names only   With drawn wires
-===============================  ================  ==========================
-Trunk nets on ``clock_trunk``    320 of 320        320 of 320
-Narrowest trunk wire             not measured      0.200 um (Metal4, Metal5)
-Smallest trunk clearance         not measured      0.215 um (Metal5)
-Narrow wire away from pins       not measured      66.0 um on 5 nets
-Verdict                          pass              fail, 48 faults
-===============================  ================  ==========================
-
 On its bad input (a trunk wire on Metal3 with a signal wire 0.21 um beside it)
 the check fails as it must, with ``clock_ndr: FAIL Metal3 wire of clk_trunk
 is 0.210 um from data (wire) at (45.500, 20.305), under 0.420 um``. With the
-signal wire moved to 0.42 um the same layout passed. No layout was routed
-with the fix, and sign-off was not run again.
+signal wire moved to 0.42 um the same layout passed.
+
+8. Fix
+======
+
+The fix took eight runs, each judged by the drawn-wire check on its final
+DEF. Runs 14 to 16 and 20 were built in folders of their own. They are listed
+in the table below, with what stopped each one.
+
+====  =================================================  ======  ===========  ==========================================
+Run   Change                                             Faults  Narrow wire  Result
+====  =================================================  ======  ===========  ==========================================
+12    none (the layout before the fix)                   48      66.0 um      check fails
+14    signal capacity on Metal2 and Metal4 of the        21      10.6 um      check fails
+      strip held back by half, trunks routed first
+15    as 14, trunks on Metal4 and Metal5 only            9       6.3 um       check fails
+16    as 15, detailed route without timing               12      --           dropped
+17    as 15, trunk ECO after the timing ECO              0       0            port skew of ``clk`` 0.535 ns (limit 0.5)
+18    as 17, tree built on all layers, keep-outs kept    0       0            one driver at 316 fF (limit 300 fF)
+      and widened
+19    as 18, limits repaired again after hold repair     0       0            clock slew 224 ps at one register
+20    as 19 without the strip hold-back                  0       0            setup -0.321 ns on a macro read path
+21    as 20, trunk ECO before and after the timing ECO   0       0            sign-off (section 9)
+====  =================================================  ======  ===========  ==========================================
+
+Holding back half the capacity of Metal2 and Metal4 over the strip between
+the macro columns moved the window read's layer changes out of the strip, and
+routing the trunk nets first let them take its tracks. Keeping the trunks on
+Metal4 and Metal5 (``set_routing_layers -clock``) removed the stacks from
+Metal2 to Metal4 whose Metal3 patches kept the default spacing. Run 16 routed
+without timing, which made it worse, and was dropped.
+
+The last faults sat where a trunk passes a via stack of the supply grid, a
+cell or a patch beside a signal wire. The trunk ECO (``trunk_eco.tcl``) takes
+them in rounds. The clock rule check lists each trunk with a drawn fault, the
+signal nets beside it and a keep-out around each supply shape or cell shape
+that crowds it. The ECO removes the listed wires, places the keep-outs, routes
+the trunks first again and removes the keep-outs. A trunk rerouted without a
+keep-out went back to the stack that it had left, and one that passed a
+keep-out closer than the rule's spacing was narrowed by the router, so the
+keep-outs are kept across rounds and are as wide as the rule's width and
+spacing.
+
+Three later faults came from the changes themselves. In run 17 the tree
+builder estimated the clock wires on Metal4 and Metal5 alone and built another
+tree, whose port registers in ``u_cur_ingest`` came 0.535 ns late. The tree is
+now built on all layers, and the trunks keep to Metal4 and Metal5 from global
+routing on. In run 18 hold repair sized the driver of a 1.5 mm net back down
+after the limit repair had sized it up, so each timing round now repairs the
+limits once more after hold repair. In run 19 the strip hold-back sent a leaf
+clock net (``clknet_leaf_201_clk``, 1.9 mm against 0.44 mm in run 13) round
+the west edge of the macros, and its last register saw 224 ps of slew. The
+hold-back was dropped in run 20, and the trunk ECO then rerouted 41 nets, some
+of them on the macro read path, which missed setup by 0.321 ns. In run 21 the
+trunk ECO runs before the timing rounds, which repair the signal nets that gave
+way, and once more after them. Its rounds were::
+
+    wrote  build/flow/5_2_trunk_1.txt: 22 nets to route again, 5 keep-outs beside supply shapes and cells
+    wrote  build/flow/5_2_trunk_2.txt: 12 nets to route again, 4 keep-outs beside supply shapes and cells
+    wrote  build/flow/5_2_trunk_3.txt: 9 nets to route again, 4 keep-outs beside supply shapes and cells
+    wrote  build/flow/5_2_trunk_4.txt: 1 nets to route again, 1 keep-outs beside supply shapes and cells
+    wrote  build/flow/5_2_trunk_5.txt: 1 nets to route again, 0 keep-outs beside supply shapes and cells
+    wrote  build/flow/5_2_trunk_6.txt: 1 nets to route again, 1 keep-outs beside supply shapes and cells
+    wrote  build/flow/5_4_trunk_1.txt: 0 nets to route again, 0 keep-outs beside supply shapes and cells
+
+The check on run 21's final DEF gave::
+
+    clock_ndr: PASS 320 trunk nets on clock_trunk, 1160 leaf nets on the default rule, 12019 drawn trunk shapes at double width and spacing
+
+Detailed routing of every run above ended without violations.
+
+10. Not checked
+===============
+
+Pin access is measured and not judged, so the trunks' last micrometres at
+each buffer keep the default width and spacing. Clearance is measured corner
+to corner, and the LEF's spacing tables by width and parallel run are not
+used. The rule gives vias no spacing of their own, so via cuts are not
+measured.

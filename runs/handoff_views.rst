@@ -200,3 +200,16 @@ one-corner readings of section 4 were run by hand and are not part of the
 target. The written functional file was read once by OpenSTA at the fast
 corner alone, with the hand-off netlist and SPEF, without a warning. No other
 timer has read the written files.
+
+9 Run 21
+========
+
+``make views`` was run after ``make signoff`` on run 21 in the project's own
+build folder, with the one-pin supply abstract (475 pins, ``VDD`` and ``VSS``
+with six ports each). Every report was taken with its verdict line, and the
+written constraints gave the block's own slack again::
+
+    sdc_slack: PASS func, mbist, shift: every group within 1 ps, with the same timed ends
+    ir_drop.txt: VDD 1.021% and VSS 0.989% at 130.3 mW, 1.276% and 1.236% at 1.25 times
+
+The one-corner comparison of section 4 was not repeated on run 21.
