@@ -64,4 +64,5 @@ of the strip between the macro columns that exceed its held-back capacity,
 all with free tracks. The areas of runs 17 and 19 are sign-off's cell area
 (run 17 to four digits), that of run 21 the own utilization check's. Run 18's
 sign-off was stopped once its electrical group had failed. Run 21 is the layout of the
-closure and of release 1.0.
+closure and of release 1.0, which rebuilt it from an empty build folder in a
+clean checkout (record Release 1.0).

@@ -16,10 +16,13 @@ holds the clock trunks to their rule as drawn, and a second limit repair after
 hold repair in each timing round (run record Trunk Rule after the ECO,
 sections 7 and 8). The RTL is unchanged.
 
-The flow ran from an empty build folder with ``make gds`` in 7 minutes 20
-seconds on four threads. Sign-off then ran with ``--record`` and eight jobs in
-20 minutes 24 seconds, and the own checks (``make own-checks``) followed on
-the same layout. Run 13, the layout of run 12 with the new supply pins alone,
+Run 21 was built in the project's build folder in steps, each stage again
+from the one that the last fix changed (the last step, from detailed routing
+on, took 7 minutes 20 seconds on four threads). Sign-off then ran with
+``--record`` and eight jobs in 20 minutes 24 seconds, and the own checks
+(``make own-checks``) followed on the same layout. The same layout was rebuilt
+from an empty build folder in a clean checkout for release 1.0, and its final
+DEF came out identical (run record Release 1.0). Run 13, the layout of run 12 with the new supply pins alone,
 had given SIGNOFF PASS with 30 checks before, so the pin change was judged by
 sign-off's LVS and stream on its own.
 

@@ -17,6 +17,16 @@ in the east, and the TopMetal1 trunks and straps of the power grid.
 
 ## Status
 
+### Release 1.0
+
+Release 1.0 is commit 1af0b33, tagged `v1.0`. From a clean checkout with an
+empty build folder, `make signoff` gave SIGNOFF PASS and every own check
+passed, a `--release` run of the sign-off command in its own output folder
+passed too, and `make views` built every hand-off view and report (record
+Release 1.0, in `runs/`). Its layout is run 21.
+
+### Sign-off
+
 The sign-off command gives SIGNOFF PASS on the routed, streamed layout of
 run 21 (Run Table, in `runs/`), with every check passing and the kit's extra
 DRC rules left out, as a release of this size leaves them out. A run with the
@@ -62,7 +72,7 @@ Closed:
 - Hand-off views from one target (`make views`): GDS, abstract, netlist,
   SPEF and Liberty per corner, constraints per mode without the sign-off
   command's helper, and the EM, IR, scan, MBIST and reset reports.
-- CI (`make ci`), passing on a clean clone (last at commit 19d0879 in 196 s, not yet on the closure commits).
+- CI (`make ci`), passing on a clean clone (8 of 8 steps in 263 s at commit 1af0b33).
 
 Open:
 - The kit's extra DRC rules were not run (the sign-off command leaves them
