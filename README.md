@@ -32,7 +32,8 @@ run 21 (Run Table, in `runs/`), with every check passing and the kit's extra
 DRC rules left out, as a release of this size leaves them out. A run with the
 release bars (`--release`) passes too. Every one of the project's own checks
 passes on the same layout, and `signoff/pending` is empty. The figures below
-come from runs on commit 03bd6d1, whose layout the later commits build unchanged (record Closure Run, in `runs/`).
+come from runs on commit 03bd6d1, whose layout the later commits build
+unchanged (record Closure Run, in `runs/`).
 
 Each target is given in the words of the specification, with the figure
 measured on the same basis.
