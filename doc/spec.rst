@@ -81,6 +81,58 @@ both, and every crossing to or from it passes a two-flop synchronizer
 250 ps and hold uncertainty 50 ps on every clock. No ``set_max_delay`` exceeds
 7.5 ns, and every timing exception has a written reason in the constraints.
 
+3.1 Transfers between ``clk`` and ``lite_clk``
+-----------------------------------------------
+
+``lite_clk`` rises at every second rising edge of ``clk``. It reaches the
+register file later than ``clk`` reaches the core registers, by the delay of
+the divider flop, ``u_lite_buf``, ``u_lite_mux`` and its own tree. The
+constraints define it as a clock generated from ``clk`` by division by 2, with
+no exception between the two, so static timing checks every path between
+them as paths of one related clock. A path from a ``clk`` register to a
+``lite_clk`` register is checked for setup against the ``clk`` edge 7.5 ns
+before the ``lite_clk`` edge, and for hold against the ``clk`` edge at which
+``lite_clk`` rises. The register file thus takes the value that the source
+held just before that edge. A path from ``lite_clk`` to ``clk`` is checked for
+setup at the next ``clk`` edge, 7.5 ns later, and for hold at the same edge,
+so the core sees a register write one ``clk`` cycle after the ``lite_clk``
+edge that made it.
+
+The transfers from ``clk`` registers to ``lite_clk`` registers are listed in
+the table below. Each ends in the read data register of ``axil_regs`` and is
+taken on the edge that accepts the read address. ID and PARAMS are constants
+and carry no transfer.
+
+========  =====  ==================================================================
+Word      Bits   Source registers on ``clk``
+========  =====  ==================================================================
+STATUS    0      search state of ``u_search_ctrl`` (not idle) OR busy of ``u_correction``
+STATUS    1      ``cur_err`` of ``u_cur_ingest``
+STATUS    2      ``ref_err`` of ``u_ref_ingest``
+STATUS    3      ``hold_q`` of ``u_mbist_ctrl``
+MB_COUNT  31:0   ``mb_count`` of ``u_nv_row``
+========  =====  ==================================================================
+
+These sources also change on ``clk`` edges at which ``lite_clk`` rises, for
+example when a result is taken in such a cycle, and a read at that edge
+returns the value from before it. In RTL simulation ``lite_clk`` rises in the
+time step of the ``clk`` edge but after the ``clk`` registers have taken their
+new values, so a read accepted in that step would return the new value. The
+testbench runs accept no read of STATUS or MB_COUNT in a time step in which
+its source changes, which a bound check confirms, so every value that they
+compare is the one the hardware returns.
+
+The register file and the output stage of its reset synchronizer are clocked
+by ``lite_clk``, and the divider flop and the synchronizers of ``rst_n`` and
+``axil_aresetn`` by ``clk``. A release reaches these flops just after a clock
+edge, and they leave reset at the next edge. Static timing checks the release
+for recovery against the next edge and for removal against the same edge.
+Simulation gives the same order, because a synchronizer output changes only
+after every flop of its edge has sampled. The divider reset, the OR of two
+synchronizer outputs, can pulse low only if one reset port is asserted at the
+edge that releases the other. Such a pulse shortens at most one ``lite_clk``
+phase, at a time when the register file is in reset.
+
 4 Resets and modes
 ==================
 
