@@ -212,12 +212,30 @@ Bits       Field  Meaning
 [99:82]    cost   corrected cost of the chosen mode, unsigned
 [107:100]  mb_x   macroblock column in the frame
 [115:108]  mb_y   macroblock row in the frame
-[127:116]  \-     0
+[123:116]  frame  frame number, modulo 256 (section 4.3)
+[127:124]  \-     0
 =========  =====  ===========================================
 
 From the cycle of a correcting ``fv`` transfer (cycle 0) to the cycle in which
 ``res_valid`` rises is at most 17 cycles. ``res_valid`` stays high and
 ``res_data`` unchanged until ``res_ready`` takes the result.
+
+4.3 Frame numbers
+-----------------
+
+The frame number of the first macroblock after a core reset is 0. The block
+counts frames by the macroblock position, which starts at (0, 0) and wraps
+after W x H macroblocks, with W and H taken from the FRAME copy of the running
+frame. A frame therefore starts with beat 0 of the first macroblock after the
+last macroblock of the frame before, and every macroblock of that frame
+carries the number of the frame before plus 1, modulo 256. ``cur_tuser`` plays
+no part in the count. A ``cur_tuser`` that disagrees with it only sets
+STATUS.cur_err. CTRL.enable delays the start of the next frame's first search
+but does not change its number.
+
+A core reset in the middle of a frame restarts the count at 0 and the position
+at macroblock (0, 0). The first macroblock sent after the release is therefore
+macroblock (0, 0) of frame 0, whatever number the interrupted frame had.
 
 5 Registers
 ===========
@@ -229,19 +247,21 @@ The registers are listed in the table below. Addresses are byte addresses,
 and address bits [1:0] are ignored. Bits not listed read 0 and ignore writes.
 Other addresses read 0 and ignore writes, and every response is OKAY.
 
-=======  ========  ======  ===========  ====================================================
+=======  ========  ======  ===========  ===============================================================
 Address  Name      Access  Reset        Fields
-=======  ========  ======  ===========  ====================================================
+=======  ========  ======  ===========  ===============================================================
 0x00     ID        RO      0x4C49_4D45  [31:0] identifier
 0x04     CTRL      RW      0x0000_0000  [0] enable
 0x08     FRAME     RW      0x0000_2C4F  [7:0] width_mb - 1, [15:8] height_mb - 1
 0x0C     LAMBDA    RW      0x0000_0004  [7:0] lambda
 0x10     STATUS    RO      0x0000_0000  [0] busy, [1] cur_err, [2] ref_err, [3] mbist_active
 0x14     MB_COUNT  RO      0x0000_0000  [31:0] results transferred since the core reset
-0x18     PARAMS    RO      LANES, R     [7:0] LANES, [15:8] R (candidate rows)
-=======  ========  ======  ===========  ====================================================
+0x18     PARAMS    RO      see below    [7:0] LANES, [15:8] R (candidate rows), [23:16] layout revision
+=======  ========  ======  ===========  ===============================================================
 
-PARAMS reads the synthesized values, 0x0000_0A06 at LANES = 6.
+PARAMS reads the synthesized values and the layout revision, 0x0001_0A06 at
+LANES = 6 in release 1.1. The layout revision is 0 in release 1.0 and 1 in
+release 1.1.
 The STATUS bits are given in the table below.
 
 ===  ============  ============================================================  ===============

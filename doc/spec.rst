@@ -17,7 +17,7 @@ of integer vectors in a band of the reference frame, keeps the best four
 candidates of each of nine partitions, and, once the final vectors of its left
 neighbour arrive, recosts those candidates against the true H.264 predictors
 and picks the partition mode. The result holds the mode, one vector per 8x8
-block, the cost and the macroblock position.
+block, the cost, the macroblock position and the frame number.
 
 The encoder is macroblock-pipelined, so the left neighbour of a macroblock is
 still being decided downstream while this macroblock is searched. The search
@@ -151,10 +151,10 @@ Reset alone       Effect
 ================  ==============================================================
 ``rst_n``         Resets the core. The queue, band and neighbour-vector contents
                   become invalid, all counters restart (macroblock number, strip
-                  number, MB_COUNT) and STATUS bits 1 to 3 and the MBIST
-                  results clear. The register file keeps its values and
-                  ``lite_clk`` keeps running. After the release both streams
-                  must restart at a frame start.
+                  number, frame number, MB_COUNT) and STATUS bits 1 to 3 and
+                  the MBIST results clear. The register file keeps its values
+                  and ``lite_clk`` keeps running. After the release both
+                  streams must restart at a frame start.
 ``axil_aresetn``  Resets the register file to its reset values (CTRL.enable =
                   0). The core finishes the running frame with its own copy of
                   FRAME and LAMBDA and starts no new frame until enable is set.
@@ -565,9 +565,11 @@ their ``fv`` transfer, and a fifth correction does not start.
 
 The core copies FRAME and LAMBDA when it starts the search of the first
 macroblock of a frame, and only while CTRL.enable is 1. A frame ends after
-W x H macroblocks. The block counts the beats of both streams itself. A
-``tlast`` or ``tuser`` that disagrees with the count sets the sticky bit
-STATUS.cur_err or STATUS.ref_err, and the data is taken as counted.
+W x H macroblocks, and every result carries the number of its frame, counted
+from 0 after the core reset (Leros-IME Interface Specification, section 4.3).
+The block counts the beats of both streams itself. A ``tlast`` or ``tuser``
+that disagrees with the count sets the sticky bit STATUS.cur_err or
+STATUS.ref_err, and the data is taken as counted.
 
 12 Floorplan
 ============

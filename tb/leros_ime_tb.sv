@@ -304,7 +304,11 @@ module leros_ime_tb;
   logic [31:0] shadow_lambda;
   int          lanes;
   int          rows;
+  logic [31:0] params_read;
+  int          layout_revision;
   int          idle_check;
+  int          idle_changes;
+  bit          idle_first_change;
   int          strip_cap;
 
   function automatic void fail(input string message);
@@ -346,7 +350,10 @@ module leros_ime_tb;
     shadow_lambda = LAMBDA_RESET;
     lanes         = 0;
     rows          = 0;
+    params_read   = '0;
     idle_check    = 0;
+    idle_changes  = 0;
+    idle_first_change = 1'b0;
     strip_cap     = 0;
     for (int i = 0; i < 4; i++) begin
       pass_late[i]  = 1'b0;
@@ -441,7 +448,7 @@ module leros_ime_tb;
         early_units_sent[0] = int'(cur_sent);
         early_units_sent[1] = int'(ref_sent);
         if (!early_written || int'(cur_sent) < early_last + 2 ||
-            int'(ref_sent) < frame_first_strip[early_frame + 1] + 3) begin
+            int'(ref_sent) < global_first_strip(early_frame + 1) + 3) begin
           fail($sformatf("transfer %0d was taken before the search of frame %0d could start",
                          early_last - 1, early_frame + 1));
         end
@@ -482,6 +489,10 @@ module leros_ime_tb;
 
   function automatic int global_first_mb(input int frame);
     return (frame / frame_count) * case_mbs + frame_first_mb[frame % frame_count];
+  endfunction
+
+  function automatic int global_first_strip(input int frame);
+    return (frame / frame_count) * case_strips + frame_first_strip[frame % frame_count];
   endfunction
 
   function automatic bit same_config(input int first, input int second);
@@ -537,7 +548,7 @@ module leros_ime_tb;
     u_cur.load("cur", {folder, "cur.hex"}, case_mbs);
     u_ref.load("ref", {folder, "ref.hex"}, case_strips);
     u_fv.load({folder, "fv.hex"}, case_mbs);
-    u_checker.load({folder, "res.hex"}, case_mbs);
+    u_checker.load({folder, "res.hex"}, case_mbs, frame_count);
     set_passes(1);
     $display("case %s: %0d frames, %0d macroblocks, %0d strips", name, frame_count, case_mbs, case_strips);
   endtask
@@ -549,7 +560,8 @@ module leros_ime_tb;
     u_cur.case_units     = case_mbs;
     u_ref.case_units     = case_strips;
     u_fv.case_count      = case_mbs;
-    u_checker.case_count = case_mbs;
+    u_checker.case_count  = case_mbs;
+    u_checker.case_frames = count;
     set_passes(1);
     $display("case %s cut to %0d frames, %0d macroblocks", case_name, count, case_mbs);
   endtask
@@ -686,13 +698,17 @@ module leros_ime_tb;
     logic [31:0] params;
     int          groups;
     read_register(REG_PARAMS, params);
-    lanes  = int'(params[7:0]);
-    rows   = int'(params[15:8]);
-    groups = lanes > 0 ? (32 + lanes - 1) / lanes : 0;
-    if (lanes < 6 || lanes > 10 || params[31:16] != '0) begin
+    params_read = params;
+    lanes       = int'(params[7:0]);
+    rows        = int'(params[15:8]);
+    groups      = lanes > 0 ? (32 + lanes - 1) / lanes : 0;
+    if (lanes < 6 || lanes > 10 || params[31:24] != '0) begin
       fail($sformatf("PARAMS 0x%08h gives %0d lanes", params, lanes));
     end else if (rows != ((64 / groups) < 16 ? 64 / groups : 16)) begin
       fail($sformatf("PARAMS gives %0d candidate rows for %0d lanes", rows, lanes));
+    end
+    if (int'(params[23:16]) != layout_revision) begin
+      fail($sformatf("PARAMS 0x%08h gives layout revision %0d, expected %0d", params, params[23:16], layout_revision));
     end
   endtask
 
@@ -720,6 +736,8 @@ module leros_ime_tb;
             if (int'(received) != global_first_mb(f + 1)) begin
               fail($sformatf("frame %0d started with CTRL.enable low", f + 1));
             end
+            idle_changes      = idle_changes + 1;
+            idle_first_change = idle_first_change | (f == 0);
           end
           program_frame(f + 1);
         end
@@ -778,8 +796,8 @@ module leros_ime_tb;
     expect_register(REG_ID, ID_VALUE, "ID after a write");
     u_axil.write(REG_PARAMS, 32'h0, 4'hf);
     read_register(REG_PARAMS, data);
-    if (data[7:0] != lanes) begin
-      fail("PARAMS changed by a write");
+    if (data !== params_read) begin
+      fail($sformatf("PARAMS changed by a write from 0x%08h to 0x%08h", params_read, data));
     end
     u_axil.write(REG_MB_COUNT, 32'h1234_5678, 4'hf);
     expect_register(REG_MB_COUNT, 32'd0, "MB_COUNT after a write");
@@ -903,18 +921,23 @@ module leros_ime_tb;
     expect_idle("at the end");
   endtask
 
+  // The case is sent twice. Every frame change of the first pass clears
+  // enable and checks that nothing starts. In the second pass the first
+  // change that moves both lambda and the width, after a frame whose last
+  // macroblock is corrected, takes the next configuration early instead.
   task automatic run_frames();
+    int idle_expected;
+
     load_case("frames");
+    set_passes(2);
     u_fv.set_delay(2, 4);
     u_fv.set_hold(3, 200);
     idle_check = 1500;
 
-    // The first frame change that moves both lambda and the width, after a
-    // frame whose last macroblock is corrected
     for (int f = 0; f + 1 < frame_count && early_frame < 0; f++) begin
       if (frame_lambda[f] != frame_lambda[f + 1] && frame_width[f] != frame_width[f + 1] && frame_width[f] >= 2) begin
-        early_frame = f;
-        early_last  = frame_first_mb[f + 1] - 1;
+        early_frame = frame_count + f;
+        early_last  = global_first_mb(early_frame + 1) - 1;
       end
     end
     if (early_frame < 0) begin
@@ -932,6 +955,17 @@ module leros_ime_tb;
       $display("frame %0d to %0d: transfer %0d taken after %0d macroblocks and %0d strips, row-end transfer %0d after %0d cycles",
                early_frame, early_frame + 1, early_last - 1, early_units_sent[0], early_units_sent[1],
                early_last, early_row_end_wait);
+    end
+    idle_expected = 0;
+    for (int f = 0; f < frame_count * passes - 1; f++) begin
+      idle_expected = idle_expected + int'(!same_config(f, f + 1) && f != early_frame);
+    end
+    if (idle_changes != idle_expected || !idle_first_change) begin
+      fail($sformatf("enable was held low at %0d of %0d frame changes, frame 0 to 1 %0s",
+                     idle_changes, idle_expected, idle_first_change ? "among them" : "not among them"));
+    end else begin
+      $display("enable held low for %0d cycles at %0d frame changes, frame 0 to 1 among them, and no frame started",
+               idle_check, idle_changes);
     end
   endtask
 
@@ -954,9 +988,10 @@ module leros_ime_tb;
 
   // The traffic before the reset comes from another case, so that a search
   // that reads a neighbour entry or queue slot left from before the reset
-  // gives a wrong result. The reset follows the fourth result, so a core that
-  // kept its final-vector count would run ahead of the transfers after the
-  // release.
+  // gives a wrong result. That case is sent twice, and the reset follows the
+  // fourth result of its second frame, so a core that kept its frame count
+  // would number the new frame 1, and one that kept its final-vector count
+  // would run ahead of the transfers after the release.
   task automatic run_core_reset();
     int first_row;
     int wrong_before;
@@ -965,6 +1000,7 @@ module leros_ime_tb;
     if (frame_count != 1) begin
       fail("core_reset needs a case of one frame");
     end
+    set_passes(2);
     u_fv.set_delay(2, 4);
     u_fv.offer_early = 1'b1;
     u_cur.bad_last_beat = 32 + 10;
@@ -973,10 +1009,14 @@ module leros_ime_tb;
     program_frame(0);
 
     // Mid-traffic: searches running, strips and fv still flowing
-    wait (int'(received) >= 4);
+    wait (int'(received) >= case_mbs + 4);
     repeat (300) @(posedge clk);
     expect_status(4'b0111, 4'b0111, "with bad framing before the core reset");
     wait (!u_axil.busy);
+    if (int'(received) >= 2 * case_mbs) begin
+      fail("the second frame ended before the core reset");
+    end
+    $display("core reset after %0d results, in frame 1", received);
     set_core_reset(1'b0);
     u_cur.bad_last_beat = -1;
     u_ref.bad_user_beat = -1;
@@ -1259,6 +1299,9 @@ module leros_ime_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    if (!$value$plusargs("layout_revision=%d", layout_revision)) begin
+      layout_revision = 1;
     end
     #(SKEW);
 
