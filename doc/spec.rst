@@ -798,3 +798,9 @@ sign-off run on the layout built from it passed the bench, coverage, mutant,
 gate-level, equivalence and RTL checks, so no run called for a further RTL
 change. After the freeze an RTL change needs a reason from a report, a review
 or a failing test, and its commit names that reason.
+
+Release 1.1 lifts the freeze for one change alone, the frame number in the
+result and the layout revision in PARAMS (Leros-IME Interface Specification,
+sections 4.2, 4.3 and 5). The release 1.0 layout is built from the sources of
+its own commit, 1af0b33, and the change is patched into its routed database
+(section 18).
