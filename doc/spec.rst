@@ -725,6 +725,23 @@ taps of a rail then carry 19 mA each on average. The logic sits east, so the
 taps at 5W/6 carry about 1.2 times the mean, 23 mA. Each tap trunk and its
 TopVia1 array are sized for at least 25 mA within 60% of the limit.
 
+15.6 Crosstalk on set and reset nets
+------------------------------------
+
+A glitch on a net that reaches an asynchronous set or reset pin resets
+registers in the middle of traffic, and no sign-off check judges it. The
+crosstalk on every such net must therefore stay at or below 0.30 of the
+supply at the slow corner. The figure takes every neighbour to switch at once,
+each with the sharpest edge that its driver makes at its load, while the
+net's own driver holds it. The kit's ``sg13g2_inv_1`` has a unity-gain noise
+margin of 0.43 of the supply at the slow corner (1.08 V, 125 C), and a
+``sg13g2_sdfrbpq_1`` loses a stored 1 when ``RESET_B`` falls to 0.49 of the
+supply. The limit is the smaller margin divided by 1.42, the ratio of
+coupling capacitance between the router's extraction and sign-off's on a long
+reset net, so that a net that passes on one extraction also passes on the
+other. The project's own reset crosstalk check measures it on the routed
+layout.
+
 16 Verification
 ===============
 

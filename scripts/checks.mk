@@ -38,10 +38,10 @@ MACRO_MODELS    := tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2
 CHECK_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: own-checks own-checks-layout own-checks-sim own-checks-fail \
-        check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing \
+        check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise \
         check-netlist check-scan-shift check-mbist-netlist check-xcheck check-xcheck-rtl check-xcheck-netlist
 
-LAYOUT_CHECKS := check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing
+LAYOUT_CHECKS := check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise
 SIM_CHECKS    := check-scan-shift check-mbist-netlist check-xcheck-rtl check-xcheck-netlist
 
 # Every check runs, whatever the one before gave, and the summary names the failures
@@ -97,6 +97,15 @@ check-clock-timing: | $(CHECKS)
 	    || { echo "clock_timing: FAIL the timing session stopped, see $(CHECKS)/clock_timing_session.log"; exit 1; }
 	$(CHECK_PYTHON) scripts/clock_timing.py --arrivals $(CHECKS)/clock_arrivals.txt \
 	    --layout $(FINAL_DEF) | tee $(CHECKS)/clock_timing.log
+
+# Peak crosstalk on nets into set and reset pins, as a share of the supply
+RESET_NOISE_LIMIT        ?= 0.30
+RESET_NOISE_PORT_DRIVER  ?= sg13g2_buf_4
+
+check-reset-noise: | $(CHECKS)
+	$(CHECK_PYTHON) scripts/reset_noise.py --def $(FINAL_DEF) --spef "$(FINAL_SPEF)" \
+	    $(foreach lib,$(CHECK_LIBERTY),--liberty $(lib)) --port-driver $(RESET_NOISE_PORT_DRIVER) \
+	    --limit $(RESET_NOISE_LIMIT) --report $(CHECKS)/reset_noise.txt | tee $(CHECKS)/reset_noise.log
 
 # ------------------------------------------------------------------------------
 # Netlist of the layout
@@ -197,6 +206,14 @@ own-checks-fail: | $(CHECKS)/fail
 	    --start $(CASES)/utilization/no_rows.def)
 	$(call expect_failure,clock_timing,$(CHECK_PYTHON) scripts/clock_timing.py \
 	    --arrivals $(CASES)/clock_timing/unfinished.txt)
+	$(call expect_failure,reset_noise_over_limit,$(CHECK_PYTHON) scripts/reset_noise.py \
+	    --def $(CASES)/reset_noise/block.def --spef $(CASES)/reset_noise/over_limit.spef \
+	    --liberty $(CELL_LIB_SLOW) --limit $(RESET_NOISE_LIMIT))
+	$(call expect_failure,reset_noise_unmeasured,$(CHECK_PYTHON) scripts/reset_noise.py \
+	    --def $(CASES)/reset_noise/block.def --spef $(CASES)/reset_noise/no_parasitics.spef \
+	    --liberty $(CELL_LIB_SLOW) --limit $(RESET_NOISE_LIMIT))
+	$(call expect_failure,router_violations,$(CHECK_PYTHON) scripts/router_violations.py \
+	    --report $(CASES)/router_violations/signal_short.rpt --keepouts $(CASES)/router_violations/keepouts.txt)
 	$(call expect_failure,scan_chains,$(CHECK_PYTHON) scripts/scan_chains.py \
 	    --netlist $(CASES)/scan_chains/broken_chain.v)
 	mkdir -p $(CHECKS)/fail/scan
