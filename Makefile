@@ -35,7 +35,7 @@ export SDC      := constraints/flow.sdc
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/checks.mk)
 
-.PHONY: all synth floorplan place cts route eco final gds signoff signoff-run ci-flow equivalence early check-floorplan trial clean tools-present
+.PHONY: all synth floorplan place cts route eco base release-eco final gds signoff signoff-run ci-flow equivalence early check-floorplan trial clean tools-present
 
 all: place
 
@@ -176,13 +176,65 @@ $(FLOW)/5_4_trunk.odb: $(FLOW)/5_3_eco.odb flow/trunk_eco.tcl scripts/clock_ndr.
 eco: $(FLOW)/5_4_trunk.odb
 
 # ------------------------------------------------------------------------------
+# Release 1.1: functional ECO on the routed release 1.0 database
+# ------------------------------------------------------------------------------
+# The release 1.0 layout is rebuilt from that commit's own sources, in a
+# folder of its own, and the change is patched into it. Cells of the release
+# keep their places, new cells go into free sites and only the nets that the
+# patch and its repair touch are routed again.
+BASE_COMMIT := 1af0b338e17f455520110e9b8224d50864bf8f0c
+BASE        := $(BUILD)/base
+BASE_FLOW   := $(BASE)/src/build/flow
+BASE_DB     := $(BASE_FLOW)/6_final.odb
+
+$(BASE)/src/Makefile:
+	rm -rf $(BASE)/src
+	mkdir -p $(BASE)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
+
+$(BASE_DB): | $(BASE)/src/Makefile
+	$(MAKE) -C $(BASE)/src build/flow/6_final.odb build/flow/6_final.def > $(BASE)/build.log 2>&1 \
+	    || { tail -n 30 $(BASE)/build.log; exit 1; }
+
+base: $(BASE_DB)
+
+ECO_LIBERTY := $(foreach lib,$(CELL_LIB_SLOW) $(MACRO_LIB_SLOW),--liberty $(lib))
+
+$(FLOW)/eco_patch.tcl: $(NETLIST) $(BASE_DB) scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py --old $(BASE_FLOW)/synth/$(DESIGN).v --new $(NETLIST) $(ECO_LIBERTY) \
+	    --out $(FLOW)/eco_patch.json --tcl $@ | tee $(REPORTS)/eco_patch.txt
+
+$(FLOW)/eco_1_function.odb: $(FLOW)/eco_patch.tcl $(BASE_DB) flow/eco_function.tcl flow/reset_noise_fix.tcl flow/clock_rule.tcl \
+                            $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+	cp $(BASE_DB) $(FLOW)/eco_0_base.odb
+	ECO_FROM=eco_0_base ECO_TO=eco_1_function ECO_PATCH=$(FLOW)/eco_patch.tcl SDC=constraints/func.sdc \
+	    $(call layout,flow/eco_function.tcl) 2>&1 | tee $(LOGS)/eco_1_function.log
+
+# Repair of the changed paths, one round a mode
+$(FLOW)/eco_4_repair.odb: $(FLOW)/eco_1_function.odb flow/eco_repair.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+	previous=eco_1_function; round=1; \
+	for mode in $(ECO_MODES); do \
+	    round=$$((round + 1)); \
+	    ECO_FROM=$$previous ECO_TO=eco_$${round}_$$mode ECO_BASE_CELLS=$(FLOW)/eco_1_function_base_cells.txt \
+	        SDC=constraints/$$mode.sdc $(call layout,flow/eco_repair.tcl) 2>&1 | tee $(LOGS)/eco_$${round}_$$mode.log || exit 1; \
+	    previous=eco_$${round}_$$mode; \
+	done; \
+	cp $(FLOW)/$$previous.odb $@; cp $(FLOW)/$$previous.def $(FLOW)/eco_4_repair.def
+
+$(FLOW)/eco_5_trunk.odb: $(FLOW)/eco_4_repair.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
+	$(call trunk_eco,eco_4_repair,eco_5_trunk)
+
+release-eco: $(FLOW)/eco_5_trunk.odb
+
+# ------------------------------------------------------------------------------
 # Fill, final views, GDS and picture
 # ------------------------------------------------------------------------------
 GDS     := $(FLOW)/$(DESIGN).gds
 PICTURE := $(FLOW)/$(DESIGN)_routed.png
 
-$(FLOW)/6_final.odb: $(FLOW)/5_4_trunk.odb flow/finish.tcl $(BACK_END_SCRIPTS)
-	ROUTED=5_4_trunk $(call layout,flow/finish.tcl) 2>&1 | tee $(LOGS)/6_final.log
+# The final layout is the ECO's
+$(FLOW)/6_final.odb: $(FLOW)/eco_5_trunk.odb flow/finish.tcl $(BACK_END_SCRIPTS)
+	ROUTED=eco_5_trunk $(call layout,flow/finish.tcl) 2>&1 | tee $(LOGS)/6_final.log
 
 $(GDS): $(FLOW)/6_final.odb flow/stream.py
 	$(STREAM_PYTHON) flow/stream.py --settings flow/settings.tcl --def $(FLOW)/6_final.def --gds $@ \
@@ -289,10 +341,10 @@ tools-present:
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI          := $(BUILD)/ci
-CI_STEPS    := model cases rtl-signoff ci-flow equivalence early check-floorplan floorplan-faults
+CI_STEPS    := model cases rtl-signoff bench-lite-clock ci-flow equivalence early check-floorplan floorplan-faults
 CI_SIGNOFF  := lock,design,bench,coverage,mutants
 
-.PHONY: ci model cases rtl-signoff floorplan-faults
+.PHONY: ci model cases rtl-signoff floorplan-faults bench-lite-clock
 
 model:
 	$(PYTHON) model/leros_ime_model.py --selftest
@@ -306,6 +358,12 @@ cases:
 
 rtl-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_rtl
+
+# Every bench run again with the bound check of the transfers from clk into
+# the register file. Sign-off refuses a bench that binds into the design, so
+# the check is not in the bench list of design.json.
+bench-lite-clock:
+	$(MAKE) --no-print-directory bench SIM_DIR=$(BUILD)/bench_lite_clock SIM_BENCH="$(SIM_BENCH) tb/lite_clock_checks.sv"
 
 # Each bad input with the one check that must fail on it
 FLOORPLAN_FAULTS := macro_turned:macros pin_wrong_side:pins die_too_large:outline

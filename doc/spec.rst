@@ -821,3 +821,30 @@ result and the layout revision in PARAMS (Leros-IME Interface Specification,
 sections 4.2, 4.3 and 5). The release 1.0 layout is built from the sources of
 its own commit, 1af0b33, and the change is patched into its routed database
 (section 18).
+
+18 Release 1.1 ECO
+==================
+
+Release 1.1 is an ECO on the routed database of release 1.0. Both RTL
+versions are synthesized by the same script. Every register, macro input and
+output port of the two netlists is compared by simulating its fan-in cone
+with 8,192 random patterns on the named registers and ports that feed it, and
+the cones that differ are copied from the new netlist into the database. For
+this change they are the 16 new registers, the data input of
+``u_axil_regs/rdata_q[16]`` and the outputs ``res_data[123:116]``.
+
+Every cell of release 1.0 keeps its place, and the pins, their order and the
+outline do not change. The fill is removed and laid again, so new cells take
+free sites near their loads. A new register takes the clock leaf and the
+reset net of the nearest old register that shares them, if the leaf has fewer
+than eight sinks, and joins the scan chain behind the nearest scan flop. The
+output ports keep their buffers, whose inputs move from the tie cells to the
+new registers. Timing is repaired on the changed paths alone: the repair may
+add cells and resize new ones, and the cells and nets of release 1.0 stay as
+they were, except nets that gained a pin. Only the nets that the patch and
+the repair touch are routed again. The reset nets over the crosstalk limit of
+section 15.6 get a buffer beside their drivers in the same stage.
+
+Sign-off holds the result to the release 1.0 database, with the placement,
+pins, pin order, outline, ports and clock tree kept, the new registers being
+the only new sinks of the tree, and proves the layout equal to the new RTL.
