@@ -61,7 +61,8 @@
       "+test=strips_late",
       "+test=core_reset",
       "+test=lite_reset",
-      "+test=tap_mbist"
+      "+test=tap_mbist",
+      "+test=frame_wrap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -767,8 +767,11 @@ LAMBDA value and the macroblock count. ``cur.hex`` holds every current beat,
 macroblock in raster order over all frames, and ``res.hex`` the expected
 ``res_data`` of each macroblock. The testbench derives ``tlast`` and ``tuser``
 from the counts. The check mode recomputes ``res.hex`` from the other four
-files. Results depend on LANES only through R, so they are the same at 8, 9
-and 10 lanes and differ at 6 and 7. The cases are given in the table below.
+files. The frame_wrap case adds a sixth file, ``res_passes.hex``, with the
+258 results of its one-macroblock frame sent 258 times in a row, so that the
+frame number runs through its wrap. Results depend on LANES only through R,
+so they are the same at 8, 9 and 10 lanes and differ at 6 and 7. The cases
+are given in the table below.
 
 ==========  ==============================  ===========  =========  =========
 Case        Frames (W x H, lambda)          Macroblocks  cur beats  ref beats
@@ -779,6 +782,7 @@ wide        80 x 2, 4                       160          5,120      10,496
 predictors  six directed frames, 4          45           1,440      4,288
 frames      five frames, 0 to 255           22           704        2,560
 small       3 x 2, 4                        6            192        640
+frame_wrap  1 x 1, 4 (sent 258 times)       1            32         192
 ==========  ==============================  ===========  =========  =========
 
 The random cases copy each 8x8 block from the reference at one of one, two or
@@ -802,10 +806,10 @@ first result of the next frame has arrived, which the flow-control rules
 allow because a first-row search waits for no final vectors.
 
 The testbench runs are workload, widths, wide, backpressure, predictors,
-frames, core_reset, lite_reset, tap_mbist and strips_late. Each has a watchdog
-and ends with ``BENCH PASS``. The workload run prints ``FIGURE cycles_per_mb``,
-and every run that corrects prints ``FIGURE correction_latency`` with its worst
-count.
+frames, core_reset, lite_reset, tap_mbist, strips_late and frame_wrap. Each
+has a watchdog and ends with ``BENCH PASS``. The workload run prints ``FIGURE
+cycles_per_mb``, and every run that corrects prints ``FIGURE
+correction_latency`` with its worst count.
 
 17 RTL freeze
 =============

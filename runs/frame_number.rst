@@ -202,3 +202,122 @@ The top-level bench reaches frame numbers up to 9, so bits 4 to 7 of
 stuck bit in them would survive the top-level bench. The correction unit
 bench drives ``load_frame`` with values from 0 to 255 and checks the result
 field for each.
+
+7. Frame number wrap run
+========================
+
+The frame_wrap run carries the frame number through bits 4 to 7 of
+``frame_q`` and through the wrap from 255 to 0, which no other top-level run
+reaches. Its case holds one frame of one macroblock (FRAME 0x0000, lambda 4),
+the smallest frame that the FRAME register can describe. Such a frame
+needs 32 current beats and three strips (192 reference beats), and the
+left strip of the search moves by 3 from frame to frame. Because 3 and 16
+have no common factor, the search window starts in every slot of the band
+during the run, those that wrap across the band end included. The only
+macroblock sits in column 0, so no result is corrected and none waits for
+final vectors.
+
+The case is sent 258 times back to back with CTRL.enable held at 1, so the
+results carry frame numbers 0 to 255, then 0 and 1. The generator runs the
+reference model over the whole run and writes its 258 results to
+``res_passes.hex`` beside the case files, and the checker compares every
+result in all 128 bits with that file. The frame field is therefore taken
+from the model's count and not from the checker's pass rule. At the end the
+run also fails unless the field reached 255, wrapped exactly once and ended
+at 1, so that an expectation file cut short cannot pass.
+
+The length of the run is given in the table below. The first simulator was
+run through ``make bench-frame_wrap`` and the four-state simulator through
+``make bench-poppy-frame_wrap``, both on the release 1.1 RTL.
+
+===============================  ==================================
+Figure                           Value
+===============================  ==================================
+Frames and results               258
+Simulated cycles                 252,837 (980 per frame)
+Wall time, first simulator       2.6 s (3.4 s in a run on its own)
+Wall time, four-state simulator  6.0 s, compile included
+===============================  ==================================
+
+About 979 cycles of every frame are its search, so a shorter run would need
+fewer frames. The run is the longest of the eleven. It raises the simulated
+cycles of all runs from 429,105 to 681,942. In the first simulator the eleven
+runs of ``make bench`` took 7.8 s, of which the ten earlier runs took 5.2 s.
+The gate-level runs of sign-off repeat every run, so their time grows by
+about the same share.
+
+The run ended as follows.
+
+::
+
+    case frame_wrap: 1 frames, 1 macroblocks, 3 strips
+    frame field reached 255, wrapped once and ended at 1 after 258 frames
+    run frame_wrap: 258 results, 252837 cycles, 6 lanes
+    BENCH PASS
+
+All eleven runs were then run through ``make bench`` on the release 1.1 RTL
+and passed, with 979 cycles per macroblock in the workload run and a
+correction latency of 14 in every run that corrects.
+
+7.1 Patched copies
+------------------
+
+Four faults of ``frame_q`` were patched into copies of ``search_ctrl.sv``
+outside the repository, and all eleven runs were made on each in the first
+simulator. A stuck bit was applied both to the register output and to the
+value that the counter steps from. The results are given in the table below.
+
+===========  ================================  ===================  ============================
+Copy         Fault                             Other ten runs       frame_wrap
+===========  ================================  ===================  ============================
+bit7_stuck0  ``frame_q[7]`` stuck at 0         all pass             fail, 129 errors from
+                                                                    result 128
+bit4_stuck0  ``frame_q[4]`` stuck at 0         all pass             fail, 241 errors from
+                                                                    result 16
+bit4_stuck1  ``frame_q[4]`` stuck at 1         all fail             fail, 243 errors from
+                                                                    result 0
+saturate     the count holds at 255 instead    all pass             fail, 3 errors at
+             of wrapping to 0                                       result 256
+===========  ================================  ===================  ============================
+
+A bit stuck at 1 shows from frame 0 on, so every run already caught
+bit4_stuck1. The other three copies pass every earlier run and fail only
+frame_wrap. Their first failing lines follow.
+
+::
+
+    bit7_stuck0
+    BENCH FAIL checker: result 128 mismatch
+      got      mode 3 v0 (-28,0) v1 (-4,8) v2 (-36,-12) v3 (-4,8) cost 8847 mb (0,0) frame 0
+      expected mode 3 v0 (-28,0) v1 (-4,8) v2 (-36,-12) v3 (-4,8) cost 8847 mb (0,0) frame 128 at 948825000
+
+    bit4_stuck0
+    BENCH FAIL checker: result 16 mismatch
+      got      mode 3 v0 (-28,0) v1 (-4,8) v2 (-36,-12) v3 (-4,8) cost 8847 mb (0,0) frame 0
+      expected mode 3 v0 (-28,0) v1 (-4,8) v2 (-36,-12) v3 (-4,8) cost 8847 mb (0,0) frame 16 at 126465000
+
+    bit4_stuck1
+    BENCH FAIL checker: result 0 mismatch
+      got      mode 3 v0 (-28,0) v1 (-4,8) v2 (-36,-12) v3 (-4,8) cost 8847 mb (0,0) frame 16
+      expected mode 3 v0 (-28,0) v1 (-4,8) v2 (-36,-12) v3 (-4,8) cost 8847 mb (0,0) frame 0 at 8985000
+
+    saturate
+    BENCH FAIL checker: result 256 mismatch
+      got      mode 3 v0 (-28,0) v1 (-4,8) v2 (-36,-12) v3 (-4,8) cost 8847 mb (0,0) frame 255
+      expected mode 3 v0 (-28,0) v1 (-4,8) v2 (-36,-12) v3 (-4,8) cost 8847 mb (0,0) frame 0 at 1888665000
+    BENCH FAIL frame_wrap: frame field reached 255, wrapped 0 times and ended at 255 at 1896244000
+
+The end-of-run check of the field also failed on all four copies, for
+example with ``frame field reached 127, wrapped 2 times and ended at 1`` on
+bit7_stuck0.
+
+7.2 What was run and what was not
+---------------------------------
+
+The patched copies were run in the first simulator only. The four-state
+simulator ran frame_wrap on the release 1.1 RTL alone. The run was not made
+on a netlist, and the sign-off command, with its gate-level, coverage and
+mutant checks, was not run for it. ``make cases`` was run and every
+committed case, frame_wrap included, equals what the generators write. A
+fault in ``mb_frame`` of the correction unit was not tried at the top level,
+where the correction unit bench already drives every value of the field.

@@ -385,7 +385,7 @@ module leros_ime_tb;
 
     pass   = unit / case_strips;
     needed = pass * case_mbs + strip_need[unit % case_strips];
-    if (!pass_late[pass] || needed <= 1) begin
+    if (pass >= $size(pass_late) || !pass_late[pass] || needed <= 1) begin
       return 1'b1;
     end
     if (results_seen < needed - 1) begin
@@ -1292,6 +1292,53 @@ module leros_ime_tb;
     expect_idle("at the end");
   endtask
 
+  // One macroblock a frame, sent until the frame number has wrapped through 0
+  // to 1. The checker takes the model's results of the whole run, so the
+  // frame field is compared with the model's count and not with the pass
+  // count. Passes beyond the fourth read pass_late as 0 and are never late.
+  task automatic run_frame_wrap();
+    localparam int PASSES = 258;
+    int           highest;
+    int           wraps;
+    logic [7:0]   number;
+    logic [7:0]   previous;
+
+    load_case("frame_wrap");
+    if (frame_count != 1 || case_mbs != 1) begin
+      fail("frame_wrap needs a case of one frame of one macroblock");
+    end
+    set_passes(PASSES);
+    u_checker.load("tests/cases/frame_wrap/res_passes.hex", PASSES, PASSES);
+    u_checker.repeats = 1;
+    u_fv.set_delay(2, 4);
+    start_up();
+    program_frame(0);
+
+    highest  = 0;
+    wraps    = 0;
+    previous = '0;
+    fork
+      run_traffic();
+      while (int'(received) < PASSES) begin
+        @(negedge clk);
+        if (res_valid && res_ready) begin
+          number   = res_data[123:116];
+          highest  = int'(number) > highest ? int'(number) : highest;
+          wraps    = wraps + int'(number < previous);
+          previous = number;
+        end
+      end
+    join
+    expect_idle("at the end");
+
+    // Guards against an expectation file that stops short of the wrap
+    if (highest != 255 || wraps != 1 || previous != 8'd1) begin
+      fail($sformatf("frame field reached %0d, wrapped %0d times and ended at %0d", highest, wraps, previous));
+    end else begin
+      $display("frame field reached 255, wrapped once and ended at 1 after %0d frames", received);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -1316,6 +1363,7 @@ module leros_ime_tb;
       "core_reset":   run_core_reset();
       "lite_reset":   run_lite_reset();
       "tap_mbist":    run_tap_mbist();
+      "frame_wrap":   run_frame_wrap();
       default: begin
         fail("unknown test");
         conclude();
