@@ -32,6 +32,9 @@ export FLOW_DIR := $(FLOW)
 export NETLIST
 export SDC      := constraints/flow.sdc
 
+# The placement of the released layout is that of the release 1.0 base
+PLACED_DEF  ?= $(BUILD)/base/src/build/flow/3_3_place_detail.def
+
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/checks.mk)
 
@@ -407,7 +410,7 @@ VIEW_SPEF        := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/$(DESIGN)_$(c
 VIEW_LIB         := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN)_$(corner).lib)
 VIEW_SDC         := $(foreach mode,$(VIEW_MODES),$(VIEWS)/constraints/$(DESIGN)_$(mode).sdc)
 MODEL_SDC        := $(VIEWS)/lib/$(DESIGN)_func.sdc
-VIEW_REPORTS     := $(addprefix $(VIEWS)/reports/,supply_em.txt ir_drop.txt scan_shift.txt mbist.txt sdc_slack.txt \
+VIEW_REPORTS     := $(addprefix $(VIEWS)/reports/,supply_em.txt ir_drop.txt scan_shift.txt mbist.txt sdc_slack.txt crosstalk.txt \
                     $(foreach order,$(RESET_ORDERS),reset_netlist_$(order).txt reset_rtl_$(order).txt))
 
 .PHONY: views views-check views-check-fail
@@ -476,7 +479,8 @@ views-check-fail: $(VIEWS)/constraints/$(DESIGN)_func.sdc $(VIEW_CHECK)/func_own
 # ------------------------------------------------------------------------------
 # make signoff leaves these, and views never runs it. A report that is
 # missing, or older than the final layout, stops here with what to run.
-$(SIGNOFF_OUT)/report.json $(foreach rail,$(VIEW_RAILS),$(SIGNOFF_OUT)/ir/$(rail).log) $(CHECKS)/supply_em.log:
+$(SIGNOFF_OUT)/report.json $(foreach rail,$(VIEW_RAILS),$(SIGNOFF_OUT)/ir/$(rail).log) $(CHECKS)/supply_em.log \
+        $(CHECKS)/reset_noise.log:
 	@echo "views: no $@, run make signoff (sign-off, then the own checks)"; exit 1
 
 $(CHECKS)/scan/scan_shift.log:
@@ -499,6 +503,9 @@ endef
 
 $(VIEWS)/reports/supply_em.txt: $(CHECKS)/supply_em.log $(FLOW)/6_final.odb
 	$(call take_report,$<,^supply_em: (PASS|FAIL))
+
+$(VIEWS)/reports/crosstalk.txt: $(CHECKS)/reset_noise.log $(FLOW)/6_final.odb
+	$(call take_report,$<,^reset_noise: (PASS|FAIL))
 
 $(VIEWS)/reports/scan_shift.txt: $(CHECKS)/scan/scan_shift.log $(FLOW)/6_final.odb
 	$(call take_report,$<,^SCAN SHIFT (PASS|FAIL))
