@@ -263,6 +263,57 @@ signoff-run: $(GDS)
 signoff: signoff-run own-checks
 
 # ------------------------------------------------------------------------------
+# Full DRC decks and the stricter antenna deck
+# ------------------------------------------------------------------------------
+# Sign-off leaves out the kit's extra rules at this size, and its antenna
+# checks count a diode that only a higher metal joins. These targets run the
+# drc check with the extra and density rules, and a stricter copy of the
+# kit's antenna deck. Neither is part of make signoff. Both judge DECKS_GDS,
+# which another layout can take on the command line. The layout is no
+# prerequisite, so that these targets never start the flow.
+DECKS_DEF          ?= $(FLOW)/6_final.def
+DECKS_GDS          ?= $(FLOW)/$(DESIGN).gds
+DECKS_CORES        ?= 4
+FULL_DRC_OUT       ?= $(BUILD)/full_drc
+STRICT_ANTENNA_OUT ?= $(BUILD)/strict_antenna
+KIT_RULE_DECKS     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: full-drc strict-antenna strict-antenna-fail
+
+full-drc:
+	signoff run signoff/$(DESIGN)_full_decks.toml --only drc -j $(DECKS_CORES) --out $(FULL_DRC_OUT) \
+	    -D layout_def=$(DECKS_DEF) -D layout_gds=$(DECKS_GDS)
+
+# The copy counts a diode only where the metal up to the layer being judged
+# joins it to the gate. It is made at run time from the kit's deck and is
+# never committed.
+$(STRICT_ANTENNA_OUT)/strict_antenna.drc: $(KIT_RULE_DECKS)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_RULE_DECKS)'|" $< > $@
+
+strict-antenna: $(STRICT_ANTENNA_OUT)/strict_antenna.drc
+	rm -f $(STRICT_ANTENNA_OUT)/antenna.lyrdb
+	start=$$(date +%s); \
+	klayout -b -r $< -rd input=$(DECKS_GDS) -rd topcell=$(DESIGN) -rd report=$(STRICT_ANTENNA_OUT)/antenna.lyrdb \
+	    -rd threads=$(DECKS_CORES) > $(STRICT_ANTENNA_OUT)/antenna.log 2>&1; \
+	status=$$?; echo "strict antenna deck: exit $$status after $$(( $$(date +%s) - start )) s on $(DECKS_GDS)"
+	$(CHECK_PYTHON) scripts/strict_antenna.py --deck $< --report $(STRICT_ANTENNA_OUT)/antenna.lyrdb --top $(DESIGN) \
+	    --def $(DECKS_DEF) $(CHECK_LEF_ARGS) | tee $(STRICT_ANTENNA_OUT)/summary.txt
+
+# Each bad report must fail the summary. The case missing has no file.
+STRICT_ANTENNA_CASES := over_limit inner_margin no_ratio unfinished missing
+
+strict-antenna-fail: $(STRICT_ANTENNA_OUT)/strict_antenna.drc
+	for case in $(STRICT_ANTENNA_CASES); do \
+	    if $(CHECK_PYTHON) scripts/strict_antenna.py --deck $< --report tests/cases/strict_antenna/$$case.lyrdb \
+	        --top $(DESIGN) --def tests/cases/strict_antenna/edge.def $(CHECK_LEF_ARGS) \
+	        > $(STRICT_ANTENNA_OUT)/fail_$$case.txt 2>&1; then \
+	        echo "strict antenna summary passed the bad report $$case"; exit 1; \
+	    else echo "strict antenna summary fails on $$case as it must: $$(grep -m 1 FAIL $(STRICT_ANTENNA_OUT)/fail_$$case.txt)"; fi; \
+	done
+
+# ------------------------------------------------------------------------------
 # Continuous integration: synthesis through global placement
 # ------------------------------------------------------------------------------
 CI_MODES      := flow func mbist shift
