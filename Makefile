@@ -136,14 +136,16 @@ TRUNK_ROUNDS := 6
 # $(call trunk_eco,FROM,TO): rounds from stage FROM, the result saved as TO
 define trunk_eco
 	previous=$(1); \
-	rm -f $(FLOW)/$(2)_*.txt $(FLOW)/$(2)_*.eco; touch $(FLOW)/$(2)_keepouts.txt; \
-	for round in $$(seq 1 $(TRUNK_ROUNDS)); do \
+	rm -f $(FLOW)/$(2)_*.txt $(FLOW)/$(2)_*.eco $(FLOW)/$(2)_[0-9]*.odb $(FLOW)/$(2)_[0-9]*.def; \
+	touch $(FLOW)/$(2)_keepouts.txt; \
+	for round in $$(seq 1 $$(( $(TRUNK_ROUNDS) + 1 ))); do \
 	    list=$(FLOW)/$(2)_$$round.txt; \
 	    $(CHECK_PYTHON) scripts/clock_ndr.py --def $(FLOW)/$$previous.def $(CHECK_LEF_ARGS) \
 	        $(foreach root,$(CLOCK_ROOTS),--root $(root)) --reroute $$list > $(LOGS)/$(2)_check_$$round.log 2>&1; \
 	    grep '^wrote\|PASS\|FAIL' $(LOGS)/$(2)_check_$$round.log | head -n 5; \
 	    test -f $$list || { echo "trunk ECO: the clock rule check wrote no list, see $(LOGS)/$(2)_check_$$round.log"; exit 1; }; \
 	    test -s $$list || break; \
+	    test $$round -le $(TRUNK_ROUNDS) || { echo "trunk ECO: trunks still off their rule after $(TRUNK_ROUNDS) rounds"; exit 1; }; \
 	    grep '^keepout' $$list >> $(FLOW)/$(2)_keepouts.txt || true; \
 	    { grep '^net' $$list; sort -u $(FLOW)/$(2)_keepouts.txt; } > $$list.eco; \
 	    ECO_FROM=$$previous ECO_TO=$(2)_$$round TRUNK_REROUTE=$$list.eco SDC=constraints/func.sdc \
@@ -395,7 +397,8 @@ tools-present:
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI          := $(BUILD)/ci
-CI_STEPS    := model cases rtl-signoff bench-lite-clock ci-flow equivalence early check-floorplan floorplan-faults
+CI_STEPS    := model cases rtl-signoff bench-lite-clock ci-flow equivalence early check-floorplan floorplan-faults \
+               strict-antenna-fail
 CI_SIGNOFF  := lock,design,bench,coverage,mutants
 
 .PHONY: ci model cases rtl-signoff floorplan-faults bench-lite-clock

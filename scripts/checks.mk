@@ -38,10 +38,10 @@ MACRO_MODELS    := tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2
 CHECK_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: own-checks own-checks-layout own-checks-sim own-checks-fail \
-        check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise \
+        check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc \
         check-netlist check-scan-shift check-mbist-netlist check-xcheck check-xcheck-rtl check-xcheck-netlist
 
-LAYOUT_CHECKS := check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise
+LAYOUT_CHECKS := check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc
 SIM_CHECKS    := check-scan-shift check-mbist-netlist check-xcheck-rtl check-xcheck-netlist
 
 # Every check runs, whatever the one before gave, and the summary names the failures
@@ -106,6 +106,16 @@ check-reset-noise: | $(CHECKS)
 	$(CHECK_PYTHON) scripts/reset_noise.py --def $(FINAL_DEF) --spef "$(FINAL_SPEF)" \
 	    $(foreach lib,$(CHECK_LIBERTY),--liberty $(lib)) --port-driver $(RESET_NOISE_PORT_DRIVER) \
 	    --limit $(RESET_NOISE_LIMIT) --report $(CHECKS)/reset_noise.txt | tee $(CHECKS)/reset_noise.log
+
+# The router's own DRC of the final database, every marker sorted by cause
+ROUTER_STAGE ?= 6_final
+
+check-router-drc: | $(CHECKS)
+	test -f build/flow/$(ROUTER_STAGE).odb || { echo "router_violations: FAIL no database build/flow/$(ROUTER_STAGE).odb"; exit 1; }
+	CHECK_STAGE=$(ROUTER_STAGE) $(call layout,flow/router_check.tcl) > $(CHECKS)/router_drc.log 2>&1 \
+	    || { echo "router_violations: FAIL the check stopped, see $(CHECKS)/router_drc.log"; exit 1; }
+	$(CHECK_PYTHON) scripts/router_violations.py --report build/flow/reports/$(ROUTER_STAGE).drc.rpt \
+	    | tee $(CHECKS)/router_violations.log
 
 # ------------------------------------------------------------------------------
 # Netlist of the layout
