@@ -27,6 +27,22 @@ north  ``axil_*`` including the clock output ``axil_aclk``, TAP ports
 south  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 =====  ================================================================
 
+Release 1.1 adds the frame number to each result and the layout revision to
+PARAMS, as given in the table below. The ports and their places are those of
+release 1.0.
+
+=============================  ====================  ======================
+Field                          Release 1.0           Release 1.1
+=============================  ====================  ======================
+``res_data[123:116]``          0                     frame number, mod 256
+``res_data[127:124]``          0                     0
+PARAMS (0x18) bits [23:16]     0                     1 (layout revision)
+PARAMS at six lanes            0x0000_0A06           0x0001_0A06
+=============================  ====================  ======================
+
+The frame number counts from 0 after the core reset and follows the
+macroblock position (Leros-IME Interface Specification, section 4.3).
+
 2 Clocks and constraints
 ========================
 
@@ -79,31 +95,31 @@ its six tap ports.
 The current of each tap at 1.25 times the peak power is given in the table
 below, so that the chip can size its TopMetal2 feed and the TopVia2 arrays
 onto the trunks. The figures are from the own supply EM check on the IR run
-of the peak workload (run 21), scaled by 1.25.
+of the peak workload (run 24, release 1.1), scaled by 1.25.
 
 =====  =====  ==========  ==============  ==============
 Rail   Edge   x (um)      Current (mA)    Current (mA)
                           peak            at 1.25 times
 =====  =====  ==========  ==============  ==============
-VDD    south  478.40      19.51           24.39
-VDD    south  1,350.56    24.57           30.71
-VDD    south  2,222.72    18.48           23.10
-VDD    north  478.40      13.49           16.86
-VDD    north  1,350.56    15.94           19.93
-VDD    north  2,222.72    16.62           20.78
-VSS    south  468.40      19.46           24.33
-VSS    south  1,340.56    24.76           30.95
-VSS    south  2,212.72    19.14           23.93
-VSS    north  468.40      13.32           16.65
-VSS    north  1,340.56    15.60           19.50
-VSS    north  2,212.72    16.33           20.41
+VDD    south  478.40      19.52           24.40
+VDD    south  1,350.56    24.59           30.74
+VDD    south  2,222.72    18.51           23.14
+VDD    north  478.40      13.50           16.88
+VDD    north  1,350.56    15.95           19.94
+VDD    north  2,222.72    16.64           20.80
+VSS    south  468.40      19.47           24.34
+VSS    south  1,340.56    24.79           30.99
+VSS    south  2,212.72    19.17           23.96
+VSS    north  468.40      13.33           16.66
+VSS    north  1,340.56    15.62           19.53
+VSS    north  2,212.72    16.35           20.44
 =====  =====  ==========  ==============  ==============
 
 The largest tap current is 31.0 mA, at the south end of the middle trunks. All
-six taps of a rail together carry 135.8 mA at 1.25 times the peak power.
+six taps of a rail together carry 135.9 mA at 1.25 times the peak power.
 
 The static IR drop within the block, measured from these taps, is
-1.02% on VDD and 0.99% on VSS at the peak workload's 130.3 mW (run 21).
+1.02% on VDD and 0.99% on VSS at the peak workload's 130.5 mW (run 24).
 Scaled to 1.25 times the peak power this is 1.28% and 1.24%, against
 the specification's 2%. The drop in the chip's own distribution to the taps
 adds to it and must be budgeted by the chip.
@@ -114,15 +130,15 @@ adds to it and must be budgeted by the chip.
 The block carries no Activ or metal fill, and its timing was signed off
 without fill. The kit's density rules therefore fail on the block alone (run
 record Trunk Rule after the ECO, section 5), and the chip must fill it. At
-sign-off the worst setup slack is +0.254 ns in the functional mode at the
-slow corner and the worst hold slack +0.112 ns at the fast corner (run 21).
+sign-off the worst setup slack is +0.255 ns in the functional mode at the
+slow corner and the worst hold slack +0.112 ns at the fast corner (run 24).
 The setup slack is what the chip's fill may take from the block's paths.
 
 6 Test
 ======
 
-Full scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, balanced
-within 5%. Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
+Full scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, of 541 to
+548 flops (run 24). Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
 25 MHz. In test mode the register-file clock is replaced by ``clk`` and the
 reset synchronizers are bypassed. The TAP's own flops are not on the chains.
 
@@ -167,6 +183,8 @@ MBIST           ``reports/mbist.txt``                     MBIST simulation on th
                                                           stuck-at bit
 Reset           ``reports/reset_*.txt``                   Four-state reset simulation, RTL and final netlist,
                                                           both reset orders
+Crosstalk       ``reports/crosstalk.txt``                 Own check of crosstalk on every net into a set or
+                                                          reset pin, worst nets first (specification, 15.6)
 SDC check       ``reports/sdc_slack.txt``                 Slack of the written constraints against the block's
                                                           own, per mode and path group (estimates)
 ==============  ========================================  ====================================================
