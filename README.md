@@ -11,77 +11,102 @@ two-port SRAM macros: eight for a 32-row reference band, four for a queue of
 
 ![Routed layout](doc/leros_ime_layout.png)
 
-The picture shows the routed layout of run 21 (Run Table, in `runs/`): the 14
-macros in two columns at the west with their four channels, the logic region
-in the east, and the TopMetal1 trunks and straps of the power grid.
+The picture shows the routed layout of run 24 (Run Table, in `runs/`), the
+layout of release 1.1: the 14 macros in two columns at the west with their
+four channels, the logic region in the east, and the TopMetal1 trunks and
+straps of the power grid.
 
 ## Status
 
-### Release 1.0
+### Releases
 
-Release 1.0 is commit 1af0b33, tagged `v1.0`. From a clean checkout with an
-empty build folder, `make signoff` gave SIGNOFF PASS and every own check
-passed, a `--release` run of the sign-off command in its own output folder
-passed too, and `make views` built every hand-off view and report (record
-Release 1.0, in `runs/`). Its layout is run 21.
+| Release | Commit | Layout | What changed |
+|---|---|---|---|
+| 1.0 | 1af0b33 | run 21 | first release (record Release 1.0) |
+| 1.1 | see below | run 24 | frame number in result bits [123:116] and layout revision 1 in PARAMS[23:16], made as an ECO on the routed database of release 1.0; buffers on seven core reset nets against crosstalk; the review findings of release 1.0 settled (record Release 1.1 ECO) |
+
+The commit of release 1.1 is entered here once its release run from a clean
+checkout has passed. The working repository also marks release 1.0 with the
+tag `v1.0`, which a clone does not carry.
+
+Release 1.1 is built by rebuilding the release 1.0 layout from the sources of
+commit 1af0b33 (`make base`, in `build/base/`), and then applying the ECO
+stages to its routed database (Release 1.1 ECO in the specification, section
+18). Release 1.0 stays buildable at its own commit.
 
 ### Sign-off
 
 The sign-off command gives SIGNOFF PASS on the routed, streamed layout of
-run 21 (Run Table, in `runs/`), with every check passing and the kit's extra
-DRC rules left out, as a release of this size leaves them out. A run with the
-release bars (`--release`) passes too. Every one of the project's own checks
-passes on the same layout, and `signoff/pending` is empty. The figures below
-come from runs on commit 03bd6d1, whose layout the later commits build
-unchanged (record Closure Run, in `runs/`).
+run 24, with every check passing, the locked limits equal to the project's
+and the `[frozen]` check judged against the release 1.0 database: no cell of
+release 1.0 moved, resized or removed, 179 cells added and 453 nets routed
+again. Every one of the project's own checks passes on the same layout, and
+`signoff/pending` is empty. The figures below come from run 24, whose layout
+was built by the flow of commit 7b4bc94 and judged with the checks of commit
+d8369d0. Later commits build the same layout (record Release 1.1 ECO, in
+`runs/`).
 
 Each target is given in the words of the specification, with the figure
 measured on the same basis.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 133 MHz (7.5 ns) at slow, 1.08 V, 125 C with 5% OCV, hold also at fast, setup uncertainty 250 ps, hold 50 ps | setup +0.254 ns (slow), hold +0.112 ns (fast), TNS 0, in func, mbist and shift | sign-off slack, run 21 |
-| Modes | functional, MBIST, and scan shift at 25 MHz | all three timed at both corners | sign-off slack and clocks, run 21 |
-| Port budgets | final vectors in 3.0 ns, out 1.9 ns; streams 3.4 ns; results 3.0 ns; AXI4-Lite 7.5 ns | met in every mode | sign-off slack, run 21 |
-| Throughput | 1,024 cycles per macroblock covers 720p30 (limit 1,100) | 979 cycles per macroblock | bench run workload, run 21 |
-| Correction latency | 17 cycles or fewer from final vectors to result | 14 | every bench run, run 21 |
-| Size | about 32,000 cells (estimate) | 47,409 synthesized at six lanes, the lane count nearest the estimate that the accepted range allows; the planned size is corrected to about 47,400 | sign-off size, run 21 |
-| Outline | rectangle about 1.6:1 at 53% starting utilization, at most 4,500,000 um2 | die 2,697 x 1,652 um (1.63:1, 4,455,265 um2), 52.9% at floorplan | sign-off goals, run 21 |
-| Pin sides | streams west, final vectors and results east, AXI4-Lite and TAP north | as specified | floorplan check, run 21 |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, six taps a rail from TopMetal2 | as specified, one pin a rail with six ports | sign-off routing and grid, own tap feed check, run 21 |
-| Static IR drop | at most 2% per rail at 1.25 times peak power | 1.28% (VDD) and 1.24% (VSS): 1.02% and 0.99% measured at the peak workload's 130.3 mW, scaled by 1.25 | sign-off ir, run 21 |
-| Supply EM | wires and vias under 60% of the DC limits at 1.25 times peak current | worst 54.0% (Metal5) on the IR run's currents, 47.4% (Metal1 rails) on the bound that uses no unbalanced row | own supply EM check, run 21 |
-| Clock trunks | root to last buffer level at double width and spacing | 320 of 320 trunk nets on the rule, every drawn wire at twice the width and spacing (pin access measured, not judged) | own clock rule check, run 21 |
-| Scan | full scan | 16 chains of 541 to 545 flops, shift simulation passes on the final netlist | own scan shift check, run 21 |
-| MBIST | March C-, per-macro pass/fail and first failing address | injected stuck-at bit found in its macro at its address, final netlist | own MBIST check, bench run tap_mbist, run 21 |
-| Reset | no control output unknown after reset | none unknown, RTL and final netlist, both reset orders | own four-state check, run 21 |
-| DRC, LVS, antennas | clean, no waiver | no marker (main rules), LVS clean, no antenna violation | sign-off, run 21 |
-| Coverage and mutants | 90% lines and branches; mutants caught | 98.8% of lines and 94.7% of branches; 30 of 30 and 20 of 20 mutants | sign-off coverage and mutants, run 21 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run --record`, run 21 |
+| Core clock | 133 MHz (7.5 ns) at slow, 1.08 V, 125 C with 5% OCV, hold also at fast, setup uncertainty 250 ps, hold 50 ps | setup +0.255 ns (slow), hold +0.112 ns (fast), TNS 0, in func, mbist and shift | sign-off slack, run 24 |
+| Modes | functional, MBIST, and scan shift at 25 MHz | all three timed at all three corners | sign-off slack and clocks, run 24 |
+| Port budgets | final vectors in 3.0 ns, out 1.9 ns; streams 3.4 ns; results 3.0 ns; AXI4-Lite 7.5 ns | met in every mode | sign-off slack, run 24 |
+| Throughput | 1,024 cycles per macroblock covers 720p30 (limit 1,100) | 979 cycles per macroblock | bench run workload, run 24 |
+| Correction latency | 17 cycles or fewer from final vectors to result | 14 | every bench run, run 24 |
+| Result and PARAMS | frame number in result bits [123:116], layout revision 1 in PARAMS[23:16] | checked on every result and every run, and through the wrap at 255 (bench run frame_wrap); the bench fails on the release 1.0 RTL | bench, sign-off bench and gate-level runs, run 24 |
+| Size | about 32,000 cells (estimate) | 47,670 synthesized at six lanes; the planned size is corrected to about 47,400 | sign-off size, run 24 |
+| Outline | rectangle about 1.6:1 at 53% starting utilization, at most 4,500,000 um2 | die 2,697 x 1,652 um (1.63:1, 4,455,265 um2), that of release 1.0 | sign-off goals and frozen outline, run 24 |
+| Pin sides | streams west, final vectors and results east, AXI4-Lite and TAP north | as specified, pins and order those of release 1.0 | sign-off frozen pins, run 24 |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, six taps a rail from TopMetal2 | as specified, one pin a rail with six ports | sign-off routing and grid, own tap feed check, run 24 |
+| Static IR drop | at most 2% per rail at 1.25 times peak power | 1.28% (VDD) and 1.24% (VSS): 1.02% and 0.99% measured at the peak workload's 130.5 mW, scaled by 1.25 | sign-off ir, run 24 |
+| Supply EM | wires and vias under 60% of the DC limits at 1.25 times peak current | worst 54.0% (Metal5) on the IR run's currents, 47.3% (Metal1 rails) on the bound that uses no unbalanced row | own supply EM check, run 24 |
+| Clock trunks | root to last buffer level at double width and spacing | 320 of 320 trunk nets on the rule, every drawn wire at twice the width and spacing (pin access measured, not judged) | own clock rule check, run 24 |
+| Reset crosstalk | at most 0.30 of the supply on every net into a set or reset pin | worst 0.277 over 2,168 nets (release 1.0: 0.394, six nets over) | own reset crosstalk check, run 24 |
+| Scan | full scan | 16 chains of 541 to 548 flops, the 16 new registers among them; shift simulation passes on the final netlist | own scan shift check, run 24 |
+| MBIST | March C-, per-macro pass/fail and first failing address | injected stuck-at bit found in its macro at its address, final netlist | own MBIST check, bench run tap_mbist, run 24 |
+| Reset | no control output unknown after reset | none unknown, RTL and final netlist, both reset orders | own four-state check, run 24 |
+| DRC, LVS, antennas | clean, no waiver | no marker (main rules), LVS clean, no antenna violation; the router's own check of the final database finds no marker | sign-off and own router check, run 24 |
+| Coverage and mutants | 90% lines and branches; mutants caught | 98.8% of lines and 94.7% of branches; 30 of 30 and 20 of 20 mutants | sign-off coverage and mutants, run 24 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, lock and frozen among them | `signoff run`, run 24 |
 
 Closed:
 - RTL of every unit, the reference model and the self-checking testbench,
   with the review cases S1 to S5 each covered by a bench check that fails on
-  the design it guards against. The RTL is frozen at 9fc1364.
+  the design it guards against. The RTL was frozen at 9fc1364, and the freeze
+  was lifted once, for the frame number and layout revision of release 1.1
+  (commit 9f8223a).
 - Constraints for the func, mbist and shift modes, and the outline bound of
   the locked limits, which the floorplan check holds in CI.
-- The flow from synthesis to the merged GDS (about seven minutes on four
-  threads), with the timing ECO and the trunk ECO as scripted stages.
+- The flow from synthesis to the merged GDS, with the timing ECO and the trunk
+  ECO as scripted stages, and release 1.1 as a scripted functional ECO on the
+  rebuilt release 1.0 database (about 9 minutes for the base and 4 for the ECO
+  on four threads).
 - SIGNOFF PASS of the sign-off command, and the project's own checks: supply
-  EM on two bases, the six-tap feed, the clock trunks as drawn, scan shift,
-  MBIST and four-state reset on the final netlist.
+  EM on two bases, the six-tap feed, the clock trunks as drawn, reset
+  crosstalk, the router's own DRC, scan shift, MBIST and four-state reset on
+  the final netlist.
 - Hand-off views from one target (`make views`): GDS, abstract, netlist,
   SPEF and Liberty per corner, constraints per mode without the sign-off
-  command's helper, and the EM, IR, scan, MBIST and reset reports.
-- CI (`make ci`), passing on a clean clone (8 of 8 steps in 263 s at commit 1af0b33).
+  command's helper, and the EM, IR, crosstalk, scan, MBIST and reset reports.
+- The review findings of release 1.0: the frames run checks enable low at
+  every frame change of its first pass again; the reset crosstalk is measured
+  and cured; the router's uncounted markers are classified (supply shapes
+  under the trunk ECO's temporary keep-outs, never in a saved database); the
+  transfers from `clk` into the register file are specified and checked in
+  the bench (`make bench-lite-clock`, a CI step); every synthesis warning is
+  dispositioned in the tool notes.
+- CI (`make ci`), passing on a clean clone (8 of 8 steps in 263 s at commit
+  1af0b33; the release 1.1 run is in its record).
 
 Open:
-- The kit's extra DRC rules were not run (the sign-off command leaves them
-  out of a release of over 10,000 cells). The stricter antenna deck was run
-  once on run 12, outside `make signoff`.
-- The block has no Activ or metal fill, so the kit's density rules fail on it
-  (eleven rules, run once on run 12). Fill is left to the chip, and the setup
-  slack left for it is given in the integration notes.
+- The kit's extra DRC rules and density rules, and the stricter antenna deck,
+  are run once on the release 1.1 layout outside `make signoff`
+  (`make full-drc`, `make strict-antenna`); their results are in the record
+  Release 1.1 ECO. The block has no Activ or metal fill, so the density rules
+  fail on it, and fill is left to the chip.
 - The locked limits give the scan ports no budget outside shift. The sign-off
   configuration adds one of half the core period in func and mbist.
 - The written hand-off constraints give the block's own slack only with all
@@ -91,10 +116,16 @@ Open:
   spacing tables, and does not measure via cuts. The EM bound on the rails
   rests on the argument that the drawn rail is stiffer than the IR run's
   network, which was not computed.
-- Bench weaknesses found while adding the review cases: the frames run no
-  longer checks that nothing starts with enable low at its first frame change
-  (the other three changes still do), and a final-vector count that survives
-  a core reset is caught only by the watchdog.
+- The reset crosstalk figure is the project's own estimate. It came within a
+  factor of about 1.6 of the layout tool's own figure on the nets that the
+  tool named, and the two rank nets differently. The limit's 1.42 rests on
+  one net.
+- The ECO leaves two cells of release 1.0 without a load: the repair buffer
+  that drove the constant result bits and the hold buffer at the end of the
+  old data path of `rdata_q[16]`, whose logic stays in place. The new
+  registers hang on existing clock leaves, four of them on one leaf.
+- A final-vector count that survives a core reset is caught only by the
+  watchdog.
 
 ## Layout of the repository
 
@@ -121,12 +152,16 @@ Leros-IME Tool Notes, section 1, in `tools/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test, case check, RTL sign-off groups, flow through global placement with its checks, equivalence, early sign-off and floorplan checks |
+| `make ci` | the test command: model self-test, case check, RTL sign-off groups, every bench run with the transfer check, flow through global placement with its checks, equivalence, early sign-off, floorplan checks and the antenna summary's bad reports |
 | `make bench` | every bench run on the RTL |
-| `make gds` | the whole flow from synthesis to the merged GDS in `build/flow/` |
+| `make base` | the release 1.0 layout, rebuilt from the sources of its commit in `build/base/` |
+| `make gds` | synthesis of the current RTL, the release 1.0 base, the ECO stages and the merged GDS in `build/flow/` |
 | `make signoff` | the flow to GDS, the sign-off command and the project's own checks |
 | `make views` | after `make signoff`: every hand-off view and report in `build/flow/views/` |
+| `make full-drc`, `make strict-antenna` | the kit's extra and density DRC rules and the stricter antenna deck on the final GDS, outside `make signoff` |
 | `make trial` | synthesis at six to ten lanes |
 
 The lane count is the `LEROS_IME_LANES` define in `rtl/leros_ime_pkg.sv`. The
-RTL is frozen at commit 9fc1364.
+RTL is frozen at commit 9f8223a, the change of release 1.1. The stages of
+the release 1.0 layout (`make place`, `make route`, `make eco`) still run on
+the current netlist, for study, but the released layout is the ECO's.
