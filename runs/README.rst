@@ -43,6 +43,12 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       hold-back
 21    sign-off, trunk ECO before  +0.254     0          +0.112     1         0      1,064,608     Closure Run
       and after the timing ECO
+22    sign-off, first functional  +0.254     0          +0.112     --        0      1,067,205     Release 1.1 ECO
+      ECO
+23    GDS, ECO flops beside       --         --         --         --        0      --            Release 1.1 ECO
+      their leaves
+24    sign-off, ECO with decap    +0.255     0          +0.112     --        0      1,067,372     Release 1.1 ECO
+      kept (release 1.1)
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -66,3 +72,10 @@ all with free tracks. The areas of runs 17 and 19 are sign-off's cell area
 sign-off was stopped once its electrical group had failed. Run 21 is the layout of the
 closure and of release 1.0, which rebuilt it from an empty build folder in a
 clean checkout (record Release 1.0).
+
+Runs 22 to 24 are ECOs of release 1.1 on the rebuilt release 1.0 database
+(run 21), built in the working copy. Their routing is incremental, so they
+have no global-route overflow of their own. Run 22 failed three sign-off
+items, and run 23 was stopped in its sign-off once its decap cells were found
+missing. Their areas are sign-off's cell area.
+

@@ -166,9 +166,24 @@ at 0.020 or less. The check passes on the trial with 2,152 nets.
 7. Not checked
 ==============
 
-Sign-off was not run on the trial. The router's timing of the func mode gave
-the same worst setup and hold slack before and after, but the reset pins are
-not timed in that mode, so the added buffer delay on the reset paths is
-unchecked. The ECO layout's figures are to be added here. The worst net after
-the fix, ``net1660`` (``sg13g2_inv_1``), is 0.011 under the limit, and the
-ECO's own reroutes can move it. The fast corner was not measured.
+Sign-off was not run on the trial. The worst net after the fix on the trial,
+``net1660`` (``sg13g2_inv_1``), was 0.011 under the limit, so the fix of the
+release takes a seventh buffer, on ``net1660``. The fast corner was not
+measured.
+
+8. ECO layout
+=============
+
+The fix went into the patch stage of release 1.1 with the seventh buffer
+(record Release 1.1 ECO). On its routed layout (run 24) the check gives::
+
+    reset_noise: PASS 2168 nets, worst net1649 at 0.277 of the supply, limit 0.300
+
+The seven nets read 0.064 (``net886``), 0.120 (``net1964``), 0.204
+(``net1651``), 0.153 (``net1981``), 0.179 (``net1645``), 0.167 (``net477``)
+and 0.162 (``net1660``). The worst net, ``net1649``, was not changed and reads
+0.277 there against 0.246 on the trial, because its worst neighbour is now
+``net1645``, whose new route passes it. The layout tool's timing of
+the first ECO database in the func mode met the recovery checks of the core
+reset tree by 4.29 ns or more at the slow corner. Sign-off's slack check of
+run 24 passed, and its reports were not read for the reset paths.
