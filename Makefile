@@ -297,7 +297,7 @@ $(STRICT_ANTENNA_OUT)/strict_antenna.drc: $(KIT_RULE_DECKS)/antenna.drc
 strict-antenna: $(STRICT_ANTENNA_OUT)/strict_antenna.drc
 	rm -f $(STRICT_ANTENNA_OUT)/antenna.lyrdb
 	start=$$(date +%s); \
-	klayout -b -r $< -rd input=$(DECKS_GDS) -rd topcell=$(DESIGN) -rd report=$(STRICT_ANTENNA_OUT)/antenna.lyrdb \
+	klayout -b -r $< -rd input=$(abspath $(DECKS_GDS)) -rd topcell=$(DESIGN) -rd report=$(abspath $(STRICT_ANTENNA_OUT))/antenna.lyrdb \
 	    -rd threads=$(DECKS_CORES) > $(STRICT_ANTENNA_OUT)/antenna.log 2>&1; \
 	status=$$?; echo "strict antenna deck: exit $$status after $$(( $$(date +%s) - start )) s on $(DECKS_GDS)"
 	$(CHECK_PYTHON) scripts/strict_antenna.py --deck $< --report $(STRICT_ANTENNA_OUT)/antenna.lyrdb --top $(DESIGN) \
