@@ -164,24 +164,24 @@ mbist       +0.01           -0.06           +0.01           +0.11
 Sign-off's figures of release 1.0 and of the ECO layout are given in the
 table below.
 
-=============================  ===================  ===================
+=============================  ====================  ====================
 Figure                         Release 1.0 (run 21)  Release 1.1 (run 24)
-=============================  ===================  ===================
-Setup, func, slow              +0.2545 ns           +0.2550 ns
-Setup, mbist, slow             +0.2981 ns           +0.2998 ns
-Setup, shift, slow             +5.2691 ns           +5.2691 ns
-Hold, every mode, fast         +0.1125 ns           +0.1125 ns
-Power, workload                130.33 mW            130.47 mW
-Static IR drop, VDD / VSS      1.02% / 0.99%        1.02% / 0.99%
-Supply EM, file's rows         54.0% (Metal5)       54.0% (Metal5)
-Supply EM, bound               47.4% (Metal1)       47.3% (Metal1)
-Largest tap, 1.25 times peak   31.0 mA              31.0 mA
-Trunks on rule, drawn faults   320 of 320, 0        320 of 320, 0
-Reset crosstalk, worst         0.394 (FAIL)         0.277
-Placed cells                   62,462               62,641
-Cell area                      1,064,608 um2        1,067,372 um2
-Wire length                    4,185,471 um         4,223,084 um
-=============================  ===================  ===================
+=============================  ====================  ====================
+Setup, func, slow              +0.2545 ns            +0.2550 ns
+Setup, mbist, slow             +0.2981 ns            +0.2998 ns
+Setup, shift, slow             +5.2691 ns            +5.2691 ns
+Hold, every mode, fast         +0.1125 ns            +0.1125 ns
+Power, workload                130.33 mW             130.47 mW
+Static IR drop, VDD / VSS      1.02% / 0.99%         1.02% / 0.99%
+Supply EM, file's rows         54.0% (Metal5)        54.0% (Metal5)
+Supply EM, bound               47.4% (Metal1)        47.3% (Metal1)
+Largest tap, 1.25 times peak   31.0 mA               31.0 mA
+Trunks on rule, drawn faults   320 of 320, 0         320 of 320, 0
+Reset crosstalk, worst         0.394 (FAIL)          0.277
+Placed cells                   62,462                62,641
+Cell area                      1,064,608 um2         1,067,372 um2
+Wire length                    4,185,471 um          4,223,084 um
+=============================  ====================  ====================
 
 The cell area is sign-off's, without fill. The crosstalk of release 1.0 was
 measured by the check written for this release.
