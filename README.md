@@ -23,11 +23,17 @@ straps of the power grid.
 | Release | Commit | Layout | What changed |
 |---|---|---|---|
 | 1.0 | 1af0b33 | run 21 | first release (record Release 1.0) |
-| 1.1 | see below | run 24 | frame number in result bits [123:116] and layout revision 1 in PARAMS[23:16], made as an ECO on the routed database of release 1.0; buffers on seven core reset nets against crosstalk; the review findings of release 1.0 settled (record Release 1.1 ECO) |
+| 1.1 | d8a34c1 | run 24 | frame number in result bits [123:116] and layout revision 1 in PARAMS[23:16], made as an ECO on the routed database of release 1.0; buffers on seven core reset nets against crosstalk; the review findings of release 1.0 settled (records Release 1.1 ECO and Release 1.1) |
 
-The commit of release 1.1 is entered here once its release run from a clean
-checkout has passed. The working repository also marks release 1.0 with the
-tag `v1.0`, which a clone does not carry.
+Each release was built from a clean checkout with an empty build folder,
+where `make signoff` gave SIGNOFF PASS and every own check passed, a
+`--release` run of the sign-off command in its own output folder passed, and
+`make views` built every view and report. For release 1.1 this took 36, 19
+and 1 minutes, with the lock and frozen checks judged (record Release 1.1).
+The commits after d8a34c1 change records, the README, the pending rows of the
+full decks and the paths of the stricter antenna target, not the layout. The
+working repository also marks release 1.0 with the tag `v1.0`, which a clone
+does not carry.
 
 Release 1.1 is built by rebuilding the release 1.0 layout from the sources of
 commit 1af0b33 (`make base`, in `build/base/`), and then applying the ECO
@@ -41,7 +47,8 @@ run 24, with every check passing, the locked limits equal to the project's
 and the `[frozen]` check judged against the release 1.0 database: no cell of
 release 1.0 moved, resized or removed, 179 cells added and 453 nets routed
 again. Every one of the project's own checks passes on the same layout, and
-`signoff/pending` is empty. The figures below come from run 24, whose layout
+`signoff/pending` holds only the density rules of the full-deck
+configuration. The figures below come from run 24, whose layout
 was built by the flow of commit 7b4bc94 and judged with the checks of commit
 d8369d0. Later commits build the same layout (record Release 1.1 ECO, in
 `runs/`).
@@ -98,15 +105,16 @@ Closed:
   transfers from `clk` into the register file are specified and checked in
   the bench (`make bench-lite-clock`, a CI step); every synthesis warning is
   dispositioned in the tool notes.
-- CI (`make ci`), passing on a clean clone (8 of 8 steps in 263 s at commit
-  1af0b33; the release 1.1 run is in its record).
+- CI (`make ci`), passing on a clean clone (10 of 10 steps in 618 s at
+  commit 0a88d5c, on a machine shared with other runs).
 
 Open:
-- The kit's extra DRC rules and density rules, and the stricter antenna deck,
-  are run once on the release 1.1 layout outside `make signoff`
-  (`make full-drc`, `make strict-antenna`); their results are in the record
-  Release 1.1 ECO. The block has no Activ or metal fill, so the density rules
-  fail on it, and fill is left to the chip.
+- The kit's extra DRC rules and the stricter antenna deck, run once on the
+  release 1.1 layout outside `make signoff` (`make full-drc`,
+  `make strict-antenna`), found no marker. The block has no Activ or metal
+  fill, so eleven density rules fail on it (53 markers). They stand in
+  `signoff/pending` for the full-deck configuration with their figures, and
+  fill is left to the chip (record Full DRC Decks on the Release Layout).
 - The locked limits give the scan ports no budget outside shift. The sign-off
   configuration adds one of half the core period in func and mbist.
 - The written hand-off constraints give the block's own slack only with all
