@@ -228,7 +228,8 @@ at 1, so that an expectation file cut short cannot pass.
 
 The length of the run is given in the table below. The first simulator was
 run through ``make bench-frame_wrap`` and the four-state simulator through
-``make bench-poppy-frame_wrap``, both on the release 1.1 RTL.
+its own target of the same run in ``tools/sim.mk``, both on the release 1.1
+RTL.
 
 ===============================  ==================================
 Figure                           Value
