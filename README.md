@@ -132,8 +132,14 @@ Open:
   that drove the constant result bits and the hold buffer at the end of the
   old data path of `rdata_q[16]`, whose logic stays in place. The new
   registers hang on existing clock leaves, four of them on one leaf.
+- The change of release 1.1 stands in `rtl/` itself, under a lifted freeze,
+  not as a patch applied to a copy of the frozen RTL, and the block's own
+  sign-off configuration judges the ECO with a `[frozen]` section rather than
+  a configuration of its own. The release 1.0 database is rebuilt from the
+  sources of its own commit instead.
 - A final-vector count that survives a core reset is caught only by the
-  watchdog.
+  watchdog. The unit benches in `tb/unit/` are run by hand, not by a make
+  target.
 
 ## Layout of the repository
 
