@@ -105,8 +105,8 @@ Closed:
   transfers from `clk` into the register file are specified and checked in
   the bench (`make bench-lite-clock`, a CI step); every synthesis warning is
   dispositioned in the tool notes.
-- CI (`make ci`), passing on a clean clone (10 of 10 steps in 618 s at
-  commit 0a88d5c, on a machine shared with other runs).
+- CI (`make ci`), passing on a clean clone (10 of 10 steps in 412 s at
+  commit 4afa5c0).
 
 Open:
 - The kit's extra DRC rules and the stricter antenna deck, run once on the
