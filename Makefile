@@ -32,13 +32,11 @@ export FLOW_DIR := $(FLOW)
 export NETLIST
 export SDC      := constraints/flow.sdc
 
-# The placement of the released layout is that of the release 1.0 base
-PLACED_DEF  ?= $(BUILD)/base/src/build/flow/3_3_place_detail.def
-
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/checks.mk)
 
-.PHONY: all synth floorplan place cts route eco base release-eco final gds signoff signoff-run ci-flow equivalence early check-floorplan trial clean tools-present
+.PHONY: all synth floorplan place cts route eco eco-source eco-synth release-eco final gds eco-gds signoff signoff-run signoff-eco-run \
+        own-checks-eco ci-flow equivalence early check-floorplan trial clean tools-present
 
 all: place
 
@@ -133,34 +131,35 @@ route: $(FLOW)/5_2_route_detail.odb
 # so that a trunk does not go back to a place that it left.
 TRUNK_ROUNDS := 6
 
-# $(call trunk_eco,FROM,TO): rounds from stage FROM, the result saved as TO
+# $(call trunk_eco,FROM,TO,FOLDER): rounds from stage FROM of the flow folder FOLDER, the
+# result saved as TO
 define trunk_eco
 	previous=$(1); \
-	rm -f $(FLOW)/$(2)_*.txt $(FLOW)/$(2)_*.eco $(FLOW)/$(2)_[0-9]*.odb $(FLOW)/$(2)_[0-9]*.def; \
-	touch $(FLOW)/$(2)_keepouts.txt; \
+	rm -f $(3)/$(2)_*.txt $(3)/$(2)_*.eco $(3)/$(2)_[0-9]*.odb $(3)/$(2)_[0-9]*.def; \
+	touch $(3)/$(2)_keepouts.txt; \
 	for round in $$(seq 1 $$(( $(TRUNK_ROUNDS) + 1 ))); do \
-	    list=$(FLOW)/$(2)_$$round.txt; \
-	    $(CHECK_PYTHON) scripts/clock_ndr.py --def $(FLOW)/$$previous.def $(CHECK_LEF_ARGS) \
-	        $(foreach root,$(CLOCK_ROOTS),--root $(root)) --reroute $$list > $(LOGS)/$(2)_check_$$round.log 2>&1; \
-	    grep '^wrote\|PASS\|FAIL' $(LOGS)/$(2)_check_$$round.log | head -n 5; \
-	    test -f $$list || { echo "trunk ECO: the clock rule check wrote no list, see $(LOGS)/$(2)_check_$$round.log"; exit 1; }; \
+	    list=$(3)/$(2)_$$round.txt; \
+	    $(CHECK_PYTHON) scripts/clock_ndr.py --def $(3)/$$previous.def $(CHECK_LEF_ARGS) \
+	        $(foreach root,$(CLOCK_ROOTS),--root $(root)) --reroute $$list > $(3)/logs/$(2)_check_$$round.log 2>&1; \
+	    grep '^wrote\|PASS\|FAIL' $(3)/logs/$(2)_check_$$round.log | head -n 5; \
+	    test -f $$list || { echo "trunk ECO: the clock rule check wrote no list, see $(3)/logs/$(2)_check_$$round.log"; exit 1; }; \
 	    test -s $$list || break; \
 	    test $$round -le $(TRUNK_ROUNDS) || { echo "trunk ECO: trunks still off their rule after $(TRUNK_ROUNDS) rounds"; exit 1; }; \
-	    grep '^keepout' $$list >> $(FLOW)/$(2)_keepouts.txt || true; \
-	    { grep '^net' $$list; sort -u $(FLOW)/$(2)_keepouts.txt; } > $$list.eco; \
-	    ECO_FROM=$$previous ECO_TO=$(2)_$$round TRUNK_REROUTE=$$list.eco SDC=constraints/func.sdc \
-	        $(call layout,flow/trunk_eco.tcl) > $(LOGS)/$(2)_$$round.log 2>&1 || exit 1; \
-	    grep '^trunk_eco' $(LOGS)/$(2)_$$round.log; \
+	    grep '^keepout' $$list >> $(3)/$(2)_keepouts.txt || true; \
+	    { grep '^net' $$list; sort -u $(3)/$(2)_keepouts.txt; } > $$list.eco; \
+	    FLOW_DIR=$(3) ECO_FROM=$$previous ECO_TO=$(2)_$$round TRUNK_REROUTE=$$list.eco SDC=constraints/func.sdc \
+	        $(call layout,flow/trunk_eco.tcl) > $(3)/logs/$(2)_$$round.log 2>&1 || exit 1; \
+	    grep '^trunk_eco' $(3)/logs/$(2)_$$round.log; \
 	    previous=$(2)_$$round; \
 	done; \
-	cp $(FLOW)/$$previous.odb $(FLOW)/$(2).odb; cp $(FLOW)/$$previous.def $(FLOW)/$(2).def
+	cp $(3)/$$previous.odb $(3)/$(2).odb; cp $(3)/$$previous.def $(3)/$(2).def
 endef
 
 # The trunks are put on their rule first, and the timing rounds then repair
 # the signal nets that gave way. A last pass mends what the timing rounds
 # moved.
 $(FLOW)/5_2_trunk.odb: $(FLOW)/5_2_route_detail.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
-	$(call trunk_eco,5_2_route_detail,5_2_trunk)
+	$(call trunk_eco,5_2_route_detail,5_2_trunk,$(FLOW))
 
 # One round for each mode in turn, each on the last one's database
 ECO_MODES := shift func mbist
@@ -176,60 +175,9 @@ $(FLOW)/5_3_eco.odb: $(FLOW)/5_2_trunk.odb flow/eco.tcl flow/clock_rule.tcl $(BA
 	cp $(FLOW)/$$previous.odb $@; cp $(FLOW)/$$previous.def $(FLOW)/5_3_eco.def
 
 $(FLOW)/5_4_trunk.odb: $(FLOW)/5_3_eco.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
-	$(call trunk_eco,5_3_eco,5_4_trunk)
+	$(call trunk_eco,5_3_eco,5_4_trunk,$(FLOW))
 
 eco: $(FLOW)/5_4_trunk.odb
-
-# ------------------------------------------------------------------------------
-# Release 1.1: functional ECO on the routed release 1.0 database
-# ------------------------------------------------------------------------------
-# The release 1.0 layout is rebuilt from that commit's own sources, in a
-# folder of its own, and the change is patched into it. Cells of the release
-# keep their places, new cells go into free sites and only the nets that the
-# patch and its repair touch are routed again.
-BASE_COMMIT := 1af0b338e17f455520110e9b8224d50864bf8f0c
-BASE        := $(BUILD)/base
-BASE_FLOW   := $(BASE)/src/build/flow
-BASE_DB     := $(BASE_FLOW)/6_final.odb
-
-$(BASE)/src/Makefile:
-	rm -rf $(BASE)/src
-	mkdir -p $(BASE)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
-
-$(BASE_DB): | $(BASE)/src/Makefile
-	$(MAKE) -C $(BASE)/src build/flow/6_final.odb build/flow/6_final.def > $(BASE)/build.log 2>&1 \
-	    || { tail -n 30 $(BASE)/build.log; exit 1; }
-
-base: $(BASE_DB)
-
-ECO_LIBERTY := $(foreach lib,$(CELL_LIB_SLOW) $(MACRO_LIB_SLOW),--liberty $(lib))
-
-$(FLOW)/eco_patch.tcl: $(NETLIST) $(BASE_DB) scripts/eco_patch.py
-	$(PYTHON) scripts/eco_patch.py --old $(BASE_FLOW)/synth/$(DESIGN).v --new $(NETLIST) $(ECO_LIBERTY) \
-	    --out $(FLOW)/eco_patch.json --tcl $@ | tee $(REPORTS)/eco_patch.txt
-
-$(FLOW)/eco_1_function.odb: $(FLOW)/eco_patch.tcl $(BASE_DB) flow/eco_function.tcl flow/reset_noise_fix.tcl flow/clock_rule.tcl \
-                            $(BACK_END_SCRIPTS) $(CONSTRAINTS)
-	cp $(BASE_DB) $(FLOW)/eco_0_base.odb
-	ECO_FROM=eco_0_base ECO_TO=eco_1_function ECO_PATCH=$(FLOW)/eco_patch.tcl SDC=constraints/func.sdc \
-	    $(call layout,flow/eco_function.tcl) 2>&1 | tee $(LOGS)/eco_1_function.log
-
-# Repair of the changed paths, one round a mode
-$(FLOW)/eco_4_repair.odb: $(FLOW)/eco_1_function.odb flow/eco_repair.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
-	previous=eco_1_function; round=1; \
-	for mode in $(ECO_MODES); do \
-	    round=$$((round + 1)); \
-	    ECO_FROM=$$previous ECO_TO=eco_$${round}_$$mode ECO_BASE_CELLS=$(FLOW)/eco_1_function_base_cells.txt \
-	        SDC=constraints/$$mode.sdc $(call layout,flow/eco_repair.tcl) 2>&1 | tee $(LOGS)/eco_$${round}_$$mode.log || exit 1; \
-	    previous=eco_$${round}_$$mode; \
-	done; \
-	cp $(FLOW)/$$previous.odb $@; cp $(FLOW)/$$previous.def $(FLOW)/eco_4_repair.def
-
-$(FLOW)/eco_5_trunk.odb: $(FLOW)/eco_4_repair.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
-	$(call trunk_eco,eco_4_repair,eco_5_trunk)
-
-release-eco: $(FLOW)/eco_5_trunk.odb
 
 # ------------------------------------------------------------------------------
 # Fill, final views, GDS and picture
@@ -237,9 +185,8 @@ release-eco: $(FLOW)/eco_5_trunk.odb
 GDS     := $(FLOW)/$(DESIGN).gds
 PICTURE := $(FLOW)/$(DESIGN)_routed.png
 
-# The final layout is the ECO's
-$(FLOW)/6_final.odb: $(FLOW)/eco_5_trunk.odb flow/finish.tcl $(BACK_END_SCRIPTS)
-	ROUTED=eco_5_trunk $(call layout,flow/finish.tcl) 2>&1 | tee $(LOGS)/6_final.log
+$(FLOW)/6_final.odb: $(FLOW)/5_4_trunk.odb flow/finish.tcl $(BACK_END_SCRIPTS)
+	ROUTED=5_4_trunk $(call layout,flow/finish.tcl) 2>&1 | tee $(LOGS)/6_final.log
 
 $(GDS): $(FLOW)/6_final.odb flow/stream.py
 	$(STREAM_PYTHON) flow/stream.py --settings flow/settings.tcl --def $(FLOW)/6_final.def --gds $@ \
@@ -254,15 +201,111 @@ final: $(FLOW)/6_final.odb $(PICTURE)
 gds: $(GDS) $(PICTURE)
 
 # ------------------------------------------------------------------------------
+# ECO: release 1.1 on the routed release 1.0 database
+# ------------------------------------------------------------------------------
+# The tree holds the frozen design of release 1.0, which the stages above
+# build. The release 1.1 change stands as patches in eco/, applied to a copy
+# of the sources in build/eco/src, whose cases are written again by the
+# patched generators. The copy is synthesized, and its netlist is patched
+# into the final release 1.0 database in build/eco/flow. Cells of the release
+# keep their places, new cells go into free sites, and only the nets that
+# the patch and its repair touch are routed again.
+ECO          := $(BUILD)/eco
+ECO_SRC      := $(ECO)/src
+ECO_FLOW     := $(ECO)/flow
+ECO_LOGS     := $(ECO_FLOW)/logs
+ECO_REPORTS  := $(ECO_FLOW)/reports
+ECO_NETLIST  := $(ECO_FLOW)/synth/$(DESIGN).v
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_COPIED   := rtl tb model tests design.json
+ECO_INPUTS   := $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
+BASE_DB      := $(FLOW)/6_final.odb
+ECO_GDS      := $(ECO_FLOW)/$(DESIGN).gds
+ECO_PICTURE  := $(ECO_FLOW)/$(DESIGN)_routed.png
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/eco_source.py $(ECO_INPUTS)
+	$(PYTHON) scripts/eco_source.py --out $(ECO_SRC) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
+	    $(foreach path,$(ECO_COPIED),--copy $(path))
+
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_LOGS) $(ECO_REPORTS):
+	mkdir -p $@
+
+$(ECO_FLOW)/rtl.f: $(ECO_SRC)/design.json | $(ECO_LOGS)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+$(ECO_NETLIST): $(ECO_FLOW)/rtl.f $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl | $(ECO_LOGS) $(ECO_REPORTS)
+	$(call synthesize,$(ECO_FLOW)/rtl.f,$(ECO_FLOW)/synth,constraints/flow.sdc,LEROS_IME_LANES=$(LANES)) 2>&1 \
+	    | tee $(ECO_LOGS)/1_synth.log
+	$(PYTHON) flow/cell_count.py --settings flow/settings.tcl --netlist $@ | tee $(ECO_REPORTS)/synth_cells.txt
+
+eco-synth: $(ECO_NETLIST)
+
+ECO_LIBERTY := $(foreach lib,$(CELL_LIB_SLOW) $(MACRO_LIB_SLOW),--liberty $(lib))
+
+$(ECO_FLOW)/eco_patch.tcl: $(ECO_NETLIST) $(BASE_DB) scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) $(ECO_LIBERTY) \
+	    --out $(ECO_FLOW)/eco_patch.json --tcl $@ | tee $(ECO_REPORTS)/eco_patch.txt
+
+$(ECO_FLOW)/eco_1_function.odb: $(ECO_FLOW)/eco_patch.tcl $(BASE_DB) flow/eco_function.tcl flow/reset_noise_fix.tcl \
+                                flow/clock_rule.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+	cp $(BASE_DB) $(ECO_FLOW)/eco_0_base.odb
+	FLOW_DIR=$(ECO_FLOW) ECO_FROM=eco_0_base ECO_TO=eco_1_function ECO_PATCH=$(ECO_FLOW)/eco_patch.tcl \
+	    SDC=constraints/func.sdc $(call layout,flow/eco_function.tcl) 2>&1 | tee $(ECO_LOGS)/eco_1_function.log
+
+# Repair of the changed paths, one round a mode
+$(ECO_FLOW)/eco_4_repair.odb: $(ECO_FLOW)/eco_1_function.odb flow/eco_repair.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+	previous=eco_1_function; round=1; \
+	for mode in $(ECO_MODES); do \
+	    round=$$((round + 1)); \
+	    FLOW_DIR=$(ECO_FLOW) ECO_FROM=$$previous ECO_TO=eco_$${round}_$$mode \
+	        ECO_BASE_CELLS=$(ECO_FLOW)/eco_1_function_base_cells.txt SDC=constraints/$$mode.sdc \
+	        $(call layout,flow/eco_repair.tcl) 2>&1 | tee $(ECO_LOGS)/eco_$${round}_$$mode.log || exit 1; \
+	    previous=eco_$${round}_$$mode; \
+	done; \
+	cp $(ECO_FLOW)/$$previous.odb $@; cp $(ECO_FLOW)/$$previous.def $(ECO_FLOW)/eco_4_repair.def
+
+$(ECO_FLOW)/eco_5_trunk.odb: $(ECO_FLOW)/eco_4_repair.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
+	$(call trunk_eco,eco_4_repair,eco_5_trunk,$(ECO_FLOW))
+
+release-eco: $(ECO_FLOW)/eco_5_trunk.odb
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/eco_5_trunk.odb flow/finish.tcl $(BACK_END_SCRIPTS)
+	FLOW_DIR=$(ECO_FLOW) ROUTED=eco_5_trunk $(call layout,flow/finish.tcl) 2>&1 | tee $(ECO_LOGS)/6_final.log
+
+$(ECO_GDS): $(ECO_FLOW)/6_final.odb flow/stream.py
+	$(STREAM_PYTHON) flow/stream.py --settings flow/settings.tcl --def $(ECO_FLOW)/6_final.def --gds $@ \
+	    2>&1 | tee $(ECO_LOGS)/6_stream.log
+
+$(ECO_PICTURE): $(ECO_FLOW)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FLOW)/6_final.def IMAGE=$@ WIDTH=800 \
+	    openroad -exit flow/picture.tcl 2>&1 | tee $(ECO_LOGS)/6_picture.log
+
+eco-gds: $(ECO_GDS) $(ECO_PICTURE)
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# The layout is rebuilt as far as it is stale, so from a clean checkout this
-# is the whole flow to GDS. The own checks read the IR currents of the run,
-# so they come second.
+# Both layouts are rebuilt as far as they are stale, so from a clean checkout
+# this is the whole flow to GDS, the ECO included. The own checks read the IR
+# currents of their sign-off run, so each comes after its run. Every step
+# runs, whatever the one before gave.
+ECO_CHECK_VARS := FLOW=$(ECO_FLOW) CHECKS=$(ECO)/checks CHECK_CONFIG=signoff/$(DESIGN)_eco.toml \
+                  SIGNOFF_OUT=$(BUILD)/signoff/$(DESIGN)_eco DESIGN_FILE=$(ECO_SRC)/design.json \
+                  PLACED_DEF=$(FLOW)/3_3_place_detail.def
+
 signoff-run: $(GDS)
 	signoff run signoff/$(DESIGN).toml
 
-signoff: signoff-run own-checks
+signoff-eco-run: $(ECO_GDS)
+	signoff run signoff/$(DESIGN)_eco.toml
+
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+
+signoff:
+	$(call run_checks,signoff-run own-checks signoff-eco-run own-checks-eco,MAKE SIGNOFF)
 
 # ------------------------------------------------------------------------------
 # Full DRC decks and the stricter antenna deck
@@ -273,8 +316,8 @@ signoff: signoff-run own-checks
 # kit's antenna deck. Neither is part of make signoff. Both judge DECKS_GDS,
 # which another layout can take on the command line. The layout is no
 # prerequisite, so that these targets never start the flow.
-DECKS_DEF          ?= $(FLOW)/6_final.def
-DECKS_GDS          ?= $(FLOW)/$(DESIGN).gds
+DECKS_DEF          ?= $(ECO_FLOW)/6_final.def
+DECKS_GDS          ?= $(ECO_GDS)
 DECKS_CORES        ?= 4
 FULL_DRC_OUT       ?= $(BUILD)/full_drc
 STRICT_ANTENNA_OUT ?= $(BUILD)/strict_antenna
@@ -397,11 +440,11 @@ tools-present:
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI          := $(BUILD)/ci
-CI_STEPS    := model cases rtl-signoff bench-lite-clock ci-flow equivalence early check-floorplan floorplan-faults \
-               strict-antenna-fail
+CI_STEPS    := model cases eco-source rtl-signoff rtl-signoff-eco bench-lite-clock ci-flow equivalence early \
+               check-floorplan floorplan-faults strict-antenna-fail
 CI_SIGNOFF  := lock,design,bench,coverage,mutants
 
-.PHONY: ci model cases rtl-signoff floorplan-faults bench-lite-clock
+.PHONY: ci model cases rtl-signoff rtl-signoff-eco floorplan-faults bench-lite-clock
 
 model:
 	$(PYTHON) model/leros_ime_model.py --selftest
@@ -415,6 +458,11 @@ cases:
 
 rtl-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_rtl
+
+# The same on the patched copy of the ECO, which eco-source makes and whose
+# patches must apply to the tree without fuzz
+rtl-signoff-eco: $(ECO_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_rtl_eco
 
 # Every bench run again with the bound check of the transfers from clk into
 # the register file. Sign-off refuses a bench that binds into the design, so

@@ -61,8 +61,7 @@
       "+test=strips_late",
       "+test=core_reset",
       "+test=lite_reset",
-      "+test=tap_mbist",
-      "+test=frame_wrap"
+      "+test=tap_mbist"
     ]
   },
   "spec": "doc/spec.rst",

@@ -645,11 +645,20 @@ current of each tap and each macro hookup. The block is flat, so the whole
 ==================
 
 ``clk`` enters on the south edge. ``lite_clk`` is taken from the divider flop
-through one clock buffer (``u_lite_buf``, ``sg13g2_buf_4``) and the test clock
-multiplexer (``u_lite_mux``, ``sg13g2_mux2_2``), and ``axil_aclk`` is its copy
-at the north port. Every clock net from the root to the last buffer level is
-routed with a rule of double width and double spacing, and leaf nets use the
-default rule. The functional engine is clock-gated per unit through
+through one cell (``u_lite_buf``) and the test clock multiplexer
+(``u_lite_mux``, ``sg13g2_mux2_2``), and ``axil_aclk`` is its copy at the
+north port. The RTL instantiates ``u_lite_buf`` as ``sg13g2_buf_4``. In the
+layout it is a ``sg13g2_dlygate4sd3_1``, which the shift round of the timing
+ECO chose in its hold repair. In shift the divider output reaches only the
+``axil_aclk`` port and is timed as data against ``clk``, with an output hold
+delay of 0 at the mean ``clk`` arrival. With the buffer that path missed hold
+by 62 ps at the fast corner (run 21 before its timing ECO, with parasitics
+from global routing), and the repair resized the cell on it. The generated
+clocks are defined on the cell's output, so every mode is timed with the
+delay cell in place.
+
+Every clock net from the root to the last buffer level is routed with a rule
+of double width and double spacing, and leaf nets use the default rule. The functional engine is clock-gated per unit through
 ``clock_gate``.
 
 15 Sizes and margins
@@ -820,14 +829,42 @@ gate-level, equivalence and RTL checks, so no run called for a further RTL
 change. After the freeze an RTL change needs a reason from a report, a review
 or a failing test, and its commit names that reason.
 
-Release 1.1 lifts the freeze for one change alone, the frame number in the
-result and the layout revision in PARAMS (Leros-IME Interface Specification,
-sections 4.2, 4.3 and 5). The release 1.0 layout is built from the sources of
-its own commit, 1af0b33, and the change is patched into its routed database
-(section 18).
+The tree's RTL, bench, model and cases are those of the frozen design, and
+its flow stages rebuild the release 1.0 layout from them. A change asked for
+as an ECO leaves them as they are. It stands as patches in ``eco/``, which
+are applied to a copy of the sources, and as stages that work on the routed
+release 1.0 database (section 18). Bench checks that hold for both designs,
+such as the transfer check of section 3.1, stay in the tree.
 
-18 Release 1.1 ECO
-==================
+18 ECO releases
+===============
+
+18.1 Build
+----------
+
+Release 1.0 is the layout that the tree's stages build (``make gds``, in
+``build/flow``). Release 1.1 and later releases are ECOs on its routed
+database, built by ``make eco-gds`` in ``build/eco``. Their change stands in
+two patches. ``eco/frame_number_rtl.patch`` changes the RTL, and
+``eco/frame_number_bench.patch`` the model, the checkers, the bench runs and
+the manifest. ``make eco-source`` copies the RTL, bench, model, cases and
+manifest to ``build/eco/src``, applies the patches without fuzz, writes the
+cases again with the patched generators, and points the copy's manifest and
+bench at the copy. The copy is synthesized with the tree's script and
+constraints, and the ECO stages patch its netlist into the release 1.0
+database.
+
+Each layout has its own sign-off configuration with the same locked limits.
+``signoff/leros_ime.toml`` judges the release 1.0 layout against the tree's
+sources. ``signoff/leros_ime_eco.toml`` judges the ECO layout against the
+patched copy, holds it to the release 1.0 database in its ``[frozen]``
+table, and bounds the cells added, removed, resized and moved and the nets
+routed again. ``make signoff`` runs both, each followed by the project's own
+checks on its layout. Release 1.1 itself was built at its own commit, where
+the change stood in the tree.
+
+18.2 Functional patch
+---------------------
 
 Release 1.1 is an ECO on the routed database of release 1.0. Both RTL
 versions are synthesized by the same script. Every register, macro input and

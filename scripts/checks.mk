@@ -16,7 +16,7 @@ toml_file = $(shell python3 -c 'import os, re, sys, tomllib; config = tomllib.lo
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
-PLACED_DEF      ?= build/flow/3_3_place_detail.def
+PLACED_DEF      ?= $(FLOW)/3_3_place_detail.def
 ifndef FINAL_DEF
 FINAL_DEF       := $(or $(call toml_file,def),build/flow/6_final.def)
 endif
@@ -35,7 +35,8 @@ CHECK_LEF_ARGS  := $(foreach lef,$(CHECK_LEFS),--lef $(lef))
 CHECK_LIBERTY   := $(call setting,cell_lib_slow) $(call setting,macro_lib_slow)
 CELL_MODELS     := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/*.v)
 MACRO_MODELS    := tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
-CHECK_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILE     ?= design.json
+CHECK_RTL       := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
 
 .PHONY: own-checks own-checks-layout own-checks-sim own-checks-fail \
         check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc \
@@ -111,10 +112,10 @@ check-reset-noise: | $(CHECKS)
 ROUTER_STAGE ?= 6_final
 
 check-router-drc: | $(CHECKS)
-	test -f build/flow/$(ROUTER_STAGE).odb || { echo "router_violations: FAIL no database build/flow/$(ROUTER_STAGE).odb"; exit 1; }
+	test -f $(FLOW)/$(ROUTER_STAGE).odb || { echo "router_violations: FAIL no database $(FLOW)/$(ROUTER_STAGE).odb"; exit 1; }
 	CHECK_STAGE=$(ROUTER_STAGE) $(call layout,flow/router_check.tcl) > $(CHECKS)/router_drc.log 2>&1 \
 	    || { echo "router_violations: FAIL the check stopped, see $(CHECKS)/router_drc.log"; exit 1; }
-	$(CHECK_PYTHON) scripts/router_violations.py --report build/flow/reports/$(ROUTER_STAGE).drc.rpt \
+	$(CHECK_PYTHON) scripts/router_violations.py --report $(FLOW)/reports/$(ROUTER_STAGE).drc.rpt \
 	    | tee $(CHECKS)/router_violations.log
 
 # ------------------------------------------------------------------------------

@@ -3,7 +3,6 @@
 # ============================================================================
 
 include = "signoff/leros_ime.limits.toml"
-design  = "design.json"
 
 # Clocks of a fixed phase
 related_clocks = [["clk", "lite_clk", "axil_aclk"]]
@@ -121,8 +120,7 @@ reason = "fail bits and first addresses hold while done is set, and the TAP take
 # W/6, W/2 and 5W/6 on the north and south edges.
 
 [power]
-mode     = "func"
-workload = "test=workload"
+mode = "func"
 
 [power.sources]
 VDD = [

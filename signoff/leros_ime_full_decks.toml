@@ -3,17 +3,18 @@
 # ============================================================================
 
 include = "signoff/leros_ime.common.toml"
+design  = "design.json"
 
 # ----------------------------------------------------------------------------
 # Layout under judgement
 # ----------------------------------------------------------------------------
-# The paths default to the signed-off layout. make full-drc sets them from
-# DECKS_DEF and DECKS_GDS, so that another layout can be judged without an
-# edit here.
+# The paths default to the released layout, that of the ECO. make full-drc
+# sets them from DECKS_DEF and DECKS_GDS, so that another layout can be
+# judged without an edit here.
 
 [vars]
-layout_def = "build/flow/6_final.def"
-layout_gds = "build/flow/leros_ime.gds"
+layout_def = "build/eco/flow/6_final.def"
+layout_gds = "build/eco/flow/leros_ime.gds"
 
 [files]
 def = "$layout_def"
