@@ -285,11 +285,108 @@ The check on run 21's final DEF gave::
 
 Detailed routing of every run above ended without violations.
 
-10. Not checked
+10. Pin access, spacing tables and via cuts
+===========================================
+
+The check now judges the three parts of the clock rule that it only measured
+before, as the specification states them in its section on clock structure.
+Pin access may keep the default width, spacing and vias within 1.44 um of its
+pin, and must keep the single spacing of the table there. Away from pins the
+spacing is twice the value of the technology LEF's spacing table for the wider
+of the two shapes and their parallel run, and the table is read from the LEF
+at run time. Each layer change away from pins needs two cuts on Via2 to Via4
+and one on Via1.
+
+The new rules enter the verdict only. The list of nets and keep-outs that the
+trunk ECO rounds read is still built from the first spacing of each table, so
+that the release 1.0 layout rebuilds unchanged. The script before and after
+the change was run with ``--reroute`` on the fourteen stage DEFs of runs 21
+and 24 (``5_2_route_detail``, ``5_2_trunk_1`` to ``5_2_trunk_6``,
+``5_3_eco``, ``5_4_trunk_1`` to ``5_4_trunk_4``, ``eco_4_repair`` and
+``eco_5_trunk_1``). The two versions wrote byte-identical lists on every one,
+and the nine lists that the release runs kept were equal to them as well. A
+call takes about 38 s on a stage DEF, as before.
+
+Both released layouts fail the check. The figures of the final DEFs of run 21
+(release 1.0) and run 24 (release 1.1) are given in the table below.
+
+======================  ============  ============  ===============================  ========  ===========================
+Rule                    Run 21        Run 24        Worst, both runs                 Limit     Verdict
+======================  ============  ============  ===============================  ========  ===========================
+Double width            4,758 wires   4,760 wires   0.400 um                         0.400 um  pass
+Double table spacing    12,055        12,077        0.440 um on Metal5, 2.8 um run   0.480 um  fail, one pair of trunks
+                        shapes        shapes
+Pin access reach        17,316        17,322        3.230 um on Metal3               1.44 um   fail, 5 shapes on 2 nets
+                        shapes        shapes
+Pin access spacing      17,316        17,322        0.180 um on Metal1               0.180 um  pass
+                        shapes        shapes
+Via cuts                3,126 layer   3,136 layer   one cut on Via2 to Via4          2 cuts    fail, 3,112 and 3,122
+                        changes       changes
+======================  ============  ============  ===============================  ========  ===========================
+
+Lines from the report on run 24 were::
+
+    rule                    judged  worst                  limit      verdict
+    double width              4760  0.400 um on Metal5     0.400 um   pass
+    double table spacing     12077  0.440 um on Metal5     0.480 um   FAIL 2
+    pin access reach         17322  3.230 um on Metal3     1.440 um   FAIL 5
+    pin access spacing       17322  0.180 um on Metal1     0.180 um   pass
+    via cuts                  3136  1 on Via4              2          FAIL 3122
+    clock_ndr: FAIL Metal5 wire of clknet_2_1_0__000919_ is 0.440 um from clknet_2_0_0_clk (wire) at (864.960, 715.050), under 0.480 um (run 2.800 um)
+    clock_ndr: FAIL pin access wire of net19702 on Metal3 at (1685.880, 1566.390) reaches 3.230 um past its pin, over 1.440 um
+    clock_ndr: FAIL pin access via of clknet_7_47__f_clk on Metal4 at (2225.040, 833.490) reaches 2.085 um past its pin, over 1.440 um
+    clock_ndr: FAIL Via4 of _000916_ at (1840.080, 1512.210) has 1 cut, under 2
+
+The cut count fails because the trunk rule doubles the width and spacing and
+names no via, so the router puts the kit's single-cut vias on the trunks. In
+run 21 every layer change of a trunk on Via2 to Via4 has one cut (2,600 on
+Via4, 441 on Via3 and 71 on Via2, on 307 of the 320 trunk nets). The 14 on
+Via1 need only one. The trunks that climb the strip between the macro columns
+change between Metal4 and Metal5 every few micrometres, which makes up much of
+the Via4 count. A fix needs a two-cut via in the trunk rule or redundant vias
+on the trunk nets. Either changes the routed layout, so it cannot go into the
+release 1.0 rebuild, and neither was tried.
+
+The spacing fault is one pair. ``clknet_2_0_0_clk`` and
+``clknet_2_1_0__000919_`` run side by side on Metal5 at 0.440 um for 2.8 um
+near (864.96, 715.05) um. The rule in the layout holds one spacing, twice the
+table's first entry (0.42 um), and the router keeps that value at every run
+length. For a run over 1 um the table asks 0.24 um, 0.48 um doubled.
+
+The pin access of two nets reaches too far. ``net19702`` joins the lite
+clock buffer (``u_clock_reset/u_lite_buf``, a delay cell) to
+``clkbuf_0_net19702``, and the router left a tapered Metal3 piece and its
+Via2 pad 3.2 um from the buffer's output pin, over the west half of the cell.
+``clknet_7_47__f_clk`` has a Metal4 via pad and patch 2.1 um from its pin. The
+other 17,311 pin access shapes of run 21 lie within 1.435 um of their pins.
+
+The figures above stand in ``signoff/pending``.
+
+Each new rule failed on its own bad input in ``tests/cases/clock_ndr``
+(``make own-checks-fail``). Every other rule passed on each of them, and the
+script before the change passed all four. With the four faults removed, the
+inputs are one layout, which passes. The inputs and their lines are listed in
+the table below.
+
+===================  ============================================  ==================================================
+Bad input            Fault                                         Failure
+===================  ============================================  ==================================================
+``table_spacing``    a signal wire 0.45 um beside a trunk over a   ``Metal3 wire of clk_trunk is 0.450 um from data
+                     10 um run                                     (wire) ... under 0.480 um (run 10.000 um)``
+``pin_reach``        tapered access wire 3 um long at a buffer     ``pin access wire of clk_trunk on Metal2 at
+                     output                                        (16.000, 13.800) reaches 2.460 um past its pin``
+``pin_spacing``      a signal wire 0.15 um beside tapered access   ``pin access Metal2 wire of clk is 0.150 um from
+                                                                   near (wire) ... under 0.210 um``
+``single_cut``       a single-cut Via2 between two trunk wires     ``Via2 of clk_trunk at (71.040, 20.000) has 1 cut,
+                                                                   under 2``
+===================  ============================================  ==================================================
+
+11. Not checked
 ===============
 
-Pin access is measured and not judged, so the trunks' last micrometres at
-each buffer keep the default width and spacing. Clearance is measured corner
-to corner, and the LEF's spacing tables by width and parallel run are not
-used. The rule gives vias no spacing of their own, so via cuts are not
-measured.
+The check reads the parallel-run spacing table and plain ``SPACING`` of each
+signal layer, and fails on any other spacing form. Cut spacing, enclosure and
+end-of-line rules are left to DRC. Macro obstructions enter the table at
+their drawn width. The cut count rests on the LEF's DC current limits, and the
+clock's RMS current in the trunks was not computed. Pin access is measured in
+plan view from the pin's own shapes on any layer.

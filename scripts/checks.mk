@@ -213,6 +213,14 @@ own-checks-fail: | $(CHECKS)/fail
 	    $(CHECK_LEF_ARGS) --root clk)
 	$(call expect_failure,clock_ndr_spacing,$(CHECK_PYTHON) scripts/clock_ndr.py \
 	    --def $(CASES)/clock_ndr/single_spacing.def $(CHECK_LEF_ARGS) --root clk)
+	$(call expect_failure,clock_ndr_table_spacing,$(CHECK_PYTHON) scripts/clock_ndr.py \
+	    --def $(CASES)/clock_ndr/table_spacing.def $(CHECK_LEF_ARGS) --root clk)
+	$(call expect_failure,clock_ndr_pin_reach,$(CHECK_PYTHON) scripts/clock_ndr.py \
+	    --def $(CASES)/clock_ndr/pin_reach.def $(CHECK_LEF_ARGS) --root clk)
+	$(call expect_failure,clock_ndr_pin_spacing,$(CHECK_PYTHON) scripts/clock_ndr.py \
+	    --def $(CASES)/clock_ndr/pin_spacing.def $(CHECK_LEF_ARGS) --root clk)
+	$(call expect_failure,clock_ndr_single_cut,$(CHECK_PYTHON) scripts/clock_ndr.py \
+	    --def $(CASES)/clock_ndr/single_cut.def $(CHECK_LEF_ARGS) --root clk)
 	$(call expect_failure,utilization,$(CHECK_PYTHON) scripts/utilization.py $(CHECK_LEF_ARGS) \
 	    --start $(CASES)/utilization/no_rows.def)
 	$(call expect_failure,clock_timing,$(CHECK_PYTHON) scripts/clock_timing.py \

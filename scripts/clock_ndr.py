@@ -23,6 +23,9 @@ FAULTS_SHOWN = 20
 BUCKET = 10000
 REACH = 2
 
+# Pin access may run at the default width, spacing and via this far past its pin, in um
+PIN_REACH = 1.44
+
 
 def tree_pins(master, pins):
     for pattern, inputs, output in TREE_CELLS:
@@ -187,7 +190,7 @@ def route_point(tokens, index, previous):
     return (x, y, int(values[2]) if len(values) == 3 else None), close + 1
 
 
-def wiring(tokens, index, net, widths, vias, special):
+def wiring(tokens, index, net, widths, vias, special, placed):
     shapes = []
     while True:
         layer = tokens[index]
@@ -252,6 +255,8 @@ def wiring(tokens, index, net, widths, vias, special):
                     for step_x, step_y in steps:
                         x, y = point[0] + step_x, point[1] + step_y
                         shapes.append((via_layer, (x + x0, y + y0, x + x1, y + y1), "via", taper, None, (x, y)))
+                if placed is not None:
+                    placed += [(word, (point[0] + step_x, point[1] + step_y)) for step_x, step_y in steps]
                 onward = {via_layer for via_layer, _ in vias[word]} - {layer}
                 if len(onward) != 1:
                     raise CheckError(f"net {net}: via {word} does not lead on from {layer}")
@@ -282,7 +287,7 @@ def item_name(item):
     return item.split(None, 2)[1].replace("\\", "")
 
 
-def item_shapes(item, widths, vias, special):
+def item_shapes(item, widths, vias, special, placed=None):
     tokens = item.replace("(", " ( ").replace(")", " ) ").split()
     name = item_name(item)
     index, depth = 2, 0
@@ -294,7 +299,8 @@ def item_shapes(item, widths, vias, special):
     while tokens[index] == "+":
         keyword = tokens[index + 1]
         if keyword in ROUTING or (special and keyword == "SHIELD"):
-            found, index = wiring(tokens, index + (3 if keyword == "SHIELD" else 2), name, widths, vias, special)
+            found, index = wiring(tokens, index + (3 if keyword == "SHIELD" else 2), name, widths, vias, special,
+                                  placed)
             shapes += found
         elif special and keyword == "RECT":
             x0, y0, x1, y1 = (int(tokens[index + offset]) for offset in (4, 5, 8, 9))
@@ -323,6 +329,96 @@ def cell_shapes(component, cell, size):
     for layer, rect in cell["obs"]:
         turn = turned(rect, orientation)
         yield None, layer, (turn[0] - x0 + x, turn[1] - y0 + y, turn[2] - x0 + x, turn[3] - y0 + y)
+
+
+# ------------------------------------------------------------------------------
+# Spacing tables and cut counts
+# ------------------------------------------------------------------------------
+# A table is (run lengths, [(width, spacings)]) in DEF units. A plain SPACING
+# is a table of one entry.
+def spacing_tables(paths, signal, scale):
+    tables = {}
+    for path in paths:
+        text = re.sub(r"#[^\n]*", "", read_text(path, "LEF"))
+        for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+            layer = match[1]
+            if layer not in signal:
+                continue
+            for statement in match[2].split(";"):
+                words = statement.split()
+                if not words or words[0] not in ("SPACING", "SPACINGTABLE"):
+                    continue
+                if layer in tables:
+                    raise CheckError(f"{layer} has more than one spacing statement, which is not read")
+                if words[0] == "SPACING":
+                    if len(words) != 2:
+                        raise CheckError(f"{layer}: SPACING {' '.join(words[1:])} is not read")
+                    tables[layer] = ([0], [(0, [round(float(words[1]) * scale)])])
+                    continue
+                if len(words) < 2 or words[1] != "PARALLELRUNLENGTH" or "WIDTH" not in words:
+                    raise CheckError(f"{layer}: {' '.join(words[:2])} is not read")
+                start = words.index("WIDTH")
+                lengths = [round(float(word) * scale) for word in words[2:start]]
+                rows, entries = [], words[start:]
+                step = len(lengths) + 2
+                if not lengths or len(entries) % step:
+                    raise CheckError(f"{layer}: spacing table does not have {len(lengths)} entries a row")
+                for first in range(0, len(entries), step):
+                    if entries[first] != "WIDTH":
+                        raise CheckError(f"{layer}: spacing table row starts with {entries[first]}")
+                    values = [round(float(word) * scale) for word in entries[first + 1:first + step]]
+                    rows.append((values[0], values[1:]))
+                tables[layer] = (lengths, rows)
+    missing = [layer for layer in signal if layer not in tables]
+    if missing:
+        raise CheckError(f"no spacing in the LEF for {', '.join(missing)}")
+    return tables
+
+
+def table_spacing(table, width, run):
+    # Each entry applies where the width and the run length exceed its heading
+    lengths, rows = table
+    column = max([index for index, length in enumerate(lengths) if run > length], default=0)
+    row = max([index for index, (least, _) in enumerate(rows) if width > least], default=0)
+    return rows[row][1][column]
+
+
+def run_length(a, b):
+    return max(min(a[2], b[2]) - max(a[0], b[0]), min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def narrow_side(rect):
+    return min(rect[2] - rect[0], rect[3] - rect[1])
+
+
+def via_cuts(paths, text, lef, scale):
+    cut_layers = {name for name, layer in lef["layers"].items() if layer["type"] == "CUT"}
+    cuts = {}
+    for path in paths:
+        head = read_text(path, "LEF").partition("\nMACRO ")[0]
+        for match in re.finditer(r"^\s*VIA\s+([A-Za-z_]\S*)[^\n]*\n(.*?)^\s*END\s+\1\b", head, re.S | re.M | re.I):
+            layer, found = None, defaultdict(int)
+            for statement in re.finditer(r"\b(LAYER|RECT|POLYGON)\b([^;]*);", match[2]):
+                if statement[1] == "LAYER":
+                    layer = statement[2].split()[0]
+                elif layer in cut_layers:
+                    found[layer] += 1
+            if len(found) == 1:
+                cuts[match[1]] = next(iter(found.items()))
+    for name, via in read_def_vias(text, scale).items():
+        if via.get("cuts"):
+            cuts[name] = (via["cut"], via["cuts"])
+    return cuts
+
+
+def cuts_needed(lef, metals, cut):
+    # A layer change carries what the narrower side's doubled wire can carry
+    layers = lef["layers"]
+    densities = [layers[metal]["dc_density"] for metal in metals] + [layers[cut]["dc_density"]]
+    if None in densities or len(metals) != 2:
+        raise CheckError(f"{cut}: no DC current limit in the LEF for {', '.join(metals + [cut])}")
+    carried = min(layers[metal]["dc_density"] * 2 * layers[metal]["width"] for metal in metals)
+    return math.ceil(carried / layers[cut]["dc_density"] - 1e-6)
 
 
 # ------------------------------------------------------------------------------
@@ -400,6 +496,7 @@ def drawn_wires(path, lef_paths, lef, layout, trunks, signal):
     metals = {name for name, layer in lef["layers"].items() if layer["type"] == "ROUTING"}
     minimum = {layer: (round(lef["layers"][layer]["width"] * scale), round(lef["layers"][layer]["spacing"] * scale))
                for layer in signal}
+    tables = spacing_tables(lef_paths, signal, scale)
     rules = layout["rules"]
     gaps = []
 
@@ -416,43 +513,60 @@ def drawn_wires(path, lef_paths, lef, layout, trunks, signal):
         raise CheckError("a rule sets its own wire extension, which is not read")
     vias, cells = read_lef_shapes(lef_paths, metals, scale)
     vias.update(read_design_vias(text, scale))
+    cut_counts = via_cuts(lef_paths, text, lef, scale)
 
-    # Outlines of the cells and ports on each trunk net
-    outlines = defaultdict(list)
+    # Outlines and pin shapes of the cells and ports on each trunk net
+    outlines, pin_shapes = defaultdict(list), defaultdict(list)
     for net in trunks:
         for inst, pin in layout["nets"][net]["connections"]:
             if inst == "PIN":
-                outlines[net] += [tuple(round(value * scale) for value in port["box"])
-                                  for port in layout["pins"].get(pin, {}).get("ports", [])]
-            else:
-                component = layout["components"][inst]
-                box = macro_box(component, lef["macros"][component["master"]]["size"])
-                outlines[net].append(tuple(round(value * scale) for value in box))
+                ports = [tuple(round(value * scale) for value in port["box"])
+                         for port in layout["pins"].get(pin, {}).get("ports", [])]
+                outlines[net] += ports
+                pin_shapes[net] += ports
+                continue
+            component = layout["components"][inst]
+            master = component["master"]
+            size = lef["macros"][master]["size"]
+            box = macro_box(component, size)
+            outlines[net].append(tuple(round(value * scale) for value in box))
+            if component["x"] is None or master not in cells:
+                continue
+            placed = {"placed": (round(component["x"] * scale), round(component["y"] * scale)),
+                      "orientation": component["orientation"]}
+            pin_shapes[net] += [rect for name, _, rect in cell_shapes(placed, cells[master], (
+                round(size[0] * scale), round(size[1] * scale))) if name == pin]
 
     # Trunk shapes
-    trunk_items, shapes = {}, []
+    trunk_items, shapes, placed_vias = {}, [], {}
     for item in section_items(text, "NETS"):
         if item_name(item) in trunks:
-            net, found = item_shapes(item, widths, vias, False)
+            placed_vias[item_name(item)] = []
+            net, found = item_shapes(item, widths, vias, False, placed_vias[item_name(item)])
             trunk_items[net] = found
             shapes += trunk_roles(net, found, outlines[net], minimum)
     gaps += [f"trunk net {net} has no drawn wire" for net in trunks if not trunk_items.get(net)]
+    for shape in shapes:
+        shape.update(margin=math.inf, needed=None, run=None, spaced=None, spaced_near=None)
 
     grid = defaultdict(list)
     for number, shape in enumerate(shapes):
         for key in buckets(shape["rect"]):
             grid[(shape["layer"],) + key].append(number)
 
-    # Neighbours: other nets' wires and vias, supply wires, ports, blockages, cell pins and obstructions
-    close = []
+    # Neighbours: other nets' wires and vias, supply wires, ports, blockages, cell pins and obstructions.
+    # The reroute list keeps to the first spacing of each table, so the table's own reach is searched apart.
+    close, spaced = [], []
+    table_reach = {layer: 2 * max(max(values) for _, values in tables[layer][1]) for layer in signal}
 
     def visit(net, found):
         for layer, rect, kind, *_ in found:
             if layer not in minimum:
                 continue
             reach = REACH * 2 * minimum[layer][1]
+            other_width = narrow_side(rect)
             seen = set()
-            for key in buckets(rect, reach):
+            for key in buckets(rect, max(reach, table_reach[layer])):
                 for number in grid.get((layer,) + key, ()):
                     if number in seen or shapes[number]["net"] == net:
                         continue
@@ -463,6 +577,16 @@ def drawn_wires(path, lef_paths, lef, layout, trunks, signal):
                         shape.update(clearance=distance, neighbour=f"{net} ({kind})", near=rect)
                     if distance < 2 * minimum[layer][1] and shape["role"] != "pin":
                         close.append((distance, number, f"{net} ({kind})", rect))
+                    if distance >= table_reach[layer]:
+                        continue
+                    run = run_length(shape["rect"], rect)
+                    needed = table_spacing(tables[layer], max(shape["width"], other_width), run)
+                    needed *= 1 if shape["role"] == "pin" else 2
+                    if distance - needed < shape["margin"]:
+                        shape.update(margin=distance - needed, needed=needed, run=run,
+                                     spaced=f"{net} ({kind})", spaced_near=rect)
+                    if distance < needed:
+                        spaced.append((distance, number, f"{net} ({kind})", rect, needed, run))
 
     for item in section_items(text, "NETS"):
         net = item_name(item)
@@ -482,7 +606,7 @@ def drawn_wires(path, lef_paths, lef, layout, trunks, signal):
     for net, item in layout["nets"].items():
         for inst, pin in item["connections"]:
             pin_net[(inst, pin)] = net
-    margin = REACH * 2 * max(space for _, space in minimum.values())
+    margin = max(max(REACH * 2 * space for _, space in minimum.values()), max(table_reach.values()))
     for inst, component in layout["components"].items():
         master = component["master"]
         if component["x"] is None or master not in cells:
@@ -496,7 +620,49 @@ def drawn_wires(path, lef_paths, lef, layout, trunks, signal):
         for pin, layer, rect in cell_shapes(placed, cells[master], (round(size[0] * scale), round(size[1] * scale))):
             owner = pin_net.get((inst, pin), f"{inst}/{pin}") if pin else inst
             visit(owner, [(layer, rect, "pin" if pin else "obstruction")])
-    return shapes, close, minimum, gaps
+
+    # Pin access: how far each shape reaches past the nearest pin of its net
+    for shape in shapes:
+        if shape["role"] == "pin":
+            shape["reach"] = min((max(box[0] - shape["rect"][0], shape["rect"][2] - box[2],
+                                      box[1] - shape["rect"][1], shape["rect"][3] - box[3], 0)
+                                  for box in pin_shapes[shape["net"]]), default=math.inf)
+
+    layer_changes = trunk_layer_changes(shapes, placed_vias, vias, cut_counts, lef)
+    return shapes, close, spaced, layer_changes, minimum, gaps
+
+
+def trunk_layer_changes(shapes, placed_vias, vias, cut_counts, lef):
+    # Vias of one net side by side on one cut layer count as one layer change
+    pads = defaultdict(list)
+    for shape in shapes:
+        if shape["kind"] == "via":
+            pads[(shape["net"], shape["link"])].append(shape)
+    changes = []
+    for net, placed in placed_vias.items():
+        found = []
+        for name, point in placed:
+            if name not in cut_counts:
+                raise CheckError(f"net {net} uses via {name}, whose cuts are not read")
+            cut, count = cut_counts[name]
+            layers = sorted({layer for layer, _ in vias[name]})
+            own = [pad for pad in pads[(net, point)] if pad["layer"] in layers]
+            found.append({"net": net, "cut": cut, "cuts": count, "point": point, "layers": layers,
+                          "pin": any(pad["role"] == "pin" for pad in own),
+                          "rects": {pad["layer"]: pad["rect"] for pad in own}})
+        groups = []
+        for via in found:
+            joined = [group for group in groups if group[0]["cut"] == via["cut"] and any(
+                all(layer in other["rects"] and touches(via["rects"][layer], other["rects"][layer])
+                    for layer in via["rects"]) for other in group)]
+            merged = [via] + [other for group in joined for other in group]
+            groups = [group for group in groups if all(group is not other for other in joined)] + [merged]
+        for group in groups:
+            first = group[0]
+            changes.append({"net": net, "cut": first["cut"], "point": first["point"],
+                            "cuts": sum(via["cuts"] for via in group), "pin": any(via["pin"] for via in group),
+                            "needed": cuts_needed(lef, first["layers"], first["cut"])})
+    return changes
 
 
 def um(value, scale):
@@ -517,7 +683,7 @@ def between(a, b, scale):
     return f"({(xs[1] + xs[2]) / 2 / scale:.3f}, {(ys[1] + ys[2]) / 2 / scale:.3f})"
 
 
-def report_drawn(shapes, close, minimum, scale):
+def report_drawn(shapes, spaced, changes, minimum, scale):
     faults = []
     roles = defaultdict(int)
     for shape in shapes:
@@ -528,51 +694,95 @@ def report_drawn(shapes, close, minimum, scale):
           f"and patches inside them, {roles['pin']} pin access, {roles['away']} others")
     print(f"drawn  narrow wire away from pins: {length / scale:.1f} um on {len({shape['net'] for shape in tapered})} nets")
 
-    print(f"{'layer':<10} {'wires':>6} {'narrowest':>9} {'clearance':>9}  {'neighbour':<44} at (um)")
+    # Width and spacing by layer
+    print(f"{'layer':<10} {'wires':>6} {'narrowest':>9} {'clearance':>9} {'needed':>7} {'run':>8}  "
+          f"{'neighbour':<44} at (um)")
+    judged = [shape for shape in shapes if shape["role"] != "pin"]
+    wires = [shape for shape in judged if shape["kind"] == "wire" and shape["role"] != "covered"]
     for layer in minimum:
-        judged = [shape for shape in shapes if shape["layer"] == layer and shape["role"] != "pin"]
-        wires = [shape for shape in judged if shape["kind"] == "wire" and shape["role"] != "covered"]
-        narrowest = um(min(shape["width"] for shape in wires), scale) if wires else "-"
-        nearest = min(judged, key=lambda shape: shape["clearance"], default=None)
-        if nearest and nearest["near"]:
-            print(f"{layer:<10} {len(wires):>6} {narrowest:>9} {um(nearest['clearance'], scale):>9}  "
-                  f"{nearest['neighbour']:<44} {between(nearest['rect'], nearest['near'], scale)}")
+        layer_wires = [shape for shape in wires if shape["layer"] == layer]
+        narrowest = um(min(shape["width"] for shape in layer_wires), scale) if layer_wires else "-"
+        nearest = min((shape for shape in judged if shape["layer"] == layer), key=lambda shape: shape["margin"],
+                      default=None)
+        if nearest and nearest["spaced"]:
+            distance = nearest["margin"] + nearest["needed"]
+            print(f"{layer:<10} {len(layer_wires):>6} {narrowest:>9} {um(distance, scale):>9} "
+                  f"{um(nearest['needed'], scale):>7} {um(max(nearest['run'], 0), scale):>8}  "
+                  f"{nearest['spaced']:<44} {between(nearest['rect'], nearest['spaced_near'], scale)}")
         else:
-            beyond = f">{um(REACH * 2 * minimum[layer][1], scale)}" if judged else "-"
-            print(f"{layer:<10} {len(wires):>6} {narrowest:>9} {beyond:>9}")
-        faults += [f"{layer} wire of {shape['net']} at {centre(shape['rect'], scale)} is {um(shape['width'], scale)} um "
-                   f"wide, under {um(2 * minimum[layer][0], scale)} um"
-                   for shape in wires if shape["width"] < 2 * minimum[layer][0]]
+            print(f"{layer:<10} {len(layer_wires):>6} {narrowest:>9} {'-':>9}")
+    faults += [f"{shape['layer']} wire of {shape['net']} at {centre(shape['rect'], scale)} is "
+               f"{um(shape['width'], scale)} um wide, under {um(2 * minimum[shape['layer']][0], scale)} um"
+               for shape in wires if shape["width"] < 2 * minimum[shape["layer"]][0]]
+    width_faults = len(faults)
 
-    pins = [shape for shape in shapes if shape["role"] == "pin" and shape["near"]]
-    print("note   pin access (tapered wire, patches and via pads that reach a cell or port of their net without a "
-          "rule-width wire between) keeps the default width and spacing, so it is measured, not judged")
-    if pins:
-        nearest = min(pins, key=lambda shape: shape["clearance"])
-        longest = max((shape for shape in pins if shape["kind"] == "wire"), default=None,
-                      key=lambda shape: span(shape["rect"]))
-        reach = (f", longest wire {um(span(longest['rect']), scale)} um on {longest['layer']} at "
-                 f"{centre(longest['rect'], scale)}" if longest else "")
-        print(f"note   pin access: closest {um(nearest['clearance'], scale)} um to {nearest['neighbour']} on "
-              f"{nearest['layer']} at {between(nearest['rect'], nearest['near'], scale)}{reach}")
+    # Spacing to the table, doubled away from pins and single at them
+    worst = {}
+    for distance, number, neighbour, rect, needed, run in spaced:
+        key = (number, neighbour)
+        if key not in worst or distance - needed < worst[key][0] - worst[key][2]:
+            worst[key] = (distance, rect, needed, run)
+    spacing_faults, pin_spacing_faults = [], []
+    for (number, neighbour), (distance, rect, needed, run) in sorted(
+            worst.items(), key=lambda entry: entry[1][0] - entry[1][2]):
+        shape = shapes[number]
+        fault = (f"{shape['layer']} {shape['kind']} of {shape['net']} is {um(distance, scale)} um from {neighbour} "
+                 f"at {between(shape['rect'], rect, scale)}, under {um(needed, scale)} um "
+                 f"(run {um(max(run, 0), scale)} um)")
+        if shape["role"] == "pin":
+            pin_spacing_faults.append("pin access " + fault)
+        else:
+            spacing_faults.append(fault)
+
+    # Pin access reach
+    pins = [shape for shape in shapes if shape["role"] == "pin"]
+    reach_faults = [f"pin access {shape['kind']} of {shape['net']} on {shape['layer']} at "
+                    f"{centre(shape['rect'], scale)} reaches {um(shape['reach'], scale)} um past its pin, "
+                    f"over {um(PIN_REACH * scale, scale)} um"
+                    for shape in sorted(pins, key=lambda shape: -shape["reach"]) if shape["reach"] > PIN_REACH * scale]
+
+    # Cuts at each layer change away from pins
+    cut_changes = [change for change in changes if not change["pin"]]
+    cut_faults = [f"{change['cut']} of {change['net']} at ({um(change['point'][0], scale)}, "
+                  f"{um(change['point'][1], scale)}) has {change['cuts']} cut{'s' if change['cuts'] > 1 else ''}, "
+                  f"under {change['needed']}"
+                  for change in cut_changes if change["cuts"] < change["needed"]]
+
+    # Summary by rule
+    def worst_of(items, key):
+        return min(items, key=key, default=None)
+
+    narrowest = worst_of(wires, lambda shape: shape["width"] / minimum[shape["layer"]][0])
+    nearest = worst_of([shape for shape in judged if shape["spaced"]], lambda shape: shape["margin"])
+    nearest_pin = worst_of([shape for shape in pins if shape["spaced"]], lambda shape: shape["margin"])
+    farthest = worst_of(pins, lambda shape: -shape["reach"])
+    fewest = worst_of(cut_changes, lambda change: change["cuts"] - change["needed"])
+    needed = sorted({(change["cut"], change["needed"]) for change in changes})
+    summary = [
+        ("double width", len(wires),
+         f"{um(narrowest['width'], scale)} um on {narrowest['layer']}" if narrowest else "-",
+         f"{um(2 * minimum[narrowest['layer']][0], scale)} um" if narrowest else "-", width_faults),
+        ("double table spacing", len(judged),
+         f"{um(nearest['margin'] + nearest['needed'], scale)} um on {nearest['layer']}" if nearest else "-",
+         f"{um(nearest['needed'], scale)} um" if nearest else "-", len(spacing_faults)),
+        ("pin access reach", len(pins), f"{um(farthest['reach'], scale)} um on {farthest['layer']}" if farthest else "-",
+         f"{um(PIN_REACH * scale, scale)} um", len(reach_faults)),
+        ("pin access spacing", len(pins),
+         f"{um(nearest_pin['margin'] + nearest_pin['needed'], scale)} um on {nearest_pin['layer']}" if nearest_pin else "-",
+         f"{um(nearest_pin['needed'], scale)} um" if nearest_pin else "-", len(pin_spacing_faults)),
+        ("via cuts", len(cut_changes), f"{fewest['cuts']} on {fewest['cut']}" if fewest else "-",
+         f"{fewest['needed']}" if fewest else "-", len(cut_faults)),
+    ]
+    print(f"{'rule':<22} {'judged':>7}  {'worst':<22} {'limit':<10} verdict")
+    for name, count, figure, limit, failed in summary:
+        print(f"{name:<22} {count:>7}  {figure:<22} {limit:<10} {'pass' if not failed else f'FAIL {failed}'}")
+    print(f"note   cuts needed per layer change: {', '.join(f'{cut} {count}' for cut, count in needed)}; "
+          f"{len(changes) - len(cut_changes)} layer changes are pin access, at one cut or more")
     pads = [shape for shape in shapes if shape["kind"] != "wire" and shape["role"] == "away"]
     if pads:
         print(f"note   not judged for width: {len(pads)} via pads and patches away from pins and outside a rule-width "
-              f"wire, because the rule names no via and each via keeps its default pad; their spacing is judged")
-    print("note   not measured: via cuts, because the rule sets no cut spacing")
-
-    worst = {}
-    for distance, number, neighbour, rect in close:
-        key = (number, neighbour)
-        if key not in worst or distance < worst[key][0]:
-            worst[key] = (distance, rect)
-    for (number, neighbour), (distance, rect) in sorted(worst.items(), key=lambda entry: entry[1][0]):
-        shape = shapes[number]
-        fault = (f"{shape['layer']} {shape['kind']} of {shape['net']} is {um(distance, scale)} um from {neighbour} "
-                 f"at {between(shape['rect'], rect, scale)}, under {um(2 * minimum[shape['layer']][1], scale)} um")
-        if fault not in faults:
-            faults.append(fault)
-    return faults, roles
+              f"wire, because each via keeps its default pad; their spacing is judged")
+    return faults + spacing_faults + reach_faults + pin_spacing_faults + cut_faults, roles
 
 
 def write_reroute(path, shapes, close, minimum, nets, scale):
@@ -624,7 +834,8 @@ def main():
             raise CheckError(f"{args.def_file} has no NONDEFAULTRULES section")
         good, notes = doubled_rules(layout["rules"], lef["layers"], args.layers.split())
         trunks, leaves, ports, mixed = classify(layout, lef, args.root)
-        shapes, close, minimum, gaps = drawn_wires(args.def_file, args.lef, lef, layout, trunks, args.layers.split())
+        shapes, close, spaced, changes, minimum, gaps = drawn_wires(args.def_file, args.lef, lef, layout, trunks,
+                                                                    args.layers.split())
     except CheckError as error:
         print(f"clock_ndr: FAIL {error}")
         return 1
@@ -653,7 +864,7 @@ def main():
     if not trunks:
         faults.append("no clock net drives a buffer, so the layout has no clock tree")
 
-    drawn_faults, roles = report_drawn(shapes, close, minimum, layout["scale"])
+    drawn_faults, roles = report_drawn(shapes, spaced, changes, minimum, layout["scale"])
     faults += gaps + drawn_faults
     if args.reroute:
         write_reroute(args.reroute, shapes, close, minimum, layout["nets"], layout["scale"])
@@ -664,7 +875,9 @@ def main():
     if faults:
         return 1
     print(f"clock_ndr: PASS {len(trunks)} trunk nets on {', '.join(sorted(good))}, {len(leaves)} leaf nets on the "
-          f"default rule, {roles['rule'] + roles['covered']} drawn trunk shapes at double width and spacing")
+          f"default rule, {roles['rule'] + roles['covered']} drawn trunk shapes at double width and table spacing, "
+          f"{roles['pin']} pin access shapes within {PIN_REACH:.2f} um of their pins, "
+          f"{sum(not change['pin'] for change in changes)} layer changes with their cuts")
     return 0
 
 
