@@ -65,3 +65,43 @@ bench-poppy-%: $(SIM_DIR)/poppy/files.f
 	$(call bench_verdict,$(SIM_DIR)/poppy/$*.log,$$status)
 
 bench-poppy: $(addprefix bench-poppy-,$(SIM_TESTS))
+
+# ------------------------------------------------------------------------------
+# Unit benches: Poppy, one run per bench and per smoke case
+# ------------------------------------------------------------------------------
+# UNIT_ROOT is the tree, or a patched copy of its sources whose manifest
+# names its own files.
+UNIT_ROOT       ?= .
+UNIT_DIR        ?= build/unit
+UNIT_TIME_LIMIT ?= 300
+UNIT_RTL        := $(shell python3 -c "import json; print(' '.join(json.load(open('$(UNIT_ROOT)/design.json'))['files']))")
+UNIT_MODELS     := tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+UNIT_CASES      := $(patsubst $(UNIT_ROOT)/tests/cases/%/cfg.hex,%,$(wildcard $(UNIT_ROOT)/tests/cases/*/cfg.hex))
+UNIT_RUNS       := correction infra_axil_regs infra_clock_reset infra_tap_mbist \
+                   $(addprefix engine_smoke-,$(UNIT_CASES))
+
+UNIT_ARGS_correction := +cases=$(UNIT_ROOT)/tests/cases/unit_correction
+
+.PHONY: unit
+
+$(UNIT_DIR)/files.f: $(UNIT_RTL) $(SIM_CELLS) $(UNIT_MODELS) $(UNIT_ROOT)/design.json
+	mkdir -p $(UNIT_DIR)
+	printf '%s\n' --timescale 1ns/1ps $(UNIT_RTL) $(SIM_CELLS) $(UNIT_MODELS) > $@
+
+# $(call unit_run,BENCH,LOG,PLUSARGS)
+define unit_run
+	timeout $(UNIT_TIME_LIMIT) poppy sim -f $(UNIT_DIR)/files.f $(UNIT_ROOT)/tb/unit/$(1)_tb.sv --top $(1)_tb \
+	    --seed $(SIM_SEED) --threads $(SIM_JOBS) $(3) > $(2) 2>&1; \
+	status=$$?; \
+	$(call bench_verdict,$(2),$$status)
+endef
+
+unit-engine_smoke-%: $(UNIT_DIR)/files.f $(UNIT_ROOT)/tb/unit/engine_smoke_tb.sv
+	@$(call unit_run,engine_smoke,$(UNIT_DIR)/engine_smoke-$*.log,+case=$(UNIT_ROOT)/tests/cases/$*)
+
+unit-%: $(UNIT_DIR)/files.f $(UNIT_ROOT)/tb/unit/%_tb.sv
+	@$(call unit_run,$*,$(UNIT_DIR)/$*.log,$(UNIT_ARGS_$*))
+
+# Every run goes ahead after a failure, so that each prints its line
+unit: $(UNIT_DIR)/files.f
+	@$(MAKE) --no-print-directory -k $(addprefix unit-,$(UNIT_RUNS))
