@@ -440,11 +440,11 @@ tools-present:
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI          := $(BUILD)/ci
-CI_STEPS    := model cases eco-source rtl-signoff rtl-signoff-eco bench-lite-clock ci-flow equivalence early \
-               check-floorplan floorplan-faults strict-antenna-fail
+CI_STEPS    := model cases eco-source unit unit-eco rtl-signoff rtl-signoff-eco bench-lite-clock ci-flow equivalence \
+               early check-floorplan floorplan-faults strict-antenna-fail
 CI_SIGNOFF  := lock,design,bench,coverage,mutants
 
-.PHONY: ci model cases rtl-signoff rtl-signoff-eco floorplan-faults bench-lite-clock
+.PHONY: ci model cases unit-eco rtl-signoff rtl-signoff-eco floorplan-faults bench-lite-clock
 
 model:
 	$(PYTHON) model/leros_ime_model.py --selftest
@@ -458,6 +458,10 @@ cases:
 
 rtl-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_rtl
+
+# The unit benches on the patched copy of the ECO
+unit-eco: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory unit UNIT_ROOT=$(ECO_SRC) UNIT_DIR=$(ECO)/unit
 
 # The same on the patched copy of the ECO, which eco-source makes and whose
 # patches must apply to the tree without fuzz

@@ -820,6 +820,19 @@ has a watchdog and ends with ``BENCH PASS``. The workload run prints ``FIGURE
 cycles_per_mb``, and every run that corrects prints ``FIGURE
 correction_latency`` with its worst count.
 
+After its core reset the core_reset run holds the row-end transfer of the
+first row for 2,500 cycles, about twice the time of one macroblock. The first
+result of the second row needs only the other transfers of the first row
+(section 11.3), so it must arrive while that transfer is held. A core whose final-vector
+count survived the reset would wait for a transfer that never comes, and the
+run fails with its own message rather than by the watchdog.
+
+The unit benches in ``tb/unit/`` check the correction unit against the
+generated cases in ``tests/cases/unit_correction``, the register file, the
+clock and reset unit, and the TAP with the MBIST. The engine smoke bench runs
+the whole block once on each generated case. Each ends with ``BENCH PASS``,
+and ``make unit`` runs them all in CI.
+
 17 RTL freeze
 =============
 

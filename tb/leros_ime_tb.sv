@@ -989,12 +989,13 @@ module leros_ime_tb;
   // The traffic before the reset comes from another case, so that a search
   // that reads a neighbour entry or queue slot left from before the reset
   // gives a wrong result. That case is sent twice, and the reset follows the
-  // fourth result of its second frame, so a core that kept its frame count
-  // would number the new frame 1, and one that kept its final-vector count
-  // would run ahead of the transfers after the release.
+  // fourth result of its second frame, so a core that kept its final-vector
+  // count would not start the second row after the release.
   task automatic run_core_reset();
-    int first_row;
-    int wrong_before;
+    localparam int ROW_END_HOLD = 2500;
+    int     first_row;
+    int     wrong_before;
+    longint row_end_cycle;
 
     load_case("workload");
     if (frame_count != 1) begin
@@ -1024,9 +1025,11 @@ module leros_ime_tb;
     expect_configuration("during the core reset");
     expect_register(REG_MB_COUNT, 32'd0, "MB_COUNT during the core reset");
     load_case("small");
-    if (frame_count != 1) begin
-      fail("core_reset needs a case of one frame");
+    if (frame_count != 1 || frame_width[0] < 3 || frame_height[0] < 2) begin
+      fail("core_reset needs a case of one frame, at least 3 macroblocks wide and 2 high");
     end
+    first_row = frame_width[0];
+    u_fv.hold_transfer(first_row - 1, ROW_END_HOLD);
     program_frame(0);
     repeat (4) @(posedge clk);
     set_core_reset(1'b1);
@@ -1035,10 +1038,32 @@ module leros_ime_tb;
     expect_status(4'b0000, 4'b1110, "after the core reset");
     expect_register(REG_MB_COUNT, 32'd0, "MB_COUNT after the core reset");
     expect_configuration("after the core reset");
-    first_row    = frame_width[0];
     wrong_before = u_checker.mismatches;
     fork
       run_traffic();
+
+      // Transfers count from 0 again after the release, so the search of
+      // (1, 0) waits for transfer 1 and its result needs no more than the
+      // first row's transfers but its last. That row-end transfer is held
+      // for about two macroblock times, and the result must come before it
+      // is taken. A core that kept its count from before the reset would
+      // wait for a transfer that never comes.
+      begin
+        wait (int'(received) >= first_row);
+        row_end_cycle = cycle;
+        wait (int'(received) > first_row || int'(fv_sent) >= first_row);
+        if (int'(received) <= first_row) begin
+          fail($sformatf("no result of row 1 after the core reset when row-end transfer %0d was taken, %0d cycles after the last result of row 0",
+                         first_row - 1, cycle - row_end_cycle));
+          conclude();
+        end else if (int'(fv_sent) != first_row - 1) begin
+          fail($sformatf("first result of row 1 came after %0d transfers, expected %0d", fv_sent, first_row - 1));
+        end else begin
+          $display("first result of row 1 after the core reset: %0d cycles after row 0, with %0d transfers taken",
+                   cycle - row_end_cycle, fv_sent);
+        end
+      end
+
       begin
         wait (int'(received) >= first_row);
         if (u_checker.mismatches != wrong_before) begin

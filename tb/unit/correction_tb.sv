@@ -419,9 +419,9 @@ module correction_tb;
     $display("left-edge load to res_valid %0d cycles", worst_edge_latency);
     $display("%0d passed, %0d failed", passed, failed);
     if (failures != 0 || passed != case_count + 1) begin
-      $fatal(1, "correction unit test FAILED");
+      $fatal(1, "BENCH FAIL correction");
     end
-    $display("correction unit test PASS");
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -369,9 +369,10 @@ module engine_smoke_tb;
     end
     $display("FIGURE correction_latency %0d", worst_latency);
     if (errors == 0 && results == mb_total && !u_dut.cur_err && !u_dut.ref_err) begin
-      $display("SMOKE PASS %0d results", results);
+      $display("%0d results", results);
+      $display("BENCH PASS");
     end else begin
-      $display("SMOKE FAIL %0d errors, %0d of %0d results, cur_err %0d ref_err %0d",
+      $display("BENCH FAIL smoke: %0d errors, %0d of %0d results, cur_err %0d ref_err %0d",
                errors, results, mb_total, u_dut.cur_err, u_dut.ref_err);
     end
     $finish;
@@ -380,7 +381,7 @@ module engine_smoke_tb;
   initial begin
     wait (mb_total > 0);
     repeat ((mb_total + 4) * MB_WATCHDOG) @(posedge clk);
-    $display("SMOKE FAIL watchdog at cycle %0d: %0d of %0d results, fv %0d", cycle, results, mb_total, fv_index);
+    $display("BENCH FAIL smoke: watchdog at cycle %0d: %0d of %0d results, fv %0d", cycle, results, mb_total, fv_index);
     $finish;
   end
 
