@@ -23,6 +23,7 @@ endif
 FINAL_SPEF      ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*slow*.spef))
 IR_CURRENTS     ?= VDD=$(SIGNOFF_OUT)/ir/VDD.current.csv VSS=$(SIGNOFF_OUT)/ir/VSS.current.csv
 INSTANCE_POWER  ?= $(SIGNOFF_OUT)/power/instances.tsv
+IR_FOLDER       ?= $(SIGNOFF_OUT)/ir
 CLOCK_ROOTS     ?= u_clock_reset/u_lite_buf/X clk tck
 TIMING_SDC      ?= constraints/func.sdc
 
@@ -39,10 +40,10 @@ DESIGN_FILE     ?= design.json
 CHECK_RTL       := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
 
 .PHONY: own-checks own-checks-layout own-checks-sim own-checks-fail \
-        check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc \
+        check-supply-em check-rail-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc \
         check-netlist check-scan-shift check-mbist-netlist check-xcheck check-xcheck-rtl check-xcheck-netlist
 
-LAYOUT_CHECKS := check-supply-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc
+LAYOUT_CHECKS := check-supply-em check-rail-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc
 SIM_CHECKS    := check-scan-shift check-mbist-netlist check-xcheck-rtl check-xcheck-netlist
 
 # Every check runs, whatever the one before gave, and the summary names the failures
@@ -76,6 +77,15 @@ check-supply-em: | $(CHECKS)
 	$(CHECK_PYTHON) scripts/supply_em.py $(foreach item,$(IR_CURRENTS),--current $(item)) \
 	    $(CHECK_LEF_ARGS) --def $(FINAL_DEF) --config $(CHECK_CONFIG) --power $(INSTANCE_POWER) \
 	    | tee $(CHECKS)/supply_em.log
+
+# Sign-off takes each instance's power at the typical corner, 1.2 V
+POWER_VOLTS     ?= 1.2
+RAIL_EM_OPTIONS ?=
+
+check-rail-em: | $(CHECKS)
+	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 $(CHECK_PYTHON) scripts/rail_em.py $(CHECK_LEF_ARGS) \
+	    --def $(FINAL_DEF) --power $(INSTANCE_POWER) --config $(CHECK_CONFIG) --ir $(IR_FOLDER) \
+	    --volts $(POWER_VOLTS) $(RAIL_EM_OPTIONS) | tee $(CHECKS)/rail_em.log
 
 check-tap-feed: | $(CHECKS)
 	$(CHECK_PYTHON) scripts/tap_feed.py --def $(FINAL_DEF) $(CHECK_LEF_ARGS) \
@@ -207,6 +217,10 @@ own-checks-fail: | $(CHECKS)/fail
 	$(call expect_failure,supply_em_rail_bound,$(CHECK_PYTHON) scripts/supply_em.py \
 	    --current VDD=$(CASES)/supply_em/rail_lateral/VDD.current.csv $(CHECK_LEF_ARGS) \
 	    --def $(CASES)/supply_em/rail_lateral/rail.def --power $(CASES)/supply_em/rail_lateral/instances.tsv)
+	$(call expect_failure,rail_em_unfed_strap,$(CHECK_PYTHON) scripts/rail_em.py $(CHECK_LEF_ARGS) --net VDD \
+	    --def $(CASES)/rail_em/unfed_strap.def --power $(CASES)/rail_em/unfed_strap.tsv --config $(CASES)/rail_em/taps.toml)
+	$(call expect_failure,rail_em_off_rail,$(CHECK_PYTHON) scripts/rail_em.py $(CHECK_LEF_ARGS) --net VDD \
+	    --def $(CASES)/rail_em/off_rail.def --power $(CASES)/rail_em/off_rail.tsv --config $(CASES)/rail_em/taps.toml)
 	$(call expect_failure,tap_feed,$(CHECK_PYTHON) scripts/tap_feed.py --def $(CASES)/tap_feed/block.def \
 	    $(CHECK_LEF_ARGS) --config $(CASES)/tap_feed/five_taps.toml --net VDD)
 	$(call expect_failure,clock_ndr,$(CHECK_PYTHON) scripts/clock_ndr.py --def $(CASES)/clock_ndr/leaf_rule.def \
