@@ -12,7 +12,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The fill cells go and are laid again at the end. Decap cells stay, because
 # the command that removes fillers takes them too. Every other cell of the
-# release keeps its place, and the list of them bounds the timing repair.
+# release keeps its place unless the patch leaves it without a load, and the
+# list of them bounds the timing repair.
 set fill_count 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} {
@@ -22,11 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco_function: $fill_count fill cells removed"
 global_route -start_incremental
-set base_cells [open $build/$::env(ECO_TO)_base_cells.txt w]
-foreach inst [$block getInsts] {
-    puts $base_cells [$inst getName]
-}
-close $base_cells
+set base_names [lmap inst [$block getInsts] {$inst getName}]
 
 
 # Registers and macros by the name that synthesis gave them
@@ -431,6 +428,19 @@ foreach entry $new_registers {
 foreach sink $added_sinks {
     puts "eco_function: clock sink $sink"
 }
+
+# ------------------------------------------------------------------------------
+# Cells left without a load
+# ------------------------------------------------------------------------------
+source flow/eco_dead_cells.tcl
+
+set base_cells [open $build/$::env(ECO_TO)_base_cells.txt w]
+foreach name $base_names {
+    if {[$block findInst $name] ne "NULL"} {
+        puts $base_cells $name
+    }
+}
+close $base_cells
 
 # ------------------------------------------------------------------------------
 # Legal places

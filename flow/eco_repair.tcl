@@ -77,6 +77,23 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
 check_placement
+
+# A new buffer can take the name of a removed release cell, and the frozen
+# check would then count that cell as moved. Such a buffer is renamed.
+set channel [open $::env(ECO_REMOVED_CELLS) r]
+foreach line [split [string trim [read $channel]] \n] {
+    set name [lindex $line 0]
+    if {$name eq "" || [set inst [$block findInst $name]] eq "NULL"} {
+        continue
+    }
+    set suffix 1
+    while {[$block findInst ${name}_eco$suffix] ne "NULL"} {
+        incr suffix
+    }
+    $inst rename ${name}_eco$suffix
+    puts "eco_repair: new cell $name renamed ${name}_eco$suffix"
+}
+close $channel
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------

@@ -41,9 +41,10 @@ CHECK_RTL       := $(shell python3 -c 'import json, sys; print(" ".join(json.loa
 
 .PHONY: own-checks own-checks-layout own-checks-sim own-checks-fail \
         check-supply-em check-rail-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc \
-        check-netlist check-scan-shift check-mbist-netlist check-xcheck check-xcheck-rtl check-xcheck-netlist
+        check-dead-cells check-netlist check-scan-shift check-mbist-netlist check-xcheck check-xcheck-rtl check-xcheck-netlist
 
-LAYOUT_CHECKS := check-supply-em check-rail-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc
+LAYOUT_CHECKS := check-supply-em check-rail-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc \
+                 check-dead-cells
 SIM_CHECKS    := check-scan-shift check-mbist-netlist check-xcheck-rtl check-xcheck-netlist
 
 # Every check runs, whatever the one before gave, and the summary names the failures
@@ -140,6 +141,13 @@ check-netlist: | $(CHECKS)/netlist
 	    $(call check_layout,scripts/write_netlist.tcl) > $(CHECKS)/netlist/write_netlist.log 2>&1 \
 	    || { echo "netlist: FAIL no netlist from $(CHECK_LAYOUT), see $(CHECKS)/netlist/write_netlist.log"; exit 1; }
 	@echo "netlist $(CHECK_NETLIST), written from $(CHECK_LAYOUT)"
+
+# ------------------------------------------------------------------------------
+# Cells that reach no register, macro or output port
+# ------------------------------------------------------------------------------
+check-dead-cells: check-netlist
+	$(CHECK_PYTHON) scripts/dead_cells.py --netlist $(CHECK_NETLIST) $(foreach lib,$(CHECK_LIBERTY),--liberty $(lib)) \
+	    --list $(CHECKS)/dead_cells.txt | tee $(CHECKS)/dead_cells.log
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain
@@ -247,6 +255,8 @@ own-checks-fail: | $(CHECKS)/fail
 	    --liberty $(CELL_LIB_SLOW) --limit $(RESET_NOISE_LIMIT))
 	$(call expect_failure,router_violations,$(CHECK_PYTHON) scripts/router_violations.py \
 	    --report $(CASES)/router_violations/signal_short.rpt --keepouts $(CASES)/router_violations/keepouts.txt)
+	$(call expect_failure,dead_cells,$(CHECK_PYTHON) scripts/dead_cells.py \
+	    --netlist $(CASES)/dead_cells/unloaded_gates.v --liberty $(CELL_LIB_SLOW))
 	$(call expect_failure,scan_chains,$(CHECK_PYTHON) scripts/scan_chains.py \
 	    --netlist $(CASES)/scan_chains/broken_chain.v)
 	mkdir -p $(CHECKS)/fail/scan

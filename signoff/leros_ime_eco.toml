@@ -33,13 +33,17 @@ extra_rules = false
 # ----------------------------------------------------------------------------
 # Every cell of release 1.0 keeps its place and the pins stand as they were.
 # The fill is removed and laid again around the new cells, and the new
-# registers join existing leaves of the clock tree.
+# registers join existing leaves of the clock tree. The cells that the patch
+# leaves without a load are removed: the buffer behind the tie cell of
+# res_data[123:116], and the old data path of u_axil_regs/rdata_q[16], a gate
+# pair and four hold buffers.
 
 [frozen]
 start  = "$base/6_final.def"
 keep   = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_search_ctrl/frame_q*", "u_correction/mb_frame*"]
-reason = "the fill gives way to the new cells, and the sixteen new registers are new sinks on existing leaves of the clock tree"
+except = ["u_search_ctrl/frame_q*", "u_correction/mb_frame*",
+          "rebuffer142", "_039748_", "_039749_", "hold22592", "hold27048", "hold27087", "hold27139"]
+reason = "the fill gives way to the new cells, the sixteen new registers are new sinks on existing leaves of the clock tree, and the seven cells that the patch leaves without a load are removed"
 
 # ----------------------------------------------------------------------------
 # Bounds of the ECO
@@ -47,11 +51,11 @@ reason = "the fill gives way to the new cells, and the sixteen new registers are
 
 [[goal]]
 figure = "cells_added"
-max    = 250
+max    = 200
 
 [[goal]]
 figure = "cells_removed"
-max    = 0
+max    = 7
 
 [[goal]]
 figure = "cells_resized"
@@ -63,4 +67,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 600
+max    = 500
