@@ -428,7 +428,7 @@ clean:
 # Commands on the path
 # ------------------------------------------------------------------------------
 # The tool includes add their own commands to TOOL_COMMANDS.
-REQUIRED_COMMANDS := signoff verilator python3 $(sort $(TOOL_COMMANDS))
+REQUIRED_COMMANDS := signoff verilator python3 patch $(sort $(TOOL_COMMANDS))
 
 tools-present:
 	@missing=0; \
