@@ -30,6 +30,18 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 layout = $(LAYOUT_TOOL) -exit $(1)
 
 # ------------------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------------------
+# The layout tool timed the last inverter of the fv_* hold paths 6 ps faster
+# than sign-off's timer on the same parasitics, so the timing views and their
+# check run in sign-off's own timer instead.
+VIEW_TIMER := openroad -no_splash -no_init -threads 1
+TOOL_COMMANDS += $(firstword $(VIEW_TIMER))
+
+# $(call view_timing,SCRIPT)
+view_timing = $(VIEW_TIMER) -exit $(1)
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 # The checker refuses inputs in its working folder and paths through links,
