@@ -506,79 +506,110 @@ ci:
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-VIEWS            := $(FLOW)/views
-VIEW_CHECK       := $(FLOW)/views_check
+# The views are those of the released layout, the ECO's, with the reports of
+# its sign-off run and own checks
+VIEW_FLOW        := $(ECO_FLOW)
+VIEW_LOGS        := $(ECO_LOGS)
+VIEW_GDS         := $(ECO_GDS)
+VIEW_SIGNOFF     := $(BUILD)/signoff/$(DESIGN)_eco
+VIEW_CHECKS      := $(ECO)/checks
+VIEWS            := $(VIEW_FLOW)/views
+VIEW_CHECK       := $(VIEW_FLOW)/views_check
 VIEW_CORNERS     := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES       := func mbist shift
+VIEW_CASES       := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 VIEW_RAILS       := VDD VSS
 VIEW_SCRIPTS     := flow/views_open.tcl flow/settings.tcl
 
 VIEW_SPEF        := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/$(DESIGN)_$(corner).spef)
 VIEW_LIB         := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN)_$(corner).lib)
-VIEW_SDC         := $(foreach mode,$(VIEW_MODES),$(VIEWS)/constraints/$(DESIGN)_$(mode).sdc)
-MODEL_SDC        := $(VIEWS)/lib/$(DESIGN)_func.sdc
+VIEW_MODEL_SDC   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN)_func_$(corner).sdc)
+VIEW_SDC         := $(foreach case,$(VIEW_CASES),$(VIEWS)/constraints/$(DESIGN)_$(case).sdc)
 VIEW_REPORTS     := $(addprefix $(VIEWS)/reports/,supply_em.txt ir_drop.txt scan_shift.txt mbist.txt sdc_slack.txt crosstalk.txt \
                     $(foreach order,$(RESET_ORDERS),reset_netlist_$(order).txt reset_rtl_$(order).txt))
 
+# Mode and corner of a stem such as func_slow_1p08V_125C
+view_mode   = $(firstword $(subst _, ,$(1)))
+view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
+
 .PHONY: views views-check views-check-fail
 
-$(VIEWS)/gds/$(DESIGN).gds: $(GDS)
+$(VIEWS)/gds/$(DESIGN).gds: $(VIEW_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/lef/$(DESIGN).lef $(VIEWS)/verilog/$(DESIGN).v $(VIEW_SPEF) &: \
-        $(FLOW)/6_final.odb flow/views.tcl flow/settings.tcl | $(LOGS)
-	VIEWS_DIR=$(VIEWS) $(call layout,flow/views.tcl) 2>&1 | tee $(LOGS)/7_views.log
+$(VIEWS)/lef/$(DESIGN).lef $(VIEWS)/verilog/$(DESIGN).v &: $(VIEW_FLOW)/6_final.odb flow/views.tcl flow/settings.tcl | $(VIEW_LOGS)
+	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) $(call layout,flow/views.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views.log
 
-# The models are made under the written functional constraints without their
-# driving cells. A model would count the driver's delay into every input arc,
-# and the chip adds its real driver on top.
-$(MODEL_SDC): $(VIEWS)/constraints/$(DESIGN)_func.sdc
+# The parasitics are sign-off's own extraction. The layout tool's extraction
+# of the database put port paths up to 83 ps away from sign-off's figures.
+# The timing sessions read sign-off's export of the layout with them, because
+# the final DEF escapes the slashes in some names and the SPEF does not.
+export VIEW_LAYOUT := $(VIEW_SIGNOFF)/layout/final.def
+
+$(VIEWS)/spef/$(DESIGN)_%.spef: $(VIEW_SIGNOFF)/parasitics/%.spef $(VIEW_FLOW)/6_final.odb
+	@test $< -nt $(VIEW_FLOW)/6_final.def || { echo "views: $< is older than the final layout, run make signoff"; exit 1; }
+	mkdir -p $(@D)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Constraints and timing models, one corner a session
+# ------------------------------------------------------------------------------
+# Each mode is read at one corner, as sign-off reads it, and written back out
+# with the port delays as numbers against the clock edge. The numbers hold
+# the corner's clock arrival, so every corner has its own file.
+$(VIEWS)/constraints/$(DESIGN)_%.sdc $(VIEW_CHECK)/%_groups.txt: $(VIEW_SPEF) $(VIEW_LAYOUT) flow/views_sdc.tcl \
+        $(VIEW_SCRIPTS) $(CONSTRAINTS) | $(VIEW_LOGS)
+	mkdir -p $(VIEW_CHECK)
+	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	    VIEW_GROUPS=$(VIEW_CHECK)/$*_groups.txt $(call view_timing,flow/views_sdc.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_sdc_$*.log
+
+# The models are made under the functional constraints of their corner
+# without the driving cells. A model would count the driver's delay into
+# every input arc, and the chip adds its real driver on top.
+$(VIEWS)/lib/$(DESIGN)_func_%.sdc: $(VIEWS)/constraints/$(DESIGN)_func_%.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# One session for each corner
-$(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEWS)/spef/$(DESIGN)_%.spef $(MODEL_SDC) $(FLOW)/6_final.odb \
+$(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEWS)/spef/$(DESIGN)_%.spef $(VIEWS)/lib/$(DESIGN)_func_%.sdc $(VIEW_LAYOUT) \
         flow/views_corner.tcl $(VIEW_SCRIPTS)
-	VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* $(call layout,flow/views_corner.tcl) 2>&1 | tee $(LOGS)/7_views_$*.log
+	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* $(call view_timing,flow/views_corner.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_$*.log
 
 # ------------------------------------------------------------------------------
-# Constraints with the port delays as numbers
+# Port slack of the written constraints against sign-off
 # ------------------------------------------------------------------------------
-# Each mode is read with all corners loaded, so that the one reference pin of
-# its port delays suits them all, and written back out. Both readings leave a
-# slack table, and the tables must agree.
-$(VIEWS)/constraints/$(DESIGN)_%.sdc $(VIEW_CHECK)/%_own.txt: $(VIEW_SPEF) flow/views_sdc.tcl $(VIEW_SCRIPTS) \
-        $(CONSTRAINTS) | $(LOGS)
-	mkdir -p $(VIEW_CHECK)
-	VIEWS_DIR=$(VIEWS) VIEW_MODE=$* VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SLACK=$(VIEW_CHECK)/$*_own.txt \
-	    $(call layout,flow/views_sdc.tcl) 2>&1 | tee $(LOGS)/7_views_sdc_$*.log
+$(VIEW_CHECK)/%_written.txt: $(VIEWS)/constraints/$(DESIGN)_%.sdc $(VIEW_LAYOUT) flow/views_slack.tcl $(VIEW_SCRIPTS)
+	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$(call view_corner,$*) VIEW_SDC=$< VIEW_SLACK=$@ \
+	    $(call view_timing,flow/views_slack.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_slack_$*.log
 
-$(VIEW_CHECK)/%_written.txt: $(VIEWS)/constraints/$(DESIGN)_%.sdc flow/views_slack.tcl $(VIEW_SCRIPTS)
-	VIEWS_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SDC=$< VIEW_SLACK=$@ \
-	    $(call layout,flow/views_slack.tcl) 2>&1 | tee $(LOGS)/7_views_slack_$*.log
+view_tables = $(foreach case,$(1),--view $(call view_mode,$(case)) $(call view_corner,$(case)) \
+              $(VIEW_CHECK)/$(case)_groups.txt $(VIEW_CHECK)/$(case)_written.txt)
 
-$(VIEWS)/reports/sdc_slack.txt: flow/compare_slack.py \
-        $(foreach mode,$(VIEW_MODES),$(VIEW_CHECK)/$(mode)_own.txt $(VIEW_CHECK)/$(mode)_written.txt)
+$(VIEWS)/reports/sdc_slack.txt: flow/compare_slack.py $(VIEW_SIGNOFF)/report.json \
+        $(foreach case,$(VIEW_CASES),$(VIEW_CHECK)/$(case)_groups.txt $(VIEW_CHECK)/$(case)_written.txt)
+	@test $(VIEW_SIGNOFF)/report.json -nt $(VIEW_FLOW)/6_final.def || \
+	    { echo "views: $(VIEW_SIGNOFF)/report.json is older than the final layout, run make signoff"; exit 1; }
 	mkdir -p $(@D)
-	$(PYTHON) flow/compare_slack.py --limit-ps 1 \
-	    $(foreach mode,$(VIEW_MODES),--mode $(mode) $(VIEW_CHECK)/$(mode)_own.txt $(VIEW_CHECK)/$(mode)_written.txt) \
+	$(PYTHON) flow/compare_slack.py --limit-ps 5 --signoff $(VIEW_SIGNOFF) $(call view_tables,$(VIEW_CASES)) \
 	    > $@ || { grep FAIL $@; exit 1; }
 	@tail -n 1 $@
 
 views-check: $(VIEWS)/reports/sdc_slack.txt
 
-# The functional constraints without their derates must fail the comparison
-views-check-fail: $(VIEWS)/constraints/$(DESIGN)_func.sdc $(VIEW_CHECK)/func_own.txt
-	grep -v '^set_timing_derate' $< > $(VIEW_CHECK)/func_no_derate.sdc
-	VIEWS_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SDC=$(VIEW_CHECK)/func_no_derate.sdc \
-	    VIEW_SLACK=$(VIEW_CHECK)/func_no_derate.txt $(call layout,flow/views_slack.tcl) \
-	    > $(VIEW_CHECK)/func_no_derate.log 2>&1
-	@if $(PYTHON) flow/compare_slack.py --limit-ps 1 --mode func $(VIEW_CHECK)/func_own.txt \
-	        $(VIEW_CHECK)/func_no_derate.txt > $(VIEW_CHECK)/func_no_derate_compare.txt; then \
-	    echo "sdc_slack: PASSED on its bad input, see $(VIEW_CHECK)/func_no_derate_compare.txt"; exit 1; \
+# The functional constraints of the slow corner without their derates must
+# fail the comparison
+VIEW_BAD := $(VIEW_CHECK)/no_derate_func_slow_1p08V_125C
+
+views-check-fail: $(VIEWS)/constraints/$(DESIGN)_func_slow_1p08V_125C.sdc $(VIEW_CHECK)/func_slow_1p08V_125C_groups.txt
+	grep -v '^set_timing_derate' $< > $(VIEW_BAD).sdc
+	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=slow_1p08V_125C VIEW_SDC=$(VIEW_BAD).sdc VIEW_SLACK=$(VIEW_BAD).txt \
+	    $(call view_timing,flow/views_slack.tcl) > $(VIEW_BAD).log 2>&1
+	@if $(PYTHON) flow/compare_slack.py --limit-ps 5 --signoff $(VIEW_SIGNOFF) \
+	        --view func slow_1p08V_125C $(VIEW_CHECK)/func_slow_1p08V_125C_groups.txt $(VIEW_BAD).txt \
+	        > $(VIEW_BAD)_compare.txt; then \
+	    echo "views_slack: PASSED on its bad input, see $(VIEW_BAD)_compare.txt"; exit 1; \
 	else \
-	    echo "sdc_slack: fails as it must: $$(grep -m 1 FAIL $(VIEW_CHECK)/func_no_derate_compare.txt | cut -d " " -f 2-)"; \
+	    echo "views_slack: fails as it must: $$(grep -c FAIL $(VIEW_BAD)_compare.txt) rows, first $$(grep -m 1 FAIL $(VIEW_BAD)_compare.txt | cut -d " " -f 3-)"; \
 	fi
 
 # ------------------------------------------------------------------------------
@@ -586,53 +617,53 @@ views-check-fail: $(VIEWS)/constraints/$(DESIGN)_func.sdc $(VIEW_CHECK)/func_own
 # ------------------------------------------------------------------------------
 # make signoff leaves these, and views never runs it. A report that is
 # missing, or older than the final layout, stops here with what to run.
-$(SIGNOFF_OUT)/report.json $(foreach rail,$(VIEW_RAILS),$(SIGNOFF_OUT)/ir/$(rail).log) $(CHECKS)/supply_em.log \
-        $(CHECKS)/reset_noise.log:
+$(VIEW_SIGNOFF)/report.json $(foreach rail,$(VIEW_RAILS),$(VIEW_SIGNOFF)/ir/$(rail).log) $(VIEW_CHECKS)/supply_em.log \
+        $(VIEW_CHECKS)/reset_noise.log $(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF)/parasitics/$(corner).spef) $(VIEW_LAYOUT):
 	@echo "views: no $@, run make signoff (sign-off, then the own checks)"; exit 1
 
-$(CHECKS)/scan/scan_shift.log:
+$(VIEW_CHECKS)/scan/scan_shift.log:
 	@echo "views: no $@, run make check-scan-shift"; exit 1
 
-$(CHECKS)/mbist/mbist.log:
+$(VIEW_CHECKS)/mbist/mbist.log:
 	@echo "views: no $@, run make check-mbist-netlist"; exit 1
 
-$(CHECKS)/xcheck/%.log:
+$(VIEW_CHECKS)/xcheck/%.log:
 	@echo "views: no $@, run make check-xcheck"; exit 1
 
 # $(call take_report,SOURCE,VERDICT): a copy of a report that holds its verdict line
 define take_report
-	@test $(1) -nt $(FLOW)/6_final.def || { echo "views: $(1) is older than the final layout, run make signoff"; exit 1; }
+	@test $(1) -nt $(VIEW_FLOW)/6_final.def || { echo "views: $(1) is older than the final layout, run make signoff"; exit 1; }
 	@grep -Eq '$(2)' $(1) || { echo "views: $(1) has no verdict line ($(2)), so its run did not finish"; exit 1; }
 	mkdir -p $(@D)
 	cp $(1) $@
 	@echo "$(notdir $@): $$(grep -E -m 1 '$(2)' $@)"
 endef
 
-$(VIEWS)/reports/supply_em.txt: $(CHECKS)/supply_em.log $(FLOW)/6_final.odb
+$(VIEWS)/reports/supply_em.txt: $(VIEW_CHECKS)/supply_em.log $(VIEW_FLOW)/6_final.odb
 	$(call take_report,$<,^supply_em: (PASS|FAIL))
 
-$(VIEWS)/reports/crosstalk.txt: $(CHECKS)/reset_noise.log $(FLOW)/6_final.odb
+$(VIEWS)/reports/crosstalk.txt: $(VIEW_CHECKS)/reset_noise.log $(VIEW_FLOW)/6_final.odb
 	$(call take_report,$<,^reset_noise: (PASS|FAIL))
 
-$(VIEWS)/reports/scan_shift.txt: $(CHECKS)/scan/scan_shift.log $(FLOW)/6_final.odb
+$(VIEWS)/reports/scan_shift.txt: $(VIEW_CHECKS)/scan/scan_shift.log $(VIEW_FLOW)/6_final.odb
 	$(call take_report,$<,^SCAN SHIFT (PASS|FAIL))
 
-$(VIEWS)/reports/mbist.txt: $(CHECKS)/mbist/mbist.log $(FLOW)/6_final.odb
+$(VIEWS)/reports/mbist.txt: $(VIEW_CHECKS)/mbist/mbist.log $(VIEW_FLOW)/6_final.odb
 	$(call take_report,$<,^MBIST CHECK (PASS|FAIL))
 
-$(VIEWS)/reports/reset_%.txt: $(CHECKS)/xcheck/%.log $(FLOW)/6_final.odb
+$(VIEWS)/reports/reset_%.txt: $(VIEW_CHECKS)/xcheck/%.log $(VIEW_FLOW)/6_final.odb
 	$(call take_report,$<,^XCHECK (PASS|FAIL))
 
 # Worst drop of each rail from sign-off, with the tap currents of the EM check
-$(VIEWS)/reports/ir_drop.txt: $(SIGNOFF_OUT)/report.json $(foreach rail,$(VIEW_RAILS),$(SIGNOFF_OUT)/ir/$(rail).log) \
-        $(CHECKS)/supply_em.log $(FLOW)/6_final.odb flow/views_ir.py
-	@test $(CHECKS)/supply_em.log -nt $(FLOW)/6_final.def || \
-	    { echo "views: $(CHECKS)/supply_em.log is older than the final layout, run make signoff"; exit 1; }
+$(VIEWS)/reports/ir_drop.txt: $(VIEW_SIGNOFF)/report.json $(foreach rail,$(VIEW_RAILS),$(VIEW_SIGNOFF)/ir/$(rail).log) \
+        $(VIEW_CHECKS)/supply_em.log $(VIEW_FLOW)/6_final.odb flow/views_ir.py
+	@test $(VIEW_CHECKS)/supply_em.log -nt $(VIEW_FLOW)/6_final.def || \
+	    { echo "views: $(VIEW_CHECKS)/supply_em.log is older than the final layout, run make signoff"; exit 1; }
 	mkdir -p $(@D)
-	$(PYTHON) flow/views_ir.py --signoff $(SIGNOFF_OUT)/report.json --supply-em $(CHECKS)/supply_em.log \
-	    $(foreach rail,$(VIEW_RAILS),--ir-log $(rail)=$(SIGNOFF_OUT)/ir/$(rail).log) --def $(FLOW)/6_final.def \
+	$(PYTHON) flow/views_ir.py --signoff $(VIEW_SIGNOFF)/report.json --supply-em $(VIEW_CHECKS)/supply_em.log \
+	    $(foreach rail,$(VIEW_RAILS),--ir-log $(rail)=$(VIEW_SIGNOFF)/ir/$(rail).log) --def $(VIEW_FLOW)/6_final.def \
 	    > $@ || { tail -n 1 $@; exit 1; }
 	@echo "$(notdir $@): $$(tail -n 1 $@)"
 
 views: $(VIEWS)/gds/$(DESIGN).gds $(VIEWS)/lef/$(DESIGN).lef $(VIEWS)/verilog/$(DESIGN).v \
-        $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_SDC) $(VIEW_REPORTS)
+        $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_MODEL_SDC) $(VIEW_SDC) $(VIEW_REPORTS)

@@ -157,37 +157,36 @@ stops with the target to run when one of them is missing, older than the final
 layout or without its verdict line. Each view is listed in the table below,
 with the way it was made.
 
-==============  ========================================  ====================================================
-View            File                                      Made by
-==============  ========================================  ====================================================
-Layout          ``gds/leros_ime.gds``                     Stream of the final DEF, with the standard cells and
-                                                          SRAMs of the PDK merged
-Abstract        ``lef/leros_ime.lef``                     Abstract of the final layout, every layer from
-                                                          Metal1 to TopMetal1 blocked
-Netlist         ``verilog/leros_ime.v``                   Final netlist, filler and decap cells included
-Parasitics      ``spef/leros_ime_CORNER.spef``            Extraction with the PDK's rules, capacitance scaled
-                                                          for the slow and fast corners (estimates)
-Timing model    ``lib/leros_ime_CORNER.lib``              Timing model of the functional mode, one corner a
-                                                          session (slow and fast are estimates)
-Model SDC       ``lib/leros_ime_func.sdc``                The written functional constraints without their
-                                                          driving cells
-Constraints     ``constraints/leros_ime_MODE.sdc``        Each mode's constraints read on the final layout
-                                                          with all corners and written back out, port delays
-                                                          as numbers
-Supply EM       ``reports/supply_em.txt``                 Own supply EM check, on the file's rows and on the
-                                                          bound, with the tap currents
-IR drop         ``reports/ir_drop.txt``                   Sign-off's worst drop and place per rail, scaled to
-                                                          1.25 times peak, with the tap currents
-Scan shift      ``reports/scan_shift.txt``                Shift simulation of every chain on the final netlist
-MBIST           ``reports/mbist.txt``                     MBIST simulation on the final netlist, one injected
-                                                          stuck-at bit
-Reset           ``reports/reset_*.txt``                   Four-state reset simulation, RTL and final netlist,
-                                                          both reset orders
-Crosstalk       ``reports/crosstalk.txt``                 Own check of crosstalk on every net into a set or
-                                                          reset pin, worst nets first (specification, 15.6)
-SDC check       ``reports/sdc_slack.txt``                 Slack of the written constraints against the block's
-                                                          own, per mode and path group (estimates)
-==============  ========================================  ====================================================
+==============  =========================================  ====================================================
+View            File                                       Made by
+==============  =========================================  ====================================================
+Layout          ``gds/leros_ime.gds``                      Stream of the final DEF, with the standard cells and
+                                                           SRAMs of the PDK merged
+Abstract        ``lef/leros_ime.lef``                      Abstract of the final layout, every layer from
+                                                           Metal1 to TopMetal1 blocked
+Netlist         ``verilog/leros_ime.v``                    Final netlist, filler and decap cells included
+Parasitics      ``spef/leros_ime_CORNER.spef``             Sign-off's extraction with the PDK's rules,
+                                                           capacitance scaled for slow and fast (estimates)
+Timing model    ``lib/leros_ime_CORNER.lib``               Timing model of the functional mode, one corner a
+                                                           session (slow and fast are estimates)
+Model SDC       ``lib/leros_ime_func_CORNER.sdc``          The written functional constraints of the corner
+                                                           without their driving cells
+Constraints     ``constraints/leros_ime_MODE_CORNER.sdc``  Each mode's constraints read at one corner and
+                                                           written back out, port delays as numbers
+Supply EM       ``reports/supply_em.txt``                  Own supply EM check, on the file's rows and on the
+                                                           bound, with the tap currents
+IR drop         ``reports/ir_drop.txt``                    Sign-off's worst drop and place per rail, scaled to
+                                                           1.25 times peak, with the tap currents
+Scan shift      ``reports/scan_shift.txt``                 Shift simulation of every chain on the final netlist
+MBIST           ``reports/mbist.txt``                      MBIST simulation on the final netlist, one injected
+                                                           stuck-at bit
+Reset           ``reports/reset_*.txt``                    Four-state reset simulation, RTL and final netlist,
+                                                           both reset orders
+Crosstalk       ``reports/crosstalk.txt``                  Own check of crosstalk on every net into a set or
+                                                           reset pin, worst nets first (specification, 15.6)
+SDC check       ``reports/sdc_slack.txt``                  Port slack of the written constraints against
+                                                           sign-off's, per mode, corner and port group
+==============  =========================================  ====================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, and the modes are ``func``, ``mbist`` and ``shift``.
@@ -197,16 +196,18 @@ The abstract has 475 pins, as the final DEF does. The 473 signal pins lie on
 Metal3 and Metal4. The supply pins ``VDD`` and ``VSS`` lie on TopMetal1, each
 with six ports, one at each end of the rail's three trunks.
 
-Each timing model is written in a session with only that corner's libraries
-loaded, because with several corners loaded the fast model takes the slow
-clock-to-output delays. The constraints that the models were written under
-stand in ``lib/leros_ime_func.sdc``. They are ``func.sdc`` without the input
-driving cell, which would otherwise add its delay to every input arc before
-the chip adds its own driver. The setup and hold checks of the models include
-the 5% OCV derate, while the clock-to-output arcs and the clock tree delays
-do not. Exceptions with a ``-to`` point, such as the bounds on the ``tck``
-crossings, are left out, so the models can be tighter than the block's own
-timing on those paths.
+The timing models and the constraints are written by sign-off's own timer
+from sign-off's export of the final layout. Each timing model is written in a
+session with only that corner's libraries loaded, because with several
+corners loaded the fast model takes the slow clock-to-output delays. The
+constraints that a model was written under stand in
+``lib/leros_ime_func_CORNER.sdc``. They are the corner's functional
+constraints without the input driving cell, which would otherwise add its
+delay to every input arc before the chip adds its own driver. Each output has
+one clock-to-output arc. The models give no arc to a port whose paths start
+or end on the divided clock, which leaves the AXI4-Lite ports and
+``scan_out[9]`` without timing, and they hold no minimum period or pulse
+width. The chip must time those ports with the written constraints.
 
 The PDK's extraction rules hold one nominal model. The typical SPEF file is
 that extraction, and the slow and fast files scale its capacitance by 1.12
@@ -215,9 +216,11 @@ are the slow and fast timing models that rest on them.
 
 The block's own SDC files source the sign-off command's helper, because the
 port budgets count from the mean clock arrival at the block's registers. The
-written files in ``constraints/`` need no helper. They give each port delay as
-a number against one reference pin, chosen with all three corners loaded, and
-give the same slack as the block's own constraints in that session (run record
-Hand-off Views). Read one corner at a time, the port paths differ by up to
-38 ps. The comments with the reasons of the exceptions are not carried over,
-and the names are flat, for the hand-off netlist only.
+written files in ``constraints/`` need no helper. Each is written with one
+corner loaded, and gives each port delay as a number against the clock edge:
+the budget plus the arrival at the register nearest the mean, late for
+``-max`` and early for ``-min``. That arrival differs by corner, so a file
+must be read only at its own corner. Each exception keeps the comment with
+its reason. The names are flat, for the hand-off netlist only. Read at their
+corners, the files give sign-off's port slack of every port group within
+0.002 ps in all three modes (run record Hand-off Views, One Corner a Time).

@@ -1,90 +1,179 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# compare_slack.py  Slack of written constraints against the block's own
+# compare_slack.py  Port group slack of the views against sign-off
 # ------------------------------------------------------------------------------
 import argparse
+import json
+import os
+import re
 import sys
 
-FIELDS = ("check", "corner", "group", "kind", "slack", "ends")
+CHECKS = {
+    "setup": ("setup", "output setup"),
+    "hold": ("hold", "output hold"),
+}
+OUTPUT_ROLES = ("output setup", "output hold")
 
 
 class TableError(Exception):
     pass
 
 
-def read_table(path):
+def read_lines(path, what):
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
-        raise TableError(f"cannot read slack table {path}: {error.strerror}")
+        raise TableError(f"cannot read {what} {path}: {error.strerror}")
+    if not lines:
+        raise TableError(f"{path}: empty {what}")
+    return lines
 
-    if not lines or lines[-1] != "end":
-        raise TableError(f"{path}: no end line, the timing session did not finish")
-    rows = {}
+
+def read_groups(path):
+    lines = read_lines(path, "port group list")
+    if lines[-1] != "end":
+        raise TableError(f"{path}: no end line, the constraints session did not finish")
+    groups = {}
     for number, line in enumerate(lines[:-1], 1):
         fields = line.split("\t")
-        if len(fields) != len(FIELDS):
-            raise TableError(f"{path}:{number}: {len(fields)} fields, not {len(FIELDS)}: '{line}'")
-        row = dict(zip(FIELDS, fields))
-        try:
-            row["slack"] = float(row["slack"])
-            row["ends"] = int(row["ends"])
-        except ValueError:
-            raise TableError(f"{path}:{number}: slack or end count is not a number: '{line}'")
-        key = (row["check"], row["corner"], row["group"], row["kind"])
-        if key in rows:
-            raise TableError(f"{path}:{number}: {' '.join(key)} given twice")
-        rows[key] = row
-    if not rows:
-        raise TableError(f"{path}: no slack rows")
+        if len(fields) != 3 or fields[0] != "group":
+            raise TableError(f"{path}:{number}: not a group line: '{line}'")
+        groups.setdefault(fields[2], []).append(fields[1])
+    return groups
+
+
+def read_view_table(path, corner):
+    lines = read_lines(path, "slack table")
+    if lines[-1] != "end":
+        raise TableError(f"{path}: no end line, the timing session did not finish")
+    if lines[0] != f"corner\t{corner}":
+        raise TableError(f"{path}: written at '{lines[0]}', not at corner {corner}")
+    rows = []
+    for number, line in enumerate(lines[1:-1], 2):
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] != "slack":
+            raise TableError(f"{path}:{number}: not a slack line: '{line}'")
+        rows.append(slack_row(path, number, fields[1], fields[2], fields[3], fields[4]))
     return rows
+
+
+# Sign-off's table of the mode and corner: one row for each end and check,
+# 'slack MIN_MAX ROLE IS_OUTPUT SLACK END START', among rows of other kinds
+def read_signoff_table(path):
+    rows = []
+    for number, line in enumerate(read_lines(path, "sign-off timing table"), 1):
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7:
+            raise TableError(f"{path}:{number}: {len(fields)} fields in a slack line, not 7: '{line}'")
+        rows.append(slack_row(path, number, fields[2], fields[4], fields[5], fields[6]))
+    if not rows:
+        raise TableError(f"{path}: no slack lines")
+    return rows
+
+
+def slack_row(path, number, role, slack, end, start):
+    try:
+        return (role, float(slack), end, start)
+    except ValueError:
+        raise TableError(f"{path}:{number}: slack is not a number: '{slack}'")
+
+
+def group_worst(rows, groups):
+    worst = {}
+    for role, slack, end, start in rows:
+        for check, roles in CHECKS.items():
+            if role not in roles:
+                continue
+            port = end if role in OUTPUT_ROLES else start
+            for group in groups.get(port, ()):
+                key = (group, check)
+                if key not in worst or slack < worst[key][0]:
+                    worst[key] = (slack, port)
+    return worst
+
+
+# report.json gives the worst output path of each mode and corner. It must
+# equal the worst output row of the timing table, or the table is not that
+# run's.
+def confirm_report(report, mode, corner, rows, path):
+    items = {item["name"]: item for item in report["checks"]["slack"]["items"]}
+    for check, role in (("setup", "output setup"), ("hold", "output hold")):
+        name = f"output_{check}/{mode}/{corner}"
+        if name not in items:
+            raise TableError(f"report.json has no item {name}")
+        match = re.match(r"(-?[0-9.]+) ns", items[name]["text"])
+        if not match:
+            raise TableError(f"report.json item {name}: no figure in '{items[name]['text']}'")
+        figures = [slack for row_role, slack, _, _ in rows if row_role == role]
+        if not figures:
+            raise TableError(f"{path}: no {role} rows")
+        if abs(min(figures) - float(match.group(1))) > 0.001:
+            raise TableError(f"{path}: worst {role} {min(figures):.6f} ns, report.json {name} {match.group(1)} ns")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--mode", nargs=3, action="append", required=True, metavar=("MODE", "OWN", "WRITTEN"),
-                        help="mode, slack table of its own constraints, slack table of the written ones")
-    parser.add_argument("--limit-ps", type=float, default=1.0)
+    parser.add_argument("--signoff", required=True, help="sign-off output folder of the block")
+    parser.add_argument("--view", nargs=4, action="append", required=True,
+                        metavar=("MODE", "CORNER", "GROUPS", "TABLE"),
+                        help="mode, corner, port group list and slack table of the written views")
+    parser.add_argument("--limit-ps", type=float, default=5.0)
     args = parser.parse_args()
 
     faults = []
-    print(f"{'mode':<6} {'check':<6} {'corner':<16} {'group':<13} {'kind':<8} "
-          f"{'own ns':>10} {'written ns':>10} {'diff ps':>8} {'ends':>6}")
-    for mode, own_path, written_path in args.mode:
+    try:
+        with open(os.path.join(args.signoff, "report.json")) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        print(f"views_slack: FAIL cannot read report.json of {args.signoff}: {error}")
+        return 1
+
+    print(f"{'mode':<6} {'corner':<16} {'group':<28} {'check':<6} {'sign-off ns':>11} {'view ns':>9} "
+          f"{'diff ps':>8}  port")
+    compared = 0
+    for mode, corner, groups_path, table_path in args.view:
+        signoff_path = os.path.join(args.signoff, "timing", mode, corner, "sta.tsv")
         try:
-            own = read_table(own_path)
-            written = read_table(written_path)
-        except TableError as error:
-            faults.append(str(error))
+            groups = read_groups(groups_path)
+            signoff_rows = read_signoff_table(signoff_path)
+            confirm_report(report, mode, corner, signoff_rows, signoff_path)
+            view_rows = read_view_table(table_path, corner)
+        except (TableError, KeyError) as error:
+            faults.append(f"{mode} {corner}: {error}")
             continue
 
-        for key in sorted(own.keys() | written.keys()):
-            check, corner, group, kind = key
-            if key not in written:
-                faults.append(f"{mode} {check} {group} {kind}: timed under the own constraints only")
+        signoff = group_worst(signoff_rows, groups)
+        view = group_worst(view_rows, groups)
+        for key in sorted(signoff.keys() | view.keys()):
+            group, check = key
+            if key not in view:
+                faults.append(f"{mode} {corner} {group} {check}: timed by sign-off only")
                 continue
-            if key not in own:
-                faults.append(f"{mode} {check} {group} {kind}: timed under the written constraints only")
+            if key not in signoff:
+                faults.append(f"{mode} {corner} {group} {check}: timed by the view only")
                 continue
-            before, after = own[key], written[key]
-            difference = 1000 * (after["slack"] - before["slack"])
-            ends = str(before["ends"]) if before["ends"] == after["ends"] else f"{before['ends']}/{after['ends']}"
-            print(f"{mode:<6} {check:<6} {corner:<16} {group:<13} {kind:<8} "
-                  f"{before['slack']:>10.6f} {after['slack']:>10.6f} {difference:>8.3f} {ends:>6}")
+            before, port = signoff[key]
+            after, _ = view[key]
+            difference = 1000 * (after - before)
+            compared += 1
+            print(f"{mode:<6} {corner:<16} {group:<28} {check:<6} {before:>11.6f} {after:>9.6f} "
+                  f"{difference:>8.2f}  {port}")
             if abs(difference) > args.limit_ps:
-                faults.append(f"{mode} {check} {group} {kind}: slack {after['slack']:.6f} ns, "
-                              f"{difference:+.3f} ps from {before['slack']:.6f} ns")
-            if before["ends"] != after["ends"]:
-                faults.append(f"{mode} {check} {group} {kind}: {after['ends']} timed ends, not {before['ends']}")
+                faults.append(f"{mode} {corner} {group} {check}: {after:.6f} ns, "
+                              f"{difference:+.2f} ps from sign-off's {before:.6f} ns")
 
     print()
     for fault in faults:
-        print(f"sdc_slack: FAIL {fault}")
+        print(f"views_slack: FAIL {fault}")
     if faults:
         return 1
-    modes = ", ".join(mode for mode, _, _ in args.mode)
-    print(f"sdc_slack: PASS {modes}: every group within {args.limit_ps:g} ps, with the same timed ends")
+    if not compared:
+        print("views_slack: FAIL no port group was compared")
+        return 1
+    print(f"views_slack: PASS {compared} port group figures within {args.limit_ps:g} ps of sign-off")
     return 0
 
 

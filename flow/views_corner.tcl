@@ -4,21 +4,13 @@
 # Each corner runs in a session of its own. With several corners loaded the
 # fast model takes the slow clock-to-output delays, which hides hold misses
 # at the chip.
-set corner $::env(VIEW_CORNER)
-set view_corners [list $corner]
 source flow/views_open.tcl
 
-# ------------------------------------------------------------------------------
-# Constraints
-# ------------------------------------------------------------------------------
-read_sdc $views/lib/${design}_func.sdc
+read_sdc $views/lib/${design}_func_$corner.sdc
 read_parasitics
 
 report_worst_slack -max
 report_worst_slack -min
 
-# ------------------------------------------------------------------------------
-# Model
-# ------------------------------------------------------------------------------
 write_timing_model -library_name ${design}_$corner -cell_name $design \
     $views/lib/${design}_$corner.lib

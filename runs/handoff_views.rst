@@ -1,215 +1,202 @@
 .. ============================================================================
 .. handoff_views.rst
-.. Hand-off views of run 12 and their constraints
+.. Hand-off views, one corner a session
 .. ============================================================================
 
-==========================
-Hand-off Views of Run 12
-==========================
+=================================
+Hand-off Views, One Corner a Time
+=================================
 
-1 Run
-=====
+1 Design
+========
 
-``make views`` builds the GDS, abstract, netlist, SPEF and Liberty views as
-before, and now also writes the constraints of each mode with the port delays
-as numbers and copies the reports of the sign-off run and the own checks into
-the same folder. It was run on copies of run 12's final layout, sign-off
-output and own-check logs in a build folder of its own, with the layout held
-at its date (``make -o``) so that the flow was not rebuilt. The ten layout
-sessions ran one at a time on four threads and took 56 s in all.
+``make views`` writes every timing view in a session that holds one corner
+only, as a chip team reads them. For each mode and corner the session reads
+sign-off's export of the final layout with that corner's libraries and SPEF,
+sources the mode's own constraints as sign-off does, and writes them back out
+as ``constraints/leros_ime_MODE_CORNER.sdc``. Each port delay that the sources
+give against the mean clock arrival (``-reference_pin``) is written as a
+number against the clock edge: the budget plus the reference pin's late
+arrival for ``-max`` and its early arrival for ``-min``, subtracted for
+outputs. The arrival belongs to the corner (2.1 ns at slow, 0.9 ns at fast
+for ``clk``), so each corner needs its own file. The timing model of a corner
+is written under that corner's functional file without its driving cells
+(``lib/leros_ime_func_CORNER.sdc``).
 
-The abstract, the netlist, the three SPEF files and the three Liberty models
-came out byte for byte equal to the views of run 12.
+The sessions run in sign-off's own timer (OpenROAD), not in the layout tool.
+On the same layout, libraries, SPEF and constraints the layout tool timed one
+cell of the final-vector hold path 6 ps faster than sign-off, and the views
+that it wrote missed the 5 ps limit on that path (section 4). The abstract
+and the netlist are still written by the layout tool from its database.
 
-2 Constraints
-=============
+Each exception of the written files carries the comment that stands above it
+in ``clocks.tcl``, ``ports.tcl`` or the mode's file. The session catches each
+exception on its way in and stops when one has no comment, or when a written
+exception matches no source call.
 
-Each mode's constraints (``func.sdc``, ``mbist.sdc``, ``shift.sdc``) are read
-on the final DEF with the libraries and SPEF files of all three corners
-loaded, and written back out with ``write_sdc``. The port budgets then stand
-as numbers with ``-clock`` and ``-reference_pin``, so the sign-off command's
-SDC procedures are not needed to read them. With all corners loaded, those
-procedures pick the clock sink whose arrival lies nearest the mean at every
-corner, so one file per mode serves every corner. The ``-library`` option of
-the driving cells named the slow library and is taken out, so that a session
-of one corner finds the cell in its own library.
+2 Inputs That Had to Change
+===========================
 
-The reference pins in the written files are given in the table below. The
-AXI4-Lite ports count from ``axil_aclk``, which reaches no register, and have
-no reference pin, as in the sources.
+Four inputs kept the port paths away from sign-off's figures even with one
+corner loaded.
 
-=====  =====  ====================================================
-Mode   Clock  Reference pin
-=====  =====  ====================================================
-func   clk    ``g_lane[2].u_lane/difference_q[11][5]$_DFF_P_/CLK``
-mbist  clk    ``u_win_6/u_macro/B_CLK``
-shift  clk    ``u_nv_row/entry_q[36]$_DFFE_PP_/CLK``
-all    tck    ``u_tap/dr_q[115]$_DFFE_PN0P_/CLK``
-=====  =====  ====================================================
+- Sign-off reads the platform's copy of the cell Liberty (revision 0.1.3),
+  and the flow reads the PDK's (0.1.4). The input buffers differ by up to
+  70 ps at the slow corner (``cur_tlast``, 0.273 ns against sign-off's
+  0.342 ns). The views now read the platform's files.
+- The layout tool's own extraction of the database put the ``fv_*`` setup
+  paths 83 ps below sign-off's. The hand-off SPEF files are now copies of
+  sign-off's extraction, and the views target stops when they are older than
+  the final DEF.
+- The SPEF files separate hierarchy with ``|``, and the flow's final DEF
+  escapes the slash in some flat names (``u_clock_reset\/u_lite_buf``) but
+  not in others. Sign-off's timer matched neither form until the sessions
+  read sign-off's export of the layout (``layout/final.def``, plain slashes)
+  and set the SPEF's divider while reading it. Before that the sessions
+  warned of unmatched SPEF names beyond the timer's message limit.
+- The layout tool's timer was replaced by sign-off's for the reason below.
 
-The mbist pin is an SRAM clock pin. Run in the layout tool, the SDC procedures
-leave out only cells whose Liberty marks them as macros, and the kit's SRAM
-Liberty does not. Sign-off runs them in OpenROAD, where the SRAMs are left out
-by their LEF class.
+The last cell of the final-vector hold path is ``_073948_`` (sg13g2_inv_1).
+The two timers give it different delays on the same SPEF at the slow corner,
+while the cells before it agree within 1.2 ps. The two reports read::
 
-3 Slack
+    layout tool      0.0557    2.3712 v _073948_/Y (sg13g2_inv_1)
+    sign-off timer   0.0619    2.3773 v _073948_/Y (sg13g2_inv_1)
+
+No choice of delay calculator in the layout tool closed the gap. Reading
+sign-off's export of the layout in the layout tool did not change it either
+(-6.95 ps on the new func file of the slow corner), so the names of section 2
+are not its cause.
+
+3 Check
 =======
 
-Each written file was read back in a session of its own on the same DEF,
-libraries and SPEF files, and both readings were timed with setup at
-slow_1p08V_125C and hold at fast_1p32V_m40C. ``make views-check`` compares the
-worst slack of every path group, of its port paths alone and its count of
-timed ends, and fails on a difference over 1 ps. In run 12 all 69 rows agreed
-to 0.000 ps with the same counts::
+``make views-check`` reads each written file again in a one-corner session on
+the same layout and SPEF and lists the worst path of every end and check, as
+sign-off's timing table does. For each budget group of ``ports.tcl`` it takes
+the worst setup and hold slack over the group's input and output paths, and
+compares it with the same figure from sign-off's table of that mode and
+corner. The check fails above 5 ps, on a group timed by one side only, and on
+a table that is missing or unfinished. It also fails when the worst output
+row of sign-off's table differs from the ``output_setup`` or ``output_hold``
+item of ``report.json``.
 
-    sdc_slack: PASS func, mbist, shift: every group within 1 ps, with the same timed ends
+4 Results on Run 24
+===================
 
-The worst slack of each path group is given in the table below, in ns. The
-slow and fast SPEF files scale the nominal extraction, so these figures are
-estimates.
+The check was run on copies of run 24's final layout and sign-off output
+(release 1.1), with the layout held at its date (``make -o``). The 21 timing
+sessions of ``make -j4 views`` (nine constraint files, nine read-backs and
+three models), with the bad-input check beside them, took 5 min 18 s, one
+thread each.
 
-=====  ============  ===========  ===========  ==========  ==========
-Mode   Path group    Setup own    Setup        Hold own    Hold
-                                  written                  written
-=====  ============  ===========  ===========  ==========  ==========
-func   clk           0.209        0.209        0.109       0.109
-func   lite_clk      3.416        3.416        0.156       0.156
-func   axil_aclk     6.097        6.097        0.144       0.144
-func   tck           13.446       13.446       0.112       0.112
-func   asynchronous  4.336        4.336        0.272       0.272
-func   path delay    6.189        6.189        --          --
-mbist  clk           0.263        0.263        0.122       0.122
-mbist  lite_clk      3.416        3.416        0.156       0.156
-mbist  axil_aclk     6.097        6.097        0.144       0.144
-mbist  tck           13.446       13.446       0.112       0.112
-mbist  asynchronous  4.336        4.336        0.272       0.272
-mbist  path delay    6.189        6.189        --          --
-shift  clk           25.913       25.913       0.109       0.109
-shift  tck           8.446        8.446        0.112       0.112
-shift  asynchronous  8.010        8.010        0.151       0.151
-shift  path delay    6.189        6.189        --          --
-=====  ============  ===========  ===========  ==========  ==========
+The functional figures are given in the table below. Sign-off's slack is in
+ns, and the two other columns give the written view's difference from it in
+ps, for the per-corner files written and read by the layout tool (before) and
+by sign-off's timer (after).
 
-These are the layout tool's readings of the hand-off SPEF files. Sign-off
-gave 0.273 ns of setup and 0.112 ns of hold for func from its own extraction
-and timer, and the layout tool gave 0.225 ns and 0.100 ns on sign-off's SPEF
-files.
+=================  ==============  ======  =========  ===========  ==========
+Corner             Group           Check   Sign-off   Before (ps)  After (ps)
+=================  ==============  ======  =========  ===========  ==========
+slow_1p08V_125C    streams         setup   0.342      +0.5         0.0
+slow_1p08V_125C    streams         hold    0.700      +0.0         0.0
+slow_1p08V_125C    final vectors   setup   0.679      -0.4         0.0
+slow_1p08V_125C    final vectors   hold    0.498      -6.6         0.0
+slow_1p08V_125C    results         setup   0.904      +0.0         0.0
+slow_1p08V_125C    results         hold    0.738      +0.7         0.0
+slow_1p08V_125C    AXI4-Lite       setup   2.634      -0.1         0.0
+slow_1p08V_125C    AXI4-Lite       hold    0.450      +0.3         0.0
+slow_1p08V_125C    scan and test   setup   0.758      -0.2         0.0
+slow_1p08V_125C    scan and test   hold    0.576      +0.8         0.0
+slow_1p08V_125C    TAP             setup   13.503     +0.1         0.0
+slow_1p08V_125C    TAP             hold    25.986     -0.2         0.0
+typ_1p20V_25C      streams         setup   1.810      -1.0         0.0
+typ_1p20V_25C      streams         hold    0.354      +0.1         0.0
+typ_1p20V_25C      final vectors   setup   2.036      -0.6         0.0
+typ_1p20V_25C      final vectors   hold    0.295      -3.0         0.0
+typ_1p20V_25C      results         setup   2.268      +0.4         0.0
+typ_1p20V_25C      results         hold    0.422      +0.4         0.0
+typ_1p20V_25C      AXI4-Lite       setup   4.407      -0.1         0.0
+typ_1p20V_25C      AXI4-Lite       hold    0.259      +0.1         0.0
+typ_1p20V_25C      scan and test   setup   1.865      +1.0         0.0
+typ_1p20V_25C      scan and test   hold    0.322      +0.6         0.0
+typ_1p20V_25C      TAP             setup   14.008     -0.1         0.0
+typ_1p20V_25C      TAP             hold    25.553     -0.2         0.0
+fast_1p32V_m40C    streams         setup   2.643      -0.6         0.0
+fast_1p32V_m40C    streams         hold    0.136      +0.2         0.0
+fast_1p32V_m40C    final vectors   setup   2.830      -0.4         0.0
+fast_1p32V_m40C    final vectors   hold    0.176      -1.7         0.0
+fast_1p32V_m40C    results         setup   3.040      -0.1         0.0
+fast_1p32V_m40C    results         hold    0.251      +0.1         0.0
+fast_1p32V_m40C    AXI4-Lite       setup   5.382      +0.6         0.0
+fast_1p32V_m40C    AXI4-Lite       hold    0.137      +0.7         0.0
+fast_1p32V_m40C    scan and test   setup   2.472      +0.6         0.0
+fast_1p32V_m40C    scan and test   hold    0.181      +0.2         0.0
+fast_1p32V_m40C    TAP             setup   14.309     +0.3         0.0
+fast_1p32V_m40C    TAP             hold    25.317     +0.1         0.0
+=================  ==============  ======  =========  ===========  ==========
 
-4 One Corner at a Time
+Before the change the check failed at the slow corner in every mode, on the
+path from ``fv_data[31]`` into ``u_correction/left_br[11]``::
+
+    views_slack: FAIL func slow_1p08V_125C fv_* hold: 0.491915 ns, -6.56 ps from sign-off's 0.498480 ns
+    views_slack: FAIL mbist slow_1p08V_125C fv_* hold: 0.521123 ns, -6.39 ps from sign-off's 0.527514 ns
+    views_slack: FAIL shift slow_1p08V_125C fv_* res_* hold: 0.490099 ns, -6.57 ps from sign-off's 0.496666 ns
+
+After it, all 102 figures of the three modes equal sign-off's to within
+0.002 ps, which is the rounding of the tables::
+
+    views_slack: PASS 102 port group figures within 5 ps of sign-off
+
+5 Checks on Bad Inputs
 ======================
 
-Sign-off reads each corner in a session of its own, where the SDC procedures
-pick the reference pin for that corner alone. The written files keep the pin
-that suits all three. Read one corner at a time, the port paths then differ
-from the block's own constraints, as the table below gives for every port row
-over 1 ps (in ns). The internal paths are unchanged.
+``make views-check-fail`` reads the functional file of the slow corner
+without its ``set_timing_derate`` lines, and the comparison failed as it must,
+on all 12 rows of the mode and corner::
 
-=====  =====  ============  =======  ========  ========  ========
-Mode   Check  Path group    Ports    Own       Written   Diff ps
-=====  =====  ============  =======  ========  ========  ========
-func   setup  clk           inputs   0.327     0.318     -9.2
-func   setup  clk           outputs  0.685     0.648     -37.7
-func   hold   clk           outputs  0.163     0.165     +2.1
-mbist  setup  clk           inputs   0.330     0.332     +1.8
-mbist  setup  clk           outputs  0.683     0.685     +1.2
-mbist  hold   clk           inputs   0.155     0.157     +1.3
-mbist  hold   clk           outputs  0.213     0.192     -21.3
-shift  hold   clk           inputs   0.150     0.155     +5.4
-shift  hold   clk           outputs  0.163     0.192     +28.5
-shift  hold   asynchronous  inputs   0.146     0.151     +5.4
-=====  =====  ============  =======  ========  ========  ========
+    views_slack: fails as it must: 12 rows, first func slow_1p08V_125C axil_aw* axil_w* axil_b* axil_ara* axil_arv* axil_arr* axil_r* hold: 0.585670 ns, +135.81 ps from sign-off's 0.449865 ns
 
-Most of the difference is clock reconvergence pessimism rather than latency.
-On ``fv_ready`` in func at the slow corner, the pin of the one-corner session
-(``u_search_ctrl/window_b_addr[46]``) shares the tree with the launching
-register down to ``clkbuf_2_0_0_clk`` and earns 123 ps of credit. The written
-pin lies behind the lane clock gate and earns 68 ps, and its early arrival is
-12 ps sooner, so that path loses 67 ps. A chip that times the block one corner
-at a time with the written files sees its port paths up to 38 ps tighter and
-up to 29 ps looser than under the block's own constraints.
+The files written by the layout tool also failed the comparison (section 4).
 
-5 Not Carried Over
-==================
+6 Timing Models
+===============
 
-The written files were compared with the sources and with sign-off's own
-write-out of the same constraints in run 12 (``effective.sdc`` of the slow
-corner of each mode). Against the latter they agree line for line, once the
-reference pins, the escaped names, the load unit and the library option are
-set aside. Against the sources, the following is not carried over:
+The timing models are written by sign-off's timer as well, and they differ
+from the layout tool's in what they hold. The arc counts of the slow model
+are given in the table below.
 
-- the comments, which hold the written reason of every exception and case
-  analysis, so the sign-off exceptions check would fail on the written files;
-- the choice of reference pin in each session, which is fixed to one pin of
-  this layout;
-- the wildcards and collections, which stand expanded to the objects of this
-  netlist (uncertainty per clock, drive on each of 282 inputs, load on each
-  output, ``u_mbist_ctrl/run_q*`` to its one register pin);
-- the hierarchical names, which are written flat with the divider escaped
-  (``u_clock_reset\/u_lite_buf/X``) and match only the flat hand-off netlist;
-- the separate cell and net derates, which are merged into one
-  ``set_timing_derate -early 0.95`` and one ``-late 1.05`` with the same
-  effect.
+============================================  ===========  ================
+Arcs                                          Layout tool  Sign-off's timer
+============================================  ===========  ================
+Setup and hold, ports other than AXI4-Lite    435          435
+Clock to output, ports other than AXI4-Lite   258          128
+AXI4-Lite data and handshake ports            144          0
+Minimum period and pulse width of the clocks  4            0
+============================================  ===========  ================
 
-The written files add ``set_propagated_clock`` on every clock, which the SDC
-procedures set once the tree is built, and zero input transitions on the
-driving cells, which were the defaults. Values are in ns and pF, the units of
-the kit's Liberty, and no ``set_units`` line is written.
+The layout tool writes an early and a late arc for each output, and sign-off's
+timer one. Sign-off's timer gives no arc to a port whose paths start or end on
+the divided clock (``lite_clk`` or ``axil_aclk``). The AXI4-Lite ports have
+none, and neither has ``scan_out[9]``, whose worst functional path starts at
+``u_axil_regs/rvalid_q``. The layout tool related these arcs to ``clk``. A
+chip that needs the AXI4-Lite timing of the block must take it from the
+written constraints until this is settled.
 
-6 Reports
+7 Reports
 =========
 
-The views target copies the reports from the sign-off output folder and the
-own-check folder. It stops with the target to run when one is missing, older
-than the final DEF, or without its verdict line, and when sign-off read
-another DEF than the final one. The IR report is assembled from sign-off's
-``ir`` check, its IR logs and the tap table of the supply EM check. The
-verdict lines of run 12 were::
+The views target copies the reports of the sign-off run and the own checks
+as before. It stops with the target to run when one is missing, older than
+the final DEF, or without its verdict line. On run 24 every report was taken
+with its verdict line, and the IR report gave::
 
-    supply_em.txt: supply_em: PASS every supply wire and via within 60% at 1.25 times peak
-    ir_drop.txt: ir: PASS VDD 1.018%, VSS 0.988%, limit 1.6% at the workload's power (2% at 1.25 times)
-    scan_shift.txt: SCAN SHIFT PASS
-    mbist.txt: MBIST CHECK PASS
-    reset_netlist_core_first.txt: XCHECK PASS core_first
-    reset_netlist_lite_first.txt: XCHECK PASS lite_first
-    reset_rtl_core_first.txt: XCHECK PASS core_first
-    reset_rtl_lite_first.txt: XCHECK PASS lite_first
-
-7 Checks on Bad Inputs
-======================
-
-``make views-check-fail`` reads the functional file without its two
-``set_timing_derate`` lines, and the comparison failed as it must, on all 26
-rows of the mode::
-
-    sdc_slack: fails as it must: FAIL func hold asynchronous all: slack 0.291918 ns, +20.247 ps from 0.271671 ns
-
-The comparison also failed on a slack table without its end line, on one
-without the ``lite_clk`` rows and on a missing table. The views target stopped
-with its message on a missing MBIST log, a missing ``report.json``, a missing
-reset log, a scan log cut before its verdict, a scan log older than the DEF,
-and a ``report.json`` of another DEF.
+    ir_drop.txt: ir: PASS VDD 1.022%, VSS 0.990%, limit 1.6% at the workload's power (2% at 1.25 times)
 
 8 Not Run
 =========
 
-``make views`` was not run in a plain checkout after ``make signoff``, only on
-the copies of run 12 described above. The typical corner, hold at the slow
-corner and setup at the fast one were not compared, nor recovery and removal
-apart from the asynchronous group, nor pulse width, slew and capacitance. The
-one-corner readings of section 4 were run by hand and are not part of the
-target. The written functional file was read once by OpenSTA at the fast
-corner alone, with the hand-off netlist and SPEF, without a warning. No other
-timer has read the written files.
-
-9 Run 21
-========
-
-``make views`` was run after ``make signoff`` on run 21 in the project's own
-build folder, with the one-pin supply abstract (475 pins, ``VDD`` and ``VSS``
-with six ports each). Every report was taken with its verdict line, and the
-written constraints gave the block's own slack again::
-
-    sdc_slack: PASS func, mbist, shift: every group within 1 ps, with the same timed ends
-    ir_drop.txt: VDD 1.021% and VSS 0.989% at 130.3 mW, 1.276% and 1.236% at 1.25 times
-
-The one-corner comparison of section 4 was not repeated on run 21.
+No timing model was timed in a chip context against sign-off. ``make views``
+was not run in a plain checkout after ``make signoff``, only on the copies
+above. Recovery and removal, pulse width, slew and capacitance were not
+compared. No timer other than sign-off's has read the written files.
