@@ -899,6 +899,15 @@ they were, except nets that gained a pin. Only the nets that the patch and
 the repair touch are routed again. The reset nets over the crosstalk limit of
 section 15.6 get a buffer beside their drivers in the same stage.
 
+Every cell serves the function, so the patch stage removes each cell whose
+output reaches no register, latch, clock gate, macro or output port, with
+tie, fill and decap cells and diodes aside, and routes the nets that lose a
+pin again. For this change they are seven cells: the buffer between the tie
+cell and the port buffers of ``res_data[123:116]``, and the old data path of
+``u_axil_regs/rdata_q[16]`` (a gate pair and four hold buffers). Release 1.1
+left them in place. From release 1.2 on they are removed and listed in the
+``[frozen]`` table.
+
 Sign-off holds the result to the release 1.0 database, with the placement,
 pins, pin order, outline, ports and clock tree kept, the new registers being
 the only new sinks of the tree, and proves the layout equal to the new RTL.
