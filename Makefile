@@ -249,7 +249,7 @@ $(ECO_FLOW)/eco_patch.tcl: $(ECO_NETLIST) $(BASE_DB) scripts/eco_patch.py
 	    --out $(ECO_FLOW)/eco_patch.json --tcl $@ | tee $(ECO_REPORTS)/eco_patch.txt
 
 $(ECO_FLOW)/eco_1_function.odb: $(ECO_FLOW)/eco_patch.tcl $(BASE_DB) flow/eco_function.tcl flow/reset_noise_fix.tcl \
-                                flow/eco_dead_cells.tcl flow/clock_rule.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+                                flow/eco_dead_cells.tcl flow/eco_grid.tcl flow/clock_rule.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
 	cp $(BASE_DB) $(ECO_FLOW)/eco_0_base.odb
 	FLOW_DIR=$(ECO_FLOW) ECO_FROM=eco_0_base ECO_TO=eco_1_function ECO_PATCH=$(ECO_FLOW)/eco_patch.tcl \
 	    SDC=constraints/func.sdc $(call layout,flow/eco_function.tcl) 2>&1 | tee $(ECO_LOGS)/eco_1_function.log

@@ -50,13 +50,16 @@ The check fails on any of the following:
   the DEF,
 * a macro with power has no via onto its supply pins,
 * a rail span, supply strap or via array carries more than 60% of its
-  DCCURRENTDENSITY limit at 1.25 times peak.
+  DCCURRENTDENSITY limit at 1.25 times peak under either macro model.
 
 The macros' own Metal4 pins are part of the network but are not judged.
 The macro views give no resistance between the ports of one supply pin, so
-by default the ports are joined only through the block's grid. The option
-``--join-macro-pins`` (``RAIL_EM_OPTIONS``) joins them inside each macro
-instead, which is the other extreme (section 5).
+each network is solved twice. With the ports apart they are joined only
+through the block's grid. With the ports joined every port of a macro supply
+pin is one node, which is what the IR run of sign-off does (section 5). The
+true network lies between the two, so every element is judged at the worse
+of its two shares. The report gives both shares for the worst element of
+each layer and both currents for each tap.
 
 3. Worst Wire and Via per Layer
 ===============================
@@ -165,20 +168,93 @@ VDD   21   40.5%        71.4%         54.0%
 VSS   21   44.5%        73.6%         44.3%
 ====  ===  ===========  ============  ===========
 
-The check failed on both runs with the ports joined::
+With both models judged, the check fails on the release 1.0 layout as the
+tree builds it again, with the sign-off files of run 21::
 
-    Metal5               4 um     5.717     8.000   71.5%     1       -  (1353.24, 18.90)
-    rail_em: FAIL VDD Metal5 at 71.5% of its limit on the solved currents, over 60%
-    rail_em: FAIL VSS Metal5 at 73.7% of its limit on the solved currents, over 60%
+    Metal5               4 um     8.000     3.215   40.2%     5.711   71.4%     1       -  (1353.24, 18.90)
+    rail_em: FAIL VDD Metal5 at 71.4% of its limit with the macro ports joined, over 60%
+    rail_em: FAIL VSS Metal5 at 73.6% of its limit with the macro ports joined, over 60%
 
 Every other layer stays under 60% with the ports joined: Metal1 42.4% and
 31.5%, Via4 over the macros 13.8% and 14.3%, TopVia1 28.1% and 30.8%,
 TopMetal1 35.0% and 37.3%. The SRAM's own supply grid joins its ports through
 some resistance, so the Metal5 piece carries between the two figures. Which
-one holds is not known from the macro views, and the piece is an open EM
-item until the macro's grid resistance is known or the piece is widened.
+one holds is not known from the macro views, so the check takes the worse.
+The release 1.0 layout is frozen and keeps this failure. The ECO layout
+widens the piece (section 6).
 
-6. Tap Currents
+6. Strap Reinforcement in the ECO
+=================================
+
+The ECO widens the Metal5 strap pieces at the ends of the trunks, after the
+functional patch and before its incremental route. For each trunk that
+crosses a macro, the macro nearest the south end and the one nearest the
+north end are found, and on each of them the strap of each net nearest that
+end. The piece of that strap from the first Via4 hookup west of the trunk to
+the first one east of it is widened to 9 um. It grows towards the die edge
+and keeps 0.6 um from the next Metal5 supply shape, so it stays under the
+10 um of the wide-metal spacing rule. The strap outside the piece keeps its
+4 um. The TopVia1 array onto the trunk is redrawn over the full width, with
+10 rows of 6 cuts in place of 4 rows. Signal nets with Metal5 within 0.6 um
+of a wide piece lose their wires and are routed again with the patch nets.
+The east trunk crosses no macro and is left as it is.
+
+A wider piece draws more of the trunk current when the ports are joined. A
+6 um piece, solved on the release 1.0 DEF with only this step applied, still
+carried 61.1% on VSS (7.33 mA), so the width was raised to 9 um.
+
+The eight pieces are given in the table below.
+
+====  =====  ==========  =====================  ==================
+Net   End    Trunk x     Piece x (um)           Piece y (um)
+             (um)
+====  =====  ==========  =====================  ==================
+VDD   south  478.40      467.38 to 489.49       13.94 to 22.94
+VDD   south  1,350.56    1,336.03 to 1,358.12   13.94 to 22.94
+VDD   north  478.40      467.38 to 489.49       1,475.98 to 1,484.98
+VDD   north  1,350.56    1,336.03 to 1,358.12   1,475.98 to 1,484.98
+VSS   south  468.40      458.55 to 480.64       4.34 to 13.34
+VSS   south  1,340.56    1,327.18 to 1,349.29   4.34 to 13.34
+VSS   north  468.40      458.55 to 480.64       1,466.38 to 1,475.38
+VSS   north  1,340.56    1,327.18 to 1,349.29   1,466.38 to 1,475.38
+====  =====  ==========  =====================  ==================
+
+The ECO layout of release 1.2 was built with this step by ``make eco-gds``
+from the release 1.0 database of the tree, and signed off on its own
+configuration for the grid, IR, DRC, LVS, routing and frozen checks. The
+worst share per layer before and after is given in the table below, each as
+ports apart / ports joined. Release 1.0 is solved with the sign-off files of
+run 21, the ECO layout with those of its own sign-off run.
+
+===========  ==============  ==============  ==============  ==============
+Layer        VDD, 1.0        VDD, ECO        VSS, 1.0        VSS, ECO
+===========  ==============  ==============  ==============  ==============
+Metal1       42.4% / 42.5%   42.3% / 42.4%   30.5% / 31.5%   31.3% / 32.9%
+Via4, macro  3.3% / 13.8%    5.0% / 18.4%    3.5% / 14.3%    5.6% / 20.3%
+Metal5       40.2% / 71.4%   23.9% / 43.7%   41.9% / 73.6%   26.2% / 47.9%
+TopVia1      19.2% / 28.0%   22.9% / 21.6%   20.6% / 30.7%   22.9% / 21.1%
+TopMetal1    30.3% / 34.9%   30.8% / 35.9%   31.7% / 37.2%   32.4% / 38.8%
+===========  ==============  ==============  ==============  ==============
+
+The worst Metal5 element of each rail is still the widened piece east of the
+middle trunk, now 9 um wide. The next is the 4 um VSS strap west of the
+piece, at (1,318.82, 11.34) um, which carries 46.6% with the ports apart. The
+worst TopVia1 array is no longer at a trunk but at a core strap near the east
+trunk. The check passed::
+
+    Metal5               9 um    18.000     4.721   26.2%     8.620   47.9%     0       -  (1343.82, 8.84)
+    rail_em: PASS every rail span and via array within 60% at 1.25 times peak on the solved network, with the macro ports apart and joined
+
+The supply EM check on the IR run's rows also passed. Its worst Metal5 row on
+VDD fell from 54.0% (run 24) to 40.1%, while the bound on the Via4 hookup
+beside the piece rose from 38.1% to 52.2% on VDD and from 32.8% to 46.6% on
+VSS, because the wide piece feeds more current into it. Six signal nets had
+Metal5 near a wide piece and were routed again with the patch nets (231 nets
+in all). The router check found no marker, and sign-off passed the grid, IR,
+DRC, LVS, routing and frozen checks. The IR run gave 12.20 mV (1.01%) on VDD
+and 11.70 mV (0.98%) on VSS.
+
+7. Tap Currents
 ===============
 
 The current of every tap at 1.25 times peak is given in the table below for
@@ -205,9 +281,11 @@ VSS   north  2,212.72    21.01        19.78         20.44
 
 All three add up to 135.9 mA per rail. Joining the macro ports draws current
 through the macros onto the middle south taps, up to 33.6 mA on VSS. Run 21
-gives every tap within 0.05 mA of run 24 with the ports apart.
+gives every tap within 0.05 mA of run 24 with the ports apart. On the ECO
+layout of section 6 the wide pieces draw a little more onto these taps with
+the ports joined, 32.31 mA on VDD and 34.92 mA on VSS.
 
-7. Solve Size and Time
+8. Solve Size and Time
 ======================
 
 The size of each solve on run 24 is given in the table below. The cells are
@@ -221,10 +299,13 @@ VSS   49,640  62,556     35,555      75,953  1,356       0.98 nA
 ====  ======  =========  ==========  ======  ==========  ==================
 
 The check took 25 s for both rails on run 24 and 26 s on run 21, in 0.42 GB
-of memory. Reading the DEF and the sign-off files takes most of that. Each
-network took about 3 s to build and each solve under 2 s.
+of memory, with one model. Reading the DEF and the sign-off files takes most
+of that. Each network took about 3 s to build and each solve under 2 s. With
+the network built and solved for both models the check took 47 s on the
+release 1.0 layout, in 0.55 GB. The joined model has about 4,800 nodes fewer
+on VDD and 5,000 on VSS, and the same resistors.
 
-8. Check on Bad Inputs
+9. Check on Bad Inputs
 ======================
 
 Two cases under ``tests/cases/rail_em`` are run by ``make own-checks-fail``.
@@ -232,17 +313,21 @@ In ``unfed_strap`` a second rail with two cells is stacked onto a TopMetal1
 strap that reaches no tap. In ``off_rail`` a cell is placed 1 um above the
 row, so its supply pin misses the rail. Both failed as they must::
 
-    rail_em_unfed_strap: fails as it must: rail_em: FAIL VDD solve did not converge: residual 2.75e+11 A after 20000 iterations, over 1e-09 A; 1 loaded nodes with 0.025 mA reach no tap
+    rail_em_unfed_strap: fails as it must: rail_em: FAIL VDD solve with the macro ports apart did not converge: residual 2.75e+11 A after 20000 iterations, over 1e-09 A; 1 loaded nodes with 0.025 mA reach no tap
     rail_em_off_rail: fails as it must: rail_em: FAIL VDD: cell u_off_rail (0.0125 mA) has its VDD pin at y 4.780 on no rail
 
-9. Not Checked
-==============
+10. Not Checked
+===============
 
-Only ``make check-rail-em`` on the layouts and sign-off files of runs 24 and
-21, with the macro ports apart and joined, and ``make own-checks-fail`` were
-run. The other own checks and sign-off were not run. The resistance of the
-SRAM's own supply grid is not known, so the Metal5 pieces next to the middle
-trunks are bounded only by the two extremes of section 5. The split of a
-macro's current over its ports with the ports apart is assumed, and the Via4
-figures over the macros rest on that. The chip's TopMetal2 feed and the
-TopVia2 arrays onto the trunks are outside the block and not in the network.
+``make check-rail-em`` was run on the layouts and sign-off files of runs 24
+and 21, and on the ECO layout of section 6, where ``make check-supply-em`` and
+``make check-router-drc`` were also run. ``make own-checks-fail`` was run.
+Sign-off of the ECO layout ran only its grid, IR, DRC, LVS, routing and frozen
+checks, and the other own checks were not run on it. The kit's extra DRC rules
+and the Metal5 density were not checked, and the eight pieces add Metal5 where
+the macro straps already cover about half the area. The resistance of the
+SRAM's own supply grid is not known, so the Metal5 pieces next to the trunks
+are bounded only by the two extremes of section 5. The split of a macro's
+current over its ports with the ports apart is assumed, and the Via4 figures
+over the macros rest on that. The chip's TopMetal2 feed and the TopVia2 arrays
+onto the trunks are outside the block and not in the network.

@@ -192,7 +192,7 @@ class Nodes:
 # ------------------------------------------------------------------------------
 # Network of one net
 # ------------------------------------------------------------------------------
-def build_network(net, layout, lef, args, sheet, cut_ohms, powers, volts, sources):
+def build_network(net, layout, lef, args, sheet, cut_ohms, powers, volts, sources, joined):
     faults = []
     rail_layer = args.rail_layer
     conductors = Conductors()
@@ -370,7 +370,7 @@ def build_network(net, layout, lef, args, sheet, cut_ohms, powers, volts, source
 
     # The macro views give no resistance between the ports of one supply pin.
     # Joining them is the other extreme, and the one that the IR analysis takes.
-    if args.join_macro_pins:
+    if joined:
         first = {}
         for item in conductors.items:
             if item["kind"] == "macro" and len(item["nodes"]):
@@ -581,62 +581,47 @@ def ir_log(folder, net):
 
 
 # ------------------------------------------------------------------------------
-# Report of one net
+# Judged elements
 # ------------------------------------------------------------------------------
-def check_net(net, layout, lef, args, sheet, cut_ohms, powers, sources):
-    layers = lef["layers"]
-    started = time.time()
-    network, faults = build_network(net, layout, lef, args, sheet, cut_ohms, powers, args.volts, sources)
-    built = time.time()
-    drop, residual, iterations, edges = solve(network)
-    solved = time.time()
-    cells = sum(len(network["conductors"].items[number]["cells"]) for number in network["rails"])
+class Elements:
+    # Rail spans, strap pieces and via arrays of one solve, in network order
+    def __init__(self):
+        self.groups = []
+        self.currents = []
+        self.limits = []
 
-    print()
-    print(f"{net}: {network['count']} nodes, {len(edges[0])} resistors ({network['via_count']} via arrays), "
-          f"{len(network['tap_nodes'])} taps held, {cells} cells on {len(network['rails'])} rails folded into "
-          f"their rail spans")
-    print(f"  solve {iterations} iterations, largest node residual {residual:.2e} A (tolerance {TOLERANCE:.0e} A), "
-          f"network {built - started:.1f} s, solve {solved - built:.1f} s")
-    if residual > TOLERANCE or not np.isfinite(residual):
-        nodes, amps = isolated_load(network, edges)
-        reason = f"; {nodes} loaded nodes with {1e3 * amps:.3f} mA reach no tap" if nodes else ""
-        faults.append(f"{net} solve did not converge: residual {residual:.2e} A after {iterations} iterations, "
-                      f"over {TOLERANCE:.0e} A{reason}")
-        return faults, None
+    def add(self, layer, basis, currents, limits, where):
+        currents = np.atleast_1d(np.asarray(currents, dtype=float))
+        self.groups.append((layer, basis, len(currents), where))
+        self.currents.append(currents)
+        self.limits.append(np.broadcast_to(np.asarray(limits, dtype=float), currents.shape))
 
-    # Taps
+    def arrays(self):
+        sizes = np.array([group[2] for group in self.groups], dtype=np.int64)
+        owner = np.repeat(np.arange(len(self.groups)), sizes)
+        first = np.concatenate([[0], np.cumsum(sizes)[:-1]])
+        return np.concatenate(self.currents), np.concatenate(self.limits), owner, first
+
+    def describe(self, index, owner, first):
+        layer, basis, _, where = self.groups[owner[index]]
+        return layer, basis, where(index - first[owner[index]])
+
+
+def judged_elements(network, drop, edges, args, layers, sheet):
+    elements = Elements()
+    spans, worst = rail_spans(network, drop, sheet[args.rail_layer])
+    rail_limit = layers[args.rail_layer]["dc_density"]
+    for width in sorted({span["width"] for span in spans}):
+        chosen = [span for span in spans if span["width"] == width]
+        elements.add(args.rail_layer, f"{width:g} um", [1e3 * span["current"] for span in chosen],
+                     rail_limit * width,
+                     lambda index, chosen=chosen: f"({chosen[index]['x0']:.2f} to {chosen[index]['x1']:.2f}, "
+                                                  f"{chosen[index]['y']:.2f})")
+
     a, b, g = edges
-    print(f"  {'tap':<5} {'layer':<10} {'x um':>8} {'y um':>8} {'peak mA':>8} {'scaled mA':>9}")
-    tap_currents = []
-    for index, ((layer, x, y, *_), node) in enumerate(zip(network["taps"], network["tap_nodes"]), 1):
-        current = (g[a == node] * drop[b[a == node]]).sum() + (g[b == node] * drop[a[b == node]]).sum()
-        tap_currents.append(current)
-        print(f"  {index:<5} {layer:<10} {x:>8.2f} {y:>8.2f} {1e3 * current / args.scale:>8.2f} {1e3 * current:>9.2f}")
-    loads = network["loads"].sum()
-    print(f"  {'all':<5} {'':<10} {'':>8} {'':>8} {1e3 * sum(tap_currents) / args.scale:>8.2f} "
-          f"{1e3 * sum(tap_currents):>9.2f}  (cells and macros {1e3 * loads:.2f} mA scaled)")
-
-    # Worst of every layer
-    worst = {}
-
-    def keep(layer, basis, currents, limit, where):
-        shares = np.asarray(currents, dtype=float) / limit
-        index = int(np.argmax(shares))
-        entry = worst.setdefault(layer, {"share": -1.0, "over": 0})
-        entry["over"] += int((shares > args.derate).sum())
-        if shares[index] > entry["share"]:
-            entry.update(share=shares[index], basis=basis, current=float(np.asarray(currents)[index]), limit=limit,
-                         where=where(index))
-
-    spans, (worst_level, worst_at) = rail_spans(network, drop, sheet[args.rail_layer])
-    for span in spans:
-        keep(args.rail_layer, f"{span['width']:g} um", [1e3 * span["current"]],
-             layers[args.rail_layer]["dc_density"] * span["width"],
-             lambda _: f"({span['x0']:.2f} to {span['x1']:.2f}, {span['y']:.2f})")
+    flow = 1e3 * np.abs(g * (drop[a] - drop[b]))
     conductors = network["conductors"]
     offset = 0
-    flow = 1e3 * np.abs(g * (drop[a] - drop[b]))
     for number, pieces in network["wire_edges"]:
         item = conductors.items[number]
         if item["kind"] == "wire" and layers[item["layer"]]["dc_density"] is not None:
@@ -644,23 +629,83 @@ def check_net(net, layout, lef, args, sheet, cut_ohms, powers, sources):
                 spot = (item["spots"][index] + item["spots"][index + 1]) / 2
                 x, y = (spot, item["line"]) if item["axis"] == "x" else (item["line"], spot)
                 return f"({x:.2f}, {y:.2f})"
-            keep(item["layer"], f"{item['width']:g} um", flow[offset:offset + pieces],
-                 layers[item["layer"]]["dc_density"] * item["width"], where)
+            elements.add(item["layer"], f"{item['width']:g} um", flow[offset:offset + pieces],
+                         layers[item["layer"]]["dc_density"] * item["width"], where)
         offset += pieces
+
     stack_current = {}
     for via, current in zip(network["vias"], flow[offset:offset + network["via_count"]]):
         label = f"{via['cut']} macro" if via["macro"] else via["cut"]
-        keep(label, f"{via['cuts']} cuts", [current], layers[via["cut"]]["dc_density"] * via["cuts"],
-             lambda _: f"({via['at'][0]:.2f}, {via['at'][1]:.2f})")
+        elements.add(label, f"{via['cuts']} cuts", current, layers[via["cut"]]["dc_density"] * via["cuts"],
+                     lambda _, via=via: f"({via['at'][0]:.2f}, {via['at'][1]:.2f})")
         stack_current[(via["cut"], round(via["at"][0], 3), round(via["at"][1], 3))] = current / 1e3
+    return elements, spans, worst, stack_current
 
-    # Drop
+
+# ------------------------------------------------------------------------------
+# Report of one net
+# ------------------------------------------------------------------------------
+MODELS = (("apart", False), ("joined", True))
+
+
+def solve_model(net, name, joined, layout, lef, args, sheet, cut_ohms, powers, sources):
+    started = time.time()
+    network, faults = build_network(net, layout, lef, args, sheet, cut_ohms, powers, args.volts, sources, joined)
+    built = time.time()
+    drop, residual, iterations, edges = solve(network)
+    solved = time.time()
+    cells = sum(len(network["conductors"].items[number]["cells"]) for number in network["rails"])
+    print(f"  ports {name:<6}: {network['count']} nodes, {len(edges[0])} resistors ({network['via_count']} via "
+          f"arrays), {len(network['tap_nodes'])} taps held, {cells} cells on {len(network['rails'])} rails; "
+          f"{iterations} iterations, largest node residual {residual:.2e} A, network {built - started:.1f} s, "
+          f"solve {solved - built:.1f} s")
+    if residual > TOLERANCE or not np.isfinite(residual):
+        nodes, amps = isolated_load(network, edges)
+        reason = f"; {nodes} loaded nodes with {1e3 * amps:.3f} mA reach no tap" if nodes else ""
+        faults.append(f"{net} solve with the macro ports {name} did not converge: residual {residual:.2e} A after "
+                      f"{iterations} iterations, over {TOLERANCE:.0e} A{reason}")
+        return None, faults
+
+    a, b, g = edges
+    taps = []
+    for node in network["tap_nodes"]:
+        taps.append((g[a == node] * drop[b[a == node]]).sum() + (g[b == node] * drop[a[b == node]]).sum())
+    elements, spans, (worst_level, worst_at), stack_current = judged_elements(network, drop, edges, args,
+                                                                              lef["layers"], sheet)
     worst_node = float(drop.max())
     if worst_node > worst_level:
-        worst_level = worst_node
-    print(f"  worst drop {1e3 * worst_level:.3f} mV at 1.25 times peak, {1e3 * worst_level / args.scale:.3f} mV "
-          f"({100 * worst_level / args.scale / args.volts:.2f}%) at peak"
-          + (f", on the rail at ({worst_at[0]:.2f}, {worst_at[1]:.2f})" if worst_at and worst_level > worst_node else ""))
+        worst_level, worst_at = worst_node, None
+    return {"network": network, "drop": drop, "taps": taps, "elements": elements, "spans": spans,
+            "worst_drop": worst_level, "worst_at": worst_at, "stack_current": stack_current}, faults
+
+
+def check_net(net, layout, lef, args, sheet, cut_ohms, powers, sources):
+    layers = lef["layers"]
+    print()
+    print(f"{net}:")
+    models, faults = {}, []
+    for name, joined in MODELS:
+        model, model_faults = solve_model(net, name, joined, layout, lef, args, sheet, cut_ohms, powers, sources)
+        faults += [fault for fault in model_faults if fault not in faults]
+        if model is None:
+            return faults, None
+        models[name] = model
+    apart, joined = models["apart"], models["joined"]
+
+    # Taps under both models
+    print(f"  {'tap':<5} {'layer':<10} {'x um':>8} {'y um':>8} {'apart mA':>9} {'joined mA':>10}  (1.25 times peak)")
+    for index, (layer, x, y, *_) in enumerate(apart["network"]["taps"]):
+        print(f"  {index + 1:<5} {layer:<10} {x:>8.2f} {y:>8.2f} {1e3 * apart['taps'][index]:>9.2f} "
+              f"{1e3 * joined['taps'][index]:>10.2f}")
+    print(f"  {'all':<5} {'':<10} {'':>8} {'':>8} {1e3 * sum(apart['taps']):>9.2f} {1e3 * sum(joined['taps']):>10.2f}"
+          f"  (cells and macros {1e3 * apart['network']['loads'].sum():.2f} mA)")
+
+    # Drop under both models
+    for name, model in models.items():
+        level, spot = model["worst_drop"], model["worst_at"]
+        print(f"  worst drop, ports {name:<6}: {1e3 * level:.3f} mV at 1.25 times peak, {1e3 * level / args.scale:.3f} mV "
+              f"({100 * level / args.scale / args.volts:.2f}%) at peak"
+              + (f", on the rail at ({spot[0]:.2f}, {spot[1]:.2f})" if spot else ""))
     if args.ir:
         try:
             run_drop, run_share, run_volts = ir_log(args.ir, net)
@@ -670,22 +715,47 @@ def check_net(net, layout, lef, args, sheet, cut_ohms, powers, sources):
         except CheckError as error:
             faults.append(str(error))
 
-    # Present bound beside the solve
-    bound = compare_bound(net, network, drop, spans, stack_current, layout, lef, args, sheet, powers, faults)
+    # Present bound beside the solve with the ports apart
+    bound = compare_bound(net, apart["network"], apart["drop"], apart["spans"], apart["stack_current"], layout, lef,
+                          args, sheet, powers, faults)
 
-    print(f"  {'layer':<14} {'limit':>10} {'solved mA':>9} {'limit mA':>9} {'share':>7} {'over':>5} "
-          f"{'bound':>7}  at")
-    order = [name for name in layers if name in worst or f"{name} macro" in worst]
-    for layer in [label for name in order for label in (name, f"{name} macro") if label in worst]:
-        entry = worst[layer]
+    # Each element takes the worse of its two shares
+    apart_current, limit, owner, first = apart["elements"].arrays()
+    joined_current, joined_limit, joined_owner, _ = joined["elements"].arrays()
+    if len(joined_current) != len(apart_current) or not np.array_equal(owner, joined_owner) \
+            or not np.allclose(limit, joined_limit):
+        raise CheckError(f"{net}: the two models do not give the same elements")
+    apart_share, joined_share = apart_current / limit, joined_current / limit
+    share = np.maximum(apart_share, joined_share)
+    groups = apart["elements"].groups
+    labels = np.array([groups[index][0] for index in owner])
+
+    print(f"  {'layer':<14} {'limit':>10} {'limit mA':>9} {'apart mA':>9} {'apart':>7} {'joined mA':>9} "
+          f"{'joined':>7} {'over':>5} {'bound':>7}  at")
+    order = [name for name in layers if name in labels or f"{name} macro" in labels]
+    for layer in [label for name in order for label in (name, f"{name} macro") if label in labels]:
+        members = np.flatnonzero(labels == layer)
+        index = int(members[np.argmax(share[members])])
+        _, basis, where = apart["elements"].describe(index, owner, first)
+        over = int((share[members] > args.derate).sum())
         beside = bound.get(layer) if bound else None
-        print(f"  {layer:<14} {entry['basis']:>10} {entry['current']:>9.3f} {entry['limit']:>9.3f} "
-              f"{100 * entry['share']:>6.1f}% {entry['over']:>5} "
-              f"{'-' if beside is None else format(100 * beside, '.1f') + '%':>7}  {entry['where']}")
-        if entry["share"] > args.derate:
-            faults.append(f"{net} {layer} at {100 * entry['share']:.1f}% of its limit on the solved currents, "
+        print(f"  {layer:<14} {basis:>10} {limit[index]:>9.3f} {apart_current[index]:>9.3f} "
+              f"{100 * apart_share[index]:>6.1f}% {joined_current[index]:>9.3f} {100 * joined_share[index]:>6.1f}% "
+              f"{over:>5} {'-' if beside is None else format(100 * beside, '.1f') + '%':>7}  {where}")
+        if share[index] > args.derate:
+            model = "joined" if joined_share[index] >= apart_share[index] else "apart"
+            faults.append(f"{net} {layer} at {100 * share[index]:.1f}% of its limit with the macro ports {model}, "
                           f"over {100 * args.derate:.0f}%")
-    return faults, {"taps": tap_currents, "drop": worst_level}
+
+    # Every element over the limit, worst first
+    over = np.flatnonzero(share > args.derate)
+    for index in over[np.argsort(-share[over])][:20]:
+        layer, basis, where = apart["elements"].describe(index, owner, first)
+        print(f"  over   {layer:<14} {basis:>10} apart {100 * apart_share[index]:5.1f}%  joined "
+              f"{100 * joined_share[index]:5.1f}%  {where}")
+    if len(over) > 20:
+        print(f"  over   {len(over) - 20} more elements")
+    return faults, {"taps": (apart["taps"], joined["taps"])}
 
 
 def compare_bound(net, network, drop, spans, stack_current, layout, lef, args, sheet, powers, faults):
@@ -810,8 +880,6 @@ def main():
     parser.add_argument("--derate", type=float, default=0.60, help="allowed share of DCCURRENTDENSITY")
     parser.add_argument("--rail-layer", default="Metal1")
     parser.add_argument("--macro-via", default="Via4")
-    parser.add_argument("--join-macro-pins", action="store_true",
-                        help="join all ports of each macro supply pin into one node")
     args = parser.parse_args()
     args.stack_vias = ["Via1", "Via2", "Via3", "Via4"]
     started = time.time()
@@ -835,7 +903,8 @@ def main():
     print(f"read   {args.def_file}, {len(layout['components'])} instances")
     print(f"read   {args.power}: {len(powers)} instances, current {args.scale:g} x P / {args.volts:g} V")
     print(f"limit  {100 * args.derate:.0f}% of DCCURRENTDENSITY on the solved currents")
-    print(f"macro  ports of each supply pin {'joined into one node' if args.join_macro_pins else 'joined by the grid only'}")
+    print("macro  each element judged with the ports of a macro supply pin apart (joined by the grid only) and "
+          "joined into one node, at the worse of the two")
 
     faults = []
     for net in args.net or ["VDD", "VSS"]:
@@ -854,7 +923,7 @@ def main():
     if faults:
         return 1
     print(f"rail_em: PASS every rail span and via array within {100 * args.derate:.0f}% at {args.scale:g} times peak "
-          "on the solved network")
+          "on the solved network, with the macro ports apart and joined")
     return 0
 
 
