@@ -13,7 +13,8 @@ Leros-IME Design Review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Each finding was shown with a failing case, and
 every fix is part of the Leros-IME Specification. Rows S1 to S5 are later
-cases of the same kind. The findings are given in the table below, with the
+cases of the same kind, and rows E1 to E7 are findings on the released
+repository and layouts, settled in release 1.2. The findings are given in the table below, with the
 testbench run or run record that covers each.
 
 =======  ====================================================  ==========  ============================================  ==============================
@@ -110,4 +111,32 @@ S5       An MBIST start between frames, with the first         minor       No RT
          with the run would start that frame's search on the               Interface Specification gives the start as    record Checks of Review Cases
          test patterns once enable is set, and offer its                   the third or fourth ``clk`` edge after        S3 to S5.
          result.                                                           Update-DR.
+E1       Release 1.1 changed ``rtl/`` under a lifted freeze    serious     The tree holds the frozen design again and    Records ECO Sources as Patches
+         and rebuilt its base from the history, so a                       rebuilds run 21's DEF. The change stands as   on the Frozen Tree and Release
+         checkout's RTL did not describe the layout that                   patches in ``eco/``, applied to a copy, with  1.2; CI steps eco-source and
+         ``make base`` built, and the ECO had no sign-off                  its own sign-off configuration, ``[frozen]``  rtl-signoff-eco.
+         configuration of its own.                                         table and goals.
+E2       The ECO left seven cells of release 1.0 without a     minor       The patch stage removes every cell whose      Own check dead_cells (fails on
+         load: the buffer behind the tie cell of the frame                 output reaches no register, macro or port,    release 1.1), record Cells Left
+         bits and the old data path of ``rdata_q[16]``.                    and the ``[frozen]`` table lists them.        without a Load by the ECO.
+E3       The rail EM bound assumed the drawn rails stiffer     serious     The rails are solved as drawn under both      Own check rail_em, record Rail
+         than the IR run's network. Solved, a third of the                 macro supply models, and the ECO widens the   EM on the Solved Supply
+         spans exceed their bound, and with the macro supply               strap pieces at the trunk ends to 9 um.       Network.
+         ports joined a 4 um Metal5 strap by the middle south
+         trunk reads 73.6% of its DC limit.
+E4       The hand-off Liberty and SDC gave sign-off's slack    serious     Each corner's views are written in a session  views-check (every port group,
+         only with all corners loaded. One corner at a time,               of their own with the port delays as          mode and corner within 5 ps),
+         port paths differed by up to 145 ps, and the                      numbers, exception reasons as comments, in    record Hand-off Views, One
+         exceptions lost their reasons.                                    sign-off's own timer.                         Corner a Time.
+E5       The specification names ``sg13g2_buf_4`` at           minor       No layout change. The shift round's hold      Specification, section 14.
+         ``u_lite_buf``, and the layout has a delay cell                   repair resized the cell to meet the output
+         there.                                                            hold of ``axil_aclk`` in shift, and every
+                                                                           mode is timed with it. The specification
+                                                                           now says so.
+E6       The clock rule check did not judge pin access,        minor       Pin access within 1.44 um, spacing from the   Own check clock_ndr and its
+         spacing tables or via cuts.                                       LEF's table and two cuts at trunk layer       four bad inputs, record Trunk
+                                                                           changes are judged.                           Rule after the ECO.
+E7       A final-vector count that survived a core reset was   minor       The core_reset run holds the first row's      Bench run core_reset, fails on
+         caught only by the watchdog.                                      row-end transfer and needs the first result   tests/cases/core_reset/
+                                                                           of row 1 meanwhile.                           fv_count_kept.patch.
 =======  ====================================================  ==========  ============================================  ==============================

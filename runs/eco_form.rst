@@ -30,15 +30,15 @@ frames run's check of enable at every frame change, the transfer check of
 a core reset, and the case folder taken from ``+cases``. The change of
 release 1.1 stands in two patches, listed in the table below.
 
-===============================  ==========================================================
-Patch                            Files
-===============================  ==========================================================
-``eco/frame_number_rtl.patch``   ``axil_regs.sv``, ``correction.sv``, ``leros_ime.sv``,
-                                 ``leros_ime_pkg.sv``, ``search_ctrl.sv``
-``eco/frame_number_bench.patch`` the model and its two case generators, ``leros_ime_tb.sv``
-                                 (frame_wrap run, layout revision 1), ``result_checker.sv``,
-                                 the correction and register-file unit benches, the manifest
-===============================  ==========================================================
+==================================  ==========================================================
+Patch                               Files
+==================================  ==========================================================
+``eco/frame_number_rtl.patch``      ``axil_regs.sv``, ``correction.sv``, ``leros_ime.sv``,
+                                    ``leros_ime_pkg.sv``, ``search_ctrl.sv``
+``eco/frame_number_bench.patch``    the model and its two case generators, ``leros_ime_tb.sv``
+                                    (frame_wrap run, layout revision 1), ``result_checker.sv``,
+                                    the correction and register-file unit benches, the manifest
+==================================  ==========================================================
 
 ``make eco-source`` copies the RTL, bench, model, cases and manifest to
 ``build/eco/src``, applies both patches with ``patch -p1 --fuzz=0``, fails on
