@@ -272,8 +272,25 @@ $(ECO_FLOW)/eco_5_trunk.odb: $(ECO_FLOW)/eco_4_repair.odb flow/trunk_eco.tcl scr
 
 release-eco: $(ECO_FLOW)/eco_5_trunk.odb
 
-$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/eco_5_trunk.odb flow/finish.tcl $(BACK_END_SCRIPTS)
-	FLOW_DIR=$(ECO_FLOW) ROUTED=eco_5_trunk $(call layout,flow/finish.tcl) 2>&1 | tee $(ECO_LOGS)/6_final.log
+# The router puts single-cut vias on the trunks, so the kit's two-cut vias
+# are swapped in where they keep the rule. The second pass keeps one cut
+# wherever the router's check marks the first.
+$(ECO_FLOW)/eco_6_cuts.odb: $(ECO_FLOW)/eco_5_trunk.odb flow/trunk_cuts.tcl scripts/trunk_cuts.py scripts/clock_ndr.py \
+                            $(BACK_END_SCRIPTS)
+	rm -f $(ECO_FLOW)/eco_6_cuts.json $(ECO_FLOW)/reports/eco_6_cuts_*.drc.rpt
+	for pass in 1 2; do \
+	    markers=$$(test $$pass = 1 || echo --markers $(ECO_FLOW)/reports/eco_6_cuts_1.drc.rpt); \
+	    $(CHECK_PYTHON) scripts/trunk_cuts.py --def $(ECO_FLOW)/eco_5_trunk.def $(CHECK_LEF_ARGS) \
+	        $(foreach root,$(CLOCK_ROOTS),--root $(root)) --state $(ECO_FLOW)/eco_6_cuts.json $$markers \
+	        --tcl $(ECO_FLOW)/eco_6_cuts_$$pass.tcl 2>&1 | tee $(ECO_LOGS)/eco_6_cuts_$$pass.log || exit 1; \
+	    FLOW_DIR=$(ECO_FLOW) ECO_FROM=eco_5_trunk ECO_TO=eco_6_cuts_$$pass TRUNK_CUTS=$(ECO_FLOW)/eco_6_cuts_$$pass.tcl \
+	        SDC=constraints/func.sdc $(call layout,flow/trunk_cuts.tcl) > $(ECO_LOGS)/eco_6_cuts_$$pass.layout.log 2>&1 || exit 1; \
+	done
+	$(CHECK_PYTHON) scripts/router_violations.py --report $(ECO_FLOW)/reports/eco_6_cuts_2.drc.rpt | tee $(ECO_LOGS)/eco_6_cuts_drc.log
+	cp $(ECO_FLOW)/eco_6_cuts_2.odb $@; cp $(ECO_FLOW)/eco_6_cuts_2.def $(ECO_FLOW)/eco_6_cuts.def
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/eco_6_cuts.odb flow/finish.tcl $(BACK_END_SCRIPTS)
+	FLOW_DIR=$(ECO_FLOW) ROUTED=eco_6_cuts $(call layout,flow/finish.tcl) 2>&1 | tee $(ECO_LOGS)/6_final.log
 
 $(ECO_GDS): $(ECO_FLOW)/6_final.odb flow/stream.py
 	$(STREAM_PYTHON) flow/stream.py --settings flow/settings.tcl --def $(ECO_FLOW)/6_final.def --gds $@ \

@@ -390,3 +390,110 @@ end-of-line rules are left to DRC. Macro obstructions enter the table at
 their drawn width. The cut count rests on the LEF's DC current limits, and the
 clock's RMS current in the trunks was not computed. Pin access is measured in
 plan view from the pin's own shapes on any layer.
+
+12. Trunk ECO on the new rules
+==============================
+
+The ECO layout may route its nets again, so it was tried as the place to
+bring the trunks onto the new rules, while the release 1.0 stages stay as
+they are. Every trial below was made at four threads on copies of the ECO
+databases of run 24 (``eco_4_repair`` and ``eco_5_trunk``), and none is a
+numbered run.
+
+The router cannot place two-cut vias itself. The kit's technology LEF defines
+eight two-cut vias on each of Via1 to Via4 (``Via2_DC1B`` to ``Via4_DC2R``).
+With the 24 of Via2 to Via4 added to ``clock_trunk`` in the database, the 308
+trunks were routed again from ``eco_4_repair`` in 19 s without a violation,
+and not one of those vias was used. The new routes also gave more faults of
+the old rules (22 narrow wire pieces and 48 spacing faults). A minimum of two cuts in the rule was
+ignored as well, and the router's log says that it does not check it. Both
+trials are described in Tool Log Excerpts, section 3.
+
+Routing the offenders again did not mend the spacing and pin access either.
+A trial copy of the clock rule check also listed every trunk whose pin
+access reaches past 1.44 um, and every trunk off the table spacing with its
+neighbour, for the trunk rounds. The rounds with that list did not converge,
+from ``eco_4_repair`` (six rounds, 6 min 16 s) or after ``eco_5_trunk``
+(stopped after three rounds):
+
+- ``clknet_7_47__f_clk`` kept the same access via, 2.085 um from its pin, in
+  every round.
+- The pair ``clknet_2_0_0_clk`` and ``clknet_2_1_0__000919_`` came back at
+  0.440 um in the second round after ``eco_5_trunk``, because the rule holds
+  one spacing of 0.42 um. A rule spacing of 0.48 um on Metal2 to Metal5
+  separated them, but the router then tapered other trunks whose wires kept
+  0.42 um.
+- ``net19702`` came within 1.44 um of its pin in the first round.
+
+The ECO's trunk stage was therefore left as it is, and the trial option was
+not kept.
+
+The cuts are now added after routing, in a stage of their own
+(``eco_6_cuts``) between the trunk stage and ``finish.tcl``. For each layer
+change of a trunk away from pins that has one cut where two are needed,
+``trunk_cuts.py`` ranks the kit's two-cut vias of that cut layer. Vias whose
+pads stay inside the net's rule-width wires come first, and the narrow upper
+pad (``DC1``) before the wide one. A via pad that leaves the wire must keep
+the doubled table spacing, so the script judges the swapped DEF with the
+clock rule check's own shape analysis and moves each failing via to its next
+choice, for up to five tries. A via also fails where its pad joins it to pin
+access that then reaches past 1.44 um. What still fails keeps its single cut.
+``trunk_cuts.tcl`` then draws the changed nets anew in the database, path by
+path as the DEF gives them, and runs the router's own DRC. A second pass
+keeps one cut at every via that a router marker touches, and the stage fails
+if the second pass leaves a marker.
+
+On a copy of the ``eco_5_trunk`` database of run 24 the passes gave the lines
+below. The router's DRC found 69 markers after the first pass and none after
+the second. Each pass took about 4 minutes, nearly all of it in the six shape
+analyses, and each database step took 4 s. Through make the stage and
+``finish.tcl`` took 8 min 12 s, and wrote the same final DEF byte for byte::
+
+    trunk_cuts: 3122 single-cut layer changes away from pins, 3122 with a two-cut via of the kit
+    trunk_cuts: try 5: 3122 two-cut vias, 205 off the rule
+    trunk_cuts: 2917 of 3122 layer changes get two cuts, 298 nets rewired
+    trunk_cuts: 69 router markers, 94 vias kept at one cut
+    trunk_cuts: try 5: 3028 two-cut vias, 205 off the rule
+    trunk_cuts: 2823 of 3122 layer changes get two cuts, 298 nets rewired
+
+The figures of the clock rule check on the final DEF of run 24 and on the
+DEF that ``finish.tcl`` wrote from the second pass are given in the table
+below.
+
+=========================  ===============  ===============  =========
+Rule                       Run 24           With two cuts    Limit
+=========================  ===============  ===============  =========
+Double width               4,760 wires,     4,760 wires,     0.400 um
+                           pass             pass
+Double table spacing       0.440 um, 2      0.440 um, 2      0.480 um
+                           faults           faults
+Pin access reach           3.230 um,        3.230 um,        1.44 um
+                           5 shapes         5 shapes
+Pin access spacing         0.180 um, pass   0.180 um, pass   0.180 um
+Layer changes with one     3,122 of 3,136   299 of 2,832     none
+cut where two are needed
+=========================  ===============  ===============  =========
+
+The count of judged layer changes fell by 304. Those are two-cut vias on top
+of a via stack from a pin, whose pads leave the rule-width wire and join the
+stack's pin access within 1.44 um of the pin. The check counts such a layer
+change as pin access, which may keep one cut. The width, spacing and pin
+access figures are those of run 24 to the last digit.
+
+The router's DRC of the final database found no marker. The router also
+warned that metal lies inside the spacing of the trunk rule at 42 places,
+which its check does not count, and these were not traced. The timing of the
+flow's own constraints in func, mbist and shift (extracted parasitics, both
+corners) gave the same worst setup and hold slack to the picosecond before
+and after the swap. This is the flow's view, not the sign-off's.
+
+The sign-off command's frozen check was run alone on the result, with a copy
+of the ECO configuration that points at it. It passed, with
+``nets_rerouted`` at 750 against 453 in run 24. The ECO's goal of at most 600
+rerouted nets does not hold, because every one of the 298 rewired trunk nets
+now counts. The goal must be raised with a reason, or the swap dropped.
+
+The full sign-off, GDS, KLayout DRC, LVS and antenna checks were not run on
+the result, and the pair of trunks at 0.440 um and the pin access of
+``net19702`` and ``clknet_7_47__f_clk`` remain open. The figures in
+``signoff/pending`` stay those of run 24.
