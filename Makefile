@@ -536,7 +536,7 @@ VIEW_CORNERS     := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES       := func mbist shift
 VIEW_CASES       := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 VIEW_RAILS       := VDD VSS
-VIEW_SCRIPTS     := flow/views_open.tcl flow/settings.tcl
+VIEW_SCRIPTS     := flow/views_open.tcl flow/views_table.tcl flow/settings.tcl
 
 VIEW_SPEF        := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/$(DESIGN)_$(corner).spef)
 VIEW_LIB         := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN)_$(corner).lib)
@@ -590,7 +590,8 @@ $(VIEWS)/lib/$(DESIGN)_func_%.sdc: $(VIEWS)/constraints/$(DESIGN)_func_%.sdc
 
 $(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEWS)/spef/$(DESIGN)_%.spef $(VIEWS)/lib/$(DESIGN)_func_%.sdc $(VIEW_LAYOUT) \
         flow/views_corner.tcl $(VIEW_SCRIPTS)
-	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* $(call view_timing,flow/views_corner.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_$*.log
+	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_MODEL_SDC=$(word 2,$^) VIEW_MODEL=$@ \
+	    $(call view_timing,flow/views_corner.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_$*.log
 
 # ------------------------------------------------------------------------------
 # Port slack of the written constraints against sign-off
@@ -611,7 +612,29 @@ $(VIEWS)/reports/sdc_slack.txt: flow/compare_slack.py $(VIEW_SIGNOFF)/report.jso
 	    > $@ || { grep FAIL $@; exit 1; }
 	@tail -n 1 $@
 
-views-check: $(VIEWS)/reports/sdc_slack.txt
+# ------------------------------------------------------------------------------
+# Port slack of the timing models against sign-off
+# ------------------------------------------------------------------------------
+# Each model is read as the one cell of a wrapper written at run time, under
+# the clocks and port budgets of its corner's functional file.
+VIEW_MODEL_SCRIPTS := flow/views_model.tcl flow/views_table.tcl flow/settings.tcl
+
+$(VIEW_CHECK)/%_model.txt: $(VIEWS)/lib/$(DESIGN)_%.lib $(VIEWS)/lib/$(DESIGN)_func_%.sdc $(VIEW_MODEL_SCRIPTS) | $(VIEW_LOGS)
+	mkdir -p $(VIEW_CHECK)/model
+	VIEW_CORNER=$* VIEW_MODEL=$< VIEW_MODEL_SDC=$(word 2,$^) VIEW_MODEL_DIR=$(VIEW_CHECK)/model VIEW_SLACK=$@ \
+	    $(call view_timing,flow/views_model.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_model_$*.log
+
+$(VIEWS)/reports/model_slack.txt: flow/compare_slack.py $(VIEW_SIGNOFF)/report.json \
+        $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/func_$(corner)_groups.txt $(VIEW_CHECK)/$(corner)_model.txt)
+	@test $(VIEW_SIGNOFF)/report.json -nt $(VIEW_FLOW)/6_final.def || \
+	    { echo "views: $(VIEW_SIGNOFF)/report.json is older than the final layout, run make signoff"; exit 1; }
+	mkdir -p $(@D)
+	$(PYTHON) flow/compare_slack.py --label views_model --limit-ps 5 --signoff $(VIEW_SIGNOFF) \
+	    $(foreach corner,$(VIEW_CORNERS),--view func $(corner) $(VIEW_CHECK)/func_$(corner)_groups.txt $(VIEW_CHECK)/$(corner)_model.txt) \
+	    > $@ || { grep FAIL $@; exit 1; }
+	@tail -n 1 $@
+
+views-check: $(VIEWS)/reports/sdc_slack.txt $(VIEWS)/reports/model_slack.txt
 
 # The functional constraints of the slow corner without their derates must
 # fail the comparison
@@ -627,6 +650,25 @@ views-check-fail: $(VIEWS)/constraints/$(DESIGN)_func_slow_1p08V_125C.sdc $(VIEW
 	    echo "views_slack: PASSED on its bad input, see $(VIEW_BAD)_compare.txt"; exit 1; \
 	else \
 	    echo "views_slack: fails as it must: $$(grep -c FAIL $(VIEW_BAD)_compare.txt) rows, first $$(grep -m 1 FAIL $(VIEW_BAD)_compare.txt | cut -d " " -f 3-)"; \
+	fi
+
+# The slow model written with the driving cells left in must fail the model
+# comparison
+VIEW_BAD_MODEL := $(VIEW_CHECK)/driven_slow_1p08V_125C
+
+views-check-fail: $(VIEW_BAD_MODEL)_compare.txt
+
+$(VIEW_BAD_MODEL)_compare.txt: $(VIEWS)/constraints/$(DESIGN)_func_slow_1p08V_125C.sdc $(VIEWS)/lib/$(DESIGN)_func_slow_1p08V_125C.sdc \
+        $(VIEWS)/spef/$(DESIGN)_slow_1p08V_125C.spef $(VIEW_CHECK)/func_slow_1p08V_125C_groups.txt flow/views_corner.tcl $(VIEW_MODEL_SCRIPTS)
+	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=slow_1p08V_125C VIEW_MODEL_SDC=$< VIEW_MODEL=$(VIEW_BAD_MODEL).lib \
+	    $(call view_timing,flow/views_corner.tcl) > $(VIEW_BAD_MODEL).log 2>&1
+	VIEW_CORNER=slow_1p08V_125C VIEW_MODEL=$(VIEW_BAD_MODEL).lib VIEW_MODEL_SDC=$(word 2,$^) VIEW_MODEL_DIR=$(VIEW_BAD_MODEL) \
+	    VIEW_SLACK=$(VIEW_BAD_MODEL).txt $(call view_timing,flow/views_model.tcl) >> $(VIEW_BAD_MODEL).log 2>&1
+	@if $(PYTHON) flow/compare_slack.py --label views_model --limit-ps 5 --signoff $(VIEW_SIGNOFF) \
+	        --view func slow_1p08V_125C $(VIEW_CHECK)/func_slow_1p08V_125C_groups.txt $(VIEW_BAD_MODEL).txt > $@; then \
+	    echo "views_model: PASSED on its bad input, see $@"; exit 1; \
+	else \
+	    echo "views_model: fails as it must: $$(grep -c FAIL $@) rows, first $$(grep -m 1 FAIL $@ | cut -d " " -f 3-)"; \
 	fi
 
 # ------------------------------------------------------------------------------

@@ -186,6 +186,8 @@ Crosstalk       ``reports/crosstalk.txt``                  Own check of crosstal
                                                            reset pin, worst nets first (specification, 15.6)
 SDC check       ``reports/sdc_slack.txt``                  Port slack of the written constraints against
                                                            sign-off's, per mode, corner and port group
+Model check     ``reports/model_slack.txt``                Port slack of each timing model as the one cell of
+                                                           a wrapper against sign-off's, per corner and group
 ==============  =========================================  ====================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
@@ -207,7 +209,15 @@ delay to every input arc before the chip adds its own driver. Each output has
 one clock-to-output arc. The models give no arc to a port whose paths start
 or end on the divided clock, which leaves the AXI4-Lite ports and
 ``scan_out[9]`` without timing, and they hold no minimum period or pulse
-width. The chip must time those ports with the written constraints.
+width.
+
+The models do not give sign-off's port slack. The model writer leaves the
+block's 5% OCV derate out of every arc, so that in the model check every port
+group is optimistic by 80 to 110 ps at the fast corner and by 170 to 400 ps
+at the slow one (run record Hand-off Views, One Corner a Time, section 6).
+``make views-check`` fails on them for that reason. The chip must time the
+block's ports with the written constraints, not with the models, until this
+is settled.
 
 The PDK's extraction rules hold one nominal model. The typical SPEF file is
 that extraction, and the slow and fast files scale its capacitance by 1.12

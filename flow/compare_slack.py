@@ -121,6 +121,7 @@ def main():
                         metavar=("MODE", "CORNER", "GROUPS", "TABLE"),
                         help="mode, corner, port group list and slack table of the written views")
     parser.add_argument("--limit-ps", type=float, default=5.0)
+    parser.add_argument("--label", default="views_slack", help="name that starts each verdict line")
     args = parser.parse_args()
 
     faults = []
@@ -128,7 +129,7 @@ def main():
         with open(os.path.join(args.signoff, "report.json")) as handle:
             report = json.load(handle)
     except (OSError, ValueError) as error:
-        print(f"views_slack: FAIL cannot read report.json of {args.signoff}: {error}")
+        print(f"{args.label}: FAIL cannot read report.json of {args.signoff}: {error}")
         return 1
 
     print(f"{'mode':<6} {'corner':<16} {'group':<28} {'check':<6} {'sign-off ns':>11} {'view ns':>9} "
@@ -167,13 +168,13 @@ def main():
 
     print()
     for fault in faults:
-        print(f"views_slack: FAIL {fault}")
+        print(f"{args.label}: FAIL {fault}")
     if faults:
         return 1
     if not compared:
-        print("views_slack: FAIL no port group was compared")
+        print(f"{args.label}: FAIL no port group was compared")
         return 1
-    print(f"views_slack: PASS {compared} port group figures within {args.limit_ps:g} ps of sign-off")
+    print(f"{args.label}: PASS {compared} port group figures within {args.limit_ps:g} ps of sign-off")
     return 0
 
 

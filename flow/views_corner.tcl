@@ -6,11 +6,11 @@
 # at the chip.
 source flow/views_open.tcl
 
-read_sdc $views/lib/${design}_func_$corner.sdc
+read_sdc $::env(VIEW_MODEL_SDC)
 read_parasitics
 
 report_worst_slack -max
 report_worst_slack -min
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
-    $views/lib/${design}_$corner.lib
+    $::env(VIEW_MODEL)

@@ -81,6 +81,19 @@ a table that is missing or unfinished. It also fails when the worst output
 row of sign-off's table differs from the ``output_setup`` or ``output_hold``
 item of ``report.json``.
 
+The same target checks the timing models. Each model is read as the one cell
+of a wrapper that is written at run time into the views' check folder, with a
+pin-only LEF for the linker. The wrapper takes the clocks, their uncertainty,
+the port delays and the loads of the corner's
+``lib/leros_ime_func_CORNER.sdc``. The derates are left out, because the
+block's variation belongs inside the model. A clock defined on an inner pin
+moves to the model pin that it reaches (``lite_clk`` to the model's
+``axil_aclk``). Where the model has no arc into that pin, the clock and
+every line that names it are left out, and its ports show as timed by
+sign-off only. The worst setup and hold of each port group are compared with
+sign-off's functional table of the corner, with the same 5 ps limit
+(``reports/model_slack.txt``).
+
 4 Results on Run 24
 ===================
 
@@ -148,6 +161,9 @@ After it, all 102 figures of the three modes equal sign-off's to within
 
     views_slack: PASS 102 port group figures within 5 ps of sign-off
 
+With the model check added, ``make -k -j3 views-check`` wrote the three
+models again, gave the same 102 figures and took 6 min 59 s.
+
 5 Checks on Bad Inputs
 ======================
 
@@ -159,12 +175,23 @@ on all 12 rows of the mode and corner::
 
 The files written by the layout tool also failed the comparison (section 4).
 
+``make views-check-fail`` also writes the slow model under the functional
+file with its driving cells left in and compares it in the wrapper. The
+comparison failed as it must::
+
+    views_model: fails as it must: 12 rows, first func slow_1p08V_125C axil_aw* axil_w* axil_b* axil_ara* axil_arv* axil_arr* axil_r* hold: timed by sign-off only
+
+The correct models fail as well (section 6), so this shows only that a bad
+model does not pass. The driving cells moved the streams setup figure from
++173.4 ps to +271.2 ps and the streams hold figure from +207.4 ps to
++138.4 ps, so the wrapper does see the input driver.
+
 6 Timing Models
 ===============
 
-The timing models are written by sign-off's timer as well, and they differ
-from the layout tool's in what they hold. The arc counts of the slow model
-are given in the table below.
+The timing models are written by sign-off's timer as well. The arc counts of
+the slow model are given in the table below, against the layout tool's model
+of release 1.1.
 
 ============================================  ===========  ================
 Arcs                                          Layout tool  Sign-off's timer
@@ -175,13 +202,91 @@ AXI4-Lite data and handshake ports            144          0
 Minimum period and pulse width of the clocks  4            0
 ============================================  ===========  ================
 
-The layout tool writes an early and a late arc for each output, and sign-off's
-timer one. Sign-off's timer gives no arc to a port whose paths start or end on
-the divided clock (``lite_clk`` or ``axil_aclk``). The AXI4-Lite ports have
-none, and neither has ``scan_out[9]``, whose worst functional path starts at
-``u_axil_regs/rvalid_q``. The layout tool related these arcs to ``clk``. A
-chip that needs the AXI4-Lite timing of the block must take it from the
-written constraints until this is settled.
+The model check of section 3 fails at every corner and in every port group.
+Its figures are given in the table below, in ns, with the model's difference
+from sign-off in ps.
+
+=================  ==============  ======  =========  =========  ===========
+Corner             Group           Check   Sign-off   Model      Difference
+=================  ==============  ======  =========  =========  ===========
+slow_1p08V_125C    streams         setup   0.342      0.516      +173.4
+slow_1p08V_125C    streams         hold    0.700      0.907      +207.4
+slow_1p08V_125C    final vectors   setup   0.679      0.862      +183.6
+slow_1p08V_125C    final vectors   hold    0.498      0.732      +233.8
+slow_1p08V_125C    results         setup   0.904      1.226      +321.6
+slow_1p08V_125C    results         hold    0.738      0.962      +223.7
+slow_1p08V_125C    AXI4-Lite       setup   2.634      no arc
+slow_1p08V_125C    AXI4-Lite       hold    0.450      no arc
+slow_1p08V_125C    scan and test   setup   0.758      1.162      +404.4
+slow_1p08V_125C    scan and test   hold    0.576      0.839      +263.0
+slow_1p08V_125C    TAP             setup   13.503     13.142     -361.1
+slow_1p08V_125C    TAP             hold    25.986     0.834      -25151.5
+typ_1p20V_25C      streams         setup   1.810      1.924      +114.2
+typ_1p20V_25C      streams         hold    0.354      0.516      +161.6
+typ_1p20V_25C      final vectors   setup   2.036      2.153      +116.3
+typ_1p20V_25C      final vectors   hold    0.295      0.433      +138.5
+typ_1p20V_25C      results         setup   2.268      2.453      +185.4
+typ_1p20V_25C      results         hold    0.422      0.556      +134.1
+typ_1p20V_25C      AXI4-Lite       setup   4.407      no arc
+typ_1p20V_25C      AXI4-Lite       hold    0.259      no arc
+typ_1p20V_25C      scan and test   setup   1.865      2.055      +190.0
+typ_1p20V_25C      scan and test   hold    0.322      0.480      +157.8
+typ_1p20V_25C      TAP             setup   14.008     13.760     -248.8
+typ_1p20V_25C      TAP             hold    25.553     0.480      -25072.7
+fast_1p32V_m40C    streams         setup   2.643      2.726      +83.1
+fast_1p32V_m40C    streams         hold    0.136      0.236      +100.8
+fast_1p32V_m40C    final vectors   setup   2.830      2.909      +79.2
+fast_1p32V_m40C    final vectors   hold    0.176      0.258      +82.0
+fast_1p32V_m40C    results         setup   3.040      3.148      +107.6
+fast_1p32V_m40C    results         hold    0.251      0.331      +79.9
+fast_1p32V_m40C    AXI4-Lite       setup   5.382      no arc
+fast_1p32V_m40C    AXI4-Lite       hold    0.137      no arc
+fast_1p32V_m40C    scan and test   setup   2.472      2.567      +95.2
+fast_1p32V_m40C    scan and test   hold    0.181      0.275      +94.5
+fast_1p32V_m40C    TAP             setup   14.309     14.077     -232.2
+fast_1p32V_m40C    TAP             hold    25.317     0.292      -25025.1
+=================  ==============  ======  =========  =========  ===========
+
+Two faults of the model writer account for most of it.
+
+- The writer leaves the OCV derates out. The fast model written without the
+  two ``set_timing_derate`` lines is identical to the one written with them,
+  byte for byte. The models are therefore optimistic by 80 to 110 ps at the
+  fast corner and by 170 to 400 ps at the slow one, which scales with the
+  clock latency and path delay that the 5% is taken of. With the derates
+  applied to the wrapper as well, the output setup figures at the fast corner
+  came within 6.5 ps (results) and 2.6 ps (scan and test), while the input
+  checks kept their difference, because a derate does not scale a setup or
+  hold constraint.
+- The writer relates an arc only to a clock that is defined on a port.
+  ``lite_clk`` is defined on the divider's buffer
+  (``u_clock_reset/u_lite_buf/X``), so no AXI4-Lite port and not
+  ``scan_out[9]`` get an arc. For the forwarded clock ``axil_aclk``, which is
+  defined on its port, the writer relates the port to itself, and the timer's
+  Liberty reader drops that arc again::
+
+      [WARNING STA-1212] leros_ime_slow_1p08V_125C.lib line 138, timing group from output port.
+
+  The wrapper then has no path from ``clk`` to ``axil_aclk``, and with the
+  lite clocks moved there the timer searched without end. The check now
+  leaves those clocks out, so the AXI4-Lite group fails as timed by sign-off
+  only.
+
+The reader's refusal of timing groups from an output port also rules out
+arcs related to ``axil_aclk``, which is where the divided clock crosses the
+boundary. Arcs related to ``clk`` check a transfer from ``axil_aclk`` at the
+next ``clk`` edge, 7.5 ns after launch, where the block captures 15 ns after
+it. Such arcs give sign-off's figures only with their setup values moved by
+one core period or with a multicycle path at the chip, and neither was
+written. The TAP group differs by 232 to 361 ps in setup and by about 25 ns
+in hold, which was not diagnosed.
+
+No approach that gives the AXI4-Lite ports their arcs was completed, so the
+models do not meet the 5 ps limit in any group. The chip must take the
+block's port timing from the written constraints of section 4 until a model
+writer that keeps the derates and the divided clock is found. The layout
+tool's writer related the AXI4-Lite arcs to ``clk``, and its models were not
+put through the wrapper check.
 
 7 Reports
 =========
@@ -196,7 +301,8 @@ with its verdict line, and the IR report gave::
 8 Not Run
 =========
 
-No timing model was timed in a chip context against sign-off. ``make views``
+The timing models were timed only in the one-instance wrapper, not in a
+chip, and only in the functional mode. ``make views``
 was not run in a plain checkout after ``make signoff``, only on the copies
 above. Recovery and removal, pulse width, slew and capacitance were not
 compared. No timer other than sign-off's has read the written files.
