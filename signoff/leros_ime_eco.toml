@@ -48,6 +48,9 @@ reason = "the fill gives way to the new cells, the sixteen new registers are new
 # ----------------------------------------------------------------------------
 # Bounds of the ECO
 # ----------------------------------------------------------------------------
+# About 230 nets are routed again by the patch stage, with the signal wires
+# beside the widened supply straps, a few by the repair and trunk rounds, and
+# 298 trunks by the stage that gives their vias a second cut.
 
 [[goal]]
 figure = "cells_added"
@@ -67,4 +70,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 500
+max    = 800
