@@ -306,24 +306,35 @@ eco-gds: $(ECO_GDS) $(ECO_PICTURE)
 # Sign-off
 # ------------------------------------------------------------------------------
 # Both layouts are rebuilt as far as they are stale, so from a clean checkout
-# this is the whole flow to GDS, the ECO included. The own checks read the IR
-# currents of their sign-off run, so each comes after its run. Every step
-# runs, whatever the one before gave.
+# this is the whole flow to GDS, the ECO included. The release 1.0 layout is
+# built first, and then its sign-off runs beside the ECO and the ECO's
+# sign-off. The own checks read the IR currents of their sign-off run, so
+# each comes after its run. Every step runs, whatever the one before gave.
+SIGNOFF_JOBS   ?= 6
 ECO_CHECK_VARS := FLOW=$(ECO_FLOW) CHECKS=$(ECO)/checks CHECK_CONFIG=signoff/$(DESIGN)_eco.toml \
                   SIGNOFF_OUT=$(BUILD)/signoff/$(DESIGN)_eco DESIGN_FILE=$(ECO_SRC)/design.json \
                   PLACED_DEF=$(FLOW)/3_3_place_detail.def
 
+.PHONY: signoff-main signoff-eco
+
 signoff-run: $(GDS)
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
 
 signoff-eco-run: $(ECO_GDS)
-	signoff run signoff/$(DESIGN)_eco.toml
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS)
 
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 
+signoff-main:
+	$(call run_checks,signoff-run own-checks,RELEASE 1.0 LAYOUT)
+
+signoff-eco:
+	$(call run_checks,signoff-eco-run own-checks-eco,ECO LAYOUT)
+
 signoff:
-	$(call run_checks,signoff-run own-checks signoff-eco-run own-checks-eco,MAKE SIGNOFF)
+	$(MAKE) --no-print-directory $(GDS)
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-main signoff-eco
 
 # ------------------------------------------------------------------------------
 # Full DRC decks and the stricter antenna deck
