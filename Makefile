@@ -599,10 +599,20 @@ $(VIEWS)/lib/$(DESIGN)_func_%.sdc: $(VIEWS)/constraints/$(DESIGN)_func_%.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEWS)/spef/$(DESIGN)_%.spef $(VIEWS)/lib/$(DESIGN)_func_%.sdc $(VIEW_LAYOUT) \
-        flow/views_corner.tcl $(VIEW_SCRIPTS)
+# The layout tool writes the model, because its writer carries the derates
+# into the port checks and relates the AXI4-Lite ports to clk. It leaves
+# them off the clock-to-output arcs, which get them afterwards.
+$(VIEW_CHECK)/model/$(DESIGN)_%_written.lib: $(VIEWS)/spef/$(DESIGN)_%.spef $(VIEWS)/lib/$(DESIGN)_func_%.sdc $(VIEW_LAYOUT) \
+        flow/views_corner.tcl $(VIEW_SCRIPTS) | $(VIEW_LOGS)
+	mkdir -p $(@D)
 	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_MODEL_SDC=$(word 2,$^) VIEW_MODEL=$@ \
-	    $(call view_timing,flow/views_corner.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_$*.log
+	    $(call layout,flow/views_corner.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_$*.log
+	@test -s $@ || { echo "views: no model written for $*"; exit 1; }
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/model/$(DESIGN)_$(corner)_written.lib)
+
+$(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEW_CHECK)/model/$(DESIGN)_%_written.lib $(VIEWS)/lib/$(DESIGN)_func_%.sdc flow/views_derate.py
+	$(PYTHON) flow/views_derate.py --sdc $(word 2,$^) $< $@
 
 # ------------------------------------------------------------------------------
 # Port slack of the written constraints against sign-off
@@ -627,12 +637,14 @@ $(VIEWS)/reports/sdc_slack.txt: flow/compare_slack.py $(VIEW_SIGNOFF)/report.jso
 # Port slack of the timing models against sign-off
 # ------------------------------------------------------------------------------
 # Each model is read as the one cell of a wrapper written at run time, under
-# the clocks and port budgets of its corner's functional file.
+# the clocks and port budgets of its corner's functional file and with the
+# driving cells of its full one at the wrapper's inputs.
 VIEW_MODEL_SCRIPTS := flow/views_model.tcl flow/views_table.tcl flow/settings.tcl
 
-$(VIEW_CHECK)/%_model.txt: $(VIEWS)/lib/$(DESIGN)_%.lib $(VIEWS)/lib/$(DESIGN)_func_%.sdc $(VIEW_MODEL_SCRIPTS) | $(VIEW_LOGS)
+$(VIEW_CHECK)/%_model.txt: $(VIEWS)/lib/$(DESIGN)_%.lib $(VIEWS)/lib/$(DESIGN)_func_%.sdc $(VIEWS)/constraints/$(DESIGN)_func_%.sdc \
+        $(VIEW_MODEL_SCRIPTS) | $(VIEW_LOGS)
 	mkdir -p $(VIEW_CHECK)/model
-	VIEW_CORNER=$* VIEW_MODEL=$< VIEW_MODEL_SDC=$(word 2,$^) VIEW_MODEL_DIR=$(VIEW_CHECK)/model VIEW_SLACK=$@ \
+	VIEW_CORNER=$* VIEW_MODEL=$< VIEW_MODEL_SDC=$(word 2,$^) VIEW_SDC=$(word 3,$^) VIEW_MODEL_DIR=$(VIEW_CHECK)/model VIEW_SLACK=$@ \
 	    $(call view_timing,flow/views_model.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_model_$*.log
 
 $(VIEWS)/reports/model_slack.txt: flow/compare_slack.py $(VIEW_SIGNOFF)/report.json \
@@ -663,23 +675,22 @@ views-check-fail: $(VIEWS)/constraints/$(DESIGN)_func_slow_1p08V_125C.sdc $(VIEW
 	    echo "views_slack: fails as it must: $$(grep -c FAIL $(VIEW_BAD)_compare.txt) rows, first $$(grep -m 1 FAIL $(VIEW_BAD)_compare.txt | cut -d " " -f 3-)"; \
 	fi
 
-# The slow model written with the driving cells left in must fail the model
-# comparison
-VIEW_BAD_MODEL := $(VIEW_CHECK)/driven_slow_1p08V_125C
+# The slow model as the layout tool writes it, without the derates on its
+# clock-to-output arcs, must fail the model comparison
+VIEW_BAD_MODEL := $(VIEW_CHECK)/underated_slow_1p08V_125C
 
 views-check-fail: $(VIEW_BAD_MODEL)_compare.txt
 
-$(VIEW_BAD_MODEL)_compare.txt: $(VIEWS)/constraints/$(DESIGN)_func_slow_1p08V_125C.sdc $(VIEWS)/lib/$(DESIGN)_func_slow_1p08V_125C.sdc \
-        $(VIEWS)/spef/$(DESIGN)_slow_1p08V_125C.spef $(VIEW_CHECK)/func_slow_1p08V_125C_groups.txt flow/views_corner.tcl $(VIEW_MODEL_SCRIPTS)
-	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=slow_1p08V_125C VIEW_MODEL_SDC=$< VIEW_MODEL=$(VIEW_BAD_MODEL).lib \
-	    $(call view_timing,flow/views_corner.tcl) > $(VIEW_BAD_MODEL).log 2>&1
-	VIEW_CORNER=slow_1p08V_125C VIEW_MODEL=$(VIEW_BAD_MODEL).lib VIEW_MODEL_SDC=$(word 2,$^) VIEW_MODEL_DIR=$(VIEW_BAD_MODEL) \
-	    VIEW_SLACK=$(VIEW_BAD_MODEL).txt $(call view_timing,flow/views_model.tcl) >> $(VIEW_BAD_MODEL).log 2>&1
+$(VIEW_BAD_MODEL)_compare.txt: $(VIEW_CHECK)/model/$(DESIGN)_slow_1p08V_125C_written.lib $(VIEWS)/lib/$(DESIGN)_func_slow_1p08V_125C.sdc \
+        $(VIEWS)/constraints/$(DESIGN)_func_slow_1p08V_125C.sdc $(VIEW_CHECK)/func_slow_1p08V_125C_groups.txt $(VIEW_MODEL_SCRIPTS)
+	VIEW_CORNER=slow_1p08V_125C VIEW_MODEL=$< VIEW_MODEL_SDC=$(word 2,$^) VIEW_SDC=$(word 3,$^) VIEW_MODEL_DIR=$(VIEW_BAD_MODEL) \
+	    VIEW_SLACK=$(VIEW_BAD_MODEL).txt $(call view_timing,flow/views_model.tcl) > $(VIEW_BAD_MODEL).log 2>&1
 	@if $(PYTHON) flow/compare_slack.py --label views_model --limit-ps 5 --signoff $(VIEW_SIGNOFF) \
 	        --view func slow_1p08V_125C $(VIEW_CHECK)/func_slow_1p08V_125C_groups.txt $(VIEW_BAD_MODEL).txt > $@; then \
 	    echo "views_model: PASSED on its bad input, see $@"; exit 1; \
 	else \
 	    echo "views_model: fails as it must: $$(grep -c FAIL $@) rows, first $$(grep -m 1 FAIL $@ | cut -d " " -f 3-)"; \
+	    grep -E 'FAIL func slow_1p08V_125C res_\* (setup|hold)' $@; \
 	fi
 
 # ------------------------------------------------------------------------------

@@ -83,7 +83,9 @@ puts $channel "END $design\nEND LIBRARY"
 close $channel
 
 read_lef $tech_lef
+read_lef $cell_lef
 read_lef $abstract
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 read_liberty $model
 read_verilog $wrapper
 link_design ${design}_wrapper
@@ -128,6 +130,22 @@ if {[llength $dropped]} {
 }
 
 set applied [open $folder/${design}_wrapper_$corner.sdc w]
+
+# Sign-off drives every input, the clocks included, through a buffer that
+# the model leaves out. The wrapper's inputs get the same buffers, so that
+# the model's tables see sign-off's input transitions.
+set channel [open $::env(VIEW_SDC) r]
+set driven 0
+foreach line [split [read $channel] \n] {
+    if {[regexp {^set_driving_cell } $line]} {
+        puts $applied $line
+        incr driven
+    }
+}
+close $channel
+if {!$driven} {
+    error "$::env(VIEW_SDC) has no driving cells"
+}
 foreach line $lines {
     if {![regexp {^(create_clock|create_generated_clock|set_propagated_clock|set_clock_uncertainty|set_input_delay|set_output_delay|set_load) } $line]} {
         continue

@@ -32,7 +32,8 @@ read_def $::env(VIEW_LAYOUT)
 # ------------------------------------------------------------------------------
 # The SPEF separates hierarchy with its own divider character, and the timer
 # matches the flat names of the layout, which hold slashes, only while it
-# uses the same one.
+# uses the same one. The layout tool has no divider setting and takes the
+# file's own.
 set parasitics $views/spef/${design}_$corner.spef
 proc read_parasitics {} {
     set channel [open $::parasitics r]
@@ -43,6 +44,10 @@ proc read_parasitics {} {
     close $channel
     if {$divider eq ""} {
         error "$::parasitics has no DIVIDER line"
+    }
+    if {![llength [info commands sta::set_path_divider]]} {
+        read_spef $::parasitics
+        return
     }
     sta::set_path_divider $divider
     read_spef $::parasitics

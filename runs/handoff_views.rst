@@ -23,7 +23,8 @@ for ``clk``), so each corner needs its own file. The timing model of a corner
 is written under that corner's functional file without its driving cells
 (``lib/leros_ime_func_CORNER.sdc``).
 
-The sessions run in sign-off's own timer (OpenROAD), not in the layout tool.
+The sessions run in sign-off's own timer (OpenROAD), not in the layout tool,
+except those that write the timing models (section 6).
 On the same layout, libraries, SPEF and constraints the layout tool timed one
 cell of the final-vector hold path 6 ps faster than sign-off, and the views
 that it wrote missed the 5 ps limit on that path (section 4). The abstract
@@ -85,8 +86,10 @@ The same target checks the timing models. Each model is read as the one cell
 of a wrapper that is written at run time into the views' check folder, with a
 pin-only LEF for the linker. The wrapper takes the clocks, their uncertainty,
 the port delays and the loads of the corner's
-``lib/leros_ime_func_CORNER.sdc``. The derates are left out, because the
-block's variation belongs inside the model. A clock defined on an inner pin
+``lib/leros_ime_func_CORNER.sdc``, and the driving cells of the full
+functional file at its inputs, the clocks included, as sign-off has them.
+The derates are left out, because the block's variation belongs inside the
+model. A clock defined on an inner pin
 moves to the model pin that it reaches (``lite_clk`` to the model's
 ``axil_aclk``). Where the model has no arc into that pin, the clock and
 every line that names it are left out, and its ports show as timed by
@@ -175,118 +178,146 @@ on all 12 rows of the mode and corner::
 
 The files written by the layout tool also failed the comparison (section 4).
 
-``make views-check-fail`` also writes the slow model under the functional
-file with its driving cells left in and compares it in the wrapper. The
-comparison failed as it must::
+``make views-check-fail`` also reads the slow model as the layout tool
+writes it, before its clock-to-output arcs are derated, into the wrapper.
+The comparison failed as it must::
 
-    views_model: fails as it must: 12 rows, first func slow_1p08V_125C axil_aw* axil_w* axil_b* axil_ara* axil_arv* axil_arr* axil_r* hold: timed by sign-off only
+    views_model: fails as it must: 9 rows, first func slow_1p08V_125C axil_aw* axil_w* axil_b* axil_ara* axil_arv* axil_arr* axil_r* hold: timed by sign-off only
+    views_model: FAIL func slow_1p08V_125C res_* setup: 1.152598 ns, +248.39 ps from sign-off's 0.904209 ns
 
-The correct models fail as well (section 6), so this shows only that a bad
-model does not pass. The driving cells moved the streams setup figure from
-+173.4 ps to +271.2 ps and the streams hold figure from +207.4 ps to
-+138.4 ps, so the wrapper does see the input driver.
+The derated models fail as well (section 6), so this shows that the check
+sees the missing derate, not that a good model passes.
 
 6 Timing Models
 ===============
 
-The timing models are written by sign-off's timer as well. The arc counts of
-the slow model are given in the table below, against the layout tool's model
-of release 1.1.
+The timing models are written by the layout tool, one corner a session,
+under ``lib/leros_ime_func_CORNER.sdc``, and ``flow/views_derate.py`` then
+applies the derates of that file to the clock-to-output arcs. The writer
+gives each output port an early and a late arc from its clock. The lower
+one is scaled by 0.95 and the higher by 1.05, so that hold at the chip
+takes the early path and setup the late one, as sign-off does. The setup
+and hold checks of the input ports already carry the derates, and a model
+written without the ``set_timing_derate`` lines differs from one written
+with them in those tables. The layout tool's session reads the SPEF with
+the file's own divider and left the same 27 drivers unannotated as sign-off's
+timer.
 
-============================================  ===========  ================
-Arcs                                          Layout tool  Sign-off's timer
-============================================  ===========  ================
-Setup and hold, ports other than AXI4-Lite    435          435
-Clock to output, ports other than AXI4-Lite   258          128
-AXI4-Lite data and handshake ports            144          0
-Minimum period and pulse width of the clocks  4            0
-============================================  ===========  ================
+Three faults had kept the models away from sign-off.
 
-The model check of section 3 fails at every corner and in every port group.
-Its figures are given in the table below, in ns, with the model's difference
-from sign-off in ps.
+- Sign-off's timer (OpenROAD) leaves the derates out of every arc, and its
+  model written without them was identical to one written with them.
+- The layout tool's writer leaves them off the clock-to-output arcs. Its raw
+  slow model was 248 ps optimistic in results setup and 204 ps in
+  ``res_data[55]`` output hold. The scaling closes both.
+- The wrapper of section 3 had no driving cells, while sign-off drives every
+  input through ``sg13g2_buf_4``, ``clk`` included. With the drivers in
+  place, OpenROAD's models still missed by 56 to 153 ps at the typical and
+  fast corners. Both writers ignore ``set_driving_cell``, so the models stay
+  without the driver, and the chip adds its own.
 
-=================  ==============  ======  =========  =========  ===========
-Corner             Group           Check   Sign-off   Model      Difference
-=================  ==============  ======  =========  =========  ===========
-slow_1p08V_125C    streams         setup   0.342      0.516      +173.4
-slow_1p08V_125C    streams         hold    0.700      0.907      +207.4
-slow_1p08V_125C    final vectors   setup   0.679      0.862      +183.6
-slow_1p08V_125C    final vectors   hold    0.498      0.732      +233.8
-slow_1p08V_125C    results         setup   0.904      1.226      +321.6
-slow_1p08V_125C    results         hold    0.738      0.962      +223.7
-slow_1p08V_125C    AXI4-Lite       setup   2.634      no arc
-slow_1p08V_125C    AXI4-Lite       hold    0.450      no arc
-slow_1p08V_125C    scan and test   setup   0.758      1.162      +404.4
-slow_1p08V_125C    scan and test   hold    0.576      0.839      +263.0
-slow_1p08V_125C    TAP             setup   13.503     13.142     -361.1
-slow_1p08V_125C    TAP             hold    25.986     0.834      -25151.5
-typ_1p20V_25C      streams         setup   1.810      1.924      +114.2
-typ_1p20V_25C      streams         hold    0.354      0.516      +161.6
-typ_1p20V_25C      final vectors   setup   2.036      2.153      +116.3
-typ_1p20V_25C      final vectors   hold    0.295      0.433      +138.5
-typ_1p20V_25C      results         setup   2.268      2.453      +185.4
-typ_1p20V_25C      results         hold    0.422      0.556      +134.1
-typ_1p20V_25C      AXI4-Lite       setup   4.407      no arc
-typ_1p20V_25C      AXI4-Lite       hold    0.259      no arc
-typ_1p20V_25C      scan and test   setup   1.865      2.055      +190.0
-typ_1p20V_25C      scan and test   hold    0.322      0.480      +157.8
-typ_1p20V_25C      TAP             setup   14.008     13.760     -248.8
-typ_1p20V_25C      TAP             hold    25.553     0.480      -25072.7
-fast_1p32V_m40C    streams         setup   2.643      2.726      +83.1
-fast_1p32V_m40C    streams         hold    0.136      0.236      +100.8
-fast_1p32V_m40C    final vectors   setup   2.830      2.909      +79.2
-fast_1p32V_m40C    final vectors   hold    0.176      0.258      +82.0
-fast_1p32V_m40C    results         setup   3.040      3.148      +107.6
-fast_1p32V_m40C    results         hold    0.251      0.331      +79.9
-fast_1p32V_m40C    AXI4-Lite       setup   5.382      no arc
-fast_1p32V_m40C    AXI4-Lite       hold    0.137      no arc
-fast_1p32V_m40C    scan and test   setup   2.472      2.567      +95.2
-fast_1p32V_m40C    scan and test   hold    0.181      0.275      +94.5
-fast_1p32V_m40C    TAP             setup   14.309     14.077     -232.2
-fast_1p32V_m40C    TAP             hold    25.317     0.292      -25025.1
-=================  ==============  ======  =========  =========  ===========
+The functional figures of the model check are given in the table below.
+Sign-off's slack and the model's are in ns. The two other columns give the
+model's difference from sign-off in ps, for OpenROAD's model in the wrapper
+without drivers (before) and for the derated model of the layout tool with
+drivers (after). A negative difference is pessimistic.
 
-Two faults of the model writer account for most of it.
+=================  ==============  ======  =========  =========  ===========  ==========
+Corner             Group           Check   Sign-off   Model      Before (ps)  After (ps)
+=================  ==============  ======  =========  =========  ===========  ==========
+slow_1p08V_125C    streams         setup   0.342      0.356      +173.4       +13.5
+slow_1p08V_125C    streams         hold    0.700      0.694      +207.4       -5.4
+slow_1p08V_125C    final vectors   setup   0.679      0.682      +183.6       +3.0
+slow_1p08V_125C    final vectors   hold    0.498      0.488      +233.8       -10.2
+slow_1p08V_125C    results         setup   0.904      0.896      +321.6       -8.2
+slow_1p08V_125C    results         hold    0.738      0.737      +223.7       -1.2
+slow_1p08V_125C    AXI4-Lite       setup   2.634      no arc     no arc
+slow_1p08V_125C    AXI4-Lite       hold    0.450      no arc     no arc
+slow_1p08V_125C    scan and test   setup   0.758      0.749      +404.4       -8.6
+slow_1p08V_125C    scan and test   hold    0.576      0.571      +263.0       -4.9
+slow_1p08V_125C    TAP             setup   13.503     13.041     -361.1       -462.8
+slow_1p08V_125C    TAP             hold    25.986     0.843      -25151.5     -25143.2
+typ_1p20V_25C      streams         setup   1.810      1.818      +114.2       +8.1
+typ_1p20V_25C      streams         hold    0.354      0.350      +161.6       -3.8
+typ_1p20V_25C      final vectors   setup   2.036      2.035      +116.3       -1.8
+typ_1p20V_25C      final vectors   hold    0.295      0.287      +138.5       -7.7
+typ_1p20V_25C      results         setup   2.268      2.261      +185.4       -6.8
+typ_1p20V_25C      results         hold    0.422      0.419      +134.1       -3.2
+typ_1p20V_25C      AXI4-Lite       setup   4.407      no arc     no arc
+typ_1p20V_25C      AXI4-Lite       hold    0.259      no arc     no arc
+typ_1p20V_25C      scan and test   setup   1.865      1.858      +190.0       -6.3
+typ_1p20V_25C      scan and test   hold    0.322      0.316      +157.8       -5.4
+typ_1p20V_25C      TAP             setup   14.008     13.695     -248.8       -313.1
+typ_1p20V_25C      TAP             hold    25.553     0.472      -25072.7     -25080.8
+fast_1p32V_m40C    streams         setup   2.643      2.650      +83.1        +7.2
+fast_1p32V_m40C    streams         hold    0.136      0.131      +100.8       -4.8
+fast_1p32V_m40C    final vectors   setup   2.830      2.829      +79.2        -1.0
+fast_1p32V_m40C    final vectors   hold    0.176      0.169      +82.0        -7.2
+fast_1p32V_m40C    results         setup   3.040      3.034      +107.6       -6.9
+fast_1p32V_m40C    results         hold    0.251      0.246      +79.9        -4.6
+fast_1p32V_m40C    AXI4-Lite       setup   5.382      no arc     no arc
+fast_1p32V_m40C    AXI4-Lite       hold    0.137      no arc     no arc
+fast_1p32V_m40C    scan and test   setup   2.472      2.465      +95.2        -6.2
+fast_1p32V_m40C    scan and test   hold    0.181      0.175      +94.5        -6.2
+fast_1p32V_m40C    TAP             setup   14.309     14.033     -232.2       -275.9
+fast_1p32V_m40C    TAP             hold    25.317     0.279      -25025.1     -25038.1
+=================  ==============  ======  =========  =========  ===========  ==========
 
-- The writer leaves the OCV derates out. The fast model written without the
-  two ``set_timing_derate`` lines is identical to the one written with them,
-  byte for byte. The models are therefore optimistic by 80 to 110 ps at the
-  fast corner and by 170 to 400 ps at the slow one, which scales with the
-  clock latency and path delay that the 5% is taken of. With the derates
-  applied to the wrapper as well, the output setup figures at the fast corner
-  came within 6.5 ps (results) and 2.6 ps (scan and test), while the input
-  checks kept their difference, because a derate does not scale a setup or
-  hold constraint.
-- The writer relates an arc only to a clock that is defined on a port.
-  ``lite_clk`` is defined on the divider's buffer
-  (``u_clock_reset/u_lite_buf/X``), so no AXI4-Lite port and not
-  ``scan_out[9]`` get an arc. For the forwarded clock ``axil_aclk``, which is
-  defined on its port, the writer relates the port to itself, and the timer's
-  Liberty reader drops that arc again::
+The check still fails on 27 of its 36 rows (the model part of
+``make views-check`` on run 24, 17 s with three sessions side by side)::
 
-      [WARNING STA-1212] leros_ime_slow_1p08V_125C.lib line 138, timing group from output port.
+    views_model: FAIL func slow_1p08V_125C cur_* ref_* setup: 0.355645 ns, +13.50 ps from sign-off's 0.342149 ns
+    views_model: FAIL func slow_1p08V_125C fv_* hold: 0.488242 ns, -10.24 ps from sign-off's 0.498480 ns
 
-  The wrapper then has no path from ``clk`` to ``axil_aclk``, and with the
-  lite clocks moved there the timer searched without end. The check now
-  leaves those clocks out, so the AXI4-Lite group fails as timed by sign-off
-  only.
+The group figures hide part of the error. A one-off session in sign-off's
+timer on the same layout took the worst path from or to each port at the
+slow corner (``find_timing_paths -from`` or ``-to`` the port) and compared
+it with the model's figure for that port. The spread is given in the table
+below, in ps, with the port of each end of it.
 
-The reader's refusal of timing groups from an output port also rules out
-arcs related to ``axil_aclk``, which is where the divided clock crosses the
-boundary. Arcs related to ``clk`` check a transfer from ``axil_aclk`` at the
-next ``clk`` edge, 7.5 ns after launch, where the block captures 15 ns after
-it. Such arcs give sign-off's figures only with their setup values moved by
-one core period or with a multicycle path at the chip, and neither was
-written. The TAP group differs by 232 to 361 ps in setup and by about 25 ns
-in hold, which was not diagnosed.
+==============  ======  ==================================  ==================================
+Group           Check   Most pessimistic                    Most optimistic
+==============  ======  ==================================  ==================================
+streams         setup   -7.2 (``ref_tready``)               +15.0 (``ref_tuser``)
+streams         hold    -10.6 (``ref_tuser``)               +12.8 (``cur_tready``)
+final vectors   setup   -8.8 (``fv_ready``)                 +13.9 (``fv_data[26]``)
+final vectors   hold    -18.8 (``fv_data[60]``)             +11.9 (``fv_ready``)
+results         setup   -10.3 (``res_data[110]``)           +12.5 (``res_ready``)
+results         hold    -1.2 (``res_ready``)                +14.1 (``res_data[14]``)
+scan and test   setup   -10.9 (``scan_out[4]``)             +14.8 (``scan_in[2]``)
+scan and test   hold    -5.8 (``scan_in[2]``)               +14.6 (``scan_out[2]``)
+TAP             setup   -7.0 (``tdi``)                      +5.7 (``tms``)
+TAP             hold    -52.9 (``tms``)                     +20.8 (``tdi``)
+==============  ======  ==================================  ==================================
 
-No approach that gives the AXI4-Lite ports their arcs was completed, so the
-models do not meet the 5 ps limit in any group. The chip must take the
-block's port timing from the written constraints of section 4 until a model
-writer that keeps the derates and the divided clock is found. The layout
-tool's writer related the AXI4-Lite arcs to ``clk``, and its models were not
-put through the wrapper check.
+Three causes remain.
+
+- Each port is off by up to 19 ps either way. The wrapper's input drivers
+  see the model's pin capacitance, where sign-off's drive the net with its
+  resistance under the derate (the driver of ``clk`` at the slow corner
+  takes 91.6 ps in the wrapper and 103.4 ps at sign-off). The
+  clock-to-output table of ``res_valid`` has three load points (4.5 fF,
+  180 fF and 300 fF) around the 20 fF port load, and the layout tool's
+  delays differ from sign-off's by a few ps on some cells (section 2). Which
+  of these dominates was not measured.
+- Neither writer gives the forwarded clock ``axil_aclk`` an arc from
+  ``clk``. The layout tool relates the AXI4-Lite checks to ``clk``, which
+  checks a transfer at the next ``clk`` edge, 7.5 ns after launch, where the
+  block captures 15 ns after it. The wrapper therefore leaves ``lite_clk``
+  and ``axil_aclk`` out, and the AXI4-Lite group is timed by sign-off only.
+- The TAP rows of the group table compare different paths. Sign-off's
+  table keeps one path for each end, and no ``tdi`` or ``tms`` hold path is
+  the worst at its end, so the group's hold figure is the ``tdo`` output
+  hold (25.986 ns, model 25.990 ns). The model's worst TAP hold is the
+  ``tdi`` check (0.843 ns, sign-off's timer 0.822 ns). The writer also
+  turns the recovery and removal checks of ``trst_n`` into setup and hold
+  arcs, so the model's TAP setup figure is the ``trst_n`` recovery
+  (13.041 ns against 13.037 ns). The ``tms`` hold check is 52.9 ps
+  pessimistic, which was not traced.
+
+The 5 ps limit is therefore not met by any model. The chip must take the
+block's port timing from the written constraints of section 4 until these
+are closed.
 
 7 Reports
 =========
@@ -302,7 +333,9 @@ with its verdict line, and the IR report gave::
 =========
 
 The timing models were timed only in the one-instance wrapper, not in a
-chip, and only in the functional mode. ``make views``
+chip, and only in the functional mode. They were written again on run 24's
+data with the constraint files of section 4 held at their date
+(``make -o``), not in a full ``make views``. ``make views``
 was not run in a plain checkout after ``make signoff``, only on the copies
 above. Recovery and removal, pulse width, slew and capacitance were not
 compared. No timer other than sign-off's has read the written files.
