@@ -14,3 +14,18 @@ leros_ime,setup_slack_ns,0.254476
 leros_ime,synth_cells,47409
 leros_ime,timed_endpoints,60517
 leros_ime,wire_length_um,4.18547e+06
+leros_ime_eco,bench_correction_latency,14
+leros_ime_eco,bench_cycles_per_mb,979
+leros_ime_eco,cell_area_um2,1.06728e+06
+leros_ime_eco,core_area_um2,4.2825e+06
+leros_ime_eco,die_area_um2,4.45526e+06
+leros_ime_eco,excepted_endpoints,806
+leros_ime_eco,exceptions,12
+leros_ime_eco,hold_slack_ns,0.112494
+leros_ime_eco,max_delays_ns,7.5
+leros_ime_eco,period_ns,7.5
+leros_ime_eco,power_mw,130.468
+leros_ime_eco,setup_slack_ns,0.255083
+leros_ime_eco,synth_cells,47670
+leros_ime_eco,timed_endpoints,60677
+leros_ime_eco,wire_length_um,4.22311e+06
