@@ -28,8 +28,9 @@ south  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 =====  ================================================================
 
 Release 1.1 adds the frame number to each result and the layout revision to
-PARAMS, as given in the table below. The ports and their places are those of
-release 1.0.
+PARAMS, as given in the table below. Release 1.2 has the same function and
+reads the same layout revision. The ports and their places are those of
+release 1.0 in every release.
 
 =============================  ====================  ======================
 Field                          Release 1.0           Release 1.1
@@ -94,35 +95,43 @@ its six tap ports.
 
 The current of each tap at 1.25 times the peak power is given in the table
 below, so that the chip can size its TopMetal2 feed and the TopVia2 arrays
-onto the trunks. The figures are from the own supply EM check on the IR run
-of the peak workload (run 24, release 1.1), scaled by 1.25.
+onto the trunks. The block's rail EM check solves the supply network as
+drawn twice, with the ports of each SRAM supply pin joined only through the
+block's grid and with them joined inside the macro, because the SRAM views
+do not give the resistance between them. The third figure is the supply EM
+check on the current file of sign-off's IR run. The feed at each tap must
+carry the largest of the three. All figures are from run 26, the layout of
+release 1.2.
 
-=====  =====  ==========  ==============  ==============
-Rail   Edge   x (um)      Current (mA)    Current (mA)
-                          peak            at 1.25 times
-=====  =====  ==========  ==============  ==============
-VDD    south  478.40      19.52           24.40
-VDD    south  1,350.56    24.59           30.74
-VDD    south  2,222.72    18.51           23.14
-VDD    north  478.40      13.50           16.88
-VDD    north  1,350.56    15.95           19.94
-VDD    north  2,222.72    16.64           20.80
-VSS    south  468.40      19.47           24.34
-VSS    south  1,340.56    24.79           30.99
-VSS    south  2,212.72    19.17           23.96
-VSS    north  468.40      13.33           16.66
-VSS    north  1,340.56    15.62           19.53
-VSS    north  2,212.72    16.35           20.44
-=====  =====  ==========  ==============  ==============
+=====  =====  ==========  ===========  ============  ===========  =========
+Rail   Edge   x (um)      Ports apart  Ports joined  IR run       Feed
+                          (mA)         (mA)          (mA)         (mA)
+=====  =====  ==========  ===========  ============  ===========  =========
+VDD    south  478.40      23.99        24.74         24.54        24.8
+VDD    south  1,350.56    27.69        32.31         31.26        32.4
+VDD    south  2,222.72    24.21        22.79         22.94        24.3
+VDD    north  478.40      18.07        16.16         16.69        18.1
+VDD    north  1,350.56    20.51        19.58         19.80        20.6
+VDD    north  2,222.72    21.43        20.31         20.66        21.5
+VSS    south  468.40      24.67        25.71         24.74        25.8
+VSS    south  1,340.56    29.14        34.92         31.93        35.0
+VSS    south  2,212.72    24.12        22.34         23.60        24.2
+VSS    north  468.40      17.27        15.07         16.26        17.3
+VSS    north  1,340.56    19.85        18.40         19.18        19.9
+VSS    north  2,212.72    20.85        19.47         20.19        20.9
+=====  =====  ==========  ===========  ============  ===========  =========
 
-The largest tap current is 31.0 mA, at the south end of the middle trunks. All
-six taps of a rail together carry 135.9 mA at 1.25 times the peak power.
+The largest current at a tap is 35.0 mA, at the south end of the middle VSS
+trunk. All six taps of a rail together carry 135.9 mA at 1.25 times the peak
+power. Note that the taps share the current through the block's own grid, so
+a feed that is weaker at one tap moves current onto the others.
 
-The static IR drop within the block, measured from these taps, is
-1.02% on VDD and 0.99% on VSS at the peak workload's 130.5 mW (run 24).
-Scaled to 1.25 times the peak power this is 1.28% and 1.24%, against
-the specification's 2%. The drop in the chip's own distribution to the taps
-adds to it and must be budgeted by the chip.
+The static IR drop within the block, measured from these taps, is 1.01% on
+VDD and 0.98% on VSS in sign-off's IR run at the peak workload's 130.5 mW
+(run 26). The rail EM check's own solve gives up to 1.11% and 1.07%. Scaled
+to 1.25 times the peak power this is at most 1.39%, against the
+specification's 2%. The drop in the chip's own distribution to the taps adds
+to it and must be budgeted by the chip.
 
 5 Fill
 ======
@@ -131,14 +140,14 @@ The block carries no Activ or metal fill, and its timing was signed off
 without fill. The kit's density rules therefore fail on the block alone (run
 record Trunk Rule after the ECO, section 5), and the chip must fill it. At
 sign-off the worst setup slack is +0.255 ns in the functional mode at the
-slow corner and the worst hold slack +0.112 ns at the fast corner (run 24).
+slow corner and the worst hold slack +0.112 ns at the fast corner (run 26).
 The setup slack is what the chip's fill may take from the block's paths.
 
 6 Test
 ======
 
 Full scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, of 541 to
-548 flops (run 24). Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
+548 flops (run 26). Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
 25 MHz. In test mode the register-file clock is replaced by ``clk`` and the
 reset synchronizers are bypassed. The TAP's own flops are not on the chains.
 
@@ -151,7 +160,8 @@ afterwards. The status must be read before that reset.
 ================
 
 The views of the routed block are built by ``make views`` from the final
-layout, after ``make signoff``, and are written under ``build/flow/views/``.
+layout, the ECO's, after ``make signoff``, and are written under
+``build/eco/flow/views/``.
 The target takes the reports from the sign-off run and the own checks, and it
 stops with the target to run when one of them is missing, older than the final
 layout or without its verdict line. Each view is listed in the table below,

@@ -734,6 +734,19 @@ taps of a rail then carry 19 mA each on average. The logic sits east, so the
 taps at 5W/6 carry about 1.2 times the mean, 23 mA. Each tap trunk and its
 TopVia1 array are sized for at least 25 mA within 60% of the limit.
 
+The layout draws more than this estimate, and at other taps. At 1.25 times
+the peak workload's 130.5 mW (run 26) each rail carries 135.9 mA, and a tap
+carries 15.1 to 34.9 mA, the most at the south ends of the middle trunks,
+which feed the macro columns' south edge. The spread depends on how the
+SRAMs join their own supply ports, which their views do not give, so the
+rail EM check solves both cases. The trunks stay at up to 38.8% of their
+limit and their TopVia1 arrays at up to 22.9%. The Metal5 strap pieces where
+the trunks leave the macros' south and north ends are widened to 9 um in the
+ECO, because with the macro ports joined the 4 um pieces by the middle trunk
+carried up to 73.6% of their limit. The current of every tap and what the
+chip's feed must carry at each are given in the Leros-IME Integration Notes,
+section 4.
+
 15.6 Crosstalk on set and reset nets
 ------------------------------------
 
