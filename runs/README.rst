@@ -49,6 +49,12 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       their leaves
 24    sign-off, ECO with decap    +0.255     0          +0.112     --        0      1,067,372     Release 1.1 ECO
       kept (release 1.1)
+25    sign-off, ECO from the      +0.255     0          +0.112     --        0      1,067,300     Cells Left without a Load
+      patched copy, cells                                                                          by the ECO
+      without a load removed
+26    sign-off, straps widened,   +0.255     0          +0.112     --        0      1,067,280     Release 1.2
+      two-cut trunk vias
+      (release 1.2)
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -79,3 +85,10 @@ have no global-route overflow of their own. Run 22 failed three sign-off
 items, and run 23 was stopped in its sign-off once its decap cells were found
 missing. Their areas are sign-off's cell area.
 
+Runs 25 and 26 are ECOs in the form of release 1.2: the tree rebuilt the
+release 1.0 layout (its final DEF equal to run 21's), and the ECO stages
+patched the synthesized copy of the patched sources into it (record ECO
+Sources as Patches on the Frozen Tree). Run 25 failed only sign-off's record
+check, because the ECO configuration had no recorded row yet. Run 26 was
+signed off with ``--record``. Their areas are sign-off's cell area, to four
+digits for run 25.
