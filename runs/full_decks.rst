@@ -193,7 +193,25 @@ TopMetal1 7.30% and TopMetal2 0%. The windows under 25% are as many as on run
 key ``leros_ime_full_decks:drc:rule/NAME``, with its figure of run 24 and the
 reason. ``make full-drc`` was not run again after the rows were added.
 
-6. Not run
+6. Release 1.2
+==============
+
+``make full-drc`` was run once on the release 1.2 layout (run 26, the same
+final DEF as the release run), with the eleven rows of the full-deck
+configuration in ``signoff/pending``. It took 71 min 39 s at four jobs beside
+other runs. The widened Metal5 strap pieces and the two-cut trunk vias added
+no marker. The eleven density rules failed with the same counts as on run
+24 (53 markers), each on its pending row, so the drc check came out open and
+the run's verdict was partial, as with any ``--only`` run::
+
+    OPEN  drc          3 of 14 items passed, 4291 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: global TopMetal2 density 0% ...]
+    SIGNOFF PARTIAL leros_ime_full_decks (not signed off): 0 passed; open: drc; not run: lock, ...
+
+The densities themselves were not read again, so the rows keep run 24's
+figures. The stricter antenna deck was not run on run 26.
+
+7. Not run
 ==========
 
 The first run of ``make full-drc`` (``-j 3``) was stopped from outside after
