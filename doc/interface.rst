@@ -261,7 +261,7 @@ Address  Name      Access  Reset        Fields
 
 PARAMS reads the synthesized values and the layout revision, 0x0001_0A06 at
 LANES = 6 in release 1.1. The layout revision is 0 in release 1.0 and 1 in
-release 1.1.
+releases 1.1 and 1.2, which have the same function.
 The STATUS bits are given in the table below.
 
 ===  ============  ============================================================  ===============
