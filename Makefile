@@ -35,8 +35,8 @@ export SDC      := constraints/flow.sdc
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/checks.mk)
 
-.PHONY: all synth floorplan place cts route eco eco-source eco-synth release-eco final gds eco-gds signoff signoff-run signoff-eco-run \
-        own-checks-eco ci-flow equivalence early check-floorplan trial clean tools-present
+.PHONY: all synth floorplan place cts route eco eco-source eco-synth release-eco final gds eco-gds signoff signoff-run \
+        ci-flow equivalence early check-floorplan trial clean tools-present
 
 all: place
 
@@ -201,15 +201,15 @@ final: $(FLOW)/6_final.odb $(PICTURE)
 gds: $(GDS) $(PICTURE)
 
 # ------------------------------------------------------------------------------
-# ECO: release 1.1 on the routed release 1.0 database
+# ECO on the routed release database
 # ------------------------------------------------------------------------------
-# The tree holds the frozen design of release 1.0, which the stages above
-# build. The release 1.1 change stands as patches in eco/, applied to a copy
+# An ECO's RTL and test change stands as patches in eco/, applied to a copy
 # of the sources in build/eco/src, whose cases are written again by the
 # patched generators. The copy is synthesized, and its netlist is patched
-# into the final release 1.0 database in build/eco/flow. Cells of the release
-# keep their places, new cells go into free sites, and only the nets that
-# the patch and its repair touch are routed again.
+# into the final database of the release in build/eco/flow. Cells of the
+# release keep their places, new cells go into free sites, and only the nets
+# that the patch and its repair touch are routed again. The ECO brings its
+# own sign-off configuration with a [frozen] table.
 ECO          := $(BUILD)/eco
 ECO_SRC      := $(ECO)/src
 ECO_FLOW     := $(ECO)/flow
@@ -248,8 +248,8 @@ $(ECO_FLOW)/eco_patch.tcl: $(ECO_NETLIST) $(BASE_DB) scripts/eco_patch.py
 	$(PYTHON) scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) $(ECO_LIBERTY) \
 	    --out $(ECO_FLOW)/eco_patch.json --tcl $@ | tee $(ECO_REPORTS)/eco_patch.txt
 
-$(ECO_FLOW)/eco_1_function.odb: $(ECO_FLOW)/eco_patch.tcl $(BASE_DB) flow/eco_function.tcl flow/reset_noise_fix.tcl \
-                                flow/eco_dead_cells.tcl flow/eco_grid.tcl flow/clock_rule.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+$(ECO_FLOW)/eco_1_function.odb: $(ECO_FLOW)/eco_patch.tcl $(BASE_DB) flow/eco_function.tcl \
+                                flow/eco_dead_cells.tcl flow/clock_rule.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
 	cp $(BASE_DB) $(ECO_FLOW)/eco_0_base.odb
 	FLOW_DIR=$(ECO_FLOW) ECO_FROM=eco_0_base ECO_TO=eco_1_function ECO_PATCH=$(ECO_FLOW)/eco_patch.tcl \
 	    SDC=constraints/func.sdc $(call layout,flow/eco_function.tcl) 2>&1 | tee $(ECO_LOGS)/eco_1_function.log
@@ -305,36 +305,18 @@ eco-gds: $(ECO_GDS) $(ECO_PICTURE)
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Both layouts are rebuilt as far as they are stale, so from a clean checkout
-# this is the whole flow to GDS, the ECO included. The release 1.0 layout is
-# built first, and then its sign-off runs beside the ECO and the ECO's
-# sign-off. The own checks read the IR currents of their sign-off run, so
-# each comes after its run. Every step runs, whatever the one before gave.
-SIGNOFF_JOBS   ?= 6
-ECO_CHECK_VARS := FLOW=$(ECO_FLOW) CHECKS=$(ECO)/checks CHECK_CONFIG=signoff/$(DESIGN)_eco.toml \
-                  SIGNOFF_OUT=$(BUILD)/signoff/$(DESIGN)_eco DESIGN_FILE=$(ECO_SRC)/design.json \
-                  PLACED_DEF=$(FLOW)/3_3_place_detail.def
-
-.PHONY: signoff-main signoff-eco
+# The layout is rebuilt as far as it is stale, so from a clean checkout this
+# is the whole flow to GDS. The own checks read the IR currents of the
+# sign-off run, so they come after it. Every step runs, whatever the one
+# before gave.
+SIGNOFF_JOBS ?= 6
 
 signoff-run: $(GDS)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
 
-signoff-eco-run: $(ECO_GDS)
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS)
-
-own-checks-eco:
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
-
-signoff-main:
-	$(call run_checks,signoff-run own-checks,RELEASE 1.0 LAYOUT)
-
-signoff-eco:
-	$(call run_checks,signoff-eco-run own-checks-eco,ECO LAYOUT)
-
 signoff:
 	$(MAKE) --no-print-directory $(GDS)
-	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-main signoff-eco
+	$(call run_checks,signoff-run own-checks,RELEASE LAYOUT)
 
 # ------------------------------------------------------------------------------
 # Full DRC decks and the stricter antenna deck
@@ -345,8 +327,8 @@ signoff:
 # kit's antenna deck. Neither is part of make signoff. Both judge DECKS_GDS,
 # which another layout can take on the command line. The layout is no
 # prerequisite, so that these targets never start the flow.
-DECKS_DEF          ?= $(ECO_FLOW)/6_final.def
-DECKS_GDS          ?= $(ECO_GDS)
+DECKS_DEF          ?= $(FLOW)/6_final.def
+DECKS_GDS          ?= $(GDS)
 DECKS_CORES        ?= 4
 FULL_DRC_OUT       ?= $(BUILD)/full_drc
 STRICT_ANTENNA_OUT ?= $(BUILD)/strict_antenna
@@ -469,11 +451,11 @@ tools-present:
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI          := $(BUILD)/ci
-CI_STEPS    := model cases eco-source unit unit-eco rtl-signoff rtl-signoff-eco bench-lite-clock ci-flow equivalence \
+CI_STEPS    := model cases unit rtl-signoff bench-lite-clock ci-flow equivalence \
                early check-floorplan floorplan-faults strict-antenna-fail
 CI_SIGNOFF  := lock,design,bench,coverage,mutants
 
-.PHONY: ci model cases unit-eco rtl-signoff rtl-signoff-eco floorplan-faults bench-lite-clock
+.PHONY: ci model cases rtl-signoff floorplan-faults bench-lite-clock
 
 model:
 	$(PYTHON) model/leros_ime_model.py --selftest
@@ -487,15 +469,6 @@ cases:
 
 rtl-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_rtl
-
-# The unit benches on the patched copy of the ECO
-unit-eco: $(ECO_SRC)/design.json
-	$(MAKE) --no-print-directory unit UNIT_ROOT=$(ECO_SRC) UNIT_DIR=$(ECO)/unit
-
-# The same on the patched copy of the ECO, which eco-source makes and whose
-# patches must apply to the tree without fuzz
-rtl-signoff-eco: $(ECO_SRC)/design.json
-	signoff run signoff/$(DESIGN)_eco.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_rtl_eco
 
 # Every bench run again with the bound check of the transfers from clk into
 # the register file. Sign-off refuses a bench that binds into the design, so
@@ -534,13 +507,13 @@ ci:
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The views are those of the released layout, the ECO's, with the reports of
-# its sign-off run and own checks
-VIEW_FLOW        := $(ECO_FLOW)
-VIEW_LOGS        := $(ECO_LOGS)
-VIEW_GDS         := $(ECO_GDS)
-VIEW_SIGNOFF     := $(BUILD)/signoff/$(DESIGN)_eco
-VIEW_CHECKS      := $(ECO)/checks
+# The views are those of the released layout, with the reports of its
+# sign-off run and own checks
+VIEW_FLOW        := $(FLOW)
+VIEW_LOGS        := $(LOGS)
+VIEW_GDS         := $(GDS)
+VIEW_SIGNOFF     := $(BUILD)/signoff/$(DESIGN)
+VIEW_CHECKS      := $(BUILD)/checks
 VIEWS            := $(VIEW_FLOW)/views
 VIEW_CHECK       := $(VIEW_FLOW)/views_check
 VIEW_CORNERS     := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

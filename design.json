@@ -25,7 +25,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "clk", "period_ns": 6.667, "target_ns": 6.667},
     {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -52,16 +52,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=widths",
-      "+test=wide",
-      "+test=backpressure",
-      "+test=predictors",
-      "+test=frames",
-      "+test=strips_late",
-      "+test=core_reset",
-      "+test=lite_reset",
-      "+test=tap_mbist"
+      "+test=workload +period_ns=6.667 +layout_revision=2",
+      "+test=widths +period_ns=6.667 +layout_revision=2",
+      "+test=wide +period_ns=6.667 +layout_revision=2",
+      "+test=backpressure +period_ns=6.667 +layout_revision=2",
+      "+test=predictors +period_ns=6.667 +layout_revision=2",
+      "+test=frames +period_ns=6.667 +layout_revision=2",
+      "+test=strips_late +period_ns=6.667 +layout_revision=2",
+      "+test=core_reset +period_ns=6.667 +layout_revision=2",
+      "+test=lite_reset +period_ns=6.667 +layout_revision=2",
+      "+test=tap_mbist +period_ns=6.667 +layout_revision=2",
+      "+test=frame_wrap +period_ns=6.667 +layout_revision=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,7 +8,7 @@
 if {$mode eq "shift"} {
     set core_period 40.0
 } else {
-    set core_period 7.5
+    set core_period 6.667
 }
 create_clock -name clk -period $core_period [get_ports clk]
 
@@ -53,7 +53,7 @@ set_timing_derate -late  1.05 -net_delay
 # tck is asynchronous to clk. Every crossing ends in a two-flop synchronizer
 # or in a register qualified by a synchronized flag, so each path is bounded
 # to one core period without clock latency, and hold is not checked.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

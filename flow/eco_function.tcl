@@ -68,13 +68,6 @@ proc touch {net} {
     dict set ::touched [$net getName] $net
 }
 
-# Reset nets that switching neighbours could upset get a strong buffer at
-# their driver
-source flow/reset_noise_fix.tcl
-foreach name $reset_noise_nets {
-    touch [$block findNet $name]
-}
-
 # ------------------------------------------------------------------------------
 # New nets and cells
 # ------------------------------------------------------------------------------
@@ -470,11 +463,6 @@ dict for {name inst} $new_cells {
     puts [format "eco_function: place %-48s %-18s %9.2f %9.2f" $name [[$inst getMaster] getName] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-
-# ------------------------------------------------------------------------------
-# Supply straps at the trunk ends
-# ------------------------------------------------------------------------------
-source flow/eco_grid.tcl
 
 # ------------------------------------------------------------------------------
 # Route the changed nets

@@ -286,10 +286,15 @@ def case_frames(name, rng):
                 for width, height, lam in ((2, 2, 4), (5, 1, 255), (1, 3, 0), (3, 2, 17), (4, 1, 9))]
     if name == "small":
         return [moving_frame(rng, 3, 2, 4)]
+    if name == "frame_wrap":
+        return [moving_frame(rng, 1, 1, 4)]
     raise ValueError(name)
 
 
-CASES = ("workload", "widths", "wide", "predictors", "frames", "small")
+CASES = ("workload", "widths", "wide", "predictors", "frames", "small", "frame_wrap")
+
+# Cases that the bench sends back to back, with the model's results of the whole run
+CASE_PASSES = {"frame_wrap": 258}
 
 
 def write_hex(path, words, digits, lanes):
@@ -316,6 +321,13 @@ def generate(name, lanes, out):
     write_hex(folder / "ref.hex", ref, 16, lanes)
     write_hex(folder / "fv.hex", fv, 16, lanes)
     write_hex(folder / "res.hex", [r.word for r in records], 32, lanes)
+
+    # Each pass reads other band slots and carries other frame numbers, so
+    # the whole run goes through the model
+    passes = CASE_PASSES.get(name, 1)
+    if passes > 1:
+        run = model.Engine(lanes).run([f.config for f in frames] * passes, cur * passes, ref * passes, fv * passes)
+        write_hex(folder / "res_passes.hex", [r.word for r in run], 32, lanes)
     return records, len(cur), len(ref)
 
 

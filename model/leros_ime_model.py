@@ -34,6 +34,7 @@ VECTOR_BITS     = 10
 SAD_BITS        = 16
 COSTED_BITS     = 17
 COST_BITS       = 18
+FRAME_NUMBERS   = 256
 LANES_DEFAULT   = 6
 LANES_RANGE     = range(6, 11)
 
@@ -473,7 +474,7 @@ def correct(tracker, lam, left_fv, row):
 # Result word
 # -----------------------------------------------------------------------------
 
-def pack_result(mode, vectors, cost, mb_x, mb_y):
+def pack_result(mode, vectors, cost, mb_x, mb_y, frame):
     if cost >= 1 << COST_BITS:
         raise AssertionError(f"cost {cost} exceeds {COST_BITS} bits")
     word = mode
@@ -483,6 +484,7 @@ def pack_result(mode, vectors, cost, mb_x, mb_y):
     word |= cost << 82
     word |= (mb_x & 0xFF) << 100
     word |= (mb_y & 0xFF) << 108
+    word |= (frame % FRAME_NUMBERS) << 116
     return word
 
 
@@ -494,6 +496,7 @@ def unpack_result(word):
         "cost":    (word >> 82) & ((1 << COST_BITS) - 1),
         "mb_x":    (word >> 100) & 0xFF,
         "mb_y":    (word >> 108) & 0xFF,
+        "frame":   (word >> 116) & 0xFF,
     }
 
 
@@ -593,7 +596,7 @@ class Engine:
                         left_fv = unpack_fv(fv_words[number - 1])
                         self.nv_row[mb_x - 1] = nv_entry(left_fv)
                     outcome = correct(tracker, frame.lam, left_fv, row)
-                    word = pack_result(outcome.mode, outcome.vectors, outcome.cost, mb_x, mb_y)
+                    word = pack_result(outcome.mode, outcome.vectors, outcome.cost, mb_x, mb_y, frame_index)
                     records.append(MacroblockRecord(number, frame_index, mb_x, mb_y, left_strip,
                                                     predictor, tracker, outcome, word))
 
@@ -767,9 +770,13 @@ def selftest():
     expect("fv round trip", unpack_fv(pack_fv(fv, reserved=5)), fv)
     expect("nv entry bits", nv_entry(FinalVectors((0, 0), (1, 2), (3, 4), False)),
            3 | 4 << 10 | 1 << 20 | 2 << 30)
-    word = pack_result(2, [(4, -4), (8, 0), (4, -4), (8, 0)], 123, 79, 44)
+    word = pack_result(2, [(4, -4), (8, 0), (4, -4), (8, 0)], 123, 79, 44, 201)
     expect("result round trip", unpack_result(word),
-           {"mode": 2, "vectors": [(4, -4), (8, 0), (4, -4), (8, 0)], "cost": 123, "mb_x": 79, "mb_y": 44})
+           {"mode": 2, "vectors": [(4, -4), (8, 0), (4, -4), (8, 0)], "cost": 123, "mb_x": 79, "mb_y": 44,
+            "frame": 201})
+    word = pack_result(0, [(0, 0)] * 4, (1 << COST_BITS) - 1, 255, 255, 257)
+    expect("frame number modulo 256", unpack_result(word)["frame"], 1)
+    expect("result bits 127 to 124", word >> 124, 0)
 
     for line in failures:
         print(f"FAIL {line}")

@@ -185,7 +185,7 @@ module axil_regs (
       WORD_LAMBDA:   read_value = {24'b0, lambda_q};
       WORD_STATUS:   read_value = {28'b0, status};
       WORD_MB_COUNT: read_value = mb_count;
-      WORD_PARAMS:   read_value = {16'b0, params};
+      WORD_PARAMS:   read_value = {8'b0, leros_ime_pkg::LAYOUT_REVISION, params};
       default:       read_value = '0;
     endcase
   end

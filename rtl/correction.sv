@@ -13,6 +13,7 @@ module correction (
   input  logic [359:0] load_vector,
   input  logic [7:0]   load_mb_x,
   input  logic [7:0]   load_mb_y,
+  input  logic [7:0]   load_frame,
   input  logic [7:0]   load_lambda,
   input  logic         load_left_avail,
   input  logic         load_above_avail,
@@ -191,6 +192,7 @@ module correction (
   logic [8:0][3:0][9:0]  candidate;
   logic [7:0]            mb_x;
   logic [7:0]            mb_y;
+  logic [7:0]            mb_frame;
   logic [7:0]            lambda;
   logic                  above_avail;
   logic                  above_left_avail;
@@ -218,6 +220,7 @@ module correction (
       candidate         <= load_vector;
       mb_x              <= load_mb_x;
       mb_y              <= load_mb_y;
+      mb_frame          <= load_frame;
       lambda            <= load_lambda;
       above_avail       <= load_above_avail;
       above_left_avail  <= load_above_left_avail;
@@ -612,6 +615,7 @@ module correction (
     res_data[99:82]   = result_cost;
     res_data[107:100] = mb_x;
     res_data[115:108] = mb_y;
+    res_data[123:116] = mb_frame;
   end
 
 endmodule

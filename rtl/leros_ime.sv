@@ -1003,6 +1003,7 @@ module leros_ime
   logic signed [DY_W-1:0]      select_dy;
   logic [7:0]                  mb_x;
   logic [7:0]                  mb_y;
+  logic [7:0]                  frame;
   logic [7:0]                  lambda;
   logic                        row_end;
   logic                        left_avail;
@@ -1054,6 +1055,7 @@ module leros_ime
     .select_dy         (select_dy),
     .mb_x              (mb_x),
     .mb_y              (mb_y),
+    .frame             (frame),
     .lambda            (lambda),
     .row_end           (row_end),
     .left_avail        (left_avail),
@@ -1158,6 +1160,7 @@ module leros_ime
     .load_vector            (entry_vector),
     .load_mb_x              (mb_x),
     .load_mb_y              (mb_y),
+    .load_frame             (frame),
     .load_lambda            (lambda),
     .load_left_avail        (left_avail),
     .load_above_avail       (above_avail),

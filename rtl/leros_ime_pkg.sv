@@ -57,4 +57,10 @@ package leros_ime_pkg;
   // Clock cycles from a cost request to the cost at the lanes
   localparam int COST_LATENCY = 3;
 
+  // ---------------------------------------------------------------------------
+  // Release
+  // ---------------------------------------------------------------------------
+
+  localparam logic [7:0] LAYOUT_REVISION = 8'd2;
+
 endpackage

@@ -50,6 +50,7 @@ module search_ctrl
 
   output logic [7:0]                  mb_x,
   output logic [7:0]                  mb_y,
+  output logic [7:0]                  frame,
   output logic [7:0]                  lambda,
   output logic                        row_end,
   output logic                        left_avail,
@@ -97,6 +98,7 @@ module search_ctrl
   logic [7:0]            column_q;
   logic [7:0]            row_q;
   logic                  frame_first_q;
+  logic [7:0]            frame_q;
   logic [7:0]            width_m1_q;
   logic [7:0]            height_m1_q;
   logic [7:0]            lambda_q;
@@ -108,6 +110,7 @@ module search_ctrl
       column_q      <= '0;
       row_q         <= '0;
       frame_first_q <= 1'b1;
+      frame_q       <= '0;
       width_m1_q    <= '0;
       height_m1_q   <= '0;
       lambda_q      <= '0;
@@ -126,6 +129,7 @@ module search_ctrl
           if (row_q == height_m1_q) begin
             row_q         <= '0;
             frame_first_q <= 1'b1;
+            frame_q       <= frame_q + 1'b1;
           end else begin
             row_q <= row_q + 1'b1;
           end
@@ -144,6 +148,7 @@ module search_ctrl
   assign search_strip = strip_q;
   assign mb_x         = column_q;
   assign mb_y         = row_q;
+  assign frame        = frame_q;
   assign lambda       = lambda_q;
 
   // Neighbour availability follows the position a cycle later. It is first

@@ -74,8 +74,8 @@ reason = "bits 63 to 61 of the final vectors are reserved and ignored"
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 3.75]
-output_ns = [0.0, 3.75]
+input_ns  = [0.0, 3.3335]
+output_ns = [0.0, 3.3335]
 
 [[inserted]]
 hold   = { scan_en = 0 }

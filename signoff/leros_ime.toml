@@ -8,7 +8,7 @@ design  = "design.json"
 # ----------------------------------------------------------------------------
 # Layout under sign-off
 # ----------------------------------------------------------------------------
-# The release 1.0 layout, as the stages of the tree rebuild it
+# The release 2.0 layout, as the stages of the tree build it
 
 [vars]
 build = "build/flow"
@@ -19,14 +19,22 @@ def   = "$build/6_final.def"
 gds   = "$build/leros_ime.gds"
 
 # ----------------------------------------------------------------------------
-# Ports of release 1.0
+# Targets of the 150 MHz grade
 # ----------------------------------------------------------------------------
+# The locked limits give the 133 MHz grade. Release 2.0 tightens the core
+# clock, and with it every bound that the constraints derive from its period.
 
-[[allow]]
-what   = "constant_output"
-names  = ["res_data[116]", "res_data[117]", "res_data[118]", "res_data[119]",
-          "res_data[120]", "res_data[121]", "res_data[122]", "res_data[123]"]
-reason = "release 1.0 carries no frame number, so result bits 123 to 116 are zero"
+[[goal]]
+figure = "period_ns"
+max    = 6.667
+
+[[goal]]
+figure = "period_clk_ns"
+max    = 6.667
+
+[[goal]]
+figure = "max_delays_ns"
+max    = 6.667
 
 # ----------------------------------------------------------------------------
 # Decks

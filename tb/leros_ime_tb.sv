@@ -549,7 +549,7 @@ module leros_ime_tb;
     u_cur.load("cur", {folder, "cur.hex"}, case_mbs);
     u_ref.load("ref", {folder, "ref.hex"}, case_strips);
     u_fv.load({folder, "fv.hex"}, case_mbs);
-    u_checker.load({folder, "res.hex"}, case_mbs);
+    u_checker.load({folder, "res.hex"}, case_mbs, frame_count);
     set_passes(1);
     $display("case %s: %0d frames, %0d macroblocks, %0d strips", name, frame_count, case_mbs, case_strips);
   endtask
@@ -561,7 +561,8 @@ module leros_ime_tb;
     u_cur.case_units     = case_mbs;
     u_ref.case_units     = case_strips;
     u_fv.case_count      = case_mbs;
-    u_checker.case_count = case_mbs;
+    u_checker.case_count  = case_mbs;
+    u_checker.case_frames = count;
     set_passes(1);
     $display("case %s cut to %0d frames, %0d macroblocks", case_name, count, case_mbs);
   endtask
@@ -989,8 +990,9 @@ module leros_ime_tb;
   // The traffic before the reset comes from another case, so that a search
   // that reads a neighbour entry or queue slot left from before the reset
   // gives a wrong result. That case is sent twice, and the reset follows the
-  // fourth result of its second frame, so a core that kept its final-vector
-  // count would not start the second row after the release.
+  // fourth result of its second frame, so a core that kept its frame count
+  // would number the new frame 1, and one that kept its final-vector count
+  // would not start the second row after the release.
   task automatic run_core_reset();
     localparam int ROW_END_HOLD = 2500;
     int     first_row;
@@ -1317,6 +1319,53 @@ module leros_ime_tb;
     expect_idle("at the end");
   endtask
 
+  // One macroblock a frame, sent until the frame number has wrapped through 0
+  // to 1. The checker takes the model's results of the whole run, so the
+  // frame field is compared with the model's count and not with the pass
+  // count. Passes beyond the fourth read pass_late as 0 and are never late.
+  task automatic run_frame_wrap();
+    localparam int PASSES = 258;
+    int           highest;
+    int           wraps;
+    logic [7:0]   number;
+    logic [7:0]   previous;
+
+    load_case("frame_wrap");
+    if (frame_count != 1 || case_mbs != 1) begin
+      fail("frame_wrap needs a case of one frame of one macroblock");
+    end
+    set_passes(PASSES);
+    u_checker.load({cases_root, "/frame_wrap/res_passes.hex"}, PASSES, PASSES);
+    u_checker.repeats = 1;
+    u_fv.set_delay(2, 4);
+    start_up();
+    program_frame(0);
+
+    highest  = 0;
+    wraps    = 0;
+    previous = '0;
+    fork
+      run_traffic();
+      while (int'(received) < PASSES) begin
+        @(negedge clk);
+        if (res_valid && res_ready) begin
+          number   = res_data[123:116];
+          highest  = int'(number) > highest ? int'(number) : highest;
+          wraps    = wraps + int'(number < previous);
+          previous = number;
+        end
+      end
+    join
+    expect_idle("at the end");
+
+    // Guards against an expectation file that stops short of the wrap
+    if (highest != 255 || wraps != 1 || previous != 8'd1) begin
+      fail($sformatf("frame field reached %0d, wrapped %0d times and ended at %0d", highest, wraps, previous));
+    end else begin
+      $display("frame field reached 255, wrapped once and ended at 1 after %0d frames", received);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -1326,7 +1375,7 @@ module leros_ime_tb;
       test_name = "workload";
     end
     if (!$value$plusargs("layout_revision=%d", layout_revision)) begin
-      layout_revision = 0;
+      layout_revision = 1;
     end
     if (!$value$plusargs("cases=%s", cases_root)) begin
       cases_root = "tests/cases";
@@ -1344,6 +1393,7 @@ module leros_ime_tb;
       "core_reset":   run_core_reset();
       "lite_reset":   run_lite_reset();
       "tap_mbist":    run_tap_mbist();
+      "frame_wrap":   run_frame_wrap();
       default: begin
         fail("unknown test");
         conclude();

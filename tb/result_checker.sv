@@ -31,6 +31,7 @@ module result_checker #(
 
   logic [127:0] expected [0:CAPACITY-1];
   int           case_count;
+  int           case_frames;
   int           repeats;
   int           ready_percent;
 
@@ -52,6 +53,7 @@ module result_checker #(
 
   initial begin
     case_count    = 0;
+    case_frames   = 1;
     repeats       = 1;
     ready_percent = 100;
     cycle         = 0;
@@ -70,14 +72,15 @@ module result_checker #(
   end
 
   // Unused entries keep ones in the reserved bits, which no result can carry
-  task automatic load(input string path, input int count);
-    case_count = count;
+  task automatic load(input string path, input int count, input int frames);
+    case_count  = count;
+    case_frames = frames;
     for (int i = 0; i < CAPACITY; i++) begin
       expected[i] = '1;
     end
     $readmemh(path, expected);
     for (int i = 0; i < count && i < CAPACITY; i++) begin
-      if (expected[i][127:116] != '0) begin
+      if (expected[i][127:124] != '0) begin
         $display("BENCH FAIL checker: %s holds fewer than %0d results", path, count);
         errors = errors + 1;
         break;
@@ -93,17 +96,21 @@ module result_checker #(
   endfunction
 
   function automatic string fields(input logic [127:0] word);
-    return $sformatf("mode %0d v0 (%0d,%0d) v1 (%0d,%0d) v2 (%0d,%0d) v3 (%0d,%0d) cost %0d mb (%0d,%0d)",
+    return $sformatf("mode %0d v0 (%0d,%0d) v1 (%0d,%0d) v2 (%0d,%0d) v3 (%0d,%0d) cost %0d mb (%0d,%0d) frame %0d",
                      word[1:0],
                      $signed(word[11:2]),  $signed(word[21:12]),
                      $signed(word[31:22]), $signed(word[41:32]),
                      $signed(word[51:42]), $signed(word[61:52]),
                      $signed(word[71:62]), $signed(word[81:72]),
-                     word[99:82], word[107:100], word[115:108]);
+                     word[99:82], word[107:100], word[115:108], word[123:116]);
   endfunction
 
+  // A case sent again goes on counting frames from where its last pass ended
   function automatic logic [127:0] expected_at(input int index);
-    return expected[index % case_count];
+    logic [127:0] word;
+    word          = expected[index % case_count];
+    word[123:116] = word[123:116] + 8'((index / case_count) * case_frames);
+    return word;
   endfunction
 
   // Every vector must be a search candidate: whole pels, dx -16..15, dy -8..7
@@ -163,6 +170,9 @@ module result_checker #(
     // Transfer
     if (res_valid && res_ready) begin
       check_vectors(index, res_data);
+      if (res_data[127:124] !== 4'b0000) begin
+        fail($sformatf("result %0d has bits 127 to 124 at %b", index, res_data[127:124]));
+      end
       want = expected_at(index);
       if (res_data !== want) begin
         mismatches = mismatches + 1;

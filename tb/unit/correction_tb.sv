@@ -27,6 +27,7 @@ module correction_tb;
   logic [359:0] load_vector;
   logic [7:0]   load_mb_x;
   logic [7:0]   load_mb_y;
+  logic [7:0]   load_frame;
   logic [7:0]   load_lambda;
   logic         load_left_avail;
   logic         load_above_avail;
@@ -55,6 +56,7 @@ module correction_tb;
     .load_vector            (load_vector),
     .load_mb_x              (load_mb_x),
     .load_mb_y              (load_mb_y),
+    .load_frame             (load_frame),
     .load_lambda            (load_lambda),
     .load_left_avail        (load_left_avail),
     .load_above_avail       (load_above_avail),
@@ -79,7 +81,7 @@ module correction_tb;
   logic [31:0]              count_memory [1];
   logic [575:0]             sad_memory [MAX_CASES];
   logic [359:0]             vector_memory [MAX_CASES];
-  logic [150:0]             context_memory [MAX_CASES];
+  logic [158:0]             context_memory [MAX_CASES];
   logic [63:0]              fv_memory [MAX_CASES];
   logic [127:0]             res_memory [MAX_CASES];
   logic [36*COST_FIELD-1:0] cost_memory [MAX_CASES];
@@ -183,6 +185,7 @@ module correction_tb;
       load_vector            = 360'({12{$urandom()}});
       load_mb_x              = 8'($urandom());
       load_mb_y              = 8'($urandom());
+      load_frame             = 8'($urandom());
       load_lambda            = 8'($urandom());
       load_left_avail        = 1'($urandom());
       load_above_avail       = 1'($urandom());
@@ -196,6 +199,7 @@ module correction_tb;
       load_vector            = 'x;
       load_mb_x              = 'x;
       load_mb_y              = 'x;
+      load_frame             = 'x;
       load_lambda            = 'x;
       load_left_avail        = 'x;
       load_above_avail       = 'x;
@@ -212,7 +216,7 @@ module correction_tb;
   endtask
 
   task automatic drive_load(input int number);
-    logic [150:0] context_word;
+    logic [158:0] context_word;
     context_word           = context_memory[number];
     load_raw_sad           = sad_memory[number];
     load_vector            = vector_memory[number];
@@ -226,6 +230,7 @@ module correction_tb;
     load_above_left        = context_word[68:28];
     load_above             = context_word[109:69];
     load_above_right       = context_word[150:110];
+    load_frame             = context_word[158:151];
   endtask
 
   task automatic wait_cycles(input int count);

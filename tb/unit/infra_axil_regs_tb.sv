@@ -53,6 +53,7 @@ module infra_axil_regs_tb;
 
   int errors;
   int checks;
+  int layout_revision;
 
   clock_reset u_clock_reset (
     .clk          (clk),
@@ -129,7 +130,7 @@ module infra_axil_regs_tb;
       6'h03:   return lambda_model;
       6'h04:   return {28'b0, status};
       6'h05:   return mb_count;
-      6'h06:   return {16'b0, params};
+      6'h06:   return {8'b0, 8'(layout_revision), params};
       default: return 32'h0;
     endcase
   endfunction
@@ -290,6 +291,9 @@ module infra_axil_regs_tb;
 
     errors       = 0;
     checks       = 0;
+    if (!$value$plusargs("layout_revision=%d", layout_revision)) begin
+      layout_revision = 1;
+    end
     rst_n        = 1'b0;
     axil_aresetn = 1'b0;
     status       = 4'h0;
