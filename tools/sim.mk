@@ -4,7 +4,6 @@
 
 SIM_DIR     := build/bench
 SIM_TOP     := leros_ime_tb
-SIM_PERIOD  ?= 7.5
 SIM_SEED    ?= 1
 SIM_JOBS    ?= 4
 
@@ -12,6 +11,10 @@ SIM_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('d
 SIM_BENCH   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 SIM_TESTS   := $(shell python3 -c "import json; print(' '.join(p.split('=')[1].split()[0] for p in json.load(open('design.json'))['bench']['plusargs']))")
 SIM_CELLS   := $(wildcard tb/cells/*.sv)
+
+# Every plusarg of a run as design.json gives it, period and layout revision included
+# $(call sim_args,TEST)
+sim_args = $(shell python3 -c "import json; print(next(p for p in json.load(open('design.json'))['bench']['plusargs'] if p.split()[0] == '+test=$(1)'))")
 SIM_SOURCES := $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
 
 # A run passes when it exits 0, its last line is BENCH PASS and it printed no
@@ -44,7 +47,7 @@ bench-build: $(SIM_DIR)/verilator/simv
 
 bench-%: $(SIM_DIR)/verilator/simv
 	@start=$$(date +%s%N); \
-	$(SIM_DIR)/verilator/simv +test=$* +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/verilator/$*.log 2>&1; \
+	$(SIM_DIR)/verilator/simv $(call sim_args,$*) > $(SIM_DIR)/verilator/$*.log 2>&1; \
 	status=$$?; \
 	echo "- wall $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(SIM_DIR)/verilator/$*.log; \
 	$(call bench_verdict,$(SIM_DIR)/verilator/$*.log,$$status)
@@ -60,7 +63,7 @@ $(SIM_DIR)/poppy/files.f: $(SIM_SOURCES) design.json
 
 bench-poppy-%: $(SIM_DIR)/poppy/files.f
 	@poppy sim -f $(SIM_DIR)/poppy/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_JOBS) \
-	    +test=$* +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy/$*.log 2>&1; \
+	    $(call sim_args,$*) > $(SIM_DIR)/poppy/$*.log 2>&1; \
 	status=$$?; \
 	$(call bench_verdict,$(SIM_DIR)/poppy/$*.log,$$status)
 
@@ -80,7 +83,8 @@ UNIT_CASES      := $(patsubst $(UNIT_ROOT)/tests/cases/%/cfg.hex,%,$(wildcard $(
 UNIT_RUNS       := correction infra_axil_regs infra_clock_reset infra_tap_mbist \
                    $(addprefix engine_smoke-,$(UNIT_CASES))
 
-UNIT_ARGS_correction := +cases=$(UNIT_ROOT)/tests/cases/unit_correction
+UNIT_ARGS_correction      := +cases=$(UNIT_ROOT)/tests/cases/unit_correction
+UNIT_ARGS_infra_axil_regs := +layout_revision=2
 
 .PHONY: unit
 
