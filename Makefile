@@ -308,7 +308,8 @@ eco-gds: $(ECO_GDS) $(ECO_PICTURE)
 # The layout is rebuilt as far as it is stale, so from a clean checkout this
 # is the whole flow to GDS. The own checks read the IR currents of the
 # sign-off run, so they come after it. Every step runs, whatever the one
-# before gave.
+# before gave. Each ends OPEN, with exit 0, when all that it misses stands in
+# signoff/pending.
 SIGNOFF_JOBS ?= 6
 
 signoff-run: $(GDS)
@@ -316,7 +317,10 @@ signoff-run: $(GDS)
 
 signoff:
 	$(MAKE) --no-print-directory $(GDS)
-	$(call run_checks,signoff-run own-checks,RELEASE LAYOUT)
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "RELEASE LAYOUT FAIL:$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Full DRC decks and the stricter antenna deck
@@ -452,7 +456,7 @@ tools-present:
 # ------------------------------------------------------------------------------
 CI          := $(BUILD)/ci
 CI_STEPS    := model cases unit rtl-signoff bench-lite-clock ci-flow equivalence \
-               early check-floorplan floorplan-faults strict-antenna-fail
+               early check-floorplan floorplan-faults strict-antenna-fail own-checks-open-fail
 CI_SIGNOFF  := lock,design,bench,coverage,mutants
 
 .PHONY: ci model cases rtl-signoff floorplan-faults bench-lite-clock

@@ -576,7 +576,9 @@ STATUS.ref_err, and the data is taken as counted.
 
 The outline is a rectangle of about 1.6:1, width over height. Utilization is
 standard-cell area of the scan netlist, before the clock tree and repair, plus
-macro area over core area. It starts at 53%.
+macro area over core area. It starts at 53%, within 0.5 point, measured on the
+netlist right after the flops are swapped for their scan twins and before
+placement, whose timing-driven buffering already adds cells.
 
 The 14 macros stand unrotated in two columns of seven at the west side. Down
 each column the orientations alternate FS, N, FS, N, FS, N, FS from the top, so

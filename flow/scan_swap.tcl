@@ -53,4 +53,6 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+# The starting utilization is measured on this netlist, before any repair
 write_db $build/2_2_scan_swap.odb
+write_def $build/2_2_scan_swap.def

@@ -160,6 +160,8 @@ Six-tap feed               five VDD points, one off its trunk               ``VD
 Clock trunks               a leaf net on the doubled rule                   ``leaf net clk_leaf of clk has rule CLOCK_2W2S``
 Clock trunks, drawn        a trunk wire with a neighbour at 0.21 um         ``Metal3 wire of clk_trunk is 0.210 um from data``
 Utilization                a DEF without rows                               ``no ROW statements``
+Utilization                a scan netlist at 54.40%                         ``start 54.40%, target 53% +/- 0.5 point``
+Utilization                a scan netlist with a ``rebuffer`` cell          ``not the scan netlist before repair``
 Clock timing               an arrival report without its end line           ``the timing session did not finish``
 Scan chains                ``scan_out[3]`` behind a gate                    ``driven by neither a scan flop nor a buffer``
 Scan shift                 chain 5 with its scan enable cut                 ``1 chains did not shift their pattern``
@@ -167,10 +169,115 @@ MBIST                      report expected from macro 8, fault in macro 9   ``ma
 Four-state reset           ``res_valid`` from a register without reset      ``1 control outputs unknown after reset``
 =========================  ===============================================  ====================================================
 
-7. Not checked
+7. Verdict against the pending list
+===================================
+
+The own checks end as the sign-off command does. Every check runs, and each
+miss is then held against ``signoff/pending``. A row of an own check has a
+key without a colon, followed by its figure, run and cause. The key is the
+make target without ``check-``, with underscores for hyphens, so
+``check-clock-ndr`` is listed as ``clock_ndr``. Rows whose key has a colon
+belong to the sign-off command, and rows of other checks, such as
+``views/timing_model``, are not judged by the own checks.
+
+A key may also name one item of a check as ``CHECK/ITEM``. Only the clock rule
+check reports items, one for each row of its rule table, as given below.
+
+===============  ========================
+Item             Row of the rule table
+===============  ========================
+``width``        double width
+``spacing``      double table spacing
+``pin_reach``    pin access reach
+``pin_spacing``  pin access spacing
+``via_cuts``     via cuts
+===============  ========================
+
+A fault of that check outside its table, such as a trunk on the default rule,
+is covered only by the row ``clock_ndr``. The item rows are preferred, because
+a row on a whole check covers any failure of it that ends in a verdict line,
+one that a missing input causes included.
+
+The verdict lines are given in the table below. ``make own-checks-layout`` and
+``make own-checks-sim`` end the same way under their own titles, and
+``make signoff`` exits 0 when the sign-off command and the own checks both end
+PASS or OPEN.
+
+===================  ==============================================================  ====
+Verdict              Condition                                                       Exit
+===================  ==============================================================  ====
+``OWN CHECKS PASS``  no check misses and no row of these checks stands               0
+``OWN CHECKS OPEN``  every miss stands on the list, and the line names their keys    0
+``OWN CHECKS FAIL``  a miss without a row, a row under which nothing fails, or a     1
+                     failing check that printed no verdict line
+===================  ==============================================================  ====
+
+The verdict was run on hand-made inputs by ``make own-checks-open-fail``, which
+needs no layout and takes about three seconds in CI. Each case holds a status
+list, the logs of three or four checks and a pending list. The results are
+given in the table below.
+
+=================  ===========================================================  ====================================================
+Case               Input                                                        Result
+=================  ===========================================================  ====================================================
+listed misses      utilization and the ``via_cuts`` item fail, both listed      ``OWN CHECKS OPEN: utilization, clock_ndr/via_cuts``
+unlisted miss      utilization fails without a row                              ``OWN CHECKS FAIL: utilization not listed``
+stale row          ``tap_feed`` listed while its check passes                   ``OWN CHECKS FAIL: tap_feed stale``
+stale item         ``clock_ndr/spacing`` listed while that rule passes          ``OWN CHECKS FAIL: clock_ndr/spacing stale``
+no verdict         ``xcheck_rtl`` listed, its log ends on a make error only     ``OWN CHECKS FAIL: xcheck_rtl unjudged``
+=================  ===========================================================  ====================================================
+
+The verdict was also run through make on the release 1.0 layout as the
+release 1.2 run rebuilt it (run 26), with the utilization, tap feed and clock
+rule checks alone and a pending list of the three failing clock rules. It
+gave ``LAYOUT CHECKS OPEN: clock_ndr/pin_reach, clock_ndr/spacing,
+clock_ndr/via_cuts``. With the ``pin_reach`` row taken out, a ``tap_feed`` row
+added and the placed DEF as the start, it gave ``LAYOUT CHECKS FAIL:
+utilization not listed, tap_feed stale, clock_ndr/pin_reach not listed``.
+
+8. Starting utilization
+=======================
+
+The specification measures the starting utilization on the scan netlist
+before the clock tree and repair. The check reads the DEF that the scan swap
+stage writes (``2_2_scan_swap.def``), before the pins, the grid and
+placement, and judges it at 53% within 0.5 point. It fails on a start DEF
+that holds cells named by repair or the clock tree (``rebuffer``, ``hold``,
+``clkbuf_`` and the like), because such a DEF comes from a later stage. The
+check of releases 1.0 to 1.2 read the placed DEF and allowed 3 points.
+
+A placed DEF with the repair cells left out would not serve. Timing-driven
+global placement already buffers, and it also removes buffers of synthesis,
+so that no placed DEF holds the scan netlist. The figures of each stage of
+the release 1.0 layout from run 26 are given in the table below, over its
+core of 4,282,497 um2 with 1,347,733 um2 of macros. The DEF of the scan swap
+stage was written from that run's database, which predates the stage's
+``write_def``.
+
+=========================  ======  =============  ============  ===========
+DEF                        Cells   Cells (um2)    Repair cells  Utilization
+=========================  ======  =============  ============  ===========
+scan swap                  47,409  919,767        0             52.95%
+first global placement     53,940  970,285        9,427         54.13%
+detailed placement         56,161  982,498        9,532         54.41%
+final (fill excluded)      62,462  1,064,608      16,070        56.33%
+=========================  ======  =============  ============  ===========
+
+The netlist of the release 2.0 tree (commit ee42d31), synthesized and taken
+through the scan swap with one thread, has 47,894 cells and 8,710 scan flops.
+It starts at 52.88% (924,625 um2 of cells) over the core that the floorplan
+script sized for it, 4,297,112 um2 with a die of 2,700.00 by 1,655.64 um. Over
+the kept core of 4,282,497 um2 it would start at 53.06%.
+
+9. Not checked
 ==============
 
 The MBIST bad input was run on the RTL. The scan shift ran the chains alone and
 captured nothing. Whether the Metal1 rails carry the currents that the file
 gives could not be settled from the file, which holds magnitudes only. The
 later record Supply EM on the Rails and the Stacks settles it.
+
+``make signoff`` was not run with the new verdict, because it rebuilds the
+whole layout. Its recipe was tried with stand-in targets for the sign-off run
+and the own checks, and exited 0 only when both did. The full own checks were
+not run on a release 2.0 layout, which does not exist yet.

@@ -16,7 +16,7 @@ toml_file = $(shell python3 -c 'import os, re, sys, tomllib; config = tomllib.lo
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
-PLACED_DEF      ?= $(FLOW)/3_3_place_detail.def
+START_DEF       ?= $(FLOW)/2_2_scan_swap.def
 ifndef FINAL_DEF
 FINAL_DEF       := $(or $(call toml_file,def),build/flow/6_final.def)
 endif
@@ -39,7 +39,7 @@ MACRO_MODELS    := tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2
 DESIGN_FILE     ?= design.json
 CHECK_RTL       := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
 
-.PHONY: own-checks own-checks-layout own-checks-sim own-checks-fail \
+.PHONY: own-checks own-checks-layout own-checks-sim own-checks-fail own-checks-open-fail \
         check-supply-em check-rail-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc \
         check-dead-cells check-netlist check-scan-shift check-mbist-netlist check-xcheck check-xcheck-rtl check-xcheck-netlist
 
@@ -47,11 +47,19 @@ LAYOUT_CHECKS := check-supply-em check-rail-em check-tap-feed check-clock-ndr ch
                  check-dead-cells
 SIM_CHECKS    := check-scan-shift check-mbist-netlist check-xcheck-rtl check-xcheck-netlist
 
-# Every check runs, whatever the one before gave, and the summary names the failures
+# Every check runs, whatever the one before gave. The verdict is OPEN, with
+# exit 0, when every miss stands on the pending list, and FAIL on a miss that
+# is not listed or on a listed key whose check passes.
+PENDING ?= signoff/pending
+
 # $(call run_checks,TARGETS,TITLE)
 define run_checks
-	@failed=""; for check in $(1); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "$(2) FAIL:$$failed"; exit 1; else echo "$(2) PASS"; fi
+	@folder=$(CHECKS)/verdict/$$(echo '$(2)' | tr 'A-Z ' 'a-z_'); rm -rf $$folder; mkdir -p $$folder; \
+	for check in $(1); do \
+	    $(MAKE) --no-print-directory $$check 2>&1 | tee $$folder/$$check.log; \
+	    echo "$$check $${PIPESTATUS[0]} $$folder/$$check.log" >> $$folder/status.txt; \
+	done; \
+	$(CHECK_PYTHON) scripts/pending_checks.py --status $$folder/status.txt --pending $(PENDING) --title '$(2)'
 endef
 
 own-checks:
@@ -97,7 +105,7 @@ check-clock-ndr: | $(CHECKS)
 	    $(foreach root,$(CLOCK_ROOTS),--root $(root)) | tee $(CHECKS)/clock_ndr.log
 
 check-utilization: | $(CHECKS)
-	$(CHECK_PYTHON) scripts/utilization.py $(CHECK_LEF_ARGS) --start $(PLACED_DEF) \
+	$(CHECK_PYTHON) scripts/utilization.py $(CHECK_LEF_ARGS) --start $(START_DEF) \
 	    $(if $(wildcard $(FINAL_DEF)),--end $(FINAL_DEF)) | tee $(CHECKS)/utilization.log
 	@test -f $(FINAL_DEF) || { echo "utilization: FAIL no final DEF $(FINAL_DEF)"; exit 1; }
 
@@ -245,6 +253,10 @@ own-checks-fail: | $(CHECKS)/fail
 	    --def $(CASES)/clock_ndr/single_cut.def $(CHECK_LEF_ARGS) --root clk)
 	$(call expect_failure,utilization,$(CHECK_PYTHON) scripts/utilization.py $(CHECK_LEF_ARGS) \
 	    --start $(CASES)/utilization/no_rows.def)
+	$(call expect_failure,utilization_over_target,$(CHECK_PYTHON) scripts/utilization.py $(CHECK_LEF_ARGS) \
+	    --start $(CASES)/utilization/over_target.def)
+	$(call expect_failure,utilization_repair_cells,$(CHECK_PYTHON) scripts/utilization.py $(CHECK_LEF_ARGS) \
+	    --start $(CASES)/utilization/repair_cells.def)
 	$(call expect_failure,clock_timing,$(CHECK_PYTHON) scripts/clock_timing.py \
 	    --arrivals $(CASES)/clock_timing/unfinished.txt)
 	$(call expect_failure,reset_noise_over_limit,$(CHECK_PYTHON) scripts/reset_noise.py \
@@ -273,3 +285,24 @@ own-checks-fail: | $(CHECKS)/fail
 	    $$(cat $(CASES)/mbist_netlist_tb/wrong_macro.args)))
 	printf '%s\n' $(CHECK_SIM_OPTIONS) $(CASES)/xcheck_tb/unreset_valid.sv tb/xcheck_tb.sv > $(CHECKS)/fail/xcheck.f
 	$(call expect_failure,xcheck_tb,$(call check_sim,$(CHECKS)/fail/xcheck.f,xcheck_tb,+order=core_first))
+
+# ------------------------------------------------------------------------------
+# Verdict against the pending list on its bad inputs
+# ------------------------------------------------------------------------------
+VERDICT_CASES := $(CASES)/pending_checks
+
+# $(call verdict_case,CASE)
+verdict_case = $(CHECK_PYTHON) scripts/pending_checks.py --status $(VERDICT_CASES)/$(1)/status.txt \
+	--pending $(VERDICT_CASES)/$(1)/pending
+
+# The listed case must end OPEN with exit 0, so that a verdict that always
+# fails cannot pass the cases below.
+own-checks-open-fail: | $(CHECKS)/fail
+	$(call verdict_case,open) > $(CHECKS)/fail/pending_open.log 2>&1 \
+	    || { cat $(CHECKS)/fail/pending_open.log; echo "pending_open: FAIL on its listed misses"; exit 1; }
+	@tail -n 1 $(CHECKS)/fail/pending_open.log | grep '^OWN CHECKS OPEN' \
+	    || { echo "pending_open: FAIL no OPEN verdict, see $(CHECKS)/fail/pending_open.log"; exit 1; }
+	$(call expect_failure,pending_unlisted_miss,$(call verdict_case,unlisted_miss))
+	$(call expect_failure,pending_stale_row,$(call verdict_case,stale_row))
+	$(call expect_failure,pending_stale_item,$(call verdict_case,stale_item))
+	$(call expect_failure,pending_no_verdict,$(call verdict_case,no_verdict))

@@ -62,7 +62,10 @@ released layout except the clock rule check's new rules (299 single-cut trunk
 vias, one trunk pair at 0.440 um and two pin accesses), and on the frozen
 release 1.0 layout they also miss reset crosstalk and rail EM with the macro
 supply ports joined. Each miss stands in `signoff/pending` with its figure
-and cause. The figures below come from the release run on a clean clone of
+and cause. A row of an own check is keyed by the check's name without a
+colon, such as `utilization` or `clock_ndr/via_cuts`, and the own checks end
+OPEN when every miss is listed (record Own Checks on the Final Layout,
+section 7). The figures below come from the release run on a clean clone of
 commit ae93dc7, which rebuilt run 26's final DEF (record Release 1.2).
 
 Each target is given in the words of the specification, with the figure
