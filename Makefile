@@ -421,7 +421,7 @@ early: $(FLOW)/3_1_place.odb
 
 check-floorplan: $(FLOW)/3_3_place_detail.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
-	    --def $(FLOW)/3_3_place_detail.def
+	    --def $(FLOW)/3_3_place_detail.def --start $(FLOW)/2_2_scan_swap.def
 
 # ------------------------------------------------------------------------------
 # Trial synthesis over the lane count
@@ -481,15 +481,16 @@ bench-lite-clock:
 	$(MAKE) --no-print-directory bench SIM_DIR=$(BUILD)/bench_lite_clock SIM_BENCH="$(SIM_BENCH) tb/lite_clock_checks.sv"
 
 # Each bad input with the one check that must fail on it
-FLOORPLAN_FAULTS := macro_turned:macros pin_wrong_side:pins die_too_large:outline
+FLOORPLAN_FAULTS := macro_turned:macros pin_wrong_side:pins die_too_large:outline start_over_target:utilization
 
 floorplan-faults:
 	for fault in $(FLOORPLAN_FAULTS); do \
 	    bad=tests/cases/floorplan/$${fault%%:*}.def; check=$${fault##*:}; \
-	    if $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --def $$bad --only $$check \
-	        > $(CI)/$$(basename $$bad).log 2>&1; then \
-	        echo "floorplan check $$check passed the bad input $$bad"; exit 1; \
-	    else echo "floorplan check $$check fails on $$bad as it must"; fi; \
+	    $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --def $$bad --start $$bad --only $$check \
+	        > $(CI)/$$(basename $$bad).log 2>&1; \
+	    if grep -q "^FAIL  $$check" $(CI)/$$(basename $$bad).log; then \
+	        echo "floorplan check $$check fails on $$bad as it must: $$(grep -A1 "^FAIL  $$check" $(CI)/$$(basename $$bad).log | tail -n 1)"; \
+	    else cat $(CI)/$$(basename $$bad).log; echo "floorplan check $$check did not fail on the bad input $$bad"; exit 1; fi; \
 	done
 
 # One line per step, then the count of passed and failed steps

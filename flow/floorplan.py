@@ -31,11 +31,13 @@ def scan_area(instances, sizes, settings):
 
 
 def core_size(cell_area, macro_area, settings):
-    area = (cell_area + macro_area) / number(settings, "utilization")
-    aspect = number(settings, "aspect_ratio")
-    width = math.sqrt(area * aspect)
-    height = area / width
-    return snap_up(width, number(settings, "site_width")), snap_up(height, number(settings, "row_height"))
+    width, height = number(settings, "core_width"), number(settings, "core_height")
+    start = (cell_area + macro_area) / (width * height)
+    target, margin = number(settings, "utilization"), number(settings, "utilization_margin")
+    if abs(start - target) > margin:
+        raise FlowError(f"the scan netlist starts at {100 * start:.2f}% of the kept core, "
+                        f"outside {100 * target:.0f}% +/- {100 * margin:.1f} point")
+    return width, height
 
 
 def macro_slots(settings, core, macro_height):

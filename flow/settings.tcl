@@ -44,8 +44,13 @@ set threads             4
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
+# The core keeps the outline of the 133 MHz releases, so that release 2.0
+# drops into the same place in the chip. The netlist must start within half a
+# point of the target utilization on it.
+set core_width          2616.48
+set core_height         1636.74
 set utilization         0.53
-set aspect_ratio        1.6
+set utilization_margin  0.005
 # The macros block Metal1 to Metal4, so vertical wires between channels run
 # only in the die margin west of the columns and in the gap between them.
 # Both are sized for the reference stream, which feeds two channels.

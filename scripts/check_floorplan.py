@@ -13,7 +13,6 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from design import FlowError, number, read_lef_sizes, read_settings, tcl_list  # noqa: E402
 
 ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
-UTILIZATION_TOLERANCE = 0.03
 CHAIN_BALANCE = 0.05
 CHECKS = ("outline", "utilization", "macros", "pins", "scan", "layers")
 
@@ -102,9 +101,13 @@ def check_outline(layout, settings, sizes):
     height = layout["die"][3] - layout["die"][1]
     area = width * height
     bound = settings["die_area_max"]
+    kept = (number(settings, "core_width") + 2 * number(settings, "die_margin_x"),
+            number(settings, "core_height") + 2 * number(settings, "die_margin_y"))
     faults = []
     if area > bound:
         faults.append(f"die area {area:,.0f} um2 over the bound of {bound:,.0f} um2")
+    if abs(width - kept[0]) > 0.005 or abs(height - kept[1]) > 0.005:
+        faults.append(f"die {width:.2f} x {height:.2f} um, not the kept outline {kept[0]:.2f} x {kept[1]:.2f} um")
     return faults, f"die {width:,.2f} x {height:,.2f} um, {area:,.0f} um2, bound {bound:,.0f} um2"
 
 
@@ -121,12 +124,14 @@ def read_die_bound(path):
 
 
 def check_utilization(layout, settings, sizes):
+    """Start utilization: the scan netlist before placement, plus the macros, over the core."""
+    start = settings.get("start_layout")
+    if start is None:
+        raise FlowError("no start DEF (the scan netlist before placement) for the utilization check")
     faults = []
-    core_x = number(settings, "die_margin_x")
-    core_y = number(settings, "die_margin_y")
-    core = (layout["die"][2] - layout["die"][0] - 2 * core_x) * (layout["die"][3] - layout["die"][1] - 2 * core_y)
+    core = number(settings, "core_width") * number(settings, "core_height")
     area = 0.0
-    for name, item in layout["components"].items():
+    for name, item in start["components"].items():
         if item["master"] not in sizes:
             raise FlowError(f"no LEF size for {item['master']} ({name})")
         if item["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
@@ -134,10 +139,11 @@ def check_utilization(layout, settings, sizes):
         width, height = sizes[item["master"]]
         area += width * height
     target = number(settings, "utilization")
+    margin = number(settings, "utilization_margin")
     utilization = area / core
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        faults.append(f"utilization {utilization:.3f}, wanted {target:.2f} +/- {UTILIZATION_TOLERANCE:.2f}")
-    return faults, f"utilization {utilization:.3f}"
+    if abs(utilization - target) > margin:
+        faults.append(f"start utilization {100 * utilization:.2f}%, wanted {100 * target:.0f}% +/- {100 * margin:.1f} point")
+    return faults, f"start utilization {100 * utilization:.2f}%"
 
 
 def check_macros(layout, settings, sizes):
@@ -336,6 +342,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--limits", default="signoff/leros_ime.limits.toml", help="limits with the die area bound")
+    parser.add_argument("--start", help="DEF of the scan netlist before placement, for the utilization check")
     parser.add_argument("--only", action="append", choices=CHECKS, help="run only these checks")
     args = parser.parse_args()
 
@@ -343,6 +350,8 @@ def main():
     settings["die_area_max"] = read_die_bound(args.limits)
     sizes = read_lef_sizes([settings["cell_lef"], settings["macro_lef"]])
     layout = read_def(args.def_file)
+    if args.start:
+        settings["start_layout"] = read_def(args.start)
     failed = 0
     for name in args.only or CHECKS:
         faults, summary = globals()[f"check_{name}"](layout, settings, sizes)
