@@ -55,6 +55,8 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
 26    sign-off, straps widened,   +0.255     0          +0.112     --        0      1,067,280     Release 1.2
       two-cut trunk vias
       (release 1.2)
+27    global route, first       -0.44      -34.2      --         650       0      989,904       Trial Netlist at 6.667 ns
+      netlist at 6.667 ns
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -92,3 +94,8 @@ Sources as Patches on the Frozen Tree). Run 25 failed only sign-off's record
 check, because the ECO configuration had no recorded row yet. Run 26 was
 signed off with ``--record``. Their areas are sign-off's cell area, to four
 digits for run 25.
+
+Run 27 is the first layout at 6.667 ns. Its slack is the flow's own at
+global routing, its area that of detailed placement, and its DRC count that
+of detailed routing. Its trunk ECO did not converge, so it has no sign-off
+figures.
