@@ -11,8 +11,9 @@ Leros-IME Specification
 ======================
 
 Leros-IME is the integer motion-estimation engine of an H.264 camera encoder.
-It is one flat hardened block, ``leros_ime``, in IHP SG13G2 at 133.33 MHz
-(7.5 ns). For every 16x16 macroblock of the current frame it searches a window
+It is one flat hardened block, ``leros_ime``, in IHP SG13G2 at 150 MHz
+(6.667 ns) from release 2.0 on, and at 133.33 MHz (7.5 ns) in releases 1.0
+to 1.2 (section 19). For every 16x16 macroblock of the current frame it searches a window
 of integer vectors in a band of the reference frame, keeps the best four
 candidates of each of nine partitions, and, once the final vectors of its left
 neighbour arrive, recosts those candidates against the true H.264 predictors
@@ -68,9 +69,9 @@ fixed.
 =============  ================================================  ======================  ========================
 Clock          Source                                            Period                  Use
 =============  ================================================  ======================  ========================
-``clk``        port ``clk``                                      7.5 ns, 40 ns in shift  core, SRAMs, MBIST, scan
-``lite_clk``   divide-by-2 of ``clk``, output of ``u_lite_buf``  15 ns                   register file, AXI4-Lite
-``axil_aclk``  ``lite_clk`` forwarded to port ``axil_aclk``      15 ns                   AXI4-Lite master
+``clk``        port ``clk``                                      6.667 ns, 40 in shift   core, SRAMs, MBIST, scan
+``lite_clk``   divide-by-2 of ``clk``, output of ``u_lite_buf``  13.333 ns               register file, AXI4-Lite
+``axil_aclk``  ``lite_clk`` forwarded to port ``axil_aclk``      13.333 ns               AXI4-Lite master
 ``tck``        port ``tck``                                      50 ns                   TAP
 =============  ================================================  ======================  ========================
 
@@ -79,7 +80,7 @@ AXI4-Lite budgets count from the ``axil_aclk`` pin. ``tck`` is asynchronous to
 both, and every crossing to or from it passes a two-flop synchronizer
 (``sync_2ff``) or is qualified by a synchronized flag. Setup uncertainty is
 250 ps and hold uncertainty 50 ps on every clock. No ``set_max_delay`` exceeds
-7.5 ns, and every timing exception has a written reason in the constraints.
+6.667 ns, and every timing exception has a written reason in the constraints.
 
 3.1 Transfers between ``clk`` and ``lite_clk``
 -----------------------------------------------
@@ -90,11 +91,11 @@ the divider flop, ``u_lite_buf``, ``u_lite_mux`` and its own tree. The
 constraints define it as a clock generated from ``clk`` by division by 2, with
 no exception between the two, so static timing checks every path between
 them as paths of one related clock. A path from a ``clk`` register to a
-``lite_clk`` register is checked for setup against the ``clk`` edge 7.5 ns
+``lite_clk`` register is checked for setup against the ``clk`` edge 6.667 ns
 before the ``lite_clk`` edge, and for hold against the ``clk`` edge at which
 ``lite_clk`` rises. The register file thus takes the value that the source
 held just before that edge. A path from ``lite_clk`` to ``clk`` is checked for
-setup at the next ``clk`` edge, 7.5 ns later, and for hold at the same edge,
+setup at the next ``clk`` edge, 6.667 ns later, and for hold at the same edge,
 so the core sees a register write one ``clk`` cycle after the ``lite_clk``
 edge that made it.
 
@@ -177,7 +178,7 @@ The block has three modes, given in the table below.
 =====  =============  ===========  ===============================================
 Mode   ``test_mode``  ``scan_en``  Operation
 =====  =============  ===========  ===============================================
-func   0              0            normal operation, ``clk`` at 7.5 ns
+func   0              0            normal operation, ``clk`` at 6.667 ns
 mbist  0              0            macros run from their BIST ports, run flop at 1
 shift  1              free         scan shift and slow capture, ``clk`` at 40 ns
 =====  =============  ===========  ===============================================
@@ -670,7 +671,8 @@ of double width and double spacing, and leaf nets use the default rule. The func
 ---------------
 
 A 720p30 stream has 80 x 45 = 3,600 macroblocks per frame and 108,000 per
-second. At 133.33 MHz that allows 1,234 cycles per macroblock. The search
+second. At 150 MHz that allows 1,388 cycles per macroblock (1,234 at
+133.33 MHz). The search
 takes 1,024 cycles at LANES = 8 (4 groups x 16 rows x 16 cycles) and 960 at
 LANES = 6 (6 groups x 10 rows x 16 cycles), with about 20 more for fill and
 hand-over. At LANES = 6 a macroblock therefore takes about 980 cycles, 21%
@@ -716,7 +718,11 @@ needs.
 The 14 macros cover 14 x 702.8 x 137.0 um = 1.35 mm2. The first estimate of
 about 32,000 cells gave 0.70 mm2 and a core of about 3.9 mm2. The floorplan
 script sizes the core from the scan netlist instead, whose 47,409 cells at six
-lanes cover 0.92 mm2, so at 53% utilization the core needs 4.28 mm2. A macro
+lanes cover 0.92 mm2, so at 53% utilization the core needs 4.28 mm2. The
+core was fixed at that size for release 1.0 and is kept for every later
+release, so that the block drops into the same place in the chip. The
+floorplan stage fails a netlist whose scan netlist does not start within 0.5
+point of 53% on it. A macro
 column is 2 x 702.8 = 1,406 um wide, and seven macros with four channels of
 about 165 um make 7 x 137.0 + 4 x 165 = 1,619 um. The core of 2,616 by
 1,637 um (1.6:1) holds the columns at its full height and leaves an east
@@ -851,18 +857,11 @@ and ``make unit`` runs them all in CI.
 17 RTL freeze
 =============
 
-The RTL is frozen at commit 9fc1364, the commit that set six lanes. The full
-sign-off run on the layout built from it passed the bench, coverage, mutant,
-gate-level, equivalence and RTL checks, so no run called for a further RTL
-change. After the freeze an RTL change needs a reason from a report, a review
-or a failing test, and its commit names that reason.
-
-The tree's RTL, bench, model and cases are those of the frozen design, and
-its flow stages rebuild the release 1.0 layout from them. A change asked for
-as an ECO leaves them as they are. It stands as patches in ``eco/``, which
-are applied to a copy of the sources, and as stages that work on the routed
-release 1.0 database (section 18). Bench checks that hold for both designs,
-such as the transfer check of section 3.1, stay in the tree.
+The RTL of releases 1.0 to 1.2 was frozen at commit 9fc1364, the commit that
+set six lanes. Release 2.0 changes the paths that bind at 6.667 ns (section
+19.3) and is frozen again once placed timing at the slow corner is within
+about 5% of the period. After a freeze an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason.
 
 18 ECO releases
 ===============
@@ -870,26 +869,17 @@ such as the transfer check of section 3.1, stay in the tree.
 18.1 Build
 ----------
 
-Release 1.0 is the layout that the tree's stages build (``make gds``, in
-``build/flow``). Release 1.1 and later releases are ECOs on its routed
-database, built by ``make eco-gds`` in ``build/eco``. Their change stands in
-two patches. ``eco/frame_number_rtl.patch`` changes the RTL, and
-``eco/frame_number_bench.patch`` the model, the checkers, the bench runs and
-the manifest. ``make eco-source`` copies the RTL, bench, model, cases and
-manifest to ``build/eco/src``, applies the patches without fuzz, writes the
-cases again with the patched generators, and points the copy's manifest and
-bench at the copy. The copy is synthesized with the tree's script and
-constraints, and the ECO stages patch its netlist into the release 1.0
-database.
-
-Each layout has its own sign-off configuration with the same locked limits.
-``signoff/leros_ime.toml`` judges the release 1.0 layout against the tree's
-sources. ``signoff/leros_ime_eco.toml`` judges the ECO layout against the
-patched copy, holds it to the release 1.0 database in its ``[frozen]``
-table, and bounds the cells added, removed, resized and moved and the nets
-routed again. ``make signoff`` runs both, each followed by the project's own
-checks on its layout. Release 1.1 itself was built at its own commit, where
-the change stood in the tree.
+Releases 1.1 and 1.2 are ECOs on the routed database of release 1.0, each
+built at its own commit (section 19.1). The tree keeps the ECO stages for a
+later ECO on release 2.0. Its RTL and test change stands as patches in
+``eco/``. ``make eco-source`` copies the RTL, bench, model, cases and manifest
+to ``build/eco/src``, applies the patches without fuzz, writes the cases again
+with the patched generators, and points the copy's manifest and bench at the
+copy. The copy is synthesized with the tree's script and constraints, and the
+ECO stages (``make eco-gds``) patch its netlist into the release database in
+``build/eco``. The ECO brings its own sign-off configuration with the same
+locked limits, a ``[frozen]`` table and bounds on the cells added, removed,
+resized and moved and the nets routed again.
 
 18.2 Functional patch
 ---------------------
@@ -911,8 +901,7 @@ output ports keep their buffers, whose inputs move from the tie cells to the
 new registers. Timing is repaired on the changed paths alone: the repair may
 add cells and resize new ones, and the cells and nets of release 1.0 stay as
 they were, except nets that gained a pin. Only the nets that the patch and
-the repair touch are routed again. The reset nets over the crosstalk limit of
-section 15.6 get a buffer beside their drivers in the same stage.
+the repair touch are routed again.
 
 Every cell serves the function, so the patch stage removes each cell whose
 output reaches no register, latch, clock gate, macro or output port, with
@@ -926,3 +915,54 @@ left them in place. From release 1.2 on they are removed and listed in the
 Sign-off holds the result to the release 1.0 database, with the placement,
 pins, pin order, outline, ports and clock tree kept, the new registers being
 the only new sinks of the tree, and proves the layout equal to the new RTL.
+
+19 Releases and speed grades
+============================
+
+19.1 Releases
+-------------
+
+Each release is built from a clean checkout of its commit with an empty
+build folder, by the commands given in the table below.
+
+=======  =======  ============  ==================================================  ==============
+Release  Commit   ``clk``       Build                                               Layout folder
+=======  =======  ============  ==================================================  ==============
+1.0      1af0b33  7.5 ns        ``make gds``, ``make signoff``                      ``build/flow``
+1.1      d8a34c1  7.5 ns        ``make gds`` (rebuilds 1.0 by ``make base`` first)  ``build/flow``
+1.2      ae93dc7  7.5 ns        ``make eco-gds``, ``make signoff``                  ``build/eco/flow``
+2.0      --       6.667 ns      ``make gds``, ``make signoff``                      ``build/flow``
+=======  =======  ============  ==================================================  ==============
+
+Releases 1.1 and 1.2 add the frame number (result bits 123 to 116) and the
+layout revision (PARAMS bits 23 to 16, which reads 1) to release 1.0 as an ECO
+on its routed database. Release 2.0 has the function of release 1.2, with
+layout revision 2, as a new layout from RTL at 150 MHz on the same outline,
+pins and taps.
+
+19.2 Targets of the 150 MHz grade
+---------------------------------
+
+Everything in sections 1 to 16 holds at both grades, with the changes listed
+in the table below. The port budgets are kept in ns, because the logic outside
+the block takes the same time at either grade, so the budgets left inside the
+block shrink by the whole 0.833 ns.
+
+=================================  =====================  ======================
+Item                               133 MHz (1.0 to 1.2)   150 MHz (2.0)
+=================================  =====================  ======================
+``clk`` in func and mbist          7.5 ns                 6.667 ns
+``lite_clk``, ``axil_aclk``        15 ns                  13.333 ns
+``tck``, shift                     50 ns, 40 ns           50 ns, 40 ns
+Longest ``set_max_delay``          7.5 ns                 6.667 ns
+Scan ports outside shift           3.75 ns                3.333 ns
+``fv_data`` to first register      4.25 ns                3.42 ns
+Register to ``fv_ready``           5.35 ns                4.52 ns
+Streams, in the block              3.85 ns                3.02 ns
+AXI4-Lite, in the block            6.42 ns                5.58 ns
+Cycles per macroblock, latency     1,100 and 17           1,100 and 17
+=================================  =====================  ======================
+
+The sign-off configuration includes the locked limits of the 133 MHz grade
+and tightens them with goals on the period and on the longest
+``set_max_delay``, at most 6.667 ns each.
