@@ -959,7 +959,7 @@ Scan ports outside shift           3.75 ns                3.333 ns
 ``fv_data`` to first register      4.25 ns                3.42 ns
 Register to ``fv_ready``           5.35 ns                4.52 ns
 Streams, in the block              3.85 ns                3.02 ns
-AXI4-Lite, in the block            6.42 ns                5.58 ns
+AXI4-Lite, in the block            7.25 ns                5.58 ns
 Cycles per macroblock, latency     1,100 and 17           1,100 and 17
 =================================  =====================  ======================
 
