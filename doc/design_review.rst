@@ -19,9 +19,9 @@ reading of the plan of the 150 MHz grade (release 2.0, Leros-IME
 Specification, section 19) before any work on it. The findings are given in the table below, with the
 testbench run or run record that covers each.
 
-=======  ====================================================  ==========  ============================================  ==============================
+=======  ====================================================  ==========  ============================================  ====================================================  ==========  ============================================  ==============================
 Finding  Failing case                                          Severity    Fix or reason                                 Covered by
-=======  ====================================================  ==========  ============================================  ==============================
+=======  ====================================================  ==========  ============================================  ====================================================  ==========  ============================================  ==============================
 R1       At LANES = 6 a 64-bit rotator with lane j on bytes j  serious     The window rotates in 32-bit steps and        Tracker assertion (dx in -16
          to j + 15 computes the group at dx = -10 as dx = -16              shifts by 0 to 3 bytes, lanes with dx above   to 15) in every bench run, all
          (or -8), and the last group (dx 14 to 19) reads past              +15 are masked, and the added cells are       runs at LANES 6, 7 and 10 on
@@ -141,22 +141,22 @@ E6       The clock rule check did not judge pin access,        minor       Pin a
 E7       A final-vector count that survived a core reset was   minor       The core_reset run holds the first row's      Bench run core_reset, fails on
          caught only by the watchdog.                                      row-end transfer and needs the first result   tests/cases/core_reset/
                                                                            of row 1 meanwhile.                           fv_count_kept.patch.
-T1       A register added to the correction's recost loop  serious     The loop keeps its three registers. The       Bench figure
+T1       A register added to the correction's recost loop      serious     The loop keeps its three registers. The       Bench figure
          spaces the 8x8 blocks four cycles apart: 18 cycles,               partition select is registered at issue and   bench_max_correction_latency
          19 with an arrival register, over the 17 allowed.                 the compare tree is balanced. Only the        at most 17, the phase table of
          Its worst path kept 0.516 ns of 7.5 ns.                           arrival register may add a cycle.             section 9.2, placed and routed
                                                                                                                          slack of the loop at 6.667 ns.
-T2       Stream and scan ports miss their budgets at          serious     Stream inputs registered at the west pins,    Sign-off port slack per group
-         6.667 ns with the budgets kept in ns: streams                     ``cur_tready`` and ``ref_tready`` from        and corner, bench runs
-         -0.49 ns, final vectors -0.15 ns, scan ports                      registers a beat ahead, results registered    backpressure and workload on
-         outside shift -0.08 ns, results +0.07 ns.                         at the east pins, scan ports outside shift    the changed ingest.
+T2       Stream and scan ports miss their budgets at 6.667 ns  serious     Stream inputs registered at the west pins,    Sign-off port slack per group
+         with the budgets kept in ns: streams -0.49 ns, final              ``cur_tready`` and ``ref_tready`` from        and corner, bench runs
+         vectors -0.15 ns, scan ports outside shift -0.08 ns,              registers a beat ahead, results registered    backpressure and workload on
+         results +0.07 ns.                                                 at the east pins, scan ports outside shift    the changed ingest.
                                                                            at half the period.
-T3       The grade was given about 1% of cell area. On the    serious     Headroom stated from the kept core. The       Run records of each synthesis
+T3       The grade was given about 1% of cell area. On the     serious     Headroom stated from the kept core. The       Run records of each synthesis
          kept core the scan netlist starts at 52.9%, so 53%                collars keep one read register, and the       (Trial Netlist at 6.667 ns),
-         leaves about 4,300 um2. A second read register per                outline grows at 1.6:1 within the die area    floorplan check in CI, die area
-         MBIST collar alone takes 28,400 um2.                              goal only if the netlist does not fit.        goal at sign-off.
-T4       The worst tap draws 34.9 mA at 1.25 times peak at    serious     Each tap's trunk and TopVia1 array sized for  Own rail EM, supply EM and tap
-         133 MHz and about 39 mA at 150 MHz, about 94% of                  at least 40 mA at 60% under both macro        feed checks at 1.25 times the
-         the limit of arrays sized for 25 mA.                              supply models. The integration notes give     150 MHz peak, integration
+         leaves about 4,300 um2. A second read register per                outline grows at 1.6:1 within the die area    floorplan check in CI, die
+         MBIST collar alone takes 28,400 um2.                              goal only if the netlist does not fit.        area goal at sign-off.
+T4       The worst tap draws 34.9 mA at 1.25 times peak at     serious     Each tap's trunk and TopVia1 array sized for  Own rail EM, supply EM and tap
+         133 MHz and about 39 mA at 150 MHz, about 94% of the              at least 40 mA at 60% under both macro        feed checks at 1.25 times the
+         limit of arrays sized for 25 mA.                                  supply models. The integration notes give     150 MHz peak, integration
                                                                            every tap's new current.                      notes, section 4.
 =======  ====================================================  ==========  ============================================  ==============================

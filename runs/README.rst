@@ -55,7 +55,7 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
 26    sign-off, straps widened,   +0.255     0          +0.112     --        0      1,067,280     Release 1.2
       two-cut trunk vias
       (release 1.2)
-27    global route, first       -0.44      -34.2      --         650       0      989,904       Trial Netlist at 6.667 ns
+27    global route, first         -0.44      -34.2      --         650       0      989,904       Trial Netlist at 6.667 ns
       netlist at 6.667 ns
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 

@@ -77,16 +77,16 @@ the release 1.2 release run) gives the endpoints that kept less than the
 0.833 ns that the faster clock takes away. Of 262 such endpoints, 220 are SRAM
 reads and 29 are in the correction. The others are listed below.
 
-=====================================================  ======================================  =======
-Endpoint                                               Startpoint                              Slack
-=====================================================  ======================================  =======
-``u_cur_ingest/cur_err``                               ``cur_tlast``                           0.364
-``u_window_read/window_row[97]``                       ``u_search_ctrl/token_rotate_q[2][1]``  0.498
-``g_lane[0].u_lane/left_half_q[9]``                    ``g_lane[0].u_lane/difference_q[1][0]`` 0.581
-``g_lane[5].u_lane/difference_q[1][7]``                ``u_window_read/current_row[8]``        0.591
-``u_collar_win_7/expect_1_q``                          ``u_collar_win_7/data_q``               0.733
-``u_ref_ingest/ref_err``                               ``ref_tuser``                           0.815
-=====================================================  ======================================  =======
+=====================================================  ========================================  =======
+Endpoint                                               Startpoint                                Slack
+=====================================================  ========================================  =======
+``u_cur_ingest/cur_err``                               ``cur_tlast``                             0.364
+``u_window_read/window_row[97]``                       ``u_search_ctrl/token_rotate_q[2][1]``    0.498
+``g_lane[0].u_lane/left_half_q[9]``                    ``g_lane[0].u_lane/difference_q[1][0]``   0.581
+``g_lane[5].u_lane/difference_q[1][7]``                ``u_window_read/current_row[8]``          0.591
+``u_collar_win_7/expect_1_q``                          ``u_collar_win_7/data_q``                 0.733
+``u_ref_ingest/ref_err``                               ``ref_tuser``                             0.815
+=====================================================  ========================================  =======
 
 These, the stream and result ports, the final-vector arrival and the recost
 loop are the RTL changes of release 2.0. The SRAM reads are met by placing
