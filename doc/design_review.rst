@@ -19,9 +19,9 @@ reading of the plan of the 150 MHz grade (release 2.0, Leros-IME
 Specification, section 19) before any work on it. The findings are given in the table below, with the
 testbench run or run record that covers each.
 
-=======  ====================================================  ==========  ============================================  ====================================================  ==========  ============================================  ==============================
+=======  ====================================================  ==========  ============================================  ==============================
 Finding  Failing case                                          Severity    Fix or reason                                 Covered by
-=======  ====================================================  ==========  ============================================  ====================================================  ==========  ============================================  ==============================
+=======  ====================================================  ==========  ============================================  ==============================
 R1       At LANES = 6 a 64-bit rotator with lane j on bytes j  serious     The window rotates in 32-bit steps and        Tracker assertion (dx in -16
          to j + 15 computes the group at dx = -10 as dx = -16              shifts by 0 to 3 bytes, lanes with dx above   to 15) in every bench run, all
          (or -8), and the last group (dx 14 to 19) reads past              +15 are masked, and the added cells are       runs at LANES 6, 7 and 10 on
