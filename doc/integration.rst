@@ -29,17 +29,18 @@ south  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
 Release 1.1 adds the frame number to each result and the layout revision to
 PARAMS, as given in the table below. Release 1.2 has the same function and
-reads the same layout revision. The ports and their places are those of
-release 1.0 in every release.
+reads the same layout revision. Release 2.0 has the function of release 1.2
+at 150 MHz, as a new layout, and reads layout revision 2. The outline, the
+ports and their places are those of release 1.0 in every release.
 
-=============================  ====================  ======================
-Field                          Release 1.0           Release 1.1
-=============================  ====================  ======================
-``res_data[123:116]``          0                     frame number, mod 256
-``res_data[127:124]``          0                     0
-PARAMS (0x18) bits [23:16]     0                     1 (layout revision)
-PARAMS at six lanes            0x0000_0A06           0x0001_0A06
-=============================  ====================  ======================
+=============================  ============  ======================  ======================
+Field                          Release 1.0   Releases 1.1 and 1.2    Release 2.0
+=============================  ============  ======================  ======================
+``res_data[123:116]``          0             frame number, mod 256   frame number, mod 256
+``res_data[127:124]``          0             0                       0
+PARAMS (0x18) bits [23:16]     0             1 (layout revision)     2 (layout revision)
+PARAMS at six lanes            0x0000_0A06   0x0001_0A06             0x0002_0A06
+=============================  ============  ======================  ======================
 
 The frame number counts from 0 after the core reset and follows the
 macroblock position (Leros-IME Interface Specification, section 4.3).
@@ -47,7 +48,8 @@ macroblock position (Leros-IME Interface Specification, section 4.3).
 2 Clocks and constraints
 ========================
 
-``clk`` is the only functional clock input (7.5 ns). The register file runs
+``clk`` is the only functional clock input: 6.667 ns (150 MHz) in release
+2.0, 7.5 ns in releases 1.0 to 1.2. The register file runs
 on ``lite_clk``, divided by two inside the block, and the AXI4-Lite master
 must take its clock from the output ``axil_aclk``. The budgets of the AXI4-Lite
 ports count from that pin. ``tck`` is asynchronous to both.
@@ -59,7 +61,8 @@ block's registers. At the chip level the same budgets hold: inputs of the
 final-vector link arrive at most 3.0 ns after the clock edge and its
 ``fv_ready`` output is needed 1.9 ns before the next edge, so the chip's
 wiring on that link must stay short. The stream inputs have 3.4 ns, the
-results 3.0 ns, the AXI4-Lite ports 7.5 ns and the TAP 10 ns.
+results 3.0 ns, the AXI4-Lite ports 7.5 ns and the TAP 10 ns, in ns at either
+grade. At 150 MHz ``axil_aclk`` has a period of 13.333 ns.
 
 3 Resets
 ========

@@ -68,8 +68,8 @@ Port           Width  Direction  Clock    Budget      Function
 -------------------
 
 The AXI4-Lite ports are listed in the table below. They sit on the north edge
-and are timed against ``axil_aclk``, which is ``lite_clk`` (15 ns, fixed phase
-to ``clk``).
+and are timed against ``axil_aclk``, which is ``lite_clk`` (13.333 ns in release 2.0,
+15 ns in releases 1.0 to 1.2, fixed phase to ``clk``).
 
 ================  =====  =========  =============  ==========  ===============================
 Port              Width  Direction  Clock          Budget      Function
@@ -110,7 +110,7 @@ Port           Width  Direction  Clock    Budget            Function
 ``tms``        1      in         ``tck``  10 ns in          test mode select
 ``tdi``        1      in         ``tck``  10 ns in          test data in
 ``tdo``        1      out        ``tck``  10 ns out         test data out, changes on the falling edge
-``clk``        1      in         \-       \-                core clock, 7.5 ns (40 ns in shift)
+``clk``        1      in         \-       \-                core clock, 6.667 ns (40 ns in shift)
 ``rst_n``      1      in         async    \-                core reset, active low
 ``test_mode``  1      in         static   \-                1 in shift mode
 ``scan_en``    1      in         ``clk``  10 ns in, shift   scan shift enable
@@ -259,9 +259,10 @@ Address  Name      Access  Reset        Fields
 0x18     PARAMS    RO      see below    [7:0] LANES, [15:8] R (candidate rows), [23:16] layout revision
 =======  ========  ======  ===========  ===============================================================
 
-PARAMS reads the synthesized values and the layout revision, 0x0001_0A06 at
-LANES = 6 in release 1.1. The layout revision is 0 in release 1.0 and 1 in
-releases 1.1 and 1.2, which have the same function.
+PARAMS reads the synthesized values and the layout revision, 0x0002_0A06 at
+LANES = 6 in release 2.0. The layout revision is 0 in release 1.0, 1 in
+releases 1.1 and 1.2, and 2 in release 2.0, which all three have the same
+function.
 The STATUS bits are given in the table below.
 
 ===  ============  ============================================================  ===============
