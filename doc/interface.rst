@@ -168,6 +168,9 @@ Bits     Field  Meaning
 [63:61]  \-     reserved, ignored
 =======  =====  ============================================================
 
+Every bit of ``fv_data`` that the block uses goes straight into a register in
+the cycle of the transfer, with no logic in front of it.
+
 Transfer k is accepted only in a cycle after result k has been transferred.
 If macroblock k is not the last in its row, the transfer corrects macroblock
 k + 1 with its TR and BR vectors and intra flag, and ``fv_ready`` rises only

@@ -350,10 +350,15 @@ The phase 1 predictors (section 9) depend on the left TR vector and intra flag,
 which arrive with the ``fv`` transfer. Everything else is precomputed as bounds
 (lo, hi) per partition, component and intra-flag value. The bounds are the
 full range where the rule selects A itself, (X, X) where it selects a fixed
-neighbour X, and the minimum and maximum of B and C for a true median. In the
-arrival cycle the predictor is clamp(intra ? 0 : TR component, lo, hi), a
-select, two compares and a select, about 1.8 ns of the 4.25 ns that the
-3.0 ns input delay and the 250 ps uncertainty leave.
+neighbour X, and the minimum and maximum of B and C for a true median. The
+predictor is clamp(intra ? 0 : TR component, lo, hi), a select, two compares
+and a select.
+
+In the cycle of the ``fv`` transfer, ``fv_data`` bits [39:0] and [60] go
+straight into the arrival registers (``arrival_tr``, ``arrival_br`` and
+``arrival_intra``), which are placed by the east pins. The clamp is formed from
+these registers in stage 1 of each phase 1 partition, beside the clamps of the
+8x16 right partition and block 1, so the registers add no cycle.
 
 8 Tracker
 =========
@@ -388,7 +393,8 @@ correction, so the work is done in five phases:
 4. Block 3.
 5. Mode sums and compare.
 
-The phase 1 predictors are formed in the cycle of the ``fv`` transfer (section
+The left vectors are registered in the cycle of the ``fv`` transfer, and the
+phase 1 predictors are formed from them as each partition is issued (section
 7.3). A macroblock in column 0 needs no ``fv`` transfer, and its correction
 starts once its tracker contents are loaded and the result register is free.
 The correction must reach ``res_valid`` within 17 cycles of the ``fv``
@@ -418,11 +424,23 @@ Mode  Name   Vectors v0, v1, v2, v3
 Cycle 0 is the cycle of the correcting ``fv`` transfer. The load from the
 tracker comes first, the bounds are registered one cycle after it, and
 ``fv_wanted`` is high from the second cycle after the load. In cycle 0 the
-phase 1 predictors are formed from ``fv_data`` and the bounds and registered.
-One shared recost pipeline then takes one partition per cycle, its four
-candidates in parallel, in three stages: predictor and difference, code length
-times lambda, and corrected cost with compare. The cycle of each phase is given
-in the table below, as the cycle at whose end the choice is registered.
+left vectors and intra flag are registered. One shared recost pipeline then
+takes one partition per cycle from cycle 1, its four candidates in parallel, in
+three stages:
+
+1. Predictor and difference.
+2. Code length times lambda. The raw SADs of the partition are selected by its
+   tag in this stage and registered beside the vector costs.
+3. Corrected cost, compare and choice. The six pairwise compares of the four
+   corrected costs run side by side, and the winner is the rank that none
+   beats, ties going to the lower rank.
+
+The 8x8 blocks form a chain through their predictors, so a block is issued
+three cycles after the block it depends on, and the loop holds exactly these
+three registers. A fourth register in the loop would space the chain four
+cycles apart and take the latency over the bound of 17. The cycle of each
+phase is given in the table below, as the cycle at whose end the choice is
+registered.
 
 +----------------------------+-------+-------------------------+
 | Partition                  | Phase | Choice registered       |
@@ -449,9 +467,36 @@ in the table below, as the cycle at whose end the choice is registered.
 +----------------------------+-------+-------------------------+
 
 The 16x16 partition is issued last of phase 1 because nothing depends on it.
-``res_valid`` is high from cycle 14, three cycles inside the bound of 17. A
-macroblock at the left frame edge runs the same schedule without a transfer,
+``res_valid`` is high from cycle 14, three cycles inside the bound of 17, which
+is the latency that the testbench measures (``bench_max_correction_latency``).
+A macroblock at the left frame edge runs the same schedule without a transfer,
 and its ``res_valid`` rises 16 cycles after the load.
+
+At 6.667 ns two report paths of the correction asked for this form in the
+placement of the release 2.0 tree before it (``make place``, func mode, slow
+corner, ideal clocks). The recost loop's worst path ran from
+``u_correction/stage3_tag[2]`` through the select of the raw SADs, the add,
+the compares and the winner select to
+``u_correction/chosen_vector[1]$_DFFE_PP_/D`` at -0.169 ns. The predictor path
+from ``fv_data[1]`` to ``u_correction/whole_pred[5]$_DFFE_PP_/D`` kept
+0.115 ns and had lost about 0.25 ns more at sign-off in earlier releases. The
+worst slack of each stage in the same placement before and after the change is
+given in the table below.
+
+===================================  ==========  =========
+Path                                 Before      After
+===================================  ==========  =========
+stage 1, from the chosen vectors     +0.392 ns   +0.095 ns
+stage 1, from the arrival registers  \-          +0.252 ns
+stage 2                              +0.223 ns   +0.256 ns
+stage 3                              -0.169 ns   +0.266 ns
+``fv_data`` to its first register    +0.115 ns   +2.261 ns
+===================================  ==========  =========
+
+Stage 1 from the chosen vectors holds the same logic as before, and its change
+comes from synthesis and placement. If the clamp from the arrival registers
+fails at sign-off, the phase 1 predictors are registered in cycle 1 and the
+issue starts in cycle 2, for a latency of 15 cycles and 60 more flops.
 
 10 Memories
 ===========

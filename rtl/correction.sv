@@ -303,36 +303,28 @@ module correction (
   end
 
   // =========================================================================
-  // Arrival cycle
+  // Arrival registers
   // =========================================================================
 
-  // Only a clamp and a select follow the final-vector inputs. The captures
+  // The final vectors are registered as they arrive, and the clamps to the
+  // bounds are formed from these registers in the issue stage. The captures
   // run in every waiting cycle, so fv_take stays off the data path.
+  logic [1:0][9:0] arrival_tr;
+  logic [1:0][9:0] arrival_br;
+  logic            arrival_intra;
   logic            use_fixed;
-  logic [1:0][9:0] whole_pred;
-  logic [1:0][9:0] left_half_pred;
-  logic [1:0][9:0] block0_pred;
-  logic [1:0][9:0] left_br;
-  logic            left_intra;
   logic            left_inter;
-
-  assign use_fixed = ~left_avail | fv_data[60];
 
   always_ff @(posedge clk) begin
     if (state == WAIT) begin
-      for (int k = 0; k < 2; k++) begin
-        whole_pred[k]     <= use_fixed ? whole_fixed[k]
-                                       : clamp(fv_data[10*k +: 10], whole_low[k], whole_high[k]);
-        left_half_pred[k] <= use_fixed ? block0_fixed[k] : fv_data[10*k +: 10];
-        block0_pred[k]    <= use_fixed ? block0_fixed[k]
-                                       : clamp(fv_data[10*k +: 10], block0_low[k], block0_high[k]);
-      end
-      left_br    <= fv_data[39:20];
-      left_intra <= fv_data[60];
+      arrival_tr    <= fv_data[19:0];
+      arrival_br    <= fv_data[39:20];
+      arrival_intra <= fv_data[60];
     end
   end
 
-  assign left_inter = left_avail & ~left_intra;
+  assign use_fixed  = ~left_avail | arrival_intra;
+  assign left_inter = left_avail & ~arrival_intra;
 
   // =========================================================================
   // Issue
@@ -388,12 +380,19 @@ module correction (
   logic [1:0][9:0]      chain_first;
   logic [1:0][9:0]      issue_pred;
   logic [3:0][9:0]      issue_candidate;
+  logic [1:0][9:0]      whole_pred;
+  logic [1:0][9:0]      left_half_pred;
+  logic [1:0][9:0]      block0_pred;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      whole_pred[k]     = use_fixed ? whole_fixed[k] : clamp(arrival_tr[k], whole_low[k], whole_high[k]);
+      left_half_pred[k] = use_fixed ? block0_fixed[k] : arrival_tr[k];
+      block0_pred[k]    = use_fixed ? block0_fixed[k] : clamp(arrival_tr[k], block0_low[k], block0_high[k]);
+
       partition_pred[0][k] = whole_pred[k];
       partition_pred[1][k] = above_ref0 ? above_bl[k] : whole_pred[k];
-      partition_pred[2][k] = left_inter ? left_br[k] : upper_choice[k];
+      partition_pred[2][k] = left_inter ? arrival_br[k] : upper_choice[k];
       partition_pred[3][k] = left_half_pred[k];
       partition_pred[4][k] = clamp(left_choice[k], inner_low[0][k], inner_high[0][k]);
       partition_pred[5][k] = block0_pred[k];
@@ -401,7 +400,7 @@ module correction (
 
       // Blocks 2 and 3 share one median
       if (issue[7]) begin
-        chain_first[k] = left_inter ? left_br[k] : '0;
+        chain_first[k] = left_inter ? arrival_br[k] : '0;
       end else begin
         chain_first[k] = block2_choice[k];
       end
@@ -436,6 +435,8 @@ module correction (
   logic [3:0][1:0][4:0] code_length;
   logic [3:0][5:0]      length_sum;
   logic [3:0][13:0]     vector_cost;
+  logic [3:0][15:0]     stage2_sad;
+  logic [3:0][15:0]     stage3_sad;
 
   for (genvar r = 0; r < 4; r++) begin : g_rank
     for (genvar k = 0; k < 2; k++) begin : g_component
@@ -458,11 +459,23 @@ module correction (
     end
   end
 
+  // The raw SAD is selected a stage early, so that the wide tag select stays
+  // out of the stage 3 loop path.
+  always_comb begin
+    stage2_sad = '0;
+    for (int p = 0; p < 9; p++) begin
+      stage2_sad = stage2_sad | ({64{stage2_tag[p]}} & raw_sad[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_sad <= stage2_sad;
+  end
+
   // =========================================================================
   // Stage 3: corrected cost and choice
   // =========================================================================
 
-  logic [3:0][15:0] stage3_sad;
   logic [3:0][9:0]  stage3_candidate;
   logic [3:0][16:0] corrected_cost;
   logic [3:0]       winner;
@@ -470,10 +483,8 @@ module correction (
   logic [16:0]      winner_cost;
 
   always_comb begin
-    stage3_sad       = '0;
     stage3_candidate = '0;
     for (int p = 0; p < 9; p++) begin
-      stage3_sad       = stage3_sad | ({64{stage3_tag[p]}} & raw_sad[p]);
       stage3_candidate = stage3_candidate | ({40{stage3_tag[p]}} & candidate[p]);
     end
     for (int r = 0; r < 4; r++) begin
