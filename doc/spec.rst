@@ -240,6 +240,30 @@ macroblock are present and its neighbour-vector entries are written (section
 11). A macroblock therefore takes the search cycles plus about 35 cycles of
 pipeline fill and hand-over.
 
+5.1 Paths reshaped for 6.667 ns
+-------------------------------
+
+Some register paths of the engine and the collars kept less than 0.833 ns of
+setup slack at 7.5 ns in the routed sign-off of release 1.0 (func, slow
+corner), so they would miss at 6.667 ns. Each was changed in the RTL outside
+any loop, with the cycle counts of the search and the correction unchanged.
+The paths and their changes are listed in the table below.
+
+=================================================  ===================================  ==========================================  =====
+Endpoint (startpoint)                              Slack at 7.5 ns                      Change                                      Flops
+=================================================  ===================================  ==========================================  =====
+``u_window_read/window_row[97]``                   0.498 ns (also bits 126 and 131,     ``search_ctrl`` decodes the rotation into   +5
+(``u_search_ctrl/token_rotate_q[2][1]``)           0.747 and 0.782 ns)                  the one-hot ``rotate_select_q``, which
+                                                                                        drives an AND-OR rotator with no decode
+``u_collar_win_7/expect_1_q``                      0.733 ns                             each collar takes the expected bit into     +14
+(``u_collar_win_7/data_q``)                                                             its own ``expect_q``, so ``data_q`` drives
+                                                                                        only the 64 data pins of its macro
+=================================================  ===================================  ==========================================  =====
+
+The rotation token thus keeps two binary stages (``token_rotate_q``) and a
+third, decoded stage. Bit r of ``rotate_select_q`` selects macro (r + i) mod 8
+for window word i.
+
 6 Search order and costs
 ========================
 

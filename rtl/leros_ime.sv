@@ -988,7 +988,7 @@ module leros_ime
   // ---------------------------------------------------------------------------
 
   logic [MB_COUNT_W-1:0]       fv_count;
-  logic [2:0]                  window_rotate;
+  logic [7:0]                  window_rotate;
   logic [1:0]                  window_shift;
   logic                        block_first;
   logic                        block_lower;

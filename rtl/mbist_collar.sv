@@ -46,6 +46,7 @@ module mbist_collar (
   logic       write_q;
   logic [7:0] addr_q;
   logic       data_q;
+  logic       expect_q;
   logic       compare_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -56,6 +57,7 @@ module mbist_collar (
       write_q   <= 1'b0;
       addr_q    <= '0;
       data_q    <= 1'b0;
+      expect_q  <= 1'b0;
       compare_q <= 1'b0;
     end else begin
       run_q     <= run;
@@ -64,6 +66,7 @@ module mbist_collar (
       write_q   <= op_write;
       addr_q    <= op_addr;
       data_q    <= op_data;
+      expect_q  <= op_data;
       compare_q <= op_valid & op_compare & ~op_write;
     end
   end
@@ -84,7 +87,9 @@ module mbist_collar (
   // Read pipeline
   // ---------------------------------------------------------------------------
 
-  // Stage 1 is the macro access, stage 2 holds the read data
+  // Stage 1 is the macro access, stage 2 holds the read data. The expected
+  // bit comes from its own copy of data_q, because data_q drives 64 data pins
+  // of the macro and its buffer chain was too slow for the compare stages.
   logic        check_1_q;
   logic        check_2_q;
   logic        port_1_q;
@@ -107,7 +112,7 @@ module mbist_collar (
       check_1_q  <= compare_q;
       check_2_q  <= check_1_q;
       port_1_q   <= b_men_q;
-      expect_1_q <= data_q;
+      expect_1_q <= expect_q;
       expect_2_q <= expect_1_q;
       addr_1_q   <= addr_q;
       addr_2_q   <= addr_1_q;

@@ -32,7 +32,7 @@ module search_ctrl
   output logic [7:0]                  nv_b_addr,
   input  logic [ENTRY_W-1:0]          nv_b_dout,
 
-  output logic [2:0]                  window_rotate,
+  output logic [7:0]                  window_rotate,
   output logic [1:0]                  window_shift,
   output logic                        block_first,
   output logic                        block_lower,
@@ -348,10 +348,11 @@ module search_ctrl
   // A token follows each issued row down the pipeline: window alignment two
   // cycles after the read, accumulation five cycles after, partition sums
   // after the last row's accumulation.
-  logic       token_valid_q  [6];
-  logic [3:0] token_row_q    [6];
-  logic [2:0] token_rotate_q [3];
-  logic [1:0] token_shift_q  [3];
+  logic       token_valid_q   [6];
+  logic [3:0] token_row_q     [6];
+  logic [2:0] token_rotate_q  [2];
+  logic [7:0] rotate_select_q;
+  logic [1:0] token_shift_q   [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -373,13 +374,17 @@ module search_ctrl
     for (int k = 1; k < 6; k++) begin
       token_row_q[k] <= token_row_q[k-1];
     end
+    token_rotate_q[1] <= token_rotate_q[0];
+    rotate_select_q   <= 8'(1) << token_rotate_q[1];
     for (int k = 1; k < 3; k++) begin
-      token_rotate_q[k] <= token_rotate_q[k-1];
-      token_shift_q[k]  <= token_shift_q[k-1];
+      token_shift_q[k] <= token_shift_q[k-1];
     end
   end
 
-  assign window_rotate = token_rotate_q[2];
+  // The rotation leaves here decoded, one bit per macro offset, because each
+  // bit drives about 200 select gates of the window rotator and a decode
+  // behind the register sat on the window path.
+  assign window_rotate = rotate_select_q;
   assign window_shift  = token_shift_q[2];
 
   always_ff @(posedge clk) begin

@@ -11,7 +11,7 @@ module window_read
   input  logic [8*32-1:0]                 window_dout,
   input  logic [4*32-1:0]                 queue_dout,
 
-  input  logic [2:0]                      rotate,
+  input  logic [7:0]                      rotate,
   input  logic [1:0]                      shift,
 
   output logic [WINDOW_BYTES*PIXEL_W-1:0] window_row,
@@ -38,14 +38,17 @@ module window_read
   // Word rotate and byte shift
   // ---------------------------------------------------------------------------
 
-  // Word i of the window comes from macro (rotate + i) mod 8, then the bytes
-  // move down by shift to the group's first pixel.
+  // Word i of the window comes from macro (r + i) mod 8, where rotate has bit
+  // r set, then the bytes move down by shift to the group's first pixel.
   logic [8*32-1:0]                 rotated;
   logic [WINDOW_BYTES*PIXEL_W-1:0] aligned;
 
   always_comb begin
+    rotated = '0;
     for (int i = 0; i < 8; i++) begin
-      rotated[i*32 +: 32] = window_capture_q[3'(rotate + 3'(i))];
+      for (int m = 0; m < 8; m++) begin
+        rotated[i*32 +: 32] |= window_capture_q[m] & {32{rotate[(m - i + 8) % 8]}};
+      end
     end
     for (int b = 0; b < WINDOW_BYTES; b++) begin
       case (shift)
