@@ -570,27 +570,31 @@ $(VIEWS)/constraints/$(DESIGN)_%.sdc $(VIEW_CHECK)/%_groups.txt: $(VIEW_SPEF) $(
 	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
 	    VIEW_GROUPS=$(VIEW_CHECK)/$*_groups.txt $(call view_timing,flow/views_sdc.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_sdc_$*.log
 
-# The models are made under the functional constraints of their corner
-# without the driving cells. A model would count the driver's delay into
-# every input arc, and the chip adds its real driver on top.
+# The chip's constraints of each model are the functional ones of its corner
+# without the driving cells, because the chip adds its real drivers
 $(VIEWS)/lib/$(DESIGN)_func_%.sdc: $(VIEWS)/constraints/$(DESIGN)_func_%.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# The layout tool writes the model, because its writer carries the derates
-# into the port checks and relates the AXI4-Lite ports to clk. It leaves
-# them off the clock-to-output arcs, which get them afterwards.
-$(VIEW_CHECK)/model/$(DESIGN)_%_written.lib: $(VIEWS)/spef/$(DESIGN)_%.spef $(VIEWS)/lib/$(DESIGN)_func_%.sdc $(VIEW_LAYOUT) \
+# The model is written from sign-off's timer: the worst path of every port,
+# check and transition under the corner's full functional constraints
+VIEW_PLATFORM := $(call setting,platform)
+
+$(VIEW_CHECK)/model/$(DESIGN)_%_paths.txt: $(VIEWS)/spef/$(DESIGN)_%.spef $(VIEWS)/constraints/$(DESIGN)_func_%.sdc $(VIEW_LAYOUT) \
         flow/views_corner.tcl $(VIEW_SCRIPTS) | $(VIEW_LOGS)
 	mkdir -p $(@D)
-	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_MODEL_SDC=$(word 2,$^) VIEW_MODEL=$@ \
-	    $(call layout,flow/views_corner.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_$*.log
-	@test -s $@ || { echo "views: no model written for $*"; exit 1; }
+	FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_SDC=$(word 2,$^) VIEW_PATHS=$@ \
+	    $(call view_timing,flow/views_corner.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_$*.log
+	@grep -q '^=== end' $@ || { echo "views: the port paths of $* did not finish"; exit 1; }
 
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/model/$(DESIGN)_$(corner)_written.lib)
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/model/$(DESIGN)_$(corner)_paths.txt)
 
-$(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEW_CHECK)/model/$(DESIGN)_%_written.lib $(VIEWS)/lib/$(DESIGN)_func_%.sdc flow/views_derate.py
-	$(PYTHON) flow/views_derate.py --sdc $(word 2,$^) $< $@
+$(VIEWS)/lib/$(DESIGN)_%.lib $(VIEW_CHECK)/model/$(DESIGN)_%_ports.txt: $(VIEW_CHECK)/model/$(DESIGN)_%_paths.txt \
+        $(VIEWS)/constraints/$(DESIGN)_func_%.sdc flow/views_liberty.py
+	mkdir -p $(VIEWS)/lib
+	$(PYTHON) flow/views_liberty.py --corner $* --library $(DESIGN)_$* --cell $(DESIGN) --sdc $(word 2,$^) \
+	    --cell-library $(VIEW_PLATFORM)/lib/sg13g2_stdcell_$*.lib --ports $(VIEW_CHECK)/model/$(DESIGN)_$*_ports.txt \
+	    $< $(VIEWS)/lib/$(DESIGN)_$*.lib
 
 # ------------------------------------------------------------------------------
 # Port slack of the written constraints against sign-off
@@ -626,12 +630,14 @@ $(VIEW_CHECK)/%_model.txt: $(VIEWS)/lib/$(DESIGN)_%.lib $(VIEWS)/lib/$(DESIGN)_f
 	    $(call view_timing,flow/views_model.tcl) 2>&1 | tee $(VIEW_LOGS)/7_views_model_$*.log
 
 $(VIEWS)/reports/model_slack.txt: flow/compare_slack.py $(VIEW_SIGNOFF)/report.json \
-        $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/func_$(corner)_groups.txt $(VIEW_CHECK)/$(corner)_model.txt)
+        $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/func_$(corner)_groups.txt $(VIEW_CHECK)/$(corner)_model.txt \
+        $(VIEW_CHECK)/model/$(DESIGN)_$(corner)_ports.txt)
 	@test $(VIEW_SIGNOFF)/report.json -nt $(VIEW_FLOW)/6_final.def || \
 	    { echo "views: $(VIEW_SIGNOFF)/report.json is older than the final layout, run make signoff"; exit 1; }
 	mkdir -p $(@D)
 	$(PYTHON) flow/compare_slack.py --label views_model --limit-ps 5 --signoff $(VIEW_SIGNOFF) \
-	    $(foreach corner,$(VIEW_CORNERS),--view func $(corner) $(VIEW_CHECK)/func_$(corner)_groups.txt $(VIEW_CHECK)/$(corner)_model.txt) \
+	    $(foreach corner,$(VIEW_CORNERS),--view func $(corner) $(VIEW_CHECK)/func_$(corner)_groups.txt $(VIEW_CHECK)/$(corner)_model.txt \
+	        --ports $(corner) $(VIEW_CHECK)/model/$(DESIGN)_$(corner)_ports.txt) \
 	    > $@ || { grep FAIL $@; exit 1; }
 	@tail -n 1 $@
 
@@ -653,22 +659,26 @@ views-check-fail: $(VIEWS)/constraints/$(DESIGN)_func_slow_1p08V_125C.sdc $(VIEW
 	    echo "views_slack: fails as it must: $$(grep -c FAIL $(VIEW_BAD)_compare.txt) rows, first $$(grep -m 1 FAIL $(VIEW_BAD)_compare.txt | cut -d " " -f 3-)"; \
 	fi
 
-# The slow model as the layout tool writes it, without the derates on its
-# clock-to-output arcs, must fail the model comparison
-VIEW_BAD_MODEL := $(VIEW_CHECK)/underated_slow_1p08V_125C
+# The slow model without the condition on its late arcs must fail the model
+# comparison, because the timer then keeps one arc of each pair
+VIEW_BAD_MODEL := $(VIEW_CHECK)/one_arc_slow_1p08V_125C
 
 views-check-fail: $(VIEW_BAD_MODEL)_compare.txt
 
-$(VIEW_BAD_MODEL)_compare.txt: $(VIEW_CHECK)/model/$(DESIGN)_slow_1p08V_125C_written.lib $(VIEWS)/lib/$(DESIGN)_func_slow_1p08V_125C.sdc \
-        $(VIEWS)/constraints/$(DESIGN)_func_slow_1p08V_125C.sdc $(VIEW_CHECK)/func_slow_1p08V_125C_groups.txt $(VIEW_MODEL_SCRIPTS)
-	VIEW_CORNER=slow_1p08V_125C VIEW_MODEL=$< VIEW_MODEL_SDC=$(word 2,$^) VIEW_SDC=$(word 3,$^) VIEW_MODEL_DIR=$(VIEW_BAD_MODEL) \
-	    VIEW_SLACK=$(VIEW_BAD_MODEL).txt $(call view_timing,flow/views_model.tcl) > $(VIEW_BAD_MODEL).log 2>&1
+$(VIEW_BAD_MODEL)_compare.txt: $(VIEWS)/lib/$(DESIGN)_slow_1p08V_125C.lib $(VIEWS)/lib/$(DESIGN)_func_slow_1p08V_125C.sdc \
+        $(VIEWS)/constraints/$(DESIGN)_func_slow_1p08V_125C.sdc $(VIEW_CHECK)/func_slow_1p08V_125C_groups.txt \
+        $(VIEW_CHECK)/model/$(DESIGN)_slow_1p08V_125C_ports.txt $(VIEW_MODEL_SCRIPTS)
+	mkdir -p $(VIEW_BAD_MODEL)
+	grep -v 'sdf_cond' $< > $(VIEW_BAD_MODEL)/$(DESIGN)_slow_1p08V_125C.lib
+	VIEW_CORNER=slow_1p08V_125C VIEW_MODEL=$(VIEW_BAD_MODEL)/$(DESIGN)_slow_1p08V_125C.lib VIEW_MODEL_SDC=$(word 2,$^) \
+	    VIEW_SDC=$(word 3,$^) VIEW_MODEL_DIR=$(VIEW_BAD_MODEL) VIEW_SLACK=$(VIEW_BAD_MODEL).txt \
+	    $(call view_timing,flow/views_model.tcl) > $(VIEW_BAD_MODEL).log 2>&1
 	@if $(PYTHON) flow/compare_slack.py --label views_model --limit-ps 5 --signoff $(VIEW_SIGNOFF) \
-	        --view func slow_1p08V_125C $(VIEW_CHECK)/func_slow_1p08V_125C_groups.txt $(VIEW_BAD_MODEL).txt > $@; then \
+	        --view func slow_1p08V_125C $(VIEW_CHECK)/func_slow_1p08V_125C_groups.txt $(VIEW_BAD_MODEL).txt \
+	        --ports slow_1p08V_125C $(word 5,$^) > $@; then \
 	    echo "views_model: PASSED on its bad input, see $@"; exit 1; \
 	else \
 	    echo "views_model: fails as it must: $$(grep -c FAIL $@) rows, first $$(grep -m 1 FAIL $@ | cut -d " " -f 3-)"; \
-	    grep -E 'FAIL func slow_1p08V_125C res_\* (setup|hold)' $@; \
 	fi
 
 # ------------------------------------------------------------------------------

@@ -180,8 +180,9 @@ Abstract        ``lef/leros_ime.lef``                      Abstract of the final
 Netlist         ``verilog/leros_ime.v``                    Final netlist, filler and decap cells included
 Parasitics      ``spef/leros_ime_CORNER.spef``             Sign-off's extraction with the PDK's rules,
                                                            capacitance scaled for slow and fast (estimates)
-Timing model    ``lib/leros_ime_CORNER.lib``               Timing model of the functional mode, one corner a
-                                                           session (slow and fast are estimates)
+Timing model    ``lib/leros_ime_CORNER.lib``               Timing model of the functional mode from sign-off's
+                                                           port paths, one corner a session (slow and fast
+                                                           are estimates)
 Model SDC       ``lib/leros_ime_func_CORNER.sdc``          The written functional constraints of the corner
                                                            without their driving cells
 Constraints     ``constraints/leros_ime_MODE_CORNER.sdc``  Each mode's constraints read at one corner and
@@ -211,26 +212,58 @@ The abstract has 475 pins, as the final DEF does. The 473 signal pins lie on
 Metal3 and Metal4. The supply pins ``VDD`` and ``VSS`` lie on TopMetal1, each
 with six ports, one at each end of the rail's three trunks.
 
-The timing models and the constraints are written by sign-off's own timer
-from sign-off's export of the final layout. Each timing model is written in a
-session with only that corner's libraries loaded, because with several
-corners loaded the fast model takes the slow clock-to-output delays. The
-constraints that a model was written under stand in
-``lib/leros_ime_func_CORNER.sdc``. They are the corner's functional
-constraints without the input driving cell, which would otherwise add its
-delay to every input arc before the chip adds its own driver. Each output has
-one clock-to-output arc. The models give no arc to a port whose paths start
-or end on the divided clock, which leaves the AXI4-Lite ports and
-``scan_out[9]`` without timing, and they hold no minimum period or pulse
-width.
+The constraints are written by sign-off's own timer from sign-off's export
+of the final layout. The timing models are written from the same timer's
+port paths, one corner a session. For every port, check and transition the
+session takes the worst path of each clock under the corner's full
+functional constraints, derates and driving cells included, and the arc is
+that path measured from the model pin. The tables are scalar, so a model
+holds at one point only: the written driving cell (``sg13g2_buf_4`` at zero
+input transition) and the written 20 fF load. A chip that drives or loads
+the pins otherwise must time them with the written constraints.
 
-The models do not give sign-off's port slack. The model writer leaves the
-block's 5% OCV derate out of every arc, so that in the model check every port
-group is optimistic by 80 to 110 ps at the fast corner and by 170 to 400 ps
-at the slow one (run record Hand-off Views, One Corner a Time, section 6).
-``make views-check`` fails on them for that reason. The chip must time the
-block's ports with the written constraints, not with the models, until this
-is settled.
+The model pins and their arcs are given in the table below.
+
+==================  ================  ===============================================
+Pins                Related pin       Arcs
+==================  ================  ===============================================
+Streams, ``fv_*``,  ``clk``           Setup and hold of each input, clock to output
+``res_*``, scan                       (early and late) of each output
+AXI4-Lite           ``axil_aclk``     As above, related to the forwarded clock pin
+``axil_aclk``       ``clk``           One rising-edge arc, the late latency of the
+                                      forwarded clock
+``tdi``, ``tms``,   ``tck``           Setup and hold, clock to output on the falling
+``tdo``                               edge, recovery and removal of ``trst_n``
+==================  ================  ===============================================
+
+The chip must define the register-file clock on the model's ``axil_aclk``
+pin, generated from ``clk`` and divided by 2, and ``axil_aclk`` on its port
+from that pin, as the model's constraints do. The AXI4-Lite arcs are then
+checked 13.333 ns after launch, as the block captures them. Their values
+assume that the chip credits the common latency of the two clocks, which
+every timer with clock reconvergence pessimism removal does. The forwarded
+clock has one latency in the model, its late one, because the timer takes
+one arc for a generated clock's source. Its early latency at the slow corner
+is 0.346 ns lower (release 1.2), which the chip's own paths on
+``axil_aclk`` do not see.
+
+Each input pin carries its net's total capacitance and, as rise and fall
+capacitance, the load that gives the written driving cell the delay that
+sign-off found into the block's RC net. The two differed by up to 7 ps on
+``clk``. The late clock-to-output arc of each pair carries an always-true
+``sdf_cond``, because the timer keeps one of two unconditioned arcs between
+the same pins. The chip must apply its OCV derates to its own cells only and
+set a derate of 1.0 on the block's instance, because the model's arcs
+already hold the block's 5%. The resets ``rst_n`` and ``axil_aresetn`` have
+no arc and are bounded by the ``set_max_delay`` lines of the written
+constraints. The models describe the functional mode only and hold no
+minimum period or pulse width. The reader warns that arcs start at an output
+pin (message 1212 of the timer), and sign-off's timer suppresses the same
+message.
+
+Read as the one cell of a wrapper under its corner's constraints, each model
+gives sign-off's port slack of every port group within 0.002 ps at all three
+corners (run record Hand-off Views, One Corner a Time, section 9).
 
 The PDK's extraction rules hold one nominal model. The typical SPEF file is
 that extraction, and the slow and fast files scale its capacitance by 1.12

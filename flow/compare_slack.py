@@ -81,7 +81,7 @@ def slack_row(path, number, role, slack, end, start):
         raise TableError(f"{path}:{number}: slack is not a number: '{slack}'")
 
 
-def group_worst(rows, groups):
+def group_worst(rows, groups, sides=False):
     worst = {}
     for role, slack, end, start in rows:
         for check, roles in CHECKS.items():
@@ -90,9 +90,40 @@ def group_worst(rows, groups):
             port = end if role in OUTPUT_ROLES else start
             for group in groups.get(port, ()):
                 key = (group, check)
+                if sides:
+                    key += ("out" if role in OUTPUT_ROLES else "in",)
                 if key not in worst or slack < worst[key][0]:
                     worst[key] = (slack, port)
     return worst
+
+
+def port_worst(rows):
+    worst = {}
+    for role, slack, end, start in rows:
+        for check, roles in CHECKS.items():
+            if role in roles:
+                key = (end if role in OUTPUT_ROLES else start, check)
+                worst[key] = min(worst.get(key, slack), slack)
+    return worst
+
+
+# Sign-off's table keeps the worst path of each end only, so a port whose
+# paths are never the worst at their ends is missing from it (tdi and tms
+# hold). The per-port table of the model's timing session fills these in,
+# and where sign-off has the group it must not lie above sign-off's figure.
+def reference(signoff, ports, faults, label):
+    chosen = {}
+    for key in sorted(signoff.keys() | ports.keys()):
+        if key not in ports:
+            faults.append(f"{label} {' '.join(key)}: timed by sign-off only")
+            continue
+        if key in signoff and ports[key][0] > signoff[key][0] + 1e-5:
+            faults.append(f"{label} {' '.join(key)}: per-port table {ports[key][0]:.6f} ns above sign-off's "
+                          f"{signoff[key][0]:.6f} ns")
+            continue
+        same = key in signoff and abs(ports[key][0] - signoff[key][0]) <= 1e-5
+        chosen[key] = ports[key] + ("sign-off" if same else "per port",)
+    return chosen
 
 
 # report.json gives the worst output path of each mode and corner. It must
@@ -120,6 +151,8 @@ def main():
     parser.add_argument("--view", nargs=4, action="append", required=True,
                         metavar=("MODE", "CORNER", "GROUPS", "TABLE"),
                         help="mode, corner, port group list and slack table of the written views")
+    parser.add_argument("--ports", nargs=2, action="append", default=[], metavar=("CORNER", "TABLE"),
+                        help="per-port slack table of a corner, which splits the groups by direction")
     parser.add_argument("--limit-ps", type=float, default=5.0)
     parser.add_argument("--label", default="views_slack", help="name that starts each verdict line")
     args = parser.parse_args()
@@ -132,7 +165,7 @@ def main():
         print(f"{args.label}: FAIL cannot read report.json of {args.signoff}: {error}")
         return 1
 
-    print(f"{'mode':<6} {'corner':<16} {'group':<28} {'check':<6} {'sign-off ns':>11} {'view ns':>9} "
+    print(f"{'mode':<6} {'corner':<16} {'group and check':<32} {'sign-off ns':>11} {'view ns':>9} "
           f"{'diff ps':>8}  port")
     compared = 0
     for mode, corner, groups_path, table_path in args.view:
@@ -146,25 +179,51 @@ def main():
             faults.append(f"{mode} {corner}: {error}")
             continue
 
-        signoff = group_worst(signoff_rows, groups)
-        view = group_worst(view_rows, groups)
+        sides = corner in dict(args.ports)
+        signoff = group_worst(signoff_rows, groups, sides)
+        view = group_worst(view_rows, groups, sides)
+        source = {}
+        if sides:
+            try:
+                port_rows = read_view_table(dict(args.ports)[corner], corner)
+            except TableError as error:
+                faults.append(f"{mode} {corner}: {error}")
+                continue
+            signoff = reference(signoff, group_worst(port_rows, groups, sides), faults, f"{mode} {corner}")
+            source = {key: value[2] for key, value in signoff.items()}
         for key in sorted(signoff.keys() | view.keys()):
-            group, check = key
+            name = " ".join(key)
             if key not in view:
-                faults.append(f"{mode} {corner} {group} {check}: timed by sign-off only")
+                faults.append(f"{mode} {corner} {name}: timed by sign-off only")
                 continue
             if key not in signoff:
-                faults.append(f"{mode} {corner} {group} {check}: timed by the view only")
+                faults.append(f"{mode} {corner} {name}: timed by the view only")
                 continue
-            before, port = signoff[key]
+            before, port = signoff[key][:2]
             after, _ = view[key]
             difference = 1000 * (after - before)
             compared += 1
-            print(f"{mode:<6} {corner:<16} {group:<28} {check:<6} {before:>11.6f} {after:>9.6f} "
-                  f"{difference:>8.2f}  {port}")
+            print(f"{mode:<6} {corner:<16} {name:<32} {before:>11.6f} {after:>9.6f} "
+                  f"{difference:>8.2f}  {port} {source.get(key, '')}".rstrip())
             if abs(difference) > args.limit_ps:
-                faults.append(f"{mode} {corner} {group} {check}: {after:.6f} ns, "
+                faults.append(f"{mode} {corner} {name}: {after:.6f} ns, "
                               f"{difference:+.2f} ps from sign-off's {before:.6f} ns")
+
+        # Every port on its own, against the per-port table
+        if sides:
+            expected = port_worst(port_rows)
+            found = port_worst(view_rows)
+            spread = [(1000 * (found[key] - expected[key]), key) for key in expected if key in found]
+            missing = sorted(key for key in expected if key not in found and key[0] in groups)
+            for port, check in missing:
+                faults.append(f"{mode} {corner} {port} {check}: no arc in the model")
+            if spread:
+                low, high = min(spread), max(spread)
+                print(f"{mode:<6} {corner:<16} every port: {len(spread)} figures, {low[0]:+.2f} ps at "
+                      f"{' '.join(low[1])} to {high[0]:+.2f} ps at {' '.join(high[1])}")
+                for difference, (port, check) in spread:
+                    if abs(difference) > args.limit_ps:
+                        faults.append(f"{mode} {corner} {port} {check}: {difference:+.2f} ps from the per-port table")
 
     print()
     for fault in faults:

@@ -93,11 +93,10 @@ link_design ${design}_wrapper
 # ------------------------------------------------------------------------------
 # Clocks and port budgets
 # ------------------------------------------------------------------------------
-# The clocks, their uncertainty and the port lines of the model's own
-# constraints apply unchanged. The derates are left out, because the block's
-# variation belongs inside the model's arcs and the chip adds its own. A
-# clock on an inner pin moves to the model pin that it drives, which is the
-# pin that the forwarded clock of that port names as its source.
+# The clocks, their uncertainty, the derates and the port lines of the
+# model's own constraints apply unchanged. A clock on an inner pin moves to
+# the model pin that it drives, which is the pin that the forwarded clock of
+# that port names as its source.
 set channel [open $::env(VIEW_MODEL_SDC) r]
 set lines [split [read $channel] \n]
 close $channel
@@ -147,7 +146,7 @@ if {!$driven} {
     error "$::env(VIEW_SDC) has no driving cells"
 }
 foreach line $lines {
-    if {![regexp {^(create_clock|create_generated_clock|set_propagated_clock|set_clock_uncertainty|set_input_delay|set_output_delay|set_load) } $line]} {
+    if {![regexp {^(create_clock|create_generated_clock|set_propagated_clock|set_clock_uncertainty|set_input_delay|set_output_delay|set_load|set_timing_derate) } $line]} {
         continue
     }
     set named [regexp -all -inline {\-name \S+|get_clocks \{[^\}]+\}|uncertainty -\S+ \S+ \S+$} $line]
@@ -162,6 +161,11 @@ foreach line $lines {
     }
     puts $applied $line
 }
+
+# The derates belong to the chip's own cells, the drivers among them. The
+# model's arcs already carry the block's variation.
+puts $applied "set_timing_derate -early 1.0 -cell_delay \[get_cells u_block\]"
+puts $applied "set_timing_derate -late 1.0 -cell_delay \[get_cells u_block\]"
 close $applied
 read_sdc $folder/${design}_wrapper_$corner.sdc
 

@@ -339,3 +339,116 @@ data with the constraint files of section 4 held at their date
 was not run in a plain checkout after ``make signoff``, only on the copies
 above. Recovery and removal, pulse width, slew and capacitance were not
 compared. No timer other than sign-off's has read the written files.
+
+9 Timing Models From Sign-off's Port Paths
+==========================================
+
+The models of section 6 missed sign-off by up to 13.5 ps and gave the
+AXI4-Lite ports no usable arc. They are now written from sign-off's own
+timer (``flow/views_corner.tcl`` and ``flow/views_liberty.py``), one corner
+a session, and ``flow/views_derate.py`` is gone. The session reads the
+corner's full functional constraints, derates and driving cells included,
+and reports the worst path of each clock for every port, check and
+transition. Each arc is that path measured from the model pin, in scalar
+tables, so that the model holds at the written driving cell and load only.
+
+Four causes were found and closed on the way.
+
+- The wrapper left the derates out, so its drivers were 5% faster than
+  sign-off's. The wrapper now applies the written derates and sets 1.0 on
+  the model's instance.
+- The timer takes the driving cell's delay into the pin's load less its
+  delay into no load. Into the lumped net capacitance of ``clk`` that gave
+  0.0962 ns late, where sign-off gave 0.1034 ns into the RC net, so every
+  clock-to-output arc was 7.3 ps optimistic. Each input pin's rise and fall
+  capacitance is now the load that gives sign-off's driver delay.
+- Two clock-to-output arcs between the same pins without a condition were
+  read as one, and the late arc served hold. The late arc now carries an
+  always-true ``sdf_cond``.
+- The timer takes one arc for the source latency of a generated clock, so
+  the forwarded clock ``axil_aclk`` gets one arc from ``clk``, its late
+  latency (3.637 ns at the slow corner). The AXI4-Lite arcs relate to that
+  pin, and the wrapper defines ``lite_clk`` on it, divided by 2 from ``clk``.
+  Both sides of every AXI4-Lite check then share the model's latency, which
+  the reconvergence credit removes, so the arcs are written against the
+  clock edge plus the launch latency.
+
+The TAP group compared different paths because sign-off's table keeps the
+worst path of each end, and no ``tdi`` or ``tms`` path is the worst at its
+end. The model check now compares each group by direction, and takes the
+reference from a per-port table that the model's session writes. Where
+sign-off's table has the group, the per-port figure must equal it within
+0.01 ps, and it did in all 66 such rows. The three TAP and three AXI4-Lite
+input hold rows come from the per-port table only. Every port is also
+compared on its own (832 figures a corner).
+
+The check was run on copies of release 1.2's final layout and sign-off
+output (run 26, 7.5 ns), with release 1.2's constraint files and the written
+constraints held at their date (``make -o``). The three model sessions and
+their checks took 4 min 14 s with two jobs. The group figures are given in
+the table below, in ns, with the difference from sign-off in ps for the
+model of section 6 (before, run 24) and the new one (after, run 26). The TAP
+hold row is the ``tdi`` input hold against the per-port table.
+
+=================  ==============  ======  =========  =========  ===========  ==========
+Corner             Group           Check   Sign-off   Model      Before (ps)  After (ps)
+=================  ==============  ======  =========  =========  ===========  ==========
+slow_1p08V_125C    streams         setup   0.342      0.342      +13.5        0.0
+slow_1p08V_125C    streams         hold    0.699      0.699      -5.4         0.0
+slow_1p08V_125C    final vectors   setup   0.678      0.678      +3.0         0.0
+slow_1p08V_125C    final vectors   hold    0.499      0.499      -10.2        0.0
+slow_1p08V_125C    results         setup   0.904      0.904      -8.2         0.0
+slow_1p08V_125C    results         hold    0.738      0.738      -1.2         0.0
+slow_1p08V_125C    AXI4-Lite       setup   2.634      2.634      no arc       0.0
+slow_1p08V_125C    AXI4-Lite       hold    0.450      0.450      no arc       0.0
+slow_1p08V_125C    scan and test   setup   0.758      0.758      -8.6         0.0
+slow_1p08V_125C    scan and test   hold    0.576      0.576      -4.9         0.0
+slow_1p08V_125C    TAP             setup   13.503     13.503     -462.8       0.0
+slow_1p08V_125C    TAP             hold    0.822      0.822      other path   0.0
+typ_1p20V_25C      streams         setup   1.810      1.810      +8.1         0.0
+typ_1p20V_25C      streams         hold    0.354      0.354      -3.8         0.0
+typ_1p20V_25C      final vectors   setup   2.036      2.036      -1.8         0.0
+typ_1p20V_25C      final vectors   hold    0.295      0.295      -7.7         0.0
+typ_1p20V_25C      results         setup   2.268      2.268      -6.8         0.0
+typ_1p20V_25C      results         hold    0.422      0.422      -3.2         0.0
+typ_1p20V_25C      AXI4-Lite       setup   4.407      4.407      no arc       0.0
+typ_1p20V_25C      AXI4-Lite       hold    0.259      0.259      no arc       0.0
+typ_1p20V_25C      scan and test   setup   1.865      1.865      -6.3         0.0
+typ_1p20V_25C      scan and test   hold    0.322      0.322      -5.4         0.0
+typ_1p20V_25C      TAP             setup   14.008     14.008     -313.1       0.0
+typ_1p20V_25C      TAP             hold    0.457      0.457      other path   0.0
+fast_1p32V_m40C    streams         setup   2.643      2.643      +7.2         0.0
+fast_1p32V_m40C    streams         hold    0.136      0.136      -4.8         0.0
+fast_1p32V_m40C    final vectors   setup   2.830      2.830      -1.0         0.0
+fast_1p32V_m40C    final vectors   hold    0.176      0.176      -7.2         0.0
+fast_1p32V_m40C    results         setup   3.040      3.040      -6.9         0.0
+fast_1p32V_m40C    results         hold    0.251      0.251      -4.6         0.0
+fast_1p32V_m40C    AXI4-Lite       setup   5.382      5.382      no arc       0.0
+fast_1p32V_m40C    AXI4-Lite       hold    0.137      0.137      no arc       0.0
+fast_1p32V_m40C    scan and test   setup   2.472      2.472      -6.2         0.0
+fast_1p32V_m40C    scan and test   hold    0.181      0.181      -6.2         0.0
+fast_1p32V_m40C    TAP             setup   14.309     14.309     -275.9       0.0
+fast_1p32V_m40C    TAP             hold    0.268      0.268      other path   0.0
+=================  ==============  ======  =========  =========  ===========  ==========
+
+All differences were below 0.002 ps, the rounding of the reports::
+
+    func   slow_1p08V_125C  every port: 832 figures, -0.00 ps at cur_tdata[44] setup to +0.00 ps at axil_rdata[9] setup
+    views_model: PASS 72 port group figures within 5 ps of sign-off
+
+``make views-check-fail`` now reads the slow model without its
+``sdf_cond`` lines, and the comparison failed as it must::
+
+    views_model: fails as it must: 172 rows, first func slow_1p08V_125C axil_aw* axil_w* axil_b* axil_ara* axil_arv* axil_arr* axil_r* hold out: 0.721671 ns, +271.80 ps from sign-off's 0.449868 ns
+
+The models still give no arc to the resets ``rst_n`` and ``axil_aresetn``,
+whose paths have no launch clock and are bounded by the written
+``set_max_delay`` lines, nor to the 52 ports without a timed path in the
+functional mode (``scan_en``, ``test_mode`` and constant outputs among
+them). Only one path per clock is kept for each port, so a port captured
+on both edges of one clock keeps the worse edge only (``trst_n`` recovery
+keeps the falling edge of ``tdo_q``). Recovery and removal were not compared.
+
+Not run: the models on the release 2.0 layout, which does not exist yet, a
+full ``make views`` in a plain checkout, and any reader other than sign-off's
+timer. The mbist and shift modes have no model.
