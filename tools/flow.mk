@@ -34,8 +34,8 @@ layout = $(LAYOUT_TOOL) -exit $(1)
 # ------------------------------------------------------------------------------
 # The layout tool timed the last inverter of the fv_* hold paths 6 ps faster
 # than sign-off's timer on the same parasitics, so the timing views and their
-# check run in sign-off's own timer instead. The timing models are written
-# by the layout tool, whose writer keeps the derates in the port checks.
+# check run in sign-off's own timer instead, and the timing models are
+# written from its port paths.
 VIEW_TIMER := openroad -no_splash -no_init -threads 1
 TOOL_COMMANDS += $(firstword $(VIEW_TIMER))
 
