@@ -32,20 +32,22 @@ has 10 ns in and out.
 
 The stream ports are listed in the table below. They sit on the west edge.
 
-==============  =====  =========  =======  ==========  ==================================
+==============  =====  =========  =======  ==========  =========================================
 Port            Width  Direction  Clock    Budget      Function
-==============  =====  =========  =======  ==========  ==================================
+==============  =====  =========  =======  ==========  =========================================
 ``cur_tdata``   64     in         ``clk``  3.4 ns in   8 pixels of the current macroblock
 ``cur_tvalid``  1      in         ``clk``  3.4 ns in   beat valid
-``cur_tready``  1      out        ``clk``  3.4 ns out  beat taken when both are high
+``cur_tready``  1      out        ``clk``  3.4 ns out  beat taken when both are high, from a register
 ``cur_tlast``   1      in         ``clk``  3.4 ns in   last beat (31) of a macroblock
 ``cur_tuser``   1      in         ``clk``  3.4 ns in   first beat of a frame
 ``ref_tdata``   64     in         ``clk``  3.4 ns in   8 pixels of a reference strip
 ``ref_tvalid``  1      in         ``clk``  3.4 ns in   beat valid
-``ref_tready``  1      out        ``clk``  3.4 ns out  beat taken when both are high
+``ref_tready``  1      out        ``clk``  3.4 ns out  beat taken when both are high, from a register
 ``ref_tlast``   1      in         ``clk``  3.4 ns in   last beat (63) of a strip
 ``ref_tuser``   1      in         ``clk``  3.4 ns in   first beat of a frame
-==============  =====  =========  =======  ==========  ==================================
+==============  =====  =========  =======  ==========  =========================================
+
+Every stream input goes straight into a register at the pin.
 
 2.2 Final vectors and results
 -----------------------------
@@ -59,8 +61,8 @@ Port           Width  Direction  Clock    Budget      Function
 ``fv_data``    64     in         ``clk``  3.0 ns in   final vectors of one macroblock
 ``fv_valid``   1      in         ``clk``  3.0 ns in   transfer valid
 ``fv_ready``   1      out        ``clk``  1.9 ns out  transfer taken, driven from a register
-``res_data``   128    out        ``clk``  3.0 ns out  result of one macroblock
-``res_valid``  1      out        ``clk``  3.0 ns out  result valid
+``res_data``   128    out        ``clk``  3.0 ns out  result of one macroblock, from registers
+``res_valid``  1      out        ``clk``  3.0 ns out  result valid, from a register
 ``res_ready``  1      in         ``clk``  3.0 ns in   result taken when both are high
 =============  =====  =========  =======  ==========  ======================================
 
@@ -143,6 +145,15 @@ not yet finished), and ``ref_tready`` while strip k may not yet be written
 (k > s_next + 15, where s_next is that search's left strip). Both are also low
 in a core reset and after an accepted MBIST run. The numbering and write rules
 are given in the Leros-IME Specification, section 11.
+
+Each ready is computed one cycle ahead, and the beat offered in the current
+cycle is counted as taken whenever ready is high. A source that holds back the
+last beat of a unit while the queue or band has room for that unit only can
+therefore see ready low in every other cycle until the search moves on. No
+beat is taken without room, and none is lost or repeated. Both readies are low
+in the first ``clk`` cycle after the core reset has passed its synchronizer and
+rise at the next edge, so a beat offered in that first cycle is taken one edge
+later.
 
 4 Final vectors and results
 ===========================

@@ -641,6 +641,51 @@ The block counts the beats of both streams itself. A ``tlast`` or ``tuser``
 that disagrees with the count sets the sticky bit STATUS.cur_err or
 STATUS.ref_err, and the data is taken as counted.
 
+11.6 Stream and result ports
+----------------------------
+
+The port budgets of the 150 MHz grade stay as they are in ns, so the logic
+inside the block loses 0.833 ns at each port. In the port slack report of the
+release 1.2 hand-off views (``views/reports/sdc_slack.txt``, func, slow
+corner, 7.5 ns), the worst stream port was ``cur_tlast`` with 0.342 ns,
+through the framing compare, and the worst result port was ``res_valid`` with
+0.904 ns, through the MBIST hold gate. The ports are therefore built as given
+in the table below.
+
+==============================  ===========================================  ======================
+Port                            Register at the pin                          Logic in between
+==============================  ===========================================  ======================
+``cur_tvalid``, ``ref_tvalid``  valid register of the ingest unit            none
+``*_tlast``, ``*_tuser``        last and user registers of the ingest unit   none
+``cur_tdata``, ``ref_tdata``    ``queue_a_din``, ``window_a_din``            none
+``cur_tready``, ``ref_tready``  ready register of the ingest unit            none
+``res_valid``                   handshake register of the correction unit    none
+``res_data``                    result and load registers of the correction  none
+``res_ready``                   correction handshake, ``nv_row`` taken flag  one or two gates
+==============================  ===========================================  ======================
+
+A beat taken at one edge stays in the pin registers for one cycle, where it is
+counted and its macro write is enabled. Each macro write therefore happens at
+the same edge as in release 1.2, and ``mb_written`` moves at the same edge.
+The strip count moves one cycle later, together with the write of the strip's
+last beat. The data registers feed the macros directly, so the pin stage adds
+four flops per stream and removes the registered write enables and addresses.
+
+Ready is registered and computed one cycle ahead. Its next value assumes that
+the beat in the pin registers and the beat at the port are both taken, and
+applies the rule of section 11.1 or 11.2 to the unit of the beat after them.
+The assumption can only overcount by one beat, so no beat is taken without
+room. The MBIST controller gives its hold one cycle early, from the cycle in
+which it accepts a run, so the readies fall at the same edge as before.
+
+The result ports need no new register. ``res_valid`` is the correction unit's
+own handshake register, and the hold gate in front of it is removed because a
+run is accepted only while the correction unit is idle and no search can
+start, so no result can be offered in the hold. A simulation assertion in the
+top level checks this. A two-entry output stage that gave the correction unit
+a registered ready would cost a cycle of correction latency and 108 flops per
+entry, against an area headroom of about 68 flops for the grade.
+
 12 Floorplan
 ============
 
@@ -919,9 +964,12 @@ run fails with its own message rather than by the watchdog.
 
 The unit benches in ``tb/unit/`` check the correction unit against the
 generated cases in ``tests/cases/unit_correction``, the register file, the
-clock and reset unit, and the TAP with the MBIST. The engine smoke bench runs
-the whole block once on each generated case. Each ends with ``BENCH PASS``,
-and ``make unit`` runs them all in CI.
+clock and reset unit, the TAP with the MBIST, and the two stream ingest
+units. The ingest bench checks every macro write against the beats taken, the
+room rule at every write, that ready is high whenever the unit after the next
+beat has room, and the readies across a core reset and an MBIST hold. The
+engine smoke bench runs the whole block once on each generated case. Each ends
+with ``BENCH PASS``, and ``make unit`` runs them all in CI.
 
 17 RTL freeze
 =============

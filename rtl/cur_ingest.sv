@@ -15,7 +15,7 @@ module cur_ingest
   input  logic                  cur_tlast,
   input  logic                  cur_tuser,
 
-  input  logic                  hold_core,
+  input  logic                  hold_next,
   input  logic [MB_COUNT_W-1:0] search_mb,
   input  logic                  check_valid,
   input  logic                  check_frame_start,
@@ -28,61 +28,84 @@ module cur_ingest
   output logic                  cur_err
 );
 
-  logic [4:0]            beat_q;
-  logic [MB_COUNT_W-1:0] mb_q;
-  logic                  mb_done_q;
-  logic [3:0]            slot;
-  logic                  ready_q;
-  logic                  accept;
-  logic                  last_beat;
+  // ---------------------------------------------------------------------------
+  // Pin registers
+  // ---------------------------------------------------------------------------
 
-  assign cur_tready = ready_q & ~hold_core;
-  assign accept     = cur_tvalid & cur_tready;
-  assign last_beat  = beat_q == 5'd31;
+  // The stream inputs reach nothing but these registers. queue_a_din is the
+  // data's pin register and feeds the macros directly.
+  logic valid_q;
+  logic last_q;
+  logic user_q;
+  logic ready_q;
+  logic ready_seen_q;
+  logic taken;
+
+  always_ff @(posedge clk) begin
+    valid_q     <= cur_tvalid;
+    last_q      <= cur_tlast;
+    user_q      <= cur_tuser;
+    queue_a_din <= cur_tdata;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_seen_q <= 1'b0;
+    end else begin
+      ready_seen_q <= ready_q;
+    end
+  end
+
+  assign cur_tready = ready_q;
+  assign taken      = valid_q & ready_seen_q;
 
   // ---------------------------------------------------------------------------
   // Beat and macroblock count
   // ---------------------------------------------------------------------------
 
-  // The macroblock count moves a cycle after the last beat, so that the
-  // late cur_tvalid only reaches a flag. The queue slot adds the flag back.
+  logic [4:0]            beat_q;
+  logic [MB_COUNT_W-1:0] mb_q;
+  logic                  last_beat;
+
+  assign last_beat = beat_q == 5'd31;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_q    <= '0;
-      mb_q      <= '0;
-      mb_done_q <= 1'b0;
-    end else begin
-      if (accept) begin
-        beat_q <= beat_q + 5'd1;
-      end
-      mb_done_q <= accept & last_beat;
-      if (mb_done_q) begin
+      beat_q <= '0;
+      mb_q   <= '0;
+    end else if (taken) begin
+      beat_q <= beat_q + 5'd1;
+      if (last_beat) begin
         mb_q <= mb_q + 1'b1;
       end
     end
   end
 
-  assign slot       = mb_q[3:0] + 4'(mb_done_q);
   assign mb_written = mb_q;
 
-  // Macroblock n is taken only while n <= search_mb + 15, so the slot that
-  // the search reads is never written. Both outcomes of the current beat are
-  // formed ahead, so that cur_tvalid only selects between them.
-  logic [MB_COUNT_W-1:0] ahead;
-  logic                  room_now;
-  logic                  room_after;
+  // ---------------------------------------------------------------------------
+  // Ready
+  // ---------------------------------------------------------------------------
 
-  assign ahead      = mb_q - search_mb;
-  assign room_now   = ahead < (mb_done_q ? 15 : 16);
-  assign room_after = ahead < 15;
+  // Macroblock n is taken only while n <= search_mb + 15, so the slot that
+  // the search reads is never written. Ready is registered, so it is formed
+  // for the beat after the one in the pin registers and the one at the port,
+  // and the port's beat counts as taken whenever ready is high.
+  logic [1:0]            in_flight;
+  logic [5:0]            reach;
+  logic [MB_COUNT_W-1:0] ahead;
+  logic                  room;
+
+  assign in_flight = 2'(taken) + 2'(ready_q);
+  assign reach     = {1'b0, beat_q} + 6'(in_flight);
+  assign ahead     = mb_q - search_mb;
+  assign room      = ahead < (reach[5] ? 15 : 16);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-    end else if (accept && last_beat) begin
-      ready_q <= room_after;
     end else begin
-      ready_q <= room_now;
+      ready_q <= room & ~hold_next;
     end
   end
 
@@ -91,18 +114,8 @@ module cur_ingest
   // ---------------------------------------------------------------------------
 
   // Pixels 0 to 7 of a row go to macros 0 and 1, pixels 8 to 15 to 2 and 3
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_a_en <= '0;
-    end else begin
-      queue_a_en <= {{2{accept & beat_q[0]}}, {2{accept & ~beat_q[0]}}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    queue_a_addr <= {slot, beat_q[4:1]};
-    queue_a_din  <= cur_tdata;
-  end
+  assign queue_a_en   = {{2{taken & beat_q[0]}}, {2{taken & ~beat_q[0]}}};
+  assign queue_a_addr = {mb_q[3:0], beat_q[4:1]};
 
   // ---------------------------------------------------------------------------
   // Framing check
@@ -114,11 +127,11 @@ module cur_ingest
   logic [15:0] frame_mark_q;
   logic        framing_error;
 
-  assign framing_error = accept & ((cur_tlast != last_beat) | (cur_tuser & (beat_q != 5'd0)));
+  assign framing_error = taken & ((last_q != last_beat) | (user_q & (beat_q != 5'd0)));
 
   always_ff @(posedge clk) begin
-    if (accept && beat_q == 5'd0) begin
-      frame_mark_q[slot] <= cur_tuser;
+    if (taken && beat_q == 5'd0) begin
+      frame_mark_q[mb_q[3:0]] <= user_q;
     end
   end
 

@@ -130,6 +130,7 @@ module leros_ime
   logic        search_idle;
   logic        correction_busy;
   logic        mbist_hold;
+  logic        mbist_hold_next;
 
   assign status = {mbist_hold, ref_err, cur_err, search_busy | correction_busy};
 
@@ -201,6 +202,7 @@ module leros_ime
     .engine_idle   (engine_idle),
     .run           (mbist_run),
     .hold_core     (mbist_hold),
+    .hold_next     (mbist_hold_next),
     .done          (mbist_done),
     .refused       (mbist_refused),
     .op_valid      (op_valid),
@@ -953,7 +955,7 @@ module leros_ime
     .cur_tready        (cur_tready),
     .cur_tlast         (cur_tlast),
     .cur_tuser         (cur_tuser),
-    .hold_core         (mbist_hold),
+    .hold_next         (mbist_hold_next),
     .search_mb         (search_mb),
     .check_valid       (check_valid),
     .check_frame_start (check_frame_start),
@@ -972,7 +974,7 @@ module leros_ime
     .ref_tready        (ref_tready),
     .ref_tlast         (ref_tlast),
     .ref_tuser         (ref_tuser),
-    .hold_core         (mbist_hold),
+    .hold_next         (mbist_hold_next),
     .search_strip      (search_strip),
     .check_valid       (check_valid),
     .check_frame_start (check_frame_start),
@@ -1147,9 +1149,20 @@ module leros_ime
     .entry_vector    (entry_vector)
   );
 
-  // An accepted MBIST start holds the result port until the core reset
-  assign res_valid   = correction_res_valid & ~mbist_hold;
+  // Results
+  // res_valid and res_data come straight from the correction's registers and
+  // res_ready reaches only its handshake registers and the taken flag. An
+  // MBIST run is accepted only while the correction is idle and no search can
+  // start, so no result is offered during the hold and no gate is needed.
+  assign res_valid   = correction_res_valid;
   assign result_fire = res_valid & res_ready;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    result_in_hold : assert (!(mbist_hold && correction_res_valid))
+      else $error("%m: result offered during the MBIST hold");
+  end
+`endif
 
   correction u_correction (
     .clk                    (clk),
@@ -1173,7 +1186,7 @@ module leros_ime
     .fv_take                (fv_take),
     .fv_data                (fv_data),
     .res_valid              (correction_res_valid),
-    .res_ready              (res_ready & ~mbist_hold),
+    .res_ready              (res_ready),
     .res_data               (res_data),
     .busy                   (correction_busy)
   );

@@ -12,6 +12,7 @@ module mbist_ctrl (
   // Status
   output logic       run,
   output logic       hold_core,
+  output logic       hold_next,
   output logic       done,
   output logic       refused,
 
@@ -124,6 +125,7 @@ module mbist_ctrl (
 
   assign run       = run_q;
   assign hold_core = hold_q;
+  assign hold_next = hold_q | accept;
   assign done      = done_q;
   assign refused   = refused_q;
 

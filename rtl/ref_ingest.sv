@@ -15,7 +15,7 @@ module ref_ingest
   input  logic               ref_tlast,
   input  logic               ref_tuser,
 
-  input  logic               hold_core,
+  input  logic               hold_next,
   input  logic [STRIP_W-1:0] search_strip,
   input  logic               check_valid,
   input  logic               check_frame_start,
@@ -28,51 +28,86 @@ module ref_ingest
   output logic               ref_err
 );
 
-  logic [5:0]         beat_q;
-  logic [STRIP_W-1:0] strip_q;
-  logic               ready_q;
-  logic               accept;
-  logic               last_beat;
+  // ---------------------------------------------------------------------------
+  // Pin registers
+  // ---------------------------------------------------------------------------
 
-  assign ref_tready = ready_q & ~hold_core;
-  assign accept     = ref_tvalid & ref_tready;
-  assign last_beat  = beat_q == 6'd63;
+  // The stream inputs reach nothing but these registers. window_a_din is the
+  // data's pin register and feeds the macros directly.
+  logic valid_q;
+  logic last_q;
+  logic user_q;
+  logic ready_q;
+  logic ready_seen_q;
+  logic taken;
+
+  always_ff @(posedge clk) begin
+    valid_q      <= ref_tvalid;
+    last_q       <= ref_tlast;
+    user_q       <= ref_tuser;
+    window_a_din <= ref_tdata;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_seen_q <= 1'b0;
+    end else begin
+      ready_seen_q <= ready_q;
+    end
+  end
+
+  assign ref_tready = ready_q;
+  assign taken      = valid_q & ready_seen_q;
 
   // ---------------------------------------------------------------------------
   // Beat and strip count
   // ---------------------------------------------------------------------------
 
-  // Strip k is taken only while k <= search_strip + 15. The band holds 16
-  // strips, so this keeps the refill off the three strips that the oldest
-  // unfinished search reads. ref_tvalid only selects between the two
-  // outcomes of the current beat.
-  logic [STRIP_W-1:0] ahead;
-  logic               room_now;
-  logic               room_after;
+  logic [5:0]         beat_q;
+  logic [STRIP_W-1:0] strip_q;
+  logic               last_beat;
 
-  assign ahead      = strip_q - search_strip;
-  assign room_now   = ahead < 16;
-  assign room_after = ahead < 15;
+  assign last_beat = beat_q == 6'd63;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_q  <= '0;
       strip_q <= '0;
-      ready_q <= 1'b0;
-    end else begin
-      if (accept) begin
-        beat_q <= beat_q + 6'd1;
-      end
-      if (accept && last_beat) begin
+    end else if (taken) begin
+      beat_q <= beat_q + 6'd1;
+      if (last_beat) begin
         strip_q <= strip_q + 1'b1;
-        ready_q <= room_after;
-      end else begin
-        ready_q <= room_now;
       end
     end
   end
 
   assign strips_written = strip_q;
+
+  // ---------------------------------------------------------------------------
+  // Ready
+  // ---------------------------------------------------------------------------
+
+  // Strip k is taken only while k <= search_strip + 15. The band holds 16
+  // strips, so this keeps the refill off the three strips that the oldest
+  // unfinished search reads. Ready is formed a beat ahead, as for the
+  // current stream.
+  logic [1:0]         in_flight;
+  logic [6:0]         reach;
+  logic [STRIP_W-1:0] ahead;
+  logic               room;
+
+  assign in_flight = 2'(taken) + 2'(ready_q);
+  assign reach     = {1'b0, beat_q} + 7'(in_flight);
+  assign ahead     = strip_q - search_strip;
+  assign room      = ahead < (reach[6] ? 15 : 16);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= room & ~hold_next;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Band write
@@ -83,20 +118,9 @@ module ref_ingest
   // macros always take pixels 0 to 3 and odd macros pixels 4 to 7.
   logic [2:0] first_macro;
 
-  assign first_macro = {strip_q[0], beat_q[0], 1'b0};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_a_en <= '0;
-    end else begin
-      window_a_en <= accept ? (8'b0000_0011 << first_macro) : 8'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    window_a_addr <= {beat_q[5:1], strip_q[3:1]};
-    window_a_din  <= ref_tdata;
-  end
+  assign first_macro   = {strip_q[0], beat_q[0], 1'b0};
+  assign window_a_en   = taken ? (8'b0000_0011 << first_macro) : 8'b0;
+  assign window_a_addr = {beat_q[5:1], strip_q[3:1]};
 
   // ---------------------------------------------------------------------------
   // Framing check
@@ -116,14 +140,14 @@ module ref_ingest
   assign slot_middle = search_strip[3:0] + 4'd1;
   assign slot_right  = search_strip[3:0] + 4'd2;
 
-  assign framing_error = accept & ((ref_tlast != last_beat) | (ref_tuser & (beat_q != 6'd0)));
+  assign framing_error = taken & ((last_q != last_beat) | (user_q & (beat_q != 6'd0)));
   assign mark_error    = (frame_mark_q[slot_left] != check_frame_start)
                        | frame_mark_q[slot_middle]
                        | frame_mark_q[slot_right];
 
   always_ff @(posedge clk) begin
-    if (accept && beat_q == 6'd0) begin
-      frame_mark_q[strip_q[3:0]] <= ref_tuser;
+    if (taken && beat_q == 6'd0) begin
+      frame_mark_q[strip_q[3:0]] <= user_q;
     end
   end
 

@@ -59,6 +59,7 @@ module infra_tap_mbist_tb;
   logic         mbist_request;
   logic         run;
   logic         hold_core;
+  logic         hold_next;
   logic         done;
   logic         refused;
   logic         op_valid;
@@ -90,6 +91,7 @@ module infra_tap_mbist_tb;
     .engine_idle   (engine_idle),
     .run           (run),
     .hold_core     (hold_core),
+    .hold_next     (hold_next),
     .done          (done),
     .refused       (refused),
     .op_valid      (op_valid),
@@ -180,6 +182,21 @@ module infra_tap_mbist_tb;
 
   always @(posedge run) begin
     runs_started++;
+  end
+
+  // hold_next is what hold_core takes at the next clk edge
+  logic hold_expected;
+  logic hold_compare;
+
+  always @(posedge clk) begin
+    hold_expected <= hold_next;
+    hold_compare  <= rst_n;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && hold_compare === 1'b1 && hold_core !== hold_expected) begin
+      check(1'b0, $sformatf("hold_core %b after hold_next %b", hold_core, hold_expected));
+    end
   end
 
   // TDO changes only after a falling edge of TCK
