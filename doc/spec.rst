@@ -975,9 +975,11 @@ with ``BENCH PASS``, and ``make unit`` runs them all in CI.
 =============
 
 The RTL of releases 1.0 to 1.2 was frozen at commit 9fc1364, the commit that
-set six lanes. Release 2.0 changes the paths that bind at 6.667 ns (section
-19.3) and is frozen again once placed timing at the slow corner is within
-about 5% of the period. After a freeze an RTL change needs a reason from a
+set six lanes. Release 2.0 changes the paths that bind at 6.667 ns (sections
+5.1, 9.2 and 11.6) and is frozen at commit 304102f. At that commit the
+placed design keeps +0.029 ns of setup slack and no negative slack at the
+slow corner, with scan flops, clock gates, the 5% derate and 250 ps of
+uncertainty in (run 28). After a freeze an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason.
 
 18 ECO releases

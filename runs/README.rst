@@ -57,6 +57,8 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       (release 1.2)
 27    global route, first         -0.44      -34.2      --         650       0      989,904       Trial Netlist at 6.667 ns
       netlist at 6.667 ns
+28    global route, frozen RTL    -0.52      -34.5      --         1,024     0      994,431       Trial Netlist at 6.667 ns
+      of release 2.0
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -95,7 +97,7 @@ check, because the ECO configuration had no recorded row yet. Run 26 was
 signed off with ``--record``. Their areas are sign-off's cell area, to four
 digits for run 25.
 
-Run 27 is the first layout at 6.667 ns. Its slack is the flow's own at
-global routing, its area that of detailed placement, and its DRC count that
-of detailed routing. Its trunk ECO did not converge, so it has no sign-off
-figures.
+Runs 27 and 28 are the first layouts at 6.667 ns. Their slack is the flow's own at
+global routing, their area that of detailed placement, and their DRC count
+that of detailed routing. Run 27's trunk ECO did not converge, and run 28
+stopped after detailed routing, so neither has sign-off figures.

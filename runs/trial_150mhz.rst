@@ -92,7 +92,40 @@ These, the stream and result ports, the final-vector arrival and the recost
 loop are the RTL changes of release 2.0. The SRAM reads are met by placing
 their capture registers by the macros and by the macro clock schedule.
 
-5 Not Checked
+5 Frozen RTL
+============
+
+Run 28 is the RTL of commit 304102f, with the changes of section 4 to the
+correction, the window rotation, the MBIST collars and the stream and result
+ports, on the kept outline. Its figures against run 27 are given in the table
+below. The flow stages are still those of release 1.0.
+
+==================================  ===============  ===============
+Figure                              Run 27           Run 28
+==================================  ===============  ===============
+Cells after synthesis               47,894           47,743
+Flops                               8,856            8,878
+Cell area after synthesis (um2)     797,912          800,503
+Scan netlist area (um2)             924,625          927,534
+Start utilization, kept core        53.06%           53.13%
+Placed setup WNS                    -0.169 ns        +0.029 ns
+Placed setup TNS                    -0.190 ns        0
+Cell area after placement (um2)     989,904          994,431
+Clock tree, worst setup             -0.222 ns        -0.212 ns
+Global route WNS, TNS               -0.44, -34.2 ns  -0.52, -34.5 ns
+Global route overflow (tracks)      650              1,024
+Detailed route violations           0                0
+==================================  ===============  ===============
+
+Placed timing is within 5% of the period, so the RTL is frozen at this
+commit. Every later miss lies in the SRAM reads: after the clock tree the
+worst path runs from ``u_cur_0`` to ``u_window_read/queue_capture_q[0][18]``
+(-0.212 ns), after global routing from ``u_win_3`` to
+``u_collar_win_3/read_q[27]`` (-0.386 ns). The overflow lies at the east
+mouths of the macro channels (x about 1,450 um, y 590 to 735 um), where the
+lanes' difference registers and ``window_row`` cross into the logic region.
+
+6 Not Checked
 =============
 
 The trial layout was not signed off, and its trunk rule, power grid and reset
