@@ -5,10 +5,12 @@
 # ------------------------------------------------------------------------------
 # Core clock
 # ------------------------------------------------------------------------------
+# The crossing and reset bounds keep the functional period in every mode
+set func_period 6.667
 if {$mode eq "shift"} {
     set core_period 40.0
 } else {
-    set core_period 6.667
+    set core_period $func_period
 }
 create_clock -name clk -period $core_period [get_ports clk]
 
@@ -53,7 +55,7 @@ set_timing_derate -late  1.05 -net_delay
 # tck is asynchronous to clk. Every crossing ends in a two-flop synchronizer
 # or in a register qualified by a synchronized flag, so each path is bounded
 # to one core period without clock latency, and hold is not checked.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -63,7 +63,7 @@ foreach {patterns input output reference} $budgets {
 # hold is not checked. In shift they bypass the synchronizers and are timed
 # as data.
 if {$mode ne "shift"} {
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n axil_aresetn}]
+    set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n axil_aresetn}]
     set_false_path -hold -from [get_ports {rst_n axil_aresetn}]
 }
 
