@@ -734,6 +734,39 @@ belongs to the power grid. The pin sides are the streams on
 the west edge, ``fv`` and ``res`` on the east, AXI4-Lite and the TAP on the
 north, and clock, reset and scan on the south.
 
+12.1 Capture registers
+----------------------
+
+Every register that takes a macro output is placed within 50 um of the
+output pin that feeds it. These are the window, queue and neighbour-vector
+capture registers, which have no logic in front of them, and the read
+register of each MBIST collar, which takes both ports through its 2:1
+multiplexer. The SRAM read path sets the rule. Clock to output is up to
+5.56 ns at the slow corner, 5.84 ns with the 5% late derate, so a capture
+register level with the macro's clock has about 0.5 ns of the 6.667 ns
+period for wire and setup.
+
+The placement stage finds the registers by query. It follows every output
+pin of every macro through at most four gates to the first registers. Each
+register is then put in the first three rows outside the macro's halo on its
+pin side, level with the mean position of its source pins, and held there
+through both global placements, which arrange the other cells around it. The
+registers are released for the detailed placement that legalizes them, and
+the stage reports the worst pin to register distance (Manhattan, centre to centre) of
+each macro.
+
+The distances after detailed placement are given in the table below (run
+Placement at 150 MHz).
+
+==================  =========  ============
+Macro               Registers  Worst (um)
+==================  =========  ============
+``u_win_0`` .. 7    96 each    26.0 to 29.7
+``u_cur_0`` .. 3    96 each    26.0 to 27.8
+``u_nv_0``          96         25.8
+``u_nv_1``          73         29.2
+==================  =========  ============
+
 13 Power grid
 =============
 
@@ -777,6 +810,53 @@ delay cell in place.
 Every clock net from the root to the last buffer level is routed with a rule
 of double width and double spacing, and leaf nets use the default rule. The functional engine is clock-gated per unit through
 ``clock_gate``.
+
+14.1 Macro clock schedule
+-------------------------
+
+Each macro's clock pins arrive earlier than its capture registers, so that
+the read path gains the difference. The amount comes out of the macro's
+input side, where address, data and enables keep more than 1 ns of setup
+after the tree. After the tree is built, the clock pins of each macro are
+taken off their leaf net and driven by one new ``sg13g2_buf_4`` beside the
+macro, fed from a higher buffer level of the same tree. The level chosen is
+the lowest that gives the scheduled lead of 0.30 ns over the mean arrival at
+the macro's capture registers, at the slow corner, and never one that gives
+more than 0.50 ns. Only buffers are passed on the way up, never a clock gate
+or an inverter.
+
+The leads are given in the table below (run Placement at 150 MHz, clock tree
+stage, estimated wires). The buffer levels of the tree come in steps of about
+0.05 to 0.15 ns, so the leads scatter around the schedule. The two
+neighbour-vector macros end below it, at the highest level that their branch
+offers within 0.50 ns.
+
+==================  ==========  ===========  ===========
+Macro               Scheduled   Slow (ns)    Fast (ns)
+==================  ==========  ===========  ===========
+``u_win_0``         0.30        0.366        0.144
+``u_win_1``         0.30        0.321        0.117
+``u_win_2``         0.30        0.408        0.180
+``u_win_3``         0.30        0.363        0.168
+``u_win_4``         0.30        0.369        0.147
+``u_win_5``         0.30        0.317        0.116
+``u_win_6``         0.30        0.304        0.145
+``u_win_7``         0.30        0.377        0.170
+``u_cur_0``         0.30        0.324        0.142
+``u_cur_1``         0.30        0.331        0.145
+``u_cur_2``         0.30        0.327        0.143
+``u_cur_3``         0.30        0.332        0.147
+``u_nv_0``          0.30        0.283        0.129
+``u_nv_1``          0.30        0.240        0.099
+==================  ==========  ===========  ===========
+
+The lead is paid in hold at the capture registers. At the fast corner it is
+at most 0.18 ns, against the macros' clock to output of 1.87 ns. After the
+tree the macro output paths keep 1.609 ns of hold at the fast corner, against
+1.742 ns without the schedule, and the macro inputs keep 1.238 ns of setup at
+the slow corner. MBIST reads through the same registers at the same period
+and keeps the same figures. Shift and ``tck`` do not time the macro outputs
+at the core period.
 
 15 Sizes and margins
 ====================
@@ -885,6 +965,19 @@ coupling capacitance between the router's extraction and sign-off's on a long
 reset net, so that a net that passes on one extraction also passes on the
 other. The project's own reset crosstalk check measures it on the routed
 layout.
+
+Reset nets are kept short and strongly driven from placement on, because
+the figure grows with the holding driver's resistance and with the length of
+wire that couples. After the placement repair, every net into a set or reset
+pin, and every net before it through buffers and inverters, is cut by
+repeaters into wires of at most 150 um wherever a repeater can be placed.
+Nets across a macro row stay whole, and their drivers take the sizing below. Each buffer and inverter of that
+tree is then sized up until its Liberty drive resistance in kohm times the
+half perimeter of its net in um is at most 280. That keeps ``sg13g2_buf_1``
+to 45 um, ``sg13g2_buf_2`` to 90 um and ``sg13g2_buf_4`` to 180 um. On the
+routed release 1.0 layout, none of the 695 reset nets within both bounds had
+a figure above 0.16. The worst net within the drive bound alone, at 0.303 of
+the supply, was 382 um long.
 
 16 Verification
 ===============

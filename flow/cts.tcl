@@ -26,6 +26,7 @@ clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none \
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+source flow/macro_clock.tcl
 
 # ------------------------------------------------------------------------------
 # Divider clock

@@ -3,15 +3,21 @@
 # ------------------------------------------------------------------------------
 set previous 3_2_scan_stitch
 source flow/open.tcl
+source flow/macro_registers.tcl
 
 set_routing_layers -signal [join $signal_layers -]
 
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+release_capture_registers
 
 estimate_parasitics -placement
 repair_design
+source flow/reset_buffers.tcl
 detailed_placement
 check_placement
+
+file mkdir $build/reports
+report_capture_distance $build/reports/place_capture.rpt
 
 report_design_area
 write_db $build/3_3_place_detail.odb

@@ -151,6 +151,19 @@ set scan_enable_port    scan_en
 set place_density       0.60
 set place_seed          1
 
+# Registers that take a macro output sit in the first rows outside the halo,
+# within capture_reach um of their pin. The collars' read registers are two
+# gates behind the pins, so the search runs through four.
+set capture_depth       4
+set capture_rows        3
+set capture_reach       50.0
+
+# Nets into set and reset pins, and the buffers before them, are cut to
+# reset_wire_length um. Each driver is then sized up until its drive
+# resistance (kohm) times its net's span (um) is within reset_drive_budget.
+set reset_wire_length   150
+set reset_drive_budget  280
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -160,6 +173,17 @@ set clock_max_skew      0.15
 set clock_rule          clock_trunk
 set clock_rule_scale    *2
 set clock_gate_cells    {sg13g2_slgcp_* sg13g2_lgcp_* sg13g2_mux2_*}
+
+# Lead of each macro's clock pin over its capture registers, in ns at the
+# slow corner. The macros' clock to output at the fast corner is 1.87 ns, so
+# the hold of the capture registers keeps over 1 ns at the largest lead.
+set macro_clock_lead {
+    u_win_*  0.30
+    u_cur_*  0.30
+    u_nv_*   0.30
+}
+set macro_clock_lead_max 0.50
+set macro_clock_buffer  sg13g2_buf_4
 
 # Shift times axil_aclk as data from the divider, and the port skew bound is
 # 1.2 ns there (3% of 40 ns)
