@@ -75,7 +75,7 @@ $(FLOW)/2_2_scan_swap.odb: $(FLOW)/2_1_floorplan.odb flow/scan_swap.tcl
 $(FLOW)/2_3_pins.odb: $(FLOW)/2_2_scan_swap.odb $(FLOW)/pins_place.tcl flow/pins.tcl
 	$(call layout,flow/pins.tcl) 2>&1 | tee $(LOGS)/2_3_pins.log
 
-$(FLOW)/2_4_power.odb: $(FLOW)/2_3_pins.odb flow/power.tcl
+$(FLOW)/2_4_power.odb: $(FLOW)/2_3_pins.odb flow/power.tcl flow/power_landing.tcl
 	$(call layout,flow/power.tcl) 2>&1 | tee $(LOGS)/2_4_power.log
 
 floorplan: $(FLOW)/2_4_power.odb

@@ -92,47 +92,56 @@ no error is flagged.
 
 The chip feeds each rail from TopMetal2 at six taps on the block's TopMetal1
 trunks: three on the north edge and three on the south edge, at one sixth,
-one half and five sixths of the core width. Each trunk runs the full height
-of the core. The abstract gives each rail one pin, ``VDD`` and ``VSS``, with
-its six tap ports.
+one half and five sixths of the core width. Each trunk is 6 um wide and runs
+the full height of the core. The abstract gives each rail one pin, ``VDD``
+and ``VSS``, with its six tap ports. The trunks stand at the same x as in
+release 1.2, so the TopMetal2 feed keeps its place.
+
+Release 2.0 draws more current at every tap than release 1.2, because the
+clock rises from 133 to 150 MHz. The chip must judge its TopMetal2 feed, its
+TopVia2 arrays onto the trunks and its share of the IR drop again against the
+currents below. Each trunk and the TopVia1 array under each tap are sized for
+40 mA at 60% of the DC limit.
 
 The current of each tap at 1.25 times the peak power is given in the table
-below, so that the chip can size its TopMetal2 feed and the TopVia2 arrays
-onto the trunks. The block's rail EM check solves the supply network as
-drawn twice, with the ports of each SRAM supply pin joined only through the
-block's grid and with them joined inside the macro, because the SRAM views
-do not give the resistance between them. The third figure is the supply EM
-check on the current file of sign-off's IR run. The feed at each tap must
-carry the largest of the three. All figures are from run 26, the layout of
-release 1.2.
+below. The block's rail EM check solves the supply network as drawn twice,
+with the ports of each SRAM supply pin joined only through the block's grid
+and with them joined inside the macro, because the SRAM views do not give the
+resistance between them. The third figure is the supply EM check on the
+current file of sign-off's IR run. The feed at each tap must carry the
+largest of the three. All figures are from run 31, at the 146.1 mW of the
+peak workload in sign-off's power run. The RTL was still changing by up to a
+few hundred flops when the run was made, so the currents are estimates of the
+final layout's.
 
 =====  =====  ==========  ===========  ============  ===========  =========
 Rail   Edge   x (um)      Ports apart  Ports joined  IR run       Feed
                           (mA)         (mA)          (mA)         (mA)
 =====  =====  ==========  ===========  ============  ===========  =========
-VDD    south  478.40      23.99        24.74         24.54        24.8
-VDD    south  1,350.56    27.69        32.31         31.26        32.4
-VDD    south  2,222.72    24.21        22.79         22.94        24.3
-VDD    north  478.40      18.07        16.16         16.69        18.1
-VDD    north  1,350.56    20.51        19.58         19.80        20.6
-VDD    north  2,222.72    21.43        20.31         20.66        21.5
-VSS    south  468.40      24.67        25.71         24.74        25.8
-VSS    south  1,340.56    29.14        34.92         31.93        35.0
-VSS    south  2,212.72    24.12        22.34         23.60        24.2
-VSS    north  468.40      17.27        15.07         16.26        17.3
-VSS    north  1,340.56    19.85        18.40         19.18        19.9
-VSS    north  2,212.72    20.85        19.47         20.19        20.9
+VDD    south      478.40        26.97         27.82        27.49       27.9
+VDD    south    1,350.56        31.10         36.25        34.95       36.3
+VDD    south    2,222.72        26.46         24.85        25.27       26.5
+VDD    north      478.40        20.23         18.11        18.61       20.3
+VDD    north    1,350.56        22.67         21.66        21.81       22.7
+VDD    north    2,222.72        24.74         23.47        24.02       24.8
+VSS    south      468.40        27.74         28.91        27.71       29.0
+VSS    south    1,340.56        32.68         39.14        35.69       39.2
+VSS    south    2,212.72        26.58         24.56        26.05       26.6
+VSS    north      468.40        19.34         16.88        18.23       19.4
+VSS    north    1,340.56        21.97         20.37        21.19       22.0
+VSS    north    2,212.72        23.87         22.31        23.29       23.9
 =====  =====  ==========  ===========  ============  ===========  =========
 
-The largest current at a tap is 35.0 mA, at the south end of the middle VSS
-trunk. All six taps of a rail together carry 135.9 mA at 1.25 times the peak
-power. Note that the taps share the current through the block's own grid, so
-a feed that is weaker at one tap moves current onto the others.
+The largest current at a tap is 39.2 mA, at the south end of the middle
+VSS trunk, against 35.0 mA in release 1.2. All six taps of a rail together
+carry 152.2 mA at 1.25 times the peak power, against 135.9 mA. Note that the
+taps share the current through the block's own grid, so a feed that is weaker
+at one tap moves current onto the others.
 
-The static IR drop within the block, measured from these taps, is 1.01% on
-VDD and 0.98% on VSS in sign-off's IR run at the peak workload's 130.5 mW
-(run 26). The rail EM check's own solve gives up to 1.11% and 1.07%. Scaled
-to 1.25 times the peak power this is at most 1.39%, against the
+The static IR drop within the block, measured from these taps, is 1.20% on
+VDD and 1.10% on VSS in sign-off's IR run at the peak workload's power (run
+29). The rail EM check's own solve gives up to 1.26% and 1.20%. Scaled to
+1.25 times the peak power the larger is 1.57%, against the
 specification's 2%. The drop in the chip's own distribution to the taps adds
 to it and must be budgeted by the chip.
 

@@ -771,16 +771,40 @@ Macro               Registers  Worst (um)
 =============
 
 Signals use Metal1 to Metal5, and supplies go up to TopMetal1. The grid has
-Metal1 rails, TopMetal1 vertical straps across the core and Metal5 straps over
-every macro. The Metal5 straps cross the macro's Metal4 supply pins with
-enough Via4 cuts to carry its current within the derated limit. Outside the
-macros the rails are stacked up to TopMetal1, and the Metal5 tracks of the
-logic region are left to the window and broadcast buses.
+Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, given in
+the table below.
+
+=================  =========  ===========  ===============================================
+Layer              Width      Pitch        Joins
+=================  =========  ===========  ===============================================
+Metal1 rails       0.44 um    3.78 um      cells, stacked to the TopMetal1 straps
+Metal5, core       2.6 um     18.9 um      TopMetal1 straps and trunks
+Metal5, macros     4.2 um     15.12 um     macro Metal4 supply pins (Via4), TopMetal1
+TopMetal1 straps   2.2 um     W / 36       rails, Metal5 straps
+TopMetal1 trunks   6 um       W / 3        Metal5 straps only, the six taps
+=================  =========  ===========  ===============================================
+
+Each core Metal5 strap lies between two rails, so the Metal5 pads of the rail
+stacks keep their spacing. The rail stacks under the trunks are removed, so a
+trunk feeds the Metal5 straps and does not drive its current along the rails.
+No signal crosses a macro, so Metal5 over the macros belongs to the grid. At
+each end of a trunk the first Metal5 strap of its net is widened to a 9 um
+landing under the trunk (section 15.5). Over the macro columns the landing
+reaches the first Via4 hookup on either side of the trunk, and on the east
+trunk it is only as wide as the trunk, to leave the Metal5 tracks of the
+logic region to the buses.
 
 TopMetal2 belongs to the chip. It feeds each rail at six taps, three on the
 north edge and three on the south, at W/6, W/2 and 5W/6 of the core width W.
 Each tap lands on a wide TopMetal1 trunk that runs the full height. The IR
-analysis is fed at exactly these six points per rail.
+analysis is fed at exactly these six points per rail. The trunks stand where
+the chip has fed them since release 1.0, with the VSS trunks centred at x =
+468.40, 1,340.56 and 2,212.72 um and each VDD trunk 10 um further east. The
+grid script places them there and fails if one lies more than 1% of W from
+its fraction. They do not follow a change of the core width, because a trunk
+that moves east puts its landing's TopVia1 array beside the first Via4 hookup
+of the macro below, which then takes most of the tap current (record Power
+Grid at 150 MHz, section 3).
 
 Static IR drop is at most 2% of the supply at 1.25 times peak power, which is
 1.6% at the peak workload's power because the drop scales with current. Every
@@ -928,25 +952,62 @@ still fit under that bound.
 15.5 Power and taps
 -------------------
 
-The estimated peak power is about 110 mW at the typical corner. The 12 macro
-reads per cycle at 26 pJ give 42 mW, the four macro writes per cycle of the
-refill and queue at 33 pJ give 18 mW, and the logic and clock take the rest.
-At 1.2 V the peak current is 92 mA, and 115 mA at 1.25 times peak. The six
-taps of a rail then carry 19 mA each on average. The logic sits east, so the
-taps at 5W/6 carry about 1.2 times the mean, 23 mA. Each tap trunk and its
-TopVia1 array are sized for at least 25 mA within 60% of the limit.
+The peak workload drew 130.5 mW in the sign-off power run of release 1.2 at
+133 MHz (run 26). Nearly all of it is dynamic, so at 150 MHz it draws about
+130.5 x 1.125 = 147 mW, and the grid is sized for that figure. Sign-off takes
+each cell's power at the typical corner and runs its IR analysis at 1.2 V, so
+at 1.25 times 147 mW each rail carries 153 mA, against 135.9 mA at 133 MHz.
 
-The layout draws more than this estimate, and at other taps. At 1.25 times
-the peak workload's 130.5 mW (run 26) each rail carries 135.9 mA, and a tap
-carries 15.1 to 34.9 mA, the most at the south ends of the middle trunks,
-which feed the macro columns' south edge. The spread depends on how the
-SRAMs join their own supply ports, which their views do not give, so the
-rail EM check solves both cases. The trunks stay at up to 38.8% of their
-limit and their TopVia1 arrays at up to 22.9%. The Metal5 strap pieces where
-the trunks leave the macros' south and north ends are widened to 9 um in the
-ECO, because with the macro ports joined the 4 um pieces by the middle trunk
-carried up to 73.6% of their limit. The current of every tap and what the
-chip's feed must carry at each are given in the Leros-IME Integration Notes,
+A tap carried 15.1 to 34.9 mA at 133 MHz, the most at the south ends of the
+middle trunks, which feed the south edge of the macro columns. The spread
+depends on how the SRAMs join their own supply ports, which their views do
+not give, so the rail EM check solves both cases. Scaled to 150 MHz the worst
+tap draws 39.3 mA. Each tap's trunk and the TopVia1 array of its landing are
+therefore sized for 40 mA, and the Via4 hookups of the macros for their
+133 MHz share at the 150 MHz current.
+
+The sizes follow from the DCCURRENTDENSITY of the technology LEF at 60%, as
+given in the table below.
+
+==================  ===========  ===========  =========  ===========  ===========  ===========
+Element             Limit        At 60%       Current    Needed       Drawn        At 60%,
+                                                                                   drawn
+==================  ===========  ===========  =========  ===========  ===========  ===========
+TopMetal1 trunk     15 mA/um     9 mA/um      40 mA      4.44 um      6 um         54 mA
+TopVia1, landing    1.4 mA/cut   0.84 mA/cut  40 mA      48 cuts      60 cuts      50.4 mA
+Via4, macro hookup  0.4 mA/cut   0.24 mA/cut  16.9 mA    81 cuts      81 cuts      19.4 mA
+Metal5, macros      2 mA/um      1.2 mA/um    --         --           4.2 um       5.04 mA
+==================  ===========  ===========  =========  ===========  ===========  ===========
+
+Six TopVia1 columns fit under a 6 um trunk (0.42 um cuts at 0.84 um pitch
+with 0.61 um of TopMetal1 enclosure). The 48 cuts therefore need 8 rows and a
+Metal5 landing of at least 8 x 0.84 - 0.42 + 2 x 0.1 = 6.5 um. The landing is
+9 um, which holds 10 rows and stays under the 10 um of the wide-metal spacing
+rule. It grows from the first strap of its net towards the die edge and keeps
+0.6 um from every other Metal5 supply shape. Over the macro columns the
+landing reaches the first Via4 hookup on either side of the trunk, so that
+the hookups take its current directly. Under the east trunk it is only as
+wide as the trunk. A longer landing there would draw more current into the
+2.6 um core strap on either side of it, which holds 3.1 mA at 60%.
+
+The worst Via4 hookup in the supply EM check's bound carried 15.02 mA (52.2%
+of its limit) at 133 MHz, on the 72-cut array (8 rows of 9) beside the VDD
+landing of the middle trunk (run 26). At 150 MHz that is 16.9 mA, 58.7% of
+72 cuts, and keeping 52.2% needs 81 cuts, 9 rows of 9 on the 4.42 um pin.
+The macro straps are therefore widened from 4.0 to 4.2 um, which holds 9
+rows of 0.19 um cuts at 0.48 um pitch (4.13 um with 0.05 um enclosure): 81
+cuts on the 4.42 um pins and 54 on the 2.81 um pins. Note that the bound
+depends on how many Metal5 nodes the IR run gives an array. A 4.8 um strap
+with 90 cuts got five nodes instead of three and read 63.6%, although its
+current per cut was lower (record Power Grid at 150 MHz, section 4).
+
+In run 31 the peak workload drew 146.1 mW. At 1.25 times that peak the worst
+tap carries 39.1 mA (VSS, south end of the middle trunk, macro ports joined),
+and on the solved network the trunks reach 43.5% of their limit, the TopVia1
+arrays 27.9%, the landings 50.1% and the macro hookups 21.0%. The worst
+hookup of the supply EM check's bound reads 51.9%. The static drop is 1.20%
+at peak against 1.6%. The current of every tap and what the chip's
+feed must carry at each are given in the Leros-IME Integration Notes,
 section 4.
 
 15.6 Crosstalk on set and reset nets

@@ -32,9 +32,11 @@ set strap_pair  [expr {2 * $strap_width + $strap_spacing}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset [expr {$strap_pitch / 2 - $strap_pair / 2}]
 
-set trunk_pair [expr {2 * $trunk_width + $trunk_spacing}]
+# The offset places the centre of the first trunk
+set core_x      [expr {[$core xMin] / double($dbu)}]
+set trunk_pitch [expr {[lindex $tap_x 1] - [lindex $tap_x 0]}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -spacing $trunk_spacing \
-    -pitch [expr {$core_width / 3}] -offset [expr {$core_width / 6 - $trunk_pair / 2}] \
+    -pitch $trunk_pitch -offset [expr {[lindex $tap_x 0] - $core_x}] \
     -number_of_straps 3 -extend_to_boundary
 
 # Metal5 straps join the trunks to the straps. Without them the lateral
@@ -135,6 +137,11 @@ foreach name {VDD VSS} {
 }
 
 # ------------------------------------------------------------------------------
+# Landings under the tap ends
+# ------------------------------------------------------------------------------
+source flow/power_landing.tcl
+
+# ------------------------------------------------------------------------------
 # Tap pins
 # ------------------------------------------------------------------------------
 # The chip feeds each rail at both ends of its three trunks, so each supply
@@ -162,6 +169,26 @@ foreach name {VDD VSS} {
     }
     if {$count != 3} {
         error "$name has $count trunks, not 3"
+    }
+}
+
+# Taps against W/6, W/2 and 5W/6
+set step [expr {$trunk_width + $trunk_spacing}]
+foreach name {VSS VDD} shift [list 0 $step] {
+    set centres {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $top_layer && [$box getDX] == $trunk_dbu} {
+                lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+    foreach centre [lsort -real $centres] tap $tap_x fraction [list [expr {1 / 6.0}] 0.5 [expr {5 / 6.0}]] {
+        set share [expr {($centre - $core_x) / $core_width}]
+        puts [format "%s trunk at x %.2f um, %.4f of the core width" $name $centre $share]
+        if {abs($centre - $tap - $shift) > 0.005 || abs($share - $fraction) > 0.01} {
+            error [format "%s trunk at x %.2f, not at %.2f or not within 1%% of %.4f W" $name $centre [expr {$tap + $shift}] $fraction]
+        }
     }
 }
 

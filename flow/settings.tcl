@@ -113,11 +113,17 @@ set pin_groups {
 # Power grid
 # ------------------------------------------------------------------------------
 # TopMetal1 trunk width. The tech LEF gives TopMetal1 a DCCURRENTDENSITY of
-# 15 mA/um, 9 mA/um at the 60% derate. One tap carries 25 mA, so a trunk fed
-# from one end needs 2.8 um. The trunk is made 6 um, which still holds 50 mA
-# where one tap feeds the whole trunk, and keeps its own IR drop small.
+# 15 mA/um, 9 mA/um at the 60% derate. A tap is sized for 40 mA at 150 MHz,
+# so a trunk fed from one end needs 4.4 um. The trunk is made 6 um, which
+# holds 54 mA and keeps its own IR drop small.
 set trunk_width         6.0
 set trunk_spacing       4.0
+# Centres of the VSS trunks from the die origin, where the chip's TopMetal2
+# feeds them. Each VDD trunk lies trunk_width + trunk_spacing further east.
+# They stay at these places when the core width changes, because a trunk
+# that moves towards the macro supply pins puts its landing's TopVia1 array
+# beside the first Via4 hookup, which then takes most of the tap current.
+set tap_x               {468.40 1340.56 2212.72}
 set strap_width         2.2
 set strap_spacing       2.2
 # At 24 straps the Metal1 rails between them made the static drop 1.67% of
@@ -132,9 +138,20 @@ set rail_width          0.44
 # mouth of channel 3.
 set core_m5_width       2.6
 set core_m5_pitch       18.9
-set macro_m5_width      4.0
+# 4.2 um gives the Via4 hookup onto a 4.42 um macro pin 9 rows of 9 cuts,
+# 81 in place of 72, for 12.5% more current. A 4.8 um strap with 10 rows
+# failed the supply EM check's hookup bound, because the IR run then gives
+# each array five Metal5 nodes and the bound counts the rows between them.
+set macro_m5_width      4.2
 set macro_m5_pitch      15.12
 set tap_length          10.0
+
+# Metal5 landing under each trunk end. 9 um holds 10 rows of 6 TopVia1 cuts,
+# 50 mA at 60% of the limit, and stays under the 10 um of the wide-metal
+# spacing rule.
+set landing_width       9.0
+set landing_clearance   0.6
+set landing_min_cuts    48
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -59,6 +59,12 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       netlist at 6.667 ns
 28    global route, frozen RTL    -0.52      -34.5      --         1,024     0      994,431       Trial Netlist at 6.667 ns
       of release 2.0
+29    power and IR, 150 MHz,      --         --         --         --        --     --            Power Grid at 150 MHz
+      trunks at W/6, W/2, 5W/6
+30    power and IR, 150 MHz,      --         --         --         --        --     --            Power Grid at 150 MHz
+      trunks at the chip's taps
+31    power and IR, 150 MHz,      --         --         --         --        --     --            Power Grid at 150 MHz
+      4.2 um macro straps
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -101,3 +107,9 @@ Runs 27 and 28 are the first layouts at 6.667 ns. Their slack is the flow's own 
 global routing, their area that of detailed placement, and their DRC count
 that of detailed routing. Run 27's trunk ECO did not converge, and run 28
 stopped after detailed routing, so neither has sign-off figures.
+
+Runs 29 to 31 were judged by sign-off's power and IR groups and the own
+supply EM, rail EM and tap feed checks only (record Power Grid at 150 MHz).
+They were built from commit 91962d9's netlist on a core sized from that
+netlist (die 2,700.00 by 1,655.64 um), before the outline was kept, and their
+trunk ECO stopped unconverged, so they have no timing or DRC figures.
