@@ -65,6 +65,12 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       trunks at the chip's taps
 31    power and IR, 150 MHz,      --         --         --         --        --     --            Power Grid at 150 MHz
       4.2 um macro straps
+32    detailed route, capture     +0.086     --         -0.005     --        0      993,281       Placement at 150 MHz
+      registers not held
+33    detailed route, capture     +0.244     --         -0.016     --        0      1,006,284     Placement at 150 MHz
+      registers held, macro
+      clocks early, reset
+      buffers
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -113,3 +119,10 @@ supply EM, rail EM and tap feed checks only (record Power Grid at 150 MHz).
 They were built from commit 91962d9's netlist on a core sized from that
 netlist (die 2,700.00 by 1,655.64 um), before the outline was kept, and their
 trunk ECO stopped unconverged, so they have no timing or DRC figures.
+
+Runs 32 and 33 are the detailed routes of one netlist without and with the
+placement steps of record Placement at 150 MHz, judged by sign-off's
+parasitics and slack groups before the timing ECO rounds. Their hold column
+is the worst hold-type check in any mode (a shift-mode port path at the fast
+corner in run 33), and their area that of detailed placement. Their trunk
+ECO stopped unconverged.

@@ -56,14 +56,14 @@ repeater can be placed.
 3. Results
 ==========
 
-Both runs used the same synthesized netlist and the scripts of the same
-commit, one without and one with the three steps. Placed figures are
+Runs 32 and 33 used the same synthesized netlist and the scripts of the
+same commit, run 32 without and run 33 with the three steps. Placed figures are
 ideal-clock estimates of the functional mode, tree and global route figures
 use estimated wires, and the routed figures come from sign-off's extraction
 and timer on the detailed route. The figures are given in the table below.
 
 ====================================  ===========  ===========
-Figure                                Before       After
+Figure                                Run 32       Run 33
 ====================================  ===========  ===========
 Placed setup WNS (ns)                 +0.033       -0.471
 Placed setup TNS (ns)                 0            -35.180
@@ -96,7 +96,7 @@ the reset buffers and 203 um2 the 14 macro clock buffers. The rest comes
 from the repairs of the tree stage, and its cause was not traced.
 
 The setup and hold slack after the tree in every mode is given in the table
-below (tree stage, estimated wires, with the schedule).
+below (run 33, tree stage, estimated wires, with the schedule).
 
 ======  ======  ============  =========  ===========  ============
 Mode    Corner  Setup (ns)    TNS (ns)   Hold (ns)    Hold TNS
@@ -119,8 +119,8 @@ same paths kept +0.031 ns before the change.
 4. Routed timing
 ================
 
-Sign-off's slack check was run on the detailed route of both runs, before
-the timing ECO rounds. Before the change the worst functional setup path was
+Sign-off's slack check was run on the detailed route of runs 32 and 33,
+before the timing ECO rounds. Before the change the worst functional setup path was
 the read of ``u_win_7/u_macro/B_DOUT[1]`` into ``u_collar_win_7/read_q[1]``
 at +0.086 ns. After it no macro read is the worst path, and every mode
 passes at every corner except the two shift port paths of section 3:
