@@ -65,7 +65,7 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       trunks at the chip's taps
 31    power and IR, 150 MHz,      --         --         --         --        --     --            Power Grid at 150 MHz
       4.2 um macro straps
-32    detailed route, capture     +0.086     --         -0.005     --        0      993,281       Placement at 150 MHz
+32    detailed route, capture     +0.086     --         --         --        0      993,281       Placement at 150 MHz
       registers not held
 33    detailed route, capture     +0.244     --         -0.016     --        0      1,006,284     Placement at 150 MHz
       registers held, macro
@@ -123,6 +123,6 @@ trunk ECO stopped unconverged, so they have no timing or DRC figures.
 Runs 32 and 33 are the detailed routes of one netlist without and with the
 placement steps of record Placement at 150 MHz, judged by sign-off's
 parasitics and slack groups before the timing ECO rounds. Their hold column
-is the worst hold-type check in any mode (a shift-mode port path at the fast
+is the worst hold-type check in any mode for run 33 (a shift-mode port path at the fast
 corner in run 33), and their area that of detailed placement. Their trunk
 ECO stopped unconverged.
