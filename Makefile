@@ -128,13 +128,16 @@ route: $(FLOW)/5_2_route_detail.odb
 # ------------------------------------------------------------------------------
 # Trunk nets whose drawn wire misses their rule are routed again, in rounds,
 # until the clock rule check lists none. The keep-outs of earlier rounds stay,
-# so that a trunk does not go back to a place that it left.
+# so that a trunk does not go back to a place that it left. A few trunks can
+# trade places from round to round, so after the last round the database
+# with the fewest width and spacing faults goes on, and the clock rule check
+# of the final layout judges what is left.
 TRUNK_ROUNDS := 6
 
 # $(call trunk_eco,FROM,TO,FOLDER): rounds from stage FROM of the flow folder FOLDER, the
 # result saved as TO
 define trunk_eco
-	previous=$(1); \
+	previous=$(1); best=$(1); best_faults=; \
 	rm -f $(3)/$(2)_*.txt $(3)/$(2)_*.eco $(3)/$(2)_[0-9]*.odb $(3)/$(2)_[0-9]*.def; \
 	touch $(3)/$(2)_keepouts.txt; \
 	for round in $$(seq 1 $$(( $(TRUNK_ROUNDS) + 1 ))); do \
@@ -143,8 +146,14 @@ define trunk_eco
 	        $(foreach root,$(CLOCK_ROOTS),--root $(root)) --reroute $$list > $(3)/logs/$(2)_check_$$round.log 2>&1; \
 	    grep '^wrote\|PASS\|FAIL' $(3)/logs/$(2)_check_$$round.log | head -n 5; \
 	    test -f $$list || { echo "trunk ECO: the clock rule check wrote no list, see $(3)/logs/$(2)_check_$$round.log"; exit 1; }; \
+	    faults=$$(awk '/^double (width|table spacing)/ && $$(NF-1) == "FAIL" { count += $$NF } END { print count + 0 }' \
+	        $(3)/logs/$(2)_check_$$round.log); \
+	    if [ -z "$$best_faults" ] || [ $$faults -le $$best_faults ]; then best=$$previous; best_faults=$$faults; fi; \
 	    test -s $$list || break; \
-	    test $$round -le $(TRUNK_ROUNDS) || { echo "trunk ECO: trunks still off their rule after $(TRUNK_ROUNDS) rounds"; exit 1; }; \
+	    if [ $$round -gt $(TRUNK_ROUNDS) ]; then \
+	        echo "trunk ECO: trunks still off their rule after $(TRUNK_ROUNDS) rounds, $$best kept with $$best_faults width and spacing faults"; \
+	        break; \
+	    fi; \
 	    grep '^keepout' $$list >> $(3)/$(2)_keepouts.txt || true; \
 	    { grep '^net' $$list; sort -u $(3)/$(2)_keepouts.txt; } > $$list.eco; \
 	    FLOW_DIR=$(3) ECO_FROM=$$previous ECO_TO=$(2)_$$round TRUNK_REROUTE=$$list.eco SDC=constraints/func.sdc \
@@ -152,7 +161,7 @@ define trunk_eco
 	    grep '^trunk_eco' $(3)/logs/$(2)_$$round.log; \
 	    previous=$(2)_$$round; \
 	done; \
-	cp $(3)/$$previous.odb $(3)/$(2).odb; cp $(3)/$$previous.def $(3)/$(2).def
+	cp $(3)/$$best.odb $(3)/$(2).odb; cp $(3)/$$best.def $(3)/$(2).def
 endef
 
 # The trunks are put on their rule first, and the timing rounds then repair
@@ -177,7 +186,29 @@ $(FLOW)/5_3_eco.odb: $(FLOW)/5_2_trunk.odb flow/eco.tcl flow/clock_rule.tcl $(BA
 $(FLOW)/5_4_trunk.odb: $(FLOW)/5_3_eco.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
 	$(call trunk_eco,5_3_eco,5_4_trunk,$(FLOW))
 
-eco: $(FLOW)/5_4_trunk.odb
+# The router puts single-cut vias on the trunks, so the kit's two-cut vias
+# are swapped in where they keep the rule, centred on the layer change where
+# the rule's spacing leaves room for them. The second pass keeps one cut
+# wherever the router's check marks the first.
+# $(call trunk_cuts,FROM,TO,FOLDER)
+define trunk_cuts
+	rm -f $(3)/$(2).json $(3)/reports/$(2)_*.drc.rpt
+	for pass in 1 2; do \
+	    markers=$$(test $$pass = 1 || echo --markers $(3)/reports/$(2)_1.drc.rpt); \
+	    $(CHECK_PYTHON) scripts/trunk_cuts.py --def $(3)/$(1).def $(CHECK_LEF_ARGS) \
+	        $(foreach root,$(CLOCK_ROOTS),--root $(root)) --state $(3)/$(2).json $$markers \
+	        --tcl $(3)/$(2)_$$pass.tcl 2>&1 | tee $(3)/logs/$(2)_$$pass.log || exit 1; \
+	    FLOW_DIR=$(3) ECO_FROM=$(1) ECO_TO=$(2)_$$pass TRUNK_CUTS=$(3)/$(2)_$$pass.tcl \
+	        SDC=constraints/func.sdc $(call layout,flow/trunk_cuts.tcl) > $(3)/logs/$(2)_$$pass.layout.log 2>&1 || exit 1; \
+	done
+	$(CHECK_PYTHON) scripts/router_violations.py --report $(3)/reports/$(2)_2.drc.rpt | tee $(3)/logs/$(2)_drc.log
+	cp $(3)/$(2)_2.odb $(3)/$(2).odb; cp $(3)/$(2)_2.def $(3)/$(2).def
+endef
+
+$(FLOW)/5_5_cuts.odb: $(FLOW)/5_4_trunk.odb flow/trunk_cuts.tcl scripts/trunk_cuts.py scripts/clock_ndr.py $(BACK_END_SCRIPTS)
+	$(call trunk_cuts,5_4_trunk,5_5_cuts,$(FLOW))
+
+eco: $(FLOW)/5_5_cuts.odb
 
 # ------------------------------------------------------------------------------
 # Fill, final views, GDS and picture
@@ -185,8 +216,8 @@ eco: $(FLOW)/5_4_trunk.odb
 GDS     := $(FLOW)/$(DESIGN).gds
 PICTURE := $(FLOW)/$(DESIGN)_routed.png
 
-$(FLOW)/6_final.odb: $(FLOW)/5_4_trunk.odb flow/finish.tcl $(BACK_END_SCRIPTS)
-	ROUTED=5_4_trunk $(call layout,flow/finish.tcl) 2>&1 | tee $(LOGS)/6_final.log
+$(FLOW)/6_final.odb: $(FLOW)/5_5_cuts.odb flow/finish.tcl $(BACK_END_SCRIPTS)
+	ROUTED=5_5_cuts $(call layout,flow/finish.tcl) 2>&1 | tee $(LOGS)/6_final.log
 
 $(GDS): $(FLOW)/6_final.odb flow/stream.py
 	$(STREAM_PYTHON) flow/stream.py --settings flow/settings.tcl --def $(FLOW)/6_final.def --gds $@ \
@@ -272,22 +303,9 @@ $(ECO_FLOW)/eco_5_trunk.odb: $(ECO_FLOW)/eco_4_repair.odb flow/trunk_eco.tcl scr
 
 release-eco: $(ECO_FLOW)/eco_5_trunk.odb
 
-# The router puts single-cut vias on the trunks, so the kit's two-cut vias
-# are swapped in where they keep the rule. The second pass keeps one cut
-# wherever the router's check marks the first.
 $(ECO_FLOW)/eco_6_cuts.odb: $(ECO_FLOW)/eco_5_trunk.odb flow/trunk_cuts.tcl scripts/trunk_cuts.py scripts/clock_ndr.py \
                             $(BACK_END_SCRIPTS)
-	rm -f $(ECO_FLOW)/eco_6_cuts.json $(ECO_FLOW)/reports/eco_6_cuts_*.drc.rpt
-	for pass in 1 2; do \
-	    markers=$$(test $$pass = 1 || echo --markers $(ECO_FLOW)/reports/eco_6_cuts_1.drc.rpt); \
-	    $(CHECK_PYTHON) scripts/trunk_cuts.py --def $(ECO_FLOW)/eco_5_trunk.def $(CHECK_LEF_ARGS) \
-	        $(foreach root,$(CLOCK_ROOTS),--root $(root)) --state $(ECO_FLOW)/eco_6_cuts.json $$markers \
-	        --tcl $(ECO_FLOW)/eco_6_cuts_$$pass.tcl 2>&1 | tee $(ECO_LOGS)/eco_6_cuts_$$pass.log || exit 1; \
-	    FLOW_DIR=$(ECO_FLOW) ECO_FROM=eco_5_trunk ECO_TO=eco_6_cuts_$$pass TRUNK_CUTS=$(ECO_FLOW)/eco_6_cuts_$$pass.tcl \
-	        SDC=constraints/func.sdc $(call layout,flow/trunk_cuts.tcl) > $(ECO_LOGS)/eco_6_cuts_$$pass.layout.log 2>&1 || exit 1; \
-	done
-	$(CHECK_PYTHON) scripts/router_violations.py --report $(ECO_FLOW)/reports/eco_6_cuts_2.drc.rpt | tee $(ECO_LOGS)/eco_6_cuts_drc.log
-	cp $(ECO_FLOW)/eco_6_cuts_2.odb $@; cp $(ECO_FLOW)/eco_6_cuts_2.def $(ECO_FLOW)/eco_6_cuts.def
+	$(call trunk_cuts,eco_5_trunk,eco_6_cuts,$(ECO_FLOW))
 
 $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/eco_6_cuts.odb flow/finish.tcl $(BACK_END_SCRIPTS)
 	FLOW_DIR=$(ECO_FLOW) ROUTED=eco_6_cuts $(call layout,flow/finish.tcl) 2>&1 | tee $(ECO_LOGS)/6_final.log

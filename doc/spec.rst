@@ -819,23 +819,102 @@ current of each tap and each macro hookup. The block is flat, so the whole
 ==================
 
 ``clk`` enters on the south edge. ``lite_clk`` is taken from the divider flop
-through one cell (``u_lite_buf``) and the test clock multiplexer
-(``u_lite_mux``, ``sg13g2_mux2_2``), and ``axil_aclk`` is its copy at the
-north port. The RTL instantiates ``u_lite_buf`` as ``sg13g2_buf_4``. In the
-layout it is a ``sg13g2_dlygate4sd3_1``, which the shift round of the timing
-ECO chose in its hold repair. In shift the divider output reaches only the
-``axil_aclk`` port and is timed as data against ``clk``, with an output hold
-delay of 0 at the mean ``clk`` arrival. With the buffer that path missed hold
-by 62 ps at the fast corner (run 21 before its timing ECO, with parasitics
-from global routing), and the repair resized the cell on it. The generated
-clocks are defined on the cell's output, so every mode is timed with the
-delay cell in place.
-
-Every clock net from the root to the last buffer level is routed with a rule
-of double width and double spacing, and leaf nets use the default rule. The functional engine is clock-gated per unit through
+through one clock buffer (``u_lite_buf``, ``sg13g2_buf_4``) and the test
+clock multiplexer (``u_lite_mux``, ``sg13g2_mux2_2``), and ``axil_aclk`` is
+its copy at the north port. The generated clocks are defined on the buffer's
+output. The functional engine is clock-gated per unit through
 ``clock_gate``.
 
-14.1 Macro clock schedule
+Macro               Scheduled   Slow (ns)    Fast (ns)
+==================  ==========  ===========  ===========
+``u_win_0``         0.30        0.366        0.144
+``u_win_1``         0.30        0.321        0.117
+``u_win_2``         0.30        0.408        0.180
+``u_win_3``         0.30        0.363        0.168
+``u_win_4``         0.30        0.369        0.147
+``u_win_5``         0.30        0.317        0.116
+``u_win_6``         0.30        0.304        0.145
+``u_win_7``         0.30        0.377        0.170
+``u_cur_0``         0.30        0.324        0.142
+``u_cur_1``         0.30        0.331        0.145
+``u_cur_2``         0.30        0.327        0.143
+``u_cur_3``         0.30        0.332        0.147
+``u_nv_0``          0.30        0.283        0.129
+``u_nv_1``          0.30        0.240        0.099
+==================  ==========  ===========  ===========
+
+The lead is paid in hold at the capture registers. At the fast corner it is
+at most 0.18 ns, against the macros' clock to output of 1.87 ns. After the
+tree the macro output paths keep 1.609 ns of hold at the fast corner, against
+1.742 ns without the schedule, and the macro inputs keep 1.238 ns of setup at
+the slow corner. MBIST reads through the same registers at the same period
+and keeps the same figures. Shift and ``tck`` do not time the macro outputs
+at the core period.
+=======
+``u_lite_buf`` stays the cell that the RTL instantiates. The buffer and its
+output net are marked don't-touch before the first repair after the clock
+tree, so that no repair resizes the buffer, turns it into a delay cell or
+puts a cell between it and the root buffer of the ``lite_clk`` tree. In
+shift the divider output reaches only the ``axil_aclk`` port and is timed as
+data against ``clk``, with an output hold delay of 0 at the mean ``clk``
+arrival. Hold repair meets that check with delay cells on the port branch
+behind the root buffer, which leaves the register file's tree undelayed.
+
+14.1 Trunk rule
+---------------
+
+Every clock net from a root (``clk``, ``tck`` and the output of
+``u_lite_buf``) to the last buffer level is a trunk. A trunk drives only
+buffers, inverters, clock gates or the test clock multiplexer. Nets into
+registers and macros are leaves and use the default rule. Trunks are routed
+on Metal4 and Metal5 where they can, and near pins also on Metal2 and Metal3,
+at double width and with the spacing given below.
+
+The rule holds on the routed layout as follows:
+
+- Width is at least twice the layer's width.
+- Spacing to every other shape is at least twice the value of the technology
+  LEF's spacing table for the wider shape and the parallel run.
+- Each layer change away from pins has the cuts that the doubled wire's DC
+  current needs: two on Via2 to Via4 and one on Via1.
+- Pin access may keep the default width, spacing and vias within 1.44 um of
+  its pin, and keeps the single table spacing there.
+
+The router holds one spacing per layer and rule, so the rule takes the
+largest spacing that a trunk can need. For the doubled width of 0.40 um the
+table gives 0.24 um at a parallel run over 1 um, 0.48 um doubled. The router
+places only single-cut vias, and each two-cut via of the kit is wider than
+the trunk on one of its layers. Centred on a layer change, the kit's
+``Via2_DC2L`` to ``Via4_DC2L`` reach least past the trunk's edges, 0.11 um.
+Such a pad must keep 0.42 um, twice the first table entry for its width, so
+the layers around Via2 to Via4 take 0.53 um. Via1 needs one cut, because a
+doubled Metal1 wire carries 0.32 mA at its DC limit and a cut 0.4 mA. The
+rule's values by layer are listed in the table below.
+
+=======  ========  ========  ==============================================
+Layer    Width     Spacing   Basis of the spacing
+=======  ========  ========  ==============================================
+Metal1   0.32 um   0.44 um   table, 0.22 um above a width of 0.30 um
+Metal2   0.40 um   0.53 um   centred two-cut via pad, 0.11 + 0.42 um
+Metal3   0.40 um   0.53 um   as Metal2
+Metal4   0.40 um   0.53 um   as Metal2
+Metal5   0.40 um   0.53 um   as Metal2
+=======  ========  ========  ==============================================
+
+The rule is built in these steps of the flow:
+
+1. The clock tree stage creates the rule from the LEF and puts it on every
+   trunk net.
+2. The detailed route lays the trunks first, and every later routing step
+   gives the rule again to trunk nets that a repair split.
+3. Trunk rounds route again each trunk with a narrowed piece or a close
+   neighbour, together with the neighbour, until none is left.
+4. The cut stage puts a two-cut via of the kit at each single-cut layer change
+   away from pins. Where the via stands alone on its path it is centred on the
+   layer change, and it is judged against the rule before it is kept. A
+   second pass keeps one cut wherever the router's check marks the first.
+
+14.2 Macro clock schedule
 -------------------------
 
 Each macro's clock pins arrive earlier than its capture registers, so that
@@ -849,7 +928,7 @@ the macro's capture registers, at the slow corner, and never one that gives
 more than 0.50 ns. Only buffers are passed on the way up, never a clock gate
 or an inverter.
 
-The leads are given in the table below (run Placement at 150 MHz, clock tree
+The leads are given in the table below (run 33, record Placement at 150 MHz, clock tree
 stage, estimated wires). The buffer levels of the tree come in steps of about
 0.05 to 0.15 ns, so the leads scatter around the schedule. The two
 neighbour-vector macros end below it, at the highest level that their branch

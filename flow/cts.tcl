@@ -64,11 +64,88 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Trunk rule
 # ------------------------------------------------------------------------------
+# Spacing by layer
+# The router holds one spacing per layer and rule, so each layer takes twice
+# the LEF table's spacing for the doubled width at its longest run. Around
+# the cut layers that need two cuts, the spacing also leaves room for a
+# two-cut via centred on a layer change. Its pads reach past the trunk's
+# edges there, and must keep twice the layer's own spacing. The via of the
+# kit that reaches least sets the room.
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set grid [$tech getManufacturingGrid]
+set pad_reach [dict create]
+foreach via [$tech getVias] {
+    if {![regexp {^(.+)_DC[12][BTLR]$} [$via getName] -> cut] || $cut ni $two_cut_layers} {
+        continue
+    }
+    set boxes [lmap box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] ne "ROUTING"} continue
+        list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    lassign [lrange [lindex $boxes 0] 1 end] left bottom right top
+    foreach box $boxes {
+        lassign [lrange $box 1 end] x0 y0 x1 y1
+        set left [expr {min($left, $x0)}]
+        set bottom [expr {min($bottom, $y0)}]
+        set right [expr {max($right, $x1)}]
+        set top [expr {max($top, $y1)}]
+    }
+    set centre_x [expr {round(($left + $right) / 2.0 / $grid) * $grid}]
+    set centre_y [expr {round(($bottom + $top) / 2.0 / $grid) * $grid}]
+    set reach 0
+    foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        set extent [expr {max(abs($x0 - $centre_x), abs($x1 - $centre_x), abs($y0 - $centre_y), abs($y1 - $centre_y))}]
+        set reach [expr {max($reach, $extent - [$layer getWidth])}]
+    }
+    dict lappend pad_reach $cut $reach
+}
+if {[dict size $pad_reach] != [llength $two_cut_layers]} {
+    error "no two-cut via in the LEF for some of $two_cut_layers"
+}
+
+set level_bottom [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+set level_top [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set rule_spacing {}
+foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < $level_bottom || $level > $level_top} {
+        continue
+    }
+    set name [$layer getName]
+    set spacing [expr {2 * [$layer findV55Spacing [expr {2 * [$layer getWidth]}] [expr {1000 * $dbu}]]}]
+    set room 0
+    foreach cut [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+        if {$cut ne "NULL" && [dict exists $pad_reach [$cut getName]]} {
+            set room [expr {max($room, [tcl::mathfunc::min {*}[dict get $pad_reach [$cut getName]]])}]
+        }
+    }
+    if {$room > 0} {
+        set spacing [expr {max($spacing, $room + 2 * [$layer getSpacing])}]
+    }
+    lappend rule_spacing $name [format %.3f [expr {double($spacing) / $dbu}]]
+    puts [format "clock rule %-7s width %.3f spacing %.3f um, centred two-cut via %.3f um past the trunk" $name \
+        [expr {2.0 * [$layer getWidth] / $dbu}] [expr {double($spacing) / $dbu}] [expr {double($room) / $dbu}]]
+}
+create_ndr -name $clock_rule -width $clock_rule_scale -spacing $rule_spacing
+
+# The lite clock buffer and its output net stay as built. In shift the path
+# from the divider to axil_aclk is data, and hold repair would otherwise
+# slow the buffer or put a delay cell on its output, in front of the
+# register file's tree. The delay then goes on the port branch behind the
+# tree's root buffer.
+set lite_buffer [get_cells $lite_clock_buffer]
+if {![llength $lite_buffer]} {
+    error "no lite clock buffer $lite_clock_buffer"
+}
+set lite_output [get_pins -of_objects $lite_buffer -filter "direction == output"]
+set_dont_touch $lite_buffer
+set_dont_touch [get_nets -of_objects $lite_output]
+
 # A clock net is a trunk when it drives only buffers, inverters, clock gates
 # and the test clock multiplexer. Nets into registers and macros are leaves
 # and keep the default rule.
-create_ndr -name $clock_rule -width $clock_rule_scale -spacing $clock_rule_scale
-
 set trunks 0
 set leaves 0
 foreach net [$block getNets] {

@@ -190,6 +190,11 @@ set clock_max_skew      0.15
 set clock_rule          clock_trunk
 set clock_rule_scale    *2
 set clock_gate_cells    {sg13g2_slgcp_* sg13g2_lgcp_* sg13g2_mux2_*}
+set lite_clock_buffer   u_clock_reset/u_lite_buf
+# At the DC limits a doubled trunk carries 0.8 mA on Metal2 to Metal5 and
+# 0.32 mA on Metal1, and a cut 0.4 mA, so a layer change needs two cuts on
+# Via2 to Via4 and one on Via1
+set two_cut_layers      {Via2 Via3 Via4}
 
 # Lead of each macro's clock pin over its capture registers, in ns at the
 # slow corner. The macros' clock to output at the fast corner is 1.87 ns, so

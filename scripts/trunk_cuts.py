@@ -41,7 +41,7 @@ def statements(item, net):
         layer, index = words[index], index + 1
         taper = words[index] == "TAPER"
         index += taper
-        items, point = [], None
+        items, point, start = [], None, None
         while index < len(words) and words[index] not in ("NEW", "+", ";"):
             word = words[index]
             if word == "(":
@@ -53,7 +53,7 @@ def statements(item, net):
                 y = point[1] if values[1] == "*" else int(values[1])
                 if any(kind == "via" for kind, *_ in items):
                     raise CheckError(f"net {net}: wire after a via on {layer} is not read")
-                point = (x, y)
+                point, start = (x, y), tokens[index][1]
                 items.append(("point", x, y))
                 index = close + 1
             elif word == "RECT":
@@ -63,7 +63,10 @@ def statements(item, net):
             elif point is None:
                 raise CheckError(f"net {net}: {word} before the first point")
             else:
-                items.append(("via", word, point, tokens[index][1]))
+                # A via alone on its path may move off the point, the span
+                # from its point to its name being written anew
+                alone = len(items) == 1 and items[0][0] == "point"
+                items.append(("via", word, point, tokens[index][1], start if alone else None))
                 index += 1
         found.append({"layer": layer, "taper": taper, "items": items})
         if index < len(words) and words[index] == "NEW":
@@ -72,12 +75,17 @@ def statements(item, net):
 
 
 def renamed(item, swaps):
-    # swaps: character offset of a via name in the item, and its new name
+    # swaps: character offset of a via name in the item, and its new name and
+    # place. A moved via is written from the offset of its point.
     pieces, last = [], 0
     for offset in sorted(swaps):
-        old = TOKEN.match(item, offset)[0]
-        pieces += [item[last:offset], swaps[offset]]
-        last = offset + len(old)
+        name, point, start = swaps[offset]
+        end = offset + len(TOKEN.match(item, offset)[0])
+        if point is None:
+            pieces += [item[last:offset], name]
+        else:
+            pieces += [item[last:start], f"( {point[0]} {point[1]} ) {name}"]
+        last = end
     return "".join(pieces) + item[last:]
 
 
@@ -89,17 +97,43 @@ def pads(vias, name, point):
             for layer, rect in vias[name]]
 
 
-def ranked_vias(vias, cut_of, cut, point, wires):
+def moved(point, offset):
+    return (point[0] + offset[0], point[1] + offset[1])
+
+
+def centre_offset(vias, name, grid):
+    # Offset that puts the middle of the via's pads on the layer change, on
+    # the manufacturing grid
+    rects = [rect for _, rect in vias[name]]
+    x = (min(rect[0] for rect in rects) + max(rect[2] for rect in rects)) / 2
+    y = (min(rect[1] for rect in rects) + max(rect[3] for rect in rects)) / 2
+    return (-round(x / grid) * grid, -round(y / grid) * grid)
+
+
+def overhang(rect, wires):
+    # How far a pad reaches past the rule-width wires of its net that it touches
+    reach = [max(wire[0] - rect[0], rect[2] - wire[2], wire[1] - rect[1], rect[3] - wire[3], 0)
+             for wire in wires if clock_ndr.touches(rect, wire)]
+    return min(reach, default=max(rect[2] - rect[0], rect[3] - rect[1]))
+
+
+def ranked_vias(vias, cut_of, cut, point, wires, movable, grid):
     # A pad inside a rule-width wire of its net adds no metal, so vias whose
-    # pads stay inside come first, and the narrow upper pad before the wide
+    # pads stay inside come first. Next come vias centred on the layer change,
+    # whose pads reach least past the wires, for which the trunk rule's
+    # spacing leaves room. A via is moved only where it is alone on its path.
     scored = []
     for name in vias:
         if not re.fullmatch(rf"{cut}_DC[12][BTLR]", name) or cut_of.get(name, (None, 0))[1] < 2:
             continue
-        outside = sum(not any(clock_ndr.inside(rect, wire) for wire in wires.get(layer, ()))
-                      for layer, rect in pads(vias, name, point))
-        scored.append((outside, name[len(cut) + 3] != "1", name))
-    return [name for *_, name in sorted(scored)]
+        offsets = [(0, 0)] + ([centre_offset(vias, name, grid)] if movable else [])
+        for offset in offsets:
+            found = pads(vias, name, moved(point, offset))
+            outside = sum(not any(clock_ndr.inside(rect, wire) for wire in wires.get(layer, ()))
+                          for layer, rect in found)
+            reach = max(overhang(rect, wires.get(layer, ())) for layer, rect in found)
+            scored.append((outside > 0, reach, outside, name[len(cut) + 3] != "1", name, offset))
+    return [(name, offset) for *_, name, offset in sorted(scored)]
 
 
 def analyse(path, args, lef):
@@ -115,10 +149,10 @@ def failed_swaps(swaps, shapes, spaced, vias, reach):
     # also fails where a pad joins it to pin access that then reaches too far
     # past its pin.
     placed, at = {}, {}
-    for key, name in swaps.items():
+    for key, (name, offset) in swaps.items():
         net, point, _ = key
-        at.setdefault((net, point), []).append(key)
-        for layer, rect in pads(vias, name, point):
+        at.setdefault((net, moved(point, offset)), []).append(key)
+        for layer, rect in pads(vias, name, moved(point, offset)):
             placed.setdefault((layer, rect), []).append(key)
     failed = set()
     for shape in shapes:
@@ -134,8 +168,10 @@ def failed_swaps(swaps, shapes, spaced, vias, reach):
 
 def write_def(text, items, routes, swaps, path):
     by_net = {}
-    for (net, point, cut), name in swaps.items():
-        by_net.setdefault(net, {})[routes[net][(point, cut)]] = name
+    for (net, point, cut), (name, offset) in swaps.items():
+        offset_in_item, start = routes[net][(point, cut)]
+        place = None if offset == (0, 0) else moved(point, offset)
+        by_net.setdefault(net, {})[offset_in_item] = (name, place, start)
     pieces, last = [], 0
     for net, start, end in items:
         if net in by_net:
@@ -151,9 +187,15 @@ def write_def(text, items, routes, swaps, path):
 # ------------------------------------------------------------------------------
 def tcl_statement(statement, swaps, net, cut_of):
     words = [statement["layer"], int(statement["taper"])]
+    vias = [item for item in statement["items"] if item[0] == "via"]
+    offset = (0, 0)
+    if vias:
+        _, offset = swaps.get((net, vias[0][2], cut_of[vias[0][1]][0]), (vias[0][1], (0, 0)))
     for item in statement["items"]:
         if item[0] == "via":
-            words.append(f"{{via {swaps.get((net, item[2], cut_of[item[1]][0]), item[1])}}}")
+            words.append(f"{{via {swaps.get((net, item[2], cut_of[item[1]][0]), (item[1],))[0]}}}")
+        elif item[0] == "point":
+            words.append(f"{{point {item[1] + offset[0]} {item[2] + offset[1]}}}")
         else:
             words.append("{" + " ".join(str(value) for value in item) + "}")
     return "    {" + " ".join(str(word) for word in words) + "}"
@@ -177,6 +219,7 @@ def main():
     parser.add_argument("--state", required=True, help="JSON file of the vias chosen so far, read and written")
     parser.add_argument("--tcl", required=True, help="script that rewires the changed nets")
     parser.add_argument("--tries", type=int, default=5)
+    parser.add_argument("--grid", type=float, default=0.005, help="manufacturing grid in um")
     args = parser.parse_args()
 
     try:
@@ -189,8 +232,9 @@ def main():
         trunks, shapes, spaced, changes = analyse(args.def_file, args, lef)
         items = [item for item in net_items(text) if item[0] in trunks]
         parsed = {net: statements(text[start:end], net) for net, start, end in items}
-        routes = {net: {(item[2], cut_of[item[1]][0]): item[3] for statement in found for item in statement["items"]
-                        if item[0] == "via"} for net, found in parsed.items()}
+        routes = {net: {(item[2], cut_of[item[1]][0]): (item[3], item[4]) for statement in found
+                        for item in statement["items"] if item[0] == "via"} for net, found in parsed.items()}
+        grid = round(args.grid * scale)
         wires = {}
         for shape in shapes:
             if shape["kind"] == "wire" and shape["role"] == "rule":
@@ -199,8 +243,9 @@ def main():
         # Layer changes of one single-cut via that need two
         wanted = [change for change in changes if not change["pin"] and change["cuts"] < change["needed"]
                   and (change["point"], change["cut"]) in routes[change["net"]]]
-        choices = {(change["net"], change["point"], change["cut"]): ranked_vias(vias, cut_of, change["cut"], change["point"],
-                                                                  wires.get(change["net"], {}))
+        choices = {(change["net"], change["point"], change["cut"]): ranked_vias(
+                       vias, cut_of, change["cut"], change["point"], wires.get(change["net"], {}),
+                       routes[change["net"]][(change["point"], change["cut"])][1] is not None, grid)
                    for change in wanted}
         print(f"trunk_cuts: {len(wanted)} single-cut layer changes away from pins, "
               f"{sum(bool(names) for names in choices.values())} with a two-cut via of the kit")
@@ -213,10 +258,12 @@ def main():
         if args.markers:
             chosen = {}
             with open(args.state) as handle:
-                chosen = {(net, tuple(point), cut): name for net, point, cut, name in json.load(handle)["swaps"]}
+                chosen = {(net, tuple(point), cut): (name, tuple(offset))
+                          for net, point, cut, name, offset in json.load(handle)["swaps"]}
             boxes = [tuple(round(value * scale) for value in marker["box"]) for marker in read_report(args.markers)]
-            for key, name in chosen.items():
-                if any(clock_ndr.touches(rect, box) for _, rect in pads(vias, name, key[1]) for box in boxes):
+            for key, (name, offset) in chosen.items():
+                if any(clock_ndr.touches(rect, box) for _, rect in pads(vias, name, moved(key[1], offset))
+                       for box in boxes):
                     dropped.add(key)
             print(f"trunk_cuts: {len(boxes)} router markers, {len(dropped)} vias kept at one cut")
 
@@ -247,9 +294,12 @@ def main():
     changed = {key[0] for key in swaps} | {key[0] for key in dropped}
     write_tcl(args.tcl, parsed, changed, swaps, cut_of)
     with open(args.state, "w") as handle:
-        json.dump({"swaps": [[net, list(point), cut, name] for (net, point, cut), name in sorted(swaps.items())],
+        json.dump({"swaps": [[net, list(point), cut, name, list(offset)]
+                             for (net, point, cut), (name, offset) in sorted(swaps.items())],
                    "dropped": [[net, list(point), cut] for net, point, cut in sorted(dropped)]}, handle)
-    print(f"trunk_cuts: {len(swaps)} of {len(wanted)} layer changes get two cuts, {len(changed)} nets rewired")
+    centred = sum(offset != (0, 0) for _, offset in swaps.values())
+    print(f"trunk_cuts: {len(swaps)} of {len(wanted)} layer changes get two cuts, {centred} of them centred, "
+          f"{len(changed)} nets rewired")
     return 0
 
 
