@@ -41,6 +41,41 @@ proc macro_lead {macro registers {scene slow}} {
     expr {$mean - [clock_arrival [sta_pin [lindex [clock_pins $macro] 0]] $scene]}
 }
 
+# Buffers of a tree net that keeps no load are removed, up the tree until a
+# net still has one, so that no cell is left without a function
+proc remove_unloaded {net} {
+    set removed 0
+    while {$net ne "NULL"} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} {
+            break
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set above [lindex $inputs 0]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $above
+    }
+    return $removed
+}
+
 # Capture registers of each macro
 set capture [dict create]
 foreach triple [capture_registers] {
@@ -131,6 +166,10 @@ foreach macro [dict keys $capture] {
     foreach iterm $clock_pins {
         $iterm disconnect
         $iterm connect $source
+    }
+    set removed [remove_unloaded $leaf]
+    if {$removed} {
+        puts "macro_clock: $name leaves $removed tree buffers without a load, removed"
     }
     lassign [box_centre [[lindex $clock_pins 0] getBBox]] x y
     set pins {}

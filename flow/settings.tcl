@@ -128,7 +128,10 @@ set strap_width         2.2
 set strap_spacing       2.2
 # At 24 straps the Metal1 rails between them made the static drop 1.67% of
 # VDD at the peak workload, over the limit of 1.6%. 36 straps gave 1.43%.
-set strap_count         36
+# At 150 MHz the Metal1 rail beside a clock buffer of drive 16 carried 72% of
+# its limit between stacks 72.7 um apart, so 48 straps (54.5 um) shorten
+# every rail span by a quarter.
+set strap_count         48
 set rail_width          0.44
 # Metal5 straps of the core grid lie between two rails. Over a rail they made
 # pdngen drop the stacks from the rails to TopMetal1 (PDN-0179), and the width
