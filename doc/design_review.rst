@@ -160,3 +160,13 @@ T4       The worst tap draws 34.9 mA at 1.25 times peak at     serious     Each 
          limit of arrays sized for 25 mA.                                  supply models. The integration notes give     150 MHz peak, integration
                                                                            every tap's new current.                      notes, section 4.
 =======  ====================================================  ==========  ============================================  ==============================
+
+The figures of rows T1 to T4 on the release 2.0 layout that the tree builds
+(run 35, sign-off and own checks) are these. T1: correction latency 14 of 17
+in every bench run, and no path of the recost loop among the 26 that miss
+setup, all of which are SRAM reads. T2: port slack in func at the slow
+corner +0.70 ns for the streams, +0.88 ns for the final vectors in, +1.28 ns
+for the results and +0.60 ns for the scan ports. T3: the scan netlist starts
+at 53.13% of the kept core, and the die stays 4,455,265 um2. T4: the worst
+tap draws 39.7 mA at 1.25 times peak, its trunk runs at 44.1% of the limit
+and the TopVia1 arrays at up to 28.1%.

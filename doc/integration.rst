@@ -109,39 +109,38 @@ with the ports of each SRAM supply pin joined only through the block's grid
 and with them joined inside the macro, because the SRAM views do not give the
 resistance between them. The third figure is the supply EM check on the
 current file of sign-off's IR run. The feed at each tap must carry the
-largest of the three. All figures are from run 31, at the 146.1 mW of the
-peak workload in sign-off's power run. The RTL was still changing by up to a
-few hundred flops when the run was made, so the currents are estimates of the
-final layout's.
+largest of the three. All figures are from run 35, the layout that the tree
+builds, at the 145.8 mW of the peak workload in sign-off's power run. Release
+2.0 is not yet released, so they may still move with its last changes.
 
 =====  =====  ==========  ===========  ============  ===========  =========
 Rail   Edge   x (um)      Ports apart  Ports joined  IR run       Feed
                           (mA)         (mA)          (mA)         (mA)
 =====  =====  ==========  ===========  ============  ===========  =========
-VDD    south      478.40        26.97         27.82        27.49       27.9
-VDD    south    1,350.56        31.10         36.25        34.95       36.3
-VDD    south    2,222.72        26.46         24.85        25.27       26.5
-VDD    north      478.40        20.23         18.11        18.61       20.3
-VDD    north    1,350.56        22.67         21.66        21.81       22.7
-VDD    north    2,222.72        24.74         23.47        24.02       24.8
-VSS    south      468.40        27.74         28.91        27.71       29.0
-VSS    south    1,340.56        32.68         39.14        35.69       39.2
-VSS    south    2,212.72        26.58         24.56        26.05       26.6
-VSS    north      468.40        19.34         16.88        18.23       19.4
-VSS    north    1,340.56        21.97         20.37        21.19       22.0
-VSS    north    2,212.72        23.87         22.31        23.29       23.9
+VDD    south      478.40        27.54         28.36        28.04       28.4
+VDD    south    1,350.56        30.67         36.58        35.26       36.6
+VDD    south    2,222.72        25.81         24.23        24.50       25.8
+VDD    north      478.40        20.52         17.98        18.56       20.5
+VDD    north    1,350.56        22.82         21.54        21.76       22.8
+VDD    north    2,222.72        24.55         23.21        23.77       24.6
+VSS    south      468.40        28.41         29.61        28.37       29.6
+VSS    south    1,340.56        32.37         39.68        36.11       39.7
+VSS    south    2,212.72        26.10         24.10        25.38       26.1
+VSS    north      468.40        19.48         16.56        18.09       19.5
+VSS    north    1,340.56        21.96         20.00        21.02       22.0
+VSS    north    2,212.72        23.59         21.95        22.94       23.6
 =====  =====  ==========  ===========  ============  ===========  =========
 
-The largest current at a tap is 39.2 mA, at the south end of the middle
+The largest current at a tap is 39.7 mA, at the south end of the middle
 VSS trunk, against 35.0 mA in release 1.2. All six taps of a rail together
-carry 152.2 mA at 1.25 times the peak power, against 135.9 mA. Note that the
+carry 151.9 mA at 1.25 times the peak power, against 135.9 mA. Note that the
 taps share the current through the block's own grid, so a feed that is weaker
 at one tap moves current onto the others.
 
-The static IR drop within the block, measured from these taps, is 1.20% on
-VDD and 1.10% on VSS in sign-off's IR run at the peak workload's power (run
-29). The rail EM check's own solve gives up to 1.26% and 1.20%. Scaled to
-1.25 times the peak power the larger is 1.57%, against the
+The static IR drop within the block, measured from these taps, is 0.97% on
+VDD and 0.96% on VSS in sign-off's IR run at the peak workload's power (run
+35). The rail EM check's own solve gives up to 1.10% and 1.07%. Scaled to
+1.25 times the peak power the larger is 1.38%, against the
 specification's 2%. The drop in the chip's own distribution to the taps adds
 to it and must be budgeted by the chip.
 

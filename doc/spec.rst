@@ -850,6 +850,13 @@ tree the macro output paths keep 1.609 ns of hold at the fast corner, against
 the slow corner. MBIST reads through the same registers at the same period
 and keeps the same figures. Shift and ``tck`` do not time the macro outputs
 at the core period.
+
+On the routed layouts the level chosen from estimates gives leads of 0.23
+to 0.40 ns at the slow corner, and in run 35 the read of ``u_cur_1`` misses
+setup by 58 ps at a lead of 0.255 ns. A schedule of 0.40 ns, and a lead
+measured after the branch is made (runs 36 and 38, record Full Passes of
+Release 2.0), did not bring every macro nearer its schedule, so the tree
+keeps the step above and the miss stands open.
 =======
 ``u_lite_buf`` stays the cell that the RTL instantiates. The buffer and its
 output net are marked don't-touch before the first repair after the clock
@@ -960,6 +967,13 @@ tree the macro output paths keep 1.609 ns of hold at the fast corner, against
 the slow corner. MBIST reads through the same registers at the same period
 and keeps the same figures. Shift and ``tck`` do not time the macro outputs
 at the core period.
+
+On the routed layouts the level chosen from estimates gives leads of 0.23
+to 0.40 ns at the slow corner, and in run 35 the read of ``u_cur_1`` misses
+setup by 58 ps at a lead of 0.255 ns. A schedule of 0.40 ns, and a lead
+measured after the branch is made (runs 36 and 38, record Full Passes of
+Release 2.0), did not bring every macro nearer its schedule, so the tree
+keeps the step above and the miss stands open.
 
 15 Sizes and margins
 ====================

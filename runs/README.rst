@@ -71,6 +71,15 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       registers held, macro
       clocks early, reset
       buffers
+34    sign-off, first full pass   +0.060     0          +0.110     --        0      1,078,583     Full Passes of Release 2.0
+      at 6.667 ns
+35    sign-off, 48 straps         -0.058     -0.565     +0.110     1         0      1,088,012     Full Passes of Release 2.0
+36    sign-off, macro clock       -0.286     -6.074     +0.110     2         0      1,092,898     Full Passes of Release 2.0
+      lead 0.40 ns
+37    stopped in the two-cut via  --         --         --         --        --     --            Full Passes of Release 2.0
+      stage, superseded
+38    two-cut via stage, lead     --         --         --         1         1      --            Full Passes of Release 2.0
+      measured after the branch
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -126,3 +135,10 @@ parasitics and slack groups before the timing ECO rounds. Their hold column
 is the worst hold-type check in any mode for run 33 (a shift-mode port path at the fast
 corner in run 33), and their area that of detailed placement. Their trunk
 ECO stopped unconverged.
+
+Runs 34 to 38 were built in the working copy from an empty layout folder
+each. Their slack, hold and area are sign-off's; TNS is the sum of the
+missing setup slack in one mode. Run 34's overflow was not kept. Run 37 was
+stopped in its two-cut via stage once run 36 had failed on the schedule that
+it shared. Run 38's two-cut via stage stopped on one router marker. Run 35 is
+the layout that the final commit builds (record Full Passes of Release 2.0).
