@@ -132,14 +132,20 @@ route: $(FLOW)/5_2_route_detail.odb
 # trade places from round to round, so after the last round the database
 # with the fewest width and spacing faults goes on, and the clock rule check
 # of the final layout judges what is left.
-TRUNK_ROUNDS := 6
+#
+# A round that draws a clock net longer or with more vias than the stage's
+# first route did (a climb through a crowded channel in steps) is made again
+# without that net, which then keeps its first wire for the rest of the
+# stage. A round that still does so after TRUNK_ATTEMPTS tries is dropped.
+TRUNK_ROUNDS   := 6
+TRUNK_ATTEMPTS := 3
 
 # $(call trunk_eco,FROM,TO,FOLDER): rounds from stage FROM of the flow folder FOLDER, the
 # result saved as TO
 define trunk_eco
-	previous=$(1); best=$(1); best_faults=; \
-	rm -f $(3)/$(2)_*.txt $(3)/$(2)_*.eco $(3)/$(2)_[0-9]*.odb $(3)/$(2)_[0-9]*.def; \
-	touch $(3)/$(2)_keepouts.txt; \
+	previous=$(1); best=$(1); best_faults=; held=$(3)/$(2)_held.txt; \
+	rm -f $(3)/$(2)_*.txt $(3)/$(2)_*.eco $(3)/$(2)_*.over $(3)/$(2)_[0-9]*.odb $(3)/$(2)_[0-9]*.def; \
+	touch $(3)/$(2)_keepouts.txt $$held; \
 	for round in $$(seq 1 $$(( $(TRUNK_ROUNDS) + 1 ))); do \
 	    list=$(3)/$(2)_$$round.txt; \
 	    $(CHECK_PYTHON) scripts/clock_ndr.py --def $(3)/$$previous.def $(CHECK_LEF_ARGS) \
@@ -155,19 +161,37 @@ define trunk_eco
 	        break; \
 	    fi; \
 	    grep '^keepout' $$list >> $(3)/$(2)_keepouts.txt || true; \
-	    { grep '^net' $$list; sort -u $(3)/$(2)_keepouts.txt; } > $$list.eco; \
-	    FLOW_DIR=$(3) ECO_FROM=$$previous ECO_TO=$(2)_$$round TRUNK_REROUTE=$$list.eco SDC=constraints/func.sdc \
-	        $(call layout,flow/trunk_eco.tcl) > $(3)/logs/$(2)_$$round.log 2>&1 || exit 1; \
-	    grep '^trunk_eco' $(3)/logs/$(2)_$$round.log; \
+	    for attempt in $$(seq 1 $(TRUNK_ATTEMPTS)); do \
+	        { grep '^net' $$list | grep -v -x -F -f $$held; sort -u $(3)/$(2)_keepouts.txt; } > $$list.eco; \
+	        grep -q '^net' $$list.eco || break; \
+	        FLOW_DIR=$(3) ECO_FROM=$$previous ECO_TO=$(2)_$$round TRUNK_REROUTE=$$list.eco SDC=constraints/func.sdc \
+	            $(call layout,flow/trunk_eco.tcl) > $(3)/logs/$(2)_$$round.log 2>&1 || exit 1; \
+	        grep '^trunk_eco' $(3)/logs/$(2)_$$round.log; \
+	        $(CHECK_PYTHON) scripts/trunk_detour.py --first $(3)/$(1).def --round $(3)/$(2)_$$round.def \
+	            --list $$list.eco --out $(3)/$(2)_$$round.over > $(3)/logs/$(2)_detour_$$round.log 2>&1 || \
+	            { cat $(3)/logs/$(2)_detour_$$round.log; exit 1; }; \
+	        grep '^trunk_detour: over\|nets over' $(3)/logs/$(2)_detour_$$round.log; \
+	        test -s $(3)/$(2)_$$round.over || break; \
+	        sed 's/^/net /' $(3)/$(2)_$$round.over >> $$held; \
+	    done; \
+	    if ! grep -q '^net' $$list.eco; then \
+	        echo "trunk ECO: round $$round has only held trunks to route, $$best kept with $$best_faults width and spacing faults"; \
+	        break; \
+	    fi; \
+	    if [ -s $(3)/$(2)_$$round.over ]; then \
+	        echo "trunk ECO: round $$round still draws clock nets longer after $(TRUNK_ATTEMPTS) tries and is dropped"; \
+	        break; \
+	    fi; \
 	    previous=$(2)_$$round; \
 	done; \
+	if [ -s $$held ]; then echo "trunk ECO: clock nets kept on their first wire: $$(sed 's/^net //' $$held | tr '\n' ' ')"; fi; \
 	cp $(3)/$$best.odb $(3)/$(2).odb; cp $(3)/$$best.def $(3)/$(2).def
 endef
 
 # The trunks are put on their rule first, and the timing rounds then repair
 # the signal nets that gave way. A last pass mends what the timing rounds
 # moved.
-$(FLOW)/5_2_trunk.odb: $(FLOW)/5_2_route_detail.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
+$(FLOW)/5_2_trunk.odb: $(FLOW)/5_2_route_detail.odb flow/trunk_eco.tcl scripts/clock_ndr.py scripts/trunk_detour.py $(BACK_END_SCRIPTS)
 	$(call trunk_eco,5_2_route_detail,5_2_trunk,$(FLOW))
 
 # One round for each mode in turn, each on the last one's database
@@ -183,7 +207,7 @@ $(FLOW)/5_3_eco.odb: $(FLOW)/5_2_trunk.odb flow/eco.tcl flow/clock_rule.tcl $(BA
 	done; \
 	cp $(FLOW)/$$previous.odb $@; cp $(FLOW)/$$previous.def $(FLOW)/5_3_eco.def
 
-$(FLOW)/5_4_trunk.odb: $(FLOW)/5_3_eco.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
+$(FLOW)/5_4_trunk.odb: $(FLOW)/5_3_eco.odb flow/trunk_eco.tcl scripts/clock_ndr.py scripts/trunk_detour.py $(BACK_END_SCRIPTS)
 	$(call trunk_eco,5_3_eco,5_4_trunk,$(FLOW))
 
 # The router puts single-cut vias on the trunks, so the kit's two-cut vias
@@ -298,7 +322,7 @@ $(ECO_FLOW)/eco_4_repair.odb: $(ECO_FLOW)/eco_1_function.odb flow/eco_repair.tcl
 	done; \
 	cp $(ECO_FLOW)/$$previous.odb $@; cp $(ECO_FLOW)/$$previous.def $(ECO_FLOW)/eco_4_repair.def
 
-$(ECO_FLOW)/eco_5_trunk.odb: $(ECO_FLOW)/eco_4_repair.odb flow/trunk_eco.tcl scripts/clock_ndr.py $(BACK_END_SCRIPTS)
+$(ECO_FLOW)/eco_5_trunk.odb: $(ECO_FLOW)/eco_4_repair.odb flow/trunk_eco.tcl scripts/clock_ndr.py scripts/trunk_detour.py $(BACK_END_SCRIPTS)
 	$(call trunk_eco,eco_4_repair,eco_5_trunk,$(ECO_FLOW))
 
 release-eco: $(ECO_FLOW)/eco_5_trunk.odb
@@ -474,10 +498,11 @@ tools-present:
 # ------------------------------------------------------------------------------
 CI          := $(BUILD)/ci
 CI_STEPS    := model cases unit rtl-signoff bench-lite-clock ci-flow equivalence \
-               early check-floorplan floorplan-faults strict-antenna-fail own-checks-open-fail
+               early check-floorplan floorplan-faults strict-antenna-fail own-checks-open-fail \
+               trunk-detour-fault
 CI_SIGNOFF  := lock,design,bench,coverage,mutants
 
-.PHONY: ci model cases rtl-signoff floorplan-faults bench-lite-clock
+.PHONY: ci model cases rtl-signoff floorplan-faults bench-lite-clock trunk-detour-fault
 
 model:
 	$(PYTHON) model/leros_ime_model.py --selftest
@@ -510,6 +535,21 @@ floorplan-faults:
 	        echo "floorplan check $$check fails on $$bad as it must: $$(grep -A1 "^FAIL  $$check" $(CI)/$$(basename $$bad).log | tail -n 1)"; \
 	    else cat $(CI)/$$(basename $$bad).log; echo "floorplan check $$check did not fail on the bad input $$bad"; exit 1; fi; \
 	done
+
+# The trunk rounds' guard must name the trunk that a round drew up a channel
+# in steps, and nothing where the round left the wire as it was
+TRUNK_DETOUR_CASE := tests/cases/trunk_detour
+
+trunk-detour-fault:
+	mkdir -p $(CI)
+	$(CHECK_PYTHON) scripts/trunk_detour.py --first $(TRUNK_DETOUR_CASE)/first.def --round $(TRUNK_DETOUR_CASE)/round.def \
+	    --list $(TRUNK_DETOUR_CASE)/list.txt --out $(CI)/trunk_detour_bad.txt
+	test "$$(cat $(CI)/trunk_detour_bad.txt)" = clknet_1_0_clk || \
+	    { echo "trunk detour guard did not name clknet_1_0_clk alone on the bad input"; exit 1; }
+	$(CHECK_PYTHON) scripts/trunk_detour.py --first $(TRUNK_DETOUR_CASE)/first.def --round $(TRUNK_DETOUR_CASE)/first.def \
+	    --list $(TRUNK_DETOUR_CASE)/list.txt --out $(CI)/trunk_detour_good.txt
+	test ! -s $(CI)/trunk_detour_good.txt || { echo "trunk detour guard named a net on an unchanged round"; exit 1; }
+	@echo "trunk detour guard names the stepped trunk alone, and nothing on an unchanged round"
 
 # One line per step, then the count of passed and failed steps
 ci:

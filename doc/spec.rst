@@ -825,39 +825,6 @@ its copy at the north port. The generated clocks are defined on the buffer's
 output. The functional engine is clock-gated per unit through
 ``clock_gate``.
 
-Macro               Scheduled   Slow (ns)    Fast (ns)
-==================  ==========  ===========  ===========
-``u_win_0``         0.30        0.366        0.144
-``u_win_1``         0.30        0.321        0.117
-``u_win_2``         0.30        0.408        0.180
-``u_win_3``         0.30        0.363        0.168
-``u_win_4``         0.30        0.369        0.147
-``u_win_5``         0.30        0.317        0.116
-``u_win_6``         0.30        0.304        0.145
-``u_win_7``         0.30        0.377        0.170
-``u_cur_0``         0.30        0.324        0.142
-``u_cur_1``         0.30        0.331        0.145
-``u_cur_2``         0.30        0.327        0.143
-``u_cur_3``         0.30        0.332        0.147
-``u_nv_0``          0.30        0.283        0.129
-``u_nv_1``          0.30        0.240        0.099
-==================  ==========  ===========  ===========
-
-The lead is paid in hold at the capture registers. At the fast corner it is
-at most 0.18 ns, against the macros' clock to output of 1.87 ns. After the
-tree the macro output paths keep 1.609 ns of hold at the fast corner, against
-1.742 ns without the schedule, and the macro inputs keep 1.238 ns of setup at
-the slow corner. MBIST reads through the same registers at the same period
-and keeps the same figures. Shift and ``tck`` do not time the macro outputs
-at the core period.
-
-On the routed layouts the level chosen from estimates gives leads of 0.23
-to 0.40 ns at the slow corner, and in run 35 the read of ``u_cur_1`` misses
-setup by 58 ps at a lead of 0.255 ns. A schedule of 0.40 ns, and a lead
-measured after the branch is made (runs 36 and 38, record Full Passes of
-Release 2.0), did not bring every macro nearer its schedule, so the tree
-keeps the step above and the miss stands open.
-=======
 ``u_lite_buf`` stays the cell that the RTL instantiates. The buffer and its
 output net are marked don't-touch before the first repair after the clock
 tree, so that no repair resizes the buffer, turns it into a delay cell or
@@ -915,7 +882,14 @@ The rule is built in these steps of the flow:
 2. The detailed route lays the trunks first, and every later routing step
    gives the rule again to trunk nets that a repair split.
 3. Trunk rounds route again each trunk with a narrowed piece or a close
-   neighbour, together with the neighbour, until none is left.
+   neighbour, together with the neighbour, until none is left. A round that
+   draws a clock net more than 5% plus 10 um longer, or with more than 1.5
+   times plus 10 the vias, than the stage's first route is made again
+   without that net, which keeps its first wire and its faults for the rest
+   of the stage. In the column gap between the macros the free tracks are
+   few, and a trunk routed again there climbed it in steps of a few microns
+   with a via pair at each, which made its subtree up to 0.3 ns late (record
+   Full Passes of Release 2.0, section 7).
 4. The cut stage puts a two-cut via of the kit at each single-cut layer change
    away from pins. Where the via stands alone on its path it is centred on the
    layer change, and it is judged against the rule before it is kept. A
@@ -969,11 +943,26 @@ and keeps the same figures. Shift and ``tck`` do not time the macro outputs
 at the core period.
 
 On the routed layouts the level chosen from estimates gives leads of 0.23
-to 0.40 ns at the slow corner, and in run 35 the read of ``u_cur_1`` misses
+to 0.40 ns at the slow corner, and in run 35 the read of ``u_cur_1`` missed
 setup by 58 ps at a lead of 0.255 ns. A schedule of 0.40 ns, and a lead
 measured after the branch is made (runs 36 and 38, record Full Passes of
 Release 2.0), did not bring every macro nearer its schedule, so the tree
-keeps the step above and the miss stands open.
+keeps the step above.
+
+The read register of each MBIST collar has the collar's 2:1 port select in
+front of it, about 0.3 ns that the functional capture registers do not
+have, so it is clocked later than they are. After the macro branches, the
+read registers of each leaf are taken off the leaf and hung on the net that
+feeds the leaf's buffer, behind a branch of three ``sg13g2_buf_2`` in
+series: they are clocked about two buffers after the leaf. The leaf and the
+net above it still drive only registers or only buffers, as the trunk rule
+wants. A leaf buffer left without a load is removed. What a read register
+drives is the collar's compare, which is registered again and keeps several
+ns of setup, and the delay is paid in hold on the read register's own input
+from the macro, which has the macro's clock to output of 1.87 ns at the fast
+corner. The clock tree stage reports, for each macro, how much later than
+the macro its collar read registers are clocked; the figures of the release
+layout are in its record.
 
 15 Sizes and margins
 ====================

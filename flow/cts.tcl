@@ -29,6 +29,102 @@ estimate_parasitics -placement
 source flow/macro_clock.tcl
 
 # ------------------------------------------------------------------------------
+# Collar read registers
+# ------------------------------------------------------------------------------
+# An MBIST collar's read register has the 2:1 port select in front of it,
+# which the functional capture registers do not have. The registers of each
+# leaf net that clocks such registers are taken off it and hung on the net
+# that feeds the leaf's buffer, behind a branch of collar_read_stages
+# buffers in series, so that they are clocked collar_read_stages - 1 buffers
+# later than the leaf. The leaf and the net above it then drive only
+# registers or only buffers, as the trunk rule wants. What the read
+# registers drive is the collar's compare, which keeps several ns.
+set block [ord::get_db_block]
+set collar_leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp $collar_read_pattern [string map {\\ {}} [$inst getName]]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            dict lappend collar_leaves [[$iterm getNet] getName] $iterm
+        }
+    }
+}
+if {![dict size $collar_leaves]} {
+    error "no collar read registers match $collar_read_pattern"
+}
+set collar_registers 0
+set collar_removed 0
+foreach {leaf iterms} $collar_leaves {
+    set leaf_net [$block findNet $leaf]
+    set driver ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer]} {
+        error "collar read registers on $leaf, which no tree buffer drives"
+    }
+    set above ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set above [$iterm getNet]
+        }
+    }
+    set pins {}
+    set xs 0
+    set ys 0
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $above
+        lappend pins [sta_pin $iterm]
+        lassign [box_centre [$iterm getBBox]] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    incr collar_removed [remove_unloaded $leaf_net]
+    set count [llength $iterms]
+    for {set stage 0} {$stage < $collar_read_stages} {incr stage} {
+        set buffer [insert_buffer -buffer_cell $collar_read_buffer -load_pins $pins \
+            -location [list [expr {$xs / $count}] [expr {$ys / $count}]] \
+            -buffer_name collar_read_clock -net_name collar_read_clock]
+        set buffer [$block findInst [get_full_name $buffer]]
+        foreach iterm [$buffer getITerms] {
+            if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setSigType CLOCK
+            }
+        }
+    }
+    incr collar_registers $count
+}
+if {$collar_removed} {
+    puts "collar read registers leave $collar_removed leaf buffers without a load, removed"
+}
+detailed_placement
+estimate_parasitics -placement
+puts "collar read registers: $collar_registers behind [dict size $collar_leaves] branches of $collar_read_stages buffers"
+set collar_pins [dict create]
+foreach {leaf iterms} $collar_leaves {
+    foreach iterm $iterms {
+        set collar [lindex [split [string map {\\ {}} [[$iterm getInst] getName]] /] 0]
+        dict lappend collar_pins $collar [sta_pin $iterm]
+    }
+}
+foreach macro [dict keys $capture] {
+    set name [string map {\\ {}} [$macro getName]]
+    set collar [string map {/u_macro {}} [regsub {^u_} $name {u_collar_}]]
+    if {![dict exists $collar_pins $collar]} {
+        continue
+    }
+    set arrivals [lmap pin [dict get $collar_pins $collar] { clock_arrival $pin }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "collar read registers of %-16s clocked %.3f ns after the macro" $name \
+        [expr {$mean - [clock_arrival [sta_pin [lindex [clock_pins $macro] 0]]]}]]
+}
+
+# ------------------------------------------------------------------------------
 # Divider clock
 # ------------------------------------------------------------------------------
 # The tree clocks the lite clock divider early, so that the register file

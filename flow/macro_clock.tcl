@@ -161,13 +161,18 @@ foreach macro [dict keys $capture] {
         continue
     }
 
-    # New branch
+    # New branch. Each clock pin of the macro may hang on a leaf of its own.
     set source [lindex $best 0]
+    set leaves {}
     foreach iterm $clock_pins {
+        dict set leaves [[$iterm getNet] getId] [$iterm getNet]
         $iterm disconnect
         $iterm connect $source
     }
-    set removed [remove_unloaded $leaf]
+    set removed 0
+    foreach old [dict values $leaves] {
+        incr removed [remove_unloaded $old]
+    }
     if {$removed} {
         puts "macro_clock: $name leaves $removed tree buffers without a load, removed"
     }

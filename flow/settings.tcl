@@ -210,6 +210,12 @@ set macro_clock_lead {
 set macro_clock_lead_max 0.50
 set macro_clock_buffer  sg13g2_buf_4
 
+# MBIST collar read registers, behind a branch of collar_read_stages
+# buffers from the net above their leaf, so clocked two buffers after it
+set collar_read_pattern {^u_collar_[a-z]+_[0-9]+/read_q\[}
+set collar_read_buffer  sg13g2_buf_2
+set collar_read_stages  3
+
 # Shift times axil_aclk as data from the divider, and the port skew bound is
 # 1.2 ns there (3% of 40 ns)
 set divider_register    u_clock_reset/divide_q*
