@@ -34,11 +34,17 @@ source flow/macro_clock.tcl
 # An MBIST collar's read register has the 2:1 port select in front of it,
 # which the functional capture registers do not have. The registers of each
 # leaf net that clocks such registers are taken off it and hung on the net
-# that feeds the leaf's buffer, behind a branch of collar_read_stages
-# buffers in series, so that they are clocked collar_read_stages - 1 buffers
-# later than the leaf. The leaf and the net above it then drive only
-# registers or only buffers, as the trunk rule wants. What the read
-# registers drive is the collar's compare, which keeps several ns.
+# that feeds the leaf's buffer, behind collar_read_stages buffers in series,
+# so that they are clocked collar_read_stages - 1 buffers later than the
+# leaf. The first buffer is shared by every leaf of that net, so the net
+# gains one load, not one a leaf, and no clock pin drives more than
+# clock_cluster_size loads (Liberty's fanout limit). The leaf and the net
+# above it then drive only registers or only buffers, as the trunk rule
+# wants. What the read registers drive is the collar's compare, which keeps
+# several ns.
+if {$collar_read_stages < 2} {
+    error "collar_read_stages is $collar_read_stages: the branch needs a shared buffer and one of each leaf"
+}
 set block [ord::get_db_block]
 set collar_leaves [dict create]
 foreach inst [$block getInsts] {
@@ -54,8 +60,29 @@ foreach inst [$block getInsts] {
 if {![dict size $collar_leaves]} {
     error "no collar read registers match $collar_read_pattern"
 }
+
+# Nets of a buffer inserted on a clock net are clock nets
+proc mark_clock_nets {inst} {
+    foreach iterm [$inst getITerms] {
+        if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setSigType CLOCK
+        }
+    }
+}
+
+proc input_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 set collar_registers 0
 set collar_removed 0
+set collar_firsts [dict create]
 foreach {leaf iterms} $collar_leaves {
     set leaf_net [$block findNet $leaf]
     set driver ""
@@ -86,25 +113,56 @@ foreach {leaf iterms} $collar_leaves {
     }
     incr collar_removed [remove_unloaded $leaf_net]
     set count [llength $iterms]
-    for {set stage 0} {$stage < $collar_read_stages} {incr stage} {
-        set buffer [insert_buffer -buffer_cell $collar_read_buffer -load_pins $pins \
-            -location [list [expr {$xs / $count}] [expr {$ys / $count}]] \
+    set location [list [expr {$xs / $count}] [expr {$ys / $count}]]
+    # The leaf's own buffers; the first one inserted stays nearest the net above
+    set first ""
+    for {set stage 1} {$stage < $collar_read_stages} {incr stage} {
+        set buffer [insert_buffer -buffer_cell $collar_read_buffer -load_pins $pins -location $location \
             -buffer_name collar_read_clock -net_name collar_read_clock]
         set buffer [$block findInst [get_full_name $buffer]]
-        foreach iterm [$buffer getITerms] {
-            if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
-                [$iterm getNet] setSigType CLOCK
-            }
+        mark_clock_nets $buffer
+        if {$first eq ""} {
+            set first $buffer
         }
     }
+    dict lappend collar_firsts [$above getName] [list $first $location]
     incr collar_registers $count
+}
+
+# The shared buffer of each net above, at the mean place of the leaves' first buffers
+foreach {name firsts} $collar_firsts {
+    set pins {}
+    set xs 0
+    set ys 0
+    foreach item $firsts {
+        lassign $item first location
+        foreach iterm [$first getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pins [sta_pin $iterm]
+            }
+        }
+        set xs [expr {$xs + [lindex $location 0]}]
+        set ys [expr {$ys + [lindex $location 1]}]
+    }
+    set count [llength $firsts]
+    set buffer [insert_buffer -buffer_cell $collar_read_shared_buffer -load_pins $pins \
+        -location [list [expr {$xs / $count}] [expr {$ys / $count}]] \
+        -buffer_name collar_read_clock -net_name collar_read_clock]
+    set buffer [$block findInst [get_full_name $buffer]]
+    mark_clock_nets $buffer
+    set above [$block findNet $name]
+    foreach net [list $above [[$buffer findITerm X] getNet]] {
+        if {[input_loads $net] > $clock_cluster_size} {
+            error "collar read branch: [$net getName] drives [input_loads $net] loads, over $clock_cluster_size"
+        }
+    }
 }
 if {$collar_removed} {
     puts "collar read registers leave $collar_removed leaf buffers without a load, removed"
 }
 detailed_placement
 estimate_parasitics -placement
-puts "collar read registers: $collar_registers behind [dict size $collar_leaves] branches of $collar_read_stages buffers"
+puts "collar read registers: $collar_registers of [dict size $collar_leaves] leaves behind $collar_read_stages buffers, the first shared by the leaves of each of [dict size $collar_firsts] nets"
 set collar_pins [dict create]
 foreach {leaf iterms} $collar_leaves {
     foreach iterm $iterms {

@@ -211,9 +211,12 @@ set macro_clock_lead_max 0.50
 set macro_clock_buffer  sg13g2_buf_4
 
 # MBIST collar read registers, behind a branch of collar_read_stages
-# buffers from the net above their leaf, so clocked two buffers after it
+# buffers from the net above their leaf, so clocked two buffers after it.
+# The first buffer is shared by the leaves of one net and drives up to
+# clock_cluster_size buffers.
 set collar_read_pattern {^u_collar_[a-z]+_[0-9]+/read_q\[}
 set collar_read_buffer  sg13g2_buf_2
+set collar_read_shared_buffer sg13g2_buf_4
 set collar_read_stages  3
 
 # Shift times axil_aclk as data from the divider, and the port skew bound is
