@@ -80,6 +80,14 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       stage, superseded
 38    two-cut via stage, lead     --         --         --         1         1      --            Full Passes of Release 2.0
       measured after the branch
+40    sign-off slack and clocks,  +0.166     0          +0.070     --        --     --            Full Passes of Release 2.0
+      collar buffer on the leaf
+41    stopped in routing, two     --         --         --         --        --     --            Full Passes of Release 2.0
+      collar buffers on the leaf
+42    GDS, collar branch above    --         --         --         --        0      --            Full Passes of Release 2.0
+      the leaf
+43    sign-off, clean clone of    +0.192     0          +0.110     1         0      1,079,800     Full Passes of Release 2.0
+      3133554
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -141,4 +149,14 @@ each. Their slack, hold and area are sign-off's; TNS is the sum of the
 missing setup slack in one mode. Run 34's overflow was not kept. Run 37 was
 stopped in its two-cut via stage once run 36 had failed on the schedule that
 it shared. Run 38's two-cut via stage stopped on one router marker. Run 35 is
-the layout that the final commit builds (record Full Passes of Release 2.0).
+no longer the tree's layout.
+
+No record of a run 39 was kept; the number is left out. Runs 40 to 42 took
+run 35's stages up to the detailed placement and were built in the working
+copy; their builds were lost with the machine that held them, and the
+figures above are from the notes of their runs. Run 40 was judged by
+sign-off's slack and clocks groups only (its hold column is the worst hold
+of any mode, shift at the fast corner), and run 42's whole sign-off run
+stopped on a full disk. Run 43 was built by ``make signoff`` from an empty
+build folder in a clean clone (record Full Passes of Release 2.0, section
+11); its area is sign-off's cell area to five digits.

@@ -125,10 +125,10 @@ the leads read 0.135 to 0.454 ns at the slow corner (``u_cur_0`` 0.135,
 ``clknet_2_0_0_tck`` at (1,471.13, 755.57) um) that no via of the stage
 touched, and the stage stopped, as it must.
 
-6 State
-=======
+6 State after Run 38
+====================
 
-The final commit builds run 35. Its sign-off passes every check except the
+Commit 2b96576 builds run 35. Its sign-off passes every check except the
 setup slack of the SRAM reads in func and mbist (-0.058 ns, 26 endpoints)
 and the port skew at one scan chain end (0.554 ns against 0.5 ns), both
 listed in ``signoff/pending``. Of the own checks the utilization (53.13%),
@@ -150,8 +150,180 @@ The causes left for the next runs are these:
   do not balance, and the figure there grew from 60.2% to 66.1% when the
   stacks came closer (runs 34 and 35).
 
-7 Not Checked
-=============
+7 Trunk Rounds in the Column Gap
+================================
+
+The port skew miss of run 35 and part of its setup miss were read back to
+the trunk rounds. Each round routes a faulted trunk again with its
+neighbours. In the 24 um gap between the two macro columns (x from 743 to
+767 um) few tracks are free, and a trunk routed again there climbed the gap
+in steps of a few microns, with a via pair at each step. Three nets of run
+35, from its first detailed route to the saved database, measured with the
+DEF's wires:
+
+=============================  ==================  ==================
+Net                            Length (um)         Vias
+=============================  ==================  ==================
+``clknet_2_0_0_clk``           1,755 to 2,037      33 to 201
+``clknet_4_2_0__000919_``      1,204 to 1,920      --
+``clknet_4_5_0__000919_``      1,176 to 1,972      --
+=============================  ==================  ==================
+
+(The vias of the two divided-clock nets were not counted.) The layout
+tool's own extraction of the flow gave the same shift in the clock
+arrivals: at the first detailed route ``u_cur_1``'s clock pins led its
+capture registers by 0.336 ns and ``u_collar_cur_2/expect_2_q`` stood
+0.163 ns above the mean of its clock's registers; after the trunk rounds
+the lead was 0.034 ns and the register stood 0.435 ns above the mean
+(sign-off: 2.507 ns against 1.953 ns). At sign-off the stage of
+``clkbuf_3_3_0`` read 0.66 ns, against 0.189 ns estimated at the clock
+tree.
+
+Since then each round is compared with the stage's first route
+(``scripts/trunk_detour.py``): a clock net that the round made more than 5%
+plus 10 um longer, or gave more than 1.5 times plus 10 its vias, is held on
+its first wire, and the round is made again without it, at most three
+times. A held net keeps the faults of its first wire, which the clock rule
+check then judges. The layout tool's ``repair_clock_tree`` on run 35's
+routed database was tried once as well: it undid its own round (DPL-0002)
+and gained nothing.
+
+8 Run 40
+========
+
+Run 40 took run 35's database after the tree's placement (stages up to
+3_3 copied) and built the rest with three changes: the trunk rounds'
+guard, the macro clock step's removal of the second clock pin's leaf
+buffers, and the read register of each MBIST collar moved one
+``sg13g2_buf_2`` behind its leaf. The collar's read register has the 2:1
+port select in front of it (about 0.3 ns) that the functional capture
+registers lack, and its read path had set the setup miss of run 35.
+
+Sign-off's ``slack`` and ``clocks`` groups alone were run
+(``--only slack,clocks``). Setup was +0.166 ns, on the read of ``u_win_2``
+into ``u_collar_win_2/read_q[25]``; hold +0.070 ns at the fast corner in
+func and shift (``scan_in[5]`` into a lane's scan input); removal +0.040 ns
+in shift at the fast corner (``axil_aresetn`` into the divider's reset
+synchronizer); every port skew under its bound, the worst 0.286 ns in func
+at the slow corner at ``u_ref_ingest/ready_q``. The only failures were the
+four pending rows of run 35 that no longer missed, which left the list.
+
+The buffer on the leaf left leaf nets that drive registers and a buffer
+together, and the clock rule check of the first detailed route flagged
+1,708 width and 2,132 spacing faults on them. Run 40 was not taken further.
+
+9 Run 41
+========
+
+Two buffers on the leaf, as in run 40 otherwise. It was stopped in the
+routing stages once run 42's form was chosen, and deleted.
+
+10 Run 42
+=========
+
+The form of commit 3133554: the read registers of each leaf hang on the
+net above the leaf's buffer, behind three ``sg13g2_buf_2`` in series, so
+that every clock net drives only registers or only buffers. From run 35's
+stages up to 3_3, as run 40.
+
+- Clock tree stage: worst setup +0.08 ns on estimated wires; the collar
+  read registers were clocked 0.356 ns (``u_win_2``) to 0.593 ns after
+  their macro; 423 buffers in 141 branches; 24 leaf buffers left without a
+  load were removed; 645 trunk and 1,372 leaf nets.
+- First detailed route, clock rule check: 20 width, 32 spacing and 14 pin
+  reach faults (2.300 um), and via cut faults.
+- Trunk rounds: the first kept round 6 with 23 faults and held
+  ``clknet_3_1_0_tck``, ``clknet_4_5_0__000919_``,
+  ``clknet_4_7_0__000919_``, ``clknet_7_22__f_clk`` and
+  ``clknet_5_21__f__000919_`` on their first wire; the second kept the
+  timing rounds' database (21 faults).
+- The flow's own timing after its ECO: worst setup -0.08 ns (run 35:
+  -0.21 ns), hold +0.10 ns; the router's DRC 0 markers. GDS built.
+
+Its whole sign-off run stopped when the disk filled (an operating system
+error, no verdict), and the machine that held run 42 was then replaced, so
+no sign-off figure of run 42 exists.
+
+11 Run 43
+=========
+
+Run 43 is commit 3133554 (run 42's form) built from a clean clone with an
+empty build folder by ``make signoff``, on a new machine. Its stages took
+the same decisions as run 42's (the same collar read register figures at
+the clock tree, the same held trunks). The layout to GDS took 53 minutes
+at four threads, the sign-off run 35 minutes at six jobs and the own
+checks 6 minutes (93 min 48 s in all, with CI running beside it for 11
+minutes).
+
+Sign-off gave SIGNOFF FAIL on two checks. Setup was +0.192 ns at the slow
+corner and hold +0.110 ns at the fast corner, 63 of 63 slack items passed,
+power 147.2 mW.
+
+- ``electrical``: 16 clock pins over Liberty's fanout limit of 8 in every
+  mode and corner, the worst ``clkbuf_7_1__f_clk/X`` with 14 loads. Each
+  collar branch had been hung on the net above its leaf, one buffer a
+  leaf, and up to seven leaves of one net had collar read registers.
+- ``record``: the recorded setup slack was still run 35's (-0.058 ns).
+
+Of the own checks, the clock rule failed on 9 width, 12 spacing and 14 pin
+reach faults (up to 2.300 um) and on 140 of 3,278 trunk layer changes with
+one cut; supply EM on the IR run's Metal1 rows at 60.7% (VSS). The rows of
+run 35 for width, pin reach and via cuts held them, the spacing was not
+listed, and the row for cells without a load was stale: the check passed
+(0 of 61,845 cells). Rail EM, the tap feed, utilization (53.13%), clock
+timing, reset crosstalk (0.179, ``net2188``), the router's DRC (no
+markers), scan shift, MBIST and the four-state reset passed.
+
+The branch was then changed so that the leaves of one net share the
+branch's first buffer (an ``sg13g2_buf_4``), which adds one load to the
+net whatever the number of leaves, and the clock tree stage stops with an
+error where a net of the branch would drive more than 8 loads.
+
+12 Run 44
+=========
+
+Run 44 is the shared first buffer of the collar branch (commit of this
+record's section), from run 43's stages up to the detailed placement in the
+working copy. The clock tree stage hung 448 collar read registers of 141
+leaves behind 45 shared ``sg13g2_buf_4`` and two ``sg13g2_buf_2`` a leaf,
+clocked 0.429 ns (``u_win_2``) to 0.666 ns (``u_win_1``) after their macro
+on estimated wires. The first trunk stage held ``clknet_2_0_0_tck``,
+``clknet_3_1_0_tck``, ``clknet_6_2_0_clk``, ``clknet_4_7_0__000919_``,
+``clknet_7_22__f_clk`` and ``collar_read_clock21948`` on their first wire
+and kept its sixth round with 16 width and spacing faults; the second kept
+its first round with 12. Global routing ended with 2 tracks of overflow on
+2 gcell edges, and the router's DRC with no marker.
+
+Sign-off, run with ``--record``, gave SIGNOFF PASS: 29 checks passed, and
+frozen, rebuilt, levels, faults and record had nothing to judge (the record
+was written). The figures were these:
+
+- Setup +0.209 ns in func at the slow corner
+  (``u_window_read/window_capture_q[4][5]`` to ``window_row[85]``), +0.251
+  ns in mbist (the read of ``u_nv_1`` into ``u_collar_nv_1/read_q[30]``);
+  hold +0.110 ns at the fast corner in every mode
+  (``u_tap/u_status_sync``).
+- Port skew of ``clk`` 0.488 ns against 0.5 ns in func at the slow corner, at
+  ``u_collar_cur_3/read_q[22]``, which ends a scan chain and is now clocked
+  about two buffers late (2.432 ns against a mean of 1.944 ns). Only 12 ps
+  are left there.
+- Every electrical item passed, the fanout of 8 included.
+- Power 146.8 mW on the peak workload; IR drop 0.98% (VDD) and 0.96% (VSS);
+  cell area 1,079,300 um2; wire length 4,059,100 um.
+
+Own checks: rail EM passed (worst Metal5 59.5% with the macro ports apart,
+VSS; Metal1 at most 35.1%), as did the tap feed, utilization (53.13%),
+clock timing, reset crosstalk (0.239, ``net24824``), the router's DRC,
+cells without a load (0 of 60,731), scan shift, MBIST and the four-state
+reset. Supply EM failed on the IR run's Metal1 rows at 60.6% (VDD) and
+68.2% (VSS), at (1,428.75, 158.57) um beside a stack, where the bound on the
+cells' currents reads 35.1%; the clock rule failed on 11 width faults, one
+spacing pair, 17 pin reaches up to 2.265 um and 162 of 3,369 layer changes
+with one cut. Each stands in ``signoff/pending`` with its figure, so the
+own checks end OPEN.
+
+13 Not Checked
+==============
 
 The hand-off views, the full decks and the stricter antenna deck were not
 run on these layouts. No run was made from a clean checkout.
