@@ -161,12 +161,15 @@ T4       The worst tap draws 34.9 mA at 1.25 times peak at     serious     Each 
                                                                            every tap's new current.                      notes, section 4.
 =======  ====================================================  ==========  ============================================  ==============================
 
-The figures of rows T1 to T4 on the release 2.0 layout that the tree builds
-(run 35, sign-off and own checks) are these. T1: correction latency 14 of 17
-in every bench run, and no path of the recost loop among the 26 that miss
-setup, all of which are SRAM reads. T2: port slack in func at the slow
-corner +0.70 ns for the streams, +0.88 ns for the final vectors in, +1.28 ns
-for the results and +0.60 ns for the scan ports. T3: the scan netlist starts
-at 53.13% of the kept core, and the die stays 4,455,265 um2. T4: the worst
-tap draws 39.7 mA at 1.25 times peak, its trunk runs at 44.1% of the limit
-and the TopVia1 arrays at up to 28.1%.
+The figures of rows T1 to T4 on the release 2.0 layout (run 44, sign-off and
+own checks; record Full Passes of Release 2.0, section 12) are these. T1:
+correction latency 14 of 17 in every bench run, and setup passes everywhere
+(+0.209 ns worst in func, on a window read path, not the recost loop). T2:
+the worst port slack of each group in func at the slow corner, read from
+sign-off's path table, is +0.84 ns for the streams (``cur_tready``), +0.85
+ns for the final vectors in, +1.26 ns for the results, +0.55 ns for
+AXI4-Lite in at 13.333 ns and +0.89 ns for the scan ports. T3: the scan
+netlist starts at 53.13% of the kept core, and the die stays 4,455,265 um2.
+T4: the worst tap draws 39.9 mA at 1.25 times peak, its trunk runs at 44.4%
+of the limit and the TopVia1 arrays at up to 28.2% on the solved network
+(57.0% on the IR run's rows, two-cut pieces).

@@ -109,37 +109,36 @@ with the ports of each SRAM supply pin joined only through the block's grid
 and with them joined inside the macro, because the SRAM views do not give the
 resistance between them. The third figure is the supply EM check on the
 current file of sign-off's IR run. The feed at each tap must carry the
-largest of the three. All figures are from run 35, the layout that the tree
-builds, at the 145.8 mW of the peak workload in sign-off's power run. Release
-2.0 is not yet released, so they may still move with its last changes.
+largest of the three. All figures are from run 44, the layout of release
+2.0, at the 146.8 mW of the peak workload in sign-off's power run.
 
 =====  =====  ==========  ===========  ============  ===========  =========
 Rail   Edge   x (um)      Ports apart  Ports joined  IR run       Feed
                           (mA)         (mA)          (mA)         (mA)
 =====  =====  ==========  ===========  ============  ===========  =========
-VDD    south      478.40        27.54         28.36        28.04       28.4
-VDD    south    1,350.56        30.67         36.58        35.26       36.6
-VDD    south    2,222.72        25.81         24.23        24.50       25.8
-VDD    north      478.40        20.52         17.98        18.56       20.5
-VDD    north    1,350.56        22.82         21.54        21.76       22.8
-VDD    north    2,222.72        24.55         23.21        23.77       24.6
-VSS    south      468.40        28.41         29.61        28.37       29.6
-VSS    south    1,340.56        32.37         39.68        36.11       39.7
-VSS    south    2,212.72        26.10         24.10        25.38       26.1
-VSS    north      468.40        19.48         16.56        18.09       19.5
-VSS    north    1,340.56        21.96         20.00        21.02       22.0
-VSS    north    2,212.72        23.59         21.95        22.94       23.6
+VDD    south      478.40        27.84         28.64        28.32       28.6
+VDD    south    1,350.56        30.84         36.81        35.48       36.8
+VDD    south    2,222.72        25.85         24.27        24.55       25.9
+VDD    north      478.40        20.82         18.22        18.80       20.8
+VDD    north    1,350.56        23.00         21.74        21.96       23.0
+VDD    north    2,222.72        24.60         23.26        23.83       24.6
+VSS    south      468.40        28.72         29.91        28.67       29.9
+VSS    south    1,340.56        32.55         39.92        36.33       39.9
+VSS    south    2,212.72        26.14         24.14        25.42       26.1
+VSS    north      468.40        19.76         16.78        18.31       19.8
+VSS    north    1,340.56        22.14         20.19        21.21       22.1
+VSS    north    2,212.72        23.63         22.00        23.00       23.6
 =====  =====  ==========  ===========  ============  ===========  =========
 
-The largest current at a tap is 39.7 mA, at the south end of the middle
+The largest current at a tap is 39.9 mA, at the south end of the middle
 VSS trunk, against 35.0 mA in release 1.2. All six taps of a rail together
-carry 151.9 mA at 1.25 times the peak power, against 135.9 mA. Note that the
+carry 152.9 mA at 1.25 times the peak power, against 135.9 mA. Note that the
 taps share the current through the block's own grid, so a feed that is weaker
 at one tap moves current onto the others.
 
-The static IR drop within the block, measured from these taps, is 0.97% on
+The static IR drop within the block, measured from these taps, is 0.98% on
 VDD and 0.96% on VSS in sign-off's IR run at the peak workload's power (run
-35). The rail EM check's own solve gives up to 1.10% and 1.07%. Scaled to
+44). The rail EM check's own solve gives up to 1.10% and 1.07%. Scaled to
 1.25 times the peak power the larger is 1.38%, against the
 specification's 2%. The drop in the chip's own distribution to the taps adds
 to it and must be budgeted by the chip.

@@ -953,16 +953,23 @@ The read register of each MBIST collar has the collar's 2:1 port select in
 front of it, about 0.3 ns that the functional capture registers do not
 have, so it is clocked later than they are. After the macro branches, the
 read registers of each leaf are taken off the leaf and hung on the net that
-feeds the leaf's buffer, behind a branch of three ``sg13g2_buf_2`` in
-series: they are clocked about two buffers after the leaf. The leaf and the
-net above it still drive only registers or only buffers, as the trunk rule
+feeds the leaf's buffer, behind a branch of three buffers in series: one
+``sg13g2_buf_4`` shared by all the leaves of that net, then two
+``sg13g2_buf_2`` for each leaf. They are clocked about two buffers after the
+leaf. The net gains one load however many of its leaves have read
+registers, so no clock pin drives more than Liberty's fanout limit of 8,
+and the stage stops with an error where one would. The leaf and the net
+above it still drive only registers or only buffers, as the trunk rule
 wants. A leaf buffer left without a load is removed. What a read register
 drives is the collar's compare, which is registered again and keeps several
 ns of setup, and the delay is paid in hold on the read register's own input
 from the macro, which has the macro's clock to output of 1.87 ns at the fast
 corner. The clock tree stage reports, for each macro, how much later than
-the macro its collar read registers are clocked; the figures of the release
-layout are in its record.
+the macro its collar read registers are clocked: on the release layout 0.429
+ns (``u_win_2``) to 0.666 ns (``u_win_1``) on estimated wires (run 44, record
+Full Passes of Release 2.0). Its cost beyond hold is the port skew of a
+scan chain that ends on a read register: 0.488 ns against 0.5 ns in run 44,
+at ``u_collar_cur_3/read_q[22]``.
 
 15 Sizes and margins
 ====================

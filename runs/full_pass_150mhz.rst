@@ -15,8 +15,11 @@ Runs 34 to 38 are the first layouts of the frozen release 2.0 RTL (commit
 macros, the macro clock schedule, reset buffering at placement, the trunk
 rule built into the tree and routing, the two-cut via stage and the grid
 sized for 150 MHz. Each was judged by the whole sign-off run and the
-project's own checks, except runs 37 and 38, which stopped earlier. The
-flow ran at four threads and sign-off at six jobs.
+project's own checks, except runs 37 and 38, which stopped earlier. Runs
+40 to 44 settle the SRAM read setup and the port skew of run 35 and the
+trunk rounds' detours (sections 7 to 12); run 44 is the layout of release
+2.0 (record Release 2.0). The flow ran at four threads and sign-off at six
+jobs.
 
 2 Run 34
 ========
@@ -325,6 +328,9 @@ own checks end OPEN.
 13 Not Checked
 ==============
 
-The hand-off views, the full decks and the stricter antenna deck were not
-run on these layouts. No run was made from a clean checkout.
+The hand-off views and the full decks were run on run 44 only (record
+Release 2.0). The stricter antenna deck was run on none of these layouts.
+Runs 40 to 42 and 44 were built from copied stages in the working copy; run
+43 and the release run of record Release 2.0 were built from a clean
+checkout.
 
