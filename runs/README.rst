@@ -88,6 +88,8 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       the leaf
 43    sign-off, clean clone of    +0.192     0          +0.110     1         0      1,079,800     Full Passes of Release 2.0
       3133554
+44    sign-off, shared collar     +0.209     0          +0.110     2         0      1,079,300     Full Passes of Release 2.0,
+      buffer (release 2.0)                                                                         Release 2.0
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -159,4 +161,8 @@ sign-off's slack and clocks groups only (its hold column is the worst hold
 of any mode, shift at the fast corner), and run 42's whole sign-off run
 stopped on a full disk. Run 43 was built by ``make signoff`` from an empty
 build folder in a clean clone (record Full Passes of Release 2.0, section
-11); its area is sign-off's cell area to five digits.
+11); its area is sign-off's cell area to five digits. Run 44 was built in
+the working copy from run 43's stages up to the detailed placement and
+signed off with ``--record``; the release build of commit 37c3dd6 from a
+clean clone gave the same final DEF (record Release 2.0). Its area is
+sign-off's cell area to five digits.

@@ -177,8 +177,8 @@ miss is then held against ``signoff/pending``. A row of an own check has a
 key without a colon, followed by its figure, run and cause. The key is the
 make target without ``check-``, with underscores for hyphens, so
 ``check-clock-ndr`` is listed as ``clock_ndr``. Rows whose key has a colon
-belong to the sign-off command, and rows of other checks, such as
-``views/timing_model``, are not judged by the own checks.
+belong to the sign-off command, and rows of other checks (such as a row of
+the hand-off views, ``views/NAME``) are not judged by the own checks.
 
 A key may also name one item of a check as ``CHECK/ITEM``. Only the clock rule
 check reports items, one for each row of its rule table, as given below.

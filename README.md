@@ -12,10 +12,10 @@ macroblocks and two for the neighbour-vector row.
 
 ![Routed layout](doc/leros_ime_layout.png)
 
-The picture shows the routed layout of run 35 (Run Table, in `runs/`),
-the release 2.0 layout that the tree builds since commit bc35ab9: the 14
-macros in two columns at the west with their four channels, the logic region
-in the east, and the TopMetal1 trunks and straps of the power grid.
+The picture shows the routed layout of release 2.0 (run 44, Run Table in
+`runs/`): the 14 macros in two columns at the west with their four channels,
+the logic region in the east, and the TopMetal1 trunks and straps of the
+power grid.
 
 ## Releases
 
@@ -24,7 +24,7 @@ in the east, and the TopMetal1 trunks and straps of the power grid.
 | 1.0 | 1af0b33 | 7.5 ns | run 21 | `make signoff` (layout in `build/flow/`) |
 | 1.1 | d8a34c1 | 7.5 ns | run 24 | `make signoff` (release 1.0 by `make base`, then the ECO, in `build/flow/`) |
 | 1.2 | ae93dc7 | 7.5 ns | run 26 | `make signoff` (release 1.0 in `build/flow/`, the ECO in `build/eco/flow/`) |
-| 2.0 | not released | 6.667 ns | run 35 | `make signoff` (layout in `build/flow/`) |
+| 2.0 | 37c3dd6 | 6.667 ns | run 44 | `make signoff` (layout in `build/flow/`), then `make views` |
 
 Releases 1.1 and 1.2 add the frame number (result bits [123:116]) and the
 layout revision (PARAMS[23:16], 1) to release 1.0 as an ECO on its routed
@@ -32,77 +32,82 @@ database (records Release 1.1 and Release 1.2). Release 2.0 is the 150 MHz
 grade: the function of release 1.2 with layout revision 2, as a new layout
 from RTL on the same outline, pins and taps (Leros-IME Specification,
 section 19). Its RTL is frozen at commit 304102f (specification, section
-17). The tree builds release 2.0 only.
+17). The tree builds release 2.0 only. Commits after a release hold only
+records, documents and notes of the pending list.
 
 ## Status of release 2.0
 
-Release 2.0 is not released and not signed off. The tree at the final commit
-builds run 35 to GDS, and the sign-off command gives SIGNOFF OPEN on it: 61
-of 63 slack items and 28 of 30 clock items pass, every other check passes,
-and the misses are listed in `signoff/pending`. Setup misses by 58 ps on 26
-SRAM reads in func and mbist, because the macro clock step gave some macros
-less than their scheduled lead of 0.30 ns, and one scan chain ends on a
-register whose clock arrives 0.55 ns after the mean, over the 0.5 ns port
-skew limit. Of the project's own checks, supply EM on the IR run's Metal1
-rows, seven cells without a load and three rules of the clock rule check
-fail and are listed, so `make signoff` ends OWN CHECKS OPEN. The causes
-and the next steps are in the record Full Passes of Release 2.0.
+Release 2.0 is commit 37c3dd6, the layout of run 44, signed off. From a
+clean clone of that commit with an empty build folder, `make signoff` gave
+SIGNOFF PASS and ended with exit 0, OWN CHECKS OPEN: the own checks miss
+only rows listed in `signoff/pending` (supply EM on the IR run's Metal1
+rows, and four rules of the clock rule check). The `--release` run in its
+own output folder gave SIGNOFF PASS, with the locked limits judged. `make
+views` built every view, whose
+constraints and timing models lie within 5 ps of sign-off for every port
+group, and `make full-drc` on the released geometry fails only the kit's
+density rules, listed, since the block carries no fill. The figures in this
+README come from run 44 and the release build of commit 37c3dd6 (record
+Release 2.0).
 
 Each target is given in the words of the specification, with release 1.2's
-figure (run 26, release run) beside release 2.0's (run 35, at commit
-the final commit (the layout of commit bc35ab9's flow)).
+figure (run 26, release run) beside release 2.0's (run 44, release build of commit 37c3dd6).
 
 | Target | Specification | Release 1.2 | Release 2.0 |
 |---|---|---|---|
-| Core clock | 150 MHz (6.667 ns) at slow, 1.08 V, 125 C with 5% OCV, hold also at fast, setup uncertainty 250 ps, hold 50 ps (133 MHz for 1.x) | setup +0.255 ns, hold +0.112 ns at 7.5 ns | setup -0.058 ns on 26 SRAM reads (not met), hold +0.110 ns, in func and mbist; shift met |
+| Core clock | 150 MHz (6.667 ns) at slow, 1.08 V, 125 C with 5% OCV, hold also at fast, setup uncertainty 250 ps, hold 50 ps (133 MHz for 1.x) | setup +0.255 ns, hold +0.112 ns at 7.5 ns | setup +0.209 ns (func), +0.251 ns (mbist), hold +0.110 ns; shift met |
 | Modes | functional, MBIST, and scan shift at 25 MHz | all three timed at all three corners | all three timed at all three corners |
-| Port budgets | final vectors in 3.0 ns, out 1.9 ns; streams 3.4 ns; results 3.0 ns; AXI4-Lite 7.5 ns, in ns at both grades | met in every mode | met in every mode; func slow slack streams +0.70 ns, final vectors in +0.88 ns, results +1.28 ns, AXI4-Lite +1.05 ns, scan +0.60 ns |
+| Port budgets | final vectors in 3.0 ns, out 1.9 ns; streams 3.4 ns; results 3.0 ns; AXI4-Lite 7.5 ns, in ns at both grades | met in every mode | met in every mode; func slow slack streams +0.84 ns, final vectors in +0.85 ns, results +1.26 ns, AXI4-Lite +0.55 ns, scan +0.89 ns |
+| Clock port skew | at most 0.5 ns over the port registers of `clk` | met | 0.488 ns (func, slow corner) |
 | Throughput | at most 1,100 cycles per macroblock | 979 | 979 |
 | Correction latency | 17 cycles or fewer from final vectors to result | 14 | 14 |
 | Result and PARAMS | frame number in result bits [123:116], layout revision in PARAMS[23:16] | revision 1 | revision 2, checked by every run of the locked bench |
 | Size | about 32,000 cells (estimate), corrected to about 47,400 | 47,670 synthesized | 47,729 synthesized |
 | Outline | rectangle about 1.6:1 at 53% starting utilization (within 0.5 point), at most 4,500,000 um2 | die 2,697 x 1,652 um | the same die; start 53.13% on the scan netlist |
 | Pin sides | streams west, final vectors and results east, AXI4-Lite and TAP north | as specified | as specified, pins and order those of release 1.2 |
-| Static IR drop | at most 2% per rail at 1.25 times peak power | 1.27%, 1.22% (130.5 mW peak) | 1.22% (0.97% at the peak workload's 145.8 mW) |
-| Supply EM | wires and vias under 60% of the DC limits at 1.25 times peak current, both macro supply models | worst 47.9% solved, 52.2% stack bound | solved network: worst 59.4% (Metal5), Metal1 36.4%; IR run's Metal1 rows 66.1% (not met, listed) |
-| Tap currents | each tap's trunk and TopVia1 array sized for at least 40 mA at 60% | 15.1 to 34.9 mA | 16.6 to 39.7 mA at 1.25 times peak; trunks at up to 44.1% |
-| Clock trunks | root to last buffer level at double width and spacing (LEF table), two cuts at each layer change, pin reach 1.44 um | 299 single-cut changes, one spacing pair, two pin reaches over | 3,249 of 3,386 changes with two cuts, three narrow pieces, nine pin reaches up to 1.825 um (not met, listed) |
-| Reset crosstalk | at most 0.30 of the supply | 0.277 | 0.183, reset nets buffered at placement |
-| Cells without a function | every cell serves the function | none | seven clock leaf buffers (not met, listed) |
+| Static IR drop | at most 2% per rail at 1.25 times peak power | 1.27%, 1.22% (130.5 mW peak) | 1.23%, 1.20% (0.98%, 0.96% at the peak workload's 146.8 mW) |
+| Supply EM | wires and vias under 60% of the DC limits at 1.25 times peak current, both macro supply models | worst 47.9% solved, 52.2% stack bound | solved network: worst 59.5% (Metal5), Metal1 35.1%; IR run's Metal1 rows 68.2% (not met, listed) |
+| Tap currents | each tap's trunk and TopVia1 array sized for at least 40 mA at 60% | 15.1 to 34.9 mA | 16.8 to 39.9 mA at 1.25 times peak; trunks at up to 44.4% |
+| Clock trunks | root to last buffer level at double width and spacing (LEF table), two cuts at each layer change, pin reach 1.44 um | 299 single-cut changes, one spacing pair, two pin reaches over | 3,207 of 3,369 changes with two cuts, 11 narrow pieces, one spacing pair, 17 pin reaches up to 2.265 um (not met, listed) |
+| Reset crosstalk | at most 0.30 of the supply | 0.277 | 0.239, reset nets buffered at placement |
+| Cells without a function | every cell serves the function | none | none (0 of 60,731) |
 | Scan, MBIST, reset | full scan; March C- with pass/fail and first address; no control output unknown after reset | pass on the final netlist | pass on the final netlist |
-| DRC, LVS, antennas | clean, no waiver | clean | clean; the router's own check finds no marker |
-| Hand-off views | each corner's model within 5 ps of sign-off, every port group | constraints within 0.002 ps; models up to 13.5 ps off | writer within 0.002 ps on release 1.2's layout; not built on release 2.0 |
-| Coverage and mutants | 90% lines and branches; mutants caught | 98.8%, 94.7%; all caught | 98.8%, 94.7%; all caught |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (slack and port skew listed) |
+| DRC, LVS, antennas | clean, no waiver | clean | clean; the router's own check finds no marker; full decks: only the 11 density rules (no fill, listed); stricter antenna deck: no marker |
+| Hand-off views | each corner's model within 5 ps of sign-off, every port group | constraints within 0.002 ps; models up to 13.5 ps off | constraints within 0.002 ps on 102 figures; models within 0.002 ps on 72 figures, every port group, AXI4-Lite and TAP included |
+| Coverage and mutants | 90% lines and branches; mutants caught | 98.8%, 94.7%; all caught | 98.8%, 94.7%; 30 of 30 and 20 of 20 caught |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run 44 and the release run) |
 
 Closed:
 - Release 2.0's function in the tree, with the locked testbench, layout
   revision 2 and every bench run at 6.667 ns; constraints and the sign-off
   configuration at 150 MHz, the grade's period and `set_max_delay` as goals.
-- The RTL changes of the grade (stream and result ports, the correction's
-  arrival registers and recost stage, the window rotation, the MBIST
-  collars), frozen at 304102f with placed slack +0.029 ns.
+- The RTL changes of the grade, frozen at 304102f with placed slack
+  +0.029 ns.
 - The floorplan kept at release 1.2's outline and judged at 53% within 0.5
   point on the scan netlist; capture registers held by their macros, macro
-  clock schedule, reset nets buffered at placement, the grid sized for
-  40 mA a tap, the trunk rule and two-cut vias in the main flow, and
-  `u_lite_buf` kept a clock buffer.
+  clock schedule, the MBIST collars' read registers clocked two buffers
+  late, reset nets buffered at placement, the grid sized for 40 mA a tap,
+  the trunk rule and two-cut vias in the main flow, trunk rounds kept from
+  drawing clock nets up the column gap in steps, and `u_lite_buf` kept a
+  clock buffer.
+- Sign-off of the release 2.0 layout: SIGNOFF PASS.
 - `make signoff` ending OPEN when every miss is listed (own checks too).
-- Hand-off timing models with arcs for every port group, AXI4-Lite and TAP
-  included, within 0.002 ps of sign-off on release 1.2's layout.
-- Review rows T1 to T4 in the design review.
+- Review rows T1 to T4 in the design review, with release 2.0 figures.
 
 Open:
-- Release 2.0 is not signed off: the SRAM reads miss setup by 58 ps and one
-  scan chain end misses the port skew limit (run 35, listed).
-- Own checks that fail on run 35 and are listed: supply EM on the IR run's
-  Metal1 rows (66.1%), seven cells without a load, and the clock rule's
-  width, pin reach and two-cut rules.
-- Not run on release 2.0: the hand-off views, the full decks, the stricter
-  antenna deck and a release run from a clean checkout.
+- Own checks that fail on release 2.0 and are listed in `signoff/pending`:
+  supply EM on the IR run's Metal1 rows (68.2%; the bound on the cells'
+  currents reads 35.1%, and those rows do not balance), and the clock
+  rule's width, spacing, pin reach and two-cut rules. So `make signoff`
+  ends OWN CHECKS OPEN.
+- The full-deck rows of `signoff/pending` carry release 1.1's density
+  figures; on release 2.0 Metal2 falls under 25% in 20 windows, where the
+  row names 19.
+- The clock port skew keeps 12 ps of its 0.5 ns bound, at a collar read
+  register that ends a scan chain; scan stitching picks chain ends before
+  the tree.
 - Open from earlier: the crosstalk figure is an own estimate; the kit's
-  density rules need the chip's fill (the full-deck pending rows carry
-  release 1.1's figures).
+  density rules need the chip's fill.
 
 ## Layout of the repository
 
@@ -129,11 +134,11 @@ tools named in the Leros-IME Tool Notes, section 1, in `tools/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test, case check, unit benches, RTL sign-off groups (lock, design, bench, coverage, mutants), every bench run with the transfer check, flow through global placement with its checks, equivalence, early sign-off, floorplan checks, the antenna summary's bad reports and the own checks' verdict on its bad inputs |
+| `make ci` | the test command: model self-test, case check, unit benches, RTL sign-off groups (lock, design, bench, coverage, mutants), every bench run with the transfer check, flow through global placement with its checks, equivalence, early sign-off, floorplan checks, the antenna summary's bad reports, the own checks' verdict on its bad inputs and the trunk rounds' detour guard on its bad input |
 | `make bench`, `make unit` | every bench run, or every unit bench |
 | `make gds` | the release 2.0 layout in `build/flow/` |
 | `make signoff` | the layout to GDS, the sign-off command and the project's own checks; it ends with exit 0 when sign-off passes and every own-check miss stands in `signoff/pending` (OWN CHECKS OPEN) |
-| `make views` | after `make signoff`: every hand-off view and report in `build/flow/views/` |
+| `make views`, `make views-check` | after `make signoff`: every hand-off view and report in `build/flow/views/`, then the models' port figures against sign-off's |
 | `make full-drc`, `make strict-antenna` | the kit's extra and density DRC rules and the stricter antenna deck on the GDS, outside `make signoff` |
 | `make eco-source`, `make eco-gds` | a later ECO: the patches in `eco/` applied to a copy, and its netlist patched into the routed database |
 
