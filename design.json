@@ -52,17 +52,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +period_ns=6.667 +layout_revision=2",
-      "+test=widths +period_ns=6.667 +layout_revision=2",
-      "+test=wide +period_ns=6.667 +layout_revision=2",
-      "+test=backpressure +period_ns=6.667 +layout_revision=2",
-      "+test=predictors +period_ns=6.667 +layout_revision=2",
-      "+test=frames +period_ns=6.667 +layout_revision=2",
-      "+test=strips_late +period_ns=6.667 +layout_revision=2",
-      "+test=core_reset +period_ns=6.667 +layout_revision=2",
-      "+test=lite_reset +period_ns=6.667 +layout_revision=2",
-      "+test=tap_mbist +period_ns=6.667 +layout_revision=2",
-      "+test=frame_wrap +period_ns=6.667 +layout_revision=2"
+      "+test=workload +period_ns=6.667 +layout_revision=3",
+      "+test=widths +period_ns=6.667 +layout_revision=3",
+      "+test=wide +period_ns=6.667 +layout_revision=3",
+      "+test=backpressure +period_ns=6.667 +layout_revision=3",
+      "+test=predictors +period_ns=6.667 +layout_revision=3",
+      "+test=frames +period_ns=6.667 +layout_revision=3",
+      "+test=strips_late +period_ns=6.667 +layout_revision=3",
+      "+test=core_reset +period_ns=6.667 +layout_revision=3",
+      "+test=lite_reset +period_ns=6.667 +layout_revision=3",
+      "+test=tap_mbist +period_ns=6.667 +layout_revision=3",
+      "+test=frame_wrap +period_ns=6.667 +layout_revision=3"
     ]
   },
   "spec": "doc/spec.rst",
