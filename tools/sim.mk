@@ -84,7 +84,7 @@ UNIT_RUNS       := correction infra_axil_regs infra_clock_reset infra_tap_mbist 
                    $(addprefix engine_smoke-,$(UNIT_CASES))
 
 UNIT_ARGS_correction      := +cases=$(UNIT_ROOT)/tests/cases/unit_correction
-UNIT_ARGS_infra_axil_regs := +layout_revision=2
+UNIT_ARGS_infra_axil_regs := +layout_revision=3
 
 .PHONY: unit
 
