@@ -273,10 +273,11 @@ Address  Name      Access  Reset        Fields
 0x18     PARAMS    RO      see below    [7:0] LANES, [15:8] R (candidate rows), [23:16] layout revision
 =======  ========  ======  ===========  ===============================================================
 
-PARAMS reads the synthesized values and the layout revision, 0x0002_0A06 at
-LANES = 6 in release 2.0. The layout revision is 0 in release 1.0, 1 in
-releases 1.1 and 1.2, and 2 in release 2.0, which all three have the same
-function.
+PARAMS reads the synthesized values and the layout revision, 0x0003_0A06 at
+LANES = 6 in release 2.1. The layout revision is 0 in release 1.0, 1 in
+releases 1.1 and 1.2, 2 in release 2.0 and 3 in release 2.1. Releases 1.1 to
+2.1 have the same function, and release 2.1 shows every port the transfers of
+release 2.0 in the same cycles.
 The STATUS bits are given in the table below.
 
 ===  ============  ============================================================  ===============
