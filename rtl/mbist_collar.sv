@@ -6,7 +6,9 @@
 module mbist_collar (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run,
+  input  logic        clock_enable,
 
   // Broadcast from the controller
   input  logic        op_valid,
@@ -37,6 +39,22 @@ module mbist_collar (
 );
 
   // ---------------------------------------------------------------------------
+  // Run clock
+  // ---------------------------------------------------------------------------
+
+  // The controller opens this gate from the edge after run rises to the edge
+  // after it falls. Outside that window every register on collar_clk holds
+  // its idle value, which is also its reset value.
+  logic collar_clk;
+
+  clock_gate u_collar_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (collar_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Operation at the macro pins
   // ---------------------------------------------------------------------------
 
@@ -49,12 +67,13 @@ module mbist_collar (
   logic       expect_q;
   logic       compare_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // write_q resets to 1, the value that the idle controller broadcasts
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_q     <= 1'b0;
       a_men_q   <= 1'b0;
       b_men_q   <= 1'b0;
-      write_q   <= 1'b0;
+      write_q   <= 1'b1;
       addr_q    <= '0;
       data_q    <= 1'b0;
       expect_q  <= 1'b0;
@@ -99,7 +118,7 @@ module mbist_collar (
   logic [7:0]  addr_2_q;
   logic [31:0] read_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_1_q  <= 1'b0;
       check_2_q  <= 1'b0;
@@ -120,12 +139,20 @@ module mbist_collar (
   end
 
   // Only a port select stands between the macro outputs and this register,
-  // and the select is static for a whole port phase. Loading only on a check
-  // keeps it still while the core reads the macro.
-  always_ff @(posedge clk) begin
-    if (check_1_q) begin
-      read_q <= port_1_q ? b_dout : a_dout;
-    end
+  // and the select is static for a whole port phase. Clocking it only on a
+  // check keeps it still while the core reads the macro. check_1_q is low
+  // whenever collar_clk is stopped, so this gate needs no other term.
+  logic read_clk;
+
+  clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (check_1_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_q <= port_1_q ? b_dout : a_dout;
   end
 
   // ---------------------------------------------------------------------------
@@ -135,18 +162,30 @@ module mbist_collar (
   logic       fail_q;
   logic [7:0] first_addr_q;
   logic       mismatch;
+  logic       fail_clear;
+  logic       fail_set;
+  logic       fail_clk;
 
-  assign mismatch = check_2_q && (read_q != {32{expect_2_q}});
+  assign mismatch   = check_2_q && (read_q != {32{expect_2_q}});
+  assign fail_clear = run && !run_q;
+  assign fail_set   = mismatch && !fail_q;
 
-  // Cleared when a run starts, kept after it ends
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Cleared when a run starts, kept after it ends for the TAP to read
+  clock_gate u_fail_clock_gate (
+    .clk         (clk),
+    .enable      (fail_clear | fail_set),
+    .test_enable (scan_en),
+    .gated_clk   (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q       <= 1'b0;
       first_addr_q <= '0;
-    end else if (run && !run_q) begin
+    end else if (fail_clear) begin
       fail_q       <= 1'b0;
       first_addr_q <= '0;
-    end else if (mismatch && !fail_q) begin
+    end else begin
       fail_q       <= 1'b1;
       first_addr_q <= addr_2_q;
     end

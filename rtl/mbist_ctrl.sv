@@ -6,6 +6,7 @@
 module mbist_ctrl (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       mbist_request,
   input  logic       engine_idle,
 
@@ -15,6 +16,7 @@ module mbist_ctrl (
   output logic       hold_next,
   output logic       done,
   output logic       refused,
+  output logic       collar_clock_enable,
 
   // Broadcast to the collars
   output logic       op_valid,
@@ -129,6 +131,22 @@ module mbist_ctrl (
   assign done      = done_q;
   assign refused   = refused_q;
 
+  // Collar clock enable
+  // Set with run_q and cleared one cycle after it, so that each collar's own
+  // run register and BIST_EN see both ends of the run. DRAIN has already
+  // emptied the collars' read pipelines by then.
+  logic collar_enable_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collar_enable_q <= 1'b0;
+    end else begin
+      collar_enable_q <= accept | run_q;
+    end
+  end
+
+  assign collar_clock_enable = collar_enable_q;
+
   // ---------------------------------------------------------------------------
   // March C- sequence
   // ---------------------------------------------------------------------------
@@ -150,20 +168,39 @@ module mbist_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      second_q <= 1'b0;
+    end else begin
+      second_q <= (state_q == TEST) & ~element_done;
+    end
+  end
+
+  // Sequence counters
+  // They are zero in IDLE and SETTLE, because DRAIN clears them and only
+  // DRAIN or reset leads to IDLE. Their gate therefore opens only for a step
+  // in TEST and for the clear in DRAIN.
+  logic sequence_clock_enable;
+  logic sequence_clk;
+
+  assign sequence_clock_enable = ((state_q == TEST) & element_done) | (state_q == DRAIN);
+
+  clock_gate u_sequence_clock_gate (
+    .clk         (clk),
+    .enable      (sequence_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
       port_q    <= 1'b0;
       element_q <= '0;
-      second_q  <= 1'b0;
       count_q   <= '0;
     end else if (state_q != TEST) begin
       port_q    <= 1'b0;
       element_q <= '0;
-      second_q  <= 1'b0;
       count_q   <= '0;
-    end else if (!element_done) begin
-      second_q <= 1'b1;
     end else begin
-      second_q <= 1'b0;
-      count_q  <= count_q + 8'd1;
+      count_q <= count_q + 8'd1;
       if (count_q == 8'hFF) begin
         if (element_q == 3'd5) begin
           element_q <= '0;
