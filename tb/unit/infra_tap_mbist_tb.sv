@@ -68,6 +68,7 @@ module infra_tap_mbist_tb;
   logic [7:0]   op_addr;
   logic         op_data;
   logic         op_compare;
+  logic         collar_clock_enable;
   logic [13:0]  fail;
   logic [111:0] first;
 
@@ -85,21 +86,23 @@ module infra_tap_mbist_tb;
   );
 
   mbist_ctrl u_mbist (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .mbist_request (mbist_request),
-    .engine_idle   (engine_idle),
-    .run           (run),
-    .hold_core     (hold_core),
-    .hold_next     (hold_next),
-    .done          (done),
-    .refused       (refused),
-    .op_valid      (op_valid),
-    .op_port       (op_port),
-    .op_write      (op_write),
-    .op_addr       (op_addr),
-    .op_data       (op_data),
-    .op_compare    (op_compare)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (1'b0),
+    .mbist_request       (mbist_request),
+    .engine_idle         (engine_idle),
+    .run                 (run),
+    .hold_core           (hold_core),
+    .hold_next           (hold_next),
+    .done                (done),
+    .refused             (refused),
+    .collar_clock_enable (collar_clock_enable),
+    .op_valid            (op_valid),
+    .op_port             (op_port),
+    .op_write            (op_write),
+    .op_addr             (op_addr),
+    .op_data             (op_data),
+    .op_compare          (op_compare)
   );
 
   // Functional side of the wrappers
@@ -147,30 +150,32 @@ module infra_tap_mbist_tb;
     );
 
     mbist_collar u_collar (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .run         (run),
-      .op_valid    (op_valid),
-      .op_port     (op_port),
-      .op_write    (op_write),
-      .op_addr     (op_addr),
-      .op_data     (op_data),
-      .op_compare  (op_compare),
-      .bist_en     (bist_en),
-      .bist_a_men  (bist_a_men),
-      .bist_a_wen  (bist_a_wen),
-      .bist_a_ren  (bist_a_ren),
-      .bist_a_addr (bist_a_addr),
-      .bist_a_din  (bist_a_din),
-      .bist_b_men  (bist_b_men),
-      .bist_b_wen  (bist_b_wen),
-      .bist_b_ren  (bist_b_ren),
-      .bist_b_addr (bist_b_addr),
-      .bist_b_din  (bist_b_din),
-      .a_dout      (a_dout),
-      .b_dout      (b_dout[m]),
-      .fail        (fail[m]),
-      .first_addr  (first[8*m +: 8])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (1'b0),
+      .run          (run),
+      .clock_enable (collar_clock_enable),
+      .op_valid     (op_valid),
+      .op_port      (op_port),
+      .op_write     (op_write),
+      .op_addr      (op_addr),
+      .op_data      (op_data),
+      .op_compare   (op_compare),
+      .bist_en      (bist_en),
+      .bist_a_men   (bist_a_men),
+      .bist_a_wen   (bist_a_wen),
+      .bist_a_ren   (bist_a_ren),
+      .bist_a_addr  (bist_a_addr),
+      .bist_a_din   (bist_a_din),
+      .bist_b_men   (bist_b_men),
+      .bist_b_wen   (bist_b_wen),
+      .bist_b_ren   (bist_b_ren),
+      .bist_b_addr  (bist_b_addr),
+      .bist_b_din   (bist_b_din),
+      .a_dout       (a_dout),
+      .b_dout       (b_dout[m]),
+      .fail         (fail[m]),
+      .first_addr   (first[8*m +: 8])
     );
   end
 
