@@ -524,7 +524,8 @@ bench-lite-clock:
 	$(MAKE) --no-print-directory bench SIM_DIR=$(BUILD)/bench_lite_clock SIM_BENCH="$(SIM_BENCH) tb/lite_clock_checks.sv"
 
 # Each bad input with the one check that must fail on it
-FLOORPLAN_FAULTS := macro_turned:macros pin_wrong_side:pins die_too_large:outline start_over_target:utilization
+FLOORPLAN_FAULTS := macro_turned:macros pin_wrong_side:pins die_too_large:outline start_over_target:utilization \
+                    chain_end_late:scan
 
 floorplan-faults:
 	for fault in $(FLOORPLAN_FAULTS); do \

@@ -16,6 +16,26 @@ proc plain {inst} {
     string map {\\ {}} [$inst getName]
 }
 
+# Registers that the tree clocks away from the mean arrival
+proc clocked_apart {inst} {
+    set name [plain $inst]
+    foreach pattern $::scan_end_exclude {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc unit_apart {unit} {
+    foreach inst [lindex $unit 2] {
+        if {[clocked_apart $inst]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc output_net {inst} {
     set iterm [$inst findITerm Q]
     if {[$iterm getNet] eq "NULL"} {
@@ -125,12 +145,13 @@ if {[llength $chains] != $scan_chains} {
     error "made [llength $chains] chains, not $scan_chains"
 }
 
-# Every chain must be able to end on a flop with a reset. A strip of plain
-# datapath flops takes the nearest such flop from a chain that has several.
+# Every chain must be able to end on a flop with a reset that is clocked at
+# the mean. A strip of plain datapath flops takes the nearest such flop from
+# a chain that has several.
 proc reset_units {chain} {
     lmap unit $chain {
         set members [lindex $unit 2]
-        if {[llength $members] == 1 && [has_reset [lindex $members 0]]} { set unit } else continue
+        if {[llength $members] == 1 && [has_reset [lindex $members 0]] && ![unit_apart $unit]} { set unit } else continue
     }
 }
 
@@ -174,16 +195,28 @@ foreach chain $chains {
 
     # A flop without reset at the tail would leave scan_out unknown after
     # reset, so the last single flop that has one is moved to the end.
+    # Both ends time against the mean arrival on their port paths, so
+    # neither may be a register that the tree clocks late or early.
     for {set position [expr {[llength $units_in_order] - 1}]} {$position >= 0} {incr position -1} {
-        set members [lindex $units_in_order $position 2]
-        if {[llength $members] == 1 && [has_reset [lindex $members 0]]} {
-            set unit [lindex $units_in_order $position]
+        set unit [lindex $units_in_order $position]
+        set members [lindex $unit 2]
+        if {[llength $members] == 1 && [has_reset [lindex $members 0]] && ![unit_apart $unit]} {
             set units_in_order [concat [lreplace $units_in_order $position $position] [list $unit]]
             break
         }
     }
     if {$position < 0} {
         error "chain $index holds no flop with a reset to end on"
+    }
+    for {set position 0} {$position < [llength $units_in_order] - 1} {incr position} {
+        set unit [lindex $units_in_order $position]
+        if {![unit_apart $unit]} {
+            set units_in_order [concat [list $unit] [lreplace $units_in_order $position $position]]
+            break
+        }
+    }
+    if {$position == [llength $units_in_order] - 1} {
+        error "chain $index holds no flop clocked at the mean to start on"
     }
 
     set order {}

@@ -163,6 +163,10 @@ set scan_chains         16
 set scan_swap           {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set scan_exclude        {u_tap/*}
 set scan_sync_first     {*/meta_q*}
+# No chain starts or ends on a register that the tree clocks away from the
+# mean: the collar read registers hang two buffers late, and the lite clock
+# divider leads by divider_lead
+set scan_end_exclude    {u_collar_*/read_q* u_clock_reset/divide_q*}
 set scan_enable_port    scan_en
 
 # ------------------------------------------------------------------------------

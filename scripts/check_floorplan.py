@@ -281,10 +281,11 @@ def check_scan(layout, settings, sizes):
 
     count = int(number(settings, "scan_chains"))
     first_stages = tcl_list(settings["scan_sync_first"])
+    apart = tcl_list(settings["scan_end_exclude"])
     lengths, seen = [], set()
     for index in range(count):
         net = net_of.get(("PIN", f"scan_in[{index}]"))
-        length, last, ended = 0, None, False
+        length, first, last, ended = 0, None, None, False
         while net is not None and length <= len(scan):
             found = [item for item in reach(net) if item != ("PIN", f"scan_in[{index}]")]
             following = [owner for owner, pin in found if pin == "SCD"]
@@ -295,6 +296,7 @@ def check_scan(layout, settings, sizes):
                 faults.append(f"chain {index} forks or stops after {length} flops")
                 break
             last = following[0]
+            first = first or last
             if last in seen:
                 faults.append(f"chain {index} passes {last} twice")
                 break
@@ -305,6 +307,9 @@ def check_scan(layout, settings, sizes):
             faults.append(f"chain {index} does not reach scan_out[{index}]")
         elif last and any(fnmatch.fnmatchcase(last, pattern) for pattern in first_stages):
             faults.append(f"chain {index} ends on the synchronizer stage {last}")
+        for end, name in (("starts", first), ("ends", last)):
+            if ended and name and any(fnmatch.fnmatchcase(name, pattern) for pattern in apart):
+                faults.append(f"chain {index} {end} on {name}, which the tree clocks away from the mean")
         lengths.append(length)
     missing = scan - seen
     if missing:

@@ -162,7 +162,7 @@ check-dead-cells: check-netlist
 # ------------------------------------------------------------------------------
 check-scan-shift: check-netlist
 	mkdir -p $(CHECKS)/scan
-	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CHECK_NETLIST) --out $(CHECKS)/scan/chains.hex \
+	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CHECK_NETLIST) --settings flow/settings.tcl --out $(CHECKS)/scan/chains.hex \
 	    | tee $(CHECKS)/scan/chains.log
 	printf '%s\n' $(CHECK_SIM_NETLIST_OPTIONS) $(CELL_MODELS) tb/shift/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
 	    $(CHECK_NETLIST) tb/scan_shift_tb.sv > $(CHECKS)/scan/files.f
@@ -270,9 +270,11 @@ own-checks-fail: | $(CHECKS)/fail
 	$(call expect_failure,dead_cells,$(CHECK_PYTHON) scripts/dead_cells.py \
 	    --netlist $(CASES)/dead_cells/unloaded_gates.v --liberty $(CELL_LIB_SLOW))
 	$(call expect_failure,scan_chains,$(CHECK_PYTHON) scripts/scan_chains.py \
-	    --netlist $(CASES)/scan_chains/broken_chain.v)
+	    --netlist $(CASES)/scan_chains/broken_chain.v --settings flow/settings.tcl)
+	$(call expect_failure,scan_chains_late_end,$(CHECK_PYTHON) scripts/scan_chains.py \
+	    --netlist $(CASES)/scan_chains/late_end.v --settings flow/settings.tcl)
 	mkdir -p $(CHECKS)/fail/scan
-	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CASES)/scan_shift_tb/scan_enable_cut.v \
+	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CASES)/scan_shift_tb/scan_enable_cut.v --settings flow/settings.tcl \
 	    --out $(CHECKS)/fail/scan/chains.hex > $(CHECKS)/fail/scan/chains.log
 	printf '%s\n' $(CHECK_SIM_NETLIST_OPTIONS) $(CELL_MODELS) tb/shift/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
 	    $(CASES)/scan_shift_tb/scan_enable_cut.v tb/scan_shift_tb.sv > $(CHECKS)/fail/scan/files.f

@@ -3,10 +3,15 @@
 # scan_chains.py  Scan chains traced through a gate netlist
 # ------------------------------------------------------------------------------
 import argparse
+import fnmatch
+import os
 import re
 import sys
 
 from layout_files import CheckError, read_text
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from design import FlowError, read_settings, tcl_list  # noqa: E402
 
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate\w*|dlyb\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
@@ -62,6 +67,7 @@ def trace(instances, aliases, chains):
     for index in range(chains):
         port = f"scan_out[{index}]"
         net, inverted, length = aliases.get(port, port), False, 0
+        first, last = "", ""
         while net != f"scan_in[{index}]":
             if net not in drivers:
                 raise CheckError(f"chain {index}: net {net} after {length} flops from {port} "
@@ -72,40 +78,59 @@ def trace(instances, aliases, chains):
                     raise CheckError(f"chain {index}: {inst} is reached twice")
                 seen.add(inst)
                 length += 1
+                last = last or inst
+                first = inst
             inverted ^= flip
             net = instances[inst][1].get(pin)
             if not net:
                 raise CheckError(f"chain {index}: {inst} has no {pin} connection")
-        found.append((index, length, inverted))
+        found.append((index, length, inverted, first, last))
     return found, scan_flops - seen
+
+
+def ends_apart(found, patterns):
+    """Chains whose first or last flop is one that the tree clocks away from the mean."""
+    faults = []
+    for index, _, _, first, last in found:
+        for end, name in (("starts", first), ("ends", last)):
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+                faults.append(f"chain {index} {end} on {name}, which the clock tree clocks away from the mean")
+    return faults
 
 
 def main():
     parser = argparse.ArgumentParser(description="Trace scan chains from scan_in to scan_out.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--settings", required=True, help="flow settings with scan_end_exclude")
     parser.add_argument("--out", help="chain table for the shift testbench ($readmemh, length and inversion a line)")
     args = parser.parse_args()
 
     try:
+        patterns = tcl_list(read_settings(args.settings)["scan_end_exclude"])
         instances, aliases = read_netlist(args.netlist)
         found, loose = trace(instances, aliases, args.chains)
-    except CheckError as error:
+    except (CheckError, FlowError, KeyError) as error:
         print(f"scan_chains: FAIL {error}")
         return 1
 
     print(f"read   {args.netlist}: {len(instances)} instances")
-    print(f"{'chain':>5}  {'flops':>5}  inverted")
-    for index, length, inverted in found:
-        print(f"{index:>5}  {length:>5}  {'yes' if inverted else 'no'}")
-    lengths = [length for _, length, _ in found]
+    print(f"{'chain':>5}  {'flops':>5}  {'inverted':<8}  {'first':<40}  last")
+    for index, length, inverted, first, last in found:
+        print(f"{index:>5}  {length:>5}  {'yes' if inverted else 'no':<8}  {first:<40}  {last}")
+    lengths = [length for _, length, *_ in found]
     print(f"total  {sum(lengths)} flops on {len(found)} chains, {min(lengths)} to {max(lengths)}")
     if loose:
         print(f"scan_chains: FAIL {len(loose)} scan flops are on no chain, such as {sorted(loose)[0]}")
         return 1
+    apart = ends_apart(found, patterns)
+    for fault in apart:
+        print(f"scan_chains: FAIL {fault}")
+    if apart:
+        return 1
     if args.out:
         with open(args.out, "w") as table:
-            for _, length, inverted in found:
+            for _, length, inverted, *_ in found:
                 table.write(f"{length:04x}{int(inverted):04x}\n")
         print(f"wrote  {args.out}")
     print("scan_chains: PASS")
