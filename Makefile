@@ -60,7 +60,7 @@ synth: $(NETLIST)
 # ------------------------------------------------------------------------------
 $(FLOW)/floorplan_place.tcl: $(NETLIST) flow/floorplan.py $(FLOW_SCRIPTS)
 	$(PYTHON) flow/floorplan.py --settings flow/settings.tcl --netlist $(NETLIST) \
-	    --tcl $@ --json $(FLOW)/floorplan.json | tee $(REPORTS)/floorplan.txt
+	    --tcl $@ --json $(FLOW)/floorplan.json --taps $(FLOW)/taps.tcl | tee $(REPORTS)/floorplan.txt
 
 $(FLOW)/pins_place.tcl: $(FLOW)/floorplan_place.tcl flow/pins.py
 	$(PYTHON) flow/pins.py --settings flow/settings.tcl --netlist $(NETLIST) \
@@ -75,7 +75,7 @@ $(FLOW)/2_2_scan_swap.odb: $(FLOW)/2_1_floorplan.odb flow/scan_swap.tcl
 $(FLOW)/2_3_pins.odb: $(FLOW)/2_2_scan_swap.odb $(FLOW)/pins_place.tcl flow/pins.tcl
 	$(call layout,flow/pins.tcl) 2>&1 | tee $(LOGS)/2_3_pins.log
 
-$(FLOW)/2_4_power.odb: $(FLOW)/2_3_pins.odb flow/power.tcl flow/power_landing.tcl
+$(FLOW)/2_4_power.odb: $(FLOW)/2_3_pins.odb $(FLOW)/floorplan_place.tcl flow/power.tcl flow/power_landing.tcl
 	$(call layout,flow/power.tcl) 2>&1 | tee $(LOGS)/2_4_power.log
 
 floorplan: $(FLOW)/2_4_power.odb

@@ -31,13 +31,36 @@ def scan_area(instances, sizes, settings):
 
 
 def core_size(cell_area, macro_area, settings):
+    """The kept core, or a smaller one of the same shape where outline_fit allows it."""
     width, height = number(settings, "core_width"), number(settings, "core_height")
     start = (cell_area + macro_area) / (width * height)
     target, margin = number(settings, "utilization"), number(settings, "utilization_margin")
-    if abs(start - target) > margin:
-        raise FlowError(f"the scan netlist starts at {100 * start:.2f}% of the kept core, "
-                        f"outside {100 * target:.0f}% +/- {100 * margin:.1f} point")
+    if abs(start - target) <= margin:
+        return width, height
+    band = f"outside {100 * target:.0f}% +/- {100 * margin:.1f} point"
+    if start > target or not number(settings, "outline_fit"):
+        raise FlowError(f"the scan netlist starts at {100 * start:.2f}% of the kept core, {band}")
+
+    # Height on the row grid and width on the site grid, at the kept ratio
+    row, site = number(settings, "row_height"), number(settings, "site_width")
+    ratio = width / height
+    height = snap(math.sqrt((cell_area + macro_area) / target / ratio), row)
+    width = snap(ratio * height, site)
+    fitted = (cell_area + macro_area) / (width * height)
+    if abs(fitted - target) > margin:
+        raise FlowError(f"the fitted core {width:.2f} x {height:.2f} um starts at {100 * fitted:.2f}%, {band}")
+    print(f"floorplan.py: the scan netlist starts at {100 * start:.2f}% of the kept core, so the core "
+          f"shrinks to {width:.2f} x {height:.2f} um")
     return width, height
+
+
+def tap_positions(settings, core_x, width):
+    """VSS trunk centres: the kept ones, or the same shares of a fitted core."""
+    kept = number(settings, "core_width")
+    taps = [float(value) for value in tcl_list(settings["tap_x"])]
+    if abs(width - kept) < 0.005:
+        return taps
+    return [round(core_x + (tap - core_x) * width / kept, 2) for tap in taps]
 
 
 def macro_slots(settings, core, macro_height):
@@ -79,6 +102,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--tcl", required=True, help="place commands for the layout")
     parser.add_argument("--json", required=True, help="geometry for the pin and check scripts")
+    parser.add_argument("--taps", required=True, help="supply trunk places for the power grid")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -125,8 +149,9 @@ def main():
     if taken != set(macros):
         raise FlowError("macros in no channel: " + " ".join(sorted(set(macros) - taken)))
 
+    taps = tap_positions(settings, core["x"], width)
     geometry = {
-        "die": die, "core": core, "logic_x": logic_x,
+        "die": die, "core": core, "logic_x": logic_x, "tap_x": taps,
         "columns": columns, "row_bottoms": bottoms,
         "channels": [{"index": index, "y_low": low, "y_high": high} for index, (low, high) in enumerate(spans)],
         "macro_width": macro_width, "macro_height": macro_height,
@@ -161,7 +186,10 @@ def main():
         lines.append(f"create_blockage -region {{{x1:.2f} {y1:.2f} {x2:.2f} {y2:.2f}}}")
     with open(args.tcl, "w") as out:
         out.write("\n".join(lines) + "\n")
+    with open(args.taps, "w") as out:
+        out.write(f"set tap_x {{{' '.join(f'{tap:.2f}' for tap in taps)}}}\n")
 
+    print(f"die {die['width']:.2f} x {die['height']:.2f} um, VSS trunks at x " + " ".join(f"{tap:.2f}" for tap in taps) + " um")
     print(f"core {width:.2f} x {height:.2f} um, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
           f"utilization {geometry['utilization']:.3f}, channels "
           + " ".join(f"{high - low:.1f}" for low, high in spans) + " um")

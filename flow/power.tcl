@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 set previous 2_3_pins
 source flow/open.tcl
+source $build/taps.tcl
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -32,7 +33,8 @@ set strap_pair  [expr {2 * $strap_width + $strap_spacing}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset [expr {$strap_pitch / 2 - $strap_pair / 2}]
 
-# The offset places the centre of the first trunk
+# The offset places the centre of the first trunk. The floorplan gives the
+# trunk places, which are those of the settings on the kept outline.
 set core_x      [expr {[$core xMin] / double($dbu)}]
 set trunk_pitch [expr {[lindex $tap_x 1] - [lindex $tap_x 0]}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -spacing $trunk_spacing \

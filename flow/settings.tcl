@@ -51,6 +51,10 @@ set core_width          2616.48
 set core_height         1636.74
 set utilization         0.53
 set utilization_margin  0.005
+# At 1 a scan netlist that starts below the band shrinks the core at the
+# kept ratio until it starts at the target, and the supply trunks keep their
+# shares of the core width. The chip must then move its taps to match.
+set outline_fit         0
 # The macros block Metal1 to Metal4, so vertical wires between channels run
 # only in the die margin west of the columns and in the gap between them.
 # Both are sized for the reference stream, which feeds two channels.

@@ -11,6 +11,7 @@ import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from design import FlowError, number, read_lef_sizes, read_settings, tcl_list  # noqa: E402
+from floorplan import core_size  # noqa: E402
 
 ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
 CHAIN_BALANCE = 0.05
@@ -96,18 +97,43 @@ def macro_rows(layout, settings):
     return macros, bottoms
 
 
+def start_area(settings, sizes):
+    """Cell and macro area of the scan netlist before placement."""
+    start = settings.get("start_layout")
+    if start is None:
+        raise FlowError("no start DEF (the scan netlist before placement) for the outline and utilization checks")
+    area = 0.0
+    for name, item in start["components"].items():
+        if item["master"] not in sizes:
+            raise FlowError(f"no LEF size for {item['master']} ({name})")
+        if item["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        width, height = sizes[item["master"]]
+        area += width * height
+    return area
+
+
+def wanted_core(settings, sizes):
+    """The kept core, or the fitted one that the floorplan makes of a netlist below the band."""
+    try:
+        return core_size(start_area(settings, sizes), 0.0, settings)
+    except FlowError:
+        return number(settings, "core_width"), number(settings, "core_height")
+
+
 def check_outline(layout, settings, sizes):
     width = layout["die"][2] - layout["die"][0]
     height = layout["die"][3] - layout["die"][1]
     area = width * height
     bound = settings["die_area_max"]
-    kept = (number(settings, "core_width") + 2 * number(settings, "die_margin_x"),
-            number(settings, "core_height") + 2 * number(settings, "die_margin_y"))
+    core = wanted_core(settings, sizes)
+    wanted = (core[0] + 2 * number(settings, "die_margin_x"), core[1] + 2 * number(settings, "die_margin_y"))
+    kind = "kept" if abs(core[0] - number(settings, "core_width")) < 0.005 else "fitted"
     faults = []
     if area > bound:
         faults.append(f"die area {area:,.0f} um2 over the bound of {bound:,.0f} um2")
-    if abs(width - kept[0]) > 0.005 or abs(height - kept[1]) > 0.005:
-        faults.append(f"die {width:.2f} x {height:.2f} um, not the kept outline {kept[0]:.2f} x {kept[1]:.2f} um")
+    if abs(width - wanted[0]) > 0.005 or abs(height - wanted[1]) > 0.005:
+        faults.append(f"die {width:.2f} x {height:.2f} um, not the {kind} outline {wanted[0]:.2f} x {wanted[1]:.2f} um")
     return faults, f"die {width:,.2f} x {height:,.2f} um, {area:,.0f} um2, bound {bound:,.0f} um2"
 
 
@@ -125,19 +151,10 @@ def read_die_bound(path):
 
 def check_utilization(layout, settings, sizes):
     """Start utilization: the scan netlist before placement, plus the macros, over the core."""
-    start = settings.get("start_layout")
-    if start is None:
-        raise FlowError("no start DEF (the scan netlist before placement) for the utilization check")
     faults = []
-    core = number(settings, "core_width") * number(settings, "core_height")
-    area = 0.0
-    for name, item in start["components"].items():
-        if item["master"] not in sizes:
-            raise FlowError(f"no LEF size for {item['master']} ({name})")
-        if item["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
-            continue
-        width, height = sizes[item["master"]]
-        area += width * height
+    width, height = wanted_core(settings, sizes)
+    core = width * height
+    area = start_area(settings, sizes)
     target = number(settings, "utilization")
     margin = number(settings, "utilization_margin")
     utilization = area / core
