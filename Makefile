@@ -89,7 +89,7 @@ $(FLOW)/3_1_place.odb: $(FLOW)/2_4_power.odb flow/place.tcl flow/macro_registers
 $(FLOW)/3_2_scan_stitch.odb: $(FLOW)/3_1_place.odb flow/scan_stitch.tcl
 	$(call layout,flow/scan_stitch.tcl) 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
 
-$(FLOW)/3_3_place_detail.odb: $(FLOW)/3_2_scan_stitch.odb flow/place_detail.tcl flow/macro_registers.tcl flow/reset_buffers.tcl
+$(FLOW)/3_3_place_detail.odb: $(FLOW)/3_2_scan_stitch.odb flow/place_detail.tcl flow/macro_registers.tcl flow/reset_buffers.tcl flow/clock_gates.tcl
 	$(call layout,flow/place_detail.tcl) 2>&1 | tee $(LOGS)/3_3_place_detail.log
 
 $(REPORTS)/place_func.rpt: $(FLOW)/3_3_place_detail.odb flow/report.tcl | $(REPORTS)
@@ -107,7 +107,7 @@ place: $(REPORTS)/place_func.rpt $(FLOW)/$(DESIGN)_placed.png
 # ------------------------------------------------------------------------------
 BACK_END_SCRIPTS := flow/open_corners.tcl flow/settings.tcl $(wildcard tools/layout_hooks.tcl)
 
-$(FLOW)/4_1_cts.odb: $(FLOW)/3_3_place_detail.odb flow/cts.tcl flow/macro_clock.tcl flow/macro_registers.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+$(FLOW)/4_1_cts.odb: $(FLOW)/3_3_place_detail.odb flow/cts.tcl flow/macro_clock.tcl flow/macro_registers.tcl flow/clock_gates.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
 	$(call layout,flow/cts.tcl) 2>&1 | tee $(LOGS)/4_1_cts.log
 
 cts: $(FLOW)/4_1_cts.odb

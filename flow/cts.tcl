@@ -21,6 +21,62 @@ clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none \
     {*}[hook clock_tree_options]
 
 # ------------------------------------------------------------------------------
+# Gate fanout
+# ------------------------------------------------------------------------------
+# The tree builder can leave a gate of a few registers without a tree of its
+# own. Where such a gate drives more than Liberty's fanout limit, its loads
+# are split by place between buffers of their own.
+source flow/clock_gates.tcl
+
+proc mark_clock_nets {inst} {
+    foreach iterm [$inst getITerms] {
+        if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setSigType CLOCK
+        }
+    }
+}
+
+proc input_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+set block [ord::get_db_block]
+set gates [clock_gates]
+set gate_splits 0
+foreach gate $gates {
+    set net [[gate_output $gate] getNet]
+    set loads [input_pins $net]
+    set count [llength $loads]
+    if {$count <= $clock_cluster_size} {
+        continue
+    }
+    set groups [expr {($count + $clock_cluster_size - 1) / $clock_cluster_size}]
+    if {$groups > $clock_cluster_size} {
+        error "clock gate [gate_name $gate] drives $count loads directly, too many for one level of buffers"
+    }
+    set placed [lsort -real -index 1 [lmap iterm $loads { list $iterm {*}[box_centre [$iterm getBBox]] }]]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $placed [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+        set xs [tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]]
+        set ys [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]]
+        set size [llength $members]
+        set buffer [insert_buffer -buffer_cell $gate_split_buffer \
+            -load_pins [lmap member $members { sta_pin [lindex $member 0] }] \
+            -location [list [expr {$xs / $size}] [expr {$ys / $size}]] \
+            -buffer_name gate_split -net_name gate_split]
+        mark_clock_nets [$block findInst [get_full_name $buffer]]
+    }
+    incr gate_splits
+}
+puts "clock gates: [llength $gates], $gate_splits with loads split under the fanout limit"
+
+# ------------------------------------------------------------------------------
 # Constraints against the built tree
 # ------------------------------------------------------------------------------
 set ::clock_tree_built 1
@@ -32,55 +88,86 @@ source flow/macro_clock.tcl
 # Collar read registers
 # ------------------------------------------------------------------------------
 # An MBIST collar's read register has the 2:1 port select in front of it,
-# which the functional capture registers do not have. The registers of each
-# leaf net that clocks such registers are taken off it and hung on the net
-# that feeds the leaf's buffer, behind collar_read_stages buffers in series,
-# so that they are clocked collar_read_stages - 1 buffers later than the
-# leaf. The first buffer is shared by every leaf of that net, so the net
-# gains one load, not one a leaf, and no clock pin drives more than
-# clock_cluster_size loads (Liberty's fanout limit). The leaf and the net
-# above it then drive only registers or only buffers, as the trunk rule
-# wants. What the read registers drive is the collar's compare, which keeps
-# several ns.
+# which the functional capture registers do not have. The clock pins of each
+# leaf net that clocks such registers, or their own clock gate, are taken off
+# it and hung on the net that feeds the leaf's buffer, behind
+# collar_read_stages buffers in series, so that they are clocked
+# collar_read_stages - 1 buffers later than the leaf. The first buffer is
+# shared by every leaf of that net, so the net gains one load, not one a
+# leaf, and no clock pin drives more than clock_cluster_size loads (Liberty's
+# fanout limit). The leaf and the net above it then drive only registers or
+# only buffers, as the trunk rule wants. What the read registers drive is the
+# collar's compare, which keeps several ns.
 if {$collar_read_stages < 2} {
     error "collar_read_stages is $collar_read_stages: the branch needs a shared buffer and one of each leaf"
 }
+
+# Clock gate above a tree net, through buffers and inverters only
+proc gate_above {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[is_clock_gate $driver]} {
+            return $driver
+        }
+        if {![is_clock_repeater $driver]} {
+            return ""
+        }
+        set net [[lindex [lmap iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet]
+    }
+    return ""
+}
+
+# The clock pins that go late, by the net that they hang on now. A read
+# register behind a clock gate of its own goes late with its gate, so the
+# gate's clock pin is moved in its place and its subtree stays as built.
 set block [ord::get_db_block]
 set collar_leaves [dict create]
+set collar_read_pins {}
+set collar_gates [dict create]
 foreach inst [$block getInsts] {
     if {![regexp $collar_read_pattern [string map {\\ {}} [$inst getName]]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            dict lappend collar_leaves [[$iterm getNet] getName] $iterm
+            lappend collar_read_pins $iterm
+            set gate [gate_above [$iterm getNet]]
+            if {$gate eq ""} {
+                dict lappend collar_leaves [[$iterm getNet] getName] $iterm
+            } else {
+                dict set collar_gates $gate 1
+            }
         }
     }
 }
-if {![dict size $collar_leaves]} {
+if {![llength $collar_read_pins]} {
     error "no collar read registers match $collar_read_pattern"
 }
-
-# Nets of a buffer inserted on a clock net are clock nets
-proc mark_clock_nets {inst} {
-    foreach iterm [$inst getITerms] {
-        if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
-            [$iterm getNet] setSigType CLOCK
+foreach gate [dict keys $collar_gates] {
+    lassign [clock_sinks [[gate_output $gate] getNet]] registers other
+    foreach iterm [concat $registers $other] {
+        set name [string map {\\ {}} [[$iterm getInst] getName]]
+        if {![regexp $collar_read_pattern $name]} {
+            error "clock gate [gate_name $gate] of collar read registers also clocks $name, which would go late with them"
         }
     }
+    set clock [gate_clock_input $gate]
+    dict lappend collar_leaves [[$clock getNet] getName] $clock
 }
 
 proc input_loads {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    return $loads
+    llength [input_pins $net]
 }
 
-set collar_registers 0
+set collar_moved 0
 set collar_removed 0
 set collar_firsts [dict create]
 foreach {leaf iterms} $collar_leaves {
@@ -92,7 +179,7 @@ foreach {leaf iterms} $collar_leaves {
         }
     }
     if {$driver eq "" || ![get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer]} {
-        error "collar read registers on $leaf, which no tree buffer drives"
+        error "collar read clock pins on $leaf, which no tree buffer drives"
     }
     set above ""
     foreach iterm [$driver getITerms] {
@@ -126,7 +213,7 @@ foreach {leaf iterms} $collar_leaves {
         }
     }
     dict lappend collar_firsts [$above getName] [list $first $location]
-    incr collar_registers $count
+    incr collar_moved $count
 }
 
 # The shared buffer of each net above, at the mean place of the leaves' first buffers
@@ -162,13 +249,11 @@ if {$collar_removed} {
 }
 detailed_placement
 estimate_parasitics -placement
-puts "collar read registers: $collar_registers of [dict size $collar_leaves] leaves behind $collar_read_stages buffers, the first shared by the leaves of each of [dict size $collar_firsts] nets"
+puts "collar read registers: [llength $collar_read_pins], [dict size $collar_gates] of their own gates; $collar_moved clock pins of [dict size $collar_leaves] leaves behind $collar_read_stages buffers, the first shared by the leaves of each of [dict size $collar_firsts] nets"
 set collar_pins [dict create]
-foreach {leaf iterms} $collar_leaves {
-    foreach iterm $iterms {
-        set collar [lindex [split [string map {\\ {}} [[$iterm getInst] getName]] /] 0]
-        dict lappend collar_pins $collar [sta_pin $iterm]
-    }
+foreach iterm $collar_read_pins {
+    set collar [lindex [split [string map {\\ {}} [[$iterm getInst] getName]] /] 0]
+    dict lappend collar_pins $collar [sta_pin $iterm]
 }
 foreach macro [dict keys $capture] {
     set name [string map {\\ {}} [$macro getName]]
@@ -300,8 +385,15 @@ set_dont_touch [get_nets -of_objects $lite_output]
 # A clock net is a trunk when it drives only buffers, inverters, clock gates
 # and the test clock multiplexer. Nets into registers and macros are leaves
 # and keep the default rule.
+set branch_cells [concat $clock_gate_cells $clock_mux_cells]
 set trunks 0
 set leaves 0
+set gate_nets [dict create]
+foreach gate [clock_gates] {
+    dict set gate_nets [[[gate_output $gate] getNet] getName] 1
+}
+set gate_trunks 0
+set gate_mixed {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -318,7 +410,7 @@ foreach net [$block getNets] {
             break
         }
         set branch 0
-        foreach pattern $clock_gate_cells {
+        foreach pattern $branch_cells {
             if {[string match $pattern $name]} {
                 set branch 1
             }
@@ -335,8 +427,33 @@ foreach net [$block getNets] {
         assign_ndr -ndr $clock_rule -net [$net getName]
         incr trunks
     }
+
+    # A gate's own net drives either buffers or registers, never both
+    if {[dict exists $gate_nets [$net getName]]} {
+        set repeaters 0
+        foreach iterm [input_pins $net] {
+            incr repeaters [is_clock_repeater [$iterm getInst]]
+        }
+        if {$leaf && $repeaters} {
+            lappend gate_mixed [$net getName]
+        } elseif {!$leaf} {
+            incr gate_trunks
+        }
+    }
 }
 puts "clock nets: $trunks trunks on $clock_rule, $leaves leaves on the default rule"
+puts "clock gate nets: [dict size $gate_nets], $gate_trunks trunks, [llength $gate_mixed] with buffers and registers together"
+foreach name $gate_mixed {
+    puts "clock gate net $name drives buffers and registers, so it keeps the default rule"
+}
+
+# No gate drives more than the fanout limit, after the branches and repairs too
+foreach gate [clock_gates] {
+    set loads [llength [input_pins [[gate_output $gate] getNet]]]
+    if {$loads > $clock_cluster_size} {
+        error "clock gate [gate_name $gate] drives $loads loads, over $clock_cluster_size"
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -354,6 +471,32 @@ check_placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# Clock gate enables
+# ------------------------------------------------------------------------------
+# The gates' enables are setup and hold ends of their own, which the repairs
+# above have worked on. One that the constraints leave untimed is a fault.
+set enables [get_pins -of_objects [get_cells [lmap gate [clock_gates] { gate_name $gate }]] -filter "name == GATE"]
+set untimed {}
+set worst {}
+foreach pin $enables {
+    set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+    if {$path eq ""} {
+        lappend untimed [get_full_name $pin]
+        continue
+    }
+    lappend worst [list [get_property $path slack] [get_full_name $pin]]
+}
+foreach name $untimed {
+    puts "clock gate enable $name is not timed"
+}
+if {[llength $untimed]} {
+    error "[llength $untimed] clock gate enables are not timed"
+}
+set worst [lsort -real -index 0 $worst]
+puts [format "clock gate enables: %d timed, worst setup %.3f ns at %s" [llength $worst] {*}[lindex $worst 0]]
+report_checks -path_delay min -to $enables -digits 3 -format end
 report_design_area
 write_db $build/4_1_cts.odb
 write_def $build/4_1_cts.def

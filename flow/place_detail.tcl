@@ -4,11 +4,13 @@
 set previous 3_2_scan_stitch
 source flow/open.tcl
 source flow/macro_registers.tcl
+source flow/clock_gates.tcl
 
 set_routing_layers -signal [join $signal_layers -]
 
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 release_capture_registers
+place_clock_gates
 
 estimate_parasitics -placement
 repair_design
@@ -18,6 +20,7 @@ check_placement
 
 file mkdir $build/reports
 report_capture_distance $build/reports/place_capture.rpt
+report_clock_gates $build/reports/place_clock_gates.rpt
 
 report_design_area
 write_db $build/3_3_place_detail.odb

@@ -200,8 +200,12 @@ set clock_cluster_size  8
 set clock_max_skew      0.15
 set clock_rule          clock_trunk
 set clock_rule_scale    *2
-set clock_gate_cells    {sg13g2_slgcp_* sg13g2_lgcp_* sg13g2_mux2_*}
+set clock_gate_cells    {sg13g2_slgcp_* sg13g2_lgcp_*}
+# Only the test clock multiplexer sits on a clock net, and it passes the
+# clock as a gate does
+set clock_mux_cells     {sg13g2_mux2_*}
 set lite_clock_buffer   u_clock_reset/u_lite_buf
+set gate_split_buffer   sg13g2_buf_4
 # At the DC limits a doubled trunk carries 0.8 mA on Metal2 to Metal5 and
 # 0.32 mA on Metal1, and a cut 0.4 mA, so a layer change needs two cuts on
 # Via2 to Via4 and one on Via1
