@@ -36,6 +36,11 @@ max    = 6.667
 figure = "max_delays_ns"
 max    = 6.667
 
+# Power of release 2.1 with clock gating
+[[goal]]
+figure = "power_mw"
+max    = 130
+
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
