@@ -27,7 +27,20 @@ proc clocked_apart {inst} {
     return 0
 }
 
+# The channel registers beside the macros sit at the far ends of the tree
+# and came out up to 0.45 ns after the mean, so chain ends also keep to the
+# logic region east of the macro columns
+set logic_x 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set logic_x [expr {max($logic_x, [[$inst getBBox] xMax] + round($macro_halo * [$block getDbUnitsPerMicron]))}]
+    }
+}
+
 proc unit_apart {unit} {
+    if {[lindex $unit 0] < $::logic_x} {
+        return 1
+    }
     foreach inst [lindex $unit 2] {
         if {[clocked_apart $inst]} {
             return 1
@@ -145,9 +158,9 @@ if {[llength $chains] != $scan_chains} {
     error "made [llength $chains] chains, not $scan_chains"
 }
 
-# Every chain must be able to end on a flop with a reset that is clocked at
-# the mean. A strip of plain datapath flops takes the nearest such flop from
-# a chain that has several.
+# Every chain must be able to start and end on flops with a reset that are
+# clocked at the mean. A strip of plain datapath flops, or one in the
+# channels, takes the nearest such flops from chains that have more.
 proc reset_units {chain} {
     lmap unit $chain {
         set members [lindex $unit 2]
@@ -157,14 +170,14 @@ proc reset_units {chain} {
 
 for {set index 0} {$index < $scan_chains} {incr index} {
     set chain [lindex $chains $index]
-    if {[llength [reset_units $chain]] > 0} {
+    if {[llength [reset_units $chain]] >= 2} {
         continue
     }
     set last [lindex [lsort -integer -index 1 $chain] 0]
     set best ""
     for {set other 0} {$other < $scan_chains} {incr other} {
         set candidates [reset_units [lindex $chains $other]]
-        if {[llength $candidates] < 2} {
+        if {$other == $index || [llength $candidates] < 3} {
             continue
         }
         foreach unit $candidates {
@@ -182,6 +195,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set donor [lreplace $donor [lsearch -exact $donor $unit] [lsearch -exact $donor $unit]]
     lset chains $other $donor
     lset chains $index [concat $chain [list $unit]]
+    incr index -1
 }
 
 set report [open $build/scan_chains.txt w]
@@ -210,7 +224,7 @@ foreach chain $chains {
     }
     for {set position 0} {$position < [llength $units_in_order] - 1} {incr position} {
         set unit [lindex $units_in_order $position]
-        if {![unit_apart $unit]} {
+        if {[llength [lindex $unit 2]] == 1 && ![unit_apart $unit]} {
             set units_in_order [concat [list $unit] [lreplace $units_in_order $position $position]]
             break
         }
