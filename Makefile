@@ -421,7 +421,7 @@ strict-antenna-fail: $(STRICT_ANTENNA_OUT)/strict_antenna.drc
 CI_MODES      := flow func mbist shift
 SIGNOFF_MODES := func mbist shift
 
-$(REPORTS)/checks_%.txt: $(FLOW)/3_1_place.odb flow/checks.tcl $(CONSTRAINTS) | $(REPORTS)
+$(REPORTS)/checks_%.txt: $(FLOW)/3_1_place.odb flow/checks.tcl flow/clock_gates.tcl $(CONSTRAINTS) | $(REPORTS)
 	STAGE=3_1_place MODE=$* SDC=constraints/$*.sdc \
 	    $(call layout,flow/checks.tcl) 2>&1 | tee $(LOGS)/checks_$*.log
 
@@ -499,10 +499,10 @@ tools-present:
 CI          := $(BUILD)/ci
 CI_STEPS    := model cases unit rtl-signoff bench-lite-clock ci-flow equivalence \
                early check-floorplan floorplan-faults strict-antenna-fail own-checks-open-fail \
-               trunk-detour-fault
+               trunk-detour-fault gate-check-fault
 CI_SIGNOFF  := lock,design,bench,coverage,mutants
 
-.PHONY: ci model cases rtl-signoff floorplan-faults bench-lite-clock trunk-detour-fault
+.PHONY: ci model cases rtl-signoff floorplan-faults bench-lite-clock trunk-detour-fault gate-check-fault
 
 model:
 	$(PYTHON) model/leros_ime_model.py --selftest
@@ -540,6 +540,15 @@ floorplan-faults:
 # The trunk rounds' guard must name the trunk that a round drew up a channel
 # in steps, and nothing where the round left the wire as it was
 TRUNK_DETOUR_CASE := tests/cases/trunk_detour
+
+# The flow checks must fail on a constraint that disables a clock gate's arc
+gate-check-fault: $(FLOW)/3_1_place.odb flow/checks.tcl flow/clock_gates.tcl
+	mkdir -p $(CI)
+	STAGE=3_1_place MODE=gate_disabled SDC=tests/cases/clock_gate_checks/gate_disabled.sdc \
+	    $(call layout,flow/checks.tcl) > $(CI)/gate_disabled.log 2>&1 || true
+	grep -q '^FAIL clock gate arc disabled: u_lane_clock_gate/u_cell' $(CI)/gate_disabled.log || \
+	    { tail -n 20 $(CI)/gate_disabled.log; echo "flow checks did not fail on the disabled gate arc"; exit 1; }
+	@echo "flow checks fail on the disabled gate arc as they must"
 
 trunk-detour-fault:
 	mkdir -p $(CI)

@@ -63,6 +63,31 @@ foreach line [split $text \n] {
 close $loose
 
 # ------------------------------------------------------------------------------
+# Clock gate enables
+# ------------------------------------------------------------------------------
+# Sign-off times every gate's enable in func. No constraint may disable an
+# arc of a gate, and in the flow and func modes every enable must be timed.
+# The mbist mode stops the engine's gates by case analysis, which leaves
+# their enables constant.
+source flow/clock_gates.tcl
+set gate_names [lmap gate [clock_gates] { gate_name $gate }]
+with_output_to_variable disabled {report_disabled_edges}
+foreach line [split $disabled \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] in $gate_names && [lindex $words 3] ne "constant"} {
+        lappend faults "clock gate arc disabled: $line"
+    }
+}
+if {$mode in {flow func}} {
+    set loose_pins [split [string trim [read [set handle [open $reports/checks_${mode}_unconstrained.txt]]]] \n][close $handle]
+    foreach name $gate_names {
+        if {"$name/GATE" in $loose_pins} {
+            lappend faults "clock gate enable $name/GATE is not timed"
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 set block [ord::get_db_block]
