@@ -60,7 +60,7 @@ synth: $(NETLIST)
 # ------------------------------------------------------------------------------
 $(FLOW)/floorplan_place.tcl: $(NETLIST) flow/floorplan.py $(FLOW_SCRIPTS)
 	$(PYTHON) flow/floorplan.py --settings flow/settings.tcl --netlist $(NETLIST) \
-	    --tcl $@ --json $(FLOW)/floorplan.json | tee $(REPORTS)/floorplan.txt
+	    --tcl $@ --json $(FLOW)/floorplan.json --taps $(FLOW)/taps.tcl | tee $(REPORTS)/floorplan.txt
 
 $(FLOW)/pins_place.tcl: $(FLOW)/floorplan_place.tcl flow/pins.py
 	$(PYTHON) flow/pins.py --settings flow/settings.tcl --netlist $(NETLIST) \
@@ -75,7 +75,7 @@ $(FLOW)/2_2_scan_swap.odb: $(FLOW)/2_1_floorplan.odb flow/scan_swap.tcl
 $(FLOW)/2_3_pins.odb: $(FLOW)/2_2_scan_swap.odb $(FLOW)/pins_place.tcl flow/pins.tcl
 	$(call layout,flow/pins.tcl) 2>&1 | tee $(LOGS)/2_3_pins.log
 
-$(FLOW)/2_4_power.odb: $(FLOW)/2_3_pins.odb flow/power.tcl flow/power_landing.tcl
+$(FLOW)/2_4_power.odb: $(FLOW)/2_3_pins.odb $(FLOW)/floorplan_place.tcl flow/power.tcl flow/power_landing.tcl
 	$(call layout,flow/power.tcl) 2>&1 | tee $(LOGS)/2_4_power.log
 
 floorplan: $(FLOW)/2_4_power.odb
@@ -89,7 +89,7 @@ $(FLOW)/3_1_place.odb: $(FLOW)/2_4_power.odb flow/place.tcl flow/macro_registers
 $(FLOW)/3_2_scan_stitch.odb: $(FLOW)/3_1_place.odb flow/scan_stitch.tcl
 	$(call layout,flow/scan_stitch.tcl) 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
 
-$(FLOW)/3_3_place_detail.odb: $(FLOW)/3_2_scan_stitch.odb flow/place_detail.tcl flow/macro_registers.tcl flow/reset_buffers.tcl
+$(FLOW)/3_3_place_detail.odb: $(FLOW)/3_2_scan_stitch.odb flow/place_detail.tcl flow/macro_registers.tcl flow/reset_buffers.tcl flow/clock_gates.tcl
 	$(call layout,flow/place_detail.tcl) 2>&1 | tee $(LOGS)/3_3_place_detail.log
 
 $(REPORTS)/place_func.rpt: $(FLOW)/3_3_place_detail.odb flow/report.tcl | $(REPORTS)
@@ -107,7 +107,7 @@ place: $(REPORTS)/place_func.rpt $(FLOW)/$(DESIGN)_placed.png
 # ------------------------------------------------------------------------------
 BACK_END_SCRIPTS := flow/open_corners.tcl flow/settings.tcl $(wildcard tools/layout_hooks.tcl)
 
-$(FLOW)/4_1_cts.odb: $(FLOW)/3_3_place_detail.odb flow/cts.tcl flow/macro_clock.tcl flow/macro_registers.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+$(FLOW)/4_1_cts.odb: $(FLOW)/3_3_place_detail.odb flow/cts.tcl flow/macro_clock.tcl flow/macro_registers.tcl flow/clock_gates.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
 	$(call layout,flow/cts.tcl) 2>&1 | tee $(LOGS)/4_1_cts.log
 
 cts: $(FLOW)/4_1_cts.odb
@@ -421,7 +421,7 @@ strict-antenna-fail: $(STRICT_ANTENNA_OUT)/strict_antenna.drc
 CI_MODES      := flow func mbist shift
 SIGNOFF_MODES := func mbist shift
 
-$(REPORTS)/checks_%.txt: $(FLOW)/3_1_place.odb flow/checks.tcl $(CONSTRAINTS) | $(REPORTS)
+$(REPORTS)/checks_%.txt: $(FLOW)/3_1_place.odb flow/checks.tcl flow/clock_gates.tcl $(CONSTRAINTS) | $(REPORTS)
 	STAGE=3_1_place MODE=$* SDC=constraints/$*.sdc \
 	    $(call layout,flow/checks.tcl) 2>&1 | tee $(LOGS)/checks_$*.log
 
@@ -499,10 +499,10 @@ tools-present:
 CI          := $(BUILD)/ci
 CI_STEPS    := model cases unit rtl-signoff bench-lite-clock ci-flow equivalence \
                early check-floorplan floorplan-faults strict-antenna-fail own-checks-open-fail \
-               trunk-detour-fault
+               trunk-detour-fault gate-check-fault
 CI_SIGNOFF  := lock,design,bench,coverage,mutants
 
-.PHONY: ci model cases rtl-signoff floorplan-faults bench-lite-clock trunk-detour-fault
+.PHONY: ci model cases rtl-signoff floorplan-faults bench-lite-clock trunk-detour-fault gate-check-fault
 
 model:
 	$(PYTHON) model/leros_ime_model.py --selftest
@@ -524,7 +524,8 @@ bench-lite-clock:
 	$(MAKE) --no-print-directory bench SIM_DIR=$(BUILD)/bench_lite_clock SIM_BENCH="$(SIM_BENCH) tb/lite_clock_checks.sv"
 
 # Each bad input with the one check that must fail on it
-FLOORPLAN_FAULTS := macro_turned:macros pin_wrong_side:pins die_too_large:outline start_over_target:utilization
+FLOORPLAN_FAULTS := macro_turned:macros pin_wrong_side:pins die_too_large:outline start_over_target:utilization \
+                    chain_end_late:scan
 
 floorplan-faults:
 	for fault in $(FLOORPLAN_FAULTS); do \
@@ -539,6 +540,15 @@ floorplan-faults:
 # The trunk rounds' guard must name the trunk that a round drew up a channel
 # in steps, and nothing where the round left the wire as it was
 TRUNK_DETOUR_CASE := tests/cases/trunk_detour
+
+# The flow checks must fail on a constraint that disables a clock gate's arc
+gate-check-fault: $(FLOW)/3_1_place.odb flow/checks.tcl flow/clock_gates.tcl
+	mkdir -p $(CI)
+	STAGE=3_1_place MODE=gate_disabled SDC=tests/cases/clock_gate_checks/gate_disabled.sdc \
+	    $(call layout,flow/checks.tcl) > $(CI)/gate_disabled.log 2>&1 || true
+	grep -q '^FAIL clock gate arc disabled: u_lane_clock_gate/u_cell' $(CI)/gate_disabled.log || \
+	    { tail -n 20 $(CI)/gate_disabled.log; echo "flow checks did not fail on the disabled gate arc"; exit 1; }
+	@echo "flow checks fail on the disabled gate arc as they must"
 
 trunk-detour-fault:
 	mkdir -p $(CI)

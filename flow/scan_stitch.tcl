@@ -16,6 +16,39 @@ proc plain {inst} {
     string map {\\ {}} [$inst getName]
 }
 
+# Registers that the tree clocks away from the mean arrival
+proc clocked_apart {inst} {
+    set name [plain $inst]
+    foreach pattern $::scan_end_exclude {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The channel registers beside the macros sit at the far ends of the tree
+# and came out up to 0.45 ns after the mean, so chain ends also keep to the
+# logic region east of the macro columns
+set logic_x 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set logic_x [expr {max($logic_x, [[$inst getBBox] xMax] + round($macro_halo * [$block getDbUnitsPerMicron]))}]
+    }
+}
+
+proc unit_apart {unit} {
+    if {[lindex $unit 0] < $::logic_x} {
+        return 1
+    }
+    foreach inst [lindex $unit 2] {
+        if {[clocked_apart $inst]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc output_net {inst} {
     set iterm [$inst findITerm Q]
     if {[$iterm getNet] eq "NULL"} {
@@ -125,25 +158,26 @@ if {[llength $chains] != $scan_chains} {
     error "made [llength $chains] chains, not $scan_chains"
 }
 
-# Every chain must be able to end on a flop with a reset. A strip of plain
-# datapath flops takes the nearest such flop from a chain that has several.
+# Every chain must be able to start and end on flops with a reset that are
+# clocked at the mean. A strip of plain datapath flops, or one in the
+# channels, takes the nearest such flops from chains that have more.
 proc reset_units {chain} {
     lmap unit $chain {
         set members [lindex $unit 2]
-        if {[llength $members] == 1 && [has_reset [lindex $members 0]]} { set unit } else continue
+        if {[llength $members] == 1 && [has_reset [lindex $members 0]] && ![unit_apart $unit]} { set unit } else continue
     }
 }
 
 for {set index 0} {$index < $scan_chains} {incr index} {
     set chain [lindex $chains $index]
-    if {[llength [reset_units $chain]] > 0} {
+    if {[llength [reset_units $chain]] >= 2} {
         continue
     }
     set last [lindex [lsort -integer -index 1 $chain] 0]
     set best ""
     for {set other 0} {$other < $scan_chains} {incr other} {
         set candidates [reset_units [lindex $chains $other]]
-        if {[llength $candidates] < 2} {
+        if {$other == $index || [llength $candidates] < 3} {
             continue
         }
         foreach unit $candidates {
@@ -161,6 +195,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set donor [lreplace $donor [lsearch -exact $donor $unit] [lsearch -exact $donor $unit]]
     lset chains $other $donor
     lset chains $index [concat $chain [list $unit]]
+    incr index -1
 }
 
 set report [open $build/scan_chains.txt w]
@@ -174,16 +209,28 @@ foreach chain $chains {
 
     # A flop without reset at the tail would leave scan_out unknown after
     # reset, so the last single flop that has one is moved to the end.
+    # Both ends time against the mean arrival on their port paths, so
+    # neither may be a register that the tree clocks late or early.
     for {set position [expr {[llength $units_in_order] - 1}]} {$position >= 0} {incr position -1} {
-        set members [lindex $units_in_order $position 2]
-        if {[llength $members] == 1 && [has_reset [lindex $members 0]]} {
-            set unit [lindex $units_in_order $position]
+        set unit [lindex $units_in_order $position]
+        set members [lindex $unit 2]
+        if {[llength $members] == 1 && [has_reset [lindex $members 0]] && ![unit_apart $unit]} {
             set units_in_order [concat [lreplace $units_in_order $position $position] [list $unit]]
             break
         }
     }
     if {$position < 0} {
         error "chain $index holds no flop with a reset to end on"
+    }
+    for {set position 0} {$position < [llength $units_in_order] - 1} {incr position} {
+        set unit [lindex $units_in_order $position]
+        if {[llength [lindex $unit 2]] == 1 && ![unit_apart $unit]} {
+            set units_in_order [concat [list $unit] [lreplace $units_in_order $position $position]]
+            break
+        }
+    }
+    if {$position == [llength $units_in_order] - 1} {
+        error "chain $index holds no flop clocked at the mean to start on"
     }
 
     set order {}

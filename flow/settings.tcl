@@ -51,6 +51,10 @@ set core_width          2616.48
 set core_height         1636.74
 set utilization         0.53
 set utilization_margin  0.005
+# At 1 a scan netlist that starts below the band shrinks the core at the
+# kept ratio until it starts at the target, and the supply trunks keep their
+# shares of the core width. The chip must then move its taps to match.
+set outline_fit         0
 # The macros block Metal1 to Metal4, so vertical wires between channels run
 # only in the die margin west of the columns and in the gap between them.
 # Both are sized for the reference stream, which feeds two channels.
@@ -163,6 +167,10 @@ set scan_chains         16
 set scan_swap           {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set scan_exclude        {u_tap/*}
 set scan_sync_first     {*/meta_q*}
+# No chain starts or ends on a register that the tree clocks away from the
+# mean: the collar read registers hang two buffers late, and the lite clock
+# divider leads by divider_lead
+set scan_end_exclude    {u_collar_*/read_q* u_clock_reset/divide_q*}
 set scan_enable_port    scan_en
 
 # ------------------------------------------------------------------------------
@@ -192,8 +200,12 @@ set clock_cluster_size  8
 set clock_max_skew      0.15
 set clock_rule          clock_trunk
 set clock_rule_scale    *2
-set clock_gate_cells    {sg13g2_slgcp_* sg13g2_lgcp_* sg13g2_mux2_*}
+set clock_gate_cells    {sg13g2_slgcp_* sg13g2_lgcp_*}
+# Only the test clock multiplexer sits on a clock net, and it passes the
+# clock as a gate does
+set clock_mux_cells     {sg13g2_mux2_*}
 set lite_clock_buffer   u_clock_reset/u_lite_buf
+set gate_split_buffer   sg13g2_buf_4
 # At the DC limits a doubled trunk carries 0.8 mA on Metal2 to Metal5 and
 # 0.32 mA on Metal1, and a cut 0.4 mA, so a layer change needs two cuts on
 # Via2 to Via4 and one on Via1
