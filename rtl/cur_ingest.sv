@@ -8,6 +8,7 @@ module cur_ingest
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [63:0]           cur_tdata,
   input  logic                  cur_tvalid,
@@ -66,18 +67,30 @@ module cur_ingest
   logic [4:0]            beat_q;
   logic [MB_COUNT_W-1:0] mb_q;
   logic                  last_beat;
+  logic                  mb_clk;
 
   assign last_beat = beat_q == 5'd31;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_q <= '0;
-      mb_q   <= '0;
     end else if (taken) begin
       beat_q <= beat_q + 5'd1;
-      if (last_beat) begin
-        mb_q <= mb_q + 1'b1;
-      end
+    end
+  end
+
+  clock_gate u_mb_count_clock_gate (
+    .clk         (clk),
+    .enable      (taken & last_beat),
+    .test_enable (scan_en),
+    .gated_clk   (mb_clk)
+  );
+
+  always_ff @(posedge mb_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mb_q <= '0;
+    end else begin
+      mb_q <= mb_q + 1'b1;
     end
   end
 
@@ -126,13 +139,21 @@ module cur_ingest
   // arrives early is not known yet.
   logic [15:0] frame_mark_q;
   logic        framing_error;
+  logic        frame_mark_clk;
 
   assign framing_error = taken & ((last_q != last_beat) | (user_q & (beat_q != 5'd0)));
 
-  always_ff @(posedge clk) begin
-    if (taken && beat_q == 5'd0) begin
-      frame_mark_q[mb_q[3:0]] <= user_q;
-    end
+  // The gate opens on the first beat of a macroblock, and the slot decode
+  // stays inside
+  clock_gate u_frame_mark_clock_gate (
+    .clk         (clk),
+    .enable      (taken & (beat_q == 5'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (frame_mark_clk)
+  );
+
+  always_ff @(posedge frame_mark_clk) begin
+    frame_mark_q[mb_q[3:0]] <= user_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

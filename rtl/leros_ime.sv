@@ -137,6 +137,7 @@ module leros_ime
   axil_regs u_axil_regs (
     .lite_clk      (lite_clk),
     .lite_rst_n    (lite_rst_n),
+    .scan_en       (scan_en),
     .axil_awaddr   (axil_awaddr),
     .axil_awvalid  (axil_awvalid),
     .axil_awready  (axil_awready),
@@ -950,6 +951,7 @@ module leros_ime
   cur_ingest u_cur_ingest (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .cur_tdata         (cur_tdata),
     .cur_tvalid        (cur_tvalid),
     .cur_tready        (cur_tready),
@@ -969,6 +971,7 @@ module leros_ime
   ref_ingest u_ref_ingest (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .ref_tdata         (ref_tdata),
     .ref_tvalid        (ref_tvalid),
     .ref_tready        (ref_tready),
@@ -1099,14 +1102,17 @@ module leros_ime
   // Lane j takes window bytes j to j + 15
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     sad_lane u_lane (
-      .clk           (lane_clk),
-      .window_row    (window_row[j*PIXEL_W +: 16*PIXEL_W]),
-      .current_row   (current_row),
-      .block_first   (block_first),
-      .block_lower   (block_lower),
-      .combine       (combine),
-      .combine_whole (combine_whole),
-      .raw_sad       (lane_raw_sad[j*PARTS*SAD_W +: PARTS*SAD_W])
+      .clk                 (clk),
+      .lane_clk            (lane_clk),
+      .engine_clock_enable (engine_clock_enable),
+      .scan_en             (scan_en),
+      .window_row          (window_row[j*PIXEL_W +: 16*PIXEL_W]),
+      .current_row         (current_row),
+      .block_first         (block_first),
+      .block_lower         (block_lower),
+      .combine             (combine),
+      .combine_whole       (combine_whole),
+      .raw_sad             (lane_raw_sad[j*PARTS*SAD_W +: PARTS*SAD_W])
     );
   end
 

@@ -8,6 +8,7 @@ module ref_ingest
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic [63:0]        ref_tdata,
   input  logic               ref_tvalid,
@@ -66,18 +67,30 @@ module ref_ingest
   logic [5:0]         beat_q;
   logic [STRIP_W-1:0] strip_q;
   logic               last_beat;
+  logic               strip_clk;
 
   assign last_beat = beat_q == 6'd63;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_q  <= '0;
-      strip_q <= '0;
+      beat_q <= '0;
     end else if (taken) begin
       beat_q <= beat_q + 6'd1;
-      if (last_beat) begin
-        strip_q <= strip_q + 1'b1;
-      end
+    end
+  end
+
+  clock_gate u_strip_count_clock_gate (
+    .clk         (clk),
+    .enable      (taken & last_beat),
+    .test_enable (scan_en),
+    .gated_clk   (strip_clk)
+  );
+
+  always_ff @(posedge strip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strip_q <= '0;
+    end else begin
+      strip_q <= strip_q + 1'b1;
     end
   end
 
@@ -135,6 +148,7 @@ module ref_ingest
   logic [3:0]  slot_right;
   logic        framing_error;
   logic        mark_error;
+  logic        frame_mark_clk;
 
   assign slot_left   = search_strip[3:0];
   assign slot_middle = search_strip[3:0] + 4'd1;
@@ -145,10 +159,17 @@ module ref_ingest
                        | frame_mark_q[slot_middle]
                        | frame_mark_q[slot_right];
 
-  always_ff @(posedge clk) begin
-    if (taken && beat_q == 6'd0) begin
-      frame_mark_q[strip_q[3:0]] <= user_q;
-    end
+  // The gate opens on the first beat of a strip, and the slot decode stays
+  // inside
+  clock_gate u_frame_mark_clock_gate (
+    .clk         (clk),
+    .enable      (taken & (beat_q == 6'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (frame_mark_clk)
+  );
+
+  always_ff @(posedge frame_mark_clk) begin
+    frame_mark_q[strip_q[3:0]] <= user_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
