@@ -12,6 +12,7 @@ module stream_ingest_tb;
 
   logic clk;
   logic rst_n;
+  logic scan_en;
   logic hold_next;
 
   int errors;
@@ -76,6 +77,7 @@ module stream_ingest_tb;
   cur_ingest u_cur (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cur_tdata         (cur_tdata),
     .cur_tvalid        (cur_tvalid),
     .cur_tready        (cur_tready),
@@ -95,6 +97,7 @@ module stream_ingest_tb;
   ref_ingest u_ref (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .ref_tdata         (ref_tdata),
     .ref_tvalid        (ref_tvalid),
     .ref_tready        (ref_tready),
@@ -125,6 +128,7 @@ module stream_ingest_tb;
   int  ref_bad_user;
   bit  sources_on;
   bit  hold_seen;
+  bit  scan_seen;
   int  cur_after_hold;
   int  ref_after_hold;
 
@@ -268,7 +272,7 @@ module stream_ingest_tb;
       if (cur_tready !== 1'b0 || ref_tready !== 1'b0) begin
         check(1'b0, "ready high in reset or in the first cycle after it");
       end
-    end else if ($time > 0 && !hold_seen) begin
+    end else if ($time > 0 && !hold_seen && !scan_seen) begin
       if ((cur_taken + 1) / 32 <= int'(search_mb_before) + 15 && cur_tready !== 1'b1) begin
         check(1'b0, $sformatf("cur_tready low with room, beat %0d, search at %0d", cur_taken, search_mb_before));
       end
@@ -312,6 +316,8 @@ module stream_ingest_tb;
     int cur_start;
     int ref_start;
     int cycle_start;
+    int scan_mb;
+    int scan_strips;
 
     errors                = 0;
     checks                = 0;
@@ -320,6 +326,8 @@ module stream_ingest_tb;
     cycle                 = 0;
     hold_next             = 1'b0;
     hold_seen             = 1'b0;
+    scan_en               = 1'b0;
+    scan_seen             = 1'b0;
     sources_on            = 1'b0;
     cur_rate              = 100;
     ref_rate              = 100;
@@ -442,6 +450,59 @@ module stream_ingest_tb;
     settle(300);
     check(cur_written == cur_taken && ref_written == ref_taken, "beats lost after the hold");
     check(cur_taken > 200 && ref_taken > 200, "streams did not restart after the hold");
+
+    // Scan shift: scan_en opens the counter and frame-mark gates with no beat
+    // taken, so each counter moves once a cycle
+    search_rate = 0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    scan_seen    = 1'b1;
+    scan_mb      = mb_written;
+    scan_strips  = strips_written;
+    scan_en      = 1'b1;
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    scan_en = 1'b0;
+    check(mb_written == MB_COUNT_W'(scan_mb + 10),
+          $sformatf("mb_written moved from %0d to %0d in 10 shift cycles", scan_mb, mb_written));
+    check(strips_written == STRIP_W'(scan_strips + 10),
+          $sformatf("strips_written moved from %0d to %0d in 10 shift cycles", scan_strips, strips_written));
+
+    // Capture with scan_en low: the gates follow the taken beats again, and
+    // with no beat offered nothing moves
+    scan_mb     = mb_written;
+    scan_strips = strips_written;
+    repeat (40) @(posedge clk);
+    check(mb_written == scan_mb && strips_written == scan_strips,
+          $sformatf("counters moved with no beat taken: %0d to %0d, %0d to %0d",
+                    scan_mb, mb_written, scan_strips, strips_written));
+
+    // A core reset clears the counters while their gates are shut
+    core_reset();
+    check(mb_written == 0 && strips_written == 0,
+          $sformatf("counters %0d and %0d after a reset with the gates shut", mb_written, strips_written));
+    scan_seen = 1'b0;
+
+    // Streams and frame marks after the reset
+    sources_on  = 1'b1;
+    search_rate = 100;
+    wait (mb_written >= 3 && strips_written >= 5);
+    search_rate = 0;
+    @(negedge clk);
+    cur_check_valid       = 1'b1;
+    cur_check_frame_start = search_mb == 0;
+    ref_check_valid       = 1'b1;
+    ref_check_frame_start = search_strip == 0;
+    @(negedge clk);
+    cur_check_valid = 1'b0;
+    ref_check_valid = 1'b0;
+    @(negedge clk);
+    check(cur_err === 1'b0 && ref_err === 1'b0, "frame marks disagree with the search after the scan reset");
+    search_rate = 100;
+    settle(400);
+    check(cur_written == cur_taken && ref_written == ref_taken, "beats lost after the scan test");
+    check(cur_taken > 300 && ref_taken > 300,
+          $sformatf("streams did not restart after the scan test: %0d and %0d beats", cur_taken, ref_taken));
 
     $display("%0d checks, %0d current and %0d reference beats in the last part", checks, cur_taken, ref_taken);
     if (errors == 0) begin
