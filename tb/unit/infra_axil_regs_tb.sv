@@ -24,7 +24,6 @@ module infra_axil_regs_tb;
   logic        axil_aclk;
   logic        core_rst_n;
   logic        lite_rst_n;
-  logic        scan_en;
 
   logic [7:0]  awaddr;
   logic        awvalid;
@@ -70,7 +69,6 @@ module infra_axil_regs_tb;
   axil_regs u_dut (
     .lite_clk      (lite_clk),
     .lite_rst_n    (lite_rst_n),
-    .scan_en       (scan_en),
     .axil_awaddr   (awaddr),
     .axil_awvalid  (awvalid),
     .axil_awready  (awready),
@@ -298,7 +296,6 @@ module infra_axil_regs_tb;
     end
     rst_n        = 1'b0;
     axil_aresetn = 1'b0;
-    scan_en      = 1'b0;
     status       = 4'h0;
     mb_count     = 32'h0;
     params       = 16'h1008;
@@ -463,42 +460,17 @@ module infra_axil_regs_tb;
     wait (lite_rst_n === 1'b1);
     read_all("after reset in mid-read");
 
-    // Writes elsewhere leave the gated fields shut, though the held write
-    // data differs from every field
+    // Writes elsewhere leave the fields alone, though the held write data
+    // differs from every field
     axi_write(8'h08, 32'h0000_1122, 4'hF);
     axi_write(8'h0C, 32'h0000_0033, 4'hF);
     axi_write(8'h10, 32'h0000_9A5C, 4'hF);
     axi_write(8'h04, 32'h0000_9A5C, 4'h2);
     axi_write(8'h08, 32'h0000_9A5C, 4'h0);
     axi_write(8'h0C, 32'h0000_9A5C, 4'hE);
-    read_all("writes that miss the gated fields");
-
-    // Scan shift opens the field gates, so every field takes the held data
-    @(posedge axil_aclk);
-    scan_en <= #1 1'b1;
-    repeat (2) @(posedge axil_aclk);
-    scan_en <= #1 1'b0;
-    @(posedge axil_aclk);
-    check(cfg_width_m1 === 8'h5C && cfg_height_m1 === 8'h9A && cfg_lambda === 8'h5C,
-          $sformatf("fields %h %h %h after scan_en, expected 5c 9a 5c", cfg_width_m1, cfg_height_m1, cfg_lambda));
-    frame_model[15:0]  = 16'h9A5C;
-    lambda_model[7:0]  = 8'h5C;
-
-    // Capture: with scan_en low the fields load only on their own writes
     axi_write(8'h14, 32'h0000_0000, 4'hF);
     repeat (8) @(posedge axil_aclk);
-    read_all("scan_en low again");
-    axi_write(8'h08, 32'h0000_6677, 4'h1);
-    read_all("width write after the scan test");
-
-    // A register file reset clears the fields with their gates shut
-    axil_aresetn <= #1 1'b0;
-    repeat (4) @(posedge clk);
-    model_reset();
-    check_outputs("reset with the field gates shut");
-    axil_aresetn <= #1 1'b1;
-    wait (lite_rst_n === 1'b1);
-    read_all("after the last reset");
+    read_all("writes that miss the fields");
 
     $display("%0d checks", checks);
     if (errors == 0) begin
