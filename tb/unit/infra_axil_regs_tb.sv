@@ -460,6 +460,18 @@ module infra_axil_regs_tb;
     wait (lite_rst_n === 1'b1);
     read_all("after reset in mid-read");
 
+    // Writes elsewhere leave the fields alone, though the held write data
+    // differs from every field
+    axi_write(8'h08, 32'h0000_1122, 4'hF);
+    axi_write(8'h0C, 32'h0000_0033, 4'hF);
+    axi_write(8'h10, 32'h0000_9A5C, 4'hF);
+    axi_write(8'h04, 32'h0000_9A5C, 4'h2);
+    axi_write(8'h08, 32'h0000_9A5C, 4'h0);
+    axi_write(8'h0C, 32'h0000_9A5C, 4'hE);
+    axi_write(8'h14, 32'h0000_0000, 4'hF);
+    repeat (8) @(posedge axil_aclk);
+    read_all("writes that miss the fields");
+
     $display("%0d checks", checks);
     if (errors == 0) begin
       $display("BENCH PASS");
