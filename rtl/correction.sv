@@ -6,6 +6,7 @@
 module correction (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         load_valid,
   output logic         load_ready,
@@ -138,7 +139,39 @@ module correction (
   assign start       = (state == WAIT) & (fv_take | ~left_avail);
   assign finish      = step[13];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Work gates
+  // The gates open on the hand-over request, not on the final vectors, which
+  // are accepted only once the state waits for them. They close when the
+  // state is back in idle, and every register behind them has settled by then.
+  logic clock_enable;
+  logic control_clk;
+  logic bounds_clk;
+  logic recost_clk;
+
+  assign clock_enable = load_valid | (state != IDLE);
+
+  clock_gate u_control_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  clock_gate u_bounds_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bounds_clk)
+  );
+
+  clock_gate u_recost_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (recost_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
     end else begin
@@ -154,7 +187,7 @@ module correction (
   end
 
   // One-hot run step
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
     end else begin
@@ -163,7 +196,7 @@ module correction (
   end
 
   // Final-vector request
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       fv_wanted <= 1'b0;
     end else begin
@@ -172,15 +205,23 @@ module correction (
   end
 
   // Handshake flags
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      busy      <= 1'b0;
+    end else begin
+      res_valid <= finish | (res_valid & ~res_ready);
+      busy      <= (state == IDLE) ? load_accept : ~((state == DONE) & res_ready);
+    end
+  end
+
+  // load_ready stays on the free-running clock, because it must rise in the
+  // first cycle after reset while the gates are still closed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_ready <= 1'b0;
-      res_valid  <= 1'b0;
-      busy       <= 1'b0;
     end else begin
       load_ready <= ((state == IDLE) & ~load_accept) | ((state == DONE) & res_ready);
-      res_valid  <= finish | (res_valid & ~res_ready);
-      busy       <= (state == IDLE) ? load_accept : ~((state == DONE) & res_ready);
     end
   end
 
@@ -205,34 +246,61 @@ module correction (
   logic                  above_intra;
   logic                  above_right_intra;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Load gates
+  logic context_clk;
+
+  clock_gate u_context_clock_gate (
+    .clk         (clk),
+    .enable      (load_accept),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       left_avail <= 1'b0;
-    end else if (load_accept) begin
+    end else begin
       left_avail <= load_left_avail;
     end
   end
 
-  // Load capture
-  always_ff @(posedge clk) begin
-    if (load_accept) begin
-      raw_sad           <= load_raw_sad;
-      candidate         <= load_vector;
-      mb_x              <= load_mb_x;
-      mb_y              <= load_mb_y;
-      mb_frame          <= load_frame;
-      lambda            <= load_lambda;
-      above_avail       <= load_above_avail;
-      above_left_avail  <= load_above_left_avail;
-      above_right_avail <= load_above_right_avail;
-      above_left_br     <= load_above_left[39:20];
-      above_left_intra  <= load_above_left[40];
-      above_bl          <= load_above[19:0];
-      above_br          <= load_above[39:20];
-      above_intra       <= load_above[40];
-      above_right_bl    <= load_above_right[19:0];
-      above_right_intra <= load_above_right[40];
+  always_ff @(posedge context_clk) begin
+    mb_x              <= load_mb_x;
+    mb_y              <= load_mb_y;
+    mb_frame          <= load_frame;
+    lambda            <= load_lambda;
+    above_avail       <= load_above_avail;
+    above_left_avail  <= load_above_left_avail;
+    above_right_avail <= load_above_right_avail;
+    above_left_br     <= load_above_left[39:20];
+    above_left_intra  <= load_above_left[40];
+    above_bl          <= load_above[19:0];
+    above_br          <= load_above[39:20];
+    above_intra       <= load_above[40];
+    above_right_bl    <= load_above_right[19:0];
+    above_right_intra <= load_above_right[40];
+  end
+
+  // Candidates in three gated groups of three partitions
+  for (genvar g = 0; g < 3; g++) begin : g_candidates
+    logic                  candidates_clk;
+    logic [2:0][3:0][15:0] group_raw_sad;
+    logic [2:0][3:0][9:0]  group_vector;
+
+    clock_gate u_candidates_clock_gate (
+      .clk         (clk),
+      .enable      (load_accept),
+      .test_enable (scan_en),
+      .gated_clk   (candidates_clk)
+    );
+
+    always_ff @(posedge candidates_clk) begin
+      group_raw_sad <= load_raw_sad[192*g +: 192];
+      group_vector  <= load_vector[120*g +: 120];
     end
+
+    assign raw_sad[3*g +: 3]   = group_raw_sad;
+    assign candidate[3*g +: 3] = group_vector;
   end
 
   // =========================================================================
@@ -279,7 +347,7 @@ module correction (
   logic [1:0][1:0][9:0] inner_low;
   logic [1:0][1:0][9:0] inner_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bounds_clk) begin
     for (int k = 0; k < 2; k++) begin
       whole_low[k]    <= pair_low(above_ref0, above_bl_seen[k], outer_c_ref0, outer_c[k]);
       whole_high[k]   <= pair_high(above_ref0, above_bl_seen[k], outer_c_ref0, outer_c[k]);
@@ -308,7 +376,9 @@ module correction (
 
   // The final vectors are registered as they arrive, and the clamps to the
   // bounds are formed from these registers in the issue stage. The captures
-  // run in every waiting cycle, so fv_take stays off the data path.
+  // run in every waiting cycle, so fv_take stays off the data path. These
+  // registers sit at the east pins and stay on the free-running clock with
+  // their multiplexer, to keep the input budget free of gate insertion delay.
   logic [1:0][9:0] arrival_tr;
   logic [1:0][9:0] arrival_br;
   logic            arrival_intra;
@@ -347,7 +417,7 @@ module correction (
   assign issue[8] = step[10];
 
   // Partition tags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_tag  <= '0;
       stage3_tag  <= '0;
@@ -419,7 +489,7 @@ module correction (
 
   logic [3:0][1:0][10:0] stage1_difference;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge recost_clk) begin
     for (int r = 0; r < 4; r++) begin
       for (int k = 0; k < 2; k++) begin
         stage1_difference[r][k] <= 11'(signed'(quarter(issue_candidate[r][5*k +: 5])))
@@ -453,7 +523,7 @@ module correction (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge recost_clk) begin
     for (int r = 0; r < 4; r++) begin
       vector_cost[r] <= 14'(lambda) * 14'(length_sum[r]);
     end
@@ -468,7 +538,7 @@ module correction (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge recost_clk) begin
     stage3_sad <= stage2_sad;
   end
 
@@ -522,14 +592,28 @@ module correction (
     end
   end
 
+  // Chosen vector of each partition, written in its stage 3 cycle
+  for (genvar p = 0; p < 9; p++) begin : g_chosen
+    logic       chosen_clk;
+    logic [9:0] vector;
+
+    clock_gate u_chosen_clock_gate (
+      .clk         (clk),
+      .enable      (stage3_tag[p]),
+      .test_enable (scan_en),
+      .gated_clk   (chosen_clk)
+    );
+
+    always_ff @(posedge chosen_clk) begin
+      vector <= winner_vector;
+    end
+
+    assign chosen_vector[p] = vector;
+  end
+
   logic [16:0] settled_cost;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 9; p++) begin
-      if (stage3_tag[p]) begin
-        chosen_vector[p] <= winner_vector;
-      end
-    end
+  always_ff @(posedge control_clk) begin
     settled_cost <= winner_cost;
   end
 
@@ -558,19 +642,29 @@ module correction (
     mode_next = mode_base + 18'(settled_cost);
   end
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      if (mode_settled[m]) begin
-        mode_cost[m] <= mode_next;
-      end
+  for (genvar m = 0; m < 4; m++) begin : g_mode
+    logic        mode_clk;
+    logic [17:0] cost;
+
+    clock_gate u_mode_clock_gate (
+      .clk         (clk),
+      .enable      (mode_settled[m]),
+      .test_enable (scan_en),
+      .gated_clk   (mode_clk)
+    );
+
+    always_ff @(posedge mode_clk) begin
+      cost <= mode_next;
     end
+
+    assign mode_cost[m] = cost;
   end
 
   // Best of modes 0 to 2
   logic [1:0]  best_mode;
   logic [17:0] best_cost;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (mode_cost[0] <= mode_cost[1] && mode_cost[0] <= mode_cost[2]) begin
       best_mode <= 2'd0;
       best_cost <= mode_cost[0];
@@ -607,12 +701,19 @@ module correction (
   end
 
   // Result register
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      result_mode   <= final_mode;
-      result_vector <= final_vector;
-      result_cost   <= (final_mode == 2'd3) ? mode_next : best_cost;
-    end
+  logic result_clk;
+
+  clock_gate u_result_clock_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_mode   <= final_mode;
+    result_vector <= final_vector;
+    result_cost   <= (final_mode == 2'd3) ? mode_next : best_cost;
   end
 
   // Result word

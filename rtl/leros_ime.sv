@@ -1023,6 +1023,7 @@ module leros_ime
   search_ctrl u_search_ctrl (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .cfg_enable        (cfg_enable),
     .cfg_width_m1      (cfg_width_m1),
     .cfg_height_m1     (cfg_height_m1),
@@ -1167,6 +1168,7 @@ module leros_ime
   correction u_correction (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
     .load_valid             (load_valid),
     .load_ready             (load_ready),
     .load_raw_sad           (entry_raw_sad),
@@ -1198,6 +1200,7 @@ module leros_ime
   nv_row u_nv_row (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .fv_data          (fv_data),
     .fv_valid         (fv_valid),
     .fv_ready         (fv_ready),

@@ -8,6 +8,7 @@ module nv_row
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [63:0]           fv_data,
   input  logic                  fv_valid,
@@ -31,7 +32,6 @@ module nv_row
   output logic [63:0]           nv_a_din
 );
 
-  localparam int PENDING  = 2;
   localparam int AWAITING = 4;
 
   typedef struct packed {
@@ -58,12 +58,13 @@ module nv_row
 
   // Position of each macroblock between its load into the correction and
   // its result transfer
-  position_t  pending_q [PENDING];
+  position_t  pending_head_q;
+  position_t  pending_second_q;
   logic [1:0] pending_count_q;
   logic [1:0] pending_count_next;
   position_t  pending_head;
 
-  assign pending_head       = pending_q[0];
+  assign pending_head       = pending_head_q;
   assign pending_count_next = pending_count_q + 2'(load_fire) - 2'(result_taken_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,13 +75,36 @@ module nv_row
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_taken_q) begin
-      pending_q[0] <= pending_q[1];
-    end
-    if (load_fire) begin
-      pending_q[1'(pending_count_q - 2'(result_taken_q))] <= '{column: load_column, row_end: load_row_end};
-    end
+  // Each entry has its own gate. The head takes the second entry when a
+  // result leaves, unless the load writes the head in the same cycle.
+  logic      pending_slot;
+  logic      head_clk;
+  logic      second_clk;
+  position_t loaded;
+
+  assign pending_slot = 1'(pending_count_q - 2'(result_taken_q));
+  assign loaded       = '{column: load_column, row_end: load_row_end};
+
+  clock_gate u_pending_head_clock_gate (
+    .clk         (clk),
+    .enable      (result_taken_q | (load_fire & ~pending_slot)),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_pending_second_clock_gate (
+    .clk         (clk),
+    .enable      (load_fire & pending_slot),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    pending_head_q <= (load_fire & ~pending_slot) ? loaded : pending_second_q;
+  end
+
+  always_ff @(posedge second_clk) begin
+    pending_second_q <= loaded;
   end
 
   // ---------------------------------------------------------------------------
@@ -180,25 +204,61 @@ module nv_row
   // The fv count follows the entry write a cycle late, off the fv_valid path.
   // The result count carries into its upper half from a registered flag, to
   // keep the increment short.
-  logic        count_low_full_q;
+  logic        fv_count_clk;
+  logic        count_low_clk;
+  logic        count_high_clk;
+  logic [15:0] count_low_q;
+  logic [15:0] count_high_q;
   logic [15:0] count_low_next;
+  logic        count_low_full_q;
 
-  assign count_low_next = mb_count[15:0] + 16'(result_taken_q);
+  assign count_low_next = count_low_q + 16'd1;
+  assign mb_count       = {count_high_q, count_low_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_fv_count_clock_gate (
+    .clk         (clk),
+    .enable      (nv_a_en),
+    .test_enable (scan_en),
+    .gated_clk   (fv_count_clk)
+  );
+
+  always_ff @(posedge fv_count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fv_count         <= '0;
-      mb_count         <= '0;
+      fv_count <= '0;
+    end else begin
+      fv_count <= fv_count + 1'b1;
+    end
+  end
+
+  clock_gate u_count_low_clock_gate (
+    .clk         (clk),
+    .enable      (result_taken_q),
+    .test_enable (scan_en),
+    .gated_clk   (count_low_clk)
+  );
+
+  always_ff @(posedge count_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_low_q      <= '0;
       count_low_full_q <= 1'b0;
     end else begin
-      if (nv_a_en) begin
-        fv_count <= fv_count + 1'b1;
-      end
-      mb_count[15:0]   <= count_low_next;
+      count_low_q      <= count_low_next;
       count_low_full_q <= &count_low_next;
-      if (result_taken_q && count_low_full_q) begin
-        mb_count[31:16] <= mb_count[31:16] + 16'd1;
-      end
+    end
+  end
+
+  clock_gate u_count_high_clock_gate (
+    .clk         (clk),
+    .enable      (result_taken_q & count_low_full_q),
+    .test_enable (scan_en),
+    .gated_clk   (count_high_clk)
+  );
+
+  always_ff @(posedge count_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_high_q <= '0;
+    end else begin
+      count_high_q <= count_high_q + 16'd1;
     end
   end
 

@@ -8,6 +8,7 @@ module search_ctrl
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        cfg_enable,
   input  logic [7:0]                  cfg_width_m1,
@@ -103,6 +104,36 @@ module search_ctrl
   logic [7:0]            height_m1_q;
   logic [7:0]            lambda_q;
 
+  logic at_row_end;
+  logic at_last_row;
+  logic config_take;
+  logic config_clk;
+
+  assign at_row_end  = column_q == width_m1_q;
+  assign at_last_row = row_q == height_m1_q;
+  assign config_take = start & frame_first_q;
+
+  // Configuration copy
+  clock_gate u_config_clock_gate (
+    .clk         (clk),
+    .enable      (config_take),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width_m1_q  <= '0;
+      height_m1_q <= '0;
+      lambda_q    <= '0;
+    end else begin
+      width_m1_q  <= cfg_width_m1;
+      height_m1_q <= cfg_height_m1;
+      lambda_q    <= cfg_lambda;
+    end
+  end
+
+  // Position counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       number_q      <= '0;
@@ -111,39 +142,25 @@ module search_ctrl
       row_q         <= '0;
       frame_first_q <= 1'b1;
       frame_q       <= '0;
-      width_m1_q    <= '0;
-      height_m1_q   <= '0;
-      lambda_q      <= '0;
-    end else begin
-      if (start && frame_first_q) begin
-        width_m1_q  <= cfg_width_m1;
-        height_m1_q <= cfg_height_m1;
-        lambda_q    <= cfg_lambda;
-      end
-      if (load_fire) begin
-        number_q      <= number_q + 1'b1;
-        frame_first_q <= 1'b0;
-        if (column_q == width_m1_q) begin
-          column_q <= '0;
-          strip_q  <= strip_q + STRIP_W'(3);
-          if (row_q == height_m1_q) begin
-            row_q         <= '0;
-            frame_first_q <= 1'b1;
-            frame_q       <= frame_q + 1'b1;
-          end else begin
-            row_q <= row_q + 1'b1;
-          end
+    end else if (load_fire) begin
+      number_q      <= number_q + 1'b1;
+      frame_first_q <= at_row_end & at_last_row;
+      if (at_row_end) begin
+        column_q <= '0;
+        strip_q  <= strip_q + STRIP_W'(3);
+        if (at_last_row) begin
+          row_q   <= '0;
+          frame_q <= frame_q + 1'b1;
         end else begin
-          column_q <= column_q + 1'b1;
-          strip_q  <= strip_q + 1'b1;
+          row_q <= row_q + 1'b1;
         end
+      end else begin
+        column_q <= column_q + 1'b1;
+        strip_q  <= strip_q + 1'b1;
       end
     end
   end
 
-  logic at_row_end;
-
-  assign at_row_end   = column_q == width_m1_q;
   assign search_mb    = number_q;
   assign search_strip = strip_q;
   assign mb_x         = column_q;
@@ -264,29 +281,54 @@ module search_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_row_q <= '0;
-      group_q     <= '0;
-      group_dx_q  <= LANE_DX_W'(DX_MIN);
-      dy_q        <= DY_W'(DY_MIN);
-      top_row_q   <= 5'(8 + DY_MIN);
     end else if (start) begin
       issue_row_q <= '0;
-      group_q     <= '0;
-      group_dx_q  <= LANE_DX_W'(DX_MIN);
-      dy_q        <= DY_W'(DY_MIN);
-      top_row_q   <= 5'(8 + DY_MIN);
     end else if (issuing) begin
       issue_row_q <= issue_row_q + 4'd1;
-      if (group_end) begin
-        if (row_last_group) begin
-          group_q    <= '0;
-          group_dx_q <= LANE_DX_W'(DX_MIN);
-          dy_q       <= dy_q + 1'b1;
-          top_row_q  <= top_row_q + 5'd1;
-        end else begin
-          group_q    <= group_q + 1'b1;
-          group_dx_q <= group_dx_q + LANE_DX_W'(LANES);
-        end
-      end
+    end
+  end
+
+  // Group and candidate row counters
+  logic group_clk;
+  logic candidate_row_clk;
+
+  clock_gate u_group_clock_gate (
+    .clk         (clk),
+    .enable      (start | (issuing & group_end)),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_q    <= '0;
+      group_dx_q <= LANE_DX_W'(DX_MIN);
+    end else if (start || row_last_group) begin
+      group_q    <= '0;
+      group_dx_q <= LANE_DX_W'(DX_MIN);
+    end else begin
+      group_q    <= group_q + 1'b1;
+      group_dx_q <= group_dx_q + LANE_DX_W'(LANES);
+    end
+  end
+
+  clock_gate u_candidate_row_clock_gate (
+    .clk         (clk),
+    .enable      (start | (issuing & group_end & row_last_group)),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_row_clk)
+  );
+
+  always_ff @(posedge candidate_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dy_q      <= DY_W'(DY_MIN);
+      top_row_q <= 5'(8 + DY_MIN);
+    end else if (start) begin
+      dy_q      <= DY_W'(DY_MIN);
+      top_row_q <= 5'(8 + DY_MIN);
+    end else begin
+      dy_q      <= dy_q + 1'b1;
+      top_row_q <= top_row_q + 5'd1;
     end
   end
 
@@ -415,13 +457,20 @@ module search_ctrl
   logic                        ending_first_q;
   logic                        ending_last_q;
 
-  always_ff @(posedge clk) begin
-    if (issuing && group_end) begin
-      ending_dx_q    <= group_dx_q;
-      ending_dy_q    <= dy_q;
-      ending_first_q <= (group_q == '0) & (dy_q == DY_W'(DY_MIN));
-      ending_last_q  <= row_last_group & (dy_q == DY_W'(DY_MAX));
-    end
+  logic ending_clk;
+
+  clock_gate u_ending_clock_gate (
+    .clk         (clk),
+    .enable      (issuing & group_end),
+    .test_enable (scan_en),
+    .gated_clk   (ending_clk)
+  );
+
+  always_ff @(posedge ending_clk) begin
+    ending_dx_q    <= group_dx_q;
+    ending_dy_q    <= dy_q;
+    ending_first_q <= (group_q == '0) & (dy_q == DY_W'(DY_MIN));
+    ending_last_q  <= row_last_group & (dy_q == DY_W'(DY_MAX));
   end
 
   logic                        drain_begin;
@@ -517,7 +566,7 @@ module search_ctrl
   logic [2:0]         nv_slot_q [3];
   logic               nv_fetch_q [3];
   logic [ENTRY_W-1:0] nv_capture_q;
-  logic [ENTRY_W-1:0] neighbour_q [3];
+  logic [ENTRY_W-1:0] neighbour [3];
   logic [2:0]         nv_slot;
   logic               nv_fetch;
   logic [7:0]         nv_column;
@@ -573,15 +622,29 @@ module search_ctrl
     nv_fetch_q[1] <= nv_fetch_q[0];
     nv_fetch_q[2] <= nv_fetch_q[1];
     nv_capture_q  <= nv_b_dout;
-    for (int k = 0; k < 3; k++) begin
-      if (nv_slot_q[2][k]) begin
-        neighbour_q[k] <= nv_fetch_q[2] ? nv_capture_q : '0;
-      end
-    end
   end
 
-  assign above_left  = neighbour_q[0];
-  assign above       = neighbour_q[1];
-  assign above_right = neighbour_q[2];
+  // Neighbour entries, one gate each
+  for (genvar k = 0; k < 3; k++) begin : g_neighbour
+    logic               neighbour_clk;
+    logic [ENTRY_W-1:0] entry_q;
+
+    clock_gate u_neighbour_clock_gate (
+      .clk         (clk),
+      .enable      (nv_slot_q[2][k]),
+      .test_enable (scan_en),
+      .gated_clk   (neighbour_clk)
+    );
+
+    always_ff @(posedge neighbour_clk) begin
+      entry_q <= nv_fetch_q[2] ? nv_capture_q : '0;
+    end
+
+    assign neighbour[k] = entry_q;
+  end
+
+  assign above_left  = neighbour[0];
+  assign above       = neighbour[1];
+  assign above_right = neighbour[2];
 
 endmodule
