@@ -18,6 +18,7 @@ module correction_tb;
 
   logic clk = 1'b0;
   logic rst_n;
+  logic scan_en = 1'b0;
 
   always #3.75 clk = ~clk;
 
@@ -50,6 +51,7 @@ module correction_tb;
   correction dut (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .load_valid             (load_valid),
     .load_ready             (load_ready),
     .load_raw_sad           (load_raw_sad),
