@@ -63,14 +63,14 @@ applied to a copy of the tree and the bench is run there::
 With the enable tied high the bench fails on the first idle edge::
 
     ERROR reset cycle 3: work gates 111, expected closed (load_valid 0, held 0)
-    FATAL: ./tb/unit/correction_gate_tb.sv:661: BENCH FAIL correction_gate: 234 errors
+    BENCH FAIL correction_gate: 234 errors
 
 With the gates opened on the final-vector transfer, the first macroblock after
 reset is accepted by ``load_ready`` but never leaves idle, as the plan review
 predicted::
 
     ERROR reset cycle 6: work gates 000, expected open (load_valid 1, held 0)
-    FATAL: ./tb/unit/correction_gate_tb.sv:456: BENCH FAIL reset: no result for case 0
+    BENCH FAIL reset: no result for case 0
 
 4 Position counters
 ===================
