@@ -150,23 +150,27 @@ module correction (
 
   assign clock_enable = load_valid | (state != IDLE);
 
+  // Every gate also opens while the reset is asserted, so that its registers
+  // see clock edges in reset. A simulation that starts with the reset already
+  // low gives the asynchronous reset no edge, and would otherwise leave them
+  // at their start values.
   clock_gate u_control_clock_gate (
     .clk         (clk),
-    .enable      (clock_enable),
+    .enable      (clock_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
 
   clock_gate u_bounds_clock_gate (
     .clk         (clk),
-    .enable      (clock_enable),
+    .enable      (clock_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (bounds_clk)
   );
 
   clock_gate u_recost_clock_gate (
     .clk         (clk),
-    .enable      (clock_enable),
+    .enable      (clock_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (recost_clk)
   );
@@ -251,7 +255,7 @@ module correction (
 
   clock_gate u_context_clock_gate (
     .clk         (clk),
-    .enable      (load_accept),
+    .enable      (load_accept | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (context_clk)
   );
@@ -289,7 +293,7 @@ module correction (
 
     clock_gate u_candidates_clock_gate (
       .clk         (clk),
-      .enable      (load_accept),
+      .enable      (load_accept | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (candidates_clk)
     );
@@ -599,7 +603,7 @@ module correction (
 
     clock_gate u_chosen_clock_gate (
       .clk         (clk),
-      .enable      (stage3_tag[p]),
+      .enable      (stage3_tag[p] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (chosen_clk)
     );
@@ -648,7 +652,7 @@ module correction (
 
     clock_gate u_mode_clock_gate (
       .clk         (clk),
-      .enable      (mode_settled[m]),
+      .enable      (mode_settled[m] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (mode_clk)
     );
@@ -705,7 +709,7 @@ module correction (
 
   clock_gate u_result_clock_gate (
     .clk         (clk),
-    .enable      (finish),
+    .enable      (finish | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );

@@ -93,23 +93,27 @@ module leros_ime
 
   assign engine_clock_enable = pipeline_busy & ~mbist_run;
 
+  // Every gate also opens while the reset is asserted, so that its registers
+  // see clock edges in reset. A simulation that starts with the reset already
+  // low gives the asynchronous reset no edge, and would otherwise leave them
+  // at their start values.
   clock_gate u_window_clock_gate (
     .clk         (clk),
-    .enable      (engine_clock_enable),
+    .enable      (engine_clock_enable | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
 
   clock_gate u_lane_clock_gate (
     .clk         (clk),
-    .enable      (engine_clock_enable),
+    .enable      (engine_clock_enable | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
 
   clock_gate u_tracker_clock_gate (
     .clk         (clk),
-    .enable      (engine_clock_enable),
+    .enable      (engine_clock_enable | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (tracker_clk)
   );

@@ -47,9 +47,13 @@ module mbist_collar (
   // its idle value, which is also its reset value.
   logic collar_clk;
 
+  // Every gate also opens while the reset is asserted, so that its registers
+  // see clock edges in reset. A simulation that starts with the reset already
+  // low gives the asynchronous reset no edge, and would otherwise leave them
+  // at their start values.
   clock_gate u_collar_clock_gate (
     .clk         (clk),
-    .enable      (clock_enable),
+    .enable      (clock_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (collar_clk)
   );
@@ -146,7 +150,7 @@ module mbist_collar (
 
   clock_gate u_read_clock_gate (
     .clk         (clk),
-    .enable      (check_1_q),
+    .enable      (check_1_q | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -173,7 +177,7 @@ module mbist_collar (
   // Cleared when a run starts, kept after it ends for the TAP to read
   clock_gate u_fail_clock_gate (
     .clk         (clk),
-    .enable      (fail_clear | fail_set),
+    .enable      (fail_clear | fail_set | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (fail_clk)
   );

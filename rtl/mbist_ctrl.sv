@@ -183,9 +183,13 @@ module mbist_ctrl (
 
   assign sequence_clock_enable = ((state_q == TEST) & element_done) | (state_q == DRAIN);
 
+  // Every gate also opens while the reset is asserted, so that its registers
+  // see clock edges in reset. A simulation that starts with the reset already
+  // low gives the asynchronous reset no edge, and would otherwise leave them
+  // at their start values.
   clock_gate u_sequence_clock_gate (
     .clk         (clk),
-    .enable      (sequence_clock_enable),
+    .enable      (sequence_clock_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (sequence_clk)
   );

@@ -85,16 +85,20 @@ module nv_row
   assign pending_slot = 1'(pending_count_q - 2'(result_taken_q));
   assign loaded       = '{column: load_column, row_end: load_row_end};
 
+  // Every gate also opens while the reset is asserted, so that its registers
+  // see clock edges in reset. A simulation that starts with the reset already
+  // low gives the asynchronous reset no edge, and would otherwise leave them
+  // at their start values.
   clock_gate u_pending_head_clock_gate (
     .clk         (clk),
-    .enable      (result_taken_q | (load_fire & ~pending_slot)),
+    .enable      (result_taken_q | (load_fire & ~pending_slot) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   clock_gate u_pending_second_clock_gate (
     .clk         (clk),
-    .enable      (load_fire & pending_slot),
+    .enable      (load_fire & pending_slot | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
@@ -217,7 +221,7 @@ module nv_row
 
   clock_gate u_fv_count_clock_gate (
     .clk         (clk),
-    .enable      (nv_a_en),
+    .enable      (nv_a_en | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (fv_count_clk)
   );
@@ -232,7 +236,7 @@ module nv_row
 
   clock_gate u_count_low_clock_gate (
     .clk         (clk),
-    .enable      (result_taken_q),
+    .enable      (result_taken_q | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_low_clk)
   );
@@ -249,7 +253,7 @@ module nv_row
 
   clock_gate u_count_high_clock_gate (
     .clk         (clk),
-    .enable      (result_taken_q & count_low_full_q),
+    .enable      (result_taken_q & count_low_full_q | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_high_clk)
   );

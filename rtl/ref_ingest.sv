@@ -79,9 +79,13 @@ module ref_ingest
     end
   end
 
+  // Every gate also opens while the reset is asserted, so that its registers
+  // see clock edges in reset. A simulation that starts with the reset already
+  // low gives the asynchronous reset no edge, and would otherwise leave them
+  // at their start values.
   clock_gate u_strip_count_clock_gate (
     .clk         (clk),
-    .enable      (taken & last_beat),
+    .enable      (taken & last_beat | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (strip_clk)
   );
@@ -163,7 +167,7 @@ module ref_ingest
   // inside
   clock_gate u_frame_mark_clock_gate (
     .clk         (clk),
-    .enable      (taken & (beat_q == 6'd0)),
+    .enable      (taken & (beat_q == 6'd0) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (frame_mark_clk)
   );

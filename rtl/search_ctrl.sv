@@ -114,9 +114,13 @@ module search_ctrl
   assign config_take = start & frame_first_q;
 
   // Configuration copy
+  // Every gate also opens while the reset is asserted, so that its registers
+  // see clock edges in reset. A simulation that starts with the reset already
+  // low gives the asynchronous reset no edge, and would otherwise leave them
+  // at their start values.
   clock_gate u_config_clock_gate (
     .clk         (clk),
-    .enable      (config_take),
+    .enable      (config_take | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -294,7 +298,7 @@ module search_ctrl
 
   clock_gate u_group_clock_gate (
     .clk         (clk),
-    .enable      (start | (issuing & group_end)),
+    .enable      (start | (issuing & group_end) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (group_clk)
   );
@@ -314,7 +318,7 @@ module search_ctrl
 
   clock_gate u_candidate_row_clock_gate (
     .clk         (clk),
-    .enable      (start | (issuing & group_end & row_last_group)),
+    .enable      (start | (issuing & group_end & row_last_group) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (candidate_row_clk)
   );
@@ -461,7 +465,7 @@ module search_ctrl
 
   clock_gate u_ending_clock_gate (
     .clk         (clk),
-    .enable      (issuing & group_end),
+    .enable      (issuing & group_end | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (ending_clk)
   );
@@ -631,7 +635,7 @@ module search_ctrl
 
     clock_gate u_neighbour_clock_gate (
       .clk         (clk),
-      .enable      (nv_slot_q[2][k]),
+      .enable      (nv_slot_q[2][k] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (neighbour_clk)
     );

@@ -126,9 +126,13 @@ module tracker
       logic [SAD_W-1:0]      raw_q;
       logic [PEL_PAIR_W-1:0] vector_q;
 
+      // Every gate also opens while the reset is asserted, so that its registers
+      // see clock edges in reset. A simulation that starts with the reset already
+      // low gives the asynchronous reset no edge, and would otherwise leave them
+      // at their start values.
       clock_gate u_rank_clock_gate (
         .clk         (clk),
-        .enable      (engine_clock_enable & candidate_valid_q & beaten[p][k]),
+        .enable      (engine_clock_enable & candidate_valid_q & beaten[p][k] | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (rank_clk)
       );
