@@ -44,11 +44,12 @@ set threads             4
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The core keeps the outline of the 133 MHz releases, so that release 2.0
-# drops into the same place in the chip. The netlist must start within half a
-# point of the target utilization on it.
-set core_width          2616.48
-set core_height         1636.74
+# Release 2.1's scan netlist started at 51.2% of the release 2.0 core
+# (2616.48 x 1636.74 um), below the band, so the core shrank at the same
+# ratio until it started at 53%. The netlist must start within half a point
+# of the target utilization on it.
+set core_width          2574.24
+set core_height         1610.28
 set utilization         0.53
 set utilization_margin  0.005
 # At 1 a scan netlist that starts below the band shrinks the core at the

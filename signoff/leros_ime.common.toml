@@ -125,9 +125,9 @@ mode = "func"
 [power.sources]
 VDD = [
     ["TopMetal1",  478.40,    5.00], ["TopMetal1", 1350.56,    5.00], ["TopMetal1", 2222.72,    5.00],
-    ["TopMetal1",  478.40, 1646.86], ["TopMetal1", 1350.56, 1646.86], ["TopMetal1", 2222.72, 1646.86],
+    ["TopMetal1",  478.40, 1620.40], ["TopMetal1", 1350.56, 1620.40], ["TopMetal1", 2222.72, 1620.40],
 ]
 VSS = [
     ["TopMetal1",  468.40,    5.00], ["TopMetal1", 1340.56,    5.00], ["TopMetal1", 2212.72,    5.00],
-    ["TopMetal1",  468.40, 1646.86], ["TopMetal1", 1340.56, 1646.86], ["TopMetal1", 2212.72, 1646.86],
+    ["TopMetal1",  468.40, 1620.40], ["TopMetal1", 1340.56, 1620.40], ["TopMetal1", 2212.72, 1620.40],
 ]
