@@ -152,6 +152,7 @@ module correction_gate_tb;
   int    results;
   int    worst_latency;
   int    gate_checks;
+  int    reset_checks;
   string phase;
 
   always @(posedge clk) begin
@@ -172,7 +173,8 @@ module correction_gate_tb;
   // A macroblock is held from the edge that accepts its load to the edge of
   // its result handshake. The work gates must pass an edge exactly when
   // load_valid is asserted or a macroblock is held, and the load gates
-  // exactly on an accepted load. In scan shift every gate passes every edge.
+  // exactly on an accepted load. In reset and in scan shift every gate passes
+  // every edge.
   logic checking;
   logic held;
   int   chosen_edges [9];
@@ -194,6 +196,7 @@ module correction_gate_tb;
     logic handshake;
     logic valid_before;
     logic shift;
+    logic in_reset;
     logic want_work;
     logic want_load;
     logic want_result;
@@ -203,6 +206,7 @@ module correction_gate_tb;
       handshake    = res_valid & res_ready;
       valid_before = res_valid;
       shift        = scan_en;
+      in_reset     = ~rst_n;
       want_work    = shift | load_valid | held;
       want_load    = shift | accept;
       #0.1;
@@ -212,6 +216,12 @@ module correction_gate_tb;
       if ($isunknown({work_clocks, load_clocks, chosen_clocks, mode_clocks, result_clock})) begin
         fail($sformatf("gated clock unknown: work %b load %b chosen %b mode %b result %b",
                        work_clocks, load_clocks, chosen_clocks, mode_clocks, result_clock));
+      end else if (in_reset) begin
+        reset_checks++;
+        if ({work_clocks, load_clocks, chosen_clocks, mode_clocks, result_clock} != '1) begin
+          fail($sformatf("gates closed in reset: work %b load %b chosen %b mode %b result %b",
+                         work_clocks, load_clocks, chosen_clocks, mode_clocks, result_clock));
+        end
       end else begin
         if (work_clocks != {3{want_work}}) begin
           fail($sformatf("work gates %b, expected %s (load_valid %b, held %b)", work_clocks,
@@ -531,6 +541,7 @@ module correction_gate_tb;
     results       = 0;
     worst_latency = 0;
     gate_checks   = 0;
+    reset_checks  = 0;
     checking      = 1'b0;
     held          = 1'b0;
     phase         = "reset";
@@ -655,7 +666,10 @@ module correction_gate_tb;
     run_batch();
 
     checking = 1'b0;
-    $display("correction gates: %0d edges checked, %0d results", gate_checks, results);
+    if (reset_checks == 0) begin
+      fail("no edge checked in reset");
+    end
+    $display("correction gates: %0d edges checked, %0d in reset, %0d results", gate_checks, reset_checks, results);
     $display("FIGURE correction_latency %0d", worst_latency);
     if (failures != 0) begin
       $fatal(1, "BENCH FAIL correction_gate: %0d errors", failures);
