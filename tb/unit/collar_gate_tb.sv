@@ -218,7 +218,8 @@ module collar_gate_tb;
     // -------------------------------------------------------------------------
 
     // Each gate must pass exactly the clk edges that its registers need. The
-    // run gate covers every edge with run or the collar's run_q high.
+    // run gate covers every edge with run or the collar's run_q high. In reset
+    // every gate passes every edge.
     int   collar_edges;
     int   read_edges;
     int   fail_edges;
@@ -228,6 +229,8 @@ module collar_gate_tb;
     logic collar_wanted;
     logic read_wanted;
     logic fail_wanted;
+    logic reset_edge;
+    int   reset_checks;
 
     initial begin
       collar_edges = 0;
@@ -236,6 +239,7 @@ module collar_gate_tb;
       collar_seen  = 0;
       read_seen    = 0;
       fail_seen    = 0;
+      reset_checks = 0;
     end
 
     always @(posedge u_collar.collar_clk) collar_edges++;
@@ -243,6 +247,7 @@ module collar_gate_tb;
     always @(posedge u_collar.fail_clk) fail_edges++;
 
     always @(posedge clk) begin
+      reset_edge    = ~rst_n;
       collar_wanted = scan_en | run | u_collar.run_q;
       read_wanted   = scan_en | u_collar.check_1_q;
       fail_wanted   = scan_en | (run & ~u_collar.run_q)
@@ -250,7 +255,12 @@ module collar_gate_tb;
     end
 
     always @(negedge clk) begin
-      if (monitor_on) begin
+      if (monitor_on && reset_edge === 1'b1) begin
+        reset_checks++;
+        check(collar_edges - collar_seen == 1 && read_edges - read_seen == 1 && fail_edges - fail_seen == 1,
+              $sformatf("macro %0d gates closed in reset: run %0d read %0d fail %0d edges", m,
+                        collar_edges - collar_seen, read_edges - read_seen, fail_edges - fail_seen));
+      end else if (monitor_on) begin
         check((collar_edges - collar_seen) == int'(collar_wanted === 1'b1),
               $sformatf("macro %0d run gate passed %0d edges, expected %b", m, collar_edges - collar_seen, collar_wanted));
         check((read_edges - read_seen) == int'(read_wanted === 1'b1),
@@ -478,6 +488,7 @@ module collar_gate_tb;
     mbist_run(0, 32'h9A, 7, 1'b1, "stuck-at-1 in macro 0 after scan");
 
     repeat (20) @(posedge clk);
+    check(g_macro[0].reset_checks > 0 && g_macro[1].reset_checks > 0, "no edge checked in reset");
     $display("%0d checks", checks);
     check(sram_fault_pkg::violations == 0,
           $sformatf("%0d macro rule violations", sram_fault_pkg::violations));
