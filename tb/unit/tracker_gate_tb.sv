@@ -98,8 +98,11 @@ module tracker_gate_tb;
   logic [SAD_W-1:0]            model_raw [PARTS][RANKS];
   logic [PEL_PAIR_W-1:0]       model_vector [PARTS][RANKS];
 
-  // Edges each rank gate must pass, and model state switches
+  // Edges each rank gate must pass, and model state switches. In reset every
+  // rank gate passes every edge.
   logic rank_wanted [PARTS][RANKS];
+  logic reset_edge;
+  int   reset_checks [PARTS][RANKS];
   logic compare_on;
   logic monitor_on;
   int   insertions;
@@ -224,6 +227,10 @@ module tracker_gate_tb;
   // Gate edges
   // ---------------------------------------------------------------------------
 
+  always @(posedge clk) begin
+    reset_edge = ~rst_n;
+  end
+
   for (genvar p = 0; p < PARTS; p++) begin : g_partition
     for (genvar k = 0; k < RANKS; k++) begin : g_rank
       int edges;
@@ -237,7 +244,11 @@ module tracker_gate_tb;
       always @(posedge u_dut.g_partition[p].g_rank[k].rank_clk) edges++;
 
       always @(negedge clk) begin
-        if (monitor_on) begin
+        if (monitor_on && reset_edge === 1'b1) begin
+          reset_checks[p][k]++;
+          check(edges - seen == 1, $sformatf("partition %0d rank %0d gate passed %0d edges in reset, expected 1",
+                                             p, k, edges - seen));
+        end else if (monitor_on) begin
           check((edges - seen) == int'(rank_wanted[p][k] === 1'b1),
                 $sformatf("partition %0d rank %0d gate passed %0d edges, expected %b",
                           p, k, edges - seen, rank_wanted[p][k]));
@@ -316,6 +327,7 @@ module tracker_gate_tb;
     checks          = 0;
     insertions      = 0;
     rank_insertions = '{default: 0};
+    reset_checks    = '{default: 0};
     rst_n           = 1'b0;
     scan_en         = 1'b0;
     engine_enable   = 1'b0;
@@ -323,9 +335,10 @@ module tracker_gate_tb;
     monitor_on      = 1'b0;
     drive(1'b0, 1'b0);
 
-    repeat (4) @(posedge clk);
-    rst_n      <= 1'b1;
+    repeat (2) @(posedge clk);
     monitor_on <= 1'b1;
+    repeat (2) @(posedge clk);
+    rst_n      <= 1'b1;
     compare_on <= 1'b1;
     repeat (4) @(posedge clk);
     engine_enable <= 1'b1;
@@ -370,6 +383,11 @@ module tracker_gate_tb;
     $display("%0d insertions, by rank %p", insertions, rank_insertions);
     for (int k = 0; k < RANKS; k++) begin
       check(rank_insertions[k] > 0, $sformatf("no insertion at rank %0d", k));
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      for (int k = 0; k < RANKS; k++) begin
+        check(reset_checks[p][k] > 0, $sformatf("partition %0d rank %0d: no edge checked in reset", p, k));
+      end
     end
     $display("%0d checks", checks);
     if (errors == 0) begin
