@@ -125,10 +125,11 @@ set trunk_width         6.0
 set trunk_spacing       4.0
 # Centres of the VSS trunks from the die origin, where the chip's TopMetal2
 # feeds them. Each VDD trunk lies trunk_width + trunk_spacing further east.
-# They stay at these places when the core width changes, because a trunk
-# that moves towards the macro supply pins puts its landing's TopVia1 array
-# beside the first Via4 hookup, which then takes most of the tap current.
-set tap_x               {468.40 1340.56 2212.72}
+# They keep their shares of the core width (0.1636, 0.4969 and 0.8303 from
+# the core's west edge) so that they stay between the TopMetal1 straps, whose
+# pitch follows the core width. Each landing's TopVia1 array is checked
+# against the macro's Via4 hookups by the grid script and the supply EM check.
+set tap_x               {461.49 1319.57 2177.65}
 set strap_width         2.2
 set strap_spacing       2.2
 # At 24 straps the Metal1 rails between them made the static drop 1.67% of

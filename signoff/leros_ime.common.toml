@@ -124,10 +124,10 @@ mode = "func"
 
 [power.sources]
 VDD = [
-    ["TopMetal1",  478.40,    5.00], ["TopMetal1", 1350.56,    5.00], ["TopMetal1", 2222.72,    5.00],
-    ["TopMetal1",  478.40, 1620.40], ["TopMetal1", 1350.56, 1620.40], ["TopMetal1", 2222.72, 1620.40],
+    ["TopMetal1",  471.49,    5.00], ["TopMetal1", 1329.57,    5.00], ["TopMetal1", 2187.65,    5.00],
+    ["TopMetal1",  471.49, 1620.40], ["TopMetal1", 1329.57, 1620.40], ["TopMetal1", 2187.65, 1620.40],
 ]
 VSS = [
-    ["TopMetal1",  468.40,    5.00], ["TopMetal1", 1340.56,    5.00], ["TopMetal1", 2212.72,    5.00],
-    ["TopMetal1",  468.40, 1620.40], ["TopMetal1", 1340.56, 1620.40], ["TopMetal1", 2212.72, 1620.40],
+    ["TopMetal1",  461.49,    5.00], ["TopMetal1", 1319.57,    5.00], ["TopMetal1", 2177.65,    5.00],
+    ["TopMetal1",  461.49, 1620.40], ["TopMetal1", 1319.57, 1620.40], ["TopMetal1", 2177.65, 1620.40],
 ]
