@@ -45,6 +45,10 @@ $(SIM_DIR)/verilator/simv: $(SIM_SOURCES) design.json
 
 bench-build: $(SIM_DIR)/verilator/simv
 
+# $(call bench_verilate,FOLDER,SOURCES): the same build of other sources, or
+# with bound trace modules, in a folder of its own
+bench_verilate = mkdir -p $(1) && verilator $(VERILATOR_FLAGS) -Mdir $(1) -o simv $(2) > $(1)/build.log 2>&1
+
 bench-%: $(SIM_DIR)/verilator/simv
 	@start=$$(date +%s%N); \
 	$(SIM_DIR)/verilator/simv $(call sim_args,$*) > $(SIM_DIR)/verilator/$*.log 2>&1; \
