@@ -306,3 +306,71 @@ own-checks-open-fail: | $(CHECKS)/fail
 	$(call expect_failure,pending_stale_row,$(call verdict_case,stale_row))
 	$(call expect_failure,pending_stale_item,$(call verdict_case,stale_item))
 	$(call expect_failure,pending_no_verdict,$(call verdict_case,no_verdict))
+
+# ------------------------------------------------------------------------------
+# Port transfers of the tree against release 2.0
+# ------------------------------------------------------------------------------
+# Release 2.0 is exported from its commit into build/, never into the tree.
+# Both builds take the tree's locked bench with the trace module bound into
+# the engine, and each run takes the plusargs of its own release's manifest.
+PORT_COMPARE     := build/port_compare
+PORT_OLD         := $(PORT_COMPARE)/release_2_0
+PORT_NEW         := $(PORT_COMPARE)/release_2_1
+PORT_OLD_COMMIT  := 37c3dd6
+PORT_TIME_LIMIT  ?= 900
+PORT_BENCH       := $(SIM_CELLS) $(SIM_BENCH) tb/port_trace.sv
+
+# $(call manifest_list,MANIFEST,KEY,PREFIX): one entry of a manifest, each item prefixed
+manifest_list = python3 -c 'import json, sys; items = json.load(open(sys.argv[1])); \
+	[items := items[key] for key in sys.argv[2].split(".")]; print("\n".join(sys.argv[3] + item for item in items))' \
+	$(1) $(2) '$(3)'
+
+$(PORT_OLD)/src/design.json:
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(PORT_OLD_COMMIT) rtl design.json | tar -x -C $(@D)
+
+$(PORT_OLD)/verilator/simv: $(PORT_OLD)/src/design.json $(PORT_BENCH)
+	$(call bench_verilate,$(@D),$$($(call manifest_list,$<,files,$(PORT_OLD)/src/)) $(PORT_BENCH))
+
+$(PORT_NEW)/verilator/simv: design.json $(SIM_RTL) $(PORT_BENCH)
+	$(call bench_verilate,$(@D),$(SIM_RTL) $(PORT_BENCH))
+
+# $(call port_runs,FOLDER,MANIFEST): every bench run of the manifest, with its trace
+define port_runs
+	rm -f $(1)/*.trace $(1)/*.log
+	$(call manifest_list,$(2),bench.plusargs,) | while read -r plusargs; do \
+	    test=$${plusargs%% *}; test=$${test:6}; \
+	    timeout $(PORT_TIME_LIMIT) $(1)/verilator/simv $$plusargs +port_trace=$(1)/$$test.trace \
+	        > $(1)/$$test.log 2>&1 < /dev/null; \
+	    echo "$(notdir $(1)) $$test exit $$?"; \
+	done
+	touch $(1)/runs.done
+endef
+
+$(PORT_OLD)/runs.done: $(PORT_OLD)/verilator/simv
+	$(call port_runs,$(PORT_OLD),$(PORT_OLD)/src/design.json)
+
+$(PORT_NEW)/runs.done: $(PORT_NEW)/verilator/simv
+	$(call port_runs,$(PORT_NEW),design.json)
+
+.PHONY: port-compare port-compare-fail
+
+port-compare:
+	$(MAKE) --no-print-directory -j 2 $(PORT_OLD)/runs.done $(PORT_NEW)/runs.done
+	$(CHECK_PYTHON) scripts/port_compare.py --old $(PORT_OLD) --new $(PORT_NEW) | tee $(PORT_COMPARE)/port_compare.log
+
+# A trace with one result moved by a cycle must fail, and one that differs
+# only in the PARAMS revision must pass
+PORT_CASES := $(CASES)/port_compare
+
+port-compare-fail: | $(CHECKS)/fail
+	$(CHECK_PYTHON) scripts/port_compare.py --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/params_only \
+	    --runs short > $(CHECKS)/fail/port_compare_params_only.log 2>&1 \
+	    || { cat $(CHECKS)/fail/port_compare_params_only.log; echo "port_compare: FAIL on the PARAMS read alone"; exit 1; }
+	$(call expect_failure,port_compare_moved,$(CHECK_PYTHON) scripts/port_compare.py \
+	    --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/moved --runs short)
+	$(call expect_failure,port_compare_params_field,$(CHECK_PYTHON) scripts/port_compare.py \
+	    --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/params_field --runs short)
+	$(call expect_failure,port_compare_missing,$(CHECK_PYTHON) scripts/port_compare.py \
+	    --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/missing --runs short)
+
