@@ -374,3 +374,42 @@ port-compare-fail: | $(CHECKS)/fail
 	$(call expect_failure,port_compare_missing,$(CHECK_PYTHON) scripts/port_compare.py \
 	    --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/missing --runs short)
 
+# ------------------------------------------------------------------------------
+# Gated registers and their activity in the peak workload
+# ------------------------------------------------------------------------------
+GATING          := build/gating
+GATING_NETLIST  ?= $(NETLIST)
+GATING_UNGATED  ?= doc/ungated_banks.csv
+GATING_BENCH    := $(SIM_CELLS) $(SIM_BENCH) tb/gate_activity.sv
+
+$(GATING)/verilator/simv: design.json $(SIM_RTL) $(GATING_BENCH)
+	$(call bench_verilate,$(@D),$(SIM_RTL) $(GATING_BENCH))
+
+$(GATING)/gate_activity.txt: $(GATING)/verilator/simv
+	rm -f $@
+	@$< $(call sim_args,workload) +gate_activity=$@ > $(GATING)/workload.log 2>&1 < /dev/null; \
+	status=$$?; \
+	$(call bench_verdict,$(GATING)/workload.log,$$status)
+
+.PHONY: check-gating gating-report-fail
+
+check-gating: $(GATING)/gate_activity.txt
+	$(CHECK_PYTHON) scripts/gating_report.py --netlist $(GATING_NETLIST) --activity $< \
+	    --ungated $(GATING_UNGATED) | tee $(GATING)/gating_report.txt
+
+GATING_CASES := $(CASES)/gating_report
+
+# The small netlist with its table must pass, and each bad input must fail
+gating-report-fail: | $(CHECKS)/fail
+	$(CHECK_PYTHON) scripts/gating_report.py --netlist $(GATING_CASES)/gated.v --activity $(GATING_CASES)/activity.txt \
+	    --ungated $(GATING_CASES)/ungated_banks.csv > $(CHECKS)/fail/gating_report_gated.log 2>&1 \
+	    || { cat $(CHECKS)/fail/gating_report_gated.log; echo "gating_report: FAIL on the good small netlist"; exit 1; }
+	$(call expect_failure,gating_report_unloaded_gate,$(CHECK_PYTHON) scripts/gating_report.py \
+	    --netlist $(GATING_CASES)/unloaded_gate.v --activity $(GATING_CASES)/unloaded_activity.txt \
+	    --ungated $(GATING_CASES)/ungated_banks.csv)
+	$(call expect_failure,gating_report_absent_bank,$(CHECK_PYTHON) scripts/gating_report.py \
+	    --netlist $(GATING_CASES)/gated.v --activity $(GATING_CASES)/activity.txt \
+	    --ungated $(GATING_CASES)/absent_bank.csv)
+	$(call expect_failure,gating_report_no_table,$(CHECK_PYTHON) scripts/gating_report.py \
+	    --netlist $(GATING_CASES)/gated.v --activity $(GATING_CASES)/activity.txt \
+	    --ungated $(GATING_CASES)/no_such_table.csv)
