@@ -375,6 +375,25 @@ port-compare-fail: | $(CHECKS)/fail
 	    --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/missing --runs short)
 
 # ------------------------------------------------------------------------------
+# Clock gate enables held at 0 and at 1
+# ------------------------------------------------------------------------------
+GATE_MUTANTS    := build/gate_mutants
+GATE_TIME_LIMIT ?= 600
+
+.PHONY: check-gate-mutants gate-mutants-fail
+
+check-gate-mutants:
+	mkdir -p $(GATE_MUTANTS)
+	$(CHECK_PYTHON) scripts/gate_mutants.py --out $(GATE_MUTANTS) --jobs $(SIM_JOBS) \
+	    --time-limit $(GATE_TIME_LIMIT) | tee $(GATE_MUTANTS)/gate_mutants.log
+
+# A gate whose registers nothing reads survives held at 0, which must fail
+gate-mutants-fail: | $(CHECKS)/fail
+	$(call expect_failure,gate_mutants_spare,$(CHECK_PYTHON) scripts/gate_mutants.py \
+	    --classes $(CASES)/gate_mutants/classes.toml --extra-rtl $(CASES)/gate_mutants/spare_gate.sv \
+	    --only spare --stuck 0 --tests widths --no-units --out $(CHECKS)/fail/gate_mutants --jobs $(SIM_JOBS))
+
+# ------------------------------------------------------------------------------
 # Gated registers and their activity in the peak workload
 # ------------------------------------------------------------------------------
 GATING          := build/gating
