@@ -69,13 +69,17 @@ def find_gates(path):
 
 
 def classify(gates, classes):
+    unclassified = 0
     for gate in gates:
         matches = [entry for entry in classes
                    if re.fullmatch(entry["module"], gate["module"]) and re.fullmatch(entry["instance"], gate["instance"])]
+        gate["class"] = matches[0]["name"] if len(matches) == 1 else None
         if len(matches) != 1:
             which = "no class" if not matches else "classes " + ", ".join(entry["name"] for entry in matches)
-            fail(f"gate {gate['module']}.{gate['instance']} ({gate['file']}) matches {which}")
-        gate["class"] = matches[0]["name"]
+            print(f"gate {gate['module']}.{gate['instance']} ({gate['file']}) matches {which}")
+            unclassified += 1
+    if unclassified:
+        fail(f"{unclassified} gates need exactly one class in the table")
 
 
 def run(command, log, limit):
@@ -164,6 +168,7 @@ def main():
     parser.add_argument("--no-units", action="store_true")
     parser.add_argument("--time-limit", type=int, default=600, help="seconds for one bench run")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--list", action="store_true", help="list the gates and their classes, and stop")
     args = parser.parse_args()
 
     manifest = json.loads(args.manifest.read_text())
@@ -181,6 +186,8 @@ def main():
     classify(gates, classes)
     for gate in gates:
         print(f"gate {gate['module']}.{gate['instance']:<28} class {gate['class']:<18} enable {gate['enable']}")
+    if args.list:
+        return
 
     # Mutants, held at 0 before held at 1
     args.out.mkdir(parents=True, exist_ok=True)
