@@ -321,9 +321,9 @@ PORT_TIME_LIMIT  ?= 900
 PORT_BENCH       := $(SIM_CELLS) $(SIM_BENCH) tb/port_trace.sv
 
 # $(call manifest_list,MANIFEST,KEY,PREFIX): one entry of a manifest, each item prefixed
-manifest_list = python3 -c 'import json, sys; items = json.load(open(sys.argv[1])); \
-	[items := items[key] for key in sys.argv[2].split(".")]; print("\n".join(sys.argv[3] + item for item in items))' \
-	$(1) $(2) '$(3)'
+manifest_list = python3 -c 'import functools, json, sys; \
+	items = functools.reduce(lambda entry, key: entry[key], sys.argv[2].split("."), json.load(open(sys.argv[1]))); \
+	print("\n".join(sys.argv[3] + item for item in items))' $(1) $(2) '$(3)'
 
 $(PORT_OLD)/src/design.json:
 	rm -rf $(@D) && mkdir -p $(@D)
