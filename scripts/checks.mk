@@ -308,3 +308,129 @@ own-checks-open-fail: | $(CHECKS)/fail
 	$(call expect_failure,pending_stale_row,$(call verdict_case,stale_row))
 	$(call expect_failure,pending_stale_item,$(call verdict_case,stale_item))
 	$(call expect_failure,pending_no_verdict,$(call verdict_case,no_verdict))
+
+# ------------------------------------------------------------------------------
+# Port transfers of the tree against release 2.0
+# ------------------------------------------------------------------------------
+# Release 2.0 is exported from its commit into build/, never into the tree.
+# Both builds take the tree's locked bench with the trace module bound into
+# the engine, and each run takes the plusargs of its own release's manifest.
+PORT_COMPARE     := build/port_compare
+PORT_OLD         := $(PORT_COMPARE)/release_2_0
+PORT_NEW         := $(PORT_COMPARE)/release_2_1
+PORT_OLD_COMMIT  := 37c3dd6
+PORT_TIME_LIMIT  ?= 900
+PORT_BENCH       := $(SIM_CELLS) $(SIM_BENCH) tb/port_trace.sv
+
+# $(call manifest_list,MANIFEST,KEY,PREFIX): one entry of a manifest, each item prefixed
+manifest_list = python3 -c 'import functools, json, sys; \
+	items = functools.reduce(lambda entry, key: entry[key], sys.argv[2].split("."), json.load(open(sys.argv[1]))); \
+	print("\n".join(sys.argv[3] + item for item in items))' $(1) $(2) '$(3)'
+
+$(PORT_OLD)/src/design.json:
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(PORT_OLD_COMMIT) rtl design.json | tar -x -C $(@D)
+
+$(PORT_OLD)/verilator/simv: $(PORT_OLD)/src/design.json $(PORT_BENCH)
+	$(call bench_verilate,$(@D),$$($(call manifest_list,$<,files,$(PORT_OLD)/src/)) $(PORT_BENCH))
+
+$(PORT_NEW)/verilator/simv: design.json $(SIM_RTL) $(PORT_BENCH)
+	$(call bench_verilate,$(@D),$(SIM_RTL) $(PORT_BENCH))
+
+# $(call port_runs,FOLDER,MANIFEST): every bench run of the manifest, with its trace
+define port_runs
+	rm -f $(1)/*.trace $(1)/*.log
+	$(call manifest_list,$(2),bench.plusargs,) | while read -r plusargs; do \
+	    test=$${plusargs%% *}; test=$${test:6}; \
+	    timeout $(PORT_TIME_LIMIT) $(1)/verilator/simv $$plusargs +port_trace=$(1)/$$test.trace \
+	        > $(1)/$$test.log 2>&1 < /dev/null; \
+	    echo "$(notdir $(1)) $$test exit $$?"; \
+	done
+	touch $(1)/runs.done
+endef
+
+$(PORT_OLD)/runs.done: $(PORT_OLD)/verilator/simv
+	$(call port_runs,$(PORT_OLD),$(PORT_OLD)/src/design.json)
+
+$(PORT_NEW)/runs.done: $(PORT_NEW)/verilator/simv
+	$(call port_runs,$(PORT_NEW),design.json)
+
+.PHONY: port-compare port-compare-fail
+
+port-compare:
+	$(MAKE) --no-print-directory -j 2 $(PORT_OLD)/runs.done $(PORT_NEW)/runs.done
+	$(CHECK_PYTHON) scripts/port_compare.py --old $(PORT_OLD) --new $(PORT_NEW) | tee $(PORT_COMPARE)/port_compare.log
+
+# A trace with one result moved by a cycle must fail, and one that differs
+# only in the PARAMS revision must pass
+PORT_CASES := $(CASES)/port_compare
+
+port-compare-fail: | $(CHECKS)/fail
+	$(CHECK_PYTHON) scripts/port_compare.py --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/params_only \
+	    --runs short > $(CHECKS)/fail/port_compare_params_only.log 2>&1 \
+	    || { cat $(CHECKS)/fail/port_compare_params_only.log; echo "port_compare: FAIL on the PARAMS read alone"; exit 1; }
+	$(call expect_failure,port_compare_moved,$(CHECK_PYTHON) scripts/port_compare.py \
+	    --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/moved --runs short)
+	$(call expect_failure,port_compare_params_field,$(CHECK_PYTHON) scripts/port_compare.py \
+	    --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/params_field --runs short)
+	$(call expect_failure,port_compare_missing,$(CHECK_PYTHON) scripts/port_compare.py \
+	    --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/missing --runs short)
+
+# ------------------------------------------------------------------------------
+# Clock gate enables held at 0 and at 1
+# ------------------------------------------------------------------------------
+GATE_MUTANTS    := build/gate_mutants
+GATE_TIME_LIMIT ?= 600
+
+.PHONY: check-gate-mutants gate-mutants-fail
+
+check-gate-mutants:
+	mkdir -p $(GATE_MUTANTS)
+	$(CHECK_PYTHON) scripts/gate_mutants.py --out $(GATE_MUTANTS) --jobs $(SIM_JOBS) \
+	    --time-limit $(GATE_TIME_LIMIT) | tee $(GATE_MUTANTS)/gate_mutants.log
+
+# A gate whose registers nothing reads survives held at 0, which must fail
+gate-mutants-fail: | $(CHECKS)/fail
+	$(call expect_failure,gate_mutants_spare,$(CHECK_PYTHON) scripts/gate_mutants.py \
+	    --classes $(CASES)/gate_mutants/classes.toml --extra-rtl $(CASES)/gate_mutants/spare_gate.sv \
+	    --only spare --stuck 0 --tests widths --no-units --out $(CHECKS)/fail/gate_mutants --jobs $(SIM_JOBS))
+
+# ------------------------------------------------------------------------------
+# Gated registers and their activity in the peak workload
+# ------------------------------------------------------------------------------
+GATING          := build/gating
+GATING_NETLIST  ?= $(NETLIST)
+GATING_UNGATED  ?= doc/ungated_banks.csv
+GATING_BENCH    := $(SIM_CELLS) $(SIM_BENCH) tb/gate_activity.sv
+
+$(GATING)/verilator/simv: design.json $(SIM_RTL) $(GATING_BENCH)
+	$(call bench_verilate,$(@D),$(SIM_RTL) $(GATING_BENCH))
+
+$(GATING)/gate_activity.txt: $(GATING)/verilator/simv
+	rm -f $@
+	@$< $(call sim_args,workload) +gate_activity=$@ > $(GATING)/workload.log 2>&1 < /dev/null; \
+	status=$$?; \
+	$(call bench_verdict,$(GATING)/workload.log,$$status)
+
+.PHONY: check-gating gating-report-fail
+
+check-gating: $(GATING)/gate_activity.txt
+	$(CHECK_PYTHON) scripts/gating_report.py --netlist $(GATING_NETLIST) --activity $< \
+	    --ungated $(GATING_UNGATED) | tee $(GATING)/gating_report.txt
+
+GATING_CASES := $(CASES)/gating_report
+
+# The small netlist with its table must pass, and each bad input must fail
+gating-report-fail: | $(CHECKS)/fail
+	$(CHECK_PYTHON) scripts/gating_report.py --netlist $(GATING_CASES)/gated.v --activity $(GATING_CASES)/activity.txt \
+	    --ungated $(GATING_CASES)/ungated_banks.csv > $(CHECKS)/fail/gating_report_gated.log 2>&1 \
+	    || { cat $(CHECKS)/fail/gating_report_gated.log; echo "gating_report: FAIL on the good small netlist"; exit 1; }
+	$(call expect_failure,gating_report_unloaded_gate,$(CHECK_PYTHON) scripts/gating_report.py \
+	    --netlist $(GATING_CASES)/unloaded_gate.v --activity $(GATING_CASES)/unloaded_activity.txt \
+	    --ungated $(GATING_CASES)/ungated_banks.csv)
+	$(call expect_failure,gating_report_absent_bank,$(CHECK_PYTHON) scripts/gating_report.py \
+	    --netlist $(GATING_CASES)/gated.v --activity $(GATING_CASES)/activity.txt \
+	    --ungated $(GATING_CASES)/absent_bank.csv)
+	$(call expect_failure,gating_report_no_table,$(CHECK_PYTHON) scripts/gating_report.py \
+	    --netlist $(GATING_CASES)/gated.v --activity $(GATING_CASES)/activity.txt \
+	    --ungated $(GATING_CASES)/no_such_table.csv)
