@@ -392,7 +392,7 @@ check-gate-mutants:
 # A gate whose registers nothing reads survives held at 0, which must fail
 gate-mutants-fail: | $(CHECKS)/fail
 	$(call expect_failure,gate_mutants_spare,$(CHECK_PYTHON) scripts/gate_mutants.py \
-	    --classes $(CASES)/gate_mutants/classes.toml --extra-rtl $(CASES)/gate_mutants/spare_gate.sv \
+	    --classes scripts/gate_classes.toml --classes $(CASES)/gate_mutants/classes.toml --extra-rtl $(CASES)/gate_mutants/spare_gate.sv \
 	    --only spare --stuck 0 --tests widths --no-units --out $(CHECKS)/fail/gate_mutants --jobs $(SIM_JOBS))
 
 # ------------------------------------------------------------------------------

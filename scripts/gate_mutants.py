@@ -158,7 +158,8 @@ def judge(folder, rtl, tests, units, limit, jobs):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--classes", type=Path, default=Path("scripts/gate_classes.toml"))
+    parser.add_argument("--classes", type=Path, action="append",
+                        help="tables of gate classes, read in order (scripts/gate_classes.toml by default)")
     parser.add_argument("--manifest", type=Path, default=Path("design.json"))
     parser.add_argument("--extra-rtl", action="append", default=[], help="more RTL, built after the manifest's")
     parser.add_argument("--out", type=Path, default=Path("build/gate_mutants"))
@@ -172,9 +173,12 @@ def main():
     args = parser.parse_args()
 
     manifest = json.loads(args.manifest.read_text())
-    classes = tomllib.loads(args.classes.read_text()).get("class", [])
-    if not classes:
-        fail(f"{args.classes} has no class")
+    classes = []
+    for table in args.classes or [Path("scripts/gate_classes.toml")]:
+        entries = tomllib.loads(table.read_text()).get("class", [])
+        if not entries:
+            fail(f"{table} has no class")
+        classes += entries
     tests = args.tests or [line.split()[0].split("=", 1)[1] for line in manifest["bench"]["plusargs"]]
 
     # Gates and their classes
