@@ -381,12 +381,13 @@ port-compare-fail: | $(CHECKS)/fail
 # ------------------------------------------------------------------------------
 GATE_MUTANTS    := build/gate_mutants
 GATE_TIME_LIMIT ?= 600
+GATE_PARALLEL   ?= 1
 
 .PHONY: check-gate-mutants gate-mutants-fail
 
 check-gate-mutants:
 	mkdir -p $(GATE_MUTANTS)
-	$(CHECK_PYTHON) scripts/gate_mutants.py --out $(GATE_MUTANTS) --jobs $(SIM_JOBS) \
+	$(CHECK_PYTHON) scripts/gate_mutants.py --out $(GATE_MUTANTS) --jobs $(SIM_JOBS) --parallel $(GATE_PARALLEL) \
 	    --time-limit $(GATE_TIME_LIMIT) | tee $(GATE_MUTANTS)/gate_mutants.log
 
 # A gate whose registers nothing reads survives held at 0, which must fail

@@ -12,6 +12,7 @@ import signal
 import subprocess
 import sys
 import tomllib
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 INSTANCE = re.compile(r"\bclock_gate\s+(?:#\s*\([^;]*?\)\s*)?(\w+)\s*(\[[^\]]*\]\s*)?\(")
@@ -168,7 +169,8 @@ def main():
     parser.add_argument("--tests", nargs="+", help="bench runs, all of the manifest by default")
     parser.add_argument("--no-units", action="store_true")
     parser.add_argument("--time-limit", type=int, default=600, help="seconds for one bench run")
-    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--jobs", type=int, default=3, help="threads of one mutant's builds and runs")
+    parser.add_argument("--parallel", type=int, default=1, help="mutants judged at a time")
     parser.add_argument("--list", action="store_true", help="list the gates and their classes, and stop")
     args = parser.parse_args()
 
@@ -193,10 +195,9 @@ def main():
     if args.list:
         return
 
-    # Mutants, held at 0 before held at 1
+    # Mutants, held at 0 before held at 1, several at a time
     args.out.mkdir(parents=True, exist_ok=True)
-    rows = []
-    failed = 0
+    mutants = []
     for entry in classes:
         members = [gate for gate in gates if gate["class"] == entry["name"]]
         if not members:
@@ -207,17 +208,25 @@ def main():
         for value in args.stuck:
             folder = args.out / f"{entry['name']}_{value}"
             rtl = make_copy(folder, manifest, args.extra_rtl, members, value)
-            first = judge(folder, rtl, tests, not args.no_units, args.time_limit, args.jobs)
-            if first:
-                outcome = "caught"
-            elif value == 1 and not entry["replaces_mux"]:
-                outcome = "survived, power only"
-            else:
-                outcome = "SURVIVED"
-                failed += 1
-            rows.append({"class": entry["name"], "stuck": value, "caught": "yes" if first else "no",
-                         "first_failing_run": first or "", "outcome": outcome})
-            print(f"mutant {entry['name']:<18} held at {value}: {outcome}" + (f" by {first}" if first else ""))
+            mutants.append((entry, value, folder, rtl))
+
+    with ThreadPoolExecutor(max_workers=args.parallel) as pool:
+        firsts = list(pool.map(lambda mutant: judge(mutant[2], mutant[3], tests, not args.no_units,
+                                                    args.time_limit, args.jobs), mutants))
+
+    rows = []
+    failed = 0
+    for (entry, value, folder, rtl), first in zip(mutants, firsts):
+        if first:
+            outcome = "caught"
+        elif value == 1 and not entry["replaces_mux"]:
+            outcome = "survived, power only"
+        else:
+            outcome = "SURVIVED"
+            failed += 1
+        rows.append({"class": entry["name"], "stuck": value, "caught": "yes" if first else "no",
+                     "first_failing_run": first or "", "outcome": outcome})
+        print(f"mutant {entry['name']:<20} held at {value}: {outcome}" + (f" by {first}" if first else ""))
 
     if not rows:
         fail("no mutant was run")
