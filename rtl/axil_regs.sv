@@ -6,6 +6,7 @@
 module axil_regs (
   input  logic        lite_clk,
   input  logic        lite_rst_n,
+  input  logic        scan_en,
 
   // Write address
   input  logic [7:0]  axil_awaddr,
@@ -135,26 +136,71 @@ module axil_regs (
   logic [7:0] width_m1_q;
   logic [7:0] height_m1_q;
   logic [7:0] lambda_q;
+  logic       width_write;
+  logic       height_write;
+  logic       lambda_write;
+  logic       width_clk;
+  logic       height_clk;
+  logic       lambda_clk;
+
+  assign width_write  = write_now & (write_word_q == WORD_FRAME) & write_strobe_q[0];
+  assign height_write = write_now & (write_word_q == WORD_FRAME) & write_strobe_q[1];
+  assign lambda_write = write_now & (write_word_q == WORD_LAMBDA) & write_strobe_q[0];
 
   always_ff @(posedge lite_clk or negedge lite_rst_n) begin
     if (!lite_rst_n) begin
-      enable_q    <= 1'b0;
-      width_m1_q  <= WIDTH_RESET;
+      enable_q <= 1'b0;
+    end else if (write_now && write_word_q == WORD_CTRL && write_strobe_q[0]) begin
+      enable_q <= write_data_q[0];
+    end
+  end
+
+  // Byte-wide fields, one gate each on the register file clock
+  // Each gate also opens while lite_rst_n is low, so that the bytes take their
+  // non-zero reset values at the clock edges of a reset that has no edge of
+  // its own in a two-state simulation.
+  clock_gate u_width_clock_gate (
+    .clk         (lite_clk),
+    .enable      (width_write | ~lite_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (width_clk)
+  );
+
+  clock_gate u_height_clock_gate (
+    .clk         (lite_clk),
+    .enable      (height_write | ~lite_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (height_clk)
+  );
+
+  clock_gate u_lambda_clock_gate (
+    .clk         (lite_clk),
+    .enable      (lambda_write | ~lite_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lambda_clk)
+  );
+
+  always_ff @(posedge width_clk or negedge lite_rst_n) begin
+    if (!lite_rst_n) begin
+      width_m1_q <= WIDTH_RESET;
+    end else begin
+      width_m1_q <= write_data_q[7:0];
+    end
+  end
+
+  always_ff @(posedge height_clk or negedge lite_rst_n) begin
+    if (!lite_rst_n) begin
       height_m1_q <= HEIGHT_RESET;
-      lambda_q    <= LAMBDA_RESET;
-    end else if (write_now) begin
-      if (write_word_q == WORD_CTRL && write_strobe_q[0]) begin
-        enable_q <= write_data_q[0];
-      end
-      if (write_word_q == WORD_FRAME && write_strobe_q[0]) begin
-        width_m1_q <= write_data_q[7:0];
-      end
-      if (write_word_q == WORD_FRAME && write_strobe_q[1]) begin
-        height_m1_q <= write_data_q[15:8];
-      end
-      if (write_word_q == WORD_LAMBDA && write_strobe_q[0]) begin
-        lambda_q <= write_data_q[7:0];
-      end
+    end else begin
+      height_m1_q <= write_data_q[15:8];
+    end
+  end
+
+  always_ff @(posedge lambda_clk or negedge lite_rst_n) begin
+    if (!lite_rst_n) begin
+      lambda_q <= LAMBDA_RESET;
+    end else begin
+      lambda_q <= write_data_q[7:0];
     end
   end
 

@@ -141,6 +141,7 @@ module leros_ime
   axil_regs u_axil_regs (
     .lite_clk      (lite_clk),
     .lite_rst_n    (lite_rst_n),
+    .scan_en       (scan_en),
     .axil_awaddr   (axil_awaddr),
     .axil_awvalid  (axil_awvalid),
     .axil_awready  (axil_awready),

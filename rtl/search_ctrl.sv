@@ -108,6 +108,7 @@ module search_ctrl
   logic at_last_row;
   logic config_take;
   logic config_clk;
+  logic position_clk;
 
   assign at_row_end  = column_q == width_m1_q;
   assign at_last_row = row_q == height_m1_q;
@@ -138,7 +139,14 @@ module search_ctrl
   end
 
   // Position counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_position_clock_gate (
+    .clk         (clk),
+    .enable      (load_fire | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       number_q      <= '0;
       strip_q       <= '0;
@@ -146,7 +154,7 @@ module search_ctrl
       row_q         <= '0;
       frame_first_q <= 1'b1;
       frame_q       <= '0;
-    end else if (load_fire) begin
+    end else begin
       number_q      <= number_q + 1'b1;
       frame_first_q <= at_row_end & at_last_row;
       if (at_row_end) begin

@@ -69,6 +69,7 @@ module infra_axil_regs_tb;
   axil_regs u_dut (
     .lite_clk      (lite_clk),
     .lite_rst_n    (lite_rst_n),
+    .scan_en       (1'b0),
     .axil_awaddr   (awaddr),
     .axil_awvalid  (awvalid),
     .axil_awready  (awready),
