@@ -95,7 +95,7 @@ UNIT_ARGS_infra_axil_regs := +layout_revision=3
 
 $(UNIT_DIR)/files.f: $(UNIT_RTL) $(SIM_CELLS) $(UNIT_MODELS) $(UNIT_ROOT)/design.json
 	mkdir -p $(UNIT_DIR)
-	printf '%s\n' --timescale 1ns/1ps $(UNIT_RTL) $(SIM_CELLS) $(UNIT_MODELS) > $@
+	printf '%s\n' --timescale 1ns/1ps $(UNIT_RTL) $(SIM_CELLS) $(UNIT_MODELS) $(UNIT_REFERENCE) > $@
 
 # $(call unit_run,BENCH,LOG,PLUSARGS)
 define unit_run
