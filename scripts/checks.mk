@@ -289,6 +289,39 @@ own-checks-fail: | $(CHECKS)/fail
 	$(call expect_failure,xcheck_tb,$(call check_sim,$(CHECKS)/fail/xcheck.f,xcheck_tb,+order=core_first))
 
 # ------------------------------------------------------------------------------
+# Unit benches on their bad inputs
+# ------------------------------------------------------------------------------
+# Each patch in tests/cases/BENCH/ is applied to a copy of the sources, and the
+# unit bench BENCH must fail there on a line of its own. A patch that does not
+# apply, or a run that fails without such a line, fails the target.
+UNIT_BAD         := build/unit_bad
+UNIT_BAD_PATCHES := $(sort $(foreach run,$(UNIT_RUNS),$(wildcard $(CASES)/$(run)/*.patch)))
+
+.PHONY: unit-bad-inputs
+
+unit-bad-inputs:
+	@failed=0; \
+	for patch in $(UNIT_BAD_PATCHES); do \
+	    bench=$$(basename $$(dirname $$patch)); name=$$bench/$$(basename $$patch .patch); copy=$(UNIT_BAD)/$$name; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r design.json rtl tb tests $$copy; \
+	    if ! patch -d $$copy -p1 --fuzz=0 --quiet < $$patch; then \
+	        echo "$$name: FAIL the patch does not apply"; failed=1; continue; \
+	    fi; \
+	    sed -i "s#\"rtl/#\"$$copy/rtl/#g" $$copy/design.json; \
+	    $(MAKE) --no-print-directory unit-$$bench UNIT_ROOT=$$copy UNIT_DIR=$$copy/unit > $$copy/make.log 2>&1; \
+	    status=$$?; \
+	    line=$$(grep -v '^- ' $$copy/unit/$$bench.log 2> /dev/null | grep -m 1 'ERROR\|BENCH FAIL'); \
+	    if [ $$status -eq 0 ]; then \
+	        echo "$$name: FAIL the bench passed on its bad input, see $$copy/unit/$$bench.log"; failed=1; \
+	    elif [ -z "$$line" ]; then \
+	        echo "$$name: FAIL the bench stopped without a failure line, see $$copy/make.log"; failed=1; \
+	    else \
+	        echo "$$name: fails as it must: $$line"; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
 # Verdict against the pending list on its bad inputs
 # ------------------------------------------------------------------------------
 VERDICT_CASES := $(CASES)/pending_checks

@@ -136,6 +136,7 @@ tools named in the Leros-IME Tool Notes, section 1, in `tools/`.
 |---|---|
 | `make ci` | the test command: model self-test, case check, unit benches, RTL sign-off groups (lock, design, bench, coverage, mutants), every bench run with the transfer check, flow through global placement with its checks, equivalence, early sign-off, floorplan checks, the antenna summary's bad reports, the own checks' verdict on its bad inputs and the trunk rounds' detour guard on its bad input |
 | `make bench`, `make unit` | every bench run, or every unit bench |
+| `make unit-bad-inputs` | every unit bench on each bad input in its `tests/cases/` folder, each of which must fail |
 | `make gds` | the release 2.0 layout in `build/flow/` |
 | `make signoff` | the layout to GDS, the sign-off command and the project's own checks; it ends with exit 0 when sign-off passes and every own-check miss stands in `signoff/pending` (OWN CHECKS OPEN) |
 | `make views`, `make views-check` | after `make signoff`: every hand-off view and report in `build/flow/views/`, then the models' port figures against sign-off's |
