@@ -73,6 +73,14 @@ module collar_gate_tb;
     .op_compare          (op_compare)
   );
 
+  // Release 2.0 controller on the same inputs, read through the hierarchy
+  mbist_ctrl_release_2_0 u_old_mbist (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .mbist_request (mbist_request),
+    .engine_idle   (engine_idle)
+  );
+
   // Functional side of the wrappers
   logic        a_en [MACROS];
   logic        b_en [MACROS];
@@ -196,6 +204,21 @@ module collar_gate_tb;
       .first_addr   (open_first_addr)
     );
 
+    // Release 2.0 collar on the same broadcast and macro outputs
+    mbist_collar_release_2_0 u_old_collar (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .run        (run),
+      .op_valid   (op_valid),
+      .op_port    (op_port),
+      .op_write   (op_write),
+      .op_addr    (op_addr),
+      .op_data    (op_data),
+      .op_compare (op_compare),
+      .a_dout     (a_dout),
+      .b_dout     (b_dout[m])
+    );
+
     // -------------------------------------------------------------------------
     // Pins against the reference
     // -------------------------------------------------------------------------
@@ -210,6 +233,15 @@ module collar_gate_tb;
         check({fail[m], first_addr[m]} === {open_fail, open_first_addr},
               $sformatf("macro %0d fail %b first %h, open collar %b %h",
                         m, fail[m], first_addr[m], open_fail, open_first_addr));
+        check({bist_en, bist_a_men, bist_a_wen, bist_a_ren, bist_a_addr, bist_a_din,
+               bist_b_men, bist_b_wen, bist_b_ren, bist_b_addr, bist_b_din} ===
+              {u_old_collar.bist_en, u_old_collar.bist_a_men, u_old_collar.bist_a_wen, u_old_collar.bist_a_ren,
+               u_old_collar.bist_a_addr, u_old_collar.bist_a_din, u_old_collar.bist_b_men, u_old_collar.bist_b_wen,
+               u_old_collar.bist_b_ren, u_old_collar.bist_b_addr, u_old_collar.bist_b_din},
+              $sformatf("macro %0d BIST pins differ from release 2.0", m));
+        check({fail[m], first_addr[m]} === {u_old_collar.fail, u_old_collar.first_addr},
+              $sformatf("macro %0d fail %b first %h, release 2.0 %b %h",
+                        m, fail[m], first_addr[m], u_old_collar.fail, u_old_collar.first_addr));
       end
     end
 
@@ -284,6 +316,73 @@ module collar_gate_tb;
         mismatches[port_2]++;
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Controller against release 2.0
+  // ---------------------------------------------------------------------------
+
+  always @(negedge clk) begin
+    if (compare_on) begin
+      check({run, hold_core, hold_next, done, refused} ===
+            {u_old_mbist.run, u_old_mbist.hold_core, u_old_mbist.hold_next, u_old_mbist.done, u_old_mbist.refused},
+            $sformatf("controller status %b, release 2.0 %b", {run, hold_core, hold_next, done, refused},
+                      {u_old_mbist.run, u_old_mbist.hold_core, u_old_mbist.hold_next, u_old_mbist.done,
+                       u_old_mbist.refused}));
+      check({op_valid, op_port, op_write, op_addr, op_data, op_compare} ===
+            {u_old_mbist.op_valid, u_old_mbist.op_port, u_old_mbist.op_write, u_old_mbist.op_addr,
+             u_old_mbist.op_data, u_old_mbist.op_compare},
+            $sformatf("broadcast %b %b %b %h %b %b, release 2.0 %b %b %b %h %b %b", op_valid, op_port, op_write,
+                      op_addr, op_data, op_compare, u_old_mbist.op_valid, u_old_mbist.op_port,
+                      u_old_mbist.op_write, u_old_mbist.op_addr, u_old_mbist.op_data, u_old_mbist.op_compare));
+      check({u_mbist.port_q, u_mbist.element_q, u_mbist.second_q, u_mbist.count_q} ===
+            {u_old_mbist.port_q, u_old_mbist.element_q, u_old_mbist.second_q, u_old_mbist.count_q},
+            $sformatf("sequence port %b element %0d second %b count %h, release 2.0 %b %0d %b %h",
+                      u_mbist.port_q, u_mbist.element_q, u_mbist.second_q, u_mbist.count_q,
+                      u_old_mbist.port_q, u_old_mbist.element_q, u_old_mbist.second_q, u_old_mbist.count_q));
+    end
+  end
+
+  // The sequence gate passes an edge for a step in TEST and for the clear in
+  // DRAIN, the only edges on which release 2.0 can change the counters, and
+  // every edge in reset and in scan shift.
+  int   sequence_edges;
+  int   sequence_seen;
+  int   sequence_reset_checks;
+  int   sequence_shift_checks;
+  logic sequence_wanted;
+  logic sequence_reset;
+  logic sequence_shift;
+
+  initial begin
+    sequence_edges        = 0;
+    sequence_seen         = 0;
+    sequence_reset_checks = 0;
+    sequence_shift_checks = 0;
+  end
+
+  always @(posedge u_mbist.sequence_clk) sequence_edges++;
+
+  always @(posedge clk) begin
+    sequence_reset  = ~rst_n;
+    sequence_shift  = scan_en;
+    sequence_wanted = ((u_old_mbist.state_q == 2'd2) & u_old_mbist.element_done) | (u_old_mbist.state_q == 2'd3);
+  end
+
+  always @(negedge clk) begin
+    if (monitor_on && sequence_reset === 1'b1) begin
+      sequence_reset_checks++;
+      check(sequence_edges - sequence_seen == 1,
+            $sformatf("sequence gate passed %0d edges in reset", sequence_edges - sequence_seen));
+    end else if (monitor_on && sequence_shift === 1'b1) begin
+      sequence_shift_checks++;
+      check(sequence_edges - sequence_seen == 1,
+            $sformatf("sequence gate passed %0d edges in scan shift", sequence_edges - sequence_seen));
+    end else if (monitor_on) begin
+      check((sequence_edges - sequence_seen) == int'(sequence_wanted === 1'b1),
+            $sformatf("sequence gate passed %0d edges, expected %b", sequence_edges - sequence_seen, sequence_wanted));
+    end
+    sequence_seen = sequence_edges;
   end
 
   // ---------------------------------------------------------------------------
@@ -489,6 +588,7 @@ module collar_gate_tb;
 
     repeat (20) @(posedge clk);
     check(g_macro[0].reset_checks > 0 && g_macro[1].reset_checks > 0, "no edge checked in reset");
+    check(sequence_reset_checks > 0 && sequence_shift_checks > 0, "no sequence gate edge checked in reset or shift");
     $display("%0d checks", checks);
     check(sram_fault_pkg::violations == 0,
           $sformatf("%0d macro rule violations", sram_fault_pkg::violations));
