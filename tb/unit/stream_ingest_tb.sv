@@ -114,6 +114,33 @@ module stream_ingest_tb;
     .ref_err           (ref_err)
   );
 
+  // Release 2.0 units on the same inputs, read through the hierarchy
+  cur_ingest_release_2_0 u_old_cur (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cur_tdata         (cur_tdata),
+    .cur_tvalid        (cur_tvalid),
+    .cur_tlast         (cur_tlast),
+    .cur_tuser         (cur_tuser),
+    .hold_next         (hold_next),
+    .search_mb         (search_mb),
+    .check_valid       (cur_check_valid),
+    .check_frame_start (cur_check_frame_start)
+  );
+
+  ref_ingest_release_2_0 u_old_ref (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ref_tdata         (ref_tdata),
+    .ref_tvalid        (ref_tvalid),
+    .ref_tlast         (ref_tlast),
+    .ref_tuser         (ref_tuser),
+    .hold_next         (hold_next),
+    .search_strip      (search_strip),
+    .check_valid       (ref_check_valid),
+    .check_frame_start (ref_check_frame_start)
+  );
+
   // ---------------------------------------------------------------------------
   // Sources
   // ---------------------------------------------------------------------------
@@ -185,19 +212,32 @@ module stream_ingest_tb;
   // ---------------------------------------------------------------------------
 
   // The search moves on only over units already written, at a rate in
-  // percent of cycles. Rate 0 lets the queue and the band fill.
+  // percent of cycles. Rate 0 lets the queue and the band fill. With a row
+  // width, the left strip moves by three at every row change, as it does at
+  // column 0.
   int search_rate;
+  int row_width;
+  int row_step;
+  int row_changes;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_mb    <= '0;
       search_strip <= '0;
+      row_step     <= 0;
     end else begin
       if (search_mb < mb_written && $urandom_range(99) < search_rate) begin
         search_mb <= search_mb + 1'b1;
       end
       if (search_strip + 3 <= strips_written && $urandom_range(99) < search_rate) begin
-        search_strip <= search_strip + 1'b1;
+        if (row_width > 0 && row_step == row_width - 1) begin
+          search_strip <= search_strip + STRIP_W'(3);
+          row_step     <= 0;
+          row_changes++;
+        end else begin
+          search_strip <= search_strip + 1'b1;
+          row_step     <= (row_width > 0) ? row_step + 1 : 0;
+        end
       end
     end
   end
@@ -295,6 +335,88 @@ module stream_ingest_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Ports against release 2.0
+  // ---------------------------------------------------------------------------
+
+  // A value that release 2.0 leaves unknown is not judged. The counters move
+  // in scan shift, so the comparison stops there until the next reset.
+  bit compare_on;
+  int differences;
+
+  task automatic compare(input string name, input logic [63:0] value, input logic [63:0] old_value);
+    if (!$isunknown(old_value)) begin
+      differences += int'(value !== old_value);
+      check(value === old_value, $sformatf("%s %0h, release 2.0 %0h", name, value, old_value));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (compare_on) begin
+      compare("cur_tready", cur_tready, u_old_cur.cur_tready);
+      compare("queue_a_en", queue_a_en, u_old_cur.queue_a_en);
+      compare("queue_a_addr", queue_a_addr, u_old_cur.queue_a_addr);
+      compare("queue_a_din", queue_a_din, u_old_cur.queue_a_din);
+      compare("mb_written", mb_written, u_old_cur.mb_written);
+      compare("cur_err", cur_err, u_old_cur.cur_err);
+      compare("ref_tready", ref_tready, u_old_ref.ref_tready);
+      compare("window_a_en", window_a_en, u_old_ref.window_a_en);
+      compare("window_a_addr", window_a_addr, u_old_ref.window_a_addr);
+      compare("window_a_din", window_a_din, u_old_ref.window_a_din);
+      compare("strips_written", strips_written, u_old_ref.strips_written);
+      compare("ref_err", ref_err, u_old_ref.ref_err);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gate edges
+  // ---------------------------------------------------------------------------
+
+  // Each gated clock is high while clk is high exactly when its gate passed
+  // the edge. A gate must pass an edge exactly when release 2.0 loads the
+  // registers behind it, and every edge in reset and in scan shift.
+  localparam int    GATES = 4;
+  localparam string GATE_NAMES [GATES] = '{"macroblock count", "current frame mark", "strip count",
+                                           "reference frame mark"};
+
+  logic [GATES-1:0] gated_clocks;
+  bit               monitor_on;
+  int               reset_checks;
+  int               shift_checks;
+  int               gate_edges [GATES];
+
+  assign gated_clocks = {u_ref.frame_mark_clk, u_ref.strip_clk, u_cur.frame_mark_clk, u_cur.mb_clk};
+
+  always @(posedge clk) begin
+    logic [GATES-1:0] wanted;
+    logic             in_reset;
+    logic             shift;
+
+    if (monitor_on) begin
+      in_reset = ~rst_n;
+      shift    = scan_en;
+      wanted   = {u_old_ref.taken & (u_old_ref.beat_q == 6'd0), u_old_ref.taken & u_old_ref.last_beat,
+                  u_old_cur.taken & (u_old_cur.beat_q == 5'd0), u_old_cur.taken & u_old_cur.last_beat};
+      #1;
+      if ($isunknown(gated_clocks)) begin
+        check(1'b0, $sformatf("gated clock unknown: %b", gated_clocks));
+      end else if (in_reset === 1'b1) begin
+        reset_checks++;
+        check(gated_clocks == '1, $sformatf("gates closed in reset: %b", gated_clocks));
+      end else if (shift === 1'b1) begin
+        shift_checks++;
+        check(gated_clocks == '1, $sformatf("gates closed in scan shift: %b", gated_clocks));
+      end else begin
+        for (int g = 0; g < GATES; g++) begin
+          gate_edges[g] += int'(gated_clocks[g]);
+          check(gated_clocks[g] === wanted[g],
+                $sformatf("%s gate %s, release 2.0 %s", GATE_NAMES[g], gated_clocks[g] ? "passed the edge" : "closed",
+                          wanted[g] ? "loads" : "holds"));
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -336,12 +458,23 @@ module stream_ingest_tb;
     cur_after_hold        = 0;
     ref_after_hold        = 0;
     search_rate           = 100;
+    row_width             = 0;
+    row_changes           = 0;
+    differences           = 0;
+    compare_on            = 1'b0;
+    monitor_on            = 1'b0;
+    reset_checks          = 0;
+    shift_checks          = 0;
+    gate_edges            = '{default: 0};
     cur_check_valid       = 1'b0;
     cur_check_frame_start = 1'b0;
     ref_check_valid       = 1'b0;
     ref_check_frame_start = 1'b0;
     rst_n                 = 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (2) @(posedge clk);
+    compare_on = 1'b1;
+    monitor_on = 1'b1;
+    repeat (2) @(posedge clk);
 
     // Both sources offer from the first cycle after reset
     sources_on = 1'b1;
@@ -376,6 +509,16 @@ module stream_ingest_tb;
       search_rate = 1 + pass;
       settle(1500);
     end
+
+    // Column 0: the left strip moves by three at every third step
+    sources_on  = 1'b1;
+    cur_rate    = 100;
+    ref_rate    = 100;
+    search_rate = 20;
+    row_width   = 3;
+    settle(1500);
+    row_width = 0;
+    check(row_changes > 0, "no row change of the search");
 
     // Sparse sources into a stopped search, to idle on the last beats
     sources_on  = 1'b1;
@@ -455,7 +598,9 @@ module stream_ingest_tb;
     // taken, so each counter moves once a cycle
     search_rate = 0;
     repeat (4) @(posedge clk);
+    wait (cur_tvalid === 1'b0 && ref_tvalid === 1'b0);
     @(negedge clk);
+    compare_on   = 1'b0;
     scan_seen    = 1'b1;
     scan_mb      = mb_written;
     scan_strips  = strips_written;
@@ -478,7 +623,13 @@ module stream_ingest_tb;
                     scan_mb, mb_written, scan_strips, strips_written));
 
     // A core reset clears the counters while their gates are shut
-    core_reset();
+    #(CLK_HALF / 3);
+    rst_n = 1'b0;
+    @(posedge clk);
+    compare_on = 1'b1;
+    repeat (2) @(posedge clk);
+    #(CLK_HALF / 3);
+    rst_n = 1'b1;
     check(mb_written == 0 && strips_written == 0,
           $sformatf("counters %0d and %0d after a reset with the gates shut", mb_written, strips_written));
     scan_seen = 1'b0;
@@ -504,6 +655,14 @@ module stream_ingest_tb;
     check(cur_taken > 300 && ref_taken > 300,
           $sformatf("streams did not restart after the scan test: %0d and %0d beats", cur_taken, ref_taken));
 
+    monitor_on = 1'b0;
+    check(reset_checks > 0 && shift_checks > 0, "no gate edge checked in reset or in scan shift");
+    $display("%0d row changes, gate edges %0d in reset and %0d in scan shift", row_changes, reset_checks,
+             shift_checks);
+    for (int g = 0; g < GATES; g++) begin
+      $display("%s gate passed %0d edges outside reset and scan", GATE_NAMES[g], gate_edges[g]);
+    end
+    $display("%0d port values differ from release 2.0", differences);
     $display("%0d checks, %0d current and %0d reference beats in the last part", checks, cur_taken, ref_taken);
     if (errors == 0) begin
       $display("BENCH PASS");
