@@ -85,10 +85,12 @@ UNIT_RTL        := $(shell python3 -c "import json; print(' '.join(json.load(ope
 UNIT_MODELS     := tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
 UNIT_CASES      := $(patsubst $(UNIT_ROOT)/tests/cases/%/cfg.hex,%,$(wildcard $(UNIT_ROOT)/tests/cases/*/cfg.hex))
 UNIT_RUNS       := correction correction_gate infra_axil_regs infra_clock_reset infra_tap_mbist sad_lane stream_ingest \
-                   collar_gate tracker_gate $(addprefix engine_smoke-,$(UNIT_CASES))
+                   collar_gate tracker_gate search_ctrl_gate nv_row_gate engine_gate \
+                   $(addprefix engine_smoke-,$(UNIT_CASES))
 
 UNIT_ARGS_correction      := +cases=$(UNIT_ROOT)/tests/cases/unit_correction
 UNIT_ARGS_correction_gate := +cases=$(UNIT_ROOT)/tests/cases/unit_correction
+UNIT_ARGS_engine_gate     := +case=$(UNIT_ROOT)/tests/cases/small
 UNIT_ARGS_infra_axil_regs := +layout_revision=3
 
 .PHONY: unit
