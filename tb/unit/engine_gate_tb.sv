@@ -500,7 +500,9 @@ module engine_gate_tb;
     wait_for("final-vector transfers", fv_index, mb_total);
     repeat (20) @(posedge clk);
 
-    // Scan shift with the engine idle, a capture, and the reset after it
+    // Scan shift with the engine idle, a capture, and the resets after it.
+    // A shift replaces every register of the chains, the register file's
+    // bytes included, so the register file is reset and written again.
     phase = "scan";
     @(posedge clk);
     scan_en     <= 1'b1;
@@ -509,7 +511,15 @@ module engine_gate_tb;
     scan_en <= 1'b0;
     repeat (4) @(posedge clk);
     after_shift <= 1'b0;
-    core_reset();
+    @(posedge clk);
+    rst_n        <= 1'b0;
+    axil_aresetn <= 1'b0;
+    repeat (8) @(posedge clk);
+    rst_n        <= 1'b1;
+    axil_aresetn <= 1'b1;
+    register_write(8'h08, cfg_words[1]);
+    register_write(8'h0C, cfg_words[2]);
+    register_write(8'h04, 32'd1);
     phase = "after scan";
     wait_for("results", results, mb_total);
     wait_for("final-vector transfers", fv_index, mb_total);

@@ -14,7 +14,7 @@ module search_ctrl_gate_tb;
   import leros_ime_pkg::*;
 
   localparam real CLK_HALF     = 3.3335;
-  localparam int  GATES        = 7;
+  localparam int  GATES        = 8;
   localparam int  WATCHDOG     = 40000;
   localparam int  SHIFT_CYCLES = 12;
 
@@ -284,12 +284,12 @@ module search_ctrl_gate_tb;
   int               gate_edges [GATES];
   logic             after_shift;
 
-  localparam string GATE_NAMES [GATES] = '{"config", "group", "candidate row", "ending",
+  localparam string GATE_NAMES [GATES] = '{"config", "position", "group", "candidate row", "ending",
                                            "above-left entry", "above entry", "above-right entry"};
 
   assign gated_clocks = {u_dut.g_neighbour[2].neighbour_clk, u_dut.g_neighbour[1].neighbour_clk,
                          u_dut.g_neighbour[0].neighbour_clk, u_dut.ending_clk, u_dut.candidate_row_clk,
-                         u_dut.group_clk, u_dut.config_clk};
+                         u_dut.group_clk, u_dut.position_clk, u_dut.config_clk};
 
   always @(posedge clk) begin
     logic [GATES-1:0] wanted;
@@ -299,11 +299,23 @@ module search_ctrl_gate_tb;
     if (monitor_on) begin
       in_reset = ~rst_n;
       shift    = scan_en;
-      wanted   = {u_old.nv_slot_q[2][2], u_old.nv_slot_q[2][1], u_old.nv_slot_q[2][0],
+      // A shift moves the position counters, which release 2.0 holds, so
+      // the capture cycles after it are judged on the unit's own state
+      if (after_shift) begin
+        wanted = {u_dut.nv_slot_q[2][2], u_dut.nv_slot_q[2][1], u_dut.nv_slot_q[2][0],
+                  u_dut.issuing & u_dut.group_end,
+                  u_dut.start | (u_dut.issuing & u_dut.group_end & u_dut.row_last_group),
+                  u_dut.start | (u_dut.issuing & u_dut.group_end),
+                  u_dut.load_fire,
+                  u_dut.start & u_dut.frame_first_q};
+      end else begin
+        wanted = {u_old.nv_slot_q[2][2], u_old.nv_slot_q[2][1], u_old.nv_slot_q[2][0],
                   u_old.issuing & u_old.group_end,
                   u_old.start | (u_old.issuing & u_old.group_end & u_old.row_last_group),
                   u_old.start | (u_old.issuing & u_old.group_end),
+                  u_old.load_fire,
                   u_old.start & u_old.frame_first_q};
+      end
       #1;
       gate_checks++;
       if ($isunknown(gated_clocks)) begin
@@ -682,7 +694,10 @@ module search_ctrl_gate_tb;
     scan_en     <= 1'b0;
     after_shift <= 1'b0;
     rst_n       <= 1'b0;
-    repeat (4) @(posedge clk);
+
+    // The token pipeline has no reset and is six stages long, so the reset
+    // lasts until the values that the shift left in it are gone
+    repeat (8) @(posedge clk);
     compare_on <= 1'b1;
     @(posedge clk);
     rst_n <= 1'b1;
