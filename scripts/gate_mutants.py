@@ -112,8 +112,10 @@ def make_copy(folder, manifest, extra_rtl, gates, value):
     for name, place in places.items():
         (source / place).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(name, source / place)
+    # The unit benches and cases are copied too, so that a change to the tree
+    # in the middle of a run reaches no mutant
     for name in ("tb", "tests"):
-        (source / name).symlink_to(Path(name).resolve())
+        shutil.copytree(name, source / name, symlinks=True)
 
     # Enables replaced from the end of each file, so that earlier offsets hold
     for name in sorted({str(gate["file"]) for gate in gates}):
