@@ -455,6 +455,17 @@ foreach gate [clock_gates] {
     }
 }
 
+# Nor does any other clock net, the macro branches' parents included
+set over {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [input_pins $net]] > $clock_cluster_size} {
+        lappend over "[$net getName] ([llength [input_pins $net]])"
+    }
+}
+if {[llength $over]} {
+    error "clock nets over the fanout limit of $clock_cluster_size: [join $over {, }]"
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

@@ -26,8 +26,8 @@ if {[llength $held]} {
     set_dont_touch $held
 }
 repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
-if {[worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
+if {[worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 if {[llength $held]} {

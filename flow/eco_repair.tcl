@@ -60,8 +60,8 @@ puts "eco_repair: [dict size $base] cells and $held nets held, [dict size $open_
 # ------------------------------------------------------------------------------
 global_route -start_incremental
 repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
-if {[worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
+if {[worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin

@@ -145,11 +145,18 @@ foreach macro [dict keys $capture] {
     # The new buffer costs about what the leaf driver did
     set step [expr {[lindex $choices 0 1] - $before}]
     set best {}
+    # A net already at the fanout limit takes no branch, because the new
+    # buffer would be one load too many on it
+    set full 0
     foreach choice $choices {
         lassign $choice net early
         set early [expr {$early - $step}]
         if {$early > $macro_clock_lead_max} {
             break
+        }
+        if {[llength [input_pins $net]] >= $clock_cluster_size} {
+            incr full
+            continue
         }
         set best [list $net $early]
         if {$early >= $lead} {
@@ -157,8 +164,11 @@ foreach macro [dict keys $capture] {
         }
     }
     if {![llength $best] || [lindex $best 1] <= $before} {
-        puts "macro_clock: $name keeps its leaf net"
+        puts "macro_clock: $name keeps its leaf net ($full tree nets above it at the fanout limit)"
         continue
+    }
+    if {$full} {
+        puts "macro_clock: $name passes $full tree nets at the fanout limit"
     }
 
     # New branch. Each clock pin of the macro may hang on a leaf of its own.

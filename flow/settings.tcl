@@ -272,6 +272,11 @@ set decap_target        500
 # slow corner's capacitance 12% over the nominal extraction that the ECO reads.
 set eco_limit_margin    15
 
+# Setup slack that the ECO's repair aims at. Its timer reads the nominal
+# extraction, and sign-off's 12% more capacitance took 24 ps from the worst
+# path of run 45, which the ECO had left at +0.01 ns.
+set eco_setup_margin    0.05
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
