@@ -971,6 +971,101 @@ Full Passes of Release 2.0). Its cost beyond hold is the port skew of a
 scan chain that ends on a read register: 0.488 ns against 0.5 ns in run 44,
 at ``u_collar_cur_3/read_q[22]``.
 
+14.3 Clock gating
+-----------------
+
+Every bank of eight or more registers that loads on a common enable formed
+from registers is clocked through its own ``clock_gate``, and its hold
+multiplexer is left out of the RTL. The wrapper holds the kit's latch gate
+``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so shift and capture
+clock every register. Each enable comes from registers, or from logic fed only
+by registers, and never from an input port. A gate on a reset domain is also
+open while that domain's reset is asserted (``enable | ~rst_n``), so that its
+registers take their reset values at the clock edges in reset, as the
+registers on the free-running clock do.
+
+The gates are given by unit in the table below, with the registers behind each
+on the synthesized netlist of run 46. Lanes, collars and tracker partitions
+repeat the gates of one instance. The engine gates open on the engine enable,
+which is off in an MBIST run and while the engine is idle, and the lane and
+tracker gates below them AND that enable into their own.
+
+======================  ==============================  ============================================  ==============
+Unit                    Gates                           Enable                                        Registers
+======================  ==============================  ============================================  ==============
+Engine                  window, lane, tracker           engine enable                                 680, 1,025, 479
+Lane (6)                upper block, lower block        engine enable and the half-row's block        28, 28
+Lane (6)                combine, whole                  engine enable and the combine cycle           116, 16
+Tracker                 36, one per partition and rank  engine enable, a valid candidate, and the     43 each
+                                                        candidate beats that rank
+Correction              control, bounds, recost         ``load_valid``, or the state not idle         83, 200, 208
+Correction              context, candidates (3)         load accepted                                 119, 312 each
+Correction              chosen (9), mode (4)            the partition's stage 3 tag, the mode settled 10 each, 18 each
+Correction              result                          ``finish``                                    60
+Search control          configuration                   a search start on a frame's first macroblock  24
+Search control          position                        hand-over accepted (``load_fire``)            43
+Search control          group, candidate row, ending    start or the end of a group or row            9, 10, 13
+Search control          neighbour entry (3)             the entry's fetch slot                        21, 41, 21
+Neighbour-vector row    pending head, pending second    a load into the slot, or a taken result       9, 9
+Neighbour-vector row    final-vector count              a row write                                   10
+Neighbour-vector row    count low, count high           a taken result, and the low half full         17, 16
+Current ingest          macroblock count, frame mark    last beat, first beat of a taken transfer     10, 16
+Reference ingest        strip count, frame mark         last beat, first beat of a taken transfer     8, 16
+Register file           width, height, lambda           a write of the byte's word and strobe         8 each
+MBIST controller        sequence                        an element done, or the drain                 12
+MBIST collar (14)       run                             the controller's collar enable                36 each
+MBIST collar (14)       read, fail                      a check cycle; a fail clear or set            32, 9 each
+======================  ==============================  ============================================  ==============
+
+This gives 147 gates in front of 8,035 of the 8,879 registers. The register
+file's gates are on ``lite_clk``, all others on ``clk``.
+
+The correction's control, bounds and recost gates open on ``search_ctrl``'s
+hand-over request and stay open while the correction's state is not idle,
+the wait for the final vectors included. They close on the cycle after the
+result handshake, when the state is idle again. The hand-over comes before
+the bounds, ``fv_wanted`` and the final-vector transfer, so the transfer
+never has to open a gate, and in column 0 no transfer comes at all. The
+final-vector registers at the east pins, the correction's ``load_ready`` and
+arrival registers and the neighbour-vector row's ``fv_ready`` logic stay on
+the free-running clock. The correction latency and the phase table of
+section 9.4 are unchanged.
+
+The collar enable is a register of the MBIST controller. It is set on an
+accepted start and cleared one cycle after the run register falls, so that
+each collar's ``run`` register, ``BIST_EN`` and port enables see the change
+on both edges of a run and the collar drains its last compare. A collar's
+write select resets to 1, the value that release 2.0 loaded two cycles after
+the reset.
+
+The banks in the table below keep their multiplexer or their free-running
+clock. The gating report reads the same list.
+
+=====================  ==============  ====  ========================================================
+Unit                   Registers       Bits  Reason
+=====================  ==============  ====  ========================================================
+Register file          write data      16    loads on the write-data handshake of an input port
+Register file          read data       32    loads on the read-address handshake of an input port
+Neighbour-vector row   entry, address  49    load on the final-vector handshake of an input port
+Neighbour-vector row   waiting queue   36    shifts on the final-vector handshake of an input port
+Current ingest         pin register    64    loads on every cycle
+Reference ingest       pin register    64    loads on every cycle
+TAP                    data register   128   on ``tck``, which stands still in func and mbist
+=====================  ==============  ====  ========================================================
+
+A registered enable would load a handshake bank a cycle late, when the
+port's data is no longer valid. Registers that load on every edge, such as
+the lanes' difference registers, the window capture and the vector cost,
+have no enable to gate and stay behind the engine gates only.
+
+The layout places each gate at the centre of its registers, and the clock
+tree is built through the gates. A gate whose registers exceed the fanout
+limit of 8 drives them through buffers of its own, and a gate output net that
+drives buffers is a trunk under the trunk rule of section 14.1. The clock
+gating checks of every gate are met at the slow corner in func and mbist.
+On the peak workload 65.9% of the registers have their clock stopped for
+more than half of the cycles (gating report of run 46).
+
 15 Sizes and margins
 ====================
 
