@@ -16,8 +16,10 @@ every fix is part of the Leros-IME Specification. Rows S1 to S5 are later
 cases of the same kind, and rows E1 to E7 are findings on the released
 repository and layouts, settled in release 1.2. Rows T1 to T4 come from a
 reading of the plan of the 150 MHz grade (release 2.0, Leros-IME
-Specification, section 19) before any work on it. The findings are given in the table below, with the
-testbench run or run record that covers each.
+Specification, section 19) before any work on it, and rows U1 to U3 from a
+reading of the plan of the low-power build (release 2.1, Leros-IME
+Specification, section 14.3) before any work on it. The findings are given in
+the table below, with the testbench run or run record that covers each.
 
 =======  ====================================================  ==========  ============================================  ==============================
 Finding  Failing case                                          Severity    Fix or reason                                 Covered by
@@ -159,6 +161,22 @@ T4       The worst tap draws 34.9 mA at 1.25 times peak at     serious     Each 
          133 MHz and about 39 mA at 150 MHz, about 94% of the              at least 40 mA at 60% under both macro        feed checks at 1.25 times the
          limit of arrays sized for 25 mA.                                  supply models. The integration notes give     150 MHz peak, integration
                                                                            every tap's new current.                      notes, section 4.
+U1       After ``rst_n`` the first macroblock is in column 0  serious     The correction's work gates open on           Every run of the locked bench
+         and has no final-vector transfer. A gate opened on                ``load_valid``, stay open while the state is  on the gated RTL and the final
+         that transfer never opens, so ``load_ready`` never                not idle and close the cycle after the        netlist, unit benches
+         rises, the search waits for ever and the streams                  result handshake. The final-vector pin        correction_gate and
+         stop. In other columns the transfer needs                         registers and ``fv_ready`` stay on the free-  nv_row_gate, the port
+         ``fv_wanted``, which is set only behind the gate.                 running clock.                                comparison against release 2.0.
+U2       A bank that loads on an input handshake takes its     serious     The register file's write and read data, the  Bench runs with AXI4-Lite,
+         data a cycle late behind a registered enable, when                neighbour-vector row's entry, address and     final-vector and neighbour
+         the port's data is no longer valid: wrong neighbour               waiting queue and the stream pin registers    cases on the gated RTL and the
+         vectors in the next row, and AXI4-Lite writes that                keep their multiplexer or free clock.         final netlist; the gating
+         store what ``wdata`` holds after the handshake.                                                                 report's table of ungated banks.
+U3       At 130 mW the worst tap still draws about 35 to       serious     The claim leaves the plan. The power goal     Own rail EM and tap feed
+         37.5 mA against 34.9 mA in release 1.2, because it                stays 130 mW, and each tap's current is       checks at 1.25 times the new
+         feeds the south end of the macro columns, where                   measured again and given in the integration   peak under both macro supply
+         macro power does not fall.                                        notes.                                        models, integration notes,
+                                                                                                                         section 4.
 =======  ====================================================  ==========  ============================================  ==============================
 
 The figures of rows T1 to T4 on the release 2.0 layout (run 44, sign-off and
