@@ -30,20 +30,94 @@ south  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 Release 1.1 adds the frame number to each result and the layout revision to
 PARAMS, as given in the table below. Release 1.2 has the same function and
 reads the same layout revision. Release 2.0 has the function of release 1.2
-at 150 MHz, as a new layout, and reads layout revision 2. The outline, the
-ports and their places are those of release 1.0 in every release.
+at 150 MHz, as a new layout, and reads layout revision 2. Release 2.1 is the
+clock-gated build of release 2.0, with the same function, ports, clocks and
+budgets, and reads layout revision 3. The outline and the ports' places are
+those of release 1.0 up to release 2.0. Release 2.1 has a smaller outline,
+given in section 1.1.
 
-=============================  ============  ======================  ======================
-Field                          Release 1.0   Releases 1.1 and 1.2    Release 2.0
-=============================  ============  ======================  ======================
-``res_data[123:116]``          0             frame number, mod 256   frame number, mod 256
-``res_data[127:124]``          0             0                       0
-PARAMS (0x18) bits [23:16]     0             1 (layout revision)     2 (layout revision)
-PARAMS at six lanes            0x0000_0A06   0x0001_0A06             0x0002_0A06
-=============================  ============  ======================  ======================
+=============================  ============  ======================  ======================  ======================
+Field                          Release 1.0   Releases 1.1 and 1.2    Release 2.0             Release 2.1
+=============================  ============  ======================  ======================  ======================
+``res_data[123:116]``          0             frame number, mod 256   frame number, mod 256   frame number, mod 256
+``res_data[127:124]``          0             0                       0                       0
+PARAMS (0x18) bits [23:16]     0             1 (layout revision)     2 (layout revision)     3 (layout revision)
+PARAMS at six lanes            0x0000_0A06   0x0001_0A06             0x0002_0A06             0x0003_0A06
+=============================  ============  ======================  ======================  ======================
 
 The frame number counts from 0 after the core reset and follows the
 macroblock position (Leros-IME Interface Specification, section 4.3).
+
+1.1 Outline and pins of release 2.1
+-----------------------------------
+
+The gates of release 2.1 replace enable multiplexers, so its scan netlist
+covers 51.2% of the release 2.0 core. The core therefore shrinks at the same
+ratio to hold the specified 53% starting utilization (Leros-IME
+Specification, section 15.4). The outlines are given in the table below.
+
+===========  ======================  ======================  ==============
+Release      Die (um)                Core (um)               Die area (um2)
+===========  ======================  ======================  ==============
+1.0 to 2.0   2,697.12 x 1,651.86     2,616.48 x 1,636.74     4,455,265
+2.1          2,654.88 x 1,625.40     2,574.24 x 1,610.28     4,315,241
+===========  ======================  ======================  ==============
+
+Every port keeps its edge, layer and order. The places of the signal pins of
+release 2.1 are given in the table below, written by ``scripts/pin_table.py``
+from the final DEF of run 47. A place is the pin's centre along its edge from
+the die origin.
+
+=====  ================  ======  ====  =========  =========
+Edge   Port              Layer   Pins  From (um)  To (um)  
+=====  ================  ======  ====  =========  =========
+west   ``cur_tdata``     Metal3    64     150.57     287.91
+west   ``cur_tlast``     Metal3     1     290.01     290.01
+west   ``cur_tready``    Metal3     1     292.11     292.11
+west   ``cur_tuser``     Metal3     1     294.21     294.21
+west   ``cur_tvalid``    Metal3     1     296.31     296.31
+west   ``ref_tdata``     Metal3    64     590.31    1156.05
+west   ``ref_tlast``     Metal3     1    1160.25    1160.25
+west   ``ref_tready``    Metal3     1    1164.45    1164.45
+west   ``ref_tuser``     Metal3     1    1168.23    1168.23
+west   ``ref_tvalid``    Metal3     1    1172.43    1172.43
+east   ``res_data``      Metal3   128      90.93     798.63
+east   ``res_ready``     Metal3     1     804.51     804.51
+east   ``res_valid``     Metal3     1     809.97     809.97
+east   ``fv_data``       Metal3    64     898.17    1513.05
+east   ``fv_ready``      Metal3     1    1522.71    1522.71
+east   ``fv_valid``      Metal3     1    1532.37    1532.37
+north  ``axil_aclk``     Metal4     1    1525.20    1525.20
+north  ``axil_araddr``   Metal4     8    1533.36    1590.96
+north  ``axil_aresetn``  Metal4     1    1599.12    1599.12
+north  ``axil_arready``  Metal4     1    1607.28    1607.28
+north  ``axil_arvalid``  Metal4     1    1615.44    1615.44
+north  ``axil_awaddr``   Metal4     8    1623.60    1681.20
+north  ``axil_awready``  Metal4     1    1689.36    1689.36
+north  ``axil_awvalid``  Metal4     1    1697.52    1697.52
+north  ``axil_bready``   Metal4     1    1705.68    1705.68
+north  ``axil_bresp``    Metal4     2    1713.84    1722.00
+north  ``axil_bvalid``   Metal4     1    1730.16    1730.16
+north  ``axil_rdata``    Metal4    32    1738.32    1992.72
+north  ``axil_rready``   Metal4     1    2000.88    2000.88
+north  ``axil_rresp``    Metal4     2    2009.04    2017.20
+north  ``axil_rvalid``   Metal4     1    2025.36    2025.36
+north  ``axil_wdata``    Metal4    32    2033.52    2287.92
+north  ``axil_wready``   Metal4     1    2296.08    2296.08
+north  ``axil_wstrb``    Metal4     4    2304.24    2328.72
+north  ``axil_wvalid``   Metal4     1    2336.88    2336.88
+north  ``tck``           Metal4     1    2425.68    2425.68
+north  ``tdi``           Metal4     1    2457.36    2457.36
+north  ``tdo``           Metal4     1    2489.04    2489.04
+north  ``tms``           Metal4     1    2521.20    2521.20
+north  ``trst_n``        Metal4     1    2552.88    2552.88
+south  ``scan_in``       Metal4    16    1512.72    2549.04
+south  ``scan_out``      Metal4    16    1541.04    2577.36
+south  ``clk``           Metal4     1    1993.68    1993.68
+south  ``rst_n``         Metal4     1    2027.76    2027.76
+south  ``scan_en``       Metal4     1    2062.32    2062.32
+south  ``test_mode``     Metal4     1    2096.40    2096.40
+=====  ================  ======  ====  =========  =========
 
 2 Clocks and constraints
 ========================
