@@ -797,14 +797,21 @@ logic region to the buses.
 TopMetal2 belongs to the chip. It feeds each rail at six taps, three on the
 north edge and three on the south, at W/6, W/2 and 5W/6 of the core width W.
 Each tap lands on a wide TopMetal1 trunk that runs the full height. The IR
-analysis is fed at exactly these six points per rail. The trunks stand where
-the chip has fed them since release 1.0, with the VSS trunks centred at x =
-468.40, 1,340.56 and 2,212.72 um and each VDD trunk 10 um further east. The
-grid script places them there and fails if one lies more than 1% of W from
-its fraction. They do not follow a change of the core width, because a trunk
-that moves east puts its landing's TopVia1 array beside the first Via4 hookup
-of the macro below, which then takes most of the tap current (record Power
-Grid at 150 MHz, section 3).
+analysis is fed at exactly these six points per rail. Up to release 2.0 the
+VSS trunks are centred at x = 468.40, 1,340.56 and 2,212.72 um and each VDD
+trunk 10 um further east. The grid script places them there and fails if one
+lies more than 1% of W from its fraction. Their centres lie at 0.1636, 0.4969
+and 0.8303 of the core width from the core's west edge, between two TopMetal1
+straps. A trunk must not move east of its place over the macros, because its
+landing's TopVia1 array then sits beside the first Via4 hookup of the macro
+below, which takes most of the tap current (record Power Grid at 150 MHz,
+section 3).
+
+Release 2.1 has a narrower core, and the strap pitch W/36 follows it. Its
+trunks keep their shares of the core width, at x = 461.49, 1,319.57 and
+2,177.65 um for VSS, so each stays between two straps and moves west, never
+east. Trunks kept at the old x met the straps, and only 8 of the 12 landings
+took their TopVia1 arrays.
 
 Static IR drop is at most 2% of the supply at 1.25 times peak power, which is
 1.6% at the peak workload's power because the drop scales with current. Every
@@ -1133,6 +1140,16 @@ pins and rails the die is 2,697 by 1,652 um (4.455 mm2), under the outline
 bound of 4.5 mm2, which leaves about 1% for repair. Any later netlist must
 still fit under that bound.
 
+The clock gates of release 2.1 take the place of enable multiplexers. Its scan
+netlist covers 845,862 um2 of cells, so with the macros it starts at 51.2% of
+the kept core, outside the band. The core therefore shrinks at its own ratio
+of 1.6:1 to 2,574.24 by 1,610.28 um, on which it starts at 52.9% (run 47). The
+die becomes 2,654.88 by 1,625.40 um (4.315 mm2) with the same margins. The
+pins keep their edges and order, the macro columns keep their place from the
+west edge, and the channels and the logic region shrink with the height and
+width. The supply trunks keep their shares of the core width (section 13),
+and the Leros-IME Integration Notes give the new pin places and tap currents.
+
 15.5 Power and taps
 -------------------
 
@@ -1317,8 +1334,13 @@ set six lanes. Release 2.0 changes the paths that bind at 6.667 ns (sections
 5.1, 9.2 and 11.6) and is frozen at commit 304102f. At that commit the
 placed design keeps +0.029 ns of setup slack and no negative slack at the
 slow corner, with scan flops, clock gates, the 5% derate and 250 ps of
-uncertainty in (run 28). After a freeze an RTL change needs a reason from a
-report, a review or a failing test, and its commit names that reason.
+uncertainty in (run 28). Release 2.1 adds the clock gates of section 14.3
+and layout revision 3, and is frozen at commit c0bbd97. At that commit the
+placed design keeps -0.071 ns of setup slack (1.1% of the period) at the slow
+corner, with TNS -0.245 ns, scan flops, every clock gate, the 5% derate and
+250 ps of uncertainty in (run 47). After a freeze an RTL change needs a
+reason from a report, a review or a failing test, and its commit names that
+reason.
 
 18 ECO releases
 ===============
@@ -1388,14 +1410,17 @@ Release  Commit   ``clk``       Build                                           
 1.0      1af0b33  7.5 ns        ``make gds``, ``make signoff``                      ``build/flow``
 1.1      d8a34c1  7.5 ns        ``make gds`` (rebuilds 1.0 by ``make base`` first)  ``build/flow``
 1.2      ae93dc7  7.5 ns        ``make eco-gds``, ``make signoff``                  ``build/eco/flow``
-2.0      --       6.667 ns      ``make gds``, ``make signoff``                      ``build/flow``
+2.0      37c3dd6  6.667 ns      ``make gds``, ``make signoff``                      ``build/flow``
+2.1      --       6.667 ns      ``make gds``, ``make signoff``                      ``build/flow``
 =======  =======  ============  ==================================================  ==============
 
 Releases 1.1 and 1.2 add the frame number (result bits 123 to 116) and the
 layout revision (PARAMS bits 23 to 16, which reads 1) to release 1.0 as an ECO
 on its routed database. Release 2.0 has the function of release 1.2, with
 layout revision 2, as a new layout from RTL at 150 MHz on the same outline,
-pins and taps.
+pins and taps. Release 2.1 has the function, ports, clocks and budgets of
+release 2.0, with the clock gates of section 14.3 and layout revision 3, as
+a new layout from RTL on a smaller outline (section 15.4).
 
 19.2 Targets of the 150 MHz grade
 ---------------------------------
