@@ -107,7 +107,7 @@ place: $(REPORTS)/place_func.rpt $(FLOW)/$(DESIGN)_placed.png
 # ------------------------------------------------------------------------------
 BACK_END_SCRIPTS := flow/open_corners.tcl flow/settings.tcl $(wildcard tools/layout_hooks.tcl)
 
-$(FLOW)/4_1_cts.odb: $(FLOW)/3_3_place_detail.odb flow/cts.tcl flow/macro_clock.tcl flow/macro_registers.tcl flow/clock_gates.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+$(FLOW)/4_1_cts.odb: $(FLOW)/3_3_place_detail.odb flow/cts.tcl flow/port_registers.tcl flow/macro_clock.tcl flow/macro_registers.tcl flow/clock_gates.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
 	$(call layout,flow/cts.tcl) 2>&1 | tee $(LOGS)/4_1_cts.log
 
 cts: $(FLOW)/4_1_cts.odb

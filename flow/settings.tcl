@@ -233,6 +233,13 @@ set collar_read_buffer  sg13g2_buf_2
 set collar_read_shared_buffer sg13g2_buf_4
 set collar_read_stages  3
 
+# Port registers clocked later than port_register_guard after the mean arrival
+# have the slowest tree buffer above them sized up, so that the port skew
+# keeps 0.1 ns of its 0.5 ns bound against sign-off's extraction
+set port_register_guard  0.40
+set port_register_sizes  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set port_register_rounds 4
+
 # Shift times axil_aclk as data from the divider, and the port skew bound is
 # 1.2 ns there (3% of 40 ns)
 set divider_register    u_clock_reset/divide_q*
