@@ -8,10 +8,15 @@
 # after the mean, the slowest buffer on its clock path is sized up one step
 # at a time, which moves the whole branch earlier, towards the mean.
 
+# The stage runs on the flow's merged constraints, where the test and reset
+# ports reach every register, so the functional inputs are taken by name
 proc port_register_clocks {} {
     set inputs {}
     foreach port [all_inputs -no_clocks] {
-        lappend inputs $port
+        set name [get_full_name $port]
+        if {![llength [lmap pattern $::port_register_skip {if {[string match $pattern $name]} {set pattern} else continue}]]} {
+            lappend inputs $port
+        }
     }
     set pins {}
     foreach end [get_fanout -from $inputs -flat -endpoints_only] {

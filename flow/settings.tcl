@@ -239,6 +239,7 @@ set collar_read_stages  3
 set port_register_guard  0.40
 set port_register_sizes  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set port_register_rounds 4
+set port_register_skip  {scan_en scan_in* test_mode rst_n axil_aresetn trst_n tck tms tdi}
 
 # Shift times axil_aclk as data from the divider, and the port skew bound is
 # 1.2 ns there (3% of 40 ns)
