@@ -1,0 +1,78 @@
+.. ============================================================================
+.. full_pass_2_1.rst
+.. Full passes of the clock-gated release 2.1
+.. ============================================================================
+
+==============================
+Full Passes of Release 2.1
+==============================
+
+1 Netlists
+==========
+
+Release 2.1 adds the clock gates of the Leros-IME Specification, section
+14.3, to the RTL of release 2.0. Each run below was built with ``make gds``
+in the working copy from an empty layout folder, at four threads, except run
+48, which took run 47's stages up to the detailed placement. The synthesized
+netlists are compared with release 2.0's in the table below. The starting
+utilization is the floorplan stage's, on the scan netlist and the core of
+release 2.1.
+
+============================  ===========  ============  =============  ==========
+Netlist                       Cells        Registers     Clock gates    Start
+============================  ===========  ============  =============  ==========
+release 2.0 (run 44)          47,729       8,878         3              53.13%
+first gated RTL (run 45)      38,527       8,879         143            52.94%
+frozen RTL c0bbd97 (46 to 48) 38,391       8,879         147            52.92%
+============================  ===========  ============  =============  ==========
+
+On release 2.0's core the scan netlist of run 45 started at 51.21%, outside
+the band of 53% within 0.5 point, so the core was shrunk at its ratio of
+1.6:1 before run 45 (Leros-IME Specification, section 15.4). Run 46's RTL adds
+the gates of search control's position counters and of the register file's
+configuration bytes, which had been left on their multiplexers because the
+two-state bench failed with them; the reset term of every gate removed that
+failure. The placed design of runs 47 and 48 keeps -0.071 ns of setup slack
+at the slow corner (TNS -0.245 ns), 1.1% of the period.
+
+2 Runs
+======
+
+Each run was judged by the sign-off command with its own output folder. The
+lines that failed are quoted below.
+
+Run 45 (first gated RTL) failed three checks. The slack check found one
+window path 14 ps short in func and mbist::
+
+    fail setup/func/slow_1p08V_125C: -0.014467 ns (at least 0), u_window_read/window_capture_q[4][2]$_DFF_P_/Q
+         to u_window_read/window_row[2]$_DFF_P_/D; 1 of 19618 endpoints miss
+
+The ECO had left that path at +0.01 ns on its own extraction. Its timer reads
+the nominal extraction, and sign-off takes the slow corner's capacitance 12%
+higher. The ECO now aims at 0.05 ns of setup (``eco_setup_margin``). The
+electrical check found one clock buffer over Liberty's fanout limit::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_leaf_12_clk/X 10 (at most 8)
+
+That leaf net drove five tree buffers, a collar gate and four macro clock
+branches. The macro clock step hung each branch on the tree net with the
+lead it wanted, whatever that net's load. It now passes over nets at the
+limit, and the clock tree stage stops on any clock net over it. The record
+check failed on the figures of release 2.0, as expected.
+
+Run 46 (frozen RTL) passed the slack and electrical checks and failed the
+port skew of ``clk``::
+
+    fail port_skew/func/slow_1p08V_125C/clk: 0.52435 ns (at most 0.5), u_ref_ingest/last_q$_DFF_P_/CLK at 2.783,
+         mean 2.258; 2 of 393 port registers over
+
+The ``ref_tlast`` register sits between the macro columns, and its branch
+hangs below a one-drive buffer on a long wire, 0.489 ns on the tree's own
+estimate. The clock tree stage now sizes up the slowest buffer above any
+port register clocked more than 0.40 ns after the mean, until none is
+(``flow/port_registers.tcl``). On run 47's tree one step to a two-drive
+buffer brought every port register within 0.239 ns after the mean.
+
+Run 47 carried the fixes of run 45 and was stopped in its ECO, once run 46
+had shown the port skew miss on the same tree. Run 48 took run 47's
+detailed placement and rebuilt the tree with the port register step.
