@@ -22,7 +22,7 @@ release 2.1.
 Netlist                       Cells        Registers     Clock gates    Start
 ============================  ===========  ============  =============  ==========
 release 2.0 (run 44)          47,729       8,878         3              53.13%
-first gated RTL (run 45)      38,527       8,879         143            52.94%
+first gated RTL (run 45)      38,527       8,879         143            52.93%
 frozen RTL c0bbd97 (46 to 48) 38,391       8,879         147            52.92%
 ============================  ===========  ============  =============  ==========
 
