@@ -45,7 +45,7 @@ CHECK_RTL       := $(shell python3 -c 'import json, sys; print(" ".join(json.loa
 
 LAYOUT_CHECKS := check-supply-em check-rail-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc \
                  check-dead-cells
-SIM_CHECKS    := check-scan-shift check-mbist-netlist check-xcheck-rtl check-xcheck-netlist
+SIM_CHECKS    := check-scan-shift check-mbist-netlist check-xcheck-rtl check-xcheck-netlist check-gating-layout
 
 # Every check runs, whatever the one before gave. The verdict is OPEN, with
 # exit 0, when every miss stands on the pending list, and FAIL on a miss that
@@ -446,11 +446,16 @@ $(GATING)/gate_activity.txt: $(GATING)/verilator/simv
 	status=$$?; \
 	$(call bench_verdict,$(GATING)/workload.log,$$status)
 
-.PHONY: check-gating gating-report-fail
+.PHONY: check-gating check-gating-layout gating-report-fail
 
 check-gating: $(GATING)/gate_activity.txt
 	$(CHECK_PYTHON) scripts/gating_report.py --netlist $(GATING_NETLIST) --activity $< \
 	    --ungated $(GATING_UNGATED) | tee $(GATING)/gating_report.txt
+
+# The same report on the netlist of the layout, among the own checks
+check-gating-layout: check-netlist $(GATING)/gate_activity.txt
+	$(CHECK_PYTHON) scripts/gating_report.py --netlist $(CHECK_NETLIST) --activity $(GATING)/gate_activity.txt \
+	    --ungated $(GATING_UNGATED) | tee $(CHECKS)/gating_report.txt
 
 GATING_CASES := $(CASES)/gating_report
 
