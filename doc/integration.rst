@@ -234,6 +234,10 @@ Full scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, of 541 to
 548 flops (run 26). Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
 25 MHz. In test mode the register-file clock is replaced by ``clk`` and the
 reset synchronizers are bypassed. The TAP's own flops are not on the chains.
+A shift replaces the contents of every register on the chains, the register
+file's configuration included, so after scan the block needs ``rst_n`` and
+``axil_aresetn`` and its configuration written again. In release 2.1 every
+clock gate passes the clock while ``scan_en`` is 1.
 
 The MBIST is started through the TAP instruction MBIST_CTRL and read through
 MBIST_STATUS. A start is accepted only while the engine is idle. An accepted
