@@ -267,6 +267,92 @@ def cost_frame():
 
 
 # -----------------------------------------------------------------------------
+# Directed tracker frame
+# -----------------------------------------------------------------------------
+
+# Neighbours of each checked macroblock in the second row, as (left TR, left
+# BR, above BL, above BR, above-right BL, above-left BR), with the mode that
+# must win and the tracker rank of each partition that its result shows.
+TRACKER_CHECKS = (
+    (((-4, -40), (40, 1), (0, 0), (-40, 8), (8, -40), (2, 1)),        model.MODE_8X8,   (2, 2, 2, 2)),
+    (((-1, 0), (1, 40), (-12, -6), (-12, 40), (4, -3), (-40, 8)),     model.MODE_8X8,   (1, 1, 1, 1)),
+    (((4, 6), (6, 40), (0, 0), (-8, -2), (3, 40), (-3, -40)),         model.MODE_8X8,   (0, 0, 0, 0)),
+    (((-2, -40), (1, 3), (0, 40), (6, 8), (-2, -12), (12, 2)),        model.MODE_8X8,   (3, 3, 3, 3)),
+    (((-3, 6), (-8, -3), (-8, -8), (-4, 3), (1, -1), (-8, 6)),        model.MODE_16X8,  (2, 1)),
+    (((-6, -1), (0, -4), (0, -4), (-12, -6), (-40, -40), (6, 3)),     model.MODE_16X8,  (0, 0)),
+    (((-1, 12), (8, 6), (12, 0), (8, -40), (0, 4), (40, 40)),         model.MODE_16X8,  (1, 2)),
+    (((-6, 6), (2, 8), (40, 8), (-4, -2), (6, 2), (40, 0)),           model.MODE_16X8,  (3, 3)),
+    (((8, 2), (12, 2), (6, 12), (6, -12), (4, 0), (6, -40)),          model.MODE_8X16,  (1, 0)),
+    (((0, -1), (12, -2), (2, -2), (-12, 6), (3, -4), (-40, 4)),       model.MODE_8X16,  (2, 1)),
+    (((-2, 8), (-8, 1), (-8, 6), (-40, 2), (4, -4), (6, 2)),          model.MODE_8X16,  (3, 2)),
+    (((3, 4), (-3, -40), (2, 6), (2, -40), (-8, 12), (-12, 4)),       model.MODE_8X16,  (0, 3)),
+    (((6, -4), (-12, -3), (-8, 6), (0, 0), (-4, 0), (40, -4)),        model.MODE_16X16, (0,)),
+    (((3, 6), (-40, 6), (-1, 0), (2, -4), (40, -40), (-4, -2)),       model.MODE_16X16, (1,)),
+    (((6, -40), (-3, 12), (8, -12), (8, 8), (-1, -2), (40, 40)),      model.MODE_16X16, (2,)),
+    (((3, 3), (3, -12), (40, 1), (12, -4), (-2, 8), (-6, -12)),       model.MODE_16X16, (3,)),
+)
+
+TRACKER_LAMBDA = 16
+
+VISIBLE_PARTS = {
+    model.MODE_16X16: (model.PART_16X16,),
+    model.MODE_16X8:  (model.PART_16X8_UPPER, model.PART_16X8_LOWER),
+    model.MODE_8X16:  (model.PART_8X16_LEFT, model.PART_8X16_RIGHT),
+    model.MODE_8X8:   model.PART_BLOCK,
+}
+
+
+def tracker_frame(rng):
+    """Flat reference under a noisy current, so every candidate of a partition has one raw SAD."""
+    # The vector costs alone then order the tracker and decide the correction,
+    # and the noise gives every partition its own nonzero raw SAD. Checked
+    # macroblocks stand in even columns of the second row, so that no two of
+    # them share a neighbour entry.
+    width = 2 * len(TRACKER_CHECKS) + 2
+    current = np.clip(128 + rng.integers(-3, 4, (2 * MB, MB * width)), 0, 255).astype(np.uint8)
+    frame = SourceFrame(FrameConfig(width, 2, TRACKER_LAMBDA), current,
+                        np.full(padded_shape(width, 2), 128, dtype=np.uint8), [])
+    first_row = [[(0, 0)] * 3 for _ in range(width)]
+    second_row = [[(0, 0)] * 3 for _ in range(width)]
+    for slot, ((left_tr, left_br, above_bl, above_br, above_right_bl, above_left_br), _, _) in enumerate(TRACKER_CHECKS):
+        column = 2 + 2 * slot
+        first_row[column - 1][1] = above_left_br
+        first_row[column][1] = above_br
+        first_row[column][2] = above_bl
+        first_row[column + 1][2] = above_right_bl
+        second_row[column - 1][0] = left_tr
+        second_row[column - 1][1] = left_br
+    frame.fv = [model.pack_fv(inter_fv(*vectors)) for vectors in first_row + second_row]
+    return frame
+
+
+def shown_ranks(record):
+    """Tracker ranks of the choices that the result shows, or None where another rank or mode ties."""
+    correction = record.correction
+    costs = sorted(correction.mode_costs)
+    if costs[0] == costs[1]:
+        return None
+    ranks = []
+    for part in VISIBLE_PARTS[correction.mode]:
+        recosted = [entry.raw + model.vector_cost(entry.vector, correction.predictors[part], TRACKER_LAMBDA)
+                    for entry in record.tracker[part]]
+        if recosted.count(min(recosted)) != 1:
+            return None
+        ranks.append(recosted.index(min(recosted)))
+    return tuple(ranks)
+
+
+def check_tracker_frame(records):
+    """Each checked macroblock must show its mode and ranks, so that every rank of every partition is seen."""
+    width = 2 * len(TRACKER_CHECKS) + 2
+    for slot, (_, mode, ranks) in enumerate(TRACKER_CHECKS):
+        record = records[width + 2 + 2 * slot]
+        shown = (record.correction.mode, shown_ranks(record))
+        if shown != (mode, ranks):
+            raise AssertionError(f"tracker check {slot}: mode and ranks {shown}, expected {(mode, ranks)}")
+
+
+# -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
 
@@ -288,10 +374,12 @@ def case_frames(name, rng):
         return [moving_frame(rng, 3, 2, 4)]
     if name == "frame_wrap":
         return [moving_frame(rng, 1, 1, 4)]
+    if name == "tracker":
+        return [tracker_frame(rng)]
     raise ValueError(name)
 
 
-CASES = ("workload", "widths", "wide", "predictors", "frames", "small", "frame_wrap")
+CASES = ("workload", "widths", "wide", "predictors", "frames", "small", "frame_wrap", "tracker")
 
 # Cases that the bench sends back to back, with the model's results of the whole run
 CASE_PASSES = {"frame_wrap": 258}
@@ -309,6 +397,8 @@ def generate(name, lanes, out):
     ref = [b for f in frames for b in ref_beats(f)]
     fv = [w for f in frames for w in f.fv]
     records = model.Engine(lanes).run([f.config for f in frames], cur, ref, fv)
+    if name == "tracker":
+        check_tracker_frame(records)
 
     cfg = [len(frames)]
     for f in frames:
