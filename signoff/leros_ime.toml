@@ -42,6 +42,23 @@ figure = "power_mw"
 max    = 130
 
 # ----------------------------------------------------------------------------
+# Second bench of the block
+# ----------------------------------------------------------------------------
+# Checks bound into every clock gate cell, an MBIST run per macro and a case
+# that shows every tracker rank, for the coverage and mutant checks
+
+[[extra_bench]]
+top       = "leros_ime_extra_tb"
+timescale = "1ns/1ps"
+files     = ["tb/models/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
+             "tb/leros_ime_tb_pkg.sv", "tb/watchdog.sv", "tb/stream_source.sv", "tb/fv_responder.sv",
+             "tb/result_checker.sv", "tb/axil_master.sv", "tb/tap_driver.sv",
+             "tb/extra/clock_gate_check_pkg.sv", "tb/extra/clock_gate_check.sv", "tb/extra/leros_ime_extra_tb.sv"]
+plusargs  = ["+test=gates +period_ns=6.667 +layout_revision=3",
+             "+test=mbist_each +period_ns=6.667 +layout_revision=3",
+             "+test=tracker +period_ns=6.667 +layout_revision=3"]
+
+# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 # The extra IHP rules run on one core and take over an hour at this size. A
