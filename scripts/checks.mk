@@ -468,3 +468,64 @@ gating-report-fail: | $(CHECKS)/fail
 	$(call expect_failure,gating_report_no_table,$(CHECK_PYTHON) scripts/gating_report.py \
 	    --netlist $(GATING_CASES)/gated.v --activity $(GATING_CASES)/activity.txt \
 	    --ungated $(GATING_CASES)/no_such_table.csv)
+
+# ------------------------------------------------------------------------------
+# Second bench of the block
+# ------------------------------------------------------------------------------
+# Its files and runs are those of the [[extra_bench]] table of the sign-off
+# configuration. EXTRA_ROOT is the tree, or a patched copy of its sources.
+EXTRA_ROOT    ?= .
+EXTRA_DIR     ?= build/extra_bench
+EXTRA_CONFIG  := signoff/$(DESIGN).toml
+EXTRA_RUNS    := gates mbist_each tracker
+
+# $(call extra_list,KEY): one list of the table, an item a line
+extra_list = python3 -c 'import sys, tomllib; table = tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0]; \
+	print("\n".join(table[sys.argv[2]]))' $(EXTRA_CONFIG) $(1)
+
+EXTRA_TOP     := $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0]["top"])' \
+	$(EXTRA_CONFIG))
+EXTRA_RTL      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(EXTRA_ROOT)/design.json)
+EXTRA_SOURCES  = $(addprefix $(EXTRA_ROOT)/,$(EXTRA_RTL) $(shell $(call extra_list,files))) $(SIM_CELLS)
+
+.PHONY: extra-bench extra-bench-fail
+
+# The later --top-module replaces the locked bench's top
+$(EXTRA_DIR)/verilator/simv: $(EXTRA_SOURCES) $(EXTRA_CONFIG)
+	$(call bench_verilate,$(@D),--top-module $(EXTRA_TOP) $(EXTRA_SOURCES))
+
+extra-bench-%: $(EXTRA_DIR)/verilator/simv
+	@$< $$($(call extra_list,plusargs) | grep -m 1 -- '^+test=$* ') > $(EXTRA_DIR)/verilator/$*.log 2>&1 < /dev/null; \
+	status=$$?; \
+	$(call bench_verdict,$(EXTRA_DIR)/verilator/$*.log,$$status)
+
+extra-bench: $(addprefix extra-bench-,$(EXTRA_RUNS))
+
+# Each patch in tests/cases/extra_bench/RUN/ is applied to a copy of the
+# sources, and run RUN of the bench must fail there on a line of its own. A
+# patch that does not apply, or a run that stops without such a line, fails
+# the target.
+EXTRA_BAD         := build/extra_bad
+EXTRA_BAD_PATCHES := $(sort $(wildcard $(CASES)/extra_bench/*/*.patch))
+
+extra-bench-fail:
+	@failed=0; \
+	for patch in $(EXTRA_BAD_PATCHES); do \
+	    run=$$(basename $$(dirname $$patch)); name=$$run/$$(basename $$patch .patch); copy=$(EXTRA_BAD)/$$name; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r design.json rtl tb tests $$copy; \
+	    if ! patch -d $$copy -p1 --fuzz=0 --quiet < $$patch; then \
+	        echo "$$name: FAIL the patch does not apply"; failed=1; continue; \
+	    fi; \
+	    $(MAKE) --no-print-directory extra-bench-$$run EXTRA_ROOT=$$copy EXTRA_DIR=$$copy/bench > $$copy/make.log 2>&1; \
+	    status=$$?; \
+	    line=$$(grep -v '^- ' $$copy/bench/verilator/$$run.log 2> /dev/null | grep -m 1 'BENCH FAIL\|%Error'); \
+	    if [ $$status -eq 0 ]; then \
+	        echo "$$name: FAIL the bench passed on its bad input, see $$copy/bench/verilator/$$run.log"; failed=1; \
+	    elif [ -z "$$line" ]; then \
+	        echo "$$name: FAIL the bench stopped without a failure line, see $$copy/make.log"; failed=1; \
+	    else \
+	        echo "$$name: fails as it must: $$line"; \
+	    fi; \
+	done; \
+	exit $$failed
