@@ -508,6 +508,15 @@ module leros_ime_extra_tb;
     start_up();
     check_parameters();
 
+    // The byte gates of the register file open only for a write that enables their byte
+    u_axil.write(REG_LAMBDA, 32'h0000_005A);
+    u_axil.write(REG_LAMBDA, 32'h0000_00A5, 4'b1110);
+    u_axil.write(REG_LAMBDA, 32'h0000_00C3, 4'b0000);
+    expect_register(REG_LAMBDA, 32'h0000_005A, "LAMBDA after writes without its byte strobe");
+    u_axil.write(REG_FRAME, 32'h0000_1234);
+    u_axil.write(REG_FRAME, 32'h0000_5678, 4'b0000);
+    expect_register(REG_FRAME, 32'h0000_1234, "FRAME after a write without byte strobes");
+
     hold_reset(1'b1, 1'b0, clock_gate_check_pkg::LITE_RESET);
     hold_reset(1'b0, 1'b1, clock_gate_check_pkg::CORE_RESET);
 
