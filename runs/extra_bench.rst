@@ -166,7 +166,10 @@ Patch                                            First failure line
 =================
 
 No mutant of the tree's draw survives. Other draws (``--seed``) were not
-tried, and the coverage check was not run.
+tried. The checks of CI's sign-off step (lock, design, bench, coverage and
+mutants) also passed with both benches, with 98.8% of lines and 94.0% of
+branches covered, the same as by the locked bench alone, so the second bench
+reaches no line that the locked bench misses.
 
 At a release only the locked bench counts. It alone catches 27 of 30 and 16
 of 20, which still meets the bars of 85% and 70%, and the seven mutants of the
