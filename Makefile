@@ -533,7 +533,7 @@ cases:
 	for case in $$(ls $(CI)/cases); do diff -r -q tests/cases/$$case $(CI)/cases/$$case || exit 1; done
 
 rtl-signoff:
-	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_rtl
+	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_rtl
 
 # Every bench run again with the bound check of the transfers from clk into
 # the register file. Sign-off refuses a bench that binds into the design, so
