@@ -76,3 +76,40 @@ buffer brought every port register within 0.239 ns after the mean.
 Run 47 carried the fixes of run 45 and was stopped in its ECO, once run 46
 had shown the port skew miss on the same tree. Run 48 took run 47's
 detailed placement and rebuilt the tree with the port register step.
+
+3 Gating report
+===============
+
+``make check-gating`` counts the registers behind each gate on a netlist and
+the cycles of the workload run on which each gate is closed, from a module
+bound to every ``clock_gate`` in the two-state simulation of the RTL. On the
+synthesized netlist of run 46 it gave the lines below, by unit (the lane and
+collar rows repeat for each instance).
+
+::
+
+    unit                          gates   gated    free  stopped   share
+    g_lane[0].u_lane                  4     338       0      188   55.6%
+    u_axil_regs                       3      24      64       24   27.3%
+    u_collar_cur_0                    3      77       0       77  100.0%
+    u_correction                     21    1768      42     1768   97.7%
+    u_cur_ingest                      2      26      75       26   25.7%
+    u_mbist_ctrl                      1      12      27       12   30.8%
+    u_mv_cost                         0     125       0        0    0.0%
+    u_nv_row                          5      61      95       61   39.1%
+    u_ref_ingest                      2      24      76       24   24.0%
+    u_search_ctrl                     8     182     284      182   39.1%
+    u_tap                             0       0     146        0    0.0%
+    u_tracker                        36    2027       0     1548   76.4%
+    u_window_read                     0     680       0        0    0.0%
+    total                           147    8035     844     5851   65.9%
+    gating_report: PASS 147 gates, 8035 of 8879 registers gated, 65.9% stopped on more than half of the workload cycles
+
+A register counts as stopped when its gate is closed on more than half of
+the workload's 15,919 cycles. The window read, the vector cost and the
+tracker's candidate pipeline sit behind the engine gates only, which are open
+for 98.2% of the workload, because the search runs for nearly all of it. The
+correction's gates are closed for 98.2% to 99.8% of the cycles, the collars'
+for 99.9%, and the tracker's rank gates for 97.7% to 99.3%. The own checks run
+the same report on the netlist of the final layout, where it gives the same
+counts for run 46.
