@@ -113,3 +113,55 @@ correction's gates are closed for 98.2% to 99.8% of the cycles, the collars'
 for 99.9%, and the tracker's rank gates for 97.7% to 99.3%. The own checks run
 the same report on the netlist of the final layout, where it gives the same
 counts for run 46.
+
+4 Tests of the gated RTL
+========================
+
+The tests below ran on the frozen RTL (c0bbd97) in the working copy, with the
+benches of the commit named in each line.
+
+=================================  ==================================================================
+Test                               Result
+=================================  ==================================================================
+locked bench, two-state            11 of 11 runs pass; 979 cycles per macroblock, correction latency
+                                   14 in every run that corrects, as in release 2.0
+unit benches (``make unit``)       19 of 19 pass in the four-state simulator
+bad inputs (``make                 22 of 22 fail with their own error line
+unit-bad-inputs``)
+port comparison (``make            11 of 11 runs equal at the ports, 1,839 to 58,323 transfers a run;
+port-compare``)                    only the PARAMS revision field differs, as allowed
+gate-enable mutants (``make        62 of 62 caught: 31 classes, each held at 0 and at 1; first failing
+check-gate-mutants``)              run workload (42), tap_mbist (6), a unit bench (11), frames,
+                                   core_reset or backpressure (3)
+second bench (record Extra Bench)  3 runs pass; with the locked bench every mutant of sign-off's draw
+                                   caught (30 of 30, 20 of 20)
+=================================  ==================================================================
+
+The port comparison builds release 2.0's RTL from commit 37c3dd6 and the
+tree's RTL with the same locked bench and a bound trace of every port
+transfer, runs each bench run of both manifests and compares the traces
+cycle by cycle::
+
+    port_compare: allowed difference: PARAMS (0x18) bits [23:16] read 2 in release 2.0 and 3 in release 2.1, nothing else
+    workload       equal 1841 transfers and 91 samples, 1 PARAMS reads allowed, bench pass/pass
+    frame_wrap     equal 58323 transfers and 1285 samples, 1 PARAMS reads allowed, bench pass/pass
+    port_compare: PASS 11 runs equal at the ports
+
+Its bad inputs, a trace with one result moved by a cycle, one with a changed
+PARAMS field and a missing trace, each fail (``make port-compare-fail``)::
+
+    port_compare_moved: fails as it must: short          FAIL after 9 equal transfers, first difference at line 21:
+        '995 res data=...042c' against '996 res data=...042c', bench pass/pass
+
+The workload's case files are those of release 2.0. Their sha256 sums begin
+as follows in both commits: ``cfg.hex`` 178dc65df782, ``cur.hex``
+a3d7cb019e47, ``ref.hex`` bceabb6e782b, ``fv.hex`` 36183b9fea02, ``res.hex``
+363190b53e0c.
+
+The two-state bench of the RTL in the sign-off command also runs from random
+starts on the netlists (gatesim). A random-start run of the RTL in Verilator
+(``--x-initial unique`` with three seeds) found, before the reset term of the
+gates, result mismatches at seeds 15, 17 and 22, which that term removed;
+assertions of the RTL and the model that fire before the reset acts remain
+at some seeds, as they do on release 2.0's RTL. That bench is not part of the
+tree and was not run again on the frozen RTL.
