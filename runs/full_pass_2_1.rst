@@ -160,7 +160,7 @@ a3d7cb019e47, ``ref.hex`` bceabb6e782b, ``fv.hex`` 36183b9fea02, ``res.hex``
 
 The two-state bench of the RTL in the sign-off command also runs from random
 starts on the netlists (gatesim). A random-start run of the RTL in Verilator
-(``--x-initial unique`` with three seeds) found, before the reset term of the
+(``--x-initial unique``, with seeds up to 22 at least) found, before the reset term of the
 gates, result mismatches at seeds 15, 17 and 22, which that term removed;
 assertions of the RTL and the model that fire before the reset acts remain
 at some seeds, as they do on release 2.0's RTL. That bench is not part of the
