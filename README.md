@@ -1,18 +1,20 @@
 # Leros-IME
 
 Leros-IME is the integer motion-estimation engine of an H.264 camera encoder,
-built as one flat block, `leros_ime`, in IHP SG13G2. Release 2.0 runs at
-150 MHz (6.667 ns at the slow corner, 1.08 V and 125 C), releases 1.0 to 1.2
-at 133 MHz. For each 16x16 macroblock it searches a 32 by 10 window of
-integer vectors with six SAD lanes, keeps the best four candidates of each of
-nine partitions, and recosts them against the true H.264 predictors once the
-left neighbour's final vectors arrive. It holds 14 two-port SRAM macros:
-eight for a 32-row reference band, four for a queue of 16 current
-macroblocks and two for the neighbour-vector row.
+built as one flat block, `leros_ime`, in IHP SG13G2. Releases 2.0 and 2.1 run
+at 150 MHz (6.667 ns at the slow corner, 1.08 V and 125 C), releases 1.0 to
+1.2 at 133 MHz. Release 2.1 is the low-power build of the 150 MHz grade: the
+function, ports, clocks and budgets of release 2.0 with its registers
+clock-gated by their activity. For each 16x16 macroblock it searches a 32 by
+10 window of integer vectors with six SAD lanes, keeps the best four
+candidates of each of nine partitions, and recosts them against the true
+H.264 predictors once the left neighbour's final vectors arrive. It holds 14
+two-port SRAM macros: eight for a 32-row reference band, four for a queue of
+16 current macroblocks and two for the neighbour-vector row.
 
 ![Routed layout](doc/leros_ime_layout.png)
 
-The picture shows the routed layout of release 2.0 (run 44, Run Table in
+The picture shows the routed layout of release 2.1 (run 48, Run Table in
 `runs/`): the 14 macros in two columns at the west with their four channels,
 the logic region in the east, and the TopMetal1 trunks and straps of the
 power grid.
@@ -25,15 +27,18 @@ power grid.
 | 1.1 | d8a34c1 | 7.5 ns | run 24 | `make signoff` (release 1.0 by `make base`, then the ECO, in `build/flow/`) |
 | 1.2 | ae93dc7 | 7.5 ns | run 26 | `make signoff` (release 1.0 in `build/flow/`, the ECO in `build/eco/flow/`) |
 | 2.0 | 37c3dd6 | 6.667 ns | run 44 | `make signoff` (layout in `build/flow/`), then `make views` |
+| 2.1 | @@REL@@ | 6.667 ns | run 48 | `make signoff` (layout in `build/flow/`), then `make views` |
 
 Releases 1.1 and 1.2 add the frame number (result bits [123:116]) and the
 layout revision (PARAMS[23:16], 1) to release 1.0 as an ECO on its routed
 database (records Release 1.1 and Release 1.2). Release 2.0 is the 150 MHz
 grade: the function of release 1.2 with layout revision 2, as a new layout
-from RTL on the same outline, pins and taps (Leros-IME Specification,
-section 19). Its RTL is frozen at commit 304102f (specification, section
-17). The tree builds release 2.0 only. Commits after a release hold only
-records, documents and notes of the pending list.
+from RTL on the same outline, pins and taps. Release 2.1 adds the clock gates
+(Leros-IME Specification, section 14.3) and layout revision 3, as a new
+layout from RTL on an outline shrunk to hold 53% starting utilization
+(section 15.4). Its RTL is frozen at commit c0bbd97 (section 17). The tree
+builds release 2.1 only. Commits after a release hold only records,
+documents and notes of the pending list.
 
 ## Status of release 2.0
 
@@ -113,7 +118,7 @@ Open:
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 2.0, one module per file |
+| `rtl/` | SystemVerilog RTL of release 2.1, one module per file |
 | `tb/` | top-level testbench (locked), unit benches, check benches and the SRAM simulation model |
 | `model/` | bit-exact reference model and the case generators |
 | `tests/cases/` | generated bench cases and hand-made bad inputs for the checks |
@@ -134,10 +139,13 @@ tools named in the Leros-IME Tool Notes, section 1, in `tools/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test, case check, unit benches, RTL sign-off groups (lock, design, bench, coverage, mutants), every bench run with the transfer check, flow through global placement with its checks, equivalence, early sign-off, floorplan checks, the antenna summary's bad reports, the own checks' verdict on its bad inputs and the trunk rounds' detour guard on its bad input |
+| `make ci` | the test command: model self-test, case check, unit benches, RTL sign-off groups (lock, design, bench, coverage, mutants), every bench run with the transfer check, flow through global placement with its checks, equivalence, early sign-off, floorplan checks, the antenna summary's bad reports, the own checks' verdict on its bad inputs, the trunk rounds' detour guard and the gate check on their bad inputs, the unit benches on their bad inputs, and the port comparison, gating report and gate-enable mutants on theirs |
 | `make bench`, `make unit` | every bench run, or every unit bench |
 | `make unit-bad-inputs` | every unit bench on each bad input in its `tests/cases/` folder, each of which must fail |
-| `make gds` | the release 2.0 layout in `build/flow/` |
+| `make port-compare` | every bench run on release 2.0's RTL (commit 37c3dd6) and on the tree's, with the port transfers compared cycle by cycle |
+| `make check-gating`, `make check-gate-mutants` | the gating report by unit with the workload's gate activity; each gate class's enable held at 0 and at 1 under every bench run and unit bench |
+| `make extra-bench`, `make extra-bench-fail` | the second top-level bench (gate checks, MBIST with a fault in each macro, tracker ranks), and the same on its bad inputs |
+| `make gds` | the release 2.1 layout in `build/flow/` |
 | `make signoff` | the layout to GDS, the sign-off command and the project's own checks; it ends with exit 0 when sign-off passes and every own-check miss stands in `signoff/pending` (OWN CHECKS OPEN) |
 | `make views`, `make views-check` | after `make signoff`: every hand-off view and report in `build/flow/views/`, then the models' port figures against sign-off's |
 | `make full-drc`, `make strict-antenna` | the kit's extra and density DRC rules and the stricter antenna deck on the GDS, outside `make signoff` |
