@@ -90,6 +90,12 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       3133554
 44    sign-off, shared collar     +0.209     0          +0.110     2         0      1,079,300     Full Passes of Release 2.0,
       buffer (release 2.0)                                                                         Release 2.0
+45    sign-off, first gated RTL   -0.014     -0.014     +0.114     4         0      1,036,400     Full Passes of Release 2.1
+46    sign-off, frozen gated RTL  +0.155     0          +0.097     5         0      1,025,600     Full Passes of Release 2.1
+47    ECO, fanout and ECO margin  -0.071     -0.245     --         --        --     --            Full Passes of Release 2.1
+      fixes (stopped)
+48    sign-off, port registers'   +0.156     0          +0.098     5         0      1,031,000     Full Passes of Release 2.1,
+      tree buffers (release 2.1)                                                                   Release 2.1
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -166,3 +172,10 @@ the working copy from run 43's stages up to the detailed placement and
 signed off with ``--record``; the release build of commit 37c3dd6 from a
 clean clone gave the same final DEF (record Release 2.0). Its area is
 sign-off's cell area to five digits.
+
+Runs 45 to 47 were built in the working copy from an empty layout folder
+each, at four threads, and run 48 from run 47's stages up to the detailed
+placement. Run 47's row holds its placed timing (section 17 of the
+specification); it was stopped in its ECO. The overflow of runs 45 to 48 is
+that of the first global route, and the area is sign-off's cell area to five
+digits. Run 48 was signed off with ``--record``.
