@@ -65,7 +65,7 @@ Release      Die (um)                Core (um)               Die area (um2)
 
 Every port keeps its edge, layer and order. The places of the signal pins of
 release 2.1 are given in the table below, written by ``scripts/pin_table.py``
-from the final DEF of run 47. A place is the pin's centre along its edge from
+from the final DEF of run 48. A place is the pin's centre along its edge from
 the die origin.
 
 =====  ================  ======  ====  =========  =========
@@ -165,17 +165,19 @@ no error is flagged.
 =======
 
 The chip feeds each rail from TopMetal2 at six taps on the block's TopMetal1
-trunks: three on the north edge and three on the south edge, at one sixth,
+trunks: three on the north edge and three on the south edge, near one sixth,
 one half and five sixths of the core width. Each trunk is 6 um wide and runs
 the full height of the core. The abstract gives each rail one pin, ``VDD``
-and ``VSS``, with its six tap ports. The trunks stand at the same x as in
-release 1.2, so the TopMetal2 feed keeps its place.
+and ``VSS``, with its six tap ports. Up to release 2.0 the VSS trunks stand
+at x = 468.40, 1,340.56 and 2,212.72 um. In release 2.1 they keep their
+shares of the narrower core and stand at x = 461.49, 1,319.57 and 2,177.65
+um, with each VDD trunk 10 um further east, and the north taps move with the
+north edge to y = 1,620.40 um. The chip's TopMetal2 feed must move with them.
 
-Release 2.0 draws more current at every tap than release 1.2, because the
-clock rises from 133 to 150 MHz. The chip must judge its TopMetal2 feed, its
-TopVia2 arrays onto the trunks and its share of the IR drop again against the
-currents below. Each trunk and the TopVia1 array under each tap are sized for
-40 mA at 60% of the DC limit.
+Release 2.1 draws 105.6 mW on the peak workload in sign-off's power run,
+against 146.8 mW in release 2.0, so every tap carries less current. Each
+trunk and the TopVia1 array under each tap stay sized for 40 mA at 60% of the
+DC limit.
 
 The current of each tap at 1.25 times the peak power is given in the table
 below. The block's rail EM check solves the supply network as drawn twice,
@@ -183,39 +185,40 @@ with the ports of each SRAM supply pin joined only through the block's grid
 and with them joined inside the macro, because the SRAM views do not give the
 resistance between them. The third figure is the supply EM check on the
 current file of sign-off's IR run. The feed at each tap must carry the
-largest of the three. All figures are from run 44, the layout of release
-2.0, at the 146.8 mW of the peak workload in sign-off's power run.
+largest of the three. All figures are from run 48, the layout of release
+2.1, beside the feed of the same tap in release 2.0 (run 44).
 
-=====  =====  ==========  ===========  ============  ===========  =========
-Rail   Edge   x (um)      Ports apart  Ports joined  IR run       Feed
-                          (mA)         (mA)          (mA)         (mA)
-=====  =====  ==========  ===========  ============  ===========  =========
-VDD    south      478.40        27.84         28.64        28.32       28.6
-VDD    south    1,350.56        30.84         36.81        35.48       36.8
-VDD    south    2,222.72        25.85         24.27        24.55       25.9
-VDD    north      478.40        20.82         18.22        18.80       20.8
-VDD    north    1,350.56        23.00         21.74        21.96       23.0
-VDD    north    2,222.72        24.60         23.26        23.83       24.6
-VSS    south      468.40        28.72         29.91        28.67       29.9
-VSS    south    1,340.56        32.55         39.92        36.33       39.9
-VSS    south    2,212.72        26.14         24.14        25.42       26.1
-VSS    north      468.40        19.76         16.78        18.31       19.8
-VSS    north    1,340.56        22.14         20.19        21.21       22.1
-VSS    north    2,212.72        23.63         22.00        23.00       23.6
-=====  =====  ==========  ===========  ============  ===========  =========
+=====  =====  ==========  ===========  ============  ===========  =========  ===========
+Rail   Edge   x (um)      Ports apart  Ports joined  IR run       Feed       Feed, 2.0
+                          (mA)         (mA)          (mA)         (mA)       (mA)
+=====  =====  ==========  ===========  ============  ===========  =========  ===========
+VDD    south      471.49        22.23         23.14        22.79       23.1         28.6
+VDD    south    1,329.57        25.53         29.76        28.39       29.8         36.8
+VDD    south    2,187.65        16.77         15.48        16.07       16.8         25.9
+VDD    north      471.49        15.51         13.48        13.90       15.5         20.8
+VDD    north    1,329.57        16.16         15.35        15.45       16.2         23.0
+VDD    north    2,187.65        13.82         12.82        13.41       13.8         24.6
+VSS    south      461.49        22.22         23.62        22.32       23.6         29.9
+VSS    south    1,319.57        26.12         31.46        28.59       31.5         39.9
+VSS    south    2,177.65        16.22         14.66        16.15       16.2         26.1
+VSS    north      461.49        15.41         12.86        13.99       15.4         19.8
+VSS    north    1,319.57        16.25         14.85        15.41       16.2         22.1
+VSS    north    2,177.65        13.80         12.56        13.55       13.8         23.6
+=====  =====  ==========  ===========  ============  ===========  =========  ===========
 
-The largest current at a tap is 39.9 mA, at the south end of the middle
-VSS trunk, against 35.0 mA in release 1.2. All six taps of a rail together
-carry 152.9 mA at 1.25 times the peak power, against 135.9 mA. Note that the
-taps share the current through the block's own grid, so a feed that is weaker
-at one tap moves current onto the others.
+The largest current at a tap is 31.5 mA, at the south end of the middle VSS
+trunk, against 39.9 mA in release 2.0 and 34.9 mA in release 1.2. All six
+taps of a rail together carry 110.0 mA at 1.25 times the peak power, against
+152.9 mA in release 2.0. Note that the taps share the current through the
+block's own grid, so a feed that is weaker at one tap moves current onto the
+others.
 
-The static IR drop within the block, measured from these taps, is 0.98% on
-VDD and 0.96% on VSS in sign-off's IR run at the peak workload's power (run
-44). The rail EM check's own solve gives up to 1.10% and 1.07%. Scaled to
-1.25 times the peak power the larger is 1.38%, against the
-specification's 2%. The drop in the chip's own distribution to the taps adds
-to it and must be budgeted by the chip.
+The static IR drop within the block, measured from these taps, is 0.73% on
+VDD and 0.70% on VSS in sign-off's IR run at the peak workload's power (run
+48). The rail EM check's own solve gives up to 0.83% and 0.79%. Scaled to
+1.25 times the peak power the larger is 1.04%, against the specification's
+2%. The drop in the chip's own distribution to the taps adds to it and must
+be budgeted by the chip.
 
 5 Fill
 ======
@@ -223,15 +226,16 @@ to it and must be budgeted by the chip.
 The block carries no Activ or metal fill, and its timing was signed off
 without fill. The kit's density rules therefore fail on the block alone (run
 record Trunk Rule after the ECO, section 5), and the chip must fill it. At
-sign-off the worst setup slack is +0.255 ns in the functional mode at the
-slow corner and the worst hold slack +0.112 ns at the fast corner (run 26).
-The setup slack is what the chip's fill may take from the block's paths.
+sign-off of release 2.1 the worst setup slack is +0.156 ns in the functional
+and MBIST modes at the slow corner and the worst hold slack +0.098 ns at the
+fast corner (run 48). The setup slack is what the chip's fill may take from
+the block's paths.
 
 6 Test
 ======
 
-Full scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, of 541 to
-548 flops (run 26). Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
+Full scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, of 540 to
+548 flops in release 2.1 (run 48). Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
 25 MHz. In test mode the register-file clock is replaced by ``clk`` and the
 reset synchronizers are bypassed. The TAP's own flops are not on the chains.
 A shift replaces the contents of every register on the chains, the register
