@@ -27,7 +27,7 @@ power grid.
 | 1.1 | d8a34c1 | 7.5 ns | run 24 | `make signoff` (release 1.0 by `make base`, then the ECO, in `build/flow/`) |
 | 1.2 | ae93dc7 | 7.5 ns | run 26 | `make signoff` (release 1.0 in `build/flow/`, the ECO in `build/eco/flow/`) |
 | 2.0 | 37c3dd6 | 6.667 ns | run 44 | `make signoff` (layout in `build/flow/`), then `make views` |
-| 2.1 | @@REL@@ | 6.667 ns | run 48 | `make signoff` (layout in `build/flow/`), then `make views` |
+| 2.1 | this commit | 6.667 ns | run 48 | `make signoff` (layout in `build/flow/`), then `make views` |
 
 Releases 1.1 and 1.2 add the frame number (result bits [123:116]) and the
 layout revision (PARAMS[23:16], 1) to release 1.0 as an ECO on its routed
@@ -40,77 +40,71 @@ layout from RTL on an outline shrunk to hold 53% starting utilization
 builds release 2.1 only. Commits after a release hold only records,
 documents and notes of the pending list.
 
-## Status of release 2.0
+## Status of release 2.1
 
-Release 2.0 is commit 37c3dd6, the layout of run 44, signed off. From a
-clean clone of that commit with an empty build folder, `make signoff` gave
-SIGNOFF PASS and ended with exit 0, OWN CHECKS OPEN: the own checks miss
-only rows listed in `signoff/pending` (supply EM on the IR run's Metal1
-rows, and four rules of the clock rule check). The `--release` run in its
-own output folder gave SIGNOFF PASS, with the locked limits judged. `make
-views` built every view, whose
-constraints and timing models lie within 5 ps of sign-off for every port
-group, and `make full-drc` on the released geometry fails only the kit's
-density rules, listed, since the block carries no fill. The figures in this
-README come from run 44 and the release build of commit 37c3dd6 (record
-Release 2.0).
+Release 2.1 is this commit, the layout of run 48, signed off. Run 48 was
+signed off in the working copy with `--record`: SIGNOFF PASS, and the own
+checks miss only the four clock rule rows listed in `signoff/pending`. The
+release build of the commit from a clean clone is given in record Release
+2.1. The figures in this README come from run 48 (record Full Passes of
+Release 2.1) and from the tests of the frozen RTL recorded there.
 
-Each target is given in the words of the specification, with release 1.2's
-figure (run 26, release run) beside release 2.0's (run 44, release build of commit 37c3dd6).
+Each target is given in the words of the specification, with release 2.0's
+figure (run 44, release build of commit 37c3dd6) beside release 2.1's (run
+48).
 
-| Target | Specification | Release 1.2 | Release 2.0 |
+| Target | Specification | Release 2.0 | Release 2.1 |
 |---|---|---|---|
-| Core clock | 150 MHz (6.667 ns) at slow, 1.08 V, 125 C with 5% OCV, hold also at fast, setup uncertainty 250 ps, hold 50 ps (133 MHz for 1.x) | setup +0.255 ns, hold +0.112 ns at 7.5 ns | setup +0.209 ns (func), +0.251 ns (mbist), hold +0.110 ns; shift met |
+| Core clock | 150 MHz (6.667 ns) at slow, 1.08 V, 125 C with 5% OCV, hold also at fast, setup uncertainty 250 ps, hold 50 ps | setup +0.209 ns (func), +0.251 ns (mbist), hold +0.110 ns; shift met | setup +0.156 ns (func and mbist), hold +0.098 ns; shift met (+4.77 ns) |
 | Modes | functional, MBIST, and scan shift at 25 MHz | all three timed at all three corners | all three timed at all three corners |
-| Port budgets | final vectors in 3.0 ns, out 1.9 ns; streams 3.4 ns; results 3.0 ns; AXI4-Lite 7.5 ns, in ns at both grades | met in every mode | met in every mode; func slow slack streams +0.84 ns, final vectors in +0.85 ns, results +1.26 ns, AXI4-Lite +0.55 ns, scan +0.89 ns |
-| Clock port skew | at most 0.5 ns over the port registers of `clk` | met | 0.488 ns (func, slow corner) |
+| Port budgets | final vectors in 3.0 ns, out 1.9 ns; streams 3.4 ns; results 3.0 ns; AXI4-Lite 7.5 ns, in ns at both grades | met in every mode | met in every mode; worst func slow slack read from sign-off's path table: streams +0.39 ns (`cur_tready`), final vectors in +0.55 ns, `fv_ready` +1.68 ns, results +1.34 ns, scan +1.13 ns |
+| Clock port skew | at most 0.5 ns over the port registers of `clk` | 0.488 ns (func, slow corner) | 0.237 ns (func, slow corner, `u_nv_row/nv_a_en`) |
 | Throughput | at most 1,100 cycles per macroblock | 979 | 979 |
 | Correction latency | 17 cycles or fewer from final vectors to result | 14 | 14 |
-| Result and PARAMS | frame number in result bits [123:116], layout revision in PARAMS[23:16] | revision 1 | revision 2, checked by every run of the locked bench |
-| Size | about 32,000 cells (estimate), corrected to about 47,400 | 47,670 synthesized | 47,729 synthesized |
-| Outline | rectangle about 1.6:1 at 53% starting utilization (within 0.5 point), at most 4,500,000 um2 | die 2,697 x 1,652 um | the same die; start 53.13% on the scan netlist |
-| Pin sides | streams west, final vectors and results east, AXI4-Lite and TAP north | as specified | as specified, pins and order those of release 1.2 |
-| Static IR drop | at most 2% per rail at 1.25 times peak power | 1.27%, 1.22% (130.5 mW peak) | 1.23%, 1.20% (0.98%, 0.96% at the peak workload's 146.8 mW) |
-| Supply EM | wires and vias under 60% of the DC limits at 1.25 times peak current, both macro supply models | worst 47.9% solved, 52.2% stack bound | solved network: worst 59.5% (Metal5), Metal1 35.1%; IR run's Metal1 rows 68.2% (not met, listed) |
-| Tap currents | each tap's trunk and TopVia1 array sized for at least 40 mA at 60% | 15.1 to 34.9 mA | 16.8 to 39.9 mA at 1.25 times peak; trunks at up to 44.4% |
-| Clock trunks | root to last buffer level at double width and spacing (LEF table), two cuts at each layer change, pin reach 1.44 um | 299 single-cut changes, one spacing pair, two pin reaches over | 3,207 of 3,369 changes with two cuts, 11 narrow pieces, one spacing pair, 17 pin reaches up to 2.265 um (not met, listed) |
-| Reset crosstalk | at most 0.30 of the supply | 0.277 | 0.239, reset nets buffered at placement |
-| Cells without a function | every cell serves the function | none | none (0 of 60,731) |
+| Ports, cycle for cycle | the port transfers of release 2.0 in every bench run | -- | all 11 runs equal, only the PARAMS revision differs |
+| Result and PARAMS | frame number in result bits [123:116], layout revision in PARAMS[23:16] | revision 2 | revision 3, checked by every run of the locked bench |
+| Power | at most 130 mW on the peak workload in sign-off's power run | 146.8 mW | 105.6 mW (registers 33.7, macros 41.9, clock network 12.4, combinational 17.6) |
+| Clock gating | registers gated by their activity, gating report by unit | 3 gates, no register stopped under load | 147 gates before 8,035 of 8,879 registers; 65.9% of the registers stopped on more than half of the workload's cycles |
+| Size | about 32,000 cells (estimate), corrected to about 47,400 | 47,729 synthesized | 38,377 synthesized |
+| Outline | rectangle about 1.6:1 at 53% starting utilization (within 0.5 point), at most 4,500,000 um2 | die 2,697 x 1,652 um; start 53.13% | die 2,654.88 x 1,625.40 um (4,315,242 um2); start 52.92% |
+| Pin sides | streams west, final vectors and results east, AXI4-Lite and TAP north | as specified | as specified, order kept, places in the integration notes |
+| Static IR drop | at most 2% per rail at 1.25 times peak power | 1.23%, 1.20% | 0.91%, 0.88% (0.73%, 0.70% at the peak workload's 105.6 mW) |
+| Supply EM | wires and vias under 60% of the DC limits at 1.25 times peak current, both macro supply models | solved network worst 59.5% (Metal5); IR run's Metal1 rows 68.2% (not met, listed) | solved network worst 43.2% (Metal5); IR run's rows worst 41.3% (Metal1); bound 49.1% (a macro's Via4 array) |
+| Tap currents | each tap's trunk and TopVia1 array sized for at least 40 mA at 60% | 16.8 to 39.9 mA at 1.25 times peak | 12.6 to 31.5 mA at 1.25 times peak; trunks at up to 35.0% |
+| Clock trunks | root to last buffer level at double width and spacing (LEF table), two cuts at each layer change, pin reach 1.44 um | 11 narrow pieces, one spacing pair, 17 pin reaches, 162 single-cut changes (not met, listed) | 18 narrow pieces, two spacing pieces, 53 pin reaches up to 8.17 um, 219 of 4,405 changes with one cut (not met, listed) |
+| Reset crosstalk | at most 0.30 of the supply | 0.239 | 0.205 |
+| Cells without a function | every cell serves the function | none | none (0 of 55,396) |
 | Scan, MBIST, reset | full scan; March C- with pass/fail and first address; no control output unknown after reset | pass on the final netlist | pass on the final netlist |
-| DRC, LVS, antennas | clean, no waiver | clean | clean; the router's own check finds no marker; full decks: only the 11 density rules (no fill, listed); stricter antenna deck: no marker |
-| Hand-off views | each corner's model within 5 ps of sign-off, every port group | constraints within 0.002 ps; models up to 13.5 ps off | constraints within 0.002 ps on 102 figures; models within 0.002 ps on 72 figures, every port group, AXI4-Lite and TAP included |
-| Coverage and mutants | 90% lines and branches; mutants caught | 98.8%, 94.7%; all caught | 98.8%, 94.7%; 30 of 30 and 20 of 20 caught |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run 44 and the release run) |
+| DRC, LVS, antennas | clean, no waiver | clean; full decks only the density rules | clean; the router's own check finds no marker; full decks in record Release 2.1 |
+| Coverage and mutants | 90% lines and branches; mutants caught | 98.8%, 94.7%; 30 of 30 and 20 of 20 | 98.8%, 94.0%; locked bench 27 of 30 and 16 of 20 with one proved equivalent (bars 26 and 14); with the second bench 30 of 30 and 20 of 20 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run 48) |
 
 Closed:
-- Release 2.0's function in the tree, with the locked testbench, layout
-  revision 2 and every bench run at 6.667 ns; constraints and the sign-off
-  configuration at 150 MHz, the grade's period and `set_max_delay` as goals.
-- The RTL changes of the grade, frozen at 304102f with placed slack
-  +0.029 ns.
-- The floorplan kept at release 1.2's outline and judged at 53% within 0.5
-  point on the scan netlist; capture registers held by their macros, macro
-  clock schedule, the MBIST collars' read registers clocked two buffers
-  late, reset nets buffered at placement, the grid sized for 40 mA a tap,
-  the trunk rule and two-cut vias in the main flow, trunk rounds kept from
-  drawing clock nets up the column gap in steps, and `u_lite_buf` kept a
-  clock buffer.
-- Sign-off of the release 2.0 layout: SIGNOFF PASS.
-- `make signoff` ending OPEN when every miss is listed (own checks too).
-- Review rows T1 to T4 in the design review, with release 2.0 figures.
+- Release 2.1's RTL: clock gates by unit per section 14.3 of the
+  specification, the correction gated by its own work (review row U1),
+  handshake banks on their multiplexers (U2), every gate open in reset,
+  layout revision 3; frozen at c0bbd97 with placed slack -0.071 ns.
+- Port transfers equal to release 2.0's in every bench run, and the bench's
+  figures unchanged; unit benches of each gated unit around reset, MBIST,
+  scan, column 0, late final vectors and back-to-back hand-overs, each with
+  bad inputs that fail; 62 of 62 gate-enable mutants caught.
+- The outline shrunk at 1.6:1 to hold 53%, pins in order, trunks at their
+  shares of the core width.
+- Sign-off of the release 2.1 layout: SIGNOFF PASS at 105.6 mW, with the
+  power goal of 130 mW judged; supply EM met on the IR run's rows, which
+  takes that row off the pending list.
+- Review rows U1 to U3 in the design review.
 
 Open:
-- Own checks that fail on release 2.0 and are listed in `signoff/pending`:
-  supply EM on the IR run's Metal1 rows (68.2%; the bound on the cells'
-  currents reads 35.1%, and those rows do not balance), and the clock
-  rule's width, spacing, pin reach and two-cut rules. So `make signoff`
-  ends OWN CHECKS OPEN.
-- The full-deck rows of `signoff/pending` carry release 1.1's density
-  figures; on release 2.0 Metal2 falls under 25% in 20 windows, where the
-  row names 19.
-- The clock port skew keeps 12 ps of its 0.5 ns bound, at a collar read
-  register that ends a scan chain; scan stitching picks chain ends before
-  the tree.
+- The clock rule's width, spacing, pin reach and two-cut rules, listed in
+  `signoff/pending` with run 48's figures, so `make signoff` ends OWN CHECKS
+  OPEN.
+- The sign-off command's current file of the IR run still holds 100,855
+  (VDD) and 108,888 (VSS) Metal1 nodes that do not balance. The rows pass,
+  and the own bound and the drawn-network solve stand beside them.
+- Seven mutants of sign-off's draw survive the locked bench alone, which is
+  locked; the second bench catches them (record Extra Bench), but a release
+  run counts the locked bench only.
 - Open from earlier: the crosstalk figure is an own estimate; the kit's
   density rules need the chip's fill.
 
