@@ -1211,6 +1211,16 @@ at peak against 1.6%. The current of every tap and what the chip's
 feed must carry at each are given in the Leros-IME Integration Notes,
 section 4.
 
+The clock gates of release 2.1 bring the peak workload to 105.6 mW in run 48,
+against the goal of at most 130 mW. At 1.25 times that peak the worst tap
+carries 31.5 mA (the same tap), the trunks reach 35.0% of their limit and the
+worst wire of the solved network 43.2% (Metal5 over the macros), and the
+static drop is 0.73% at peak. The grid keeps the sizes of the table above.
+The saving falls on the registers and the clock network, whose power drops
+from 60.6 and 27.2 mW to 33.7 and 12.4 mW, while the macros keep their 41.9
+mW. The taps at the south end of the macro columns therefore fall less than
+the total.
+
 15.6 Crosstalk on set and reset nets
 ------------------------------------
 
