@@ -191,3 +191,15 @@ netlist starts at 53.13% of the kept core, and the die stays 4,455,265 um2.
 T4: the worst tap draws 39.9 mA at 1.25 times peak, its trunk runs at 44.4%
 of the limit and the TopVia1 arrays at up to 28.2% on the solved network
 (57.0% on the IR run's rows, two-cut pieces).
+
+The figures of rows U1 to U3 on the release 2.1 layout (run 48, sign-off and
+own checks; record Full Passes of Release 2.1) are these. U1: every run of
+the locked bench passes on the gated RTL and on the final netlist, with
+correction latency 14 and 979 cycles per macroblock, and the port transfers
+of all 11 runs equal release 2.0's cycle for cycle; the correction's work
+gates are closed on 98.2% of the workload's cycles. U2: the register file's
+write and read data, the neighbour-vector row's entry, address and waiting
+queue and the stream pin registers stay on their multiplexers or the free
+clock, as the gating report's table lists. U3: at 105.6 mW the worst tap
+draws 31.5 mA at 1.25 times peak, against 39.9 mA in release 2.0, and every
+tap's current is in the Leros-IME Integration Notes, section 4.
