@@ -165,3 +165,81 @@ gates, result mismatches at seeds 15, 17 and 22, which that term removed;
 assertions of the RTL and the model that fire before the reset acts remain
 at some seeds, as they do on release 2.0's RTL. That bench is not part of the
 tree and was not run again on the frozen RTL.
+
+5 Sign-off of run 48
+====================
+
+``signoff run signoff/leros_ime.toml -D build=build/flow48 -j 6 --record``
+ended with the line below, and its figures were written to
+``runs/signoff.csv``::
+
+    SIGNOFF PASS leros_ime: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its main figures are given beside release 2.0's (run 44) in the table below.
+
+==================================  =================  =================
+Figure                              Release 2.0        Release 2.1
+==================================  =================  =================
+setup, func and mbist, slow         +0.209, +0.251 ns  +0.156, +0.156 ns
+hold, fast                          +0.110 ns          +0.098 ns
+``clk`` port skew, func, slow       0.488 ns           0.237 ns
+power, peak workload                146.8 mW           105.6 mW
+registers (sequential)              60.6 mW           33.7 mW
+macros                              41.9 mW           41.9 mW
+clock network                       27.2 mW           12.4 mW
+combinational                       17.2 mW           17.6 mW
+IR drop at peak, VDD and VSS        0.98%, 0.96%       0.73%, 0.70%
+cell area                           1,079,300 um2      1,031,000 um2
+die area                            4,455,265 um2      4,315,242 um2
+==================================  =================  =================
+
+The ``clk`` port skew keeps 0.263 ns of its 0.5 ns bound, at
+``u_nv_row/nv_a_en`` (2.501 ns against a mean of 2.264 ns). Since the scan
+stitching of this release no chain ends on a collar read register, and the
+shift-mode skew of ``clk`` is 1.020 ns against 1.2 ns, at
+``u_collar_win_7/read_q[8]``, which shift counts as a port register.
+
+``scripts/power_by_unit.py`` sums sign-off's instance power by unit. Only the
+registers, gates and macros keep a unit's name in the flat netlist, so the
+combinational cells are counted together. On run 48 it gave::
+
+    group                           cells        mW   share
+    macros                           2389     42.07   39.8%
+    lanes                            2052     13.29   12.6%
+    clock tree                       1951     11.99   11.4%
+    logic without a unit name       26981     11.00   10.4%
+    u_window_read                     680      7.80    7.4%
+    u_tracker                        2063      7.42    7.0%
+    repair buffers                  10652      5.93    5.6%
+    u_search_ctrl                     474      2.06    1.9%
+    u_correction                     1831      0.42    0.4%
+    MBIST collars                    1120      0.24    0.2%
+    total                          199399    105.62
+
+The correction (9.9 mW in release 2.0), the collars (7.1 mW) and the tracker
+(12.7 mW) give most of the saving, as the plan expected. The lanes, the
+window read and the tracker's candidate pipeline work on nearly every cycle
+of the workload, behind the engine gates only.
+
+The own checks on run 48 (``make own-checks`` with its sign-off folder)
+passed every check but the clock rule, which misses on the four rows listed
+in ``signoff/pending``. Supply EM now passes: the worst Metal1 row of the IR
+run's current file reads 41.3% (VDD) and 38.3% (VSS), the bound on the cells'
+currents 42.4% on Metal1 and 49.1% on a macro's Via4 array, and the solved
+network 43.2% (Metal5). The IR run's file still holds 100,855 (VDD) and
+108,888 (VSS) Metal1 nodes that do not balance, as in release 2.0; the worst
+row is no longer near the limit, so the row of the pending list was taken
+off rather than given a ``tool:`` reason. The worst tap draws 31.5 mA at 1.25
+times peak (VSS, south end of the middle trunk), the reset crosstalk is at
+most 0.205 of the supply over 2,781 nets, no cell lacks a function, and the
+scan, MBIST and reset simulations of the final netlist pass.
+
+The clock rule was judged again on run 48: 18 narrow wire pieces (17.6 um
+on 9 nets), two spacing pieces at 0.220 um, 53 pin accesses up to 8.17 um
+past their pins and 219 of 4,405 trunk layer changes with one cut. Release
+2.0 had 11, one, 17 and 162 of 3,369. The tree has more trunk layer
+changes, because every gate output that drives buffers is a trunk (654 trunk
+nets of ``clk`` in run 48), and the same limits as before hold: the trunks that the rounds keep
+on their first wire, rounds that stop without converging after six, accesses
+that the router takes the same in every round, and two-cut vias that fit
+nowhere beside their neighbours.
