@@ -194,10 +194,12 @@ die area                            4,455,265 um2      4,315,242 um2
 ==================================  =================  =================
 
 The ``clk`` port skew keeps 0.263 ns of its 0.5 ns bound, at
-``u_nv_row/nv_a_en`` (2.501 ns against a mean of 2.264 ns). Since the scan
-stitching of this release no chain ends on a collar read register, and the
-shift-mode skew of ``clk`` is 1.020 ns against 1.2 ns, at
-``u_collar_win_7/read_q[8]``, which shift counts as a port register.
+``u_nv_row/nv_a_en`` (2.501 ns against a mean of 2.264 ns). The scan
+stitching keeps chain ends off the registers that the tree clocks late or
+early, so no chain ends on a collar read register. The 16 chain ends drive
+``scan_out`` and count among those port registers in func, within the 0.237
+ns above. In shift every register counts, and the skew of ``clk`` is 1.020
+ns against 1.2 ns, at ``u_collar_win_7/read_q[8]``.
 
 ``scripts/power_by_unit.py`` sums sign-off's instance power by unit. Only the
 registers, gates and macros keep a unit's name in the flat netlist, so the
