@@ -245,3 +245,33 @@ nets of ``clk`` in run 48), and the same limits as before hold: the trunks that 
 on their first wire, rounds that stop without converging after six, accesses
 that the router takes the same in every round, and two-cut vias that fit
 nowhere beside their neighbours.
+
+6 Power at placement
+====================
+
+The plan asked for a power estimate at placement, by unit, before detailed
+routing. It was not made then: runs 45 to 48 went to sign-off's power run
+directly. It was made afterwards on run 48's detailed placement with
+``flow/power_estimate.tcl``, which reads the pin activity of sign-off's
+workload run on the final netlist, annotates every pin that the placed
+netlist shares with it (122,178 pins; the 75,940 others belong to cells added
+after placement) and times the cells at the typical corner on estimated
+wires. The clock tree is not built at that stage. It gave 91.5 mW: registers
+31.2, macros 41.9, combinational 15.4 and the clock pins of the gates and
+ports 3.0 mW, against 33.7, 41.9, 17.6 and 12.4 mW at sign-off. By unit
+(``scripts/power_by_unit.py``) it gave::
+
+    group                           cells        mW   share
+    macros                           2389     41.97   45.9%
+    logic without a unit name       27507     11.07   12.1%
+    lanes                            2052     10.75   11.8%
+    u_tracker                        2063      7.55    8.3%
+    u_window_read                     680      5.45    6.0%
+    u_correction                     1831      5.26    5.8%
+    total                           48331     91.46
+
+The correction reads 5.26 mW at placement against 0.42 mW at sign-off, and
+the lanes and window read also read differently. The cause was not traced;
+the timer may give the registers behind a gate the clock's own activity where
+the tree is not yet built. The placement figure is therefore an upper bound
+for the gated units, not a check of the gating.

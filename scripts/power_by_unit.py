@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 import argparse
 import csv
+import json
 import re
 import sys
 from collections import defaultdict
@@ -45,23 +46,31 @@ def group(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--instances", required=True, help="sign-off's power/instances.tsv")
+    parser.add_argument("--instances", required=True,
+                        help="sign-off's power/instances.tsv, or the layout timer's JSON report of instances")
     args = parser.parse_args()
+
+    rows = []
+    with open(args.instances) as source:
+        if args.instances.endswith(".json"):
+            for entry in json.load(source):
+                rows.append((entry.get("name", "").replace("\\", ""), entry.get("total")))
+        else:
+            reader = csv.DictReader(source, delimiter="\t")
+            if not reader.fieldnames or "total_w" not in reader.fieldnames:
+                fail(f"{args.instances} has no total_w column")
+            rows = [(row["instance"], row["total_w"]) for row in reader]
 
     totals = defaultdict(float)
     counts = defaultdict(int)
-    with open(args.instances) as source:
-        reader = csv.DictReader(source, delimiter="\t")
-        if not reader.fieldnames or "total_w" not in reader.fieldnames:
-            fail(f"{args.instances} has no total_w column")
-        for row in reader:
-            try:
-                power = float(row["total_w"])
-            except (TypeError, ValueError):
-                fail(f"unreadable power of {row.get('instance')}")
-            key = group(row["instance"])
-            totals[key] += power
-            counts[key] += 1
+    for name, value in rows:
+        try:
+            power = float(value)
+        except (TypeError, ValueError):
+            fail(f"unreadable power of {name}")
+        key = group(name)
+        totals[key] += power
+        counts[key] += 1
     if not totals:
         fail(f"{args.instances} has no instance")
 
