@@ -37,8 +37,9 @@ from RTL on the same outline, pins and taps. Release 2.1 adds the clock gates
 (Leros-IME Specification, section 14.3) and layout revision 3, as a new
 layout from RTL on an outline shrunk to hold 53% starting utilization
 (section 15.4). Its RTL is frozen at commit c0bbd97 (section 17). The tree
-builds release 2.1 only. Commits after a release hold only records,
-documents and notes of the pending list.
+builds release 2.1 only. Commits after a release change no input of its
+build: they hold records, documents, notes of the pending list and scripts
+that the build does not run.
 
 ## Status of release 2.1
 
