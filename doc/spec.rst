@@ -972,11 +972,19 @@ drives is the collar's compare, which is registered again and keeps several
 ns of setup, and the delay is paid in hold on the read register's own input
 from the macro, which has the macro's clock to output of 1.87 ns at the fast
 corner. The clock tree stage reports, for each macro, how much later than
-the macro its collar read registers are clocked: on the release layout 0.429
-ns (``u_win_2``) to 0.666 ns (``u_win_1``) on estimated wires (run 44, record
-Full Passes of Release 2.0). Its cost beyond hold is the port skew of a
-scan chain that ends on a read register: 0.488 ns against 0.5 ns in run 44,
-at ``u_collar_cur_3/read_q[22]``.
+the macro its collar read registers are clocked: on the release 2.0 layout
+0.429 ns (``u_win_2``) to 0.666 ns (``u_win_1``) on estimated wires (run 44,
+record Full Passes of Release 2.0). Its cost beyond hold was the port skew of
+a scan chain that ended on a read register: 0.488 ns against 0.5 ns in run
+44, at ``u_collar_cur_3/read_q[22]``.
+
+In release 2.1 each collar's read registers sit behind their own clock gate
+(section 14.3). The stage then moves the gate's clock pin onto the late
+branch, so the gate and its subtree go late together, and it stops if the
+gate clocks anything but read registers. On run 48 the read registers are
+clocked 0.293 ns (``u_nv_0``) to 0.942 ns (``u_win_5``) after their macro on
+estimated wires. The scan stitching keeps chain ends off registers that the
+tree clocks late or early, and the ``clk`` port skew is 0.237 ns (run 48).
 
 14.3 Clock gating
 -----------------
