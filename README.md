@@ -27,7 +27,7 @@ power grid.
 | 1.1 | d8a34c1 | 7.5 ns | run 24 | `make signoff` (release 1.0 by `make base`, then the ECO, in `build/flow/`) |
 | 1.2 | ae93dc7 | 7.5 ns | run 26 | `make signoff` (release 1.0 in `build/flow/`, the ECO in `build/eco/flow/`) |
 | 2.0 | 37c3dd6 | 6.667 ns | run 44 | `make signoff` (layout in `build/flow/`), then `make views` |
-| 2.1 | this commit | 6.667 ns | run 48 | `make signoff` (layout in `build/flow/`), then `make views` |
+| 2.1 | 8cfc4c2 | 6.667 ns | run 48 | `make signoff` (layout in `build/flow/`), then `make views` |
 
 Releases 1.1 and 1.2 add the frame number (result bits [123:116]) and the
 layout revision (PARAMS[23:16], 1) to release 1.0 as an ECO on its routed
@@ -43,12 +43,18 @@ that the build does not run.
 
 ## Status of release 2.1
 
-Release 2.1 is this commit, the layout of run 48, signed off. Run 48 was
-signed off in the working copy with `--record`: SIGNOFF PASS, and the own
-checks miss only the four clock rule rows listed in `signoff/pending`. The
-release build of the commit from a clean clone is given in record Release
-2.1. The figures in this README come from run 48 (record Full Passes of
-Release 2.1) and from the tests of the frozen RTL recorded there.
+Release 2.1 is commit 8cfc4c2, the layout of run 48, signed off. From a
+clean clone beside the locked limits, with an empty build folder, `make gds`
+(at commit 0ab526f, whose build inputs are the same) and then `make signoff`
+gave SIGNOFF PASS with the lock judged, and ended
+with exit 0 and OWN CHECKS OPEN: the own checks miss only the four clock rule
+rows listed in `signoff/pending`. The final DEF equals run 48's. The
+`--release` run in its own output folder gave SIGNOFF PASS with the locked
+limits judged, `make views` built every view, whose constraints and models
+lie within 5 ps of sign-off for every port group, and `make full-drc` on the
+released geometry fails only the kit's density rules, listed, since the block
+carries no fill. The figures in this README come from run 48 (record Full Passes of Release
+2.1) and the release build of commit 8cfc4c2 (record Release 2.1).
 
 Each target is given in the words of the specification, with release 2.0's
 figure (run 44, release build of commit 37c3dd6) beside release 2.1's (run
