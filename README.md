@@ -84,7 +84,7 @@ figure (run 44, release build of commit 37c3dd6) beside release 2.1's (run
 | Scan, MBIST, reset | full scan; March C- with pass/fail and first address; no control output unknown after reset | pass on the final netlist | pass on the final netlist |
 | DRC, LVS, antennas | clean, no waiver | clean; full decks only the density rules | clean; the router's own check finds no marker; full decks in record Release 2.1 |
 | Coverage and mutants | 90% lines and branches; mutants caught | 98.8%, 94.7%; 30 of 30 and 20 of 20 | 98.8%, 94.0%; locked bench 27 of 30 and 16 of 20 with one proved equivalent (bars 26 and 14); with the second bench 30 of 30 and 20 of 20 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run 48) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run 48, the release build of 8cfc4c2 and its `--release` run) |
 
 Closed:
 - Release 2.1's RTL: clock gates by unit per section 14.3 of the
@@ -112,6 +112,12 @@ Open:
 - Seven mutants of sign-off's draw survive the locked bench alone, which is
   locked; the second bench catches them (record Extra Bench), but a release
   run counts the locked bench only.
+- The power estimate at placement was made after the runs, not before
+  detailed routing, and reads the gated units high (record Full Passes of
+  Release 2.1, section 6).
+- The unit benches run in the four-state simulator only, and the bad inputs
+  of the second bench (`make extra-bench-fail`, about 4 minutes) are not a
+  CI step; they were run once by hand.
 - Open from earlier: the crosstalk figure is an own estimate; the kit's
   density rules need the chip's fill.
 
