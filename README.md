@@ -82,7 +82,7 @@ figure (run 44, release build of commit 37c3dd6) beside release 2.1's (run
 | Reset crosstalk | at most 0.30 of the supply | 0.239 | 0.205 |
 | Cells without a function | every cell serves the function | none | none (0 of 55,396) |
 | Scan, MBIST, reset | full scan; March C- with pass/fail and first address; no control output unknown after reset | pass on the final netlist | pass on the final netlist |
-| DRC, LVS, antennas | clean, no waiver | clean; full decks only the density rules | clean; the router's own check finds no marker; full decks in record Release 2.1 |
+| DRC, LVS, antennas | clean, no waiver | clean; full decks only the density rules | clean; the router's own check finds no marker; full decks: only the 11 density rules (no fill, listed); stricter antenna deck: no marker |
 | Coverage and mutants | 90% lines and branches; mutants caught | 98.8%, 94.7%; 30 of 30 and 20 of 20 | 98.8%, 94.0%; locked bench 27 of 30 and 16 of 20 with one proved equivalent (bars 26 and 14); with the second bench 30 of 30 and 20 of 20 |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run 48, the release build of 8cfc4c2 and its `--release` run) |
 
