@@ -178,4 +178,5 @@ each, at four threads, and run 48 from run 47's stages up to the detailed
 placement. Run 47's row holds its placed timing (section 17 of the
 specification); it was stopped in its ECO. The overflow of runs 45 to 48 is
 that of the first global route, and the area is sign-off's cell area to five
-digits. Run 48 was signed off with ``--record``.
+digits. Run 48 was signed off with ``--record``; the release build of commit
+8cfc4c2 from a clean clone gave the same final DEF (record Release 2.1).
