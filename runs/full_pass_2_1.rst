@@ -117,16 +117,16 @@ counts for run 46.
 4 Tests of the gated RTL
 ========================
 
-The tests below ran on the frozen RTL (c0bbd97) in the working copy, with the
-benches of the commit named in each line.
+The tests below ran on the frozen RTL (c0bbd97), in the working copy or in
+CI where the line says so.
 
 =================================  ==================================================================
 Test                               Result
 =================================  ==================================================================
 locked bench, two-state            11 of 11 runs pass; 979 cycles per macroblock, correction latency
                                    14 in every run that corrects, as in release 2.0
-unit benches (``make unit``)       19 of 19 pass in the four-state simulator
-bad inputs (``make                 22 of 22 fail with their own error line
+unit benches (``make unit``)       20 of 20 pass in the four-state simulator (CI on c6112ff)
+bad inputs (``make                 23 of 23 fail with their own error line (CI on c6112ff)
 unit-bad-inputs``)
 port comparison (``make            11 of 11 runs equal at the ports, 1,839 to 58,323 transfers a run;
 port-compare``)                    only the PARAMS revision field differs, as allowed
