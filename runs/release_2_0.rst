@@ -55,7 +55,7 @@ steps in 592 s.
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no lock folder beside the clone, so nothing was compared (line shortened)
+    N/A   lock         there is no lock folder beside the clone, so nothing was compared (path left out)
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 19 s
     PASS  structure    7 of 7 items passed, 55 s
