@@ -42,9 +42,10 @@ released geometry. ``make signoff`` ended with exit status 0 and OWN CHECKS
 OPEN, because the own checks miss only the four clock rule rows listed in
 ``signoff/pending`` (section 3).
 
-CI (``.ci/run``, with an empty home folder) ran on a clean clone of commit
-c6112ff, which adds documents to the release commit, and passed all 18
-steps in 889 s.
+CI (``.ci/run``, with an empty home folder) ran on clean clones of commits
+c6112ff and f16fc1b, which add documents to the release commit, and passed
+all 18 steps in 889 s and 605 s, the first while the release build shared
+the machine.
 
 2. Sign-off
 ===========
