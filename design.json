@@ -7,6 +7,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_reset.sv",
     "rtl/sram_2p_256x32.sv",
+    "rtl/revision_cell.sv",
     "rtl/axil_regs.sv",
     "rtl/tap.sv",
     "rtl/mbist_ctrl.sv",
@@ -52,17 +53,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +period_ns=6.667 +layout_revision=3",
-      "+test=widths +period_ns=6.667 +layout_revision=3",
-      "+test=wide +period_ns=6.667 +layout_revision=3",
-      "+test=backpressure +period_ns=6.667 +layout_revision=3",
-      "+test=predictors +period_ns=6.667 +layout_revision=3",
-      "+test=frames +period_ns=6.667 +layout_revision=3",
-      "+test=strips_late +period_ns=6.667 +layout_revision=3",
-      "+test=core_reset +period_ns=6.667 +layout_revision=3",
-      "+test=lite_reset +period_ns=6.667 +layout_revision=3",
-      "+test=tap_mbist +period_ns=6.667 +layout_revision=3",
-      "+test=frame_wrap +period_ns=6.667 +layout_revision=3"
+      "+test=workload +period_ns=6.667 +layout_revision=4",
+      "+test=widths +period_ns=6.667 +layout_revision=4",
+      "+test=wide +period_ns=6.667 +layout_revision=4",
+      "+test=backpressure +period_ns=6.667 +layout_revision=4",
+      "+test=predictors +period_ns=6.667 +layout_revision=4",
+      "+test=frames +period_ns=6.667 +layout_revision=4",
+      "+test=strips_late +period_ns=6.667 +layout_revision=4",
+      "+test=core_reset +period_ns=6.667 +layout_revision=4",
+      "+test=lite_reset +period_ns=6.667 +layout_revision=4",
+      "+test=tap_mbist +period_ns=6.667 +layout_revision=4",
+      "+test=frame_wrap +period_ns=6.667 +layout_revision=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -219,6 +219,16 @@ module axil_regs (
   logic [31:0] read_value;
   logic        ar_take;
   logic        rvalid_next;
+  logic [7:0]  revision;
+
+  // Layout revision
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    revision_cell #(
+      .VALUE (leros_ime_pkg::LAYOUT_REVISION[bit_index])
+    ) u_revision (
+      .value (revision[bit_index])
+    );
+  end
 
   // Read mux
   // status and mb_count come from clk flops and are timed as single-cycle
@@ -231,7 +241,7 @@ module axil_regs (
       WORD_LAMBDA:   read_value = {24'b0, lambda_q};
       WORD_STATUS:   read_value = {28'b0, status};
       WORD_MB_COUNT: read_value = mb_count;
-      WORD_PARAMS:   read_value = {8'b0, leros_ime_pkg::LAYOUT_REVISION, params};
+      WORD_PARAMS:   read_value = {8'b0, revision, params};
       default:       read_value = '0;
     endcase
   end

@@ -61,6 +61,6 @@ package leros_ime_pkg;
   // Release
   // ---------------------------------------------------------------------------
 
-  localparam logic [7:0] LAYOUT_REVISION = 8'd3;
+  localparam logic [7:0] LAYOUT_REVISION = 8'd4;
 
 endpackage

@@ -54,9 +54,9 @@ files     = ["tb/models/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_b
              "tb/leros_ime_tb_pkg.sv", "tb/watchdog.sv", "tb/stream_source.sv", "tb/fv_responder.sv",
              "tb/result_checker.sv", "tb/axil_master.sv", "tb/tap_driver.sv",
              "tb/extra/clock_gate_check_pkg.sv", "tb/extra/clock_gate_check.sv", "tb/extra/leros_ime_extra_tb.sv"]
-plusargs  = ["+test=gates +period_ns=6.667 +layout_revision=3",
-             "+test=mbist_each +period_ns=6.667 +layout_revision=3",
-             "+test=tracker +period_ns=6.667 +layout_revision=3"]
+plusargs  = ["+test=gates +period_ns=6.667 +layout_revision=4",
+             "+test=mbist_each +period_ns=6.667 +layout_revision=4",
+             "+test=tracker +period_ns=6.667 +layout_revision=4"]
 
 # ----------------------------------------------------------------------------
 # Decks
