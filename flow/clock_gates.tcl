@@ -12,10 +12,11 @@ proc is_clock_gate {inst} {
     return 0
 }
 
+# Unused spare gates drive nothing and are no functional gates
 proc clock_gates {} {
     set gates {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[is_clock_gate $inst]} {
+        if {[is_clock_gate $inst] && ![string match spare_* [$inst getName]]} {
             lappend gates $inst
         }
     }

@@ -89,7 +89,7 @@ proc has_reset {inst} {
 # ------------------------------------------------------------------------------
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $twins} {
+    if {[[$inst getMaster] getName] in $twins && ![string match spare_* [plain $inst]]} {
         lappend flops $inst
     }
 }

@@ -53,6 +53,10 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+# Spares join after the swap and keep their own scan flops out of it
+source flow/spare_cells.tcl
+create_spare_cells
+
 # The starting utilization is measured on this netlist, before any repair
 write_db $build/2_2_scan_swap.odb
 write_def $build/2_2_scan_swap.def

@@ -176,6 +176,42 @@ set scan_end_exclude    {u_collar_*/read_q* u_clock_reset/divide_q*}
 set scan_enable_port    scan_en
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# One cluster mix, as name, master and count. Every spare_gate_every-th
+# cluster adds a clock gate. The tie-low cell holds every spare input of its
+# cluster and the flops' RESET_B, and the tie-high cell is left for a fix.
+set spare_mix {
+    nand2  sg13g2_nand2_1     2
+    nor2   sg13g2_nor2_1      2
+    inv    sg13g2_inv_1       2
+    and2   sg13g2_and2_1      1
+    or2    sg13g2_or2_1       1
+    xor2   sg13g2_xor2_1      1
+    mux2   sg13g2_mux2_1      1
+    a21oi  sg13g2_a21oi_1     1
+    o21ai  sg13g2_o21ai_1     1
+    nand3  sg13g2_nand3_1     1
+    buf    sg13g2_buf_4       1
+    dff    sg13g2_sdfrbpq_1   2
+    diode  sg13g2_antennanp   2
+    tiehi  sg13g2_tiehi       1
+}
+set spare_tie           sg13g2_tielo
+set spare_clock_net     clk
+set spare_gate          sg13g2_slgcp_1
+set spare_gate_every    4
+
+# Grid of clusters: columns by rows over the east region, and columns along
+# the middle of each macro channel. The east grid keeps spare_clearance um
+# from the macro halos, and the channel grid stays on the channel's middle
+# rows, because the capture registers sit within capture_reach of the pins.
+set spare_east_grid     {6 7}
+set spare_channel_columns 5
+set spare_clearance     50.0
+set spare_cluster_rows  3
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 set place_density       0.60
