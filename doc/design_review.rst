@@ -18,7 +18,9 @@ repository and layouts, settled in release 1.2. Rows T1 to T4 come from a
 reading of the plan of the 150 MHz grade (release 2.0, Leros-IME
 Specification, section 19) before any work on it, and rows U1 to U3 from a
 reading of the plan of the low-power build (release 2.1, Leros-IME
-Specification, section 14.3) before any work on it. The findings are given in
+Specification, section 14.3) before any work on it. Rows V1 to V8 come from
+a reading of the plan of the ECO-ready base (release 2.2, Leros-IME
+Specification, sections 18.3 to 18.5) before any work on it. The findings are given in
 the table below, with the testbench run or run record that covers each.
 
 =======  ====================================================  ==========  ============================================  ==============================
@@ -177,6 +179,42 @@ U3       At 130 mW the worst tap still draws about 35 to       serious     The c
          feeds the south end of the macro columns, where                   measured again and given in the integration   peak under both macro supply
          macro power does not fall.                                        notes.                                        models, integration notes,
                                                                                                                          section 4.
+V1       The flow finds clock gates by master, so a spare      serious     Every script that finds cells by master       Full pass of release 2.2
+         gate with its output open stops the gate placement                leaves out spare_* by name. An unused spare   through the clock tree with
+         on a gate that drives nothing, makes the clock tree               gate is no functional gate.                   the spare gates in; the gating
+         stage read an output net that does not exist, and                                                               report's gate count.
+         shows the gating checks an enable that is not timed.
+V2       The scan chain check counts every cell with a scan    serious     The spares are made after the scan swap and   Scan chain check and shift
+         data pin as a scan flop, so some 130 spare flops off              left out of the stitch by name, so they are   simulation on the final
+         every chain fail it, and the chain table that the                 on no chain. The chain check leaves out       netlist of release 2.2.
+         final-netlist shift simulation reads is written only              spare_* and counts them apart.
+         on a pass.
+V3       With spare clock pins tied off the tree, a fix that   serious     Every spare flop and spare gate has its       Metal-only ECO trial on a
+         uses a spare flop adds a load to a leaf net that                  clock pin on clk before the tree is built,    scratch copy of the base, with
+         already carries about 7.2 of the 8 sinks that the                 so the tree balances it. Data, scan and       the moved register's clock
+         fanout limit allows, or clocks it one buffer late                 enable pins stay tied and the flops stay in   arrival and SIGNOFF PASS with
+         against +0.098 ns of hold.                                        reset.                                        [frozen].
+V4       A used spare or a retired cell fails the own dead-    serious     The check knows three states: unused spare,   Dead-cell check on the base
+         cell check, which accepts a spare only with inputs                used spare judged as function, retired cell   and on the ECO trial, and its
+         tied and outputs open, and the ECO stage of release               listed by name. The metal-only stage never    bad inputs: a spare with a
+         1.2 removes unloaded cells, adds repair buffers and               removes a cell, adds a buffer, or places      connected output not listed as
+         lays fill again, each of which breaks the frozen                  fill or diodes again.                         used, a retired cell not
+         base layers.                                                                                                    listed.
+V5       The specification measures the starting utilization   serious     The spares exist with their final names in    Starting utilization of
+         on the netlist after the scan swap, so spares added               the measured netlist, 62 clusters keep the    release 2.2 in its run record
+         after global placement leave it at 52.92% however                 start at most 53.4%, and the record gives     and in the floorplan check.
+         many there are. A reach of 150 um by routed distance              the largest straight-line distance from a
+         needs about 128 clusters, 53.8%, outside the band.                register to the nearest spare flop and
+                                                                           cluster.
+V6       A revision flip lands on the tie cell's pin through   minor       The ECO trial's record names the masks that   Metal-only ECO trial record.
+         Via1 and Metal2, not in Metal1 alone.                             a flip changes.
+V7       A metal-only fix cannot add an antenna diode.         minor       Each cluster carries two spare diodes, and    Metal-only ECO trial, sign-
+                                                                           the trial's reroutes are judged by the        off's antenna check.
+                                                                           antenna check.
+V8       The grid could take the rows next to the macro        minor       The grid leaves out 50 um next to the halos   Capture distance report of the
+         halos, where the capture registers must sit within                and fixes every cluster before the            detailed placement stage;
+         50 um of the macro pins, and later placements could               incremental placement.                        sign-off's placement check.
+         move spares that are not fixed.
 =======  ====================================================  ==========  ============================================  ==============================
 
 The figures of rows T1 to T4 on the release 2.0 layout (run 44, sign-off and

@@ -273,11 +273,14 @@ Address  Name      Access  Reset        Fields
 0x18     PARAMS    RO      see below    [7:0] LANES, [15:8] R (candidate rows), [23:16] layout revision
 =======  ========  ======  ===========  ===============================================================
 
-PARAMS reads the synthesized values and the layout revision, 0x0003_0A06 at
-LANES = 6 in release 2.1. The layout revision is 0 in release 1.0, 1 in
-releases 1.1 and 1.2, 2 in release 2.0 and 3 in release 2.1. Releases 1.1 to
-2.1 have the same function, and release 2.1 shows every port the transfers of
-release 2.0 in the same cycles.
+PARAMS reads the synthesized values and the layout revision, 0x0004_0A06 at
+LANES = 6 in release 2.2. The layout revision is 0 in release 1.0, 1 in
+releases 1.1 and 1.2, 2 in release 2.0, 3 in release 2.1 and 4 in release
+2.2. Releases 1.1 to 2.2 have the same function. Release 2.1 shows every port
+the transfers of release 2.0 in the same cycles, and release 2.2 those of
+release 2.1. From release 2.2 on each revision bit is driven by a tie cell
+pair of its own, so a later metal-only fix can change the revision that
+PARAMS reads.
 The STATUS bits are given in the table below.
 
 ===  ============  ============================================================  ===============

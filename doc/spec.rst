@@ -1413,6 +1413,88 @@ Sign-off holds the result to the release 1.0 database, with the placement,
 pins, pin order, outline, ports and clock tree kept, the new registers being
 the only new sinks of the tree, and proves the layout equal to the new RTL.
 
+18.3 Spare cells
+----------------
+
+From release 2.2 on the layout carries spare cells, so that a fix found
+after tape-out can be made in metal alone. They stand in clusters of one
+mix, given in the table below, and are spread by rule over the block, not
+aimed at a unit. A cluster covers 284.9 um2, and 315.7 um2 with a clock gate.
+
+==================  ==========================  =====  ==========================================
+Name                Cell                        Count  Use
+==================  ==========================  =====  ==========================================
+``nand2<n>``        ``sg13g2_nand2_1``          2      logic
+``nor2<n>``         ``sg13g2_nor2_1``           2      logic
+``inv<n>``          ``sg13g2_inv_1``            2      logic, or a pair as a delay
+``and20``           ``sg13g2_and2_1``           1      logic
+``or20``            ``sg13g2_or2_1``            1      logic
+``xor20``           ``sg13g2_xor2_1``           1      logic
+``mux20``           ``sg13g2_mux2_1``           1      logic
+``a21oi0``          ``sg13g2_a21oi_1``          1      logic
+``o21ai0``          ``sg13g2_o21ai_1``          1      logic
+``nand30``          ``sg13g2_nand3_1``          1      logic
+``buf0``            ``sg13g2_buf_4``            1      a long net
+``dff<n>``          ``sg13g2_sdfrbpq_1``        2      a register with reset and scan
+``diode<n>``        ``sg13g2_antennanp``        2      antenna repair of a fix
+``tiehi0``          ``sg13g2_tiehi``            1      a constant 1 for a fix
+``tielo0``          ``sg13g2_tielo``            1      holds every spare input of the cluster
+``gate0``           ``sg13g2_slgcp_1``          1      clock gate, in every fourth cluster
+==================  ==========================  =====  ==========================================
+
+Each cell is named ``spare_<column>_<row>_<cell><n>``, where column and row
+count the cluster's place on the grid from the west and from the south. The
+clusters are made after the scan swap, so the netlist on which the starting
+utilization is measured (section 15.4) holds them, and the scan stitch leaves
+them out by name, so they are on no chain. Every data, scan and enable input
+and the flops' ``RESET_B`` are tied to the cluster's ``tielo0``, so the flops
+stay in reset and no spare output toggles. The clock pin of every spare flop
+and spare gate is on ``clk`` before the clock tree is built, and the tree
+builder balances it as a sink like any other. A fix that uses a spare flop
+therefore adds no load to a leaf net, which the fanout limit of 8 would not
+allow. The diodes are left unconnected. Repair and the tree builder may not
+change the spare logic cells and diodes. Every script that finds cells by
+master leaves out ``spare_*`` by name, and an unused spare gate is no
+functional gate.
+
+The detailed placement stage puts the clusters on a grid and fixes them
+there before the incremental placement, so no later placement moves them.
+The grid has 6 columns by 7 rows over the east region, starting 50 um east
+of the macro halos, and 5 columns along the middle of each of the four macro
+channels. It leaves out the rows next to the macro halos, where the capture
+registers sit within 50 um of the macro pins (section 12.1). Each cluster
+fills three rows about its grid point. The 62 clusters hold 1,256 cells.
+
+18.4 Revision cells
+-------------------
+
+Each bit of PARAMS[23:16] is driven by a revision cell of its own, a
+``sg13g2_tiehi`` and a ``sg13g2_tielo`` side by side
+(``u_axil_regs/g_revision[N].u_revision``). The bit's net is on the cell that
+gives the layout revision and the other output is left open. Both cells are
+kept through synthesis and layout. The register file reads the bits through
+its read multiplexer as before. A flip moves the bit's net from one cell to
+the other, so it changes the wiring beside the pair only.
+
+18.5 Metal-only ECO
+-------------------
+
+From release 2.2 on the base layers of the released layout are frozen:
+wells, diffusion, implants, poly, contacts, and every cell and fill cell in
+its place. A later change of function is made on the spare cells and
+retired cells in Metal1 to Metal5 and Via1 to Via4, with TopMetal1, TopVia1
+and the grid untouched.
+
+The metal-only stage works on the routed database of the base. It takes a
+patch that names the spares to use and the cells to retire, holds every
+cell, fill cell and unchanged wire, and routes only the changed nets on
+Metal1 to Metal5. It never removes a cell, adds a repair buffer, or places
+fill or diodes again. Antenna repair uses the clusters' spare diodes and
+layer changes. A retired cell keeps its place, its inputs move to a tie and
+its output is opened, and it is listed by name in the fix's record. The
+stage is judged by the sign-off configuration's ``[frozen]`` table against
+the base's routed database.
+
 19 Releases and speed grades
 ============================
 
