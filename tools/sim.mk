@@ -91,7 +91,8 @@ UNIT_RUNS       := correction correction_gate infra_axil_regs infra_clock_reset 
 UNIT_ARGS_correction      := +cases=$(UNIT_ROOT)/tests/cases/unit_correction
 UNIT_ARGS_correction_gate := +cases=$(UNIT_ROOT)/tests/cases/unit_correction
 UNIT_ARGS_engine_gate     := +case=$(UNIT_ROOT)/tests/cases/small
-UNIT_ARGS_infra_axil_regs := +layout_revision=3
+# The register file bench reads the layout revision that the bench runs carry
+UNIT_ARGS_infra_axil_regs := $(filter +layout_revision=%,$(call sim_args,workload))
 
 .PHONY: unit
 
