@@ -158,6 +158,7 @@ module stream_ingest_tb;
   bit  scan_seen;
   int  cur_after_hold;
   int  ref_after_hold;
+  int  cur_pause_beat;
 
   function automatic bit offer(input int rate);
     return sources_on && ($urandom_range(99) < rate);
@@ -177,7 +178,7 @@ module stream_ingest_tb;
         end
       end
       if (!cur_tvalid || cur_tready) begin
-        cur_tvalid <= offer(cur_rate);
+        cur_tvalid <= offer(cur_rate) && next != cur_pause_beat;
         cur_tdata  <= beat_word(1, next);
         cur_tlast  <= (next % 32 == 31) ^ (next == cur_bad_last);
         cur_tuser  <= next == 0;
@@ -440,6 +441,8 @@ module stream_ingest_tb;
     int cycle_start;
     int scan_mb;
     int scan_strips;
+    int boundary_low_before;
+    int boundary_taken_before;
 
     errors                = 0;
     checks                = 0;
@@ -457,6 +460,7 @@ module stream_ingest_tb;
     ref_bad_user          = -1;
     cur_after_hold        = 0;
     ref_after_hold        = 0;
+    cur_pause_beat        = -1;
     search_rate           = 100;
     row_width             = 0;
     row_changes           = 0;
@@ -528,6 +532,30 @@ module stream_ingest_tb;
     ref_rate    = 30;
     search_rate = 0;
     settle(2500);
+
+    // Full boundary, directed: the current source stops short of the last
+    // beat of the sixteenth macroblock ahead of a stopped search, so ready
+    // falls there, and then offers it
+    search_rate = 100;
+    repeat (100) @(posedge clk);
+    search_rate = 0;
+    @(posedge clk);
+    boundary_low_before   = cur_boundary_low;
+    boundary_taken_before = cur_boundary_taken;
+    cur_pause_beat        = 32 * (int'(search_mb) + 16) - 1;
+    sources_on            = 1'b1;
+    cur_rate              = 100;
+    ref_rate              = 0;
+    wait (cur_taken == cur_pause_beat);
+    repeat (8) @(posedge clk);
+    cur_pause_beat = -1;
+    wait (cur_taken > 32 * (int'(search_mb) + 16) - 1);
+    settle(20);
+    cur_rate = 30;
+    ref_rate = 30;
+    $display("directed full boundary: %0d cycles with cur_tready low, %0d last beats taken",
+             cur_boundary_low - boundary_low_before, cur_boundary_taken - boundary_taken_before);
+
     check(cur_written == cur_taken, $sformatf("%0d current beats taken, %0d written", cur_taken, cur_written));
     check(cur_boundary_low > 0 && cur_boundary_taken > 0,
           $sformatf("full boundary reached %0d times with ready low, %0d taken", cur_boundary_low, cur_boundary_taken));
