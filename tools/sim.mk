@@ -114,6 +114,13 @@ unit-engine_smoke-%: $(UNIT_DIR)/files.f $(UNIT_ROOT)/tb/unit/engine_smoke_tb.sv
 unit-%: $(UNIT_DIR)/files.f $(UNIT_ROOT)/tb/unit/%_tb.sv
 	@$(call unit_run,$*,$(UNIT_DIR)/$*.log,$(UNIT_ARGS_$*))
 
-# Every run goes ahead after a failure, so that each prints its line
+# Every run goes ahead after a failure, so that each prints its line. With
+# SEEDS, every seed runs each bench in a folder of its own.
 unit: $(UNIT_DIR)/files.f
-	@$(MAKE) --no-print-directory -k $(addprefix unit-,$(UNIT_RUNS))
+	@failed=0; \
+	for seed in $(or $(SEEDS),$(SIM_SEED)); do \
+	    echo "seed $$seed"; \
+	    $(MAKE) --no-print-directory -k $(addprefix unit-,$(UNIT_RUNS)) SIM_SEED=$$seed \
+	        $(if $(SEEDS),UNIT_DIR=$(UNIT_DIR)/seed_$$seed) || failed=1; \
+	done; \
+	exit $$failed
