@@ -124,3 +124,22 @@ unit: $(UNIT_DIR)/files.f
 	        $(if $(SEEDS),UNIT_DIR=$(UNIT_DIR)/seed_$$seed) || failed=1; \
 	done; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Poppy: the engine in two states from a random start
+# ------------------------------------------------------------------------------
+# Every register of the engine starts at a value drawn from the start
+# seed, while the bench stays in four states. A run keeps about two threads
+# busy even with one thread to simulate and one to build, so half of
+# SIM_JOBS runs go side by side.
+RANDOM_START_TIME_LIMIT ?= 300
+RANDOM_START_PARALLEL   := $(shell echo $$(( $(SIM_JOBS) > 3 ? $(SIM_JOBS) / 2 : 1 )))
+
+# $(call random_start_sim,FILE_LIST,START_SEED,PLUSARGS,LOG)
+random_start_sim = timeout $(RANDOM_START_TIME_LIMIT) poppy sim -f $(1) --top $(SIM_TOP) --seed $(SIM_SEED) \
+	--threads 1 --build-threads 1 --two-state=random:$(2) --two-state-module $(DESIGN) $(3) > $(4) 2>&1
+
+# $(call sim_reports,LOG): each error report of a run as "fired TIME SCOPE MESSAGE",
+# TIME in the 1 ps precision of the file list
+sim_reports = awk '/^(ERROR|FATAL): / { sub(/^[A-Z]+: [^ ]*:[0-9]+: /, ""); message = $$0; next } \
+	message != "" && $$1 == "Time:" { print "fired", $$2, $$4, message; message = "" }' $(1)
