@@ -534,3 +534,74 @@ extra-bench-fail:
 	    fi; \
 	done; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Locked bench from random start states of the engine
+# ------------------------------------------------------------------------------
+# Every bench run of design.json runs at each start seed, with the engine's
+# registers at random values until its reset acts. Each run writes its log,
+# exit status and the simulator's reports, and the verdict reads all three.
+# RANDOM_START_ROOT is the tree, or a patched copy of its sources.
+RANDOM_START_ROOT  ?= .
+RANDOM_START_DIR   ?= build/random_start
+RANDOM_START_SEEDS ?= $(shell seq 1 40)
+RANDOM_START_RUNS  ?= $(SIM_TESTS)
+
+random_start_seeds  = $(or $(SEEDS),$(RANDOM_START_SEEDS))
+RANDOM_START_RTL    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(RANDOM_START_ROOT)/design.json)
+RANDOM_START_FILES  = $(addprefix $(RANDOM_START_ROOT)/,$(RANDOM_START_RTL) $(SIM_CELLS) $(SIM_BENCH) \
+	tb/random_start_monitor.sv)
+RANDOM_START_STATUS = $(foreach seed,$(random_start_seeds),$(foreach run,$(RANDOM_START_RUNS), \
+	$(RANDOM_START_DIR)/seed_$(seed)/$(run).status))
+
+.PHONY: random-start random-start-fail
+
+$(RANDOM_START_DIR)/files.f:
+	mkdir -p $(@D)
+	printf '%s\n' $(CHECK_SIM_OPTIONS) $(RANDOM_START_FILES) > $@
+
+# The stem is SEED/RUN
+$(RANDOM_START_DIR)/seed_%.status: $(RANDOM_START_DIR)/files.f
+	@mkdir -p $(@D)
+	@$(call random_start_sim,$<,$(firstword $(subst /, ,$*)),$(call sim_args,$(notdir $*)),$(basename $@).log); \
+	echo $$? > $@.part
+	@$(call sim_reports,$(basename $@).log) > $(basename $@).fired
+	@mv $@.part $@
+
+random-start:
+	rm -rf $(RANDOM_START_DIR)
+	$(MAKE) --no-print-directory -j $(RANDOM_START_PARALLEL) $(RANDOM_START_STATUS)
+	$(CHECK_PYTHON) scripts/random_start.py --folder $(RANDOM_START_DIR) --seeds $(random_start_seeds) \
+	    --runs $(RANDOM_START_RUNS) | tee $(RANDOM_START_DIR)/random_start.log
+
+# Each patch in tests/cases/random_start/ is applied to a copy of the sources,
+# and a run must fail there after the core reset acts. Failures before it, as
+# the tree has them, do not count.
+RANDOM_START_BAD       := build/random_start_bad
+RANDOM_START_PATCHES   := $(sort $(wildcard $(CASES)/random_start/*.patch))
+RANDOM_START_BAD_SEEDS ?= 1 2 3 4
+RANDOM_START_BAD_RUNS  ?= workload
+
+random-start-fail:
+	@test -n "$(RANDOM_START_PATCHES)" || { echo "random_start: FAIL no bad input in $(CASES)/random_start"; exit 1; }
+	@failed=0; \
+	for patch in $(RANDOM_START_PATCHES); do \
+	    name=$$(basename $$patch .patch); copy=$(RANDOM_START_BAD)/$$name; \
+	    rm -rf $$copy && mkdir -p $$copy/src && cp -r design.json rtl tb $$copy/src; \
+	    if ! patch -d $$copy/src -p1 --fuzz=0 --quiet < $$patch; then \
+	        echo "$$name: FAIL the patch does not apply"; failed=1; continue; \
+	    fi; \
+	    $(MAKE) --no-print-directory random-start RANDOM_START_ROOT=$$copy/src RANDOM_START_DIR=$$copy/runs \
+	        SEEDS="$(RANDOM_START_BAD_SEEDS)" RANDOM_START_RUNS="$(RANDOM_START_BAD_RUNS)" > $$copy/make.log 2>&1; \
+	    status=$$?; \
+	    line=$$(grep -m 1 '^after ' $$copy/runs/random_start.log 2> /dev/null); \
+	    if [ $$status -eq 0 ]; then \
+	        echo "$$name: FAIL the runs passed on the bad input, see $$copy/runs/random_start.log"; failed=1; \
+	    elif [ -z "$$line" ]; then \
+	        echo "$$name: FAIL no run failed after the core reset acts, see $$copy/make.log"; failed=1; \
+	    else \
+	        echo "$$name: fails as it must: $$line"; \
+	    fi; \
+	done; \
+	exit $$failed
