@@ -14,7 +14,9 @@ module random_start_monitor (
   // The synchronizer output that starts low gives the core's asynchronous
   // resets no edge, so its registers keep their start values until the first
   // clk edge in reset. A synchronizer output that starts high falls with
-  // rst_n, and the reset acts at that edge.
+  // rst_n, and the reset acts at that edge. No check is held off around it,
+  // because the Leros-IME Specification, section 4.1, defines the ready and
+  // valid outputs of a domain in reset.
   initial begin
     #1;
     $display("RANDOM START core reset starts %s", core_rst_n ? "released" : "asserted");
