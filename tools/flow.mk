@@ -43,6 +43,15 @@ TOOL_COMMANDS += $(firstword $(VIEW_TIMER))
 view_timing = $(VIEW_TIMER) -exit $(1)
 
 # ------------------------------------------------------------------------------
+# Power estimate
+# ------------------------------------------------------------------------------
+# On run 48's final database, sign-off's parasitics and the same activity,
+# the layout tool gave the registers 24.0 mW where sign-off's timer gives
+# 33.7 mW, so the estimate also runs in sign-off's timer, from the DEF.
+# $(call power_timing,SCRIPT)
+power_timing = $(VIEW_TIMER) -exit $(1)
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 # The checker refuses inputs in its working folder and paths through links,
