@@ -17,6 +17,8 @@ set cell_lib_slow       $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
 set macro_lib_slow      $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 set cell_lib_fast       $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_lib_fast      $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+set cell_lib_typ        $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set macro_lib_typ       $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 set cell_gds            $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set macro_gds           $kit/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 set stream_tech         $platform/sg13g2.lyt
@@ -287,6 +289,20 @@ set divider_lead        0.9
 set setup_margin        0.0
 set hold_margin         0.1
 set hold_delay_cell     sg13g2_dlygate4sd3_1
+
+# ------------------------------------------------------------------------------
+# Power estimate
+# ------------------------------------------------------------------------------
+# Before the tree stands, a gate or the clock port drives every sink of its
+# net, and the sinks time at several ns, past the power tables. The estimate
+# gives every pin of a clock net the median slew of run 48's clock pins at
+# the typical corner instead (9,026 pins).
+set power_clock_slew    0.041
+# Share of the pins of registers, clock gates and macros that the activity
+# must name, so that a file of another design or naming stops the estimate
+set power_annotated_min 0.95
+# Tie cells and the level they hold
+set tie_cells           {sg13g2_tielo 0 sg13g2_tiehi 1}
 
 # ------------------------------------------------------------------------------
 # Global route
