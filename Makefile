@@ -113,6 +113,51 @@ $(FLOW)/4_1_cts.odb: $(FLOW)/3_3_place_detail.odb flow/cts.tcl flow/port_registe
 cts: $(FLOW)/4_1_cts.odb
 
 # ------------------------------------------------------------------------------
+# Power estimate
+# ------------------------------------------------------------------------------
+# Power of a stage before detailed routing, with the pin activity of a
+# sign-off run's workload, beside that run's own power when it is there. An
+# activity of another synthesis is first moved onto this flow's netlist
+# (POWER_NETLIST names the synthesized netlist that it was taken from).
+POWER_STAGE    ?= 3_3_place_detail
+POWER_SIGNOFF  ?= $(SIGNOFF_OUT)
+POWER_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl
+POWER_NETLIST  ?=
+POWER_DIR      ?= $(BUILD)/power/$(notdir $(FLOW))
+POWER_OUT      := $(POWER_DIR)/$(POWER_STAGE)
+POWER_LIBS     = $(call setting,cell_lib_typ) $(call setting,macro_lib_typ)
+POWER_NAMES    := $(if $(POWER_NETLIST),$(POWER_OUT)_activity.tcl,$(POWER_ACTIVITY))
+POWER_SIGNED   := $(wildcard $(POWER_SIGNOFF)/power/instances.tsv)
+
+.PHONY: power-estimate power-estimate-fail
+
+power-estimate: $(FLOW)/$(POWER_STAGE).def $(POWER_ACTIVITY) flow/power_estimate.tcl flow/settings.tcl $(CONSTRAINTS)
+	mkdir -p $(POWER_DIR)
+	$(if $(POWER_NETLIST),$(PYTHON) scripts/activity_rename.py --activity $(POWER_ACTIVITY) \
+	    --old-netlist $(POWER_NETLIST) --new-netlist $(NETLIST) $(foreach lib,$(POWER_LIBS),--liberty $(lib)) \
+	    --output $(POWER_NAMES) | tee $(POWER_OUT)_rename.txt)
+	STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_NAMES) POWER_JSON=$(POWER_OUT).json \
+	    POWER_MISSING=$(POWER_OUT)_missing.txt POWER_GROUPS=$(POWER_OUT)_groups.txt \
+	    $(call power_timing,flow/power_estimate.tcl) 2>&1 | tee $(POWER_OUT).log
+	$(PYTHON) scripts/power_by_unit.py --instances $(POWER_OUT).json --groups $(POWER_OUT)_groups.txt \
+	    $(if $(POWER_SIGNED),--reference $(POWER_SIGNED) --reference-groups $(POWER_SIGNOFF)/power/clocks.log) \
+	    | tee $(POWER_OUT).txt
+
+# The estimate must stop when the activity's escaped names are taken raw,
+# as the first version of the script took them
+POWER_FAULT := tests/cases/power_names/raw_names.patch
+
+power-estimate-fail: $(FLOW)/$(POWER_STAGE).def $(POWER_ACTIVITY) $(POWER_FAULT)
+	mkdir -p $(POWER_DIR)
+	patch -s -o - flow/power_estimate.tcl < $(POWER_FAULT) > $(POWER_DIR)/raw_names.tcl
+	STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_JSON=$(POWER_DIR)/raw_names.json \
+	    POWER_MISSING=$(POWER_DIR)/raw_names_missing.txt POWER_GROUPS=$(POWER_DIR)/raw_names_groups.txt \
+	    $(call power_timing,$(POWER_DIR)/raw_names.tcl) > $(POWER_DIR)/raw_names.log 2>&1 || true
+	grep -q 'power_estimate: the activity names too few pins' $(POWER_DIR)/raw_names.log || \
+	    { tail -n 20 $(POWER_DIR)/raw_names.log; echo "power estimate did not stop on raw activity names"; exit 1; }
+	@echo "power estimate stops on raw activity names as it must: $$(grep -o '[0-9]* of [0-9]* pins of registers' $(POWER_DIR)/raw_names.log)"
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 $(FLOW)/5_1_route_global.odb: $(FLOW)/4_1_cts.odb flow/route_global.tcl $(BACK_END_SCRIPTS)
