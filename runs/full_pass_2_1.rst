@@ -275,3 +275,8 @@ the lanes and window read also read differently. The cause was not traced;
 the timer may give the registers behind a gate the clock's own activity where
 the tree is not yet built. The placement figure is therefore an upper bound
 for the gated units, not a check of the gating.
+
+The cause was traced afterwards to the script's reading of the activity's
+names, which left every register with an index on the timer's own activity.
+The fixed estimate reads the correction at 0.43 mW on the same database
+(record Power Estimate before Detailed Routing, sections 2 and 3).

@@ -112,9 +112,12 @@ Open:
 - Seven mutants of sign-off's draw survive the locked bench alone, which is
   locked; the second bench catches them (record Extra Bench), but a release
   run counts the locked bench only.
-- The power estimate at placement was made after the runs, not before
-  detailed routing, and reads the gated units high (record Full Passes of
-  Release 2.1, section 6).
+- The power estimate before detailed routing (`make power-estimate`) was
+  made on run 48 after its sign-off, where it reads every unit of the
+  function within 13%, and on run 49 with run 48's activity moved onto its
+  netlist, which leaves its combinational figure high (record Power
+  Estimate before Detailed Routing). Its bad input (`make
+  power-estimate-fail`) needs a sign-off's activity and is not a CI step.
 - The unit benches run in the four-state simulator only, and the bad inputs
   of the second bench (`make extra-bench-fail`, about 4 minutes) are not a
   CI step; they were run once by hand.
