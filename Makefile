@@ -543,14 +543,15 @@ tools-present:
 # ------------------------------------------------------------------------------
 # The gate benches run a unit beside its release 2.0 RTL, which is exported
 # from its commit into build/ and renamed with the suffix _release_2_0.
-UNIT_REFERENCE_DIR   := $(BUILD)/release_2_0
-UNIT_REFERENCE_UNITS := search_ctrl nv_row mbist_ctrl mbist_collar cur_ingest ref_ingest
-UNIT_REFERENCE       := $(foreach unit,$(UNIT_REFERENCE_UNITS),$(UNIT_REFERENCE_DIR)/$(unit).sv)
+UNIT_REFERENCE_COMMIT := 37c3dd6
+UNIT_REFERENCE_DIR    := $(BUILD)/release_2_0
+UNIT_REFERENCE_UNITS  := search_ctrl nv_row mbist_ctrl mbist_collar cur_ingest ref_ingest
+UNIT_REFERENCE        := $(foreach unit,$(UNIT_REFERENCE_UNITS),$(UNIT_REFERENCE_DIR)/$(unit).sv)
 
 # Several unit runs can start at once, so each file appears whole or not at all
 $(UNIT_REFERENCE_DIR)/%.sv:
 	mkdir -p $(@D)
-	part=$@.$$$$; git show $(PORT_OLD_COMMIT):rtl/$*.sv | sed 's/^module $*\b/module $*_release_2_0/' > $$part \
+	part=$@.$$$$; git show $(UNIT_REFERENCE_COMMIT):rtl/$*.sv | sed 's/^module $*\b/module $*_release_2_0/' > $$part \
 	    && grep -q '^module $*_release_2_0\b' $$part && mv $$part $@
 
 $(UNIT_DIR)/files.f: $(UNIT_REFERENCE)
