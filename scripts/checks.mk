@@ -343,17 +343,23 @@ own-checks-open-fail: | $(CHECKS)/fail
 	$(call expect_failure,pending_no_verdict,$(call verdict_case,no_verdict))
 
 # ------------------------------------------------------------------------------
-# Port transfers of the tree against release 2.0
+# Port transfers of the tree against the last release
 # ------------------------------------------------------------------------------
-# Release 2.0 is exported from its commit into build/, never into the tree.
+# The last release is exported from its commit into build/, never into the tree.
 # Both builds take the tree's locked bench with the trace module bound into
 # the engine, and each run takes the plusargs of its own release's manifest.
-PORT_COMPARE     := build/port_compare
-PORT_OLD         := $(PORT_COMPARE)/release_2_0
-PORT_NEW         := $(PORT_COMPARE)/release_2_1
-PORT_OLD_COMMIT  := 37c3dd6
-PORT_TIME_LIMIT  ?= 900
-PORT_BENCH       := $(SIM_CELLS) $(SIM_BENCH) tb/port_trace.sv
+# The comparison with release 2.0 is made with PORT_OLD_RELEASE=2.0
+# PORT_OLD_COMMIT=37c3dd6 PORT_OLD_REVISION=2.
+PORT_OLD_RELEASE  ?= 2.1
+PORT_OLD_COMMIT   ?= 8cfc4c2
+PORT_OLD_REVISION ?= 3
+PORT_NEW_RELEASE  := 2.2
+PORT_NEW_REVISION := 4
+PORT_COMPARE      := build/port_compare
+PORT_OLD          := $(PORT_COMPARE)/$(PORT_OLD_COMMIT)
+PORT_NEW          := $(PORT_COMPARE)/tree
+PORT_TIME_LIMIT   ?= 900
+PORT_BENCH        := $(SIM_CELLS) $(SIM_BENCH) tb/port_trace.sv
 
 # $(call manifest_list,MANIFEST,KEY,PREFIX): one entry of a manifest, each item prefixed
 manifest_list = python3 -c 'import functools, json, sys; \
@@ -392,22 +398,41 @@ $(PORT_NEW)/runs.done: $(PORT_NEW)/verilator/simv
 
 port-compare:
 	$(MAKE) --no-print-directory -j 2 $(PORT_OLD)/runs.done $(PORT_NEW)/runs.done
-	$(CHECK_PYTHON) scripts/port_compare.py --old $(PORT_OLD) --new $(PORT_NEW) | tee $(PORT_COMPARE)/port_compare.log
+	$(CHECK_PYTHON) scripts/port_compare.py --old $(PORT_OLD) --new $(PORT_NEW) \
+	    --old-name "release $(PORT_OLD_RELEASE)" --old-revision $(PORT_OLD_REVISION) \
+	    --new-name "release $(PORT_NEW_RELEASE)" --new-revision $(PORT_NEW_REVISION) \
+	    | tee $(PORT_COMPARE)/port_compare_$(PORT_OLD_COMMIT).log
 
-# A trace with one result moved by a cycle must fail, and one that differs
-# only in the PARAMS revision must pass
-PORT_CASES := $(CASES)/port_compare
+# A trace that differs only in the PARAMS revision must pass. A result moved
+# by a cycle, another PARAMS bit, a revision other than the allowed one, a
+# revision left unchanged and a missing trace must each fail with a verdict
+# line, so that a crash does not count as a failure.
+PORT_CASES     := $(CASES)/port_compare
+PORT_CASES_2_0 := --old-name "release 2.0" --old-revision 2 --new-name "release 2.1" --new-revision 3
+
+# $(call port_compare_case,NAME,OLD,NEW,OPTIONS): one run that must pass
+define port_compare_case
+	$(CHECK_PYTHON) scripts/port_compare.py --old $(PORT_CASES)/$(2) --new $(PORT_CASES)/$(3) --runs short $(4) \
+	    > $(CHECKS)/fail/$(1).log 2>&1 || { cat $(CHECKS)/fail/$(1).log; echo "$(1): FAIL on the PARAMS read alone"; exit 1; }
+	@echo "$(1): passes as it must"
+endef
+
+# $(call port_compare_failure,NAME,OLD,NEW,OPTIONS): one run that must fail
+define port_compare_failure
+	$(call expect_failure,$(1),$(CHECK_PYTHON) scripts/port_compare.py \
+	    --old $(PORT_CASES)/$(2) --new $(PORT_CASES)/$(3) --runs short $(4))
+	@grep -q '^port_compare: FAIL' $(CHECKS)/fail/$(1).log || { cat $(CHECKS)/fail/$(1).log; echo "$(1): no verdict line"; exit 1; }
+endef
 
 port-compare-fail: | $(CHECKS)/fail
-	$(CHECK_PYTHON) scripts/port_compare.py --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/params_only \
-	    --runs short > $(CHECKS)/fail/port_compare_params_only.log 2>&1 \
-	    || { cat $(CHECKS)/fail/port_compare_params_only.log; echo "port_compare: FAIL on the PARAMS read alone"; exit 1; }
-	$(call expect_failure,port_compare_moved,$(CHECK_PYTHON) scripts/port_compare.py \
-	    --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/moved --runs short)
-	$(call expect_failure,port_compare_params_field,$(CHECK_PYTHON) scripts/port_compare.py \
-	    --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/params_field --runs short)
-	$(call expect_failure,port_compare_missing,$(CHECK_PYTHON) scripts/port_compare.py \
-	    --old $(PORT_CASES)/release_2_0 --new $(PORT_CASES)/missing --runs short)
+	$(call port_compare_case,port_compare_params_only,release_2_1,release_2_2)
+	$(call port_compare_failure,port_compare_moved,release_2_1,moved)
+	$(call port_compare_failure,port_compare_revision_5,release_2_1,revision_5)
+	$(call port_compare_failure,port_compare_revision_unchanged,release_2_1,release_2_1)
+	$(call port_compare_failure,port_compare_old_revision_2,release_2_0,release_2_2)
+	$(call port_compare_failure,port_compare_missing,release_2_1,missing)
+	$(call port_compare_case,port_compare_params_only_2_0,release_2_0,release_2_1,$(PORT_CASES_2_0))
+	$(call port_compare_failure,port_compare_params_field_2_0,release_2_0,params_field,$(PORT_CASES_2_0))
 
 # ------------------------------------------------------------------------------
 # Clock gate enables held at 0 and at 1

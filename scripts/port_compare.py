@@ -37,8 +37,9 @@ def fields_of(line):
     return fields[0], fields[1], values
 
 
-def params_only(old_line, new_line, old_revision, new_revision):
-    """True when two R transfers differ in nothing but the revision field"""
+def params_read(old_line, new_line, old_revision, new_revision):
+    """True when two R transfers of PARAMS differ in nothing but the revision
+    field, and each reads the revision of its own release"""
     old_cycle, old_kind, old_values = fields_of(old_line)
     new_cycle, new_kind, new_values = fields_of(new_line)
     if old_kind != "r" or new_kind != "r" or old_cycle != new_cycle:
@@ -56,17 +57,17 @@ def params_only(old_line, new_line, old_revision, new_revision):
         and (new_data & REVISION_MASK) >> REVISION_SHIFT == new_revision
 
 
-def compare(old_lines, new_lines, old_revision, new_revision):
-    """Returns (transfers, samples, PARAMS reads allowed, first difference or None)"""
+def compare(old_lines, new_lines, old_revision, new_revision, old_name, new_name):
+    """Returns (transfers, samples, PARAMS reads, first difference or None)"""
     transfers = 0
     samples = 0
-    allowed = 0
+    params_reads = 0
     read_addresses = []
     for index in range(max(len(old_lines), len(new_lines))):
         if index >= len(old_lines) or index >= len(new_lines):
-            shorter = "release 2.0" if index >= len(old_lines) else "release 2.1"
+            shorter = old_name if index >= len(old_lines) else new_name
             extra = new_lines[index] if index >= len(old_lines) else old_lines[index]
-            return transfers, samples, allowed, f"line {index + 1}: {shorter} trace ends, the other has '{extra}'"
+            return transfers, samples, params_reads, f"line {index + 1}: {shorter} trace ends, the other has '{extra}'"
         old_line = old_lines[index]
         new_line = new_lines[index]
         kind = old_line.split()[1]
@@ -77,16 +78,21 @@ def compare(old_lines, new_lines, old_revision, new_revision):
         address = None
         if kind == "r" and read_addresses:
             address = read_addresses.pop(0)
-        if old_line != new_line:
-            if address == PARAMS_ADDRESS and params_only(old_line, new_line, old_revision, new_revision):
-                allowed += 1
-            else:
-                return transfers, samples, allowed, f"line {index + 1}: '{old_line}' against '{new_line}'"
+
+        # A PARAMS read must show both revisions, even where they are equal
+        if address == PARAMS_ADDRESS:
+            if not params_read(old_line, new_line, old_revision, new_revision):
+                return transfers, samples, params_reads, \
+                    f"line {index + 1}: PARAMS read '{old_line}' against '{new_line}', " \
+                    f"revisions {old_revision} and {new_revision} expected"
+            params_reads += 1
+        elif old_line != new_line:
+            return transfers, samples, params_reads, f"line {index + 1}: '{old_line}' against '{new_line}'"
         if kind in TRANSFERS:
             transfers += 1
         else:
             samples += 1
-    return transfers, samples, allowed, None
+    return transfers, samples, params_reads, None
 
 
 def bench_summary(path):
@@ -100,17 +106,19 @@ def bench_summary(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--old", type=Path, required=True, help="folder of release 2.0 traces and logs")
-    parser.add_argument("--new", type=Path, required=True, help="folder of release 2.1 traces and logs")
+    parser.add_argument("--old", type=Path, required=True, help="folder of the old release's traces and logs")
+    parser.add_argument("--new", type=Path, required=True, help="folder of the new release's traces and logs")
     parser.add_argument("--manifest", default="design.json")
     parser.add_argument("--runs", nargs="*")
-    parser.add_argument("--old-revision", type=int, default=2)
-    parser.add_argument("--new-revision", type=int, default=3)
+    parser.add_argument("--old-name", default="release 2.1")
+    parser.add_argument("--new-name", default="release 2.2")
+    parser.add_argument("--old-revision", type=int, default=3)
+    parser.add_argument("--new-revision", type=int, default=4)
     args = parser.parse_args()
 
     runs = args.runs or test_names(args.manifest)
     print(f"port_compare: allowed difference: PARAMS (0x{PARAMS_ADDRESS:02X}) bits [23:16] read "
-          f"{args.old_revision} in release 2.0 and {args.new_revision} in release 2.1, nothing else")
+          f"{args.old_revision} in {args.old_name} and {args.new_revision} in {args.new_name}, nothing else")
     failed = 0
     for run in runs:
         old_lines, old_error = read_trace(args.old / f"{run}.trace")
@@ -123,7 +131,8 @@ def main():
             print(f"{run:<14} FAIL {old_error or new_error}, {bench}")
             failed += 1
             continue
-        transfers, samples, allowed, difference = compare(old_lines, new_lines, args.old_revision, args.new_revision)
+        transfers, samples, params_reads, difference = compare(old_lines, new_lines, args.old_revision,
+                                                               args.new_revision, args.old_name, args.new_name)
         if difference:
             print(f"{run:<14} FAIL after {transfers} equal transfers, first difference at {difference}, {bench}")
             failed += 1
@@ -131,7 +140,7 @@ def main():
             print(f"{run:<14} FAIL {transfers} transfers equal, but {bench}, figures differ or a run failed")
             failed += 1
         else:
-            print(f"{run:<14} equal {transfers} transfers and {samples} samples, {allowed} PARAMS reads allowed, {bench}")
+            print(f"{run:<14} equal {transfers} transfers and {samples} samples, {params_reads} PARAMS reads, {bench}")
 
         for index in range(max(len(old_figures), len(new_figures))):
             old_figure = old_figures[index] if index < len(old_figures) else "-"
