@@ -149,7 +149,7 @@ tools named in the Leros-IME Tool Notes, section 1, in `tools/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test, case check, unit benches, RTL sign-off groups (lock, design, bench, coverage, mutants), every bench run with the transfer check, flow through global placement with its checks, equivalence, early sign-off, floorplan checks, the antenna summary's bad reports, the own checks' verdict on its bad inputs, the trunk rounds' detour guard and the gate check on their bad inputs, the unit benches on their bad inputs, and the port comparison, gating report and gate-enable mutants on theirs |
+| `make ci` | the test command: model self-test, case check, unit benches, RTL sign-off groups (lock, design, bench, coverage, mutants), every bench run with the transfer check, flow through global placement with its checks, equivalence, early sign-off, floorplan checks, the antenna summary's bad reports, the own checks' verdict on its bad inputs, the trunk rounds' detour guard and the gate check on their bad inputs, the unit benches on their bad inputs, and the port comparison, gating report, gate-enable mutants and second bench on theirs |
 | `make bench`, `make unit` | every bench run, or every unit bench |
 | `make unit-bad-inputs` | every unit bench on each bad input in its `tests/cases/` folder, each of which must fail |
 | `make port-compare` | every bench run on release 2.1's RTL (commit 8cfc4c2) and on the tree's, with the port transfers compared cycle by cycle and only the PARAMS revision (3 against 4) allowed to differ |
