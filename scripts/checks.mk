@@ -153,8 +153,14 @@ check-netlist: | $(CHECKS)/netlist
 # ------------------------------------------------------------------------------
 # Cells that reach no register, macro or output port
 # ------------------------------------------------------------------------------
+# A metal fix lists the spares that it uses and the cells that it retires,
+# a line each as "used NAME" or "retired NAME", and FIX_LIST names that file.
+# Without it every spare must be unused and no cell is retired.
+FIX_LIST ?=
+
 check-dead-cells: check-netlist
 	$(CHECK_PYTHON) scripts/dead_cells.py --netlist $(CHECK_NETLIST) $(foreach lib,$(CHECK_LIBERTY),--liberty $(lib)) \
+	    $(if $(FIX_LIST),--fixes $(FIX_LIST)) --clock $(call setting,spare_clock_net) \
 	    --list $(CHECKS)/dead_cells.txt | tee $(CHECKS)/dead_cells.log
 
 # ------------------------------------------------------------------------------
@@ -225,6 +231,24 @@ define expect_failure
 	fi
 endef
 
+# The trial fix with its list must pass. Each patch in tests/cases/dead_cells/
+# changes its netlist or list, must apply, and must then fail.
+DEAD_CASES := $(CASES)/dead_cells
+DEAD_BAD   := $(sort $(basename $(notdir $(wildcard $(DEAD_CASES)/*.patch))))
+
+# $(call dead_cells_trial,FOLDER)
+dead_cells_trial = $(CHECK_PYTHON) scripts/dead_cells.py --netlist $(1)/eco_trial.v --fixes $(1)/eco_trial.fixes \
+	--liberty $(CELL_LIB_SLOW)
+
+# $(call dead_cells_bad,CASE)
+define dead_cells_bad
+	rm -rf $(CHECKS)/fail/dead_cells/$(1) && mkdir -p $(CHECKS)/fail/dead_cells/$(1)
+	cp $(DEAD_CASES)/eco_trial.v $(DEAD_CASES)/eco_trial.fixes $(CHECKS)/fail/dead_cells/$(1)
+	patch -d $(CHECKS)/fail/dead_cells/$(1) -p1 --fuzz=0 --quiet < $(DEAD_CASES)/$(1).patch
+	$(call expect_failure,dead_cells_$(1),$(call dead_cells_trial,$(CHECKS)/fail/dead_cells/$(1)))
+
+endef
+
 own-checks-fail: | $(CHECKS)/fail
 	$(call expect_failure,supply_em_over_limit,$(CHECK_PYTHON) scripts/supply_em.py \
 	    --current VDD=$(CASES)/supply_em/over_limit/VDD.current.csv $(CHECK_LEF_ARGS) --def $(CASES)/supply_em/block.def)
@@ -269,6 +293,9 @@ own-checks-fail: | $(CHECKS)/fail
 	    --report $(CASES)/router_violations/signal_short.rpt --keepouts $(CASES)/router_violations/keepouts.txt)
 	$(call expect_failure,dead_cells,$(CHECK_PYTHON) scripts/dead_cells.py \
 	    --netlist $(CASES)/dead_cells/unloaded_gates.v --liberty $(CELL_LIB_SLOW))
+	$(call dead_cells_trial,$(DEAD_CASES)) > $(CHECKS)/fail/dead_cells_trial.log 2>&1 \
+	    || { cat $(CHECKS)/fail/dead_cells_trial.log; echo "dead_cells: FAIL on the trial fix with its list"; exit 1; }
+	$(foreach case,$(DEAD_BAD),$(call dead_cells_bad,$(case)))
 	$(call expect_failure,scan_chains,$(CHECK_PYTHON) scripts/scan_chains.py \
 	    --netlist $(CASES)/scan_chains/broken_chain.v --settings flow/settings.tcl)
 	$(call expect_failure,scan_chains_late_end,$(CHECK_PYTHON) scripts/scan_chains.py \

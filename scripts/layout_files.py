@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------------------
 # layout_files.py  LEF, DEF and report readers for the own checks
 # ------------------------------------------------------------------------------
+import fnmatch
 import re
 
 
@@ -232,3 +233,29 @@ def core_box(layout, sites):
                       row["y"] + (row["count_y"] - 1) * row["step_y"] + height))
     return (min(box[0] for box in boxes), min(box[1] for box in boxes),
             max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+# ------------------------------------------------------------------------------
+# Spares and fixes
+# ------------------------------------------------------------------------------
+SPARE = "spare_*"
+
+
+def read_fix_list(path):
+    """Names that a fix lists as used spares and as retired cells"""
+    listed = {"used": set(), "retired": set()}
+    if path is None:
+        return listed
+    for number, line in enumerate(read_text(path, "fix list").splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 2 or fields[0] not in listed:
+            raise CheckError(f"{path}:{number}: '{line.strip()}' is not 'used NAME' or 'retired NAME'")
+        state, name = fields
+        if name in listed["used"] or name in listed["retired"]:
+            raise CheckError(f"{path}:{number}: {name} is listed twice")
+        if state == "used" and not fnmatch.fnmatchcase(name, SPARE):
+            raise CheckError(f"{path}:{number}: {name} is listed as used but is no spare")
+        listed[state].add(name)
+    return listed
