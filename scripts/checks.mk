@@ -169,7 +169,7 @@ check-dead-cells: check-netlist
 check-scan-shift: check-netlist
 	mkdir -p $(CHECKS)/scan
 	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CHECK_NETLIST) --settings flow/settings.tcl --out $(CHECKS)/scan/chains.hex \
-	    | tee $(CHECKS)/scan/chains.log
+	    $(if $(FIX_LIST),--fixes $(FIX_LIST)) | tee $(CHECKS)/scan/chains.log
 	printf '%s\n' $(CHECK_SIM_NETLIST_OPTIONS) $(CELL_MODELS) tb/shift/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
 	    $(CHECK_NETLIST) tb/scan_shift_tb.sv > $(CHECKS)/scan/files.f
 	$(call check_sim,$(CHECKS)/scan/files.f,scan_shift_tb,+chains=$(CHECKS)/scan/chains.hex) \
@@ -300,6 +300,18 @@ own-checks-fail: | $(CHECKS)/fail
 	    --netlist $(CASES)/scan_chains/broken_chain.v --settings flow/settings.tcl)
 	$(call expect_failure,scan_chains_late_end,$(CHECK_PYTHON) scripts/scan_chains.py \
 	    --netlist $(CASES)/scan_chains/late_end.v --settings flow/settings.tcl)
+	@# Spares and a listed retired flop on no chain pass, a functional flop there fails
+	rm -rf $(CHECKS)/fail/scan_chains && mkdir -p $(CHECKS)/fail/scan_chains
+	cp $(CASES)/scan_chains/spare_off_chain.v $(CASES)/scan_chains/spare_off_chain.fixes $(CHECKS)/fail/scan_chains
+	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CHECKS)/fail/scan_chains/spare_off_chain.v --settings flow/settings.tcl \
+	    --fixes $(CHECKS)/fail/scan_chains/spare_off_chain.fixes --out $(CHECKS)/fail/scan_chains/chains.hex \
+	    > $(CHECKS)/fail/scan_chains_spares.log 2>&1 \
+	    || { cat $(CHECKS)/fail/scan_chains_spares.log; echo "scan_chains: FAIL on spares off the chains"; exit 1; }
+	test -s $(CHECKS)/fail/scan_chains/chains.hex || { echo "scan_chains: FAIL no chain table beside the spares"; exit 1; }
+	patch -d $(CHECKS)/fail/scan_chains -p1 --fuzz=0 --quiet < $(CASES)/scan_chains/functional_off_chain.patch
+	$(call expect_failure,scan_chains_functional_off_chain,$(CHECK_PYTHON) scripts/scan_chains.py \
+	    --netlist $(CHECKS)/fail/scan_chains/spare_off_chain.v --settings flow/settings.tcl \
+	    --fixes $(CHECKS)/fail/scan_chains/spare_off_chain.fixes)
 	mkdir -p $(CHECKS)/fail/scan
 	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CASES)/scan_shift_tb/scan_enable_cut.v --settings flow/settings.tcl \
 	    --out $(CHECKS)/fail/scan/chains.hex > $(CHECKS)/fail/scan/chains.log

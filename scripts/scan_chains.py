@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-from layout_files import CheckError, read_text
+from layout_files import SPARE, CheckError, read_fix_list, read_text
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from design import FlowError, read_settings, tcl_list  # noqa: E402
@@ -104,15 +104,24 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--settings", required=True, help="flow settings with scan_end_exclude")
     parser.add_argument("--out", help="chain table for the shift testbench ($readmemh, length and inversion a line)")
+    parser.add_argument("--fixes", help="list of a fix, whose retired cells are on no chain")
     args = parser.parse_args()
 
     try:
         patterns = tcl_list(read_settings(args.settings)["scan_end_exclude"])
+        listed = read_fix_list(args.fixes)
         instances, aliases = read_netlist(args.netlist)
         found, loose = trace(instances, aliases, args.chains)
     except (CheckError, FlowError, KeyError) as error:
         print(f"scan_chains: FAIL {error}")
         return 1
+
+    # Spares and retired cells are on no chain, and counted apart by name
+    spares = {name for name in loose if fnmatch.fnmatchcase(name, SPARE)}
+    retired = loose & listed["retired"]
+    stitched = sum(fnmatch.fnmatchcase(name, SPARE) and "SCD" in pins and name not in loose
+                   for name, (_, pins) in instances.items())
+    loose -= spares | retired
 
     print(f"read   {args.netlist}: {len(instances)} instances")
     print(f"{'chain':>5}  {'flops':>5}  {'inverted':<8}  {'first':<40}  last")
@@ -120,6 +129,8 @@ def main():
         print(f"{index:>5}  {length:>5}  {'yes' if inverted else 'no':<8}  {first:<40}  {last}")
     lengths = [length for _, length, *_ in found]
     print(f"total  {sum(lengths)} flops on {len(found)} chains, {min(lengths)} to {max(lengths)}")
+    print(f"apart  {len(spares)} spare scan flops and {len(retired)} retired ones on no chain, "
+          f"{stitched} spares on a chain")
     if loose:
         print(f"scan_chains: FAIL {len(loose)} scan flops are on no chain, such as {sorted(loose)[0]}")
         return 1
