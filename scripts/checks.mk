@@ -519,7 +519,7 @@ check-gating: $(GATING)/gate_activity.txt
 # The same report on the netlist of the layout, among the own checks
 check-gating-layout: check-netlist $(GATING)/gate_activity.txt
 	$(CHECK_PYTHON) scripts/gating_report.py --netlist $(CHECK_NETLIST) --activity $(GATING)/gate_activity.txt \
-	    --ungated $(GATING_UNGATED) | tee $(CHECKS)/gating_report.txt
+	    --ungated $(GATING_UNGATED) $(if $(FIX_LIST),--fixes $(FIX_LIST)) | tee $(CHECKS)/gating_report.txt
 
 GATING_CASES := $(CASES)/gating_report
 
@@ -528,6 +528,15 @@ gating-report-fail: | $(CHECKS)/fail
 	$(CHECK_PYTHON) scripts/gating_report.py --netlist $(GATING_CASES)/gated.v --activity $(GATING_CASES)/activity.txt \
 	    --ungated $(GATING_CASES)/ungated_banks.csv > $(CHECKS)/fail/gating_report_gated.log 2>&1 \
 	    || { cat $(CHECKS)/fail/gating_report_gated.log; echo "gating_report: FAIL on the good small netlist"; exit 1; }
+	@# Unused spare gates and flops change no count of the report
+	rm -rf $(CHECKS)/fail/gating_report && mkdir -p $(CHECKS)/fail/gating_report
+	cp $(GATING_CASES)/gated.v $(CHECKS)/fail/gating_report
+	patch -d $(CHECKS)/fail/gating_report -p1 --fuzz=0 --quiet < $(GATING_CASES)/spare_cells.patch
+	$(CHECK_PYTHON) scripts/gating_report.py --netlist $(CHECKS)/fail/gating_report/gated.v --activity $(GATING_CASES)/activity.txt \
+	    --ungated $(GATING_CASES)/ungated_banks.csv > $(CHECKS)/fail/gating_report_spares.log 2>&1 \
+	    || { cat $(CHECKS)/fail/gating_report_spares.log; echo "gating_report: FAIL on the small netlist with spares"; exit 1; }
+	test "$$(tail -n 1 $(CHECKS)/fail/gating_report_spares.log)" = "$$(tail -n 1 $(CHECKS)/fail/gating_report_gated.log)" \
+	    || { echo "gating_report: FAIL the spares changed the counts: $$(tail -n 1 $(CHECKS)/fail/gating_report_spares.log)"; exit 1; }
 	$(call expect_failure,gating_report_unloaded_gate,$(CHECK_PYTHON) scripts/gating_report.py \
 	    --netlist $(GATING_CASES)/unloaded_gate.v --activity $(GATING_CASES)/unloaded_activity.txt \
 	    --ungated $(GATING_CASES)/ungated_banks.csv)

@@ -10,6 +10,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from layout_files import SPARE, CheckError, read_fix_list
+
 GATE_CELL = "sg13g2_slgcp_1"
 REGISTER_CELL = re.compile(r"sg13g2_s?df\w*$")
 CLOCK_PATH_CELL = re.compile(r"sg13g2_(buf|inv|clkbuf|clkinv|dlygate)\w*$")
@@ -143,9 +145,18 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--activity", type=Path, required=True)
     parser.add_argument("--ungated", type=Path, required=True)
+    parser.add_argument("--fixes", help="list of a fix, whose used spares count as function")
     args = parser.parse_args()
 
+    # Unused spares and retired cells are no function, so they are left out by name
+    try:
+        listed = read_fix_list(args.fixes)
+    except CheckError as error:
+        fail(error)
     instances, aliases = read_netlist(args.netlist)
+    apart = {name: cell for cell, name, _ in instances
+             if (fnmatch.fnmatchcase(name, SPARE) and name not in listed["used"]) or name in listed["retired"]}
+    instances = [instance for instance in instances if instance[1] not in apart]
     registers, gate_clocks = clock_roots(instances, aliases)
     activity = read_activity(args.activity)
     ungated = read_ungated(args.ungated)
@@ -186,6 +197,10 @@ def main():
             errors.append(f"gate {gate} drives no register")
 
     print(f"Registers by unit, from {args.netlist} and the workload activity {args.activity}.")
+    spare_gates = sum(cell == GATE_CELL for cell in apart.values())
+    spare_registers = sum(bool(REGISTER_CELL.match(cell)) for cell in apart.values())
+    print(f"Left out by name: {len(apart)} unused spare and retired cells, {spare_gates} of them clock gates "
+          f"and {spare_registers} registers.")
     print(f"{'unit':<28} {'gates':>6} {'gated':>7} {'free':>7} {'stopped':>8} {'share':>7}")
     totals = {"gates": 0, "gated": 0, "free": 0, "stopped": 0}
     for unit in sorted(units):
