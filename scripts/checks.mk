@@ -44,7 +44,7 @@ CHECK_RTL       := $(shell python3 -c 'import json, sys; print(" ".join(json.loa
         check-dead-cells check-netlist check-scan-shift check-mbist-netlist check-xcheck check-xcheck-rtl check-xcheck-netlist
 
 LAYOUT_CHECKS := check-supply-em check-rail-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc \
-                 check-dead-cells
+                 check-dead-cells check-spares
 SIM_CHECKS    := check-scan-shift check-mbist-netlist check-xcheck-rtl check-xcheck-netlist check-gating-layout
 
 # Every check runs, whatever the one before gave. The verdict is OPEN, with
@@ -176,6 +176,47 @@ check-scan-shift: check-netlist
 	    > $(CHECKS)/scan/scan_shift.log 2>&1 || true
 	grep '^chain\|SCAN SHIFT' $(CHECKS)/scan/scan_shift.log || true
 	@$(call sim_verdict,$(CHECKS)/scan/scan_shift.log,SCAN SHIFT PASS)
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Grid, count and area of the spares, the starting utilization with and
+# without them, their reach from the registers and the power of their clock
+# pins. The power comes from sign-off's power by instance where it exists,
+# and otherwise from the typical Liberty at the clock's activity in sign-off.
+SPARE_DEF      ?= $(FINAL_DEF)
+SPARE_POWER    ?= $(wildcard $(INSTANCE_POWER))
+SPARE_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+SPARE_LIBERTY  ?= $(subst slow_1p08V_125C,typ_1p20V_25C,$(CELL_LIB_SLOW))
+
+.PHONY: check-spares spare-report-fail
+
+check-spares: | $(CHECKS)
+	$(CHECK_PYTHON) scripts/spare_report.py --def $(SPARE_DEF) --start $(START_DEF) $(CHECK_LEF_ARGS) \
+	    --liberty $(SPARE_LIBERTY) --clock $(call setting,spare_clock_net) --volts $(POWER_VOLTS) \
+	    $(if $(SPARE_POWER),--power $(SPARE_POWER),--activity $(SPARE_ACTIVITY)) | tee $(CHECKS)/spare_report.txt
+
+# The small layout must pass, and each patch of it must apply and then fail
+SPARE_CASES  = $(CASES)/spare_report
+SPARE_BAD    = $(sort $(basename $(notdir $(wildcard $(SPARE_CASES)/*.patch))))
+
+# $(call spare_report_case,FOLDER)
+spare_report_case = $(CHECK_PYTHON) scripts/spare_report.py --def $(1)/placed.def --start $(1)/start.def \
+	$(CHECK_LEF_ARGS) --liberty $(SPARE_LIBERTY) --activity $(1)/activity.tcl
+
+# $(call spare_report_bad,CASE)
+define spare_report_bad
+	rm -rf $(CHECKS)/fail/spare_report/$(1) && mkdir -p $(CHECKS)/fail/spare_report/$(1)
+	cp $(SPARE_CASES)/*.def $(SPARE_CASES)/activity.tcl $(CHECKS)/fail/spare_report/$(1)
+	patch -d $(CHECKS)/fail/spare_report/$(1) -p1 --fuzz=0 --quiet < $(SPARE_CASES)/$(1).patch
+	$(call expect_failure,spare_report_$(1),$(call spare_report_case,$(CHECKS)/fail/spare_report/$(1)))
+
+endef
+
+spare-report-fail: | $(CHECKS)/fail
+	$(call spare_report_case,$(SPARE_CASES)) > $(CHECKS)/fail/spare_report_small.log 2>&1 \
+	    || { cat $(CHECKS)/fail/spare_report_small.log; echo "spare_report: FAIL on the small layout"; exit 1; }
+	$(foreach case,$(SPARE_BAD),$(call spare_report_bad,$(case)))
 
 # ------------------------------------------------------------------------------
 # MBIST with one stuck-at bit

@@ -1,0 +1,1 @@
+set "::so::activity(clk)" {3.0e+08 0.5}

@@ -1,0 +1,26 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN leros_ime ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 68160 60480 ) ;
+ROW ROW_0 CoreSite 10080 11340 FS DO 100 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 10080 15120 N DO 100 BY 1 STEP 480 0 ;
+ROW ROW_2 CoreSite 10080 18900 FS DO 100 BY 1 STEP 480 0 ;
+ROW ROW_3 CoreSite 10080 22680 N DO 100 BY 1 STEP 480 0 ;
+ROW ROW_4 CoreSite 10080 26460 FS DO 100 BY 1 STEP 480 0 ;
+ROW ROW_5 CoreSite 10080 30240 N DO 100 BY 1 STEP 480 0 ;
+ROW ROW_6 CoreSite 10080 34020 FS DO 100 BY 1 STEP 480 0 ;
+ROW ROW_7 CoreSite 10080 37800 N DO 100 BY 1 STEP 480 0 ;
+ROW ROW_8 CoreSite 10080 41580 FS DO 100 BY 1 STEP 480 0 ;
+ROW ROW_9 CoreSite 10080 45360 N DO 100 BY 1 STEP 480 0 ;
+COMPONENTS 7 ;
+    - u_tracker\/raw_q\[0\] sg13g2_dfrbpq_1 + PLACED ( 12000 11340 ) FS ;
+    - u_tracker\/raw_q\[1\] sg13g2_dfrbpq_1 + PLACED ( 48000 45360 ) N ;
+    - _0010_ sg13g2_xor2_1 + PLACED ( 20000 22680 ) N ;
+    - spare_0_0_dff0 sg13g2_sdfrbpq_1 + FIXED ( 30000 26460 ) FS ;
+    - spare_0_0_inv0 sg13g2_inv_1 + FIXED ( 30000 30240 ) N ;
+    - spare_0_0_gate0 sg13g2_slgcp_1 + FIXED ( 32000 30240 ) N ;
+    - spare_0_0_tielo0 sg13g2_tielo + FIXED ( 34000 30240 ) N ;
+END COMPONENTS
+END DESIGN
