@@ -589,7 +589,7 @@ bench-lite-clock:
 
 # Each bad input with the one check that must fail on it
 FLOORPLAN_FAULTS := macro_turned:macros pin_wrong_side:pins die_too_large:outline start_over_target:utilization \
-                    chain_end_late:scan
+                    chain_end_late:scan flop_off_chain:scan
 
 floorplan-faults:
 	for fault in $(FLOORPLAN_FAULTS); do \

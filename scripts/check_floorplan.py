@@ -12,6 +12,7 @@ import tomllib
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from design import FlowError, number, read_lef_sizes, read_settings, tcl_list  # noqa: E402
 from floorplan import core_size  # noqa: E402
+from layout_files import SPARE  # noqa: E402
 
 ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
 CHAIN_BALANCE = 0.05
@@ -262,6 +263,10 @@ def check_scan(layout, settings, sizes):
     plain_flops, scan_flops = set(swap[0::2]), set(swap[1::2])
     excluded = tcl_list(settings["scan_exclude"])
     scan = {name for name, item in layout["components"].items() if item["master"] in scan_flops}
+
+    # Spare flops are on no chain, and counted apart by name
+    spares = {name for name in scan if fnmatch.fnmatchcase(name, SPARE)}
+    scan -= spares
     for name, item in layout["components"].items():
         if item["master"] in plain_flops and not any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded):
             faults.append(f"{name} was left without scan")
@@ -333,7 +338,8 @@ def check_scan(layout, settings, sizes):
         faults.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
     if lengths and min(lengths) < (1 - CHAIN_BALANCE) * max(lengths):
         faults.append(f"chains of {min(lengths)} to {max(lengths)} flops are not balanced within {CHAIN_BALANCE:.0%}")
-    return faults, f"{len(scan)} scan flops in {count} chains of {min(lengths)} to {max(lengths)}"
+    return faults, (f"{len(scan)} scan flops in {count} chains of {min(lengths)} to {max(lengths)}, "
+                    f"{len(spares - seen)} spare flops on no chain")
 
 
 def check_layers(layout, settings, sizes):
