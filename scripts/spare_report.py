@@ -60,6 +60,37 @@ def spare_area(path, lef):
     return area
 
 
+def feeding_spares(layout, lef):
+    """Cells of the function whose every load is a spare, such as clock tree leaves"""
+    if not layout.get("nets"):
+        return None
+    drivers, loads = {}, defaultdict(list)
+    for name, net in layout["nets"].items():
+        for owner, pin in net["connections"]:
+            component = layout["components"].get(owner)
+            if component is None:
+                continue
+            direction = lef["macros"].get(component["master"], {}).get("pins", {}).get(pin, {}).get("direction")
+            if direction == "OUTPUT":
+                drivers[name] = owner
+            else:
+                loads[name].append(owner)
+    serving = {name for name in layout["components"] if fnmatch.fnmatchcase(name, SPARE)}
+    found = set()
+    while True:
+        added = {drivers[net] for net, owners in loads.items()
+                 if net in drivers and owners and drivers[net] not in serving and set(owners) <= serving}
+        outputs = defaultdict(list)
+        for net, owner in drivers.items():
+            outputs[owner].append(net)
+        added = {owner for owner in added if all(set(loads.get(net, [])) <= serving and loads.get(net)
+                                                 for net in outputs[owner])}
+        if not added:
+            return found
+        serving |= added
+        found |= added
+
+
 # ------------------------------------------------------------------------------
 # Liberty
 # ------------------------------------------------------------------------------
@@ -190,7 +221,7 @@ def main():
 
     try:
         lef = read_lef(args.lef)
-        layout = read_def(args.layout, ("COMPONENTS",))
+        layout = read_def(args.layout, ("COMPONENTS", "NETS"))
         clusters = read_spares(layout, lef)
         cells = read_library(args.liberty)
         start = utilization(args.start, lef, placed=False)
@@ -273,21 +304,34 @@ def main():
         farthest = int(numpy.argmax(nearest))
         print(f"{label:<20} {nearest[farthest]:>7.1f}  {registers[farthest][0]}")
 
+    # Cells that serve the spares alone
+    serving = feeding_spares(layout, lef)
+    print()
+    if serving is None:
+        print("Cells that feed only spares: not read, the DEF has no NETS.")
+    else:
+        masters = defaultdict(int)
+        for name in serving:
+            masters[layout["components"][name]["master"]] += 1
+        listed = ", ".join(f"{count} {master}" for master, count in sorted(masters.items()))
+        print(f"Cells that feed only spares: {len(serving)}{' (' + listed + ')' if listed else ''}.")
+
     # Clock pin power
     print()
     clocked = [spare for spare in spares if "CLK" in cells.get(spare[1], {}).get("pins", {})]
     try:
         if args.power:
             source = f"sign-off's power by instance, {args.power}"
-            rows_read = {}
+            power = {}
             for line in read_text(args.power, "power report").splitlines()[1:]:
                 fields = line.split("\t")
-                if len(fields) == 6 and SPARE_NAME.match(fields[0]):
-                    rows_read[fields[0]] = float(fields[5])
-            missing = [spare[0] for spare in spares if spare[0] not in rows_read]
+                if len(fields) == 6:
+                    power[fields[0]] = float(fields[5])
+            missing = [spare[0] for spare in spares if spare[0] not in power]
             if missing:
                 raise CheckError(f"{args.power} has no line for {len(missing)} spares, such as {missing[0]}")
-            internal, switching = sum(rows_read.values()), 0.0
+            internal, switching = sum(power[spare[0]] for spare in spares), 0.0
+            feeding = sum(power.get(name, 0.0) for name in serving or ())
         else:
             if toggles is None:
                 raise CheckError("neither sign-off's power report nor its activity given")
@@ -304,14 +348,15 @@ def main():
     except CheckError as error:
         print(f"spare_report: FAIL {error}")
         return 1
-    print(f"Power of the spares, from {source}. The clock tree buffers that feed them are not counted.")
+    print(f"Power of the spares, from {source}.")
     print(f"{'clocked spares':<22} {len(clocked):>8}")
     if args.power:
         print(f"{'all spares':<22} {1e3 * internal:>8.3f} mW")
+        print(f"{'cells feeding them':<22} {1e3 * feeding:>8.3f} mW")
     else:
         print(f"{'clock pin internal':<22} {1e3 * internal:>8.3f} mW")
         print(f"{'clock pin load':<22} {1e3 * switching:>8.3f} mW")
-        print(f"{'total':<22} {1e3 * (internal + switching):>8.3f} mW")
+        print(f"{'total':<22} {1e3 * (internal + switching):>8.3f} mW, without the cells feeding them")
 
     print()
     if loose:
