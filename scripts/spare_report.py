@@ -179,15 +179,18 @@ def clock_pin_power(cells, master, pin, held, toggles, slew, volts):
     """Internal and switching power of one clock pin, in W, with the other pins held"""
     item = cells[master]["pins"][pin]
     groups = [group for group in item["groups"] if group["kind"] == "internal_power"]
-    chosen = [group for group in groups if "when" in group["attrs"]
-              and condition(group["attrs"]["when"][0].strip('"'), held)]
-    chosen = chosen or [group for group in groups if "when" not in group["attrs"]]
+    held_groups = [group for group in groups if "when" in group["attrs"]
+                   and condition(group["attrs"]["when"][0].strip('"'), held)]
+    # Sign-off's power run adds the unconditional table to the one whose
+    # condition holds, which doubles a flop's figure, so the estimate does too
+    chosen = held_groups[:1] + [group for group in groups if "when" not in group["attrs"]]
     if not chosen:
         raise CheckError(f"{master}/{pin}: no internal power for the held state")
     energy = 0.0
-    for kind in ("rise_power", "fall_power"):
-        tables = [table for table in chosen[0]["groups"] if table["kind"] == kind]
-        energy += table_value(tables[0], slew) if tables else 0.0
+    for group in chosen:
+        for kind in ("rise_power", "fall_power"):
+            tables = [table for table in group["groups"] if table["kind"] == kind]
+            energy += table_value(tables[0], slew) if tables else 0.0
     capacitance = float(item["attrs"]["capacitance"][0])
     # Energies are in pJ and capacitances in pF, and each edge is half the toggles
     internal = energy * 1e-12 * toggles / 2
