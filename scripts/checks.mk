@@ -719,3 +719,92 @@ random-start-fail:
 	    fi; \
 	done; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Port slack by budget row
+# ------------------------------------------------------------------------------
+# Every port of every budget row, timed in each mode and corner on sign-off's
+# export of the layout and its parasitics, with the constraints of
+# PORT_SLACK_ROOT. The flow folder must hold the DEF that sign-off judged.
+PORT_SLACK_FLOW       ?= $(FLOW)
+PORT_SLACK_SIGNOFF    ?= $(SIGNOFF_OUT)
+PORT_SLACK_ROOT       ?= .
+PORT_SLACK_NAME       ?= $(notdir $(PORT_SLACK_SIGNOFF))
+PORT_SLACK_DIR        ?= build/port_slack/$(PORT_SLACK_NAME)
+PORT_SLACK_JOBS       ?= 4
+PORT_SLACK_TIME_LIMIT ?= 1800
+PORT_SLACK_MODES      := func mbist shift
+PORT_SLACK_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PORT_SLACK_SESSIONS   := $(foreach mode,$(PORT_SLACK_MODES),$(foreach corner,$(PORT_SLACK_CORNERS),\
+                         $(PORT_SLACK_DIR)/$(mode)_$(corner).tsv))
+
+port_slack_mode   = $(firstword $(subst _, ,$(1)))
+port_slack_corner = $(patsubst $(call port_slack_mode,$(1))_%,%,$(1))
+
+# $(call port_slack_session,MODE_CORNER,SIGNOFF,ROOT,TABLE)
+port_slack_session = PORT_SLACK_MODE=$(call port_slack_mode,$(strip $(1))) PORT_SLACK_CORNER=$(call port_slack_corner,$(strip $(1))) \
+	PORT_SLACK_SIGNOFF=$(strip $(2)) PORT_SLACK_ROOT=$(strip $(3)) PORT_SLACK_OUT=$(strip $(4)) \
+	timeout $(PORT_SLACK_TIME_LIMIT) $(call view_timing,scripts/port_slack.tcl)
+
+.PHONY: port-slack port-slack-join port-slack-fail
+
+$(PORT_SLACK_DIR)/%.tsv:
+	@$(call port_slack_session,$*,$(PORT_SLACK_SIGNOFF),$(PORT_SLACK_ROOT),$@) > $(@:.tsv=.log) 2>&1 \
+	    || { echo "port_slack: FAIL the $* session stopped, see $(@:.tsv=.log)"; exit 1; }
+	@tail -n 1 $(@:.tsv=.log)
+
+port-slack:
+	rm -rf $(PORT_SLACK_DIR) && mkdir -p $(PORT_SLACK_DIR)
+	$(CHECK_PYTHON) scripts/port_slack.py inputs --flow $(PORT_SLACK_FLOW) --signoff $(PORT_SLACK_SIGNOFF)
+	$(MAKE) --no-print-directory -j $(PORT_SLACK_JOBS) $(PORT_SLACK_SESSIONS)
+	$(CHECK_PYTHON) scripts/port_slack.py table --signoff $(PORT_SLACK_SIGNOFF) --sessions $(PORT_SLACK_DIR) \
+	    --out $(PORT_SLACK_DIR)/port_slack.tsv | tee $(PORT_SLACK_DIR)/port_slack.txt
+
+# Releases side by side, as LABEL=NAME pairs of the tables above
+PORT_SLACK_RELEASES ?= 2.0=r20 2.1=r48 2.2=r49
+
+port-slack-join:
+	$(CHECK_PYTHON) scripts/port_slack.py join $(foreach release,$(PORT_SLACK_RELEASES),\
+	    --release $(word 1,$(subst =, ,$(release))) build/port_slack/$(word 2,$(subst =, ,$(release)))/port_slack.tsv) \
+	    | tee build/port_slack/releases.txt
+
+# Each bad input must fail: the parasitics of one corner missing, a flow
+# folder of another layout, a budget pattern that matches no port, and
+# constraints without their derates, which sign-off's own table refutes
+PORT_SLACK_CASES := $(CASES)/port_slack
+PORT_SLACK_BAD   := $(CHECKS)/fail/port_slack
+
+# A bad input must stop the script on a verdict line of its own, not on
+# anything else that went wrong
+# $(call port_slack_expect,NAME,COMMAND)
+define port_slack_expect
+	@if ( $(2) ) > $(CHECKS)/fail/$(1).log 2>&1; then \
+	    echo "$(1): PASSED on its bad input, see $(CHECKS)/fail/$(1).log"; exit 1; \
+	elif ! grep -q 'port_slack: FAIL' $(CHECKS)/fail/$(1).log; then \
+	    echo "$(1): FAIL stopped without a verdict line, see $(CHECKS)/fail/$(1).log"; exit 1; \
+	else \
+	    echo "$(1): fails as it must: $$(grep -m 1 -o 'port_slack: FAIL.*' $(CHECKS)/fail/$(1).log)"; \
+	fi
+endef
+
+port-slack-fail: | $(CHECKS)/fail
+	rm -rf $(PORT_SLACK_BAD) && mkdir -p $(PORT_SLACK_BAD)/no_spef/parasitics
+	ln -s $(abspath $(PORT_SLACK_SIGNOFF))/{report.json,layout,timing} $(PORT_SLACK_BAD)/no_spef/
+	ln -s $(abspath $(PORT_SLACK_SIGNOFF))/parasitics/{typ_1p20V_25C,fast_1p32V_m40C}.spef $(PORT_SLACK_BAD)/no_spef/parasitics/
+	$(call port_slack_expect,port_slack_no_spef,$(CHECK_PYTHON) scripts/port_slack.py inputs \
+	    --flow $(PORT_SLACK_FLOW) --signoff $(PORT_SLACK_BAD)/no_spef)
+	$(call port_slack_expect,port_slack_no_spef_session,$(call port_slack_session,func_slow_1p08V_125C,\
+	    $(PORT_SLACK_BAD)/no_spef,.,$(PORT_SLACK_BAD)/no_spef.tsv))
+	$(call port_slack_expect,port_slack_other_layout,$(CHECK_PYTHON) scripts/port_slack.py inputs \
+	    --flow $(PORT_SLACK_CASES)/other_layout --signoff $(PORT_SLACK_SIGNOFF))
+	@for patch in $(sort $(wildcard $(PORT_SLACK_CASES)/*.patch)); do \
+	    name=$$(basename $$patch .patch); copy=$(PORT_SLACK_BAD)/$$name; \
+	    mkdir -p $$copy/sessions && cp -r constraints $$copy; \
+	    patch -d $$copy -p1 --fuzz=0 --quiet < $$patch || { echo "port_slack_$$name: FAIL the patch does not apply"; exit 1; }; \
+	done
+	$(call port_slack_expect,port_slack_empty_pattern,$(call port_slack_session,func_slow_1p08V_125C,\
+	    $(PORT_SLACK_SIGNOFF),$(PORT_SLACK_BAD)/empty_pattern,$(PORT_SLACK_BAD)/empty_pattern/sessions/func_slow_1p08V_125C.tsv))
+	$(call port_slack_expect,port_slack_no_derate,$(call port_slack_session,func_slow_1p08V_125C,\
+	    $(PORT_SLACK_SIGNOFF),$(PORT_SLACK_BAD)/no_derate,$(PORT_SLACK_BAD)/no_derate/sessions/func_slow_1p08V_125C.tsv) \
+	    && $(CHECK_PYTHON) scripts/port_slack.py table --signoff $(PORT_SLACK_SIGNOFF) --modes func --corners slow_1p08V_125C \
+	        --sessions $(PORT_SLACK_BAD)/no_derate/sessions --out $(PORT_SLACK_BAD)/no_derate/port_slack.tsv)
