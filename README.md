@@ -64,7 +64,7 @@ figure (run 44, release build of commit 37c3dd6) beside release 2.1's (run
 |---|---|---|---|
 | Core clock | 150 MHz (6.667 ns) at slow, 1.08 V, 125 C with 5% OCV, hold also at fast, setup uncertainty 250 ps, hold 50 ps | setup +0.209 ns (func), +0.251 ns (mbist), hold +0.110 ns; shift met | setup +0.156 ns (func and mbist), hold +0.098 ns; shift met (+4.77 ns) |
 | Modes | functional, MBIST, and scan shift at 25 MHz | all three timed at all three corners | all three timed at all three corners |
-| Port budgets | final vectors in 3.0 ns, out 1.9 ns; streams 3.4 ns; results 3.0 ns; AXI4-Lite 7.5 ns, in ns at both grades | met in every mode | met in every mode; worst func slow slack read from sign-off's path table: streams +0.39 ns (`cur_tready`), final vectors in +0.55 ns, `fv_ready` +1.68 ns, results +1.34 ns, scan +1.13 ns |
+| Port budgets | final vectors in 3.0 ns, out 1.9 ns; streams 3.4 ns; results 3.0 ns; AXI4-Lite 7.5 ns, in ns at both grades | met in every mode and corner; worst in func at slow: streams in +1.41 ns, out +0.84 ns (`cur_tready`), final vectors in +0.85 ns, results in +1.26 ns, AXI4-Lite in +0.55 ns, scan out +0.89 ns | met in every mode and corner; worst in func at slow: streams in +0.86 ns, out +0.39 ns (`cur_tready`), final vectors in +0.55 ns, `fv_ready` +1.68 ns, results out +1.34 ns, scan out +1.13 ns (`make port-slack`, record Port Slack of Releases 2.0 to 2.2) |
 | Clock port skew | at most 0.5 ns over the port registers of `clk` | 0.488 ns (func, slow corner) | 0.237 ns (func, slow corner, `u_nv_row/nv_a_en`) |
 | Throughput | at most 1,100 cycles per macroblock | 979 | 979 |
 | Correction latency | 17 cycles or fewer from final vectors to result | 14 | 14 |
@@ -158,6 +158,7 @@ tools named in the Leros-IME Tool Notes, section 1, in `tools/`.
 | `make gds` | the release 2.1 layout in `build/flow/` |
 | `make signoff` | the layout to GDS, the sign-off command and the project's own checks; it ends with exit 0 when sign-off passes and every own-check miss stands in `signoff/pending` (OWN CHECKS OPEN) |
 | `make views`, `make views-check` | after `make signoff`: every hand-off view and report in `build/flow/views/`, then the models' port figures against sign-off's |
+| `make port-slack` | after `make signoff`: the worst setup and hold slack of every port group, by direction, in each mode and corner, on sign-off's layout and parasitics and held to its timing table (`PORT_SLACK_FLOW` and `PORT_SLACK_SIGNOFF` name another layout); `make port-slack-fail` runs it on its bad inputs |
 | `make full-drc`, `make strict-antenna` | the kit's extra and density DRC rules and the stricter antenna deck on the GDS, outside `make signoff` |
 | `make eco-source`, `make eco-gds` | a later ECO: the patches in `eco/` applied to a copy, and its netlist patched into the routed database |
 
