@@ -143,7 +143,11 @@ def read_signoff_table(path):
             continue
         if len(fields) != 7:
             raise SlackError(f"{path}:{number}: {len(fields)} fields in a slack line, not 7")
-        side, slack, end, start = fields[1], float(fields[4]), fields[5], fields[6]
+        try:
+            slack = float(fields[4])
+        except ValueError:
+            raise SlackError(f"{path}:{number}: slack is not a number: '{fields[4]}'")
+        side, end, start = fields[1], fields[5], fields[6]
         by_end[(end, side)] = min(by_end.get((end, side), slack), slack)
         by_start[(start, side)] = min(by_start.get((start, side), slack), slack)
     if not by_end:
