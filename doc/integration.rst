@@ -32,24 +32,26 @@ PARAMS, as given in the table below. Release 1.2 has the same function and
 reads the same layout revision. Release 2.0 has the function of release 1.2
 at 150 MHz, as a new layout, and reads layout revision 2. Release 2.1 is the
 clock-gated build of release 2.0, with the same function, ports, clocks and
-budgets, and reads layout revision 3. The outline and the ports' places are
-those of release 1.0 up to release 2.0. Release 2.1 has a smaller outline,
-given in section 1.1.
+budgets, and reads layout revision 3. Release 2.2 is release 2.1 laid out
+again with spare cells and revision cells (section 8), and reads layout
+revision 4. The outline and the ports' places are those of release 1.0 up to
+release 2.0. Release 2.1 has a smaller outline, given in section 1.1, and
+release 2.2 keeps it.
 
-=============================  ============  ======================  ======================  ======================
-Field                          Release 1.0   Releases 1.1 and 1.2    Release 2.0             Release 2.1
-=============================  ============  ======================  ======================  ======================
-``res_data[123:116]``          0             frame number, mod 256   frame number, mod 256   frame number, mod 256
-``res_data[127:124]``          0             0                       0                       0
-PARAMS (0x18) bits [23:16]     0             1 (layout revision)     2 (layout revision)     3 (layout revision)
-PARAMS at six lanes            0x0000_0A06   0x0001_0A06             0x0002_0A06             0x0003_0A06
-=============================  ============  ======================  ======================  ======================
+=============================  ============  ======================  ======================  ======================  ======================
+Field                          Release 1.0   Releases 1.1 and 1.2    Release 2.0             Release 2.1             Release 2.2
+=============================  ============  ======================  ======================  ======================  ======================
+``res_data[123:116]``          0             frame number, mod 256   frame number, mod 256   frame number, mod 256   frame number, mod 256
+``res_data[127:124]``          0             0                       0                       0                       0
+PARAMS (0x18) bits [23:16]     0             1 (layout revision)     2 (layout revision)     3 (layout revision)     4 (layout revision)
+PARAMS at six lanes            0x0000_0A06   0x0001_0A06             0x0002_0A06             0x0003_0A06             0x0004_0A06
+=============================  ============  ======================  ======================  ======================  ======================
 
 The frame number counts from 0 after the core reset and follows the
 macroblock position (Leros-IME Interface Specification, section 4.3).
 
-1.1 Outline and pins of release 2.1
------------------------------------
+1.1 Outline and pins of releases 2.1 and 2.2
+--------------------------------------------
 
 The gates of release 2.1 replace enable multiplexers, so its scan netlist
 covers 51.2% of the release 2.0 core. The core therefore shrinks at the same
@@ -60,12 +62,14 @@ Specification, section 15.4). The outlines are given in the table below.
 Release      Die (um)                Core (um)               Die area (um2)
 ===========  ======================  ======================  ==============
 1.0 to 2.0   2,697.12 x 1,651.86     2,616.48 x 1,636.74     4,455,265
-2.1          2,654.88 x 1,625.40     2,574.24 x 1,610.28     4,315,241
+2.1, 2.2     2,654.88 x 1,625.40     2,574.24 x 1,610.28     4,315,241
 ===========  ======================  ======================  ==============
 
-Every port keeps its edge, layer and order. The places of the signal pins of
-release 2.1 are given in the table below, written by ``scripts/pin_table.py``
-from the final DEF of run 48. A place is the pin's centre along its edge from
+Every port keeps its edge, layer and order. Release 2.2 has release 2.1's
+die, core, pins, pin places, trunks and taps exactly (the pin sections of the
+final DEFs of runs 48 and 49 are equal), so it drops into the chip's slot of
+release 2.1. The places of the signal pins are given in the table below,
+written by ``scripts/pin_table.py`` from the final DEF of run 48. A place is the pin's centre along its edge from
 the die origin.
 
 =====  ================  ======  ====  =========  =========
@@ -175,9 +179,10 @@ um, with each VDD trunk 10 um further east, and the north taps move with the
 north edge to y = 1,620.40 um. The chip's TopMetal2 feed must move with them.
 
 Release 2.1 draws 105.6 mW on the peak workload in sign-off's power run,
-against 146.8 mW in release 2.0, so every tap carries less current. Each
-trunk and the TopVia1 array under each tap stay sized for 40 mA at 60% of the
-DC limit.
+against 146.8 mW in release 2.0, so every tap carries less current. Release
+2.2 draws 106.8 mW, the spare cells' clock pins included, on the same trunks
+and taps. Each trunk and the TopVia1 array under each tap stay sized for 40
+mA at 60% of the DC limit.
 
 The current of each tap at 1.25 times the peak power is given in the table
 below. The block's rail EM check solves the supply network as drawn twice,
@@ -185,38 +190,38 @@ with the ports of each SRAM supply pin joined only through the block's grid
 and with them joined inside the macro, because the SRAM views do not give the
 resistance between them. The third figure is the supply EM check on the
 current file of sign-off's IR run. The feed at each tap must carry the
-largest of the three. All figures are from run 48, the layout of release
-2.1, beside the feed of the same tap in release 2.0 (run 44).
+largest of the three. All figures are from run 49, the layout of release
+2.2, beside the feed of the same tap in release 2.1 (run 48).
 
 =====  =====  ==========  ===========  ============  ===========  =========  ===========
-Rail   Edge   x (um)      Ports apart  Ports joined  IR run       Feed       Feed, 2.0
+Rail   Edge   x (um)      Ports apart  Ports joined  IR run       Feed       Feed, 2.1
                           (mA)         (mA)          (mA)         (mA)       (mA)
 =====  =====  ==========  ===========  ============  ===========  =========  ===========
-VDD    south      471.49        22.23         23.14        22.79       23.1         28.6
-VDD    south    1,329.57        25.53         29.76        28.39       29.8         36.8
-VDD    south    2,187.65        16.77         15.48        16.07       16.8         25.9
-VDD    north      471.49        15.51         13.48        13.90       15.5         20.8
-VDD    north    1,329.57        16.16         15.35        15.45       16.2         23.0
-VDD    north    2,187.65        13.82         12.82        13.41       13.8         24.6
-VSS    south      461.49        22.22         23.62        22.32       23.6         29.9
-VSS    south    1,319.57        26.12         31.46        28.59       31.5         39.9
-VSS    south    2,177.65        16.22         14.66        16.15       16.2         26.1
-VSS    north      461.49        15.41         12.86        13.99       15.4         19.8
-VSS    north    1,319.57        16.25         14.85        15.41       16.2         22.1
-VSS    north    2,177.65        13.80         12.56        13.55       13.8         23.6
+VDD    south      471.49        22.59         23.41        23.12       23.4         23.1
+VDD    south    1,329.57        25.81         30.26        28.83       30.3         29.8
+VDD    south    2,187.65        17.05         15.75        16.39       17.1         16.8
+VDD    north      471.49        15.62         13.54        13.98       15.6         15.5
+VDD    north    1,329.57        16.23         15.37        15.48       16.2         16.2
+VDD    north    2,187.65        13.91         12.88        13.43       13.9         13.8
+VSS    south      461.49        22.57         23.87        22.61       23.9         23.6
+VSS    south    1,319.57        26.41         31.99        29.00       32.0         31.5
+VSS    south    2,177.65        16.51         14.93        16.47       16.5         16.2
+VSS    north      461.49        15.52         12.92        14.07       15.5         15.4
+VSS    north    1,319.57        16.31         14.86        15.41       16.3         16.2
+VSS    north    2,177.65        13.89         12.63        13.60       13.9         13.8
 =====  =====  ==========  ===========  ============  ===========  =========  ===========
 
-The largest current at a tap is 31.5 mA, at the south end of the middle VSS
-trunk, against 39.9 mA in release 2.0 and 34.9 mA in release 1.2. All six
-taps of a rail together carry 110.0 mA at 1.25 times the peak power, against
-152.9 mA in release 2.0. Note that the taps share the current through the
+The largest current at a tap is 32.0 mA, at the south end of the middle VSS
+trunk, against 31.5 mA in release 2.1 and 39.9 mA in release 2.0. All six
+taps of a rail together carry 111.2 mA at 1.25 times the peak power, against
+110.0 mA in release 2.1. Note that the taps share the current through the
 block's own grid, so a feed that is weaker at one tap moves current onto the
 others.
 
-The static IR drop within the block, measured from these taps, is 0.73% on
-VDD and 0.70% on VSS in sign-off's IR run at the peak workload's power (run
-48). The rail EM check's own solve gives up to 0.83% and 0.79%. Scaled to
-1.25 times the peak power the larger is 1.04%, against the specification's
+The static IR drop within the block, measured from these taps, is 0.76% on
+VDD and 0.72% on VSS in sign-off's IR run at the peak workload's power (run
+49). The rail EM check's own solve gives up to 0.87% and 0.81%. Scaled to
+1.25 times the peak power the larger is 1.09%, against the specification's
 2%. The drop in the chip's own distribution to the taps adds to it and must
 be budgeted by the chip.
 
@@ -226,21 +231,21 @@ be budgeted by the chip.
 The block carries no Activ or metal fill, and its timing was signed off
 without fill. The kit's density rules therefore fail on the block alone (run
 record Trunk Rule after the ECO, section 5), and the chip must fill it. At
-sign-off of release 2.1 the worst setup slack is +0.156 ns in the functional
-and MBIST modes at the slow corner and the worst hold slack +0.098 ns at the
-fast corner (run 48). The setup slack is what the chip's fill may take from
+sign-off of release 2.2 the worst setup slack is +0.194 ns in the functional
+and MBIST modes at the slow corner and the worst hold slack +0.110 ns at the
+fast corner (run 49). The setup slack is what the chip's fill may take from
 the block's paths.
 
 6 Test
 ======
 
-Full scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, of 540 to
-548 flops in release 2.1 (run 48). Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
+Full scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, of 539 to
+548 flops in release 2.2 (run 49). The spare flops are on no chain. Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
 25 MHz. In test mode the register-file clock is replaced by ``clk`` and the
 reset synchronizers are bypassed. The TAP's own flops are not on the chains.
 A shift replaces the contents of every register on the chains, the register
 file's configuration included, so after scan the block needs ``rst_n`` and
-``axil_aresetn`` and its configuration written again. In release 2.1 every
+``axil_aresetn`` and its configuration written again. From release 2.1 on every
 clock gate passes the clock while ``scan_en`` is 1.
 
 The MBIST is started through the TAP instruction MBIST_CTRL and read through
@@ -252,8 +257,7 @@ afterwards. The status must be read before that reset.
 ================
 
 The views of the routed block are built by ``make views`` from the final
-layout, the ECO's, after ``make signoff``, and are written under
-``build/eco/flow/views/``.
+layout after ``make signoff``, and are written under ``build/flow/views/``.
 The target takes the reports from the sign-off run and the own checks, and it
 stops with the target to run when one of them is missing, older than the final
 layout or without its verdict line. Each view is listed in the table below,

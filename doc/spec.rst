@@ -1158,6 +1158,10 @@ west edge, and the channels and the logic region shrink with the height and
 width. The supply trunks keep their shares of the core width (section 13),
 and the Leros-IME Integration Notes give the new pin places and tap currents.
 
+Release 2.2 keeps release 2.1's outline, pins and taps. Its scan netlist
+holds the 62 spare clusters of section 18.3, 18,155 um2, so it starts at
+53.36% of the core (52.92% without them, run 49), within the band.
+
 15.5 Power and taps
 -------------------
 
@@ -1356,7 +1360,11 @@ uncertainty in (run 28). Release 2.1 adds the clock gates of section 14.3
 and layout revision 3, and is frozen at commit c0bbd97. At that commit the
 placed design keeps -0.071 ns of setup slack (1.1% of the period) at the slow
 corner, with TNS -0.245 ns, scan flops, every clock gate, the 5% derate and
-250 ps of uncertainty in (run 47). After a freeze an RTL change needs a
+250 ps of uncertainty in (run 47). Release 2.2 adds the revision cells of
+section 18.4 with layout revision 4 and is frozen at commit e6f20c6. At that
+commit the placed design keeps -0.056 ns of setup slack (0.8% of the period)
+at the slow corner, with TNS -0.213 ns, the spare cells in and the rest as
+before (run 49). After a freeze an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
 reason.
 
@@ -1367,9 +1375,10 @@ reason.
 ----------
 
 Releases 1.1 and 1.2 are ECOs on the routed database of release 1.0, each
-built at its own commit (section 19.1). The tree keeps the ECO stages for a
-later ECO on release 2.0. Its RTL and test change stands as patches in
-``eco/``. ``make eco-source`` copies the RTL, bench, model, cases and manifest
+built at its own commit (section 19.1). The tree keeps these ECO stages for
+a later ECO that may change the base layers. A fix on release 2.2 or later is
+made in metal by the stage of section 18.5 instead. An ECO's RTL and test
+change stands as patches in ``eco/``. ``make eco-source`` copies the RTL, bench, model, cases and manifest
 to ``build/eco/src``, applies the patches without fuzz, writes the cases again
 with the patched generators, and points the copy's manifest and bench at the
 copy. The copy is synthesized with the tree's script and constraints, and the
@@ -1511,7 +1520,8 @@ Release  Commit   ``clk``       Build                                           
 1.1      d8a34c1  7.5 ns        ``make gds`` (rebuilds 1.0 by ``make base`` first)  ``build/flow``
 1.2      ae93dc7  7.5 ns        ``make eco-gds``, ``make signoff``                  ``build/eco/flow``
 2.0      37c3dd6  6.667 ns      ``make gds``, ``make signoff``                      ``build/flow``
-2.1      --       6.667 ns      ``make gds``, ``make signoff``                      ``build/flow``
+2.1      8cfc4c2  6.667 ns      ``make gds``, ``make signoff``                      ``build/flow``
+2.2      --       6.667 ns      ``make gds``, ``make signoff``                      ``build/flow``
 =======  =======  ============  ==================================================  ==============
 
 Releases 1.1 and 1.2 add the frame number (result bits 123 to 116) and the
@@ -1520,7 +1530,10 @@ on its routed database. Release 2.0 has the function of release 1.2, with
 layout revision 2, as a new layout from RTL at 150 MHz on the same outline,
 pins and taps. Release 2.1 has the function, ports, clocks and budgets of
 release 2.0, with the clock gates of section 14.3 and layout revision 3, as
-a new layout from RTL on a smaller outline (section 15.4).
+a new layout from RTL on a smaller outline (section 15.4). Release 2.2 has
+release 2.1's function, ports, clocks and budgets, with the spare cells and
+revision cells of sections 18.3 and 18.4 and layout revision 4, as a new
+layout from RTL on release 2.1's outline, pins and taps.
 
 19.2 Targets of the 150 MHz grade
 ---------------------------------

@@ -96,6 +96,8 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       fixes (stopped)
 48    sign-off, port registers'   +0.156     0          +0.098     5         0      1,031,000     Full Passes of Release 2.1,
       tree buffers (release 2.1)                                                                   Release 2.1
+49    sign-off, spare cells and   +0.194     0          +0.110     1         0      1,062,900     Full Pass of Release 2.2
+      revision cells
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -180,3 +182,7 @@ specification); it was stopped in its ECO. The overflow of runs 45 to 48 is
 that of the first global route, and the area is sign-off's cell area to five
 digits. Run 48 was signed off with ``--record``; the release build of commit
 8cfc4c2 from a clean clone gave the same final DEF (record Release 2.1).
+
+Run 49 was built in the working copy from an empty layout folder at four
+threads. Its overflow is that of the first global route, and its area is
+sign-off's cell area to five digits, spare cells included.

@@ -164,67 +164,41 @@ macro group 0.4% low.
 ======================
 
 Run 49 is the layout of release 2.2, with the spare clusters and revision
-cells, and has no sign-off yet. Its estimate takes run 48's activity, moved
-onto run 49's netlist with ``POWER_NETLIST`` set to run 48's synthesized
-netlist. Named cells keep their activity, and a numbered cell takes that of
-the run 48 cell that computes the same function of the same named signals.
-Synthesis built part of the logic differently (of 3,940 cells fed by named
-signals alone in run 48, 585 have no twin in run 49), so only 9,078 of the
-29,376 numbered cells were paired::
-
-    numbered cells: 29349 old, 29376 new, 9078 paired by their logic
-      ports                       473 pins
-      named                     58784 pins
-      numbered, renamed         26570 pins
-      numbered, unpaired        70595 pins
-      added by the layout       42169 pins
-
-Of the placed database's 183,030 pins, 85,159 were annotated, among them all
-58,778 pins of registers, clock gates and macros. The timer carries activity
-through the rest. Sign-off's groups are compared with run 48's sign-off in
-the table below.
+cells. Its estimate was first made before run 49 had a sign-off, on run 48's
+activity moved onto run 49's netlist (``POWER_NETLIST`` set to run 48's
+synthesized netlist). Synthesis built part of the logic differently, so only
+9,078 of 29,376 numbered cells were paired, and the timer carried activity
+through the rest far above the workload's: the combinational group read 29.7
+mW against 17.6 mW. That figure is withdrawn. Once run 49 was signed off,
+``make power-estimate FLOW=build/flow49 POWER_SIGNOFF=build/signoff/r49``
+ran on the placed and clock tree databases with run 49's own activity, which
+names every pin of registers, clock gates and macros. Sign-off's groups are
+compared in the table below.
 
 =============  ===========  ===========  ===========  =========================
-Group          Placed (mW)  Tree (mW)    Run 48       Placed / tree difference
-                                         sign-off
+Group          Placed (mW)  Tree (mW)    Sign-off     Placed / tree difference
 =============  ===========  ===========  ===========  =========================
-sequential     33.97        34.32        33.71        +0.8% / +1.8%
+sequential     33.97        34.32        34.32        -1.0% / -0.0%
 macro          41.71        41.71        41.88        -0.4% / -0.4%
-clock          2.05         8.93         12.40        -83.5% / -28.0%
-combinational  29.74        29.93        17.63        +68.7% / +69.8%
-total          107.47       114.89       105.62       +1.8% / +8.8%
+clock          2.05         8.93         12.45        -83.5% / -28.2%
+combinational  17.10        17.21        18.11        -5.6% / -5.0%
+total          94.83        102.16       106.76       -11.2% / -4.3%
 =============  ===========  ===========  ===========  =========================
 
-The combinational group, and with it the logic without a unit name (24.26
-against 11.00 mW), is high because the activity that the timer carries
-through the unpaired cells is far above the workload's. Run 48's own databases, annotated only on
-the pins that run 49's activity covers (85,354 pins), read as in the table
-below, so that the two releases are compared on equal terms.
-
-=========================  =============  =============  ==============  ==============
-Group (mW)                 Run 48 placed  Run 49 placed  Run 48 tree     Run 49 tree
-=========================  =============  =============  ==============  ==============
-sequential                 33.39          33.97          33.68           34.32
-clock                      2.05           2.05           8.93            8.93
-combinational              27.91          29.74          28.64           29.93
-total                      105.05         107.47         112.96          114.89
-=========================  =============  =============  ==============  ==============
-
-On equal terms release 2.2 reads 2.4 mW more than release 2.1 as placed and
-1.9 mW more after the tree. The spare cells account for 0.83 mW of it: their
-124 flip-flops 0.79 mW and their 16 clock gates 0.04 mW, all from their clock
-pins on ``clk``, the other spares nothing. Added to run 48's figures, this
-puts release 2.2 near 103 mW after the tree and near 107.5 mW at sign-off,
-within the limit of 130 mW. Every unit of the function is within 16% of run
-48's sign-off at both stages. The other lines over 20% are those of
-section 4, with the same causes, and the gate of the lanes after the tree
-(5.9 against 8.3 uW), whose first tree buffers differ.
+By unit, every unit of the function is within 14% of sign-off as placed
+(the window read is lowest, at -13.7%) and within 5% after the tree. The
+lines over 20% are those of section 4, with the same causes: the tree cells
+and hold cells that do not yet exist as placed (the tree's cells read 8.54
+against 12.06 mW after the tree, for the wire pricing given there), the
+three engine gates that drive their whole gated net before the tree (0.69,
+0.46 and 0.33 mW against 0.01 mW), ``u_clock_reset`` (0.08 against 0.05 mW)
+for the same reason, and the port buffers and fill. The spare cells read
+0.83 mW as placed against 0.82 mW at sign-off, all from their clock pins on
+``clk``: 0.79 mW in the 124 flip-flops and 0.04 mW in the 16 gates.
 
 6 Not run
 =========
 
-No workload was simulated on run 49's netlist, so its combinational figure
-rests in part on activity carried by the timer, and the figures of release
-2.2 are estimates until its sign-off. The macro figures rest on the kit's
+The macro figures rest on the kit's
 typical SRAM model. ``make power-estimate-fail`` was run by hand on run 48's
 placed database and is not in CI, which has no sign-off activity.
