@@ -7,10 +7,12 @@ source flow/macro_registers.tcl
 source flow/clock_gates.tcl
 
 source flow/spare_cells.tcl
+source flow/revision_cells.tcl
 
 set_routing_layers -signal [join $signal_layers -]
 
 place_spare_cells
+place_revision_cells
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 release_capture_registers
 place_clock_gates

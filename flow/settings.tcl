@@ -213,6 +213,10 @@ set spare_channel_columns 5
 set spare_clearance     50.0
 set spare_cluster_rows  3
 
+# Revision tie pairs, bit and side from the name
+set revision_cell_pattern {^u_axil_regs/g_revision\[([0-9]+)\]\.u_revision/u_(high|low)$}
+set revision_bits       8
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
