@@ -390,6 +390,85 @@ $(ECO_PICTURE): $(ECO_FLOW)/6_final.odb flow/picture.tcl
 eco-gds: $(ECO_GDS) $(ECO_PICTURE)
 
 # ------------------------------------------------------------------------------
+# Metal-only ECO on a frozen base
+# ------------------------------------------------------------------------------
+# A change in metal alone, on the spare and retired cells of a routed base.
+# The base's database and DEF are copied into the stage's folder once, and
+# are never built from here, because a frozen base must not change. The
+# change file is resolved against the base's DEF, the router lays out only
+# the nets that it changes while every other wire is held, and those nets
+# are spliced into the base's DEF. No cell is added, removed or moved, and
+# no fill or diode is placed. The stage is judged by its own sign-off
+# configuration and is not part of make signoff. A new base needs a new
+# folder, or make metal-eco-clean.
+METAL_ECO_BASE   ?= $(FLOW)/6_final.odb
+METAL_ECO_CHANGE ?= eco/revision_5.metal
+METAL_ECO        ?= $(BUILD)/metal_eco
+METAL_ECO_LOGS   := $(METAL_ECO)/logs
+METAL_ECO_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+METAL_ECO_GDS    := $(METAL_ECO)/$(DESIGN).gds
+
+.PHONY: metal-eco metal-eco-clean metal-eco-fail
+
+$(METAL_ECO)/0_base.odb:
+	@test -f $(METAL_ECO_BASE) -a -f $(basename $(METAL_ECO_BASE)).def || \
+	    { echo "metal ECO: no base $(METAL_ECO_BASE) with its DEF beside it"; exit 1; }
+	mkdir -p $(METAL_ECO_LOGS) $(METAL_ECO)/reports
+	cp $(basename $(METAL_ECO_BASE)).def $(METAL_ECO)/0_base.def
+	cp $(METAL_ECO_BASE) $@.part && mv $@.part $@
+	echo "$(METAL_ECO_BASE)" > $(METAL_ECO)/base.txt
+
+$(METAL_ECO)/change.tcl: $(METAL_ECO_CHANGE) $(METAL_ECO)/0_base.odb scripts/metal_eco.py
+	$(CHECK_PYTHON) scripts/metal_eco.py --change $(METAL_ECO_CHANGE) --def $(METAL_ECO)/0_base.def \
+	    $(CHECK_LEF_ARGS) --tcl $@ 2>&1 | tee $(METAL_ECO_LOGS)/1_change.log
+
+$(METAL_ECO)/1_routed.def: $(METAL_ECO)/change.tcl flow/metal_eco.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
+	FLOW_DIR=$(METAL_ECO) ECO_FROM=0_base ECO_TO=1_routed METAL_ECO_TCL=$< SDC=constraints/func.sdc \
+	    $(call layout,flow/metal_eco.tcl) 2>&1 | tee $(METAL_ECO_LOGS)/2_route.log
+
+# The list of used spares and retired cells is the router stage's, because
+# it adds the spare diodes that antenna repair takes
+$(METAL_ECO)/6_final.def: $(METAL_ECO)/1_routed.def scripts/metal_eco_def.py
+	$(CHECK_PYTHON) scripts/metal_eco_def.py splice --base $(METAL_ECO)/0_base.def --routed $< \
+	    --nets $(METAL_ECO)/1_routed_nets.txt --eco $@.part 2>&1 | tee $(METAL_ECO_LOGS)/3_splice.log
+	$(CHECK_PYTHON) scripts/metal_eco_def.py check --base $(METAL_ECO)/0_base.def --eco $@.part \
+	    --nets $(METAL_ECO)/1_routed_nets.txt $(CHECK_LEF_ARGS) $(foreach layer,$(METAL_ECO_LAYERS),--layer $(layer)) \
+	    --report $(METAL_ECO)/reports/rerouted_nets.txt 2>&1 | tee -a $(METAL_ECO_LOGS)/3_splice.log
+	cp $(METAL_ECO)/1_routed_cells.txt $(METAL_ECO)/metal_eco_cells.txt
+	mv $@.part $@
+
+# Database and netlist of the spliced layout, and the timing of the changed
+# nets and moved clock pins beside the base's
+# $(call metal_eco_finish,STAGE,WRITE)
+metal_eco_finish = FLOW_DIR=$(METAL_ECO) ECO_STAGE=$(1) METAL_ECO_WRITE=$(2) METAL_ECO_TCL=$(METAL_ECO)/change.tcl \
+	METAL_ECO_NETS=$(METAL_ECO)/1_routed_nets.txt SDC=constraints/func.sdc $(call layout,flow/metal_eco_finish.tcl)
+
+$(METAL_ECO)/6_final.odb: $(METAL_ECO)/6_final.def flow/metal_eco_finish.tcl
+	$(call metal_eco_finish,6_final,1) 2>&1 | tee $(METAL_ECO_LOGS)/4_finish.log
+
+$(METAL_ECO)/reports/0_base_nets.txt: $(METAL_ECO)/1_routed.def flow/metal_eco_finish.tcl
+	$(call metal_eco_finish,0_base,0) 2>&1 | tee $(METAL_ECO_LOGS)/4_base_timing.log
+
+$(METAL_ECO)/0_base.gds: $(METAL_ECO)/0_base.odb flow/stream.py
+	$(STREAM_PYTHON) flow/stream.py --settings flow/settings.tcl --def $(METAL_ECO)/0_base.def --gds $@ \
+	    2>&1 | tee $(METAL_ECO_LOGS)/5_stream_base.log
+
+$(METAL_ECO_GDS): $(METAL_ECO)/6_final.odb flow/stream.py
+	$(STREAM_PYTHON) flow/stream.py --settings flow/settings.tcl --def $(METAL_ECO)/6_final.def --gds $@ \
+	    2>&1 | tee $(METAL_ECO_LOGS)/5_stream.log
+
+# Layers of the GDS that differ from the base's
+$(METAL_ECO)/reports/gds_layers.txt: $(METAL_ECO_GDS) $(METAL_ECO)/0_base.gds scripts/gds_layers.py
+	$(STREAM_PYTHON) scripts/gds_layers.py --base $(METAL_ECO)/0_base.gds --eco $(METAL_ECO_GDS) --top $(DESIGN) \
+	    --names $(call setting,platform)/sg13g2.lyp --threads 4 --out $@ 2>&1 | tee $(METAL_ECO_LOGS)/6_gds_layers.log
+
+metal-eco: $(METAL_ECO)/reports/gds_layers.txt $(METAL_ECO)/reports/0_base_nets.txt
+	@cat $(METAL_ECO)/metal_eco_cells.txt
+
+metal-eco-clean:
+	rm -rf $(METAL_ECO)
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # The layout is rebuilt as far as it is stale, so from a clean checkout this

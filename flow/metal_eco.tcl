@@ -1,0 +1,208 @@
+# ------------------------------------------------------------------------------
+# metal_eco.tcl  Metal-only change routed onto spare and retired cells
+# ------------------------------------------------------------------------------
+set previous $::env(ECO_FROM)
+source flow/open_corners.tcl
+source $::env(METAL_ECO_TCL)
+
+set block [ord::get_db_block]
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "metal_eco: no cell $name in the base"
+    }
+    return $inst
+}
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        error "metal_eco: no net $name"
+    }
+    return $net
+}
+
+set touched [dict create]
+proc touch {net} {
+    dict set ::touched [$net getName] $net
+}
+
+# ------------------------------------------------------------------------------
+# Connections
+# ------------------------------------------------------------------------------
+foreach name $metal_eco_new_nets {
+    if {[$block findNet $name] ne "NULL"} {
+        error "metal_eco: new net $name is already in the base"
+    }
+    touch [odb::dbNet_create $block $name]
+}
+
+foreach entry $metal_eco_pins {
+    lassign $entry inst_name pin net_name
+    set iterm [[find_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "metal_eco: $inst_name has no pin $pin"
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        $iterm disconnect
+    }
+    if {$net_name ne ""} {
+        set net [find_net $net_name]
+        $iterm connect $net
+        touch $net
+    }
+}
+
+# The change file names every net that it changes
+set expected [lsort $metal_eco_nets]
+if {[lsort [dict keys $touched]] ne $expected} {
+    error "metal_eco: the change touched [lsort [dict keys $touched]], not the nets $expected that were resolved"
+}
+puts "metal_eco: [llength $metal_eco_pins] pins on [dict size $touched] nets"
+
+# ------------------------------------------------------------------------------
+# Held wires
+# ------------------------------------------------------------------------------
+# The router moves routed neighbours to make way and swaps vias that are not
+# its own, so every wire that stays is made a special wire for this session.
+# Only the changed nets are routed, and only their wires are taken from it.
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set held {}
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set box [$via getBBox]
+            odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    lappend held $net
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "metal_eco: [llength $held] nets held as special wires"
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+lassign $signal_layers bottom top
+global_route
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+# The router changes layers against antennas on its own. A net that still
+# fails takes the nearest free spare diode of a cluster, and is routed again.
+proc antenna_nets {} {
+    set failing {}
+    dict for {name net} $::touched {
+        if {[llength [$net getITerms]] && [check_antennas -net $name] > 0} {
+            lappend failing $net
+        }
+    }
+    return $failing
+}
+
+proc free_diode {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [[$iterm getInst] getLocation]
+        }
+    }
+    set best NULL
+    set best_distance 0
+    foreach inst [$::block getInsts] {
+        if {![regexp {^spare_[0-9]+_[0-9]+_diode[0-9]+$} [$inst getName]]} {
+            continue
+        }
+        set pin [lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {[$iterm isInputSignal]}] 1]]
+        if {$pin eq "" || [$pin getNet] ne "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach point $points {
+            set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $pin
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+set diodes {}
+for {set round 1} {$round <= 2} {incr round} {
+    set failing [antenna_nets]
+    if {![llength $failing]} {
+        break
+    }
+    global_route -start_incremental
+    foreach net $failing {
+        set pin [free_diode $net]
+        if {$pin eq "NULL"} {
+            error "metal_eco: no free spare diode for [$net getName]"
+        }
+        $pin connect $net
+        lappend diodes [[$pin getInst] getName]
+        puts "metal_eco: antenna on [$net getName], spare diode [[$pin getInst] getName]"
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+}
+set failing [antenna_nets]
+if {[llength $failing]} {
+    error "metal_eco: antenna violations left on [lmap net $failing {$net getName}]"
+}
+
+# ------------------------------------------------------------------------------
+# Changed nets
+# ------------------------------------------------------------------------------
+foreach net $held {
+    foreach special [$net getSWires] {
+        odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+}
+write_def $build/$::env(ECO_TO).def
+
+set channel [open $build/$::env(ECO_TO)_nets.txt w]
+puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel
+
+set channel [open $build/$::env(ECO_TO)_cells.txt w]
+foreach name [lsort [concat $metal_eco_used $diodes]] {
+    puts $channel "used [string map {\\ {}} $name]"
+}
+foreach name $metal_eco_retired {
+    puts $channel "retired [string map {\\ {}} $name]"
+}
+close $channel
+puts "metal_eco: [dict size $touched] nets routed, [llength $diodes] spare diodes taken"
