@@ -468,6 +468,37 @@ metal-eco: $(METAL_ECO)/reports/gds_layers.txt $(METAL_ECO)/reports/0_base_nets.
 metal-eco-clean:
 	rm -rf $(METAL_ECO)
 
+# The resolver and the splice check must pass the good case and fail on each
+# patch of it. A patch named change_* spoils the change file, def_* the DEF.
+METAL_ECO_CASES := tests/cases/metal_eco
+METAL_ECO_TRIES := $(BUILD)/metal_eco_cases
+
+metal-eco-fail:
+	rm -rf $(METAL_ECO_TRIES); mkdir -p $(METAL_ECO_TRIES)
+	$(CHECK_PYTHON) scripts/metal_eco.py --change $(METAL_ECO_CASES)/good.metal --def $(METAL_ECO_CASES)/base.def \
+	    $(CHECK_LEF_ARGS) --tcl $(METAL_ECO_TRIES)/good.tcl > $(METAL_ECO_TRIES)/good_change.log 2>&1 || \
+	    { cat $(METAL_ECO_TRIES)/good_change.log; echo "metal ECO resolver failed the good case"; exit 1; }
+	$(CHECK_PYTHON) scripts/metal_eco_def.py check --base $(METAL_ECO_CASES)/base.def --eco $(METAL_ECO_CASES)/eco.def \
+	    --nets $(METAL_ECO_CASES)/nets.txt $(CHECK_LEF_ARGS) $(foreach layer,$(METAL_ECO_LAYERS),--layer $(layer)) \
+	    > $(METAL_ECO_TRIES)/good_def.log 2>&1 || \
+	    { cat $(METAL_ECO_TRIES)/good_def.log; echo "metal ECO splice check failed the good case"; exit 1; }
+	@echo "metal ECO resolver and splice check pass the good case"
+	for case in $(METAL_ECO_CASES)/*.patch; do \
+	    name=$$(basename $$case .patch); folder=$(METAL_ECO_TRIES)/$$name; mkdir -p $$folder; \
+	    cp $(METAL_ECO_CASES)/good.metal $(METAL_ECO_CASES)/eco.def $$folder/; \
+	    patch -s -p1 -d $$folder --fuzz=0 < $$case || { echo "$$case does not apply"; exit 1; }; \
+	    case $$name in \
+	        change_*) command="scripts/metal_eco.py --change $$folder/good.metal --def $(METAL_ECO_CASES)/base.def \
+	                  $(CHECK_LEF_ARGS) --tcl $$folder/change.tcl";; \
+	        def_*)    command="scripts/metal_eco_def.py check --base $(METAL_ECO_CASES)/base.def --eco $$folder/eco.def \
+	                  --nets $(METAL_ECO_CASES)/nets.txt $(CHECK_LEF_ARGS) $(foreach layer,$(METAL_ECO_LAYERS),--layer $(layer))";; \
+	        *)        echo "$$case is neither a change_ nor a def_ case"; exit 1;; \
+	    esac; \
+	    if $(CHECK_PYTHON) $$command > $$folder/run.log 2>&1; then \
+	        cat $$folder/run.log; echo "metal ECO: $$name passed, and must fail"; exit 1; \
+	    else echo "metal ECO: $$name fails as it must: $$(grep -m 1 FAIL $$folder/run.log)"; fi; \
+	done
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
