@@ -38,20 +38,30 @@ foreach name $metal_eco_new_nets {
     touch [odb::dbNet_create $block $name]
 }
 
+# The spares and their tie nets are kept from repair, which also refuses a
+# change of their pins, so the mark is lifted for the change and put back
+proc with_touch {object script} {
+    set kept [$object isDoNotTouch]
+    $object setDoNotTouch 0
+    uplevel 1 $script
+    $object setDoNotTouch $kept
+}
+
 foreach entry $metal_eco_pins {
     lassign $entry inst_name pin net_name
-    set iterm [[find_inst $inst_name] findITerm $pin]
+    set inst [find_inst $inst_name]
+    set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         error "metal_eco: $inst_name has no pin $pin"
     }
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         touch $old
-        $iterm disconnect
+        with_touch $inst { with_touch $old { $iterm disconnect } }
     }
     if {$net_name ne ""} {
         set net [find_net $net_name]
-        $iterm connect $net
+        with_touch $inst { with_touch $net { $iterm connect $net } }
         touch $net
     }
 }
@@ -110,8 +120,77 @@ puts "metal_eco: [llength $held] nets held as special wires"
 # Route
 # ------------------------------------------------------------------------------
 lassign $signal_layers bottom top
+set reports $build/reports
+file mkdir $reports
+# The router can leave a marker against a held wire, which it may not move.
+# The changed nets are then routed again with another seed. Where every seed
+# leaves the marker, the held nets that it names make way: they become
+# changed nets and are listed with them.
+proc route_changed {seed} {
+    detailed_route -bottom_routing_layer $::bottom -top_routing_layer $::top -verbose 1 -or_seed $seed \
+        -output_drc $::reports/$::env(ECO_TO)_drc.rpt
+    set channel [open $::reports/$::env(ECO_TO)_drc.rpt r]
+    set markers {}
+    foreach {all names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $channel]] {
+        lappend markers [lmap source [split [string trim $names]] { string range $source 4 end }]
+    }
+    close $channel
+    return $markers
+}
+
+proc unroute_changed {} {
+    dict for {name net} $::touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+proc route_again {} {
+    foreach seed $::route_seeds {
+        set markers [route_changed $seed]
+        puts "metal_eco: seed $seed leaves [llength $markers] markers"
+        if {![llength $markers]} {
+            return
+        }
+        global_route -start_incremental
+        unroute_changed
+        global_route -end_incremental
+    }
+    set freed 0
+    foreach names $markers {
+        foreach name $names {
+            set net [$::block findNet $name]
+            if {$net eq "NULL" || [dict exists $::touched $name] || ![$net isSpecial]} {
+                continue
+            }
+            foreach special [$net getSWires] {
+                odb::dbSWire_destroy $special
+            }
+            $net clearSpecial
+            set ::held [lsearch -all -inline -not -exact $::held $net]
+            touch $net
+            lappend ::made_way $name
+            incr freed
+            puts "metal_eco: held net $name makes way"
+        }
+    }
+    if {$freed} {
+        global_route -start_incremental
+        unroute_changed
+        global_route -end_incremental
+        if {![llength [route_changed [lindex $::route_seeds 0]]]} {
+            return
+        }
+    }
+    error "metal_eco: router markers left on the changed nets, see $::reports/$::env(ECO_TO)_drc.rpt"
+}
+
+set route_seeds {0 1 2}
+set made_way {}
 global_route
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+route_again
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -175,7 +254,7 @@ for {set round 1} {$round <= 2} {incr round} {
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+    route_again
 }
 set failing [antenna_nets]
 if {[llength $failing]} {
@@ -197,6 +276,10 @@ set channel [open $build/$::env(ECO_TO)_nets.txt w]
 puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
 
+set channel [open $build/$::env(ECO_TO)_made_way.txt w]
+puts -nonewline $channel [join [lmap name $made_way { string map {\\ {}} $name }] \n]
+close $channel
+
 set channel [open $build/$::env(ECO_TO)_cells.txt w]
 foreach name [lsort [concat $metal_eco_used $diodes]] {
     puts $channel "used [string map {\\ {}} $name]"
@@ -205,4 +288,4 @@ foreach name $metal_eco_retired {
     puts $channel "retired [string map {\\ {}} $name]"
 }
 close $channel
-puts "metal_eco: [dict size $touched] nets routed, [llength $diodes] spare diodes taken"
+puts "metal_eco: [dict size $touched] nets routed, [llength $made_way] of them held nets that made way, [llength $diodes] spare diodes taken"
