@@ -25,13 +25,14 @@ gds   = "$eco/leros_ime.gds"
 # Frozen base
 # ----------------------------------------------------------------------------
 # Every cell and fill cell of the base keeps its place, and the base layers,
-# ports and pins are unchanged. Only the signal layers of the router change.
+# ports and pins are unchanged. The change is made in Metal1 to Metal5 and
+# Via1 to Via4, so the layers above them are frozen with the grid on them.
 
 [frozen]
 start  = "$eco/0_base.def"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "a metal-only change on the spare and retired cells: the changed nets are routed again on Metal1 to Metal5, and TopMetal1, TopVia1 and the grid stay as they were"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on the spare and retired cells: only Metal1 to Metal5 and Via1 to Via4 change, on the nets that the change routes again"
 
 [[goal]]
 figure = "cells_added"
@@ -48,6 +49,11 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# The trial changes 17 nets, and one held net made way for them
+[[goal]]
+figure = "nets_rerouted"
+max    = 20
 
 # ----------------------------------------------------------------------------
 # Targets of release 2.2
