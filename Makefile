@@ -438,16 +438,29 @@ $(METAL_ECO)/6_final.def: $(METAL_ECO)/1_routed.def scripts/metal_eco_def.py
 	mv $@.part $@
 
 # Database and netlist of the spliced layout, and the timing of the changed
-# nets and moved clock pins beside the base's
-# $(call metal_eco_finish,STAGE,WRITE)
-metal_eco_finish = FLOW_DIR=$(METAL_ECO) ECO_STAGE=$(1) METAL_ECO_WRITE=$(2) METAL_ECO_TCL=$(METAL_ECO)/change.tcl \
-	METAL_ECO_NETS=$(METAL_ECO)/1_routed_nets.txt SDC=constraints/func.sdc $(call layout,flow/metal_eco_finish.tcl)
+# nets in every mode and of the moved clock pins, beside the base's
+METAL_ECO_MODES := func shift mbist
+
+# $(call metal_eco_finish,STAGE,WRITE,MODE)
+metal_eco_finish = FLOW_DIR=$(METAL_ECO) ECO_STAGE=$(1) METAL_ECO_WRITE=$(2) MODE=$(3) \
+	METAL_ECO_TCL=$(METAL_ECO)/change.tcl METAL_ECO_NETS=$(METAL_ECO)/1_routed_nets.txt SDC=constraints/$(3).sdc \
+	$(call layout,flow/metal_eco_finish.tcl)
 
 $(METAL_ECO)/6_final.odb: $(METAL_ECO)/6_final.def flow/metal_eco_finish.tcl
-	$(call metal_eco_finish,6_final,1) 2>&1 | tee $(METAL_ECO_LOGS)/4_finish.log
+	$(call metal_eco_finish,6_final,1,func) 2>&1 | tee $(METAL_ECO_LOGS)/4_finish.log
 
-$(METAL_ECO)/reports/0_base_nets.txt: $(METAL_ECO)/1_routed.def flow/metal_eco_finish.tcl
-	$(call metal_eco_finish,0_base,0) 2>&1 | tee $(METAL_ECO_LOGS)/4_base_timing.log
+$(METAL_ECO)/reports/timing.txt: $(METAL_ECO)/6_final.odb flow/metal_eco_finish.tcl
+	for stage in 0_base 6_final; do \
+	    for mode in $(METAL_ECO_MODES); do \
+	        test $$stage/$$mode = 6_final/func || \
+	            $(call metal_eco_finish,$$stage,0,$$mode) > $(METAL_ECO_LOGS)/4_timing_$${stage}_$$mode.log 2>&1 || exit 1; \
+	    done; \
+	done
+	for mode in $(METAL_ECO_MODES); do \
+	    echo "=== $$mode: base, then change"; \
+	    paste -d ' ' $(METAL_ECO)/reports/0_base_nets_$$mode.txt $(METAL_ECO)/reports/6_final_nets_$$mode.txt; \
+	done > $@
+	cat $@
 
 $(METAL_ECO)/0_base.gds: $(METAL_ECO)/0_base.odb flow/stream.py
 	$(STREAM_PYTHON) flow/stream.py --settings flow/settings.tcl --def $(METAL_ECO)/0_base.def --gds $@ \
@@ -462,7 +475,7 @@ $(METAL_ECO)/reports/gds_layers.txt: $(METAL_ECO_GDS) $(METAL_ECO)/0_base.gds sc
 	$(STREAM_PYTHON) scripts/gds_layers.py --base $(METAL_ECO)/0_base.gds --eco $(METAL_ECO_GDS) --top $(DESIGN) \
 	    --names $(call setting,platform)/sg13g2.lyp --threads 4 --out $@ 2>&1 | tee $(METAL_ECO_LOGS)/6_gds_layers.log
 
-metal-eco: $(METAL_ECO)/reports/gds_layers.txt $(METAL_ECO)/reports/0_base_nets.txt
+metal-eco: $(METAL_ECO)/reports/gds_layers.txt $(METAL_ECO)/reports/timing.txt
 	@cat $(METAL_ECO)/metal_eco_cells.txt
 
 metal-eco-clean:

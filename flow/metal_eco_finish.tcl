@@ -4,6 +4,7 @@
 source flow/settings.tcl
 set build $::env(FLOW_DIR)
 set stage $::env(ECO_STAGE)
+set mode  $::env(MODE)
 set reports $build/reports
 file mkdir $reports
 set_thread_count $threads
@@ -52,7 +53,7 @@ set channel [open $::env(METAL_ECO_NETS) r]
 set nets [split [string trim [read $channel]] \n]
 close $channel
 
-set report [open $reports/${stage}_nets.txt w]
+set report [open $reports/${stage}_nets_$mode.txt w]
 puts $report [format "%-48s %10s %10s" net setup_ns hold_ns]
 foreach name $nets {
     set net [get_nets -quiet [string map {\\ {}} $name]]
@@ -76,6 +77,9 @@ close $report
 # Clock paths of the registers whose clock pin changes, one report each
 source $::env(METAL_ECO_TCL)
 set index 0
+if {$mode ne "func"} {
+    set metal_eco_pins {}
+}
 foreach entry $metal_eco_pins {
     lassign $entry inst pin_name
     if {$pin_name ne "CLK"} {
@@ -93,4 +97,4 @@ foreach entry $metal_eco_pins {
         puts "metal_eco_finish: clock path of $name at $corner in ${stage}_clock_${index}_$corner.rpt"
     }
 }
-puts [read [set file [open $reports/${stage}_nets.txt]]][close $file]
+puts [read [set file [open $reports/${stage}_nets_$mode.txt]]][close $file]
