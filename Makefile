@@ -420,7 +420,14 @@ $(METAL_ECO)/0_base.odb:
 
 $(METAL_ECO)/change.tcl: $(METAL_ECO_CHANGE) $(METAL_ECO)/0_base.odb scripts/metal_eco.py
 	$(CHECK_PYTHON) scripts/metal_eco.py --change $(METAL_ECO_CHANGE) --def $(METAL_ECO)/0_base.def \
-	    $(CHECK_LEF_ARGS) --tcl $@ 2>&1 | tee $(METAL_ECO_LOGS)/1_change.log
+	    $(CHECK_LEF_ARGS) --tcl $@ --moved $(METAL_ECO)/moved.txt 2>&1 | tee $(METAL_ECO_LOGS)/1_change.log
+
+# Equivalence pairs registers by name, and a retired flop keeps the name of
+# the register that a spare flop took over. The reference is therefore the
+# changed RTL's netlist with each such register under its spare's name.
+$(METAL_ECO)/synth.v: $(ECO_NETLIST) $(METAL_ECO)/change.tcl scripts/metal_eco_names.py
+	$(PYTHON) scripts/metal_eco_names.py --netlist $(ECO_NETLIST) --moved $(METAL_ECO)/moved.txt --out $@ \
+	    2>&1 | tee $(METAL_ECO_LOGS)/1_names.log
 
 $(METAL_ECO)/1_routed.def: $(METAL_ECO)/change.tcl flow/metal_eco.tcl $(BACK_END_SCRIPTS) $(CONSTRAINTS)
 	FLOW_DIR=$(METAL_ECO) ECO_FROM=0_base ECO_TO=1_routed METAL_ECO_TCL=$< SDC=constraints/func.sdc \
@@ -475,7 +482,7 @@ $(METAL_ECO)/reports/gds_layers.txt: $(METAL_ECO_GDS) $(METAL_ECO)/0_base.gds sc
 	$(STREAM_PYTHON) scripts/gds_layers.py --base $(METAL_ECO)/0_base.gds --eco $(METAL_ECO_GDS) --top $(DESIGN) \
 	    --names $(call setting,platform)/sg13g2.lyp --threads 4 --out $@ 2>&1 | tee $(METAL_ECO_LOGS)/6_gds_layers.log
 
-metal-eco: $(METAL_ECO)/reports/gds_layers.txt $(METAL_ECO)/reports/timing.txt
+metal-eco: $(METAL_ECO)/reports/gds_layers.txt $(METAL_ECO)/reports/timing.txt $(METAL_ECO)/synth.v
 	@cat $(METAL_ECO)/metal_eco_cells.txt
 
 metal-eco-clean:

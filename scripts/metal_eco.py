@@ -223,6 +223,20 @@ def check_nets(nets, base, assigned, used):
     return errors
 
 
+def moved_cells(assigned, used, retired, base):
+    """Retired cells whose output a used spare now drives, as (retired, spare)."""
+    moves = []
+    for inst in retired:
+        for pin, entry in sorted(base.macros[base.components[inst]["master"]]["pins"].items()):
+            net = base.pin_net.get((inst, pin))
+            if entry["direction"] != "OUTPUT" or not net:
+                continue
+            for (spare, spare_pin), target in sorted(assigned.items()):
+                if target == net and spare in used and base.direction(spare, spare_pin) == "OUTPUT":
+                    moves.append((inst, spare))
+    return moves
+
+
 # ------------------------------------------------------------------------------
 # Outputs
 # ------------------------------------------------------------------------------
@@ -250,6 +264,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--moved", help="list of retired cells whose function a spare took, as 'moved CELL SPARE'")
     args = parser.parse_args()
 
     try:
@@ -272,6 +287,9 @@ def main():
     for name in re.findall(r"^\s*-\s+(\S+)", text, re.M):
         raw.setdefault(name.replace("\\", ""), name)
     write_tcl(args.tcl, args.change, assigned, new_nets, nets, used, retired, raw)
+    moves = moved_cells(assigned, used, retired, base)
+    if args.moved:
+        Path(args.moved).write_text("".join(f"moved {inst} {spare}\n" for inst, spare in moves))
 
     moved = sum(1 for (inst, pin), net in assigned.items() if base.pin_net.get((inst, pin)) != net)
     print(f"metal_eco: {moved} pins change, {len(nets)} nets change ({len(new_nets)} new), "
@@ -280,6 +298,8 @@ def main():
         print(f"used {inst}")
     for inst in retired:
         print(f"retired {inst}")
+    for inst, spare in moves:
+        print(f"moved {inst} {spare}")
     for net, connections in sorted(nets.items()):
         print(f"net {net}: " + " ".join(f"{inst}/{pin}" for inst, pin in sorted(connections)))
     print(f"metal_eco: PASS {args.change}, {args.tcl}")
