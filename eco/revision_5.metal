@@ -1,9 +1,6 @@
 # ------------------------------------------------------------------------------
 # revision_5.metal  Trial metal change to layout revision 5
 # ------------------------------------------------------------------------------
-# Lines: 'connect CELL PIN TARGET' and 'retire CELL'. A target is 'pin CELL
-# PIN' (the base's net on that pin), 'net NAME', 'new NAME', 'tie' (the
-# nearest cluster's tie-low net) or 'open'. Names are the netlist's.
 
 # Revision bit 0 to its tie-high. The base's layout joined the zero bits of
 # the revision on bit 0's tie-low, so only bit 0's read gate leaves that net.
@@ -17,9 +14,12 @@ connect spare_6_2_inv1 Y  new eco_trial_restored
 connect _40148_        A  new eco_trial_restored
 
 # Register vector_q[9] of tracker rank 0 of partition 3 on the spare flop,
-# behind the spare clock gate with the rank's enable
+# behind the spare clock gate with the rank's enable. The rank gate's scan
+# enable net already drives eight pins, the fanout limit, so the spare gate
+# takes scan_en from net8372, a leaf of the same buffer tree 25 um away with
+# six.
 connect spare_9_6_gate0 GATE     pin u_tracker/g_partition[3].g_rank[0].u_rank_clock_gate/u_cell GATE
-connect spare_9_6_gate0 SCE      pin u_tracker/g_partition[3].g_rank[0].u_rank_clock_gate/u_cell SCE
+connect spare_9_6_gate0 SCE      net net8372
 connect spare_9_6_gate0 GCLK     new eco_trial_gated_clock
 connect spare_9_6_dff0  CLK      new eco_trial_gated_clock
 connect spare_9_6_dff0  D        pin u_tracker/g_partition[3].g_rank[0].vector_q[9]$_DFF_P_ D
