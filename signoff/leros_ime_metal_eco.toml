@@ -10,14 +10,15 @@ design  = "build/eco/src/design.json"
 # ----------------------------------------------------------------------------
 # The metal stage's result on its copy of the base. The sources are the
 # tree's with the patches of eco/ applied, so the bench, coverage and mutants
-# judge the patched copy, and equivalence compares the layout with the patched
-# RTL as synthesis gives it.
+# judge the patched copy. Equivalence compares the layout with the patched
+# RTL as synthesis gives it, each register that a spare flop took over named
+# as that spare.
 
 [vars]
 eco = "build/metal_eco"
 
 [files]
-synth = "build/eco/flow/synth/leros_ime.v"
+synth = "$eco/synth.v"
 def   = "$eco/6_final.def"
 gds   = "$eco/leros_ime.gds"
 
@@ -54,6 +55,17 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 20
+
+# ----------------------------------------------------------------------------
+# Register on a spare flop
+# ----------------------------------------------------------------------------
+# The RTL check pairs registers by name, and the retired flop keeps the name
+# of the register that the spare flop now holds, so that register is taken
+# as moved, and what it feeds rests on the random runs.
+
+[[retimed]]
+registers = ["u_tracker.g_partition[3].g_rank[0].vector_q[9]"]
+reason    = "the metal ECO moves this register onto spare_9_6_dff0 and retires the old flop, which keeps the name"
 
 # ----------------------------------------------------------------------------
 # Targets of release 2.2
