@@ -1504,6 +1504,39 @@ its output is opened, and it is listed by name in the fix's record. The
 stage is judged by the sign-off configuration's ``[frozen]`` table against
 the base's routed database.
 
+A fix is written as a file of statements, one a line, with the cell and pin
+names of the netlist. The statements are given in the table below. Every
+target is read on the base before the first change, so their order is free,
+and a pin may be changed once.
+
+====================================  ==================================================================
+Statement                             Effect
+====================================  ==================================================================
+``connect CELL PIN pin CELL2 PIN2``   the pin joins the base's net on ``CELL2/PIN2``
+``connect CELL PIN net NAME``         the pin joins the base's net ``NAME``
+``connect CELL PIN new NAME``         the pin joins the new net ``NAME``
+``connect CELL PIN tie``              the pin joins the tie-low net of the nearest cluster
+``connect CELL PIN open``             the pin is left open
+``retire CELL``                       every input of the cell to the nearest tie-low net, every output
+                                      open
+====================================  ==================================================================
+
+The fix is refused when it names a cell or pin that the base lacks, changes
+a pin twice, retires a spare, leaves a net with two drivers or with loads and
+no driver, or leaves a used spare's output open. Each spare that it changes
+is used. ``make metal-eco`` takes the base from ``METAL_ECO_BASE`` (default
+``build/flow/6_final.odb``, with its DEF beside it), copies it into the
+stage's folder and never builds it. The router moves routed neighbours and
+replaces vias that are not its own, so every other routed net is held as
+special wires while the changed nets are routed, and only their wiring is
+spliced into the base's DEF. Where every seed leaves a marker against a held
+wire, the held net that the marker names is routed with the changed nets and
+listed with them. The result must keep every component, pin, supply wire,
+via definition and other net of the base's DEF, with the changed nets on
+Metal1 to Metal5. The stage writes the fix's list, a line ``used NAME`` for
+each spare that it uses and ``retired NAME`` for each cell that it retires,
+which the dead-cell, scan chain and gating checks take as ``FIX_LIST``.
+
 19 Releases and speed grades
 ============================
 
