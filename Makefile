@@ -496,8 +496,11 @@ METAL_ECO_TRIES := $(BUILD)/metal_eco_cases
 metal-eco-fail:
 	rm -rf $(METAL_ECO_TRIES); mkdir -p $(METAL_ECO_TRIES)
 	$(CHECK_PYTHON) scripts/metal_eco.py --change $(METAL_ECO_CASES)/good.metal --def $(METAL_ECO_CASES)/base.def \
-	    $(CHECK_LEF_ARGS) --tcl $(METAL_ECO_TRIES)/good.tcl > $(METAL_ECO_TRIES)/good_change.log 2>&1 || \
+	    $(CHECK_LEF_ARGS) --tcl $(METAL_ECO_TRIES)/good.tcl --moved $(METAL_ECO_TRIES)/moved.txt \
+	    > $(METAL_ECO_TRIES)/good_change.log 2>&1 || \
 	    { cat $(METAL_ECO_TRIES)/good_change.log; echo "metal ECO resolver failed the good case"; exit 1; }
+	grep -qxF 'moved u_nv_row/count_low_q[1]$$_DFF_P_ spare_0_0_dff0' $(METAL_ECO_TRIES)/moved.txt || \
+	    { cat $(METAL_ECO_TRIES)/moved.txt; echo "metal ECO resolver did not find the register moved onto the spare flop"; exit 1; }
 	$(CHECK_PYTHON) scripts/metal_eco_def.py check --base $(METAL_ECO_CASES)/base.def --eco $(METAL_ECO_CASES)/eco.def \
 	    --nets $(METAL_ECO_CASES)/nets.txt $(CHECK_LEF_ARGS) $(foreach layer,$(METAL_ECO_LAYERS),--layer $(layer)) \
 	    > $(METAL_ECO_TRIES)/good_def.log 2>&1 || \
