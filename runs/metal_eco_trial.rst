@@ -1,0 +1,240 @@
+.. ============================================================================
+.. metal_eco_trial.rst
+.. Trial of the metal-only ECO stage on release 2.2
+.. ============================================================================
+
+==================================
+Metal-only ECO Trial on Run 49
+==================================
+
+1 Change
+========
+
+The trial makes layout revision 5 on a copy of run 49, the routed layout of
+release 2.2, in metal alone (Leros-IME Specification, section 18.5). It is
+not released. The RTL patch ``eco/revision_5.patch``
+sets ``LAYOUT_REVISION`` to 5 and every bench run to ``+layout_revision=5``,
+and ``make eco-source`` applies it to the copy in ``build/eco/src``. The
+layout change ``eco/revision_5.metal`` keeps the function apart from the
+revision, in three parts, which are given in the table below.
+
+=========================  ==================================================================
+Part                       Cells
+=========================  ==================================================================
+revision bit 0 to 1        read gate ``_33592_`` (A2) from the shared tie-low net
+                           ``_04263_`` to ``u_axil_regs/g_revision[0].u_revision/u_high``
+inverter pair              ``_40146_/Y`` to ``_40148_/A`` through ``spare_6_2_inv0`` and
+                           ``spare_6_2_inv1``, 4.7 ns of setup slack to spare
+moved register             ``u_tracker/g_partition[3].g_rank[0].vector_q[9]`` onto
+                           ``spare_9_6_dff0``, clocked by ``spare_9_6_gate0`` with the
+                           rank's enable (``net21459``) and ``scan_en`` from
+                           ``net8372``; the old flop retired
+=========================  ==================================================================
+
+The spare flop takes the old flop's D, RESET_B, SCD and SCE and drives its
+two Q loads, one of them the next flop of its scan chain, so the chain keeps
+its order. The rank gate's own scan enable net (``net20027``) drives eight
+pins, the fanout limit, so the spare gate takes ``scan_en`` from the next
+leaf of the same buffer tree, 25 um away with six pins. A first layout with
+the spare gate on ``net20027`` failed sign-off's electrical check::
+
+    fail fanout/shift/slow_1p08V_125C: 1 pins over; worst rebuffer20026/X 9 (at most 8)
+ The retired flop keeps its place with every input on the tie-low
+net of cluster 9, 6 and its Q open. The stage lists the cells as follows::
+
+    used spare_6_2_inv0
+    used spare_6_2_inv1
+    used spare_9_6_dff0
+    used spare_9_6_gate0
+    retired u_tracker/g_partition[3].g_rank[0].vector_q[9]$_DFF_P_
+
+2 Stage
+=======
+
+``make metal-eco``, with ``METAL_ECO_BASE`` set to run 49's ``6_final.odb``,
+copies the base's database and DEF into ``build/metal_eco`` and resolves the change file
+against the DEF. The resolver stops on a cell or pin that the base lacks, a
+pin changed twice, a retired spare, a net left with two drivers or none, and
+a used spare with an open output. The router then works on the base's
+database with every other routed net held as special wires, so that it can
+neither move nor re-via them, and lays out the 17 nets that the change
+touches. Only those nets are spliced into the base's DEF, and a check holds
+the result to the base: every component, pin, supply wire, via definition
+and other net is unchanged, and the changed nets use Metal1 to Metal5 alone.
+No cell is added, removed or moved, and no fill or diode is placed. The
+stage took 6 min at four threads. Each detailed route of the changed nets
+took about one minute, and the trial needed four, for the reason below.
+
+The router could not reach the A2 pin of ``_37780_``, a load of the moved
+register's Q net, without a Metal2 spacing marker against ``_08460_``, the
+held output net of that gate, at any of three seeds, in both layouts of the
+trial. The stage then released ``_08460_``, which was routed again with the
+changed nets (2.3 um). It is the only held net that made way, and it is
+listed with them, so 18 nets were routed in all. The antenna check found no
+violation on them, so no spare diode was taken.
+
+Sign-off's equivalence check pairs registers by name, and the retired flop
+keeps the name of the register that the spare flop holds. Its first run
+found three registers whose next state differed, the moved one and the two
+that read its Q. The stage therefore lists each retired register that a
+spare flop took over (``moved.txt``), and the reference netlist of the check
+is the patched RTL's synthesis with that register named as its spare. The
+RTL check, which compares with the Verilog, takes the register as moved
+(``[[retimed]]``), so what it feeds rests on the check's random runs.
+
+3 Layers
+========
+
+The GDS of the trial was compared with a GDS streamed from the base's DEF by
+the same script, layer by layer, with ``scripts/gds_layers.py`` (an XOR in
+KLayout). The layers that differ are given in the table below. The other 25
+layers, among them Activ, GatPoly, Cont, NWell, pSD, TopVia1 and TopMetal1,
+are identical.
+
+==========  ========================  ===========
+Layer       Polygons of the XOR       Area (um2)
+==========  ========================  ===========
+Metal1      49                        149.0
+Via1        403                       3.1
+Metal2      1,015                     126.7
+Via2        379                       4.8
+Metal3      402                       133.1
+Via3        31                        1.1
+Metal4      93                        93.1
+Via4        12                        0.4
+Metal5      27                        133.2
+==========  ========================  ===========
+
+The revision flip alone was laid out by the same stage into a scratch folder
+(review row V6). It changes five masks: Metal1, Via1, Metal2, Via2 and
+Metal3. The read gate sits 1.0 mm from the tie-high of bit 0, so the flip
+draws 1,047 um of wire, 985 um of it on Metal1, and the shared tie-low net
+loses a load and is routed again (38 um).
+
+4 Rerouted nets
+===============
+
+The nets that the trial routed are given in the table below with their wire
+length, which the splice check reads from the final DEF.
+
+==============================================  =========  =====
+Net                                             Wire (um)  Vias
+==============================================  =========  =====
+``_30363_`` (tie-high of revision bit 0)        1,040.5    4
+``clknet_leaf_182_clk`` (leaf of the spares)    387.1      24
+``net21459`` (rank enable)                      337.0      10
+``net8372`` (scan enable of the spare gate)     156.7      20
+``clknet_leaf_1__00969_`` (old flop's leaf)     130.0      8
+``net2048`` (reset)                             114.8      15
+``net16082`` (scan enable)                      108.9      18
+``net19919`` (D)                                108.6      20
+``spare_9_6_tie``                               79.9       62
+``spare_6_2_tie``                               70.8       71
+``vector_q[9]`` (Q)                             41.5       7
+``_04263_`` (shared tie-low)                    38.3       14
+``net33070`` (SCD)                              9.0        4
+``eco_trial_restored``                          8.9        2
+``_10826_``                                     6.6        2
+``eco_trial_gated_clock``                       6.2        4
+``_08460_`` (made way)                          2.3        2
+``eco_trial_inverted``                          1.0        0
+==============================================  =========  =====
+
+The functional gate of the rank stands 270 um south of the spare gate, so
+its enable net reaches the spare gate on Metal4. The 18 nets hold 2,648 um
+of wire, and sign-off counts 17 of them as routed again.
+
+5 Timing
+========
+
+The changed nets were timed by the stage on both layouts, each read from its
+DEF with the kit's extraction, in every mode. Their worst setup slack at the
+slow corner and hold slack at the fast corner through each net in func are
+given in the table below, base first. The scan and enable nets carry no
+functional path and are timed in shift. The tie and clock nets carry none.
+
+========================  ===============  ===============  ===============  ===============
+Net                       Setup, base      Setup, trial     Hold, base       Hold, trial
+========================  ===============  ===============  ===============  ===============
+``_10826_`` and pair      4.745            4.693            0.343            0.371
+``net21459`` (enable)     0.782            0.631            0.838            0.622
+``net19919`` (D)          3.400            3.397            0.669            0.613
+``net33070`` (SCD)        5.304            5.514            0.203            0.142
+``vector_q[9]`` (Q)       5.352            5.141            0.183            0.245
+``_08460_``               1.491            1.492            0.185            0.247
+``net16082``, shift       26.695           26.695           0.801            0.748
+``net8372``, shift        26.672           26.643           0.763            0.752
+========================  ===============  ===============  ===============  ===============
+
+The moved register's clock arrives later than the old one's, because the
+spare gate is a sink of the tree at leaf level and the functional gates sit
+higher. Its arrival in the trial is given against the old flop's in the
+table below.
+
+==========  ===================  =====================  ==========
+Corner      Old flop (ns)        Spare flop (ns)        Difference
+==========  ===================  =====================  ==========
+slow        2.199                2.408                  +0.209
+fast        0.973                1.032                  +0.059
+==========  ===================  =====================  ==========
+
+At the slow corner the old flop's clock passes the functional gate at
+1.791 ns and three tree cells below it, and the spare flop's passes eleven
+tree buffers to ``clkbuf_leaf_182_clk`` at 2.243 ns and the spare gate. The
+later clock costs the scan path into the spare flop 61 ps of hold and leaves
+it 0.142 ns.
+
+6 Sign-off
+==========
+
+The trial's layout was judged by ``signoff run
+signoff/leros_ime_metal_eco.toml -j 4 --out build/signoff/metal_eco
+--record``, whose last line reads::
+
+    SIGNOFF PASS leros_ime_metal_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The frozen check found no change in the ports, placement, base layers, pins,
+pin order, outline, TopVia1, TopMetal1, TopVia2 and TopMetal2, with 0 cells
+added, removed, resized or moved and 17 nets routed again (at most 20). The
+bench and the final netlist's simulations passed every run with
+``+layout_revision=5``. The first layout had failed only the electrical,
+equivalence and RTL checks (sections 1 and 2) and the record check, which
+wants the configuration's row in ``runs/signoff.csv``. The figures of the
+trial beside those of run 49's own sign-off are given in the table below.
+
+==================================  ==============  ==============
+Figure                              Run 49          Trial
+==================================  ==============  ==============
+setup slack, func, slow (ns)        +0.194          +0.194
+hold slack, worst mode (ns)         +0.1096         +0.1097
+power on the workload (mW)          106.76          106.75
+static drop, VDD (%)                0.757           0.757
+wire length (um)                    3,980,779       3,981,952
+Metal1 wire length (um)             138,231         139,157
+vias                                456,485         456,469
+DRC and router markers              0               0
+bench cycles per macroblock         979             979
+==================================  ==============  ==============
+
+The worst paths of the block are not among the changed nets, so its slack
+and hold are those of the base.
+
+7 Not done
+==========
+
+The stage could not keep the revision flip beside the bit. In run 49 the
+layout had joined the zero bits of the revision (1, 3, 4, 5, 6 and 7) on bit
+0's tie-low, whose net drives seven read gates, and had removed the other
+six tie-low cells, so no bit but 2 has a tie-low of its own. The tie-high of
+bit 0 was placed 1.0 mm from its read gate. The flip therefore moves one
+read gate off a shared net and draws a long wire. The revision cells must be
+kept from repair and placed beside their read gates in the flow before
+release 2.2, so that a flip changes the wiring beside the bit only.
+
+The stage routes a changed net whole, so a net that only loses a load (the
+shared tie-low, the old leaf of the spare flop) is drawn again from its
+driver. The spare diodes were not exercised, because no antenna violation
+arose. The whole sign-off run was made in a working copy without the lock
+folder beside it, so its lock check had nothing to compare. The same commit,
+exported beside the lock, passed the lock check alone. The stage's timing is
+its own extraction, and sign-off judges the layout.
