@@ -223,13 +223,15 @@ and hold are those of the base.
 ==========
 
 The stage could not keep the revision flip beside the bit. In run 49 the
-layout had joined the zero bits of the revision (1, 3, 4, 5, 6 and 7) on bit
-0's tie-low, whose net drives seven read gates, and had removed the other
-six tie-low cells, so no bit but 2 has a tie-low of its own. The tie-high of
-bit 0 was placed 1.0 mm from its read gate. The flip therefore moves one
-read gate off a shared net and draws a long wire. The revision cells must be
-kept from repair and placed beside their read gates in the flow before
-release 2.2, so that a flip changes the wiring beside the bit only.
+repair of the detailed placement stage removed six tie-low cells whose loads
+a neighbouring tie could serve, which joined the zero bits 1, 3, 4, 5, 6 and
+7 on bit 0's tie-low net, and the open tie-high of bit 0 was placed 1.0 mm
+from its read gate. The flip therefore moves one read gate off a shared net
+and draws a long wire. The detailed placement stage now puts each pair side
+by side on the site of the tie in use and fixes both. That stage, run again
+on run 49's stitched database, kept all eight tie-lows, each on its own bit,
+with the two ties of each pair abutting. The trial was not repeated on a
+layout built so.
 
 The stage routes a changed net whole, so a net that only loses a load (the
 shared tie-low, the old leaf of the spare flop) is drawn again from its
