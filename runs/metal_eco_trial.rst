@@ -219,6 +219,18 @@ bench cycles per macroblock         979             979
 The worst paths of the block are not among the changed nets, so its slack
 and hold are those of the base.
 
+The own checks that read the fix's list were run on the trial's final DEF
+with ``FIX_LIST`` set to the stage's list. The dead-cell check passed with
+1,252 unused spares, 4 used and 1 retired cell, and without the list it
+failed on the used spares, for example::
+
+    dead_cells: FAIL spare spare_9_6_dff0 is not listed as used, but input D is on net19919, not on a tie cell
+
+The scan chain check found 8,733 flops on 16 chains of 539 to 548, the used
+spare flop on a chain and the retired flop on none, and the shift simulation
+through every chain passed with no wrong or unknown bit. The other own
+checks were not run on the trial.
+
 7 Not done
 ==========
 
