@@ -149,7 +149,7 @@ tools named in the Leros-IME Tool Notes, section 1, in `tools/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test, case check, unit benches, RTL sign-off groups (lock, design, bench, coverage, mutants), every bench run with the transfer check, flow through global placement with its checks, equivalence, early sign-off, floorplan checks, the antenna summary's bad reports, the own checks' verdict on its bad inputs, the trunk rounds' detour guard and the gate check on their bad inputs, the unit benches on their bad inputs, and the port comparison, gating report, gate-enable mutants and second bench on theirs |
+| `make ci` | the test command: model self-test, case check, unit benches, RTL sign-off groups (lock, design, bench, coverage, mutants), every bench run with the transfer check, flow through global placement with its checks, equivalence, early sign-off, floorplan checks, the antenna summary's bad reports, the own checks' verdict on its bad inputs, the trunk rounds' detour guard and the gate check on their bad inputs, the unit benches on their bad inputs, and the port comparison, gating report, gate-enable mutants, second bench and metal ECO stage on theirs |
 | `make bench`, `make unit` | every bench run, or every unit bench |
 | `make unit-bad-inputs` | every unit bench on each bad input in its `tests/cases/` folder, each of which must fail |
 | `make port-compare` | every bench run on release 2.1's RTL (commit 8cfc4c2) and on the tree's, with the port transfers compared cycle by cycle and only the PARAMS revision (3 against 4) allowed to differ |
@@ -160,7 +160,8 @@ tools named in the Leros-IME Tool Notes, section 1, in `tools/`.
 | `make views`, `make views-check` | after `make signoff`: every hand-off view and report in `build/flow/views/`, then the models' port figures against sign-off's |
 | `make port-slack` | after `make signoff`: the worst setup and hold slack of every port group, by direction, in each mode and corner, on sign-off's layout and parasitics and held to its timing table (`PORT_SLACK_FLOW` and `PORT_SLACK_SIGNOFF` name another layout); `make port-slack-fail` runs it on its bad inputs |
 | `make full-drc`, `make strict-antenna` | the kit's extra and density DRC rules and the stricter antenna deck on the GDS, outside `make signoff` |
-| `make eco-source`, `make eco-gds` | a later ECO: the patches in `eco/` applied to a copy, and its netlist patched into the routed database |
+| `make eco-source`, `make eco-gds` | a later ECO that may change the base layers: the patches in `eco/` applied to a copy, and its netlist patched into the routed database |
+| `make metal-eco`, `make metal-eco-fail` | a metal-only fix (`METAL_ECO_CHANGE`) on the spare and retired cells of a routed base (`METAL_ECO_BASE`) in `build/metal_eco/`, judged by `signoff/leros_ime_metal_eco.toml` outside `make signoff` (record Metal-only ECO Trial on Run 49); the fix's resolver and splice check on their bad inputs |
 
 The lane count is the `LEROS_IME_LANES` define in `rtl/leros_ime_pkg.sv`. A
 row of an own check in `signoff/pending` is keyed by the check's name
