@@ -241,3 +241,15 @@ queue and the stream pin registers stay on their multiplexers or the free
 clock, as the gating report's table lists. U3: at 105.6 mW the worst tap
 draws 31.5 mA at 1.25 times peak, against 39.9 mA in release 2.0, and every
 tap's current is in the Leros-IME Integration Notes, section 4.
+
+The figures of rows V3, V4, V6 and V7 on the metal-only ECO trial (on a copy
+of run 49; record Metal-only ECO Trial on Run 49) are these. V3: the moved
+register's spare flop is clocked through the spare gate 0.209 ns after the
+old flop at the slow corner (0.059 ns at the fast), its scan input keeps
+0.142 ns of hold, and sign-off passes with [frozen] and no cell added,
+removed or moved. V4: the dead-cell check passes on the trial with its fix
+list (4 used spares, 1 retired cell) and fails without it. V6: the flip of
+bit 0 alone changes Metal1, Via1, Metal2, Via2 and Metal3, because run 49
+had joined six zero bits on bit 0's tie-low and placed its tie-high 1.0 mm
+away. V7: sign-off's antenna check finds no violation on the 18 rerouted
+nets, and no spare diode was needed.
