@@ -418,7 +418,12 @@ $(METAL_ECO)/0_base.odb:
 	cp $(METAL_ECO_BASE) $@.part && mv $@.part $@
 	echo "$(METAL_ECO_BASE)" > $(METAL_ECO)/base.txt
 
+# The folder's copy must be of the base that the command line names
+metal_eco_base_check = test "$$(cat $(METAL_ECO)/base.txt)" = "$(METAL_ECO_BASE)" || \
+	{ echo "metal ECO: $(METAL_ECO) holds the base $$(cat $(METAL_ECO)/base.txt), not $(METAL_ECO_BASE)"; exit 1; }
+
 $(METAL_ECO)/change.tcl: $(METAL_ECO_CHANGE) $(METAL_ECO)/0_base.odb scripts/metal_eco.py
+	@$(metal_eco_base_check)
 	$(CHECK_PYTHON) scripts/metal_eco.py --change $(METAL_ECO_CHANGE) --def $(METAL_ECO)/0_base.def \
 	    $(CHECK_LEF_ARGS) --tcl $@ --moved $(METAL_ECO)/moved.txt 2>&1 | tee $(METAL_ECO_LOGS)/1_change.log
 
@@ -483,6 +488,7 @@ $(METAL_ECO)/reports/gds_layers.txt: $(METAL_ECO_GDS) $(METAL_ECO)/0_base.gds sc
 	    --names $(call setting,platform)/sg13g2.lyp --threads 4 --out $@ 2>&1 | tee $(METAL_ECO_LOGS)/6_gds_layers.log
 
 metal-eco: $(METAL_ECO)/reports/gds_layers.txt $(METAL_ECO)/reports/timing.txt $(METAL_ECO)/synth.v
+	@$(metal_eco_base_check)
 	@cat $(METAL_ECO)/metal_eco_cells.txt
 
 metal-eco-clean:

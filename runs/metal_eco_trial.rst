@@ -63,7 +63,9 @@ the result to the base: every component, pin, supply wire, via definition
 and other net is unchanged, and the changed nets use Metal1 to Metal5 alone.
 No cell is added, removed or moved, and no fill or diode is placed. The
 stage took 6 min at four threads. Each detailed route of the changed nets
-took about one minute, and the trial needed four, for the reason below.
+took about one minute, and the trial needed four, for the reason below. Run
+again from its change file after the sign-off, the stage wrote the same
+final DEF (same sha256 as the one that sign-off judged).
 
 The router could not reach the A2 pin of ``_37780_``, a load of the moved
 register's Q net, without a Metal2 spacing marker against ``_08460_``, the
