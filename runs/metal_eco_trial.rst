@@ -12,11 +12,11 @@ Metal-only ECO Trial on Run 49
 
 The trial makes layout revision 5 on a copy of run 49, the routed layout of
 release 2.2, in metal alone (Leros-IME Specification, section 18.5). It is
-not released. The RTL patch ``eco/revision_5.patch``
-sets ``LAYOUT_REVISION`` to 5 and every bench run to ``+layout_revision=5``,
-and ``make eco-source`` applies it to the copy in ``build/eco/src``. The
-layout change ``eco/revision_5.metal`` keeps the function apart from the
-revision, in three parts, which are given in the table below.
+not released. The RTL patch ``eco/revision_5.patch`` sets
+``LAYOUT_REVISION`` to 5 and every bench run to ``+layout_revision=5``, and
+``make eco-source`` applies it to the copy in ``build/eco/src``. The layout
+change ``eco/revision_5.metal`` keeps the function apart from the revision,
+in three parts, which are given in the table below.
 
 =========================  ==================================================================
 Part                       Cells
@@ -39,8 +39,9 @@ leaf of the same buffer tree, 25 um away with six pins. A first layout with
 the spare gate on ``net20027`` failed sign-off's electrical check::
 
     fail fanout/shift/slow_1p08V_125C: 1 pins over; worst rebuffer20026/X 9 (at most 8)
- The retired flop keeps its place with every input on the tie-low
-net of cluster 9, 6 and its Q open. The stage lists the cells as follows::
+
+The retired flop keeps its place with every input on the tie-low net of
+cluster 9, 6 and its Q open. The stage lists the cells as follows::
 
     used spare_6_2_inv0
     used spare_6_2_inv1
@@ -51,9 +52,9 @@ net of cluster 9, 6 and its Q open. The stage lists the cells as follows::
 2 Stage
 =======
 
-``make metal-eco``, with ``METAL_ECO_BASE`` set to run 49's ``6_final.odb``,
-copies the base's database and DEF into ``build/metal_eco`` and resolves the change file
-against the DEF. The resolver stops on a cell or pin that the base lacks, a
+``make metal-eco``, with ``METAL_ECO_BASE`` set to run 49's
+``6_final.odb``, copies the base's database and DEF into ``build/metal_eco``
+and resolves the change file against the DEF. The resolver stops on a cell or pin that the base lacks, a
 pin changed twice, a retired spare, a net left with two drivers or none, and
 a used spare with an open output. The router then works on the base's
 database with every other routed net held as special wires, so that it can
@@ -152,8 +153,9 @@ of wire, and sign-off counts 17 of them as routed again.
 The changed nets were timed by the stage on both layouts, each read from its
 DEF with the kit's extraction, in every mode. Their worst setup slack at the
 slow corner and hold slack at the fast corner through each net in func are
-given in the table below, base first. The scan and enable nets carry no
-functional path and are timed in shift. The tie and clock nets carry none.
+given in the table below in ns, base first. The scan enable nets carry no
+path in func, so their figures are those of shift. The tie and clock nets
+carry no path in any mode.
 
 ========================  ===============  ===============  ===============  ===============
 Net                       Setup, base      Setup, trial     Hold, base       Hold, trial
