@@ -66,7 +66,7 @@ foreach entry $metal_eco_pins {
     }
 }
 
-# The change file names every net that it changes
+# The nets changed here must be exactly those that the resolver named
 set expected [lsort $metal_eco_nets]
 if {[lsort [dict keys $touched]] ne $expected} {
     error "metal_eco: the change touched [lsort [dict keys $touched]], not the nets $expected that were resolved"
@@ -122,6 +122,7 @@ puts "metal_eco: [llength $held] nets held as special wires"
 lassign $signal_layers bottom top
 set reports $build/reports
 file mkdir $reports
+
 # The router can leave a marker against a held wire, which it may not move.
 # The changed nets are then routed again with another seed. Where every seed
 # leaves the marker, the held nets that it names make way: they become
@@ -220,8 +221,8 @@ proc free_diode {net} {
         if {![regexp {^spare_[0-9]+_[0-9]+_diode[0-9]+$} [$inst getName]]} {
             continue
         }
-        set pin [lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {[$iterm isInputSignal]}] 1]]
-        if {$pin eq "" || [$pin getNet] ne "NULL"} {
+        set pin [$inst findITerm A]
+        if {[$pin getNet] ne "NULL"} {
             continue
         }
         lassign [$inst getLocation] x y
@@ -248,11 +249,12 @@ for {set round 1} {$round <= 2} {incr round} {
         if {$pin eq "NULL"} {
             error "metal_eco: no free spare diode for [$net getName]"
         }
-        $pin connect $net
-        lappend diodes [[$pin getInst] getName]
-        puts "metal_eco: antenna on [$net getName], spare diode [[$pin getInst] getName]"
-        odb::dbWire_destroy [$net getWire]
+        set diode [$pin getInst]
+        with_touch $diode { with_touch $net { $pin connect $net } }
+        lappend diodes [$diode getName]
+        puts "metal_eco: antenna on [$net getName], spare diode [$diode getName]"
     }
+    unroute_changed
     global_route -end_incremental
     route_again
 }
