@@ -255,8 +255,7 @@ driver. No antenna violation arose, so the trial took no spare diode. The
 diode repair was tried once in a scratch copy of the stage that took bit 0's
 new net as failing: the net took the nearest free diode
 (``spare_6_9_diode1``), was routed again with it, and the list named the
-diode as used. The first such try stopped on the diode's keep mark, which
-the stage now lifts for the connection. The whole sign-off run was made in a working copy without the lock
+diode as used. The whole sign-off run was made in a working copy without the lock
 folder beside it, so its lock check had nothing to compare. The same commit,
 exported beside the lock, passed the lock check alone. The stage's timing is
 its own extraction, and sign-off judges the layout.
