@@ -1482,8 +1482,11 @@ Each bit of PARAMS[23:16] is driven by a revision cell of its own, a
 (``u_axil_regs/g_revision[N].u_revision``). The bit's net is on the cell that
 gives the layout revision and the other output is left open. Both cells are
 kept through synthesis and layout. The register file reads the bits through
-its read multiplexer as before. A flip moves the bit's net from one cell to
-the other, so it changes the wiring beside the pair only.
+its read multiplexer as before. The open cell has no net, so the placer
+would put it anywhere. The detailed placement stage therefore puts each pair
+on a free site where the placer left the cell in use, with the open cell
+abutting it, and fixes both. A flip moves the bit's net from one cell to the
+other, so it changes the wiring beside the pair only.
 
 18.5 Metal-only ECO
 -------------------

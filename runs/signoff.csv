@@ -1,19 +1,19 @@
 name,figure,value
 leros_ime,bench_correction_latency,14
 leros_ime,bench_cycles_per_mb,979
-leros_ime,cell_area_um2,1.06294e+06
+leros_ime,cell_area_um2,1.04124e+06
 leros_ime,core_area_um2,4.14525e+06
 leros_ime,die_area_um2,4.31524e+06
 leros_ime,excepted_endpoints,806
 leros_ime,exceptions,12
-leros_ime,hold_slack_ns,0.109628
+leros_ime,hold_slack_ns,0.109756
 leros_ime,max_delays_ns,6.667
 leros_ime,period_ns,6.667
-leros_ime,power_mw,106.756
-leros_ime,setup_slack_ns,0.193979
+leros_ime,power_mw,107.851
+leros_ime,setup_slack_ns,0.121953
 leros_ime,synth_cells,38420
 leros_ime,timed_endpoints,69402
-leros_ime,wire_length_um,3.98078e+06
+leros_ime,wire_length_um,3.92022e+06
 leros_ime_eco,bench_correction_latency,14
 leros_ime_eco,bench_cycles_per_mb,979
 leros_ime_eco,cell_area_um2,1.06728e+06
