@@ -2,8 +2,7 @@
 # revision_5.metal  Trial metal change to layout revision 5
 # ------------------------------------------------------------------------------
 
-# Revision bit 0 to its tie-high. The base's layout joined the zero bits of
-# the revision on bit 0's tie-low, so only bit 0's read gate leaves that net.
+# Revision bit 0 to its tie-high, beside its tie-low
 connect _33592_ A2  pin u_axil_regs/g_revision[0].u_revision/u_high L_HI
 
 # Spare inverter pair in front of _40148_/A
@@ -14,12 +13,11 @@ connect spare_6_2_inv1 Y  new eco_trial_restored
 connect _40148_        A  new eco_trial_restored
 
 # Register vector_q[9] of tracker rank 0 of partition 3 on the spare flop,
-# behind the spare clock gate with the rank's enable. The rank gate's scan
-# enable net already drives eight pins, the fanout limit, so the spare gate
-# takes scan_en from net8372, a leaf of the same buffer tree 25 um away with
-# six.
+# behind the spare clock gate with the rank's enable. The spare gate takes
+# scan_en from net25650, a leaf of the scan enable tree 34 um away with four
+# loads.
 connect spare_9_6_gate0 GATE     pin u_tracker/g_partition[3].g_rank[0].u_rank_clock_gate/u_cell GATE
-connect spare_9_6_gate0 SCE      net net8372
+connect spare_9_6_gate0 SCE      net net25650
 connect spare_9_6_gate0 GCLK     new eco_trial_gated_clock
 connect spare_9_6_dff0  CLK      new eco_trial_gated_clock
 connect spare_9_6_dff0  D        pin u_tracker/g_partition[3].g_rank[0].vector_q[9]$_DFF_P_ D
