@@ -160,41 +160,46 @@ buffers and fill come later still. The timer gives the macros' outputs no
 switching on the kit's typical model (0.18 mW at sign-off), which leaves the
 macro group 0.4% low.
 
-5 Release 2.2 (run 49)
-======================
+5 Release 2.2 (runs 49 and 50)
+==============================
 
-Run 49 is the layout of release 2.2, with the spare clusters and revision
-cells. Its estimate was first made before run 49 had a sign-off, on run 48's
+Run 49 was the first layout of release 2.2, with the spare clusters and
+revision cells, and run 50 is the released one (record Full Pass of Release
+2.2). Run 49's estimate was first made before it had a sign-off, on run 48's
 activity moved onto run 49's netlist (``POWER_NETLIST`` set to run 48's
 synthesized netlist). Synthesis built part of the logic differently, so only
 9,078 of 29,376 numbered cells were paired, and the timer carried activity
 through the rest far above the workload's: the combinational group read 29.7
-mW against 17.6 mW. That figure is withdrawn. Once run 49 was signed off,
-``make power-estimate FLOW=build/flow49 POWER_SIGNOFF=build/signoff/r49``
-ran on the placed and clock tree databases with run 49's own activity, which
-names every pin of registers, clock gates and macros. Sign-off's groups are
-compared in the table below.
+mW against 17.6 mW. That figure is withdrawn.
+
+Once runs 49 and 50 were signed off, the estimate ran on their placed and
+clock tree databases with each run's own activity, which names every pin of
+registers, clock gates and macros, for example
+``make power-estimate FLOW=build/flow50 POWER_SIGNOFF=build/signoff/r50``.
+It was therefore made after sign-off, on databases from before detailed
+routing. Run 50's groups are compared with its sign-off in the table below.
 
 =============  ===========  ===========  ===========  =========================
 Group          Placed (mW)  Tree (mW)    Sign-off     Placed / tree difference
 =============  ===========  ===========  ===========  =========================
-sequential     33.97        34.32        34.32        -1.0% / -0.0%
+sequential     34.00        34.37        34.49        -1.4% / -0.3%
 macro          41.71        41.71        41.88        -0.4% / -0.4%
-clock          2.05         8.93         12.45        -83.5% / -28.2%
-combinational  17.10        17.21        18.11        -5.6% / -5.0%
-total          94.83        102.16       106.76       -11.2% / -4.3%
+clock          2.05         10.06        13.64        -85.0% / -26.2%
+combinational  17.14        17.08        17.84        -3.9% / -4.2%
+total          94.90        103.22       107.85       -12.0% / -4.3%
 =============  ===========  ===========  ===========  =========================
 
 By unit, every unit of the function is within 14% of sign-off as placed
-(the window read is lowest, at -13.7%) and within 5% after the tree. The
-lines over 20% are those of section 4, with the same causes: the tree cells
-and hold cells that do not yet exist as placed (the tree's cells read 8.54
-against 12.06 mW after the tree, for the wire pricing given there), the
-three engine gates that drive their whole gated net before the tree (0.69,
-0.46 and 0.33 mW against 0.01 mW), ``u_clock_reset`` (0.08 against 0.05 mW)
-for the same reason, and the port buffers and fill. The spare cells read
-0.83 mW as placed against 0.82 mW at sign-off, all from their clock pins on
-``clk``: 0.79 mW in the 124 flip-flops and 0.04 mW in the 16 gates.
+(the window read is lowest, at -14.0%) and within 5% after the tree. Run 49
+gave the same picture (94.8 and 102.2 mW against 106.8 mW). The lines over
+20% are those of section 4, with the same causes: the tree cells and hold
+cells that do not yet exist as placed (the tree's cells read 9.66 against
+13.24 mW after the tree, for the wire pricing given there), the three engine
+gates that drive their whole gated net before the tree (0.69, 0.46 and 0.33
+mW against 0.01 mW), ``u_clock_reset`` (0.08 against 0.05 mW) for the same
+reason, and the port buffers and fill. The spare cells read 0.83 mW as
+placed against 0.82 mW at sign-off, all from their clock pins on ``clk``:
+0.79 mW in the 124 flip-flops and 0.04 mW in the 16 gates.
 
 6 Not run
 =========
