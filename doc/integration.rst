@@ -67,7 +67,7 @@ Release      Die (um)                Core (um)               Die area (um2)
 
 Every port keeps its edge, layer and order. Release 2.2 has release 2.1's
 die, core, pins, pin places, trunks and taps exactly (the pin sections of the
-final DEFs of runs 48 and 49 are equal), so it drops into the chip's slot of
+final DEFs of runs 48 and 50 are equal), so it drops into the chip's slot of
 release 2.1. The places of the signal pins are given in the table below,
 written by ``scripts/pin_table.py`` from the final DEF of run 48. A place is the pin's centre along its edge from
 the die origin.
@@ -180,7 +180,7 @@ north edge to y = 1,620.40 um. The chip's TopMetal2 feed must move with them.
 
 Release 2.1 draws 105.6 mW on the peak workload in sign-off's power run,
 against 146.8 mW in release 2.0, so every tap carries less current. Release
-2.2 draws 106.8 mW, the spare cells' clock pins included, on the same trunks
+2.2 draws 107.9 mW, the spare cells' clock pins included, on the same trunks
 and taps. Each trunk and the TopVia1 array under each tap stay sized for 40
 mA at 60% of the DC limit.
 
@@ -190,37 +190,37 @@ with the ports of each SRAM supply pin joined only through the block's grid
 and with them joined inside the macro, because the SRAM views do not give the
 resistance between them. The third figure is the supply EM check on the
 current file of sign-off's IR run. The feed at each tap must carry the
-largest of the three. All figures are from run 49, the layout of release
+largest of the three. All figures are from run 50, the layout of release
 2.2, beside the feed of the same tap in release 2.1 (run 48).
 
 =====  =====  ==========  ===========  ============  ===========  =========  ===========
 Rail   Edge   x (um)      Ports apart  Ports joined  IR run       Feed       Feed, 2.1
                           (mA)         (mA)          (mA)         (mA)       (mA)
 =====  =====  ==========  ===========  ============  ===========  =========  ===========
-VDD    south      471.49        22.59         23.41        23.12       23.4         23.1
-VDD    south    1,329.57        25.81         30.26        28.83       30.3         29.8
-VDD    south    2,187.65        17.05         15.75        16.39       17.1         16.8
-VDD    north      471.49        15.62         13.54        13.98       15.6         15.5
-VDD    north    1,329.57        16.23         15.37        15.48       16.2         16.2
-VDD    north    2,187.65        13.91         12.88        13.43       13.9         13.8
-VSS    south      461.49        22.57         23.87        22.61       23.9         23.6
-VSS    south    1,319.57        26.41         31.99        29.00       32.0         31.5
-VSS    south    2,177.65        16.51         14.93        16.47       16.5         16.2
-VSS    north      461.49        15.52         12.92        14.07       15.5         15.4
-VSS    north    1,319.57        16.31         14.86        15.41       16.3         16.2
-VSS    north    2,177.65        13.89         12.63        13.60       13.9         13.8
+VDD    south      471.49        22.70         23.53        23.25       23.5         23.1
+VDD    south    1,329.57        26.09         30.57        29.09       30.6         29.8
+VDD    south    2,187.65        17.31         16.00        16.65       17.3         16.8
+VDD    north      471.49        15.71         13.63        14.07       15.7         15.5
+VDD    north    1,329.57        16.40         15.53        15.65       16.4         16.2
+VDD    north    2,187.65        14.13         13.09        13.62       14.1         13.8
+VSS    south      461.49        22.68         23.99        22.75       24.0         23.6
+VSS    south    1,319.57        26.69         32.33        29.31       32.3         31.5
+VSS    south    2,177.65        16.77         15.17        16.72       16.8         16.2
+VSS    north      461.49        15.61         13.00        14.18       15.6         15.4
+VSS    north    1,319.57        16.49         15.02        15.59       16.5         16.2
+VSS    north    2,177.65        14.11         12.83        13.79       14.1         13.8
 =====  =====  ==========  ===========  ============  ===========  =========  ===========
 
-The largest current at a tap is 32.0 mA, at the south end of the middle VSS
+The largest current at a tap is 32.3 mA, at the south end of the middle VSS
 trunk, against 31.5 mA in release 2.1 and 39.9 mA in release 2.0. All six
 taps of a rail together carry 111.2 mA at 1.25 times the peak power, against
 110.0 mA in release 2.1. Note that the taps share the current through the
 block's own grid, so a feed that is weaker at one tap moves current onto the
 others.
 
-The static IR drop within the block, measured from these taps, is 0.76% on
+The static IR drop within the block, measured from these taps, is 0.74% on
 VDD and 0.72% on VSS in sign-off's IR run at the peak workload's power (run
-49). The rail EM check's own solve gives up to 0.87% and 0.81%. Scaled to
+50). The rail EM check's own solve gives up to 0.87% and 0.80%. Scaled to
 1.25 times the peak power the larger is 1.09%, against the specification's
 2%. The drop in the chip's own distribution to the taps adds to it and must
 be budgeted by the chip.
@@ -231,16 +231,16 @@ be budgeted by the chip.
 The block carries no Activ or metal fill, and its timing was signed off
 without fill. The kit's density rules therefore fail on the block alone (run
 record Trunk Rule after the ECO, section 5), and the chip must fill it. At
-sign-off of release 2.2 the worst setup slack is +0.194 ns in the functional
+sign-off of release 2.2 the worst setup slack is +0.122 ns in the functional
 and MBIST modes at the slow corner and the worst hold slack +0.110 ns at the
-fast corner (run 49). The setup slack is what the chip's fill may take from
+fast corner (run 50). The setup slack is what the chip's fill may take from
 the block's paths.
 
 6 Test
 ======
 
 Full scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, of 539 to
-548 flops in release 2.2 (run 49). The spare flops are on no chain. Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
+548 flops in release 2.2 (run 50). The spare flops are on no chain. Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
 25 MHz. In test mode the register-file clock is replaced by ``clk`` and the
 reset synchronizers are bypassed. The TAP's own flops are not on the chains.
 A shift replaces the contents of every register on the chains, the register
@@ -373,3 +373,44 @@ must be read only at its own corner. Each exception keeps the comment with
 its reason. The names are flat, for the hand-off netlist only. Read at their
 corners, the files give sign-off's port slack of every port group within
 0.002 ps in all three modes (run record Hand-off Views, One Corner a Time).
+
+8 Spare cells and metal-only fixes
+==================================
+
+From release 2.2 on the block carries 62 clusters of spare cells, so that a
+fix found after the chip's tape-out can be made in metal alone (Leros-IME
+Specification, sections 18.3 to 18.5). Each cluster holds two each of
+``nand2``, ``nor2`` and ``inv``, one each of ``and2``, ``or2``, ``xor2``,
+``mux2``, ``a21oi``, ``o21ai``, ``nand3`` and ``buf_4``, two scan flops with
+reset, two antenna diodes and a tie-high cell, with a tie-low cell that holds
+every spare input, and every fourth cluster a clock gate. The clusters stand
+on the grid given in the table below, about their centres, and are fixed
+there. A cell's name, ``spare_<column>_<row>_<cell><n>``, gives its column
+and row, and ``make check-spares`` lists every cluster's centre.
+
+=================  ========  ==========================================  ==================================================
+Region             Columns   Column centres x (um)                       Row centres y (um)
+=================  ========  ==========================================  ==================================================
+macro channels     0 to 4    182, 470, 754, 1,041, 1,330                 222, 661, 1,100, 1,538 (rows 1, 4, 7, 10)
+east region        5 to 10   1,613, 1,796, 1,976, 2,159, 2,339, 2,523    120, 351, 581, 808, 1,039, 1,270, 1,500 (rows 0,
+                                                                         2, 3, 5, 6, 8, 9)
+=================  ========  ==========================================  ==================================================
+
+Every register lies within 155 um of a spare flop and within 164 um of a
+cluster centre (run 50). The spare flops and gates have their clock pins on
+``clk``, balanced by the tree like any other sink, and their flops are held
+in reset, so the unused spares draw 0.82 mW, and 0.44 mW more in the tree
+buffers that feed them alone.
+
+A metal-only fix is written as a change file of the statements of section
+18.5 of the specification, naming the spares to use and the cells to retire,
+and laid out by ``make metal-eco`` on the released routed database. The
+stage holds every cell, fill cell and unchanged wire and routes only the
+changed nets, on Metal1 to Metal5. A fix therefore changes the masks of
+Metal1 to Metal5 and Via1 to Via4 at most, and leaves the base layers,
+TopVia1, TopMetal1, the pins and the grid as they are. The trial of record
+Metal ECO Trial changed exactly those nine masks. A change of the layout
+revision alone moves one read gate's input from the tie-low to the tie-high
+of its pair, which abut, and changes only the masks that the record names
+for it. The fix brings its own sign-off configuration with a ``[frozen]``
+table against the released database.

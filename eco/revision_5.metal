@@ -2,9 +2,9 @@
 # revision_5.metal  Trial metal change to layout revision 5
 # ------------------------------------------------------------------------------
 
-# Revision bit 0 to its tie-high, beside its tie-low, which is left open
+# Revision bit 0 to its tie-high, beside its tie-low, which keeps its net
+# with no load, as the open tie of every pair does in the base
 connect _33592_ A2  pin u_axil_regs/g_revision[0].u_revision/u_high L_HI
-connect u_axil_regs/g_revision[0].u_revision/u_low L_LO  open
 
 # Spare inverter pair in front of _40148_/A
 connect spare_6_2_inv0 A  pin _40148_ A

@@ -96,8 +96,12 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       fixes (stopped)
 48    sign-off, port registers'   +0.156     0          +0.098     5         0      1,031,000     Full Passes of Release 2.1,
       tree buffers (release 2.1)                                                                   Release 2.1
-49    sign-off, spare cells and   +0.194     0          +0.110     1         0      1,062,900     Full Pass of Release 2.2
+49    sign-off, spare cells and   +0.194     0          +0.110     1         0      1,062,900     Full Passes of Release 2.2
       revision cells
+50    sign-off, revision pairs    +0.122     0          +0.110     3         0      1,041,200     Full Passes of Release 2.2,
+      fixed (release 2.2)                                                                          Release 2.2
+51    metal ECO trial on run 50   TRIAL_SETUP  0        TRIAL_HOLD  --        0      TRIAL_AREA     Metal ECO Trial
+      (not released)
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 
 Run 11 was built twice (in build/pdn and build/flow) with identical DEFs.
@@ -183,6 +187,9 @@ that of the first global route, and the area is sign-off's cell area to five
 digits. Run 48 was signed off with ``--record``; the release build of commit
 8cfc4c2 from a clean clone gave the same final DEF (record Release 2.1).
 
-Run 49 was built in the working copy from an empty layout folder at four
-threads. Its overflow is that of the first global route, and its area is
-sign-off's cell area to five digits, spare cells included.
+Runs 49 and 50 were built in the working copy from an empty layout folder
+each at four threads. Their overflow is that of the first global route, and
+their area is sign-off's cell area to five digits, spare cells included. Run
+50 was signed off with ``--record``. Run 51 is the metal-only ECO trial on a
+copy of run 50's routed database, signed off in its own output folder; it
+has no global route of its own and keeps run 50's cells.

@@ -4,39 +4,43 @@
 .. ============================================================================
 
 ==================================
-Metal-only ECO Trial on Run 49
+Metal-only ECO Trial
 ==================================
 
 1 Change
 ========
 
-The trial makes layout revision 5 on a copy of run 49, the routed layout of
+The trial makes layout revision 5 on a copy of run 50, the routed layout of
 release 2.2, in metal alone (Leros-IME Specification, section 18.5). It is
-not released. The RTL patch ``eco/revision_5.patch`` sets
-``LAYOUT_REVISION`` to 5 and every bench run to ``+layout_revision=5``, and
-``make eco-source`` applies it to the copy in ``build/eco/src``. The layout
-change ``eco/revision_5.metal`` keeps the function apart from the revision,
-in three parts, which are given in the table below.
+run 51 of the Run Table and is not released. It was first made on run 49,
+whose revision cells had been merged by repair (section 7), and then again
+on run 50, which this record gives. The RTL patch ``eco/revision_5.patch``
+sets ``LAYOUT_REVISION`` to 5 and every bench run to
+``+layout_revision=5``, and ``make eco-source`` applies it to the copy in
+``build/eco/src``. The layout change ``eco/revision_5.metal`` keeps the
+function apart from the revision, in three parts, which are given in the
+table below.
 
 =========================  ==================================================================
 Part                       Cells
 =========================  ==================================================================
-revision bit 0 to 1        read gate ``_33592_`` (A2) from the shared tie-low net
-                           ``_04263_`` to ``u_axil_regs/g_revision[0].u_revision/u_high``
-inverter pair              ``_40146_/Y`` to ``_40148_/A`` through ``spare_6_2_inv0`` and
-                           ``spare_6_2_inv1``, 4.7 ns of setup slack to spare
+revision bit 0 to 1        read gate ``_33592_`` (A2) from bit 0's tie-low net ``_04263_``
+                           to the abutting ``u_axil_regs/g_revision[0].u_revision/u_high``,
+                           the tie-low's output left open
+inverter pair              ``_10826_`` to ``_40148_/A`` through ``spare_6_2_inv0`` and
+                           ``spare_6_2_inv1``, 4.8 ns of setup slack to spare
 moved register             ``u_tracker/g_partition[3].g_rank[0].vector_q[9]`` onto
                            ``spare_9_6_dff0``, clocked by ``spare_9_6_gate0`` with the
-                           rank's enable (``net21459``) and ``scan_en`` from
-                           ``net8372``; the old flop retired
+                           rank's enable (``_02258_``) and ``scan_en`` from ``net25650``;
+                           the old flop retired
 =========================  ==================================================================
 
 The spare flop takes the old flop's D, RESET_B, SCD and SCE and drives its
-two Q loads, one of them the next flop of its scan chain, so the chain keeps
-its order. The rank gate's own scan enable net (``net20027``) drives eight
-pins, the fanout limit, so the spare gate takes ``scan_en`` from the next
-leaf of the same buffer tree, 25 um away with six pins. A first layout with
-the spare gate on ``net20027`` failed sign-off's electrical check::
+Q loads, one of them the next flop of its scan chain, so the chain keeps
+its order. The spare gate takes ``scan_en`` from ``net25650``, a leaf of the
+scan enable tree 34 um away with four loads. On run 49 a first layout with
+the spare gate on the rank gate's own scan enable net, which already drove
+eight pins, failed sign-off's electrical check::
 
     fail fanout/shift/slow_1p08V_125C: 1 pins over; worst rebuffer20026/X 9 (at most 8)
 
@@ -52,8 +56,8 @@ cluster 9, 6 and its Q open. The stage lists the cells as follows::
 2 Stage
 =======
 
-``make metal-eco``, with ``METAL_ECO_BASE`` set to run 49's
-``6_final.odb``, copies the base's database and DEF into ``build/metal_eco``
+``make metal-eco``, with ``METAL_ECO_BASE`` set to run 50's
+``6_final.odb`` (``make metal-eco FLOW=build/flow50``), copies the base's database and DEF into ``build/metal_eco``
 and resolves the change file against the DEF. The resolver stops on a cell or pin that the base lacks, a
 pin changed twice, a retired spare, a net left with two drivers or none, and
 a used spare with an open output. The router then works on the base's
@@ -62,19 +66,20 @@ neither move nor re-via them, and lays out the 17 nets that the change
 touches. Only those nets are spliced into the base's DEF, and a check holds
 the result to the base: every component, pin, supply wire, via definition
 and other net is unchanged, and the changed nets use Metal1 to Metal5 alone.
-No cell is added, removed or moved, and no fill or diode is placed. The
-stage took 6 min at four threads. Each detailed route of the changed nets
-took about one minute, and the trial needed four, for the reason below. Run
-again from its change file after the sign-off, the stage wrote the same
-final DEF (same sha256 as the one that sign-off judged).
+No cell is added, removed or moved, and no fill or diode is placed. On
+run 50 the stage took 2 min 51 s at four threads, and the first seed of the
+detailed route left no marker, so no held net had to make way and 17 nets
+were routed. The antenna check of the stage judges the changed nets alone,
+because the layout tool's own check reads one held clock net of run 50's
+base (``clknet_0__00961_``) at a cumulative ratio of 200.12 against 200,
+which sign-off passes; it found no violation on them, so no spare diode was
+taken.
 
-The router could not reach the A2 pin of ``_37780_``, a load of the moved
-register's Q net, without a Metal2 spacing marker against ``_08460_``, the
-held output net of that gate, at any of three seeds, in both layouts of the
-trial. The stage then released ``_08460_``, which was routed again with the
-changed nets (2.3 um). It is the only held net that made way, and it is
-listed with them, so 18 nets were routed in all. The antenna check found no
-violation on them, so no spare diode was taken.
+On run 49 the router could not reach the A2 pin of ``_37780_``, a load of
+the moved register's Q net, without a Metal2 spacing marker against
+``_08460_``, the held output net of that gate, at any of three seeds. The
+stage then released ``_08460_``, which was routed again with the changed
+nets. It is the only held net that made way in either trial.
 
 Sign-off's equivalence check pairs registers by name, and the retired flop
 keeps the name of the register that the spare flop holds. Its first run
@@ -97,22 +102,24 @@ are identical.
 ==========  ========================  ===========
 Layer       Polygons of the XOR       Area (um2)
 ==========  ========================  ===========
-Metal1      49                        149.0
-Via1        403                       3.1
-Metal2      1,015                     126.7
-Via2        379                       4.8
-Metal3      402                       133.1
-Via3        31                        1.1
-Metal4      93                        93.1
-Via4        12                        0.4
-Metal5      27                        133.2
+Metal1      79                        2.9
+Via1        295                       2.5
+Metal2      649                       55.4
+Via2        113                       2.8
+Metal3      210                       64.7
+Via3        30                        1.1
+Metal4      88                        141.4
+Via4        11                        0.4
+Metal5      12                        5.8
 ==========  ========================  ===========
 
 The revision flip alone was laid out by the same stage into a scratch folder
-(review row V6). It changes five masks: Metal1, Via1, Metal2, Via2 and
-Metal3. The read gate sits 1.0 mm from the tie-high of bit 0, so the flip
-draws 1,047 um of wire, 985 um of it on Metal1, and the shared tie-low net
-loses a load and is routed again (38 um).
+from ``tests/cases/metal_eco/revision_flip.metal`` (review row V6). It
+changes seven masks: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4.
+The pair abuts, but the read gate stands 38 um south of it, and the router
+took the new net up to Metal4 for 21.8 of its 39.6 um. The tie-low's net
+loses its only load and its wire. On run 49, whose pairs stood apart, the
+same flip drew 1,047 um of wire and changed five masks.
 
 4 Rerouted nets
 ===============
@@ -123,29 +130,28 @@ length, which the splice check reads from the final DEF.
 ==============================================  =========  =====
 Net                                             Wire (um)  Vias
 ==============================================  =========  =====
-``_30363_`` (tie-high of revision bit 0)        1,040.5    4
-``clknet_leaf_182_clk`` (leaf of the spares)    387.1      24
-``net21459`` (rank enable)                      337.0      10
-``net8372`` (scan enable of the spare gate)     156.7      20
-``clknet_leaf_1__00969_`` (old flop's leaf)     130.0      8
-``net2048`` (reset)                             114.8      15
-``net16082`` (scan enable)                      108.9      18
-``net19919`` (D)                                108.6      20
-``spare_9_6_tie``                               79.9       62
-``spare_6_2_tie``                               70.8       71
-``vector_q[9]`` (Q)                             41.5       7
-``_04263_`` (shared tie-low)                    38.3       14
-``net33070`` (SCD)                              9.0        4
-``eco_trial_restored``                          8.9        2
-``_10826_``                                     6.6        2
-``eco_trial_gated_clock``                       6.2        4
-``_08460_`` (made way)                          2.3        2
+``clknet_leaf_186_clk`` (leaf of the spares)    401.0      35
+``_02258_`` (rank enable)                       309.1      9
+``clknet_leaf_1__00969_`` (old flop's leaf)     137.7      13
+``net2048``                                     98.0       17
+``net20553`` (D)                                94.4       19
+``net25650`` (scan enable of the spare gate)    90.4       17
+``spare_6_2_tie``                               89.1       48
+``spare_9_6_tie``                               86.6       53
+``vector_q[9]`` (Q)                             42.7       8
+``_30363_`` (tie-high of revision bit 0)        39.6       6
+``net16212``                                    23.7       4
+``net35406`` (SCD)                              10.9       4
+``eco_trial_restored``                          9.8        4
+``eco_trial_gated_clock``                       6.0        4
+``_10826_``                                     3.2        2
 ``eco_trial_inverted``                          1.0        0
+``_04263_`` (tie-low of revision bit 0)         0.0        0
 ==============================================  =========  =====
 
-The functional gate of the rank stands 270 um south of the spare gate, so
-its enable net reaches the spare gate on Metal4. The 18 nets hold 2,648 um
-of wire, and sign-off counts 17 of them as routed again.
+The functional gate of the rank stands about 240 um south of the spare gate,
+so its enable net reaches the spare gate on Metal4. The 17 nets hold 1,443
+um of wire.
 
 5 Timing
 ========
@@ -160,14 +166,13 @@ carry no path in any mode.
 ========================  ===============  ===============  ===============  ===============
 Net                       Setup, base      Setup, trial     Hold, base       Hold, trial
 ========================  ===============  ===============  ===============  ===============
-``_10826_`` and pair      4.745            4.693            0.343            0.371
-``net21459`` (enable)     0.782            0.631            0.838            0.622
-``net19919`` (D)          3.400            3.397            0.669            0.613
-``net33070`` (SCD)        5.304            5.514            0.203            0.142
-``vector_q[9]`` (Q)       5.352            5.141            0.183            0.245
-``_08460_``               1.491            1.492            0.185            0.247
-``net16082``, shift       26.695           26.695           0.801            0.748
-``net8372``, shift        26.672           26.643           0.763            0.752
+``_10826_`` and pair      4.826            4.758            0.333            0.364
+``_02258_`` (enable)      1.056            0.557            0.713            0.567
+``net20553`` (D)          3.519            3.514            0.720            0.668
+``net35406`` (SCD)        5.368            5.458            0.186            0.137
+``vector_q[9]`` (Q)       5.318            5.212            0.176            0.221
+``net16212``, shift       27.118           27.208           0.658            0.608
+``net25650``, shift       26.939           26.892           0.718            0.668
 ========================  ===============  ===============  ===============  ===============
 
 The moved register's clock arrives later than the old one's, because the
@@ -178,15 +183,13 @@ table below.
 ==========  ===================  =====================  ==========
 Corner      Old flop (ns)        Spare flop (ns)        Difference
 ==========  ===================  =====================  ==========
-slow        2.199                2.408                  +0.209
-fast        0.973                1.032                  +0.059
+slow        2.194                2.315                  +0.121
+fast        0.955                1.010                  +0.055
 ==========  ===================  =====================  ==========
 
-At the slow corner the old flop's clock passes the functional gate at
-1.791 ns and three tree cells below it, and the spare flop's passes eleven
-tree buffers to ``clkbuf_leaf_182_clk`` at 2.243 ns and the spare gate. The
-later clock costs the scan path into the spare flop 61 ps of hold and leaves
-it 0.142 ns.
+The later clock and the longer enable wire cost the enable 0.50 ns of setup,
+leaving 0.557 ns, and the scan path into the spare flop 49 ps of hold,
+leaving 0.137 ns.
 
 6 Sign-off
 ==========

@@ -250,13 +250,40 @@ it in release 2.2. That accounts for 0.118 ns of the 0.448 ns that the
 output lost from release 2.0 to 2.1, and the rest lies in its data path,
 which was not traced further.
 
-5 Not Run
+5 Release Layout
+================
+
+Run 49 was built anew as run 50, the released layout of release 2.2, with
+the revision tie pairs fixed side by side (record Full Passes of Release
+2.2). ``make port-slack PORT_SLACK_FLOW=build/flow50
+PORT_SLACK_SIGNOFF=build/signoff/r50`` passed, with 102 group rows met and
+7,494 port figures equal to sign-off's table, and ``make port-slack-join``
+set it beside releases 2.0 and 2.1. The functional mode at the slow corner
+is given in the table below, in ns, with release 2.2 read on run 50.
+
+=================  ====  =========  =========  =========  =========  =========  =========
+Group              Dir   Setup 2.0  Setup 2.1  Setup 2.2  Hold 2.0   Hold 2.1   Hold 2.2
+=================  ====  =========  =========  =========  =========  =========  =========
+streams            in    +1.406     +0.857     +1.033     +0.574     +0.720     +0.818
+streams            out   +0.838     +0.390     +0.694     +1.486     +1.560     +1.235
+final vectors      in    +0.853     +0.548     +0.909     +0.647     +0.706     +0.711
+final vectors      out   +2.060     +1.677     +1.331     +1.490     +1.374     +1.485
+results            in    +1.259     +1.594     +1.515     +0.720     +0.748     +0.736
+results            out   +1.394     +1.336     +1.482     +1.329     +0.549     +0.590
+AXI4-Lite          in    +0.552     +1.712     +1.156     +0.692     +1.067     +0.807
+AXI4-Lite          out   +3.741     +4.546     +3.954     +1.371     +0.490     +0.974
+scan               in    +1.110     +1.188     +1.196     +0.589     +0.756     +0.681
+scan               out   +0.887     +1.133     +1.018     +1.352     +0.841     +0.585
+TAP                in    +13.549    +12.439    +9.825     +0.719     +1.120     +0.796
+TAP                out   +13.006    +13.225    +13.370    +26.364    +26.193    +26.110
+=================  ====  =========  =========  =========  =========  =========  =========
+
+6 Not Run
 =========
 
 The whole sign-off of the release 2.0 clone was not run, only its
-parasitics and slack checks. Run 49 was read as it stood in its build
-folder, and its figures must be taken again (one ``make port-slack``) if
-that layout is built anew.
+parasitics and slack checks. Runs 49 and 50 were read as they stood in
+their build folders.
 
 The script takes the libraries from the flow settings, and the typical
 macro Liberty by its name in the kit, as the timing views do. The agreement

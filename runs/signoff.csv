@@ -31,16 +31,16 @@ leros_ime_eco,timed_endpoints,60677
 leros_ime_eco,wire_length_um,4.22311e+06
 leros_ime_metal_eco,bench_correction_latency,14
 leros_ime_metal_eco,bench_cycles_per_mb,979
-leros_ime_metal_eco,cell_area_um2,1.06294e+06
+leros_ime_metal_eco,cell_area_um2,1.04124e+06
 leros_ime_metal_eco,core_area_um2,4.14525e+06
 leros_ime_metal_eco,die_area_um2,4.31524e+06
 leros_ime_metal_eco,excepted_endpoints,806
 leros_ime_metal_eco,exceptions,12
-leros_ime_metal_eco,hold_slack_ns,0.109652
+leros_ime_metal_eco,hold_slack_ns,0.109756
 leros_ime_metal_eco,max_delays_ns,6.667
 leros_ime_metal_eco,period_ns,6.667
-leros_ime_metal_eco,power_mw,106.751
-leros_ime_metal_eco,setup_slack_ns,0.193979
+leros_ime_metal_eco,power_mw,107.846
+leros_ime_metal_eco,setup_slack_ns,0.121953
 leros_ime_metal_eco,synth_cells,38512
 leros_ime_metal_eco,timed_endpoints,69406
-leros_ime_metal_eco,wire_length_um,3.98195e+06
+leros_ime_metal_eco,wire_length_um,3.92058e+06

@@ -199,6 +199,13 @@ def changed_nets(assigned, new_nets, base):
     return nets
 
 
+# A tie cell may keep a net that nothing loads, as the open tie of each
+# revision pair does in the base, so that the cell stays in the netlist
+def tie_driven(connections, base):
+    return len(connections) == 1 and connections[0][0] in base.components \
+        and base.components[connections[0][0]]["master"] in TIE_MASTERS
+
+
 def check_nets(nets, base, assigned, used):
     errors = []
 
@@ -216,7 +223,7 @@ def check_nets(nets, base, assigned, used):
             errors.append(f"net {net} has {len(drivers)} drivers: {' '.join(drivers)}")
         elif loads and not drivers:
             errors.append(f"net {net} has {len(loads)} loads and no driver")
-        elif drivers and not loads:
+        elif drivers and not loads and not tie_driven(connections, base):
             errors.append(f"net {net} is left with its driver {drivers[0]} and no load")
         elif not connections and net not in base.nets:
             errors.append(f"new net {net} connects nothing")
