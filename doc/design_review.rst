@@ -242,14 +242,25 @@ clock, as the gating report's table lists. U3: at 105.6 mW the worst tap
 draws 31.5 mA at 1.25 times peak, against 39.9 mA in release 2.0, and every
 tap's current is in the Leros-IME Integration Notes, section 4.
 
-The figures of rows V3, V4, V6 and V7 on the metal-only ECO trial (on a copy
-of run 49; record Metal-only ECO Trial on Run 49) are these. V3: the moved
-register's spare flop is clocked through the spare gate 0.209 ns after the
-old flop at the slow corner (0.059 ns at the fast), its scan input keeps
-0.142 ns of hold, and sign-off passes with [frozen] and no cell added,
-removed or moved. V4: the dead-cell check passes on the trial with its fix
-list (4 used spares, 1 retired cell) and fails without it. V6: the flip of
-bit 0 alone changes Metal1, Via1, Metal2, Via2 and Metal3, because run 49
-had joined six zero bits on bit 0's tie-low and placed its tie-high 1.0 mm
-away. V7: sign-off's antenna check finds no violation on the 18 rerouted
-nets, and no spare diode was needed.
+The figures of rows V1 to V8 on the release 2.2 layout (run 50, sign-off and
+own checks; record Full Passes of Release 2.2) and on the metal-only ECO
+trial on a copy of it (run 51; record Metal-only ECO Trial) are these. V1:
+the gate placement, the clock tree stage and the gating checks found the 147
+functional gates and none of the 16 spare gates, and the gating report
+counts 147 gates before 8,035 of 8,879 registers, as in release 2.1. V2:
+the scan chain check finds 8,733 flops on 16 chains with the 124 spare flops
+apart, and the shift simulation of the final netlist passes through every
+chain. V3: the moved register's spare flop is clocked through the spare gate
+0.121 ns after the old flop at the slow corner (0.055 ns at the fast), its
+scan input keeps 0.137 ns of hold, and sign-off passes with [frozen] and no
+cell added, removed, resized or moved. V4: the dead-cell check passes on the
+base with 1,256 unused spares and on the trial with its fix list (4 used
+spares, 1 retired cell), and fails on the trial without it. V5: the scan
+netlist with the spares starts at 53.36% (52.92% without), and every
+register lies within 154.7 um of a spare flop and 163.9 um of a cluster
+centre. V6: the flip of bit 0 alone changes Metal1 to Metal4 and Via1 to
+Via3, 39.6 um of wire to the abutting tie-high. V7: sign-off's antenna check
+finds no violation on the trial's 17 rerouted nets, and no spare diode was
+needed. V8: the clusters stand on the middle rows of the channels and 50 um
+east of the macro halos, fixed, and the capture registers' distance report
+and sign-off's placement check pass.

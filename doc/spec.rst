@@ -1526,8 +1526,11 @@ Statement                             Effect
 
 The fix is refused when it names a cell or pin that the base lacks, changes
 a pin twice, retires a spare, leaves a net with two drivers or with loads and
-no driver, or leaves a used spare's output open. Each spare that it changes
-is used. ``make metal-eco`` takes the base from ``METAL_ECO_BASE`` (default
+no driver, leaves a driver with no load on a net of cells other than a tie,
+or leaves a used spare's output open. A tie cell keeps its net when its last
+load moves away, as the open tie of every revision pair does in the base,
+because a cell with no net at all reads as removed at sign-off. Each spare
+that it changes is used. ``make metal-eco`` takes the base from ``METAL_ECO_BASE`` (default
 ``build/flow/6_final.odb``, with its DEF beside it), copies it into the
 stage's folder and never builds it. The router moves routed neighbours and
 replaces vias that are not its own, so every other routed net is held as

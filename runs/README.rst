@@ -100,7 +100,7 @@ Run   Stage reached               WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC
       revision cells
 50    sign-off, revision pairs    +0.122     0          +0.110     3         0      1,041,200     Full Passes of Release 2.2,
       fixed (release 2.2)                                                                          Release 2.2
-51    metal ECO trial on run 50   TRIAL_SETUP  0        TRIAL_HOLD  --        0      TRIAL_AREA     Metal ECO Trial
+51    metal ECO trial on run 50   +0.122     0          +0.110     --        0      1,041,200     Metal-only ECO Trial
       (not released)
 ====  ==========================  =========  =========  =========  ========  =====  ============  ==========================
 

@@ -195,30 +195,39 @@ leaving 0.137 ns.
 ==========
 
 The trial's layout was judged by ``signoff run
-signoff/leros_ime_metal_eco.toml -j 4 --out build/signoff/metal_eco
---record``, whose last line reads::
+signoff/leros_ime_metal_eco.toml -j 6 --out build/signoff/metal_eco50
+--record`` in the working copy beside the locked limits, whose last line
+reads::
 
-    SIGNOFF PASS leros_ime_metal_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS leros_ime_metal_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The frozen check found no change in the ports, placement, base layers, pins,
-pin order, outline, TopVia1, TopMetal1, TopVia2 and TopMetal2, with 0 cells
-added, removed, resized or moved and 17 nets routed again (at most 20). The
-bench and the final netlist's simulations passed every run with
-``+layout_revision=5``. The first layout had failed only the electrical,
-equivalence and RTL checks (sections 1 and 2) and the record check, which
-wants the configuration's row in ``runs/signoff.csv``. The figures of the
-trial beside those of run 49's own sign-off are given in the table below.
+The lock was judged. The frozen check found no change in the ports,
+placement, base layers, pins, pin order, outline, TopVia1, TopMetal1, TopVia2
+and TopMetal2, with 0 cells added, removed, resized or moved and 17 nets
+routed again (at most 20). The bench and the final netlist's simulations
+passed every run with ``+layout_revision=5``. A first sign-off of the trial
+on run 50 failed one goal::
+
+    fail cells_removed: 1 (at most 0)
+
+The change had opened the output of bit 0's tie-low, and the netlist that
+sign-off compares then held that cell with no connection. The resolver now
+lets a tie cell keep its net with no load, as the open tie of every pair has
+in the base, and the change file leaves it so. On run 49 the first layout
+had failed the electrical, equivalence and RTL checks (sections 1 and 2) and
+the record check. The figures of the trial beside those of run 50's own
+sign-off are given in the table below.
 
 ==================================  ==============  ==============
-Figure                              Run 49          Trial
+Figure                              Run 50          Trial
 ==================================  ==============  ==============
-setup slack, func, slow (ns)        +0.194          +0.194
-hold slack, worst mode (ns)         +0.1096         +0.1097
-power on the workload (mW)          106.76          106.75
-static drop, VDD (%)                0.757           0.757
-wire length (um)                    3,980,779       3,981,952
-Metal1 wire length (um)             138,231         139,157
-vias                                456,485         456,469
+setup slack, func, slow (ns)        +0.122          +0.122
+hold slack, worst mode (ns)         +0.110          +0.110
+power on the workload (mW)          107.85          107.85
+static drop, VDD (%)                0.738           0.738
+wire length (um)                    3,920,222       3,920,583
+Metal1 wire length (um)             134,021         134,024
+vias                                436,689         436,706
 DRC and router markers              0               0
 bench cycles per macroblock         979             979
 ==================================  ==============  ==============
@@ -231,7 +240,7 @@ with ``FIX_LIST`` set to the stage's list. The dead-cell check passed with
 1,252 unused spares, 4 used and 1 retired cell, and without the list it
 failed on the used spares, for example::
 
-    dead_cells: FAIL spare spare_9_6_dff0 is not listed as used, but input D is on net19919, not on a tie cell
+    dead_cells: FAIL spare spare_9_6_tielo0 is not listed as used, but output L_LO holds u_tracker/g_partition[3].g_rank[0].vector_q[9]$_DFF_P_, which is neither a spare nor a retired cell
 
 The scan chain check found 8,733 flops on 16 chains of 539 to 548, the used
 spare flop on a chain and the retired flop on none, and the shift simulation
@@ -241,24 +250,22 @@ checks were not run on the trial.
 7 Not done
 ==========
 
-The stage could not keep the revision flip beside the bit. In run 49 the
-repair of the detailed placement stage removed six tie-low cells whose loads
-a neighbouring tie could serve, which joined the zero bits 1, 3, 4, 5, 6 and
-7 on bit 0's tie-low net, and the open tie-high of bit 0 was placed 1.0 mm
-from its read gate. The flip therefore moves one read gate off a shared net
-and draws a long wire. The detailed placement stage now puts each pair side
-by side on the site of the tie in use and fixes both. That stage, run again
-on run 49's stitched database, kept all eight tie-lows, each on its own bit,
-with the two ties of each pair abutting. The trial was not repeated on a
-layout built so.
+On run 49 the stage could not keep the revision flip beside the bit. There
+the repair of the detailed placement stage had removed six tie-low cells
+whose loads a neighbouring tie could serve, which joined the zero bits 1, 3,
+4, 5, 6 and 7 on bit 0's tie-low net, and the open tie-high of bit 0 stood
+1.0 mm from its read gate. The flip moved one read gate off a shared net and
+drew 1,047 um of wire. The detailed placement stage now puts each pair side
+by side and fixes both, and run 50, built so, keeps every bit on its own
+tie. The flip is still drawn from the read gate, 38 um away, up to Metal4.
 
 The stage routes a changed net whole, so a net that only loses a load (the
-shared tie-low, the old leaf of the spare flop) is drawn again from its
-driver. No antenna violation arose, so the trial took no spare diode. The
-diode repair was tried once in a scratch copy of the stage that took bit 0's
-new net as failing: the net took the nearest free diode
-(``spare_6_9_diode1``), was routed again with it, and the list named the
-diode as used. The whole sign-off run was made in a working copy without the lock
-folder beside it, so its lock check had nothing to compare. The same commit,
-exported beside the lock, passed the lock check alone. The stage's timing is
-its own extraction, and sign-off judges the layout.
+old leaf of the spare flop) is drawn again from its driver. No antenna
+violation arose, so the trial took no spare diode. The diode repair was
+tried once on run 49 in a scratch copy of the stage that took bit 0's new
+net as failing: the net took the nearest free diode (``spare_6_9_diode1``),
+was routed again with it, and the list named the diode as used. The stage's
+timing is its own extraction, and sign-off judges the layout. The RTL check
+takes the moved register as retimed (``[[retimed]]`` in the trial's
+configuration), so what it feeds rests on the check's random runs and on the
+equivalence check with the renamed reference.
