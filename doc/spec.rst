@@ -1560,7 +1560,7 @@ Release  Commit   ``clk``       Build                                           
 1.2      ae93dc7  7.5 ns        ``make eco-gds``, ``make signoff``                  ``build/eco/flow``
 2.0      37c3dd6  6.667 ns      ``make gds``, ``make signoff``                      ``build/flow``
 2.1      8cfc4c2  6.667 ns      ``make gds``, ``make signoff``                      ``build/flow``
-2.2      --       6.667 ns      ``make gds``, ``make signoff``                      ``build/flow``
+2.2      c66bbeb  6.667 ns      ``make gds``, ``make signoff``                      ``build/flow``
 =======  =======  ============  ==================================================  ==============
 
 Releases 1.1 and 1.2 add the frame number (result bits 123 to 116) and the
