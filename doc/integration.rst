@@ -409,7 +409,7 @@ stage holds every cell, fill cell and unchanged wire and routes only the
 changed nets, on Metal1 to Metal5. A fix therefore changes the masks of
 Metal1 to Metal5 and Via1 to Via4 at most, and leaves the base layers,
 TopVia1, TopMetal1, the pins and the grid as they are. The trial of record
-Metal ECO Trial changed exactly those nine masks. A change of the layout
+Metal-only ECO Trial changed exactly those nine masks. A change of the layout
 revision alone moves one read gate's input from the tie-low to the tie-high
 of its pair, which abut, and changes only the masks that the record names
 for it. The fix brings its own sign-off configuration with a ``[frozen]``

@@ -1472,7 +1472,10 @@ The grid has 6 columns by 7 rows over the east region, starting 50 um east
 of the macro halos, and 5 columns along the middle of each of the four macro
 channels. It leaves out the rows next to the macro halos, where the capture
 registers sit within 50 um of the macro pins (section 12.1). Each cluster
-fills three rows about its grid point. The 62 clusters hold 1,256 cells.
+fills three rows about its grid point. The 62 clusters hold 1,256 cells, and
+every register lies within 155 um of a spare flop. The unused spares draw
+0.82 mW in their clock pins on the peak workload, and the tree buffers that
+feed them alone 0.44 mW more (run 50).
 
 18.4 Revision cells
 -------------------

@@ -54,7 +54,7 @@ tie-low cells in use, whose loads it moved onto bit 0's::
 
 All zero bits of the revision then hung on one net, so no bit but bit 0
 could be flipped alone, and a flip of bit 0 drew 1,047 um of new wire (record
-Metal ECO Trial, section 2). The detailed placement stage now puts each pair
+Metal-only ECO Trial, section 3). The detailed placement stage now puts each pair
 on a free site where the placer left the tie in use, with the open tie
 abutting it, and fixes both (``flow/revision_cells.tcl``). Fixed cells are
 not removed by repair, and in run 50 each bit drives its read gate from its
