@@ -702,7 +702,7 @@ CI          := $(BUILD)/ci
 CI_STEPS    := model cases unit rtl-signoff bench-lite-clock ci-flow equivalence \
                early check-floorplan floorplan-faults strict-antenna-fail own-checks-open-fail \
                trunk-detour-fault gate-check-fault unit-bad-inputs port-compare-fail gating-report-fail \
-               gate-mutants-fail random-start-fail extra-bench-fail spare-report-fail metal-eco-fail
+               gate-mutants-fail random-start-fail extra-bench-fail spare-report-fail revision-pairs-fail metal-eco-fail
 CI_SIGNOFF  := lock,design,bench,coverage,mutants
 
 .PHONY: ci model cases rtl-signoff floorplan-faults bench-lite-clock trunk-detour-fault gate-check-fault

@@ -217,5 +217,9 @@ The full decks, the stricter antenna deck, the release run and the views
 ran on the release build (record Release 2.2), not in the working copy. The
 layout tool's own antenna check reads one clock net of run 50,
 ``clknet_0__00961_``, at a cumulative ratio of 200.12 on Metal4 against 200;
-sign-off's antenna check passes it. No own check guards the revision pairs;
-run 50's pairs were read from the final DEF by hand.
+sign-off's antenna check passes it. The revision pairs were first read from
+the final DEF by hand. After the release commit the own check
+``check-revision-pairs`` was added: it passes on run 50 (8 pairs abut and
+are fixed, each bit on a net of its own with one load) and fails on run 49::
+
+    revision_pairs: FAIL bit 0: net _04263_ of its low tie has 7 loads, so the bit cannot be flipped alone

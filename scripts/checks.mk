@@ -44,7 +44,7 @@ CHECK_RTL       := $(shell python3 -c 'import json, sys; print(" ".join(json.loa
         check-dead-cells check-netlist check-scan-shift check-mbist-netlist check-xcheck check-xcheck-rtl check-xcheck-netlist
 
 LAYOUT_CHECKS := check-supply-em check-rail-em check-tap-feed check-clock-ndr check-utilization check-clock-timing check-reset-noise check-router-drc \
-                 check-dead-cells check-spares
+                 check-dead-cells check-spares check-revision-pairs
 SIM_CHECKS    := check-scan-shift check-mbist-netlist check-xcheck-rtl check-xcheck-netlist check-gating-layout
 
 # Every check runs, whatever the one before gave. The verdict is OPEN, with
@@ -217,6 +217,36 @@ spare-report-fail: | $(CHECKS)/fail
 	$(call spare_report_case,$(SPARE_CASES)) > $(CHECKS)/fail/spare_report_small.log 2>&1 \
 	    || { cat $(CHECKS)/fail/spare_report_small.log; echo "spare_report: FAIL on the small layout"; exit 1; }
 	$(foreach case,$(SPARE_BAD),$(call spare_report_bad,$(case)))
+
+# ------------------------------------------------------------------------------
+# Revision tie pairs
+# ------------------------------------------------------------------------------
+# Each bit's two ties abut and are fixed, and the tie in use drives its read
+# gate alone, so that a metal fix can flip one bit beside its pair
+.PHONY: check-revision-pairs revision-pairs-fail
+
+check-revision-pairs: | $(CHECKS)
+	$(CHECK_PYTHON) scripts/revision_pairs.py --def $(FINAL_DEF) $(CHECK_LEF_ARGS) | tee $(CHECKS)/revision_pairs.log
+
+REVISION_CASES = $(CASES)/revision_pairs
+
+# $(call revision_pairs_bad,CASE)
+define revision_pairs_bad
+	rm -rf $(CHECKS)/fail/revision_pairs/$(1) && mkdir -p $(CHECKS)/fail/revision_pairs/$(1)
+	cp $(REVISION_CASES)/good.def $(CHECKS)/fail/revision_pairs/$(1)
+	patch -d $(CHECKS)/fail/revision_pairs/$(1) -p1 --fuzz=0 --quiet < $(REVISION_CASES)/$(1).patch
+	$(call expect_failure,revision_pairs_$(1),$(CHECK_PYTHON) scripts/revision_pairs.py \
+	    --def $(CHECKS)/fail/revision_pairs/$(1)/good.def $(CHECK_LEF_ARGS))
+
+endef
+
+revision-pairs-fail: | $(CHECKS)/fail
+	$(CHECK_PYTHON) scripts/revision_pairs.py --def $(REVISION_CASES)/good.def $(CHECK_LEF_ARGS) \
+	    > $(CHECKS)/fail/revision_pairs_good.log 2>&1 \
+	    || { cat $(CHECKS)/fail/revision_pairs_good.log; echo "revision_pairs: FAIL on the small layout"; exit 1; }
+	$(foreach case,$(sort $(basename $(notdir $(wildcard $(REVISION_CASES)/*.patch)))),$(call revision_pairs_bad,$(case)))
+	$(call expect_failure,revision_pairs_missing,$(CHECK_PYTHON) scripts/revision_pairs.py \
+	    --def $(REVISION_CASES)/missing.def $(CHECK_LEF_ARGS))
 
 # ------------------------------------------------------------------------------
 # MBIST with one stuck-at bit

@@ -80,6 +80,9 @@ Closed:
   escapes (record Power Estimate before Detailed Routing).
 - Port slack of every group for releases 2.0 to 2.2 by one method (record
   Port Slack of Releases 2.0 to 2.2).
+- An own check of the revision pairs (`check-revision-pairs`), added after
+  the release commit; it passes on run 50 and fails on run 49 and its bad
+  inputs.
 
 Open:
 - The stricter antenna deck marks the trunk `clknet_0__00961_` at a ratio
@@ -91,7 +94,6 @@ Open:
 - The moved register of the metal ECO trial is listed as retimed in the
   trial's configuration, because the retired flop keeps its name; its
   equivalence is proved against a renamed reference.
-- No own check guards the revision pairs; run 50's were read by hand.
 - The IR run's current file still has about 103,000 (VDD) and 111,000 (VSS)
   Metal1 nodes that do not balance; the rows pass, and the own bound and the
   drawn-network solve stand beside them.
