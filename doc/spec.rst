@@ -1488,8 +1488,10 @@ kept through synthesis and layout. The register file reads the bits through
 its read multiplexer as before. The open cell has no net, so the placer
 would put it anywhere. The detailed placement stage therefore puts each pair
 on a free site where the placer left the cell in use, with the open cell
-abutting it, and fixes both. A flip moves the bit's net from one cell to the
-other, so it changes the wiring beside the pair only.
+abutting it, and fixes both. The own check ``check-revision-pairs`` holds
+the final layout to this, each bit on a net of its own. A flip moves the
+bit's net from one cell to the other, so it changes the wiring beside the
+pair and to its read gate only.
 
 18.5 Metal-only ECO
 -------------------
