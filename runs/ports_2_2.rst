@@ -105,56 +105,55 @@ revision 4 and passes.
 ====
 
 ``make extra-bench-fail`` is now a CI step. In the working copy its eight
-patched copies failed on their own lines in 2 min 55 s. CI was then run on a
-clean clone of the branch at 5121498, as CI runs it. The steps and their
-times are given in the table below.
-
-========================  =======  ======
-Step                      Result   Time
-========================  =======  ======
-``model``                 pass     3 s
-``cases``                 pass     4 s
-``unit``                  pass     12 s
-``rtl-signoff``           pass     160 s
-``bench-lite-clock``      pass     109 s
-``ci-flow``               pass     23 s
-``equivalence``           pass     8 s
-``early``                 pass     36 s
-``check-floorplan``       FAIL     11 s
-``floorplan-faults``      pass     3 s
-``strict-antenna-fail``   pass     5 s
-``own-checks-open-fail``  pass     3 s
-``trunk-detour-fault``    pass     3 s
-``gate-check-fault``      pass     4 s
-``unit-bad-inputs``       pass     64 s
-``port-compare-fail``     pass     4 s
-``gating-report-fail``    pass     4 s
-``gate-mutants-fail``     pass     92 s
-``extra-bench-fail``      pass     171 s
-========================  =======  ======
-
-The run took 12 min 5 s in all and ended ``18 passed, 1 failed``. The unit
-benches passed 20 of 20 and their bad inputs failed 23 of 23. The sign-off
-groups gave 98.8% of lines and 94.1% of branches, and 90.0% and 80.0% of
-mutants by the locked bench alone. The equivalence checks of the
-synthesized and placed netlists passed. The second bench's bad inputs add 171 s, about a quarter of
-the run.
-
-The floorplan check fails on the spare flip-flops::
+patched copies failed on their own lines in 2 min 55 s. The first CI run
+with it, before the own checks learned of the spare cells, failed only
+``check-floorplan``, which counted the 124 spare flip-flops as scan flops on
+no chain::
 
     FAIL  scan         8857 scan flops in 16 chains of 539 to 548
           124 scan flops are in no chain, such as spare_0_10_dff0
 
-The 124 are the two flip-flops of each of the 62 spare clusters, which are
-made after the scan stitch and are on no chain. The check counts every cell
-with a scan pin and must leave out ``spare_*`` by name. That change is not
-part of this record, so CI stays red on this step until it lands.
+The floorplan check now leaves out ``spare_*`` by name. CI was then run on a
+clean clone of commit 2c8ed41, as CI runs it, with an empty home folder. The
+steps and their times are given in the table below.
+
+========================  =======  ======
+Step                      Result   Time
+========================  =======  ======
+``model``                 pass     2 s
+``cases``                 pass     5 s
+``unit``                  pass     11 s
+``rtl-signoff``           pass     135 s
+``bench-lite-clock``      pass     104 s
+``ci-flow``               pass     26 s
+``equivalence``           pass     8 s
+``early``                 pass     35 s
+``check-floorplan``       pass     14 s
+``floorplan-faults``      pass     4 s
+``strict-antenna-fail``   pass     5 s
+``own-checks-open-fail``  pass     4 s
+``trunk-detour-fault``    pass     4 s
+``gate-check-fault``      pass     5 s
+``unit-bad-inputs``       pass     81 s
+``port-compare-fail``     pass     5 s
+``gating-report-fail``    pass     4 s
+``gate-mutants-fail``     pass     101 s
+``random-start-fail``     pass     9 s
+``extra-bench-fail``      pass     171 s
+``spare-report-fail``     pass     6 s
+``metal-eco-fail``        pass     10 s
+========================  =======  ======
+
+The run took 12 min 34 s in all and ended ``22 passed, 0 failed``. The unit
+benches passed 20 of 20 and their bad inputs failed 23 of 23. The sign-off
+groups gave 98.8% of lines and 94.1% of branches, and 90.0% and 80.0% of
+mutants by the locked bench alone. The second bench's bad inputs add 171 s,
+about a quarter of the run.
 
 4 What Stays Open
 =================
 
-The check-floorplan step fails as above. The benches ran in the two-state
-simulator only. The four-state runs, the netlist benches and the sign-off
+The benches ran in the two-state simulator only. The four-state runs, the netlist benches and the sign-off
 command's checks beyond CI's groups were not run. The port comparison judges
 the revision only where a run reads PARAMS, which is once in every run but
 ``lite_reset``. The bad inputs of the second bench are judged by their first
