@@ -49,6 +49,11 @@ the date stamps of their records. ``make signoff`` ended with exit status 0
 and OWN CHECKS OPEN, because the own checks miss only the four clock rule
 rows listed in ``signoff/pending`` (section 3).
 
+CI (``.ci/run``, with an empty home folder) ran on clean clones of commit
+2c8ed41, which adds the full decks' figures to the release commit, and of
+commit 00be95f, which adds the own check of the revision pairs and its CI
+step. It passed all 22 steps in 12 min 34 s and all 23 in 11 min 56 s.
+
 The bench inputs are those of release 2.1. The sha256 of the sorted list of
 each run's case files, ``sha256sum`` of every file in the folder, is the
 same at commit 8cfc4c2 and at commit c66bbeb, as given in the table below
