@@ -51,8 +51,8 @@ R4       The dx = +8 group reads 32 pixels into the strip      serious     The r
          no conflict handling.                                             read.
 R5       With both resets asserted ``lite_clk`` stops. If      serious     The divider is cleared through two            Bench run lite_reset (both
          ``axil_aresetn`` is released first, its synchronizer              synchronizers on ``clk``, one per reset, and  release orders), and the unit
-         on the stopped clock never releases, so the register              restarts within two ``clk`` cycles after      bench of the clock unit.
-         file stays unreachable.                                           either is released.
+         on the stopped clock never releases, so the register              rises again at the third rising ``clk`` edge  bench of the clock unit.
+         file stays unreachable.                                           after either is released.
 R6       With ``trst_n`` released through a two-flop           serious     ``trst_n`` clears the TAP directly and its    Bench run tap_mbist.
          synchronizer the first two TCK edges after the                    release is timed against ``tck``.
          release are lost, so a host that drives TMS from the

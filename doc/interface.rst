@@ -139,12 +139,16 @@ frame columns 16 (j - 1) to 16 (j - 1) + 15 and frame rows 16r - 8 to
 
 The block counts beats itself. A ``tlast`` or ``tuser`` that disagrees with
 its count sets STATUS.cur_err or STATUS.ref_err, and the data is taken as
-counted. ``cur_tready`` is held low while macroblock n may not yet be
-written (n > n_next + 15, where n_next is the macroblock of the oldest search
-not yet finished), and ``ref_tready`` while strip k may not yet be written
-(k > s_next + 15, where s_next is that search's left strip). Both are also low
-in a core reset and after an accepted MBIST run. The numbering and write rules
-are given in the Leros-IME Specification, section 11.
+counted. A wrong ``tlast``, or ``tuser`` on a beat other than 0, sets the bit
+at the ``clk`` edge after the beat is taken. A ``tuser`` on beat 0 that
+disagrees with the frame start sets it within two cycles after the start of
+the first search that reads that macroblock or strip. ``cur_tready`` is held
+low while macroblock n may not yet be written (n > n_next + 15, where n_next
+is the macroblock of the oldest search not yet finished), and ``ref_tready``
+while strip k may not yet be written (k > s_next + 15, where s_next is that
+search's left strip). Both are also low in a core reset and after an accepted
+MBIST run. The numbering and write rules are given in the Leros-IME
+Specification, section 11.
 
 Each ready is computed one cycle ahead, and the beat offered in the current
 cycle is counted as taken whenever ready is high. A source that holds back the
@@ -187,11 +191,13 @@ If macroblock k is not the last in its row, the transfer corrects macroblock
 k + 1 with its TR and BR vectors and intra flag, and ``fv_ready`` rises only
 when that macroblock's search has finished, its tracker contents and bounds
 are loaded and the result register is free. A row-end transfer corrects
-nothing and is accepted as soon as its result has been sent and the
-neighbour-vector write port is free. Every transfer writes BL, BR and intra
-into the neighbour-vector row. The correction of a macroblock in column 0
-waits for no transfer. At most four results wait for their ``fv`` transfer at
-one time.
+nothing. For a row-end transfer ``fv_ready`` rises at the first ``clk`` edge
+after its result's transfer, or at the edge that takes the transfer before it
+if that is later. Every transfer writes BL, BR and intra into the
+neighbour-vector row. The correction of a macroblock in column 0 waits for no
+transfer. At most four macroblocks are between their hand-over to the
+correction unit and their ``fv`` transfer, and a fifth hand-over, with the
+search after it, waits.
 
 A core reset restarts the numbering of results and ``fv`` transfers at 0, so
 the source of the final vectors must be reset with the core. It withdraws any
@@ -286,7 +292,9 @@ The STATUS bits are given in the table below.
 ===  ============  ============================================================  ===============
 Bit  Name          Set                                                           Cleared
 ===  ============  ============================================================  ===============
-0    busy          a search or a correction is in progress                       when neither is
+0    busy          while a macroblock is between the start of its search and     otherwise
+                   the transfer of its result, the waits for the ``fv``
+                   transfer and for ``res_ready`` included
 1    cur_err       ``cur_tlast`` or ``cur_tuser`` disagrees with the beat count  core reset only
 2    ref_err       ``ref_tlast`` or ``ref_tuser`` disagrees with the beat count  core reset only
 3    mbist_active  an MBIST run is accepted                                      core reset only
@@ -333,10 +341,12 @@ any other code  \-    bypass, captures 0                    1
 
 An Update-DR of MBIST_CTRL with 1 requests an MBIST run. The request is
 synchronized to ``clk`` and accepted only while no search and no correction
-are running. Otherwise it is refused (refused = 1) and nothing else changes.
-An accepted run clears done and refused, sets STATUS.mbist_active, and holds
-``cur_tready``, ``ref_tready``, ``fv_ready`` and ``res_valid`` low until the
-next core reset, because the memory contents are lost.
+are running. Otherwise it is refused (refused = 1) and nothing else changes. A
+request is ignored while ``rst_n`` is asserted. One made less than one TCK
+period before the release may start a run after it. An accepted run clears
+done and refused, sets STATUS.mbist_active, and holds ``cur_tready``,
+``ref_tready``, ``fv_ready`` and ``res_valid`` low until the next core reset,
+because the memory contents are lost.
 
 The request passes a two-flop synchronizer, so an accepted run starts on the
 third or fourth rising ``clk`` edge after the rising ``tck`` edge that leaves
@@ -402,11 +412,11 @@ Reset             Ports held                          Lost                      
 ================  ==================================  ===============================  ========================  ==========================
 
 While both ``rst_n`` and ``axil_aresetn`` are asserted the clock divider is
-cleared and ``lite_clk`` stops. It restarts within two ``clk`` cycles after
-either reset is released, so ``axil_aresetn`` may be released first, and a
-reset of one domain alone keeps ``lite_clk`` running. After a core reset the
-register file keeps FRAME, LAMBDA and CTRL, and the core copies them again at
-the next frame start.
+cleared and ``lite_clk`` stops. ``lite_clk`` rises again at the third rising
+``clk`` edge after the release of either reset, so ``axil_aresetn`` may be
+released first, and a reset of one domain alone keeps ``lite_clk`` running.
+After a core reset the register file keeps FRAME, LAMBDA and CTRL, and the
+core copies them again at the next frame start.
 
 8 Colliding requests
 ====================
@@ -427,7 +437,12 @@ result register      finished correction and unsent result   the next correction
                                                              result k
 register             read and write accepted in one cycle    the read returns the old value
 register             two writes                              served one at a time in arrival order
-register             AW and W channels                       order free, the write happens when both have arrived
+register             AW and W channels                       order free; the register takes the written value at the
+                                                             ``axil_aclk`` edge at which ``axil_bvalid`` rises: the
+                                                             edge after the later of the AW and W handshakes, or
+                                                             after the response handshake of the write before if
+                                                             that is later; a read accepted at or before that edge
+                                                             returns the old value
 FRAME, LAMBDA, CTRL  write during a frame                    takes effect at the next frame start
 MB_COUNT, STATUS     read and a core event in one cycle      order free, the value sampled when the read address
                                                              is accepted

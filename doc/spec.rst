@@ -166,9 +166,9 @@ Reset alone       Effect
 While a domain is in reset its ports accept nothing, and every ready and valid
 output of that domain is low. The clock divider is cleared by the OR of two
 active-low synchronizer outputs on ``clk``, one for each of ``rst_n`` and
-``axil_aresetn``. It therefore stops only while both resets are asserted and
-restarts within two ``clk`` cycles after either is released, so a reset of
-either domain alone keeps ``lite_clk`` running.
+``axil_aresetn``. It therefore stops only while both resets are asserted, and
+``lite_clk`` rises again at the third rising ``clk`` edge after the release of
+either, so a reset of either domain alone keeps ``lite_clk`` running.
 
 4.2 Modes
 ---------
@@ -237,7 +237,7 @@ order.
 The search of macroblock n + 1 starts when the correction unit has loaded the
 tracker contents of macroblock n, and when its reference strips and current
 macroblock are present and its neighbour-vector entries are written (section
-11). A macroblock therefore takes the search cycles plus about 35 cycles of
+11). A macroblock therefore takes the search cycles plus about 20 cycles of
 pipeline fill and hand-over.
 
 5.1 Paths reshaped for 6.667 ns
@@ -626,9 +626,11 @@ accepted only after result k has been transferred. Transfer k of a macroblock
 that is not the last in its row corrects macroblock k + 1, and is accepted
 only when that macroblock's search has finished, its tracker contents and
 bounds are loaded and the result register is free. A row-end transfer corrects
-nothing and is accepted as soon as its result has been sent and the
-neighbour-vector write port is free. At most four results may be waiting for
-their ``fv`` transfer, and a fifth correction does not start.
+nothing. For a row-end transfer ``fv_ready`` rises at the first ``clk`` edge
+after its result's transfer, or at the edge that takes the transfer before it
+if that is later. At most four macroblocks are between their hand-over to the
+correction unit and their ``fv`` transfer, and a fifth hand-over, with the
+search after it, waits.
 
 11.5 Frames and stream errors
 -----------------------------

@@ -34,17 +34,18 @@ frozen at commit e6f20c6 (section 17). The tree builds release 2.2 only.
 
 ## Status of release 2.2
 
-Release 2.2 is commit c66bbeb, the layout of run 50, signed off. From a
-clean clone beside the locked limits with an empty build folder, `make
-signoff` gave SIGNOFF PASS with the lock judged and ended with exit 0 and
-OWN CHECKS OPEN on the four clock rule rows of `signoff/pending`, with run
-50's final DEF. The `--release` run passed, `make views` built every view
-within 5 ps of sign-off, and `make full-drc` fails only the density rules,
-listed, since the block carries no fill. The metal-only ECO stage was tried
-on a copy of run 50 (run 51) with SIGNOFF PASS, `[frozen]` included. The
-figures come from run 50 (record Full Passes of Release 2.2), the trial
-(record Metal-only ECO Trial) and the release build of commit c66bbeb
-(record Release 2.2).
+Release 2.2 is commit c66bbeb, the layout of run 50. It is not signed off:
+the sign-off command passes, and the clock-trunk rule check fails on the
+rows listed in `signoff/pending`. From a clean clone beside the locked
+limits with an empty build folder, `make signoff` gave SIGNOFF PASS with the
+lock judged and ended with exit 0 and OWN CHECKS OPEN on those four rows,
+with run 50's final DEF. The `--release` run passed, `make views` built
+every view within 5 ps of sign-off, and `make full-drc` fails only the
+density rules, listed, since the block carries no fill. The metal-only ECO
+stage was tried on a copy of run 50 (run 51) with SIGNOFF PASS, `[frozen]`
+included. The figures come from run 50 (record Full Passes of Release 2.2),
+the trial (record Metal-only ECO Trial) and the release build of commit
+c66bbeb (record Release 2.2).
 
 | Target | Specification | Release 2.1 (run 48) | Release 2.2 (run 50) |
 |---|---|---|---|
