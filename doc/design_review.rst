@@ -163,7 +163,7 @@ T4       The worst tap draws 34.9 mA at 1.25 times peak at     serious     Each 
          133 MHz and about 39 mA at 150 MHz, about 94% of the              at least 40 mA at 60% under both macro        feed checks at 1.25 times the
          limit of arrays sized for 25 mA.                                  supply models. The integration notes give     150 MHz peak, integration
                                                                            every tap's new current.                      notes, section 4.
-U1       After ``rst_n`` the first macroblock is in column 0  serious     The correction's work gates open on           Every run of the locked bench
+U1       After ``rst_n`` the first macroblock is in column 0   serious     The correction's work gates open on           Every run of the locked bench
          and has no final-vector transfer. A gate opened on                ``load_valid``, stay open while the state is  on the gated RTL and the final
          that transfer never opens, so ``load_ready`` never                not idle and close the cycle after the        netlist, unit benches
          rises, the search waits for ever and the streams                  result handshake. The final-vector pin        correction_gate and

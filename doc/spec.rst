@@ -1017,7 +1017,8 @@ Tracker                 36, one per partition and rank  engine enable, a valid c
                                                         candidate beats that rank
 Correction              control, bounds, recost         ``load_valid``, or the state not idle         83, 200, 208
 Correction              context, candidates (3)         load accepted                                 119, 312 each
-Correction              chosen (9), mode (4)            the partition's stage 3 tag, the mode settled 10 each, 18 each
+Correction              chosen (9), mode (4)            the partition's stage 3 tag, the mode         10 each, 18 each
+                                                        settled
 Correction              result                          ``finish``                                    60
 Search control          configuration                   a search start on a frame's first macroblock  24
 Search control          position                        hand-over accepted (``load_fire``)            43

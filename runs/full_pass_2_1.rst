@@ -18,13 +18,13 @@ netlists are compared with release 2.0's in the table below. The starting
 utilization is the floorplan stage's, on the scan netlist and the core of
 release 2.1.
 
-============================  ===========  ============  =============  ==========
-Netlist                       Cells        Registers     Clock gates    Start
-============================  ===========  ============  =============  ==========
-release 2.0 (run 44)          47,729       8,878         3              53.13%
-first gated RTL (run 45)      38,527       8,879         143            52.93%
-frozen RTL c0bbd97 (46 to 48) 38,391       8,879         147            52.92%
-============================  ===========  ============  =============  ==========
+==============================  ===========  ============  =============  ==========
+Netlist                         Cells        Registers     Clock gates    Start
+==============================  ===========  ============  =============  ==========
+release 2.0 (run 44)            47,729       8,878         3              53.13%
+first gated RTL (run 45)        38,527       8,879         143            52.93%
+frozen RTL c0bbd97 (46 to 48)   38,391       8,879         147            52.92%
+==============================  ===========  ============  =============  ==========
 
 On release 2.0's core the scan netlist of run 45 started at 51.21%, outside
 the band of 53% within 0.5 point, so the core was shrunk at its ratio of
@@ -126,12 +126,12 @@ Test                               Result
 locked bench, two-state            11 of 11 runs pass; 979 cycles per macroblock, correction latency
                                    14 in every run that corrects, as in release 2.0
 unit benches (``make unit``)       20 of 20 pass in the four-state simulator (CI on c6112ff)
-bad inputs (``make                 23 of 23 fail with their own error line (CI on c6112ff)
-unit-bad-inputs``)
-port comparison (``make            11 of 11 runs equal at the ports, 1,839 to 58,323 transfers a run;
-port-compare``)                    only the PARAMS revision field differs, as allowed
-gate-enable mutants (``make        62 of 62 caught: 31 classes, each held at 0 and at 1; first failing
-check-gate-mutants``)              run workload (42), tap_mbist (6), a unit bench (11), frames,
+bad inputs                         23 of 23 fail with their own error line (CI on c6112ff)
+(``make unit-bad-inputs``)
+port comparison                    11 of 11 runs equal at the ports, 1,839 to 58,323 transfers a run;
+(``make port-compare``)            only the PARAMS revision field differs, as allowed
+gate-enable mutants                62 of 62 caught: 31 classes, each held at 0 and at 1; first failing
+(``make check-gate-mutants``)      run workload (42), tap_mbist (6), a unit bench (11), frames,
                                    core_reset or backpressure (3)
 second bench (record Extra Bench)  3 runs pass; with the locked bench every mutant of sign-off's draw
                                    caught (30 of 30, 20 of 20)
@@ -184,10 +184,10 @@ setup, func and mbist, slow         +0.209, +0.251 ns  +0.156, +0.156 ns
 hold, fast                          +0.110 ns          +0.098 ns
 ``clk`` port skew, func, slow       0.488 ns           0.237 ns
 power, peak workload                146.8 mW           105.6 mW
-registers (sequential)              60.6 mW           33.7 mW
-macros                              41.9 mW           41.9 mW
-clock network                       27.2 mW           12.4 mW
-combinational                       17.2 mW           17.6 mW
+registers (sequential)              60.6 mW            33.7 mW
+macros                              41.9 mW            41.9 mW
+clock network                       27.2 mW            12.4 mW
+combinational                       17.2 mW            17.6 mW
 IR drop at peak, VDD and VSS        0.98%, 0.96%       0.73%, 0.70%
 cell area                           1,079,300 um2      1,031,000 um2
 die area                            4,455,265 um2      4,315,242 um2
